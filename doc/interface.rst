@@ -1,0 +1,787 @@
+.. ==============================================================
+.. interface.rst
+.. FRU ports, registers and behaviour at the pins
+.. ==============================================================
+
+=====================================
+FRU interface specification
+=====================================
+
+The engine-failover replay and flow re-homing unit (FRU) receives packets from a port's parser on a 256-bit
+stream, hashes each packet's 5-tuple to one of 4,096 buckets and sends the packet to the inspection engine that
+owns the bucket. It keeps a copy of every packet until the engine acknowledges it. When an engine misses three
+heartbeat intervals, its buckets move to live engines, its unacknowledged packets are sent again to the new
+owners, and new packets for those buckets are held back until the replay has left. This document states what
+is seen at the ports and registers of the top module ``fru``, fully enough to verify the block from them.
+
+The block has one sizing parameter, ``ENGINES`` (default 32, legal 8 to 40), the number of engines tracked.
+Engine IDs are 6 bits wide at every size. Valid IDs are 0 to ``ENGINES`` - 1, and software reads the value
+from PARAMS.
+
+1. Ports
+========
+
+Every port is listed in the table below. Edges are those of the die. The clock column names the clock whose
+rising edge samples an input or launches an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 9 7 54
+
+   * - Name
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Meaning
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Ingress beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - Ingress beat accepted when high together with ``in_valid`` (registered output)
+   * - ``in_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - Ingress beat, byte i in bits 8i+7 to 8i
+   * - ``in_keep``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - Byte i of the beat is part of the packet
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - Last beat of the packet
+   * - ``in_tuple``
+     - in
+     - 104
+     - ``clk``
+     - west
+     - Flow 5-tuple, read on the first beat of a packet only
+   * - ``eg_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Egress beat valid
+   * - ``eg_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - Egress beat taken when high together with ``eg_valid``
+   * - ``eg_data``
+     - out
+     - 256
+     - ``clk``
+     - east
+     - Egress beat
+   * - ``eg_keep``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - Egress byte enables
+   * - ``eg_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - Last beat of the packet
+   * - ``eg_engine``
+     - out
+     - 6
+     - ``clk``
+     - east
+     - Engine that owns the packet, the same on every beat
+   * - ``eg_seq``
+     - out
+     - 6
+     - ``clk``
+     - east
+     - Sequence number of the packet in its engine's window, the same on every beat
+   * - ``eg_replay``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - The packet is a replay of a packet sent earlier to a failed engine
+   * - ``msg_ch0``
+     - in
+     - 14
+     - ``clk``
+     - east
+     - Message channel 0 (acknowledgment or heartbeat)
+   * - ``msg_ch1``
+     - in
+     - 14
+     - ``clk``
+     - east
+     - Message channel 1, equal in rank to channel 0
+   * - ``tel_s_in``
+     - in
+     - 320
+     - ``clk``
+     - south
+     - Telemetry bus input
+   * - ``tel_n_out``
+     - out
+     - 320
+     - ``clk``
+     - north
+     - Telemetry bus output, ``tel_s_in`` delayed by exactly two ``clk`` cycles
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``
+     - both
+     - 17
+     - ``clk_axi``
+     - north
+     - AXI4-Lite write address channel (``axi_awprot`` is not used)
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - both
+     - 38
+     - ``clk_axi``
+     - north
+     - AXI4-Lite write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - both
+     - 4
+     - ``clk_axi``
+     - north
+     - AXI4-Lite write response channel (OKAY 0, SLVERR 2)
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_arprot[2:0]``
+     - both
+     - 17
+     - ``clk_axi``
+     - north
+     - AXI4-Lite read address channel (``axi_arprot`` is not used)
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - both
+     - 36
+     - ``clk_axi``
+     - north
+     - AXI4-Lite read data channel
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_axi``
+     - north
+     - Interrupt, active high, level
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - Core clock, 1.5625 GHz (640 ps)
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     - north
+     - Register clock, 781.25 MHz, rising with every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - Core reset, active low, synchronous
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - ``clk_axi``
+     - north
+     - Register interface reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - Scan chain inputs, ignored in functional mode
+   * - ``scan_out``
+     - out
+     - 32
+     - ``clk``
+     - north
+     - Scan chain outputs, not defined in functional mode
+
+2. Clocks and resets
+====================
+
+The two clocks are divided from one source outside the block. Every rising edge of ``clk_axi`` coincides with a
+rising edge of ``clk``. The core domain does not know which ``clk`` edges these are, so every transfer between
+the domains is held as a level or a toggle for long enough to be seen from either phase.
+
+The reset lengths below are the minimum that clears every pipeline and handshake. Shorter pulses are not
+allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears all core state: packets in flight are lost, all 512 pages are free, windows are empty, every
+       engine is live with miss count 0, the sequence numbers of every engine restart at 0, the core counters,
+       STATUS and a pending restore are cleared, and the failover queue is emptied. The bucket table is then
+       initialised in hardware (section 5). Configuration registers (CONTROL, HB_INTERVAL, IRQ_ENABLE) keep
+       their values. ``tel_n_out`` keeps its two-cycle relation to ``tel_s_in`` on every cycle.
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - Returns the AXI4-Lite interface and the configuration registers to their reset values, so heartbeat
+       monitoring is disabled and ``irq`` falls. Core state (packets, windows, bucket table, STATUS, counters,
+       a pending restore) is kept, and no request reaches the core because of this reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``in_ready`` is 0 from the first cycle of ``rst_n`` until the bucket table initialisation has ended (about
+  260 ``clk`` cycles after deassertion), and ``eg_valid`` is 0 during ``rst_n``.
+* Messages are ignored during ``rst_n``. Messages are taken from the 8th ``clk`` cycle after ``rst_n`` is
+  deasserted on.
+* ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 during
+  ``rst_axi_n``.
+* While the core is in reset or initialising its bucket table, an access to a core-domain register completes
+  with SLVERR, a write has no effect and a read returns 0. Accesses to AXI-domain registers complete as usual.
+
+An access started in the first cycle after either reset ends is accepted. Its ready may rise a few cycles later,
+and the master holds its valid until then, as AXI4-Lite and the stream rules require. A transfer that is in
+progress when a reset of the other domain starts completes, with SLVERR where it reaches core state that is in
+reset.
+
+3. Ingress
+==========
+
+3.1 Stream rules
+----------------
+
+``in_*`` follows the AXI4-Stream rules. A beat is transferred at a rising edge of ``clk`` when ``in_valid`` and
+``in_ready`` are both high. While ``in_valid`` is high and ``in_ready`` is low, the source holds the beat. The
+source may leave gaps between beats and between packets.
+
+``in_ready`` is registered and computed from credits. It falls for one of these reasons only:
+
+* the egress FIFO has no room for the beats already on their way to it (this may stop a packet in its middle);
+* between packets, fewer than 16 pages beyond those reserved for the packet in progress are free, or fewer than
+  32 hold-queue entries are free;
+* the core is in reset or initialising.
+
+A shortage of pages or hold-queue room never stops a packet that has started, so a packet that has started
+always finishes and a replay that would free pages is never blocked by it.
+
+3.2 Packet rules
+----------------
+
+A beat is 32 bytes. Every beat but the last must have all 32 keep bits set. The last beat's keep must be
+contiguous from bit 0 (1 to 32 bytes). The packet length in bytes is 32 x (beats - 1) plus the number of keep
+bits of the last beat. Packets of 64 to 2,048 bytes (2 to 64 beats) are the rated range. Shorter packets,
+1-beat packets included, are forwarded as they are.
+
+A packet longer than 64 beats is cut at its 64th beat. That beat leaves with ``eg_last`` set and its keep as
+received (all ones), and the packet's length is taken as 2,048 bytes. The beats after it, up to and including
+the beat with ``in_last``, are accepted and dropped. STATUS.OVERSIZE is set and OVERSIZE_COUNT increments once
+for the packet. A packet whose ``in_last`` does not come by its 64th beat is treated the same way.
+
+The 5-tuple is read from ``in_tuple`` on the first beat only.
+
+3.3 Hash
+--------
+
+The bucket of a packet is the CRC-12 of its 104-bit tuple with the polynomial x^12 + x^11 + x^3 + x^2 + x + 1
+(0x80F). The register starts at 0, bits are fed most significant first (bit 103 first), and there is no
+reflection and no final XOR. For each tuple bit t, from bit 103 down to bit 0, the register is updated as
+follows::
+
+   feedback = crc[11] ^ t
+   crc      = {crc[10:0], 1'b0} ^ (feedback ? 12'h80F : 12'h000)
+
+As a check value, the tuple 104'h1 gives bucket 0x80F and the tuple 104'h1000 gives bucket 0x841 and the tuple 104'h0123456789ABCDEF0123456789 gives bucket 0x18D.
+
+4. Egress and messages
+======================
+
+4.1 Egress stream
+-----------------
+
+``eg_*`` follows the AXI4-Stream rules. While ``eg_valid`` is high and ``eg_ready`` is low, every egress output
+holds its value. A packet leaves as one contiguous burst of beats with the same ``eg_engine``, ``eg_seq`` and
+``eg_replay`` on every beat. The beats of two packets are never interleaved.
+
+The data and keep of every beat are those received, except that a cut packet ends at its 64th beat and a
+replayed packet has its keep regenerated from its length (which gives the same keep for every packet that
+follows the packet rules). Bytes whose keep bit is 0 carry undefined data.
+
+Sequence numbers are allocated per engine, in the order in which the engine's packets are granted, from 0 after
+``rst_n`` or after the engine is restored, and wrap modulo 64. Every packet sent to an engine (live, released
+or replayed) takes the next number, so each engine sees consecutive sequence numbers on ``eg_*``.
+
+``eg_replay`` is 1 for a packet sent again after its engine failed and 0 for every other packet, including a
+packet released from the hold queue.
+
+4.2 Message format
+------------------
+
+Both channels are sampled on every ``clk`` cycle, with no handshake. The fields of a message are given in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [13]
+     - valid
+     - The channel carries a message this cycle
+   * - [12]
+     - kind
+     - 0 acknowledgment, 1 heartbeat
+   * - [11:6]
+     - engine
+     - Sending engine
+   * - [5:0]
+     - sequence
+     - Sequence number acknowledged (acknowledgments only)
+
+A message that names an engine ID of ``ENGINES`` or more is dropped, BAD_MESSAGE_COUNT increments and
+STATUS.BAD_MESSAGE is set. A heartbeat from a failed engine is ignored and not counted.
+
+4.3 Windows and acknowledgments
+-------------------------------
+
+Each engine has a window of 32 slots with a tail (next sequence number to allocate), a head (oldest
+unacknowledged sequence number) and a free pointer (oldest slot whose pages are still held), all modulo 64.
+Slot s holds the packet with sequence number s modulo 32. A packet is granted to an engine only if
+tail - free < 32 (modulo 64). A granted packet keeps its pages until its acknowledgment has been taken and
+the head has passed it.
+
+An acknowledgment for sequence number s of engine e is taken if (s - head) mod 64 < (tail - head) mod 64,
+judged against the window as it stood at the start of the cycle in which the acknowledgment is processed. It
+sets the slot's bit, and the head advances over contiguous acknowledged slots at a rate that never costs
+throughput. An acknowledgment sent in any cycle after the packet's first beat has been presented on ``eg_*`` is
+taken. An acknowledgment that is outside the window, or that comes from a failed engine, is dropped,
+ACK_DROP_COUNT increments and STATUS.ACK_DROPPED is set. An acknowledgment for a slot already acknowledged but
+not yet passed by the head has no further effect and is not counted.
+
+Engines are expected to acknowledge every packet. Full throughput (section 9) holds while every packet is
+acknowledged within 900 ``clk`` cycles of its first beat at ``in_*``, and no engine holds 32 unacknowledged
+packets when its next packet reaches the egress grant.
+
+5. Bucket table and engines
+===========================
+
+The bucket table holds, for each of the 4,096 buckets, its owner engine and a draining flag. After ``rst_n``
+the hardware writes bucket b to engine b mod ``ENGINES`` with the draining flag clear. A lookup happens once per
+packet, on its first beat.
+
+Every engine is live or failed. While CONTROL.HB_ENABLE is 1, one global timer counts intervals of HB_INTERVAL
+``clk`` cycles (values below 16 act as 16). At each interval end, every live engine that sent no heartbeat
+during the interval has its miss count raised, and one that did has it cleared. A heartbeat in the same cycle as
+the interval end counts for the interval that ends. At a miss count of 3 the engine is marked failed, its bit in
+FAILED_LO or FAILED_HI is set, STATUS.ENGINE_FAILED is set, and the failure is queued for the remap scan. Engines
+that reach 3 misses at the same interval end are marked in the same cycle. While HB_ENABLE is 0 the timer and
+every miss count are held at 0. A change of HB_INTERVAL applies from the next interval. A failed engine stays
+failed until it is restored (section 6.4) or ``rst_n`` is asserted.
+
+6. Failover
+===========
+
+6.1 Remap scan and round-robin rule
+-----------------------------------
+
+Failures are handled one scan at a time, in the order in which they were marked (increasing engine ID for
+engines marked in one cycle). At the start of the scan for failed engine f, a round-robin pointer is set to
+(f + 1) mod ``ENGINES``, and the live set L is taken as the engines live at that moment. The buckets owned by f
+are visited in increasing bucket order. Each is given the first engine of L at or after the pointer, taken
+cyclically, and the pointer moves to that engine + 1. A remapped bucket gets its draining flag set. If L is
+empty, the buckets keep their owner.
+
+The mapping after a scan therefore depends only on the order of the failures, the engines live at each scan's
+start and the earlier mapping. Because a scan starts within a few cycles of its engine's marking, or as soon as
+the scan before it ends, and a failure is marked only at an interval end, the live set of a scan is the set of
+engines not yet marked failed when the scan's own failure was marked.
+
+6.2 Replay, hold queue and release
+----------------------------------
+
+From the cycle after an engine is marked failed, a packet whose bucket it owns is not sent live. A packet of
+such a bucket that reaches the egress grant point with a failed owner, or that waits there for a failed owner's
+full window, is pushed to the hold queue (256 entries) in arrival order. A packet whose bucket has its draining
+flag set while the drain is active also joins the hold queue.
+
+When the scan has ended and every packet that entered the block before the engine was marked failed has been
+granted to its last beat (or held or dropped), the replay walk of the failed engine starts. It visits the
+window from head to tail in slot order. A slot whose packet was acknowledged has its pages freed and sends
+nothing. Every other slot's packet is sent to the bucket's current owner with ``eg_replay`` set and the new
+owner's next sequence number, keeping its pages. When the walk ends, the failed engine's window is empty.
+
+Once every replay has left, the hold queue is released in order. Each released packet reads its bucket's owner
+again and leaves with ``eg_replay`` clear. The drain ends when no replay is pending, the hold queue is empty and
+no held packet is in flight. Draining flags are then ignored until the next scan.
+
+At the egress grant, replays go first, then released packets, then live packets. The order between packets for
+different buckets is otherwise free.
+
+6.3 Ordering rule
+-----------------
+
+For every bucket that a failure moves, no packet of that bucket that was not sent to the failed engine leaves
+before the bucket's last replayed packet. Replayed packets of one bucket leave in the order in which they were
+first received, and so do the non-replayed packets of one bucket.
+
+When another engine fails while a walk or release runs (for example a replay target), every running walk and
+release stops at its next packet boundary. The new failure's scan and walk run, then the stopped walks resume,
+newest failure first, reading every owner again. The ordering rule above holds across such overlapping failures.
+Which engine a bucket finally goes to follows section 6.1 for each scan in turn.
+
+6.4 Restore
+-----------
+
+Writing an engine ID to RESTORE records a restore request. The request stays pending while any scan, walk,
+release or drain is active, so an engine is never given back its own buckets or its own window during its
+failover. Then the engine's window is cleared (pointers 0, bitmap 0), its miss count is cleared, it is marked
+live, its sequence numbers restart at 0, and STATUS.RESTORE_DONE is set. Completing a restore also queues a
+remap scan for every engine that is still failed, so that buckets left with a failed owner while no engine was
+live (section 7) move to live engines. Restoring an engine gives no buckets back to it, but later scans may
+assign buckets to it.
+
+A restore of a live engine completes at once with no effect other than STATUS.RESTORE_DONE. A write to RESTORE
+while a request is pending, or naming an ID of ``ENGINES`` or more, completes with SLVERR and has no effect. The
+engine that is restored must send heartbeats from the time RESTORE is written, or it fails again after three
+intervals.
+
+7. Limits and error cases
+=========================
+
+The block keeps running in each of the cases below, and none of them loses a page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Behaviour
+   * - No live engine
+     - A packet whose owner, looked up or read again by a walk or a release, is failed while no engine is live
+       is dropped and its pages are freed. NOLIVE_DROP_COUNT increments and STATUS.NO_LIVE_DROP is set.
+   * - Oversize packet
+     - Cut at its 64th beat as section 3.2 states.
+   * - Missing ``in_last``
+     - Cut at its 64th beat, the rest dropped up to the next ``in_last``.
+   * - Full window
+     - A live packet waits at the head of the egress FIFO (this counts as contention). If its owner fails
+       meanwhile, it is held.
+   * - Full hold queue
+     - The packet at the egress FIFO head that must be held waits there, and ``in_ready`` falls when the FIFO
+       has no more room.
+   * - No free page
+     - New packets do not start (section 3.1). Packets already started finish.
+   * - Bad engine ID
+     - The message is dropped and counted (section 4.2).
+   * - Stale acknowledgment or one from a failed engine
+     - Dropped and counted (section 4.3).
+   * - Restore during failover
+     - The request stays pending (section 6.4).
+
+8. Registers
+============
+
+8.1 Access rules
+----------------
+
+The registers are reached through AXI4-Lite with a 12-bit byte address and 32-bit data, at word addresses.
+AW and W may come in either order. One write and one read can be in progress at a time. ``axi_wstrb`` is
+honoured on RW registers, a write to a RO register or an unmapped address completes with SLVERR and has no
+effect, and a read of an unmapped address completes with SLVERR and returns 0. Reserved bits read 0 and ignore
+writes. Core-domain registers return SLVERR while the core is in reset or initialising (section 2).
+
+8.2 Register map
+----------------
+
+The registers are listed in the table below. Counters are 32 bits and wrap, and are cleared by ``rst_n`` only.
+PACKET_COUNT and WINDOW exist for e = 0 to ``ENGINES`` - 1. The addresses of higher engine numbers are
+unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - axi
+     - 0x4652_5501
+     - Block identifier
+   * - 0x004
+     - PARAMS
+     - RO
+     - axi
+     - see content
+     - [7:0] ``ENGINES``, [11:8] descriptor macros (``ENGINES``/8 rounded up), [23:16] egress FIFO depth in beats
+   * - 0x008
+     - CONTROL
+     - RW
+     - axi
+     - 0
+     - [0] HB_ENABLE
+   * - 0x00C
+     - HB_INTERVAL
+     - RW
+     - axi
+     - 1024
+     - [23:0] heartbeat interval in ``clk`` cycles
+   * - 0x010
+     - STATUS
+     - RW1C
+     - core
+     - 0
+     - [0] ENGINE_FAILED, [1] OVERSIZE, [2] NO_LIVE_DROP, [3] BAD_MESSAGE, [4] ACK_DROPPED, [5] RESTORE_DONE,
+       [6] reserved for the parity change (reads 0)
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - axi
+     - 0
+     - Enable of each STATUS bit, same positions
+   * - 0x018
+     - FAILED_LO
+     - RO
+     - core
+     - 0
+     - Bit e set while engine e (0 to 31) is failed
+   * - 0x01C
+     - FAILED_HI
+     - RO
+     - core
+     - 0
+     - Bit e - 32 set while engine e (32 to 39) is failed, in [7:0]
+   * - 0x020
+     - RESTORE
+     - RW
+     - core
+     - 0
+     - Write: [5:0] engine to restore. Read: [31] request pending, [5:0] engine of the last request
+   * - 0x024
+     - FAILOVER
+     - RO
+     - core
+     - 0
+     - [0] scan active, [1] walk active, [2] drain active, [3] release active, [24:16] hold-queue entries
+   * - 0x028
+     - FREE_PAGES
+     - RO
+     - core
+     - 512
+     - [9:0] free pages
+   * - 0x030
+     - OVERSIZE_COUNT
+     - RO
+     - core
+     - 0
+     - Packets cut at their 64th beat
+   * - 0x034
+     - NOLIVE_DROP_COUNT
+     - RO
+     - core
+     - 0
+     - Packets dropped because no engine was live
+   * - 0x038
+     - BAD_MESSAGE_COUNT
+     - RO
+     - core
+     - 0
+     - Messages with an engine ID of ``ENGINES`` or more
+   * - 0x03C
+     - ACK_DROP_COUNT
+     - RO
+     - core
+     - 0
+     - Acknowledgments dropped
+   * - 0x040
+     - REPLAY_COUNT
+     - RO
+     - core
+     - 0
+     - Packets sent with ``eg_replay``
+   * - 0x044
+     - HOLD_COUNT
+     - RO
+     - core
+     - 0
+     - Packets pushed to the hold queue
+   * - 0x100 + 4e
+     - PACKET_COUNT[e]
+     - RO
+     - core
+     - 0
+     - Packets granted to engine e (live, released and replayed)
+   * - 0x200 + 4e
+     - WINDOW[e]
+     - RO
+     - core
+     - 0
+     - [5:0] tail, [13:8] head, [21:16] free pointer, [24] failed, [26:25] miss count
+
+FREE_PAGES is 512 whenever no packet is in the block and every packet sent has been acknowledged, and it never
+exceeds 512 minus the pages of the packets that the block must still hold (a packet holds ceil(beats / 4)
+pages, 16 for a cut packet, from its acceptance until its acknowledgment is taken or it is dropped).
+
+8.3 Interrupt
+-------------
+
+``irq`` is the OR of STATUS and IRQ_ENABLE, bit by bit, registered on ``clk_axi``. It follows a change of
+either within 8 ``clk_axi`` cycles, and is 0 while STATUS is clear or IRQ_ENABLE is 0. A STATUS bit is set by
+its event and cleared by writing 1 to it. An event in the same cycle as the clear leaves the bit set.
+
+9. Concurrent requests
+======================
+
+The outcome of every case in which two requests meet on one address or resource is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Two acknowledgments for one engine in one cycle
+     - Both take effect. Two for the same slot acknowledge it once, and neither is counted as dropped.
+   * - An acknowledgment and an allocation on one slot in one cycle
+     - The acknowledgment is judged against the window at the start of the cycle, so it is outside, dropped
+       and counted. At the ports this means an acknowledgment sent before its packet's first beat is presented
+       on ``eg_*`` may be dropped; one sent afterwards is taken.
+   * - A lookup and the remap scan on one row
+     - A lookup of a row between the scan's read and its write takes the row as the scan will write it, with
+       its draining flag honoured. At the ports the packet behaves as if its lookup came after the scan's
+       write of that row, or before the engine was marked failed.
+   * - A write and a read on one retention bank
+     - The write wins and the read retries in the next cycle. Live traffic keeps one beat a cycle, and the
+       replay takes the cycles left over.
+   * - A register read and a counter update
+     - The read returns a value the counter held at one ``clk`` edge between the read's address handshake and
+       its data. An update in that window may or may not be included. A counter includes every event seen at
+       the ports at least 8 ``clk`` cycles before the address handshake.
+   * - A register write and a read at one address
+     - A read whose address handshake is in the same ``clk_axi`` cycle as the write's last address or data
+       handshake, or earlier, returns the old value. A read whose address handshake comes after the write's
+       response returns the new value. Between these the order is free.
+   * - A STATUS event and a write of 1 to the same bit
+     - The bit stays set.
+   * - A heartbeat in the cycle an interval ends
+     - It counts for the interval that ends.
+   * - An acknowledgment in the cycle its engine is marked failed
+     - The order is free: it is taken or dropped and counted.
+   * - Two engines reaching 3 misses at one interval end
+     - Both are marked in the same cycle. Their scans run in increasing engine order, each with the same live
+       set, so the mapping does not depend on the order.
+   * - Replay, release and a live packet at the egress grant
+     - Replay first, then release, then live.
+   * - A restore request and an active failover
+     - The request waits (section 6.4).
+
+10. Performance
+===============
+
+The figures below are the block's stated performance at 1.5625 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Throughput
+     - One beat a cycle in and out, sustained, 256 bits at 1.5625 GHz (400 Gb/s), for packets of 64 to 2,048
+       bytes, with the acknowledgment time of section 4.3 and no egress backpressure
+   * - Latency of a live, uncontended packet
+     - 7 cycles planned, 8 at most, from the cycle of its first beat's handshake at ``in_*`` to the cycle its
+       first beat is presented on ``eg_*`` with ``eg_ready`` high
+   * - Retention buffer
+     - 512 pages of 128 bytes (64 KB), covering 976 cycles of 64-byte packets at line rate
+   * - Hold queue
+     - 256 packets
+   * - Window
+     - 32 packets per engine
+   * - Telemetry
+     - ``tel_n_out[i]`` equals ``tel_s_in[i]`` of exactly two ``clk`` cycles earlier, on every cycle, resets
+       included
+
+11. Test plan
+=============
+
+The top-level testbench ``fru_tb`` runs the block at its default parameters, with ``clk`` at 640 ps and
+``clk_axi`` at twice that period, in the runs listed below. Each run has a watchdog and ends with
+``BENCH PASS`` or ``BENCH FAIL``. In every run the scoreboard checks each packet's owner, sequence number,
+data, keep and ``eg_replay`` against the packet-level reference model, the ordering rule of section 6.3, the
+stream rules, and the telemetry relation on every cycle. Where timing leaves an owner or an order free, the
+scoreboard checks the rule rather than one value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained mixed 64 to 2,048-byte packets, sink always ready, prompt acknowledgments, heartbeats on. Prints
+       the throughput and the largest live latency (DR-10)
+   * - ``linerate``
+     - Back-to-back 64-byte packets to engines 0 to 7 (DR-01) and back-to-back 129-byte packets (DR-11), each
+       at 100% throughput
+   * - ``windows``
+     - Full windows with paired acknowledgments on both channels, free-page count back to 512 and no page freed
+       twice (DR-02), unique and consecutive sequence numbers (DR-04)
+   * - ``failover``
+     - Replay and the ordering rule, the failing engine's window full before it is marked failed (DR-03),
+       partial acknowledgments before failure, lookups during the remap scan of the same rows (DR-05)
+   * - ``overlap``
+     - A replay target failing in the middle of a walk (DR-06), two engines failing at one interval end
+   * - ``restore``
+     - Restore during failover, a second restore write while pending, a packet still arriving when its engine
+       fails under egress backpressure
+   * - ``shortage``
+     - A page shortage caused by one engine's unacknowledged packets, and a full hold queue, without deadlock
+   * - ``errors``
+     - Oversize and missing ``in_last`` (DR-07), bad engine ID, stale acknowledgment, acknowledgment from a
+       failed engine
+   * - ``nolive``
+     - No live engine, drops counted, pages freed, traffic resuming after a restore
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic at its minimum length, accesses in the first cycle after it, telemetry
+       on every cycle through it (DR-09)
+   * - ``reset_axi``
+     - ``rst_axi_n`` alone in mid-traffic, both resets together, resets from a random start state and in each
+       cycle of transfers between the clocks, accesses in the first cycle after each
+   * - ``registers``
+     - Register map, reset values, access rules, write and read at one address, counter reads, interrupt
+
+The parity change of the bucket table is not built yet. Its tests will be added with it: a parity
+error on a lookup with a live and with a failed spare engine, a parity error on a walk's owner read (DR-08),
+and a corrupted entry read by the remap scan of a failed engine, which must be written back with the spare (or
+the next live engine) as owner and its draining flag set, must raise the status bit, and must not let a new
+packet of that bucket overtake its replay.
