@@ -1,0 +1,476 @@
+.. ==============================================================
+.. specification.rst
+.. FRU design specification, floorplan and clocking
+.. ==============================================================
+
+================================
+FRU specification and plan
+================================
+
+The engine-failover replay and flow re-homing unit (FRU) sits between a 400 Gb/s port's parser (west) and
+the inspection-engine fabric (east). Each packet is hashed to one of 4,096 buckets, each bucket is owned by
+one engine, and the packet is sent to that engine at one beat per cycle. A copy of the packet is kept in a
+64 KB retention buffer until the engine acknowledges it. When an engine misses three heartbeats, its buckets
+move round-robin to live engines, its unacknowledged packets are replayed in order to the new owners, and
+new packets for those buckets are held until the replay has left.
+
+The block is one flat ASAP7 level, ``fru``, clocked at 1.5625 GHz (640 ps). Its sizing parameter
+``ENGINES`` (default 32, legal 8 to 40) sets the number of engines tracked and the number of descriptor
+macros. Throughput does not depend on it. Ports, registers, reset behaviour and the outcome of every
+collision at the pins are given in "FRU interface specification" and are not repeated here.
+
+No synthesis or layout run has produced a figure in this document yet. Sizes are calculated from the kit's
+LEF views and cell libraries and are planning estimates. SRAM timing rests on the macros' typical-only
+model and is an estimate as well.
+
+1. Function and data flow
+=========================
+
+A packet passes through the units below in this order. Normal operation is described first, and failover
+in section 5.
+
+Ingress
+   The west-edge registers take one 256-bit beat a cycle with its keep, last flag and, on the first beat,
+   the 104-bit 5-tuple. Framing counts the beats of each packet and cuts a packet at its 64th beat.
+
+Hash
+   The tuple is reduced to a 12-bit bucket by a CRC-12 (polynomial 0x80F), computed as a flat XOR network
+   in one cycle.
+
+Bucket table
+   One ``fakeram_256x128`` holds 16 buckets a row, one byte each. It is read once a packet. The remap scan
+   and the replay and release owner reads use its free cycles.
+
+Retention buffer
+   Every accepted beat is written to the retention buffer in the cycle after its hash, so the live copy
+   never waits for the lookup. Page p, beat k is stored in bank {p[0], k[1:0]}, row p[8:1]. Each of the 8
+   banks is four ``fakeram_256x64`` side by side, one 64-bit slice each. Replays and releases read the
+   buffer back through an 8:1 return.
+
+Pages
+   A page is 128 bytes (4 beats), and a packet takes one page per 4 beats. Free pages are tracked in a
+   512-bit bitmap in flops, with two free pages always prefetched. The next page of a packet and a
+   last-page flag are kept per page in two link macros (macro p[0], row p[8:1]).
+
+Windows
+   Each granted packet gets a 32-bit descriptor in its engine's window (32 slots) in the descriptor macros.
+   Engine e uses macro e/8, row {e[2:0], slot}. The live descriptor is written at the packet's last beat,
+   when its length is known.
+
+Scoreboard
+   Per engine, flops hold the tail, head and free pointers, a 32-bit acknowledgment bitmap and the start
+   page of each slot. Both message channels are decoded every cycle. The head advances over contiguous
+   acknowledged slots, and the free pointer follows as each slot's pages are returned to the bitmap.
+
+Failover
+   The heartbeat monitor, remap scan, replay walk and hold-queue release (section 5).
+
+Hold queue
+   One ``fakeram7_256x32`` used as a circular queue of 256 descriptors, for packets whose bucket is being
+   re-homed.
+
+Egress
+   The egress FIFO takes the live beats from the delay line. At its head the arbiter grants replays first,
+   then released packets, then live packets, and allocates the sequence number from the owner's tail. The
+   east-edge registers drive ``eg_*``.
+
+The memory words are laid out as the table below gives.
+
+=================  ========  ===========================================================
+Word               Bits      Fields
+=================  ========  ===========================================================
+Bucket entry       8         [5:0] engine, [6] draining, [7] spare (0 until the parity change)
+Descriptor         32        [31:20] bucket, [19:9] length minus one, [8:0] start page
+Hold-queue entry   32        same as the descriptor
+Link entry         32        [8:0] next page, [9] last page of its packet, other bits 0
+=================  ========  ===========================================================
+
+2. Pipeline and latency
+=======================
+
+A live, uncontended packet takes the path in the table below. Cycle 0 is the cycle of its first beat's
+handshake at ``in_*``, and the other beats follow through the same delay line one cycle apart.
+
+=====  ==============================  ==================================================================
+Cycle  Units                           Work in the cycle
+=====  ==============================  ==================================================================
+0      ``fru_ingress``                 West-edge registers capture the beat and the tuple
+1      ``fru_lookup``, ``fru_pages``   CRC-12 to the bucket, first page taken from the prefetched pair
+2      ``fru_lookup``, retention       Table read issued for row bucket[11:4], beat written to its bank
+3      ``fru_lookup``                  Table data arrives, byte select and remap bypass only, registered
+4      delay line                      Beat and bucket byte cross the retention array to the east region
+5      ``fru_egress``                  Liveness, draining and class decided, beat enters the FIFO
+6      ``fru_egress``                  Grant at the FIFO head, sequence number from the owner's tail
+7      ``fru_egress``                  East-edge registers drive ``eg_*``
+=====  ==============================  ==================================================================
+
+The planned latency is 7 cycles against the specification's bound of 8, with the FIFO flow-through when
+empty. Cycle 3 is the tightest. The table macro's clock-to-output is 218 ps in its typical-only view, or
+218 x 1.10 x 1.05 = 252 ps with the 10% derate for the typical-only model and 5% OCV. With 20 ps of setup
+uncertainty and about 28 ps of flop setup, 640 - 252 - 20 - 28 = 340 ps remain for the byte select and the
+bypass mux. The liveness check is kept out of that cycle, because it missed by about 86 ps when placed there.
+If a cycle must be won back later, the hash can drive the table address directly in cycle 1.
+
+Sequence numbers are allocated at one point only, the grant, one packet a cycle, for live, replayed and
+released packets alike. A replayed or released packet writes its new descriptor after its grant.
+
+3. Memories
+===========
+
+All 40 macros at ``ENGINES`` = 32 are the kit's single-port SRAMs, each behind a wrapper module. The table
+gives their use and their sizes from the LEF views.
+
+==================  ===================  =====  ===============  =============================================
+Function            Macro                Count  Size (um)        Organisation
+==================  ===================  =====  ===============  =============================================
+Bucket table        ``fakeram_256x128``  1      16.72 x 84.00    256 rows of 16 buckets, 8 bits each
+Retention buffer    ``fakeram_256x64``   32     16.72 x 42.00    8 banks of 4 macros, 512 pages of 128 bytes
+Page links          ``fakeram7_256x32``  2      8.36 x 42.00     one entry per page, page p in macro p[0]
+Descriptor windows  ``fakeram7_256x32``  4      8.36 x 42.00     ceil(``ENGINES``/8), 8 engines x 32 slots each
+Hold queue          ``fakeram7_256x32``  1      8.36 x 42.00     256-entry circular queue
+==================  ===================  =====  ===============  =============================================
+
+The macros cover 1,404.48 + 32 x 702.24 + 7 x 351.12 = 26,334 um2. Every macro reads or writes once a
+cycle, and read data appears after the next clock edge. All their signal pins are on M4 along the left
+edge, and they block M1 to M4 over their whole area.
+
+A write to a retention bank wins over a read of the same bank, and the read retries in the next cycle. Live
+traffic writes one bank a cycle, and with packets of two beats or more it writes a given bank at most every
+second cycle, so a replay read waits at most one cycle.
+
+3.1 Descriptor macro load
+-------------------------
+
+Freeing a slot never reads the descriptor macro. The start page of every slot is held in flops beside the
+scoreboard (9 bits a slot, 9,216 flops at ``ENGINES`` = 32), and the other pages of the packet come from the
+link macros. A descriptor macro therefore carries one write per live packet. At line rate with 64-byte
+packets that is one write every second cycle, even when all traffic goes to the 8 engines of one macro, and
+the free cycles serve the walk's reads. A replay of 64-byte packets whose failed and new owners share a
+macro uses every cycle of it (one read and one write a packet), which is why live writes and walk reads
+alternate when both wait, so neither starves. The same holds behind back-to-back 1-beat packets, which
+write every cycle.
+
+3.2 Link macro load
+-------------------
+
+Each page costs its link macro one write (when the packet's next page is taken, or at the last beat) and
+one read (when the page is freed, to find the next page and the last flag). At 64-byte line rate that is
+half a write and half a read a cycle in total. The free-page search keeps one even and one odd page in the
+prefetched pair and takes them in turn where both parities are free, so each link macro carries about half
+of that load and has free cycles for the walk.
+
+4. Units and regions
+====================
+
+The RTL has one module per file. The table lists the units, hardest first, with the floorplan region of each
+(section 9).
+
+==================  ============================================================  ==========================
+Module              Function                                                      Region
+==================  ============================================================  ==========================
+``fru_failover``    heartbeat monitor, remap scan, replay walk, release, drain    east, remap scan west
+``fru_scoreboard``  window pointers, acknowledgment bitmaps, start pages,         east, spilling into the
+                    head advance and page freeing                                 east ends of both bands
+``fru_lookup``      hash, bucket table read, remap bypass                         west
+``fru_pages``       free-page bitmap and search, links, freeing                   west
+``fru_retention``   write bus, bank arbitration, 8:1 read return                  array channels
+``fru_ingress``     west-edge registers, framing, live delay line                 west
+``fru_egress``      egress FIFO, arbiter, east-edge registers, ``in_ready``       east
+                    credits
+``fru_regs``        AXI4-Lite slave, registers, counter reads, interrupt          north band
+``fru_telemetry``   two pipeline stages of the through-bus, no reset              south and north bands
+``fru``             instances and wiring only
+==================  ============================================================  ==========================
+
+Small helpers wrap the macros (``fru_sram_256x128``, ``fru_sram_256x64``, ``fru_sram_256x32``), the clock
+gate (``fru_clock_gate``) and the reset pipeline (``fru_reset_pipe``).
+
+4.1 Free-page search and head scan
+----------------------------------
+
+The free-page search finds the first free page of each parity in the 512-bit bitmap. It is a prefix OR
+over the bitmap, the same prefix problem as carry computation with every position propagating, and it is
+built as a parallel-prefix tree. The prefix formulation and the tree depth of log2 n stages follow
+"Fast parallel-prefix Ling carry adders in QCA", section 3. Because two pages are always prefetched, the
+search has a whole cycle and may take two. A sparse tree with few nodes and short wires, as in the
+Brent-Kung structure of "16-bit area efficient Ling carry select adder", section II, suits the bitmap's
+spread over the west region. Nodes of valency 4 cut 512 bits to 5 levels, following "Novel high performance
+high valency Ling adders", conclusion.
+
+The head scan of each engine finds the first clear acknowledgment bit at or after the head in a 32-bit
+bitmap. It is a 32-bit prefix AND, 5 levels deep with valency-2 nodes. It is repeated for every engine, so
+the sparse form is used here too. Any advance rate of at least one slot a cycle meets the throughput.
+
+5. Failover, replay and ordering
+================================
+
+The heartbeat monitor counts intervals of HB_INTERVAL core cycles with one global timer. An engine that
+sends no heartbeat in an interval has its miss count raised, and a heartbeat clears it. At three misses the
+engine is marked failed, the failure is queued for the remap scan, and STATUS.ENGINE_FAILED is set. A failed
+engine stays failed until it is restored.
+
+The rules below keep the ordering rule of "FRU interface specification", section 6.3.
+
+1. From the cycle after an engine is marked failed, a packet whose lookup returns a failed owner is not
+   sent live. Every push to the hold queue happens at the head of the egress FIFO, in arrival order. A
+   packet that reaches the head with a failed owner, or that waits there for a failed owner's full window,
+   is pushed to the hold queue there, so no packet waits for a window that can no longer empty.
+2. The remap scan reads each table row, gives each bucket of the failed engine the next live engine in
+   round-robin order and sets its draining flag, and writes the row back. At the start of the scan the
+   pointer is set to (failed + 1) mod ``ENGINES`` and the live set is fixed. Each bucket, in increasing
+   order, gets the first live engine at or after the pointer, cyclically, and the pointer moves past it.
+   Lookups have priority for the table. A lookup of a row between the scan's read and its write takes the
+   row from the scan's bypass register and always honours its draining flag. The scan pointer passes a row
+   when the row is read.
+3. Draining flags are honoured while the drain is active. When a scan starts with no drain active, flags left
+   from an earlier drain are stale, so the scan rewrites them, and only rows behind the scan pointer are
+   honoured until the scan ends and the drain becomes active. A scan during an active drain only adds flags.
+4. The replay walk of a failure starts when its scan has ended and every packet that entered the block
+   before the engine was marked failed has passed the grant or the hold push and, if granted, has been sent
+   to its last beat with its descriptor written. An accepted-packet count taken at the failure, compared
+   with a completed-packet count, tells when. The walk visits the slots from head to tail in slot order.
+   A slot whose acknowledgment bit is set has its pages freed and sends nothing. Every other slot reads its
+   bucket's new owner from the table, waits for room in that owner's window, and is sent with ``eg_replay``
+   set and the new owner's next sequence number, its pages passing to the new descriptor and its keep
+   regenerated from its length. Slots between the free pointer and the head are freed as usual. When the
+   walk ends, the failed engine's window is empty.
+5. When another engine fails, every running walk and release stops at its next descriptor boundary and drops
+   any pending owner read or window wait. The new failure's scan and walk run, and the stopped walks then
+   resume, newest failure first, with fresh owner reads.
+6. Once every replay has left, the hold queue is released in order. Each released packet reads its bucket's
+   owner again and goes out like a replay but with ``eg_replay`` clear, behind replays and ahead of live
+   traffic. While the drain is active, new packets for draining buckets still join the tail of the queue.
+7. The drain ends when no replay is pending, the hold queue is empty and no held packet is in flight. Flags
+   are then ignored until the next scan.
+
+A restore written to RESTORE stays pending while any scan, walk, release or drain is active. Then the
+engine's window is cleared, its miss count cleared and the engine marked live, and STATUS.RESTORE_DONE is
+set. A restore gives no buckets back, but later scans may assign buckets to the engine. This keeps a walk
+from waiting on the restored engine's own full window.
+
+When no engine is live, a packet whose owner is failed (at the lookup, or at a walk's or release's owner
+read) is dropped, its pages are freed and NOLIVE_DROP_COUNT counts it. Note that the drain lasts as long as
+new packets for draining buckets keep the hold queue from emptying. Under line-rate traffic to such a bucket
+the queue drains no faster than it fills, so a pending restore may wait that long.
+
+6. Throughput and backpressure
+==============================
+
+The block takes one beat a cycle in and sends one a cycle out, sustained, for packets of 64 to 2,048 bytes,
+while the sink is ready and the engines acknowledge in time. The bucket table is read once a packet, at most
+every second cycle, and a descriptor is written once a packet, so both have free cycles for the scan and
+the walk.
+
+``in_ready`` is registered and computed from credits. Egress FIFO credits may stop a packet in its middle.
+A shortage of pages or hold-queue room stops ingress only between packets, so a packet that has started
+always finishes and never blocks the replay that would free pages. A new packet starts only when at least
+16 pages beyond those reserved for the packet in progress are free, plus 2 pages for the packet start that
+the registered ``in_ready`` can still admit, and when at least 32 hold-queue entries are free. At most 14
+packets can be between the west edge and the hold push (section 6.1), so a hold push does not wait in
+normal operation.
+
+6.1 Egress FIFO depth
+---------------------
+
+When the credit count is taken, up to 6 beats can be on their way to the FIFO: the five in the delay line
+(cycles 0 to 4) and the one that the registered ``in_ready`` admits before it falls. The FIFO holds these
+beats plus two, so its depth is at least 8 beats. PARAMS reports the built depth. With 1-beat packets, the
+FIFO and the delay line hold at most 8 + 6 = 14 packets.
+
+6.2 Retention capacity and acknowledgment time
+----------------------------------------------
+
+At line rate the block takes one beat every 640 ps (400 Gb/s). A packet holds its pages from its first beat
+until its last page is freed, so the pages in use are the page rate times the retention time. Of the 512
+pages, 32 are counted as the reserve of section 6 (16 for a new packet and up to 16 for the packet in
+progress), which leaves 480. The table gives the longest retention time that keeps full throughput.
+
+===========  =====  =====  =========  =======  =========  =========  =========  =========
+Packet       Beats  Pages  Pages per  Packets  Retention  Retention  Ack time   Ack time
+                           cycle      held     (cycles)   (ns)       (cycles)   (ns)
+===========  =====  =====  =========  =======  =========  =========  =========  =========
+64 bytes     2      1      1/2        480      960        614        946        605
+2,048 bytes  64     16     1/4        30       1,920      1,229      1,829      1,171
+===========  =====  =====  =========  =======  =========  =========  =========  =========
+
+The acknowledgment time is the time an engine may take from the packet's last beat on ``eg_*`` to its
+acknowledgment. It subtracts the 7-cycle latency, the packet's own beats, about 4 cycles from the message
+register to the free, and one link read per page. 64-byte packets set the limit. "FRU interface
+specification", section 4.3, states the resulting rule for the engines (900 cycles from the first beat).
+
+A single engine's window of 32 slots also bounds the time. With all traffic to one engine in 64-byte
+packets, the engine must acknowledge within 64 cycles (41 ns). Spread evenly over 32 engines, the window
+allows 2,048 cycles, so the pages limit first.
+
+7. Clocking and reset
+=====================
+
+``clk`` (640 ps) and ``clk_axi`` (1,280 ps) are divided from one source outside the block, and every rising
+edge of ``clk_axi`` coincides with a rising edge of ``clk``. Both enter at the north edge. They are timed as
+synchronous clocks, and every path between them is an ordinary single-cycle path of 640 ps. The core domain
+does not know the phase of ``clk_axi``, so every transfer between the domains is a level or a toggle compared
+against a registered copy, never a one-cycle pulse.
+
+The ``clk`` tree covers the whole core and the 40 macros. The ``clk_axi`` tree covers the register block in
+the north band and is balanced to the same insertion delay as the ``clk`` tree, because the skew between
+the trees counts against the crossing paths at both setup and hold. The planned skew bound within each tree
+is 30 ps (about 5% of the period). Clock gates sit beside the flops they drive. The telemetry stages have no
+enable and take the ungated clock.
+
+Both resets are active low and synchronous to their own clock. Each is registered at the north edge and
+distributed through a pipeline of three flop stages, which with a fan-out of about 30 per stage reaches the
+23,000 flops of the estimate. Every leaf sits at the same stage depth, so the whole domain leaves reset in
+one cycle. ``rst_n`` lasts at least 8 ``clk`` cycles and ``rst_axi_n`` at least 4 ``clk_axi`` cycles, so the
+other domain samples either reset as a level at least four times. After ``rst_n`` the bucket table is
+initialised (256 row writes) before ``in_ready`` rises. The telemetry flops take no reset. What a reset of
+one domain alone does is given in "FRU interface specification", section 2.
+
+8. Modes and scan
+=================
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1 and runs both clock ports at
+200 MHz (5.0 ns).
+
+Every flop is a scan flop in one of 32 chains whose lengths differ by at most one. At the estimated 23,000
+flops a chain holds about 720 flops and one load takes 720 x 5.0 ns = 3.6 us. The RTL carries ``scan_en``,
+``scan_in[31:0]`` and ``scan_out[31:0]`` from the start, with ``scan_out`` tied to 0 and ``scan_in`` unread.
+The flops are swapped to scan flops after the floorplan and stitched by location after the first global
+placement. Chains are kept within one clock tree where the balance allows, and a chain that passes from one
+tree to the other does so through a lockup latch. ``scan_en`` gets its own buffer tree, because it reaches
+every flop and is timed with a 64 ps budget in mode ``func``.
+
+Clock gates are instantiated through ``fru_clock_gate``, a wrapper of the kit's integrated clock gate, on
+every register group that has an enable. Its test enable is on ``scan_en``, so every gated clock runs during
+shift. The SRAM macros are outside the chains, and no memory test logic is planned.
+
+9. Floorplan
+============
+
+9.1 Die
+-------
+
+The die is a 4:3 rectangle at 62% starting utilization, counting cells and macros over the core. With a core
+margin m on each side, the die height H follows from the equation below. ::
+
+   (4/3 H - 2m) (H - 2m) x 0.62 = cell area + macro area
+
+
+The cell area is estimated at about 16,000 um2 for about 85,000 cells: 23,000 scan flops of 0.3645 um2
+(8,384 um2) and 62,000 other cells at about 0.12 um2 (7,440 um2). With 26,334 um2 of macros and m = 1.62 um
+(6 rows), the planning estimate is a die of 306.0 x 229.5 um and a core of 302.76 x 226.26 um, at 61.8%.
+The first synthesis replaces the cell area, and the outline is frozen at RTL freeze (section 12).
+
+9.2 Retention array
+-------------------
+
+The 32 retention macros stand in the middle of the core in 8 columns (one bank each) and 4 rows (one 64-bit
+slice each). Columns are mirrored in pairs, MY on the left and R0 on the right, so the pins of two banks face
+one vertical channel that holds their write buffers and first read-mux stage. Macros keep R0 or MY so that
+their M4 pins stay on vertical edges. A pin channel is 14.4 um wide, so that every row in it receives tap
+cells, and the back-to-back gap between pairs is 2.0 um of placement blockage. A halo of 2.0 um lies above
+and below the array, which gives the sizes below. ::
+
+   width  = 8 x 16.72 + 4 x 14.4 + 3 x 2.0 = 197.36 um
+   height = 4 x 42.00 + 2 x 2.0 = 172.00 um
+
+The horizontal buses cross the array on M6 above the macros. One macro row has 42.00 / 0.064 = 656 M6
+tracks, and about 230 signals cross it (64 write bits, 64 read bits, a quarter of the 300-bit live beat,
+and the bank controls), a little over a third.
+
+9.3 Regions
+-----------
+
+Bands of standard cells (226.26 - 172.00) / 2 = 27.1 um high remain south and north of the array. The core
+width left beside the array (105.4 um) is split by the estimated cell area of each side, about 3,000 um2 west
+and 8,500 um2 east, so the array stands west of centre. The west region is 36.0 um wide and holds the
+ingress, lookup and page logic with the bucket table and the two link macros. The east region is 69.4 um
+wide and holds the egress, scoreboard and failover logic with the four descriptor macros and the hold-queue
+macro. The scoreboard's 10,900 flops also take the east ends of the two bands. The register block sits in
+the north band beside its pins. The split is revised from the first synthesis's area per unit.
+
+Spare-cell islands (gates and flops, inputs tied) stand beside the bucket table and beside the register
+block for the parity change.
+
+9.4 Pins
+--------
+
+Pins on the west and east edges are on M4 and those on the south and north edges on M5, both with a
+0.048 um pitch. Every pin is placed on every fourth track (0.192 um). That spacing is four M5 tracks and
+three M7 tracks, so each telemetry bit has a track on both layers at its own x. The span of an edge is its
+pin count times 0.192 um, as the table below gives.
+
+======  ================================================  =====  =====  =========  ===========
+Edge    Ports                                             Pins   Layer  Span (um)  Edge (um)
+======  ================================================  =====  =====  =========  ===========
+West    ``in_*``                                          395    M4     75.8       229.5
+East    ``eg_*``, ``msg_ch0``, ``msg_ch1``                332    M4     63.7       229.5
+South   ``tel_s_in``                                      320    M5     61.4       306.0
+North   ``tel_n_out``, AXI4-Lite, ``irq``, clocks,        502    M5     96.4       306.0
+        resets, scan
+======  ================================================  =====  =====  =========  ===========
+
+The west and east pins are centred on the array's mid-height. The telemetry pins are centred on the array's
+centre line, bit 0 at the west end, with ``tel_s_in[i]`` and ``tel_n_out[i]`` at the same x. The other 182
+north pins (34.9 um) stand east of the telemetry span, above the register block.
+
+9.5 Telemetry segments
+----------------------
+
+The telemetry bus crosses the array straight. Stage one is fenced in the south band under its pins and stage
+two in the north band over its pins, each at the middle of its band. Each short segment, between a pin and
+its stage, has 640 - 320 - 20 = 300 ps, less the flop's setup (about 30 ps) on the input side or its
+clock-to-output on the output side.
+
+The middle segment runs from band centre to band centre, 172.0 + 27.1 = 199 um, taken as 200 um, on M5
+(and M7 where a strap takes the track) above the macros, where no repeater can stand. On M5 the wire has
+R = 19.3 x 200 = 3.86 kohm and C = 0.17 x 200 = 34 fF. Its own delay is 0.38 RC to 0.5 RC, 50 to 66 ps. A
+scan flop (SDFHx1) cannot drive 34 fF within the 320 ps transition limit (about 400 ps at the slow corner),
+so each bit gets a BUFx12f in the south band right after stage one. The segment then takes about 90 ps of
+clock-to-output into the buffer, 37 ps of buffer delay, 66 ps of wire and 30 ps of setup, about 223 ps of
+the 640 - 20 = 620 ps available. The far-end transition is about 125 ps.
+
+10. Power plan
+==============
+
+The grid runs from the M1 and M2 rails through M5 and M6 straps, with extra straps over the macros to reach
+their M4 supply pins, up to M7 and to M8 and M9 straps. The block's supply pins are its M9 straps, where the
+chip's grid joins it. Signals use M2 to M7 only.
+
+Static drop is analysed at the workload's activity with the stated macro powers. The table gives the macro
+load.
+
+===================  =====  =========  ==========
+Macro                Count  mW each    mW total
+===================  =====  =========  ==========
+``fakeram_256x64``   32     3.5        112
+``fakeram7_256x32``  7      2.0        14
+``fakeram_256x128``  1      6.0        6
+Total                40                132
+===================  =====  =========  ==========
+
+The macros draw 132 / 0.63 = 210 mA, 178 mA of it in the array, which is the densest load. One bank column
+(4 macros, 14 mW) draws 22.2 mA. The specification's limit is 2.5% of 0.63 V at the slow corner, 15.75 mV
+per rail. The block's analysis takes ideal sources at its M9 straps, and the chip's own drop down to those
+straps adds to it, so the limit is shared between the levels. The block is planned for at most 10.5 mV per
+rail (two thirds), which leaves 5.25 mV for the chip. From the macros alone, that allows about
+10.5 mV / 22.2 mA = 0.47 ohm per rail from the M9 straps to the pins of one bank column. The cells' power is
+known only from the workload's activity, after the first layout.
+
+11. Parity change
+=================
+
+After the first signed-off database, even parity is added in each bucket entry's spare bit. It is not built
+yet, and the rules below are planned for it. Every table write generates parity. Parity is checked on the
+lookup read beside the table, on the owner reads of the walk and the release, and on the remap scan's read.
+On a mismatch at a lookup, walk or release, the packet goes to the engine in a new SPARE_ENGINE register if
+that engine is live, and otherwise the no-live-engine outcome applies. A mismatching entry read by the scan
+is written back with the spare engine as owner (or the next live engine in round-robin order if the spare is
+failed) and its draining flag set, so a new packet of that bucket cannot overtake its replay. Each mismatch
+sets STATUS bit 6, which raises ``irq``. Outline, pins and targets stay as they are.
+
+12. RTL freeze
+==============
+
+The outline is set at RTL freeze from the first synthesis of the full design, with the formula of section
+9.1 and the synthesized cell area. No synthesized figures exist yet, and the die size, the region split and
+the array position of section 9 remain the planning estimate until then.
