@@ -1,0 +1,130 @@
+.. ==============================================================
+.. design_review.rst
+.. Faults found in the plan and their coverage
+.. ==============================================================
+
+==========================
+FRU design review
+==========================
+
+The plan was checked before design work by working concrete cases through it. Each fault below was shown
+with a failing case, and the plan in "FRU specification and plan" reads as fixed. DR-01 to DR-12 come from
+the first check, and DR-13 to DR-17 from a later check of the fixed plan. The last column names the testbench
+run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - Back-to-back 64-byte packets to the 8 engines of one descriptor macro. A write and a free read per
+       packet fill the single-port macro, frees fall behind and pages run out.
+     - serious
+     - Freeing never reads the descriptor macro. Start pages are kept in flops, the rest come from the links.
+     - ``linerate``
+   * - DR-02
+     - Full window with two acknowledgments in one cycle. The slot is reused before its old start page is
+       read, so a live page is freed and the old one leaks.
+     - serious
+     - Window room counts from a free pointer that advances only after the slot's pages are freed.
+     - ``windows``
+   * - DR-03
+     - An engine stops acknowledging and its window fills before it is marked failed. Its next packet blocks
+       the FIFO head forever and the walk waits behind it.
+     - serious
+     - Every hold push is made at the FIFO head in arrival order, and a packet there with a failed owner is
+       held.
+     - ``failover``, failover message model (planned)
+   * - DR-04
+     - A replay, a release and a live packet to one owner allocate from its tail in one cycle, giving a
+       duplicate sequence number or a lost slot.
+     - serious
+     - Sequence numbers are allocated at the grant only, one packet a cycle.
+     - ``windows``
+   * - DR-05
+     - A lookup between the scan's read and write of its row takes the new owner from the bypass but ignores
+       the draining flag, so the packet overtakes its bucket's replay.
+     - serious
+     - The scan pointer passes a row at its read, and a row from the bypass always honours its flag.
+     - ``failover``, lookup pipeline model (planned)
+   * - DR-06
+     - A replay target fails mid-walk. A later packet of the bucket reaches the next owner before an earlier
+       one is replayed from the failed target, or the walk waits on a dead window.
+     - serious
+     - A new failure stops every walk and release at a descriptor boundary. They resume after the new
+       failure's walk, newest first, with fresh owner reads.
+     - ``overlap``, failover message model with two failures (planned)
+   * - DR-07
+     - A 2,176-byte packet stores a wrapped length and leaks 16 pages. A missing ``in_last`` does the same.
+     - serious
+     - The packet is cut at its 64th beat, the rest dropped up to ``in_last``, and a status bit is set.
+     - ``errors``
+   * - DR-08
+     - After the parity change, a parity error sends packets to a spare engine that has failed, and walk and
+       release reads go unchecked.
+     - serious
+     - The spare is used only if live, else the no-live-engine outcome. Every table read is checked.
+     - Parity-change runs with a failed spare and with an error on a walk read (planned)
+   * - DR-09
+     - A core reset in mid-traffic clears the telemetry stages, so ``tel_n_out`` loses data.
+     - serious
+     - The telemetry stages take no reset.
+     - ``reset_core``
+   * - DR-10
+     - At the slow corner the table data cycle holds macro output, byte select, bypass and the liveness
+       check, about 86 ps short.
+     - serious
+     - That cycle carries only select and bypass. The checks move one cycle east, 7 of 8 cycles planned.
+     - ``workload`` (latency figure), first placed timing at SS (planned)
+   * - DR-11
+     - A 5-beat packet takes its second page the cycle before the next packet takes its first, so one
+       prefetched page is not enough.
+     - minor
+     - Two free pages are always prefetched.
+     - ``linerate``
+   * - DR-12
+     - A scan flop cannot drive the 200 um telemetry wire within the transition limit, and the short
+       segments have 300 ps, not 320.
+     - minor
+     - A strong buffer per bit in the south band, budgets restated.
+     - Routed timing of the telemetry paths and the floorplan check of a straight crossing (planned)
+   * - DR-13
+     - One engine's unacknowledged packets leave 15 free pages. A 2,048-byte live packet is granted, stalls
+       for pages in its middle and blocks the replay that would free them. The port hangs.
+     - serious
+     - Page and hold-queue shortage stop ingress only between packets, with 16 pages and 32 entries kept in
+       reserve for a new packet.
+     - ``shortage``
+   * - DR-14
+     - A packet granted to an engine is still arriving when the engine fails under egress backpressure. The
+       walk starts and reads the slot before its descriptor is written, replaying stale pages and losing
+       the packet.
+     - serious
+     - The walk also waits until every packet that entered before the failure is sent to its last beat with
+       its descriptor written.
+     - ``restore``
+   * - DR-15
+     - An engine is restored while its own scan runs. The scan gives it buckets back and the walk waits for
+       room in the very window it is walking.
+     - serious
+     - A restore stays pending while any scan, walk, release or drain is active, then clears the window.
+     - ``restore``
+   * - DR-16
+     - Packets acknowledged out of order behind an unacknowledged head are replayed again, or, if skipped,
+       their pages are never freed.
+     - serious
+     - The walk replays only slots whose acknowledgment bit is clear and frees the pages of the others.
+     - ``failover``
+   * - DR-17
+     - After the parity change, the remap scan reads a corrupted owner unchecked and writes it back with good
+       parity. The error is hidden and a new packet overtakes its bucket's replay.
+     - serious
+     - Planned with the parity change. The scan's read is checked, a bad entry is written back with the
+       spare (or next live) engine and its draining flag, and the status bit is set.
+     - Parity-change run with a corrupted entry read by the scan (planned)
