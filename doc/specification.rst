@@ -108,7 +108,7 @@ The planned latency is 7 cycles against the specification's bound of 8, with the
 empty. Cycle 3 is the tightest. The table macro's clock-to-output is 218 ps in its typical-only view, or
 218 x 1.10 x 1.05 = 252 ps with the 10% derate for the typical-only model and 5% OCV. With 20 ps of setup
 uncertainty and about 28 ps of flop setup, 640 - 252 - 20 - 28 = 340 ps remain for the byte select and the
-bypass mux. The liveness check is kept out of that cycle, because it missed by about 86 ps when placed there.
+bypass mux. The liveness check is kept out of that cycle, because the estimate with it there was about 86 ps short.
 If a cycle must be won back later, the hash can drive the table address directly in cycle 1.
 
 Sequence numbers are allocated at one point only, the grant, one packet a cycle, for live, replayed and
@@ -146,9 +146,9 @@ scoreboard (9 bits a slot, 9,216 flops at ``ENGINES`` = 32), and the other pages
 link macros. A descriptor macro therefore carries one write per live packet. At line rate with 64-byte
 packets that is one write every second cycle, even when all traffic goes to the 8 engines of one macro, and
 the free cycles serve the walk's reads. A replay of 64-byte packets whose failed and new owners share a
-macro uses every cycle of it (one read and one write a packet), which is why live writes and walk reads
-alternate when both wait, so neither starves. The same holds behind back-to-back 1-beat packets, which
-write every cycle.
+macro uses every cycle of it (one read and one write a packet). When a write and a walk read wait for the
+same macro they take turns, so neither starves, even behind back-to-back 1-beat packets that write every
+cycle.
 
 3.2 Link macro load
 -------------------
@@ -282,15 +282,15 @@ FIFO and the delay line hold at most 8 + 6 = 14 packets.
 
 At line rate the block takes one beat every 640 ps (400 Gb/s). A packet holds its pages from its first beat
 until its last page is freed, so the pages in use are the page rate times the retention time. Of the 512
-pages, 32 are counted as the reserve of section 6 (16 for a new packet and up to 16 for the packet in
-progress), which leaves 480. The table gives the longest retention time that keeps full throughput.
+pages, 34 are counted as the reserve of section 6 (16 for a new packet, up to 16 still reserved for the
+packet in progress and 2 of margin), which leaves 478. The table gives the longest retention time that keeps full throughput.
 
 ===========  =====  =====  =========  =======  =========  =========  =========  =========
 Packet       Beats  Pages  Pages per  Packets  Retention  Retention  Ack time   Ack time
                            cycle      held     (cycles)   (ns)       (cycles)   (ns)
 ===========  =====  =====  =========  =======  =========  =========  =========  =========
-64 bytes     2      1      1/2        480      960        614        946        605
-2,048 bytes  64     16     1/4        30       1,920      1,229      1,829      1,171
+64 bytes     2      1      1/2        478      956        612        942        603
+2,048 bytes  64     16     1/4        29.9     1,912      1,224      1,821      1,165
 ===========  =====  =====  =========  =======  =========  =========  =========  =========
 
 The acknowledgment time is the time an engine may take from the packet's last beat on ``eg_*`` to its
@@ -381,8 +381,9 @@ and the bank controls), a little over a third.
 -----------
 
 Bands of standard cells (226.26 - 172.00) / 2 = 27.1 um high remain south and north of the array. The core
-width left beside the array (105.4 um) is split by the estimated cell area of each side, about 3,000 um2 west
-and 8,500 um2 east, so the array stands west of centre. The west region is 36.0 um wide and holds the
+width left beside the array (105.4 um) is split by the estimated cell area of each side at a local density of about 60%, about
+3,000 um2 west and 8,500 um2 east (the rest lies in the bands and channels), so the array stands west of
+centre. The west region is 36.0 um wide and holds the
 ingress, lookup and page logic with the bucket table and the two link macros. The east region is 69.4 um
 wide and holds the egress, scoreboard and failover logic with the four descriptor macros and the hold-queue
 macro. The scoreboard's 10,900 flops also take the east ends of the two bands. The register block sits in
