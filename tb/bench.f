@@ -1,0 +1,2 @@
+tb/fru_ref_pkg.sv
+tb/fru_tb.sv

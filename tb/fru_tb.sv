@@ -1,0 +1,2029 @@
+// ============================================================================
+// fru_tb.sv
+// Self-checking top-level testbench of the FRU
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fru_tb;
+
+  import fru_ref_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_ns;
+  logic clk;
+  logic clk_axi;
+  int   cyc;
+
+  // clk_axi toggles on every rising edge of clk, so it rises with every other one
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.64;
+    clk     = 1'b0;
+    clk_axi = 1'b0;
+    cyc     = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk     = 1'b1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk     = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cyc = cyc + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic          rst_n;
+  logic          rst_axi_n;
+  logic          in_valid;
+  wire           in_ready;
+  logic [255:0]  in_data;
+  logic [31:0]   in_keep;
+  logic          in_last;
+  logic [103:0]  in_tuple;
+  wire           eg_valid;
+  logic          eg_ready;
+  wire  [255:0]  eg_data;
+  wire  [31:0]   eg_keep;
+  wire           eg_last;
+  wire  [5:0]    eg_engine;
+  wire  [5:0]    eg_seq;
+  wire           eg_replay;
+  logic [13:0]   msg_ch0;
+  logic [13:0]   msg_ch1;
+  logic [319:0]  tel_s_in;
+  wire  [319:0]  tel_n_out;
+  logic          axi_awvalid;
+  wire           axi_awready;
+  logic [11:0]   axi_awaddr;
+  logic [2:0]    axi_awprot;
+  logic          axi_wvalid;
+  wire           axi_wready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  wire           axi_bvalid;
+  logic          axi_bready;
+  wire  [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  wire           axi_arready;
+  logic [11:0]   axi_araddr;
+  logic [2:0]    axi_arprot;
+  wire           axi_rvalid;
+  logic          axi_rready;
+  wire  [31:0]   axi_rdata;
+  wire  [1:0]    axi_rresp;
+  wire           irq;
+  logic          scan_en;
+  logic [31:0]   scan_in;
+  wire  [31:0]   scan_out;
+
+  fru dut (
+    .clk         (clk),
+    .clk_axi     (clk_axi),
+    .rst_n       (rst_n),
+    .rst_axi_n   (rst_axi_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .in_keep     (in_keep),
+    .in_last     (in_last),
+    .in_tuple    (in_tuple),
+    .eg_valid    (eg_valid),
+    .eg_ready    (eg_ready),
+    .eg_data     (eg_data),
+    .eg_keep     (eg_keep),
+    .eg_last     (eg_last),
+    .eg_engine   (eg_engine),
+    .eg_seq      (eg_seq),
+    .eg_replay   (eg_replay),
+    .msg_ch0     (msg_ch0),
+    .msg_ch1     (msg_ch1),
+    .tel_s_in    (tel_s_in),
+    .tel_n_out   (tel_n_out),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] A_ID          = 12'h000;
+  localparam logic [11:0] A_PARAMS      = 12'h004;
+  localparam logic [11:0] A_CONTROL     = 12'h008;
+  localparam logic [11:0] A_HB_INTERVAL = 12'h00C;
+  localparam logic [11:0] A_STATUS      = 12'h010;
+  localparam logic [11:0] A_IRQ_ENABLE  = 12'h014;
+  localparam logic [11:0] A_FAILED_LO   = 12'h018;
+  localparam logic [11:0] A_FAILED_HI   = 12'h01C;
+  localparam logic [11:0] A_RESTORE     = 12'h020;
+  localparam logic [11:0] A_FAILOVER    = 12'h024;
+  localparam logic [11:0] A_FREE_PAGES  = 12'h028;
+  localparam logic [11:0] A_OVERSIZE    = 12'h030;
+  localparam logic [11:0] A_NOLIVE      = 12'h034;
+  localparam logic [11:0] A_BAD_MESSAGE = 12'h038;
+  localparam logic [11:0] A_ACK_DROP    = 12'h03C;
+  localparam logic [11:0] A_REPLAY      = 12'h040;
+  localparam logic [11:0] A_HOLD        = 12'h044;
+  localparam logic [11:0] A_PACKETS     = 12'h100;
+  localparam logic [11:0] A_WINDOW      = 12'h200;
+
+  localparam int S_ENGINE_FAILED = 0;
+  localparam int S_OVERSIZE      = 1;
+  localparam int S_NO_LIVE_DROP  = 2;
+  localparam int S_BAD_MESSAGE   = 3;
+  localparam int S_ACK_DROPPED   = 4;
+  localparam int S_RESTORE_DONE  = 5;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  fru_ref  model;
+  string   test;
+  int      engines;
+  int      errors;
+  int      watchdog_cycles;
+  bit      finished;
+
+  // source
+  int      src_queue[$];
+  int      src_id;
+  int      src_beat;
+  bit      src_busy;
+  int      src_gap_pct;
+  bit      src_random_tuple_tail;
+  int      in_beats;
+
+  // sink
+  int      sink_ready_pct;
+  bit      sink_hold;
+  bit      sink_in_packet;
+  int      sink_id;
+  int      sink_beat;
+  int      sink_engine;
+  int      sink_seq;
+  bit      sink_replay;
+  int      sink_present;
+  bit      eg_was_stalled;
+  logic [303:0] eg_stalled_payload;
+  int      eg_beats;
+  int      last_eg_cycle;
+  int      replay_seen_to[64];
+
+  // engines as the bench plays them
+  bit      agent_hb   [64];
+  bit      agent_ack  [64];
+  int      ack_min;
+  int      ack_max;
+  int      hb_gap;
+  bit      hb_on;
+  bit      pair_acks;
+  typedef struct {
+    int engine;
+    int seq;
+    int due;
+  } ack_t;
+  ack_t    ack_queue[$];
+  logic [27:0] forced_messages[$];
+
+  // telemetry history
+  logic [319:0] tel_history[4];
+  int      tel_checked_from;
+
+  // register access
+  bit      axi_lock;
+  int      ar_cycle;
+  int      r_cycle;
+  int      aw_cycle;
+  int      w_cycle;
+  int      b_cycle;
+
+  // page bound tracking during a FREE_PAGES read
+  bit      track_held;
+  int      min_held;
+
+  // failure poll
+  bit      poll_on;
+  logic [63:0] seen_failed_mask;
+  int      poll_free_max;
+  int      poll_hold_max;
+
+  // CRC inverse for choosing tuples of a given bucket
+  int      crc_inverse[4096];
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    if (model != null)
+      model.fail(text);
+    else begin
+      errors++;
+      $display("ERROR cycle %0d: %s", cyc, text);
+    end
+  endfunction
+
+  function automatic int urange(int low, int high);
+    return low + ($urandom % (high - low + 1));
+  endfunction
+
+  function automatic logic [103:0] random_tuple();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Tuple whose CRC-12 is the bucket: the CRC is linear, so pick the upper
+  // bits freely and solve for the lowest 12 bits.
+  function automatic logic [103:0] tuple_for_bucket(int bucket);
+    logic [103:0] tuple;
+    logic [11:0]  upper_crc;
+    tuple       = random_tuple();
+    tuple[11:0] = 12'd0;
+    upper_crc   = crc12(tuple);
+    tuple[11:0] = crc_inverse[bucket ^ upper_crc];
+    return tuple;
+  endfunction
+
+  function automatic int random_bucket_of(int engine);
+    int b;
+    do
+      b = $urandom % 4096;
+    while (model.owner[b] != engine);
+    return b;
+  endfunction
+
+  function automatic logic [13:0] ack_message(int engine, int seq);
+    return {1'b1, 1'b0, engine[5:0], seq[5:0]};
+  endfunction
+
+  function automatic logic [13:0] heartbeat_message(int engine);
+    return {1'b1, 1'b1, engine[5:0], 6'd0};
+  endfunction
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Packet source
+  // ==========================================================================
+
+  function automatic int send(logic [103:0] tuple, int beats, int last_bytes);
+    int id;
+    id = model.plan(tuple, beats, last_bytes);
+    src_queue.push_back(id);
+    return id;
+  endfunction
+
+  function automatic int send_bucket(int bucket, int bytes);
+    int beats;
+    beats = (bytes + 31) / 32;
+    return send(tuple_for_bucket(bucket), beats, bytes - 32 * (beats - 1));
+  endfunction
+
+  function automatic int random_bytes(int low, int high);
+    return urange(low, high);
+  endfunction
+
+  task automatic drive_source();
+    int id;
+    int beat;
+    if (!src_busy && src_queue.size() > 0 && (src_gap_pct == 0 || urange(1, 100) > src_gap_pct)) begin
+      src_id   = src_queue.pop_front();
+      src_beat = 0;
+      src_busy = 1;
+    end
+    if (src_busy) begin
+      id       = src_id;
+      beat     = src_beat;
+      in_valid = 1'b1;
+      in_data  = beat_data(id, beat);
+      in_last  = (beat == model.p_beats[id] - 1);
+      in_keep  = in_last ? keep_of(model.p_last[id]) : 32'hFFFF_FFFF;
+      if (in_last)
+        for (int i = 0; i < 32; i++)
+          if (!in_keep[i])
+            in_data[8*i +: 8] = $urandom;
+      in_tuple = (beat == 0) ? model.p_tuple[id] : random_tuple();
+    end else begin
+      in_valid = 1'b0;
+      in_data  = {8{$urandom}};
+      in_keep  = $urandom;
+      in_last  = $urandom;
+      in_tuple = random_tuple();
+    end
+  endtask
+
+  task automatic sample_source();
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (rst_n !== 1'b1)
+        fail("ingress beat accepted during rst_n");
+      in_beats++;
+      if (src_beat == 0)
+        model.accepted(src_id, cyc + 1);
+      if (src_beat == model.p_beats[src_id] - 1) begin
+        model.received(src_id);
+        src_busy = 0;
+      end else
+        src_beat++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Egress sink and scoreboard
+  // ==========================================================================
+
+  function automatic int identify(logic [31:0] word, logic [31:0] keep);
+    logic [31:0] mask;
+    mask = 0;
+    for (int i = 0; i < 4; i++)
+      if (keep[i])
+        mask[8*i +: 8] = 8'hFF;
+    if (mask == 32'hFFFF_FFFF)
+      return (word < model.packets) ? int'(word) : -1;
+    for (int i = 0; i < model.packets; i++)
+      if ((model.p_state[i] == P_INSIDE || model.p_state[i] == P_OUT) && ((i & mask) == (word & mask)))
+        return i;
+    return -1;
+  endfunction
+
+  task automatic sample_sink();
+    logic [255:0] expected;
+    logic [31:0]  expected_keep;
+    int           nbeats;
+
+    if (eg_valid !== 1'b1 && eg_valid !== 1'b0 && rst_n === 1'b1 && cyc > 4)
+      fail("eg_valid unknown");
+
+    // payload held while stalled
+    if (eg_was_stalled && rst_n === 1'b1) begin
+      if (eg_valid !== 1'b1)
+        fail("eg_valid fell before the beat was taken");
+      else if ({eg_data, eg_keep, eg_last, eg_engine, eg_seq, eg_replay} !== eg_stalled_payload)
+        fail("egress payload changed while eg_ready was low");
+    end
+    eg_was_stalled     = (eg_valid === 1'b1 && eg_ready === 1'b0);
+    eg_stalled_payload = {eg_data, eg_keep, eg_last, eg_engine, eg_seq, eg_replay};
+
+    if (eg_valid === 1'b1 && rst_n !== 1'b1)
+      fail("eg_valid high during rst_n");
+
+    if (eg_valid === 1'b1 && !sink_in_packet && sink_present < 0)
+      sink_present = cyc;
+
+    if (!(eg_valid === 1'b1 && eg_ready === 1'b1))
+      return;
+    eg_beats++;
+    last_eg_cycle = cyc + 1;
+
+    // first beat: identify the packet and check it against the model
+    if (!sink_in_packet) begin
+      sink_id = identify(eg_data[31:0], eg_keep);
+      if (sink_id < 0) begin
+        fail($sformatf("egress packet not recognised (word %08h, engine %0d, seq %0d)", eg_data[31:0], eg_engine, eg_seq));
+        sink_present = -1;
+        return;
+      end
+      sink_in_packet = 1;
+      sink_beat      = 0;
+      sink_engine    = eg_engine;
+      sink_seq       = eg_seq;
+      sink_replay    = eg_replay;
+      model.cycle    = cyc + 1;
+      model.egress(sink_id, eg_engine, eg_seq, eg_replay, sink_present, cyc + 1);
+      if (eg_replay)
+        replay_seen_to[eg_engine]++;
+      sink_present = -1;
+    end else if (eg_engine !== sink_engine[5:0] || eg_seq !== sink_seq[5:0] || eg_replay !== sink_replay)
+      fail($sformatf("packet %0d: engine, sequence or eg_replay changed within the packet", sink_id));
+
+    // data and keep of each beat
+    nbeats        = model.out_beats(sink_id);
+    expected      = beat_data(sink_id, sink_beat);
+    expected_keep = (sink_beat == nbeats - 1) ? keep_of(model.out_last_bytes(sink_id)) : 32'hFFFF_FFFF;
+    if (eg_keep !== expected_keep)
+      fail($sformatf("packet %0d beat %0d: keep %08h, expected %08h", sink_id, sink_beat, eg_keep, expected_keep));
+    for (int i = 0; i < 32; i++)
+      if (expected_keep[i] && eg_data[8*i +: 8] !== expected[8*i +: 8]) begin
+        fail($sformatf("packet %0d beat %0d: byte %0d is %02h, expected %02h", sink_id, sink_beat, i, eg_data[8*i +: 8], expected[8*i +: 8]));
+        break;
+      end
+    if (eg_last !== (sink_beat == nbeats - 1))
+      fail($sformatf("packet %0d: eg_last %0b on beat %0d of %0d", sink_id, eg_last, sink_beat, nbeats));
+
+    // end of packet: the engine acknowledges it later
+    if (eg_last === 1'b1 || sink_beat == nbeats - 1) begin
+      sink_in_packet = 0;
+      if (agent_ack[sink_engine] && !model.dead[sink_engine])
+        ack_queue.push_back('{engine: sink_engine, seq: sink_seq, due: cyc + urange(ack_min, ack_max)});
+    end else
+      sink_beat++;
+  endtask
+
+  // ==========================================================================
+  // Message channels: forced messages, heartbeats, acknowledgments
+  // ==========================================================================
+
+  task automatic drive_messages();
+    logic [13:0] ch0;
+    logic [13:0] ch1;
+    logic [27:0] pair;
+    int          hb_engine;
+    int          first;
+    ch0 = {1'b0, 13'($urandom)};
+    ch1 = {1'b0, 13'($urandom)};
+
+    if (forced_messages.size() > 0) begin
+      pair = forced_messages.pop_front();
+      msg_ch0 = pair[13:0];
+      msg_ch1 = pair[27:14];
+      return;
+    end
+
+    // heartbeat slot of each engine is fixed, so a dead engine leaves a gap
+    if (hb_on && engines > 0 && (cyc % (engines * hb_gap)) % hb_gap == 0) begin
+      hb_engine = (cyc % (engines * hb_gap)) / hb_gap;
+      if (agent_hb[hb_engine])
+        ch1 = heartbeat_message(hb_engine);
+    end
+
+    // due acknowledgments, one or two a cycle
+    first = -1;
+    for (int i = 0; i < ack_queue.size() && i < 64; i++) begin
+      if (model.dead[ack_queue[i].engine] || !agent_ack[ack_queue[i].engine]) begin
+        ack_queue.delete(i);
+        i--;
+        continue;
+      end
+      if (ack_queue[i].due > cyc)
+        continue;
+      if (first < 0) begin
+        first = ack_queue[i].engine;
+        ch0   = ack_message(ack_queue[i].engine, ack_queue[i].seq);
+        if (model.ack(ack_queue[i].engine, ack_queue[i].seq) < 0)
+          fail($sformatf("bench acknowledged engine %0d sequence %0d twice", ack_queue[i].engine, ack_queue[i].seq));
+        ack_queue.delete(i);
+        i--;
+      end else if (ch1[13] == 1'b0 && (!pair_acks || ack_queue[i].engine == first)) begin
+        ch1 = ack_message(ack_queue[i].engine, ack_queue[i].seq);
+        if (model.ack(ack_queue[i].engine, ack_queue[i].seq) < 0)
+          fail($sformatf("bench acknowledged engine %0d sequence %0d twice", ack_queue[i].engine, ack_queue[i].seq));
+        ack_queue.delete(i);
+        break;
+      end
+    end
+    msg_ch0 = ch0;
+    msg_ch1 = ch1;
+  endtask
+
+  // Wait until the queued forced messages have been driven
+  task automatic force_message(logic [13:0] ch0, logic [13:0] ch1);
+    forced_messages.push_back({ch1, ch0});
+    while (forced_messages.size() > 0)
+      @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Telemetry: exactly two cycles, every cycle, resets included
+  // ==========================================================================
+
+  task automatic telemetry_step();
+    if (cyc >= tel_checked_from && tel_n_out !== tel_history[(cyc - 2) % 4])
+      fail("tel_n_out is not tel_s_in of two cycles before");
+    tel_s_in = {10{$urandom}};
+    tel_history[(cyc + 1) % 4] = tel_s_in;
+  endtask
+
+  // ==========================================================================
+  // Per-cycle process: drive before the rising edge, sample what it will take
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (model != null && !finished) begin
+      telemetry_step();
+      drive_source();
+      drive_messages();
+      eg_ready = !sink_hold && (sink_ready_pct >= 100 || urange(1, 100) <= sink_ready_pct);
+      scan_in  = $urandom;
+      #0.001;
+      sample_source();
+      sample_sink();
+      if (track_held && model.held_pages < min_held)
+        min_held = model.held_pages;
+      if (cyc > watchdog_cycles) begin
+        $display("ERROR cycle %0d: watchdog expired in test %s", cyc, test);
+        $display("BENCH FAIL");
+        finished = 1;
+        $finish;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // Negedge of clk inside the low phase of clk_axi: the next clk edge is a clk_axi edge
+  task automatic axi_tick();
+    do
+      @(negedge clk);
+    while (clk_axi !== 1'b0);
+  endtask
+
+  task automatic axi_acquire();
+    while (axi_lock)
+      @(negedge clk);
+    axi_lock = 1;
+  endtask
+
+  // order: 0 AW and W together, 1 AW first, 2 W first
+  task automatic axi_write_raw(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order, output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    int guard;
+    aw_done = 0;
+    w_done  = 0;
+    guard   = 0;
+    axi_tick();
+    if (order != 2) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr  = address;
+      axi_awprot  = $urandom;
+    end
+    if (order != 1) begin
+      axi_wvalid = 1'b1;
+      axi_wdata  = data;
+      axi_wstrb  = strobe;
+    end
+    while (!(aw_done && w_done)) begin
+      #0.001;
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        aw_done  = 1;
+        aw_cycle = cyc + 1;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        w_done  = 1;
+        w_cycle = cyc + 1;
+      end
+      axi_tick();
+      if (aw_done)
+        axi_awvalid = 1'b0;
+      if (w_done)
+        axi_wvalid = 1'b0;
+      if (order == 1 && aw_done && !w_done && !axi_wvalid) begin
+        axi_wvalid = 1'b1;
+        axi_wdata  = data;
+        axi_wstrb  = strobe;
+      end
+      if (order == 2 && w_done && !aw_done && !axi_awvalid) begin
+        axi_awvalid = 1'b1;
+        axi_awaddr  = address;
+      end
+      if (++guard > 2000) begin
+        fail($sformatf("write to %03h not accepted", address));
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        response    = 2'bxx;
+        return;
+      end
+    end
+    guard = 0;
+    forever begin
+      #0.001;
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        response = axi_bresp;
+        b_cycle  = cyc + 1;
+        break;
+      end
+      axi_tick();
+      if (++guard > 2000) begin
+        fail($sformatf("write to %03h got no response", address));
+        response = 2'bxx;
+        return;
+      end
+    end
+    axi_tick();
+  endtask
+
+  task automatic axi_read_raw(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int guard;
+    guard = 0;
+    axi_tick();
+    axi_arvalid = 1'b1;
+    axi_araddr  = address;
+    axi_arprot  = $urandom;
+    forever begin
+      #0.001;
+      if (axi_arready === 1'b1)
+        break;
+      axi_tick();
+      if (++guard > 2000) begin
+        fail($sformatf("read of %03h not accepted", address));
+        axi_arvalid = 1'b0;
+        data        = 'x;
+        response    = 2'bxx;
+        return;
+      end
+    end
+    ar_cycle = cyc + 1;
+    axi_tick();
+    axi_arvalid = 1'b0;
+    guard       = 0;
+    forever begin
+      #0.001;
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        data     = axi_rdata;
+        response = axi_rresp;
+        r_cycle  = cyc + 1;
+        break;
+      end
+      axi_tick();
+      if (++guard > 2000) begin
+        fail($sformatf("read of %03h got no data", address));
+        data     = 'x;
+        response = 2'bxx;
+        return;
+      end
+    end
+    axi_tick();
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response, input logic [3:0] strobe = 4'hF, input int order = 0);
+    axi_acquire();
+    axi_write_raw(address, data, strobe, order, response);
+    axi_lock = 0;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_acquire();
+    axi_read_raw(address, data, response);
+    axi_lock = 0;
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("write of %08h to %03h: response %0d", data, address, response));
+  endtask
+
+  task automatic read_ok(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("read of %03h: response %0d", address, response));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_ok(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, expected, mask));
+  endtask
+
+  task automatic expect_write_error(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("write to %03h: response %0d, expected SLVERR", address, response));
+  endtask
+
+  task automatic expect_read_error(logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_read(address, data, response);
+    if (response !== SLVERR || data !== 32'd0)
+      fail($sformatf("read of %03h: response %0d data %08h, expected SLVERR and 0", address, response, data));
+  endtask
+
+  // Free-page count against the pages the model knows are held over the read
+  task automatic read_free_pages(output int free);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_acquire();
+    min_held   = model.held_pages;
+    track_held = 1;
+    axi_read_raw(A_FREE_PAGES, data, response);
+    track_held = 0;
+    axi_lock   = 0;
+    free = data[9:0];
+    if (response !== OKAY)
+      fail($sformatf("FREE_PAGES read: response %0d", response));
+    else if (data[31:10] != 0 || free > 512 || free > 512 - min_held)
+      fail($sformatf("FREE_PAGES reads %0d with at least %0d pages held", data, min_held));
+  endtask
+
+  // ==========================================================================
+  // Failure poll: FAILED_LO/HI, FREE_PAGES and FAILOVER in turn
+  // ==========================================================================
+
+  task automatic poll_once();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] failover;
+    logic [63:0] failed;
+    int          free;
+    read_ok(A_FAILED_LO, low);
+    high = 0;
+    if (engines > 32)
+      read_ok(A_FAILED_HI, high);
+    failed = {high, low};
+    if ((failed & ~seen_failed_mask) != 0) begin
+      model.cycle = cyc;
+      model.seen_failed(failed & ~seen_failed_mask, r_cycle);
+      seen_failed_mask = seen_failed_mask | failed;
+    end
+    if ((seen_failed_mask & ~failed) != 0)
+      fail($sformatf("FAILED went from %016h to %016h without a restore", seen_failed_mask, failed));
+    read_free_pages(free);
+    read_ok(A_FAILOVER, failover);
+    if (failover[24:16] > poll_hold_max)
+      poll_hold_max = failover[24:16];
+    if (failover[24:16] > 256)
+      fail($sformatf("FAILOVER reports %0d hold-queue entries", failover[24:16]));
+  endtask
+
+  initial begin
+    poll_on = 0;
+    wait (model != null);
+    forever begin
+      if (poll_on && rst_n === 1'b1)
+        poll_once();
+      else
+        @(negedge clk);
+    end
+  end
+
+  // Restore also clears the engine's bit in the poll's view
+  task automatic note_restored(int engine);
+    seen_failed_mask[engine] = 1'b0;
+    model.restored(engine);
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  task automatic reset_all(int core_cycles = 8, int axi_cycles = 4);
+    rst_n     = 1'b0;
+    rst_axi_n = 1'b0;
+    fork
+      begin
+        cycles(core_cycles);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (axi_cycles) axi_tick();
+        rst_axi_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int start;
+    start = cyc;
+    while (in_ready !== 1'b1) begin
+      @(negedge clk);
+      if (cyc - start > limit) begin
+        fail("in_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic engines_on();
+    for (int e = 0; e < 64; e++) begin
+      agent_hb[e]  = (e < engines);
+      agent_ack[e] = (e < engines);
+    end
+  endtask
+
+  // Stop an engine: no more heartbeats or acknowledgments from it
+  task automatic kill(int engine);
+    agent_hb[engine]  = 0;
+    agent_ack[engine] = 0;
+    model.cycle = cyc;
+    model.kill(engine);
+  endtask
+
+  task automatic heartbeats(int interval, int gap);
+    hb_gap = gap;
+    hb_on  = 1;
+    write_ok(A_HB_INTERVAL, interval);
+    write_ok(A_CONTROL, 1);
+  endtask
+
+  // Source empty, every packet out and acknowledged or dropped, egress quiet
+  task automatic wait_quiet(int limit);
+    int start;
+    bit busy;
+    start = cyc;
+    forever begin
+      busy = src_busy || src_queue.size() > 0 || ack_queue.size() > 0 || sink_in_packet || (cyc - last_eg_cycle) < 40;
+      if (!busy)
+        for (int i = 0; i < model.packets; i++)
+          if ((model.p_state[i] == P_INSIDE || model.p_state[i] == P_OUT) && !model.p_nolive[i] && !model.dead[model.p_holder[i] < 0 ? 0 : model.p_holder[i]]) begin
+            busy = 1;
+            break;
+          end
+      if (!busy)
+        break;
+      @(negedge clk);
+      if (cyc - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // Scan, walk, drain and release all idle, hold queue empty
+  task automatic wait_failover_idle(int limit);
+    logic [31:0] data;
+    int start;
+    start = cyc;
+    forever begin
+      read_ok(A_FAILOVER, data);
+      if (data[3:0] == 0 && data[24:16] == 0)
+        break;
+      cycles(20);
+      if (cyc - start > limit) begin
+        fail($sformatf("failover still active after %0d cycles (FAILOVER %08h)", limit, data));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_seen_failed(int engine, int limit);
+    int start;
+    start = cyc;
+    while (!model.marked[engine]) begin
+      @(negedge clk);
+      if (cyc - start > limit) begin
+        fail($sformatf("engine %0d not marked failed within %0d cycles", engine, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Idle block: pages all free, counters match what the ports showed
+  task automatic check_idle();
+    int          free;
+    logic [31:0] data;
+    read_free_pages(free);
+    if (free != 512)
+      fail($sformatf("FREE_PAGES is %0d with the block idle", free));
+    for (int e = 0; e < engines; e++) begin
+      read_ok(A_PACKETS + 4 * e, data);
+      if (data != model.granted[e])
+        fail($sformatf("PACKET_COUNT[%0d] is %0d, %0d packets seen", e, data, model.granted[e]));
+      read_ok(A_WINDOW + 4 * e, data);
+      if (!model.marked[e] && (data[5:0] != model.next_seq[e] || data[13:8] != data[5:0] || data[21:16] != data[5:0]))
+        fail($sformatf("WINDOW[%0d] reads %08h with all %0d packets acknowledged", e, data, model.next_seq[e]));
+      if (data[24] != model.marked[e])
+        fail($sformatf("WINDOW[%0d] failed bit %0b, expected %0b", e, data[24], model.marked[e]));
+    end
+    read_ok(A_REPLAY, data);
+    if (data != model.replays_seen)
+      fail($sformatf("REPLAY_COUNT is %0d, %0d replays seen", data, model.replays_seen));
+  endtask
+
+  // ==========================================================================
+  // Workload generators
+  // ==========================================================================
+
+  bit gen_on;
+  int gen_min_bytes;
+  int gen_max_bytes;
+  int gen_engine_limit;
+
+  initial begin
+    gen_on = 0;
+    wait (model != null);
+    forever begin
+      @(negedge clk);
+      while (gen_on && src_queue.size() < 4) begin
+        int b;
+        b = $urandom % 4096;
+        if (gen_engine_limit > 0)
+          while (model.owner[b] >= gen_engine_limit)
+            b = $urandom % 4096;
+        void'(send_bucket(b, random_bytes(gen_min_bytes, gen_max_bytes)));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained mixed traffic, the power workload and the stated figures
+  task automatic test_workload();
+    int window_start;
+    int window_in;
+    int window_eg;
+    int window;
+    real percent;
+    logic [31:0] data;
+    heartbeats(1024, 8);
+    ack_min       = 40;
+    ack_max       = 240;
+    gen_min_bytes = 64;
+    gen_max_bytes = 2048;
+    gen_on        = 1;
+    cycles(1500);
+
+    window       = 12000;
+    window_start = cyc;
+    window_in    = in_beats;
+    window_eg    = eg_beats;
+    cycles(window / 2);
+    expect_read(A_STATUS, 0);
+    read_ok(A_OVERSIZE, data);
+    cycles(window - (cyc - window_start));
+    window_in = in_beats - window_in;
+    window_eg = eg_beats - window_eg;
+    gen_on    = 0;
+
+    percent = 100.0 * ((window_in < window_eg) ? window_in : window_eg) / window;
+    $display("workload: %0d ingress and %0d egress beats in %0d cycles, %0d live packets", window_in, window_eg, window, model.live_packets);
+    $display("FIGURE throughput_pct %0.2f", percent);
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+    if (model.max_latency > 8)
+      fail($sformatf("largest live latency %0d cycles, more than 8", model.max_latency));
+    wait_quiet(20000);
+    check_idle();
+    expect_read(A_STATUS, 0);
+    expect_read(A_HOLD, 0);
+  endtask
+
+  // Line rate on the worst packet sizes (DR-01, DR-11)
+  task automatic line_rate_phase(string name, int bytes, int engine_limit, int length);
+    int start_in;
+    int start_eg;
+    int start;
+    gen_min_bytes    = bytes;
+    gen_max_bytes    = bytes;
+    gen_engine_limit = engine_limit;
+    gen_on           = 1;
+    cycles(600);
+    start    = cyc;
+    start_in = in_beats;
+    start_eg = eg_beats;
+    cycles(length);
+    if (in_beats - start_in != cyc - start || eg_beats - start_eg != cyc - start)
+      fail($sformatf("%s: %0d ingress and %0d egress beats in %0d cycles, not line rate", name, in_beats - start_in, eg_beats - start_eg, cyc - start));
+    else
+      $display("%s: line rate held for %0d cycles", name, cyc - start);
+    gen_on = 0;
+    wait_quiet(5000);
+    gen_engine_limit = 0;
+  endtask
+
+  task automatic test_linerate();
+    ack_min = 30;
+    ack_max = 90;
+    line_rate_phase("64-byte packets to engines 0 to 7", 64, 8, 4000);
+    line_rate_phase("129-byte packets", 129, 0, 3000);
+    if (model.max_latency > 8)
+      fail($sformatf("largest live latency %0d cycles, more than 8", model.max_latency));
+    check_idle();
+  endtask
+
+  // Full windows, paired acknowledgments and page accounting (DR-02, DR-04)
+  task automatic test_windows();
+    logic [31:0] data;
+    int          free;
+    int          id;
+    ack_min   = 250;
+    ack_max   = 400;
+    pair_acks = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 160; n++)
+        void'(send_bucket(random_bucket_of(n % 4), random_bytes(64, 200)));
+      for (int n = 0; n < 12; n++) begin
+        cycles(60);
+        read_free_pages(free);
+      end
+      wait_quiet(20000);
+      read_free_pages(free);
+      if (free != 512)
+        fail($sformatf("FREE_PAGES is %0d after round %0d", free, round));
+    end
+    pair_acks = 0;
+
+    // two acknowledgments of one slot in one cycle count once and drop nothing
+    agent_ack[5] = 0;
+    id = send_bucket(random_bucket_of(5), 100);
+    while (model.p_state[id] != P_OUT)
+      @(negedge clk);
+    cycles(20);
+    force_message(ack_message(5, model.p_seq[id]), ack_message(5, model.p_seq[id]));
+    void'(model.ack(5, model.p_seq[id]));
+    cycles(30);
+    expect_read(A_ACK_DROP, 0);
+
+    // acknowledgment of a slot not yet allocated is dropped
+    force_message(ack_message(5, model.next_seq[5]), 14'd0);
+    cycles(30);
+    expect_read(A_ACK_DROP, 1);
+    expect_read(A_STATUS, 1 << S_ACK_DROPPED);
+    agent_ack[5] = 1;
+    check_idle();
+  endtask
+
+  // Replay and the ordering rule with a full window, partial acks and lookups during the scan
+  task automatic test_failover();
+    int failed;
+    int interval;
+    int ids[$];
+    logic [31:0] data;
+    failed   = 3;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    write_ok(A_IRQ_ENABLE, 1 << S_ENGINE_FAILED);
+    ack_min = 20;
+    ack_max = 120;
+    poll_on = 1;
+
+    // background traffic
+    gen_min_bytes = 64;
+    gen_max_bytes = 600;
+    gen_on        = 1;
+    cycles(500);
+    gen_on = 0;
+
+    // the failing engine stops acknowledging; its window fills (DR-03)
+    agent_ack[failed] = 0;
+    for (int n = 0; n < 40; n++)
+      ids.push_back(send_bucket(random_bucket_of(failed), random_bytes(64, 300)));
+    for (int n = 0; n < 40; n++)
+      void'(send_bucket($urandom % 4096, random_bytes(64, 300)));
+    while (model.granted[failed] < 32 + 0)
+      @(negedge clk);
+
+    // acknowledgments out of order before the failure: 1, 2, 4 and 9
+    foreach (ids[n])
+      if (model.p_state[ids[n]] == P_OUT && model.p_holder[ids[n]] == failed && (model.p_seq[ids[n]] inside {1, 2, 4, 9})) begin
+        force_message(ack_message(failed, model.p_seq[ids[n]]), 14'd0);
+        void'(model.ack(failed, model.p_seq[ids[n]]));
+      end
+    cycles(100);
+    expect_read(A_WINDOW + 4 * failed, 32'h0000_0020, 32'h0000_3F3F);
+    kill(failed);
+
+    // lookups of the failed engine's rows while the scan runs (DR-05)
+    wait_seen_failed(failed, 8 * interval);
+    if (irq !== 1'b1)
+      fail("irq low with ENGINE_FAILED enabled and set");
+    for (int n = 0; n < 400; n++)
+      void'(send_bucket(random_bucket_of(failed), random_bytes(32, 64)));
+    gen_on = 1;
+    cycles(1500);
+    gen_on = 0;
+    wait_quiet(30000);
+    wait_failover_idle(20000);
+    model.settle();
+
+    // every former bucket of the failed engine goes where round-robin put it
+    for (int b = 0; b < 4096; b++)
+      if (b % engines == failed)
+        void'(send_bucket(b, 64));
+    wait_quiet(20000);
+    check_idle();
+    expect_read(A_STATUS, 1 << S_ENGINE_FAILED);
+    read_ok(A_HOLD, data);
+    $display("failover: %0d replays, %0d packets held", model.replays_seen, data);
+    if (model.replays_seen < 28)
+      fail($sformatf("only %0d replays for a full window", model.replays_seen));
+    if (data == 0)
+      fail("HOLD_COUNT is 0 after a failover under traffic");
+    poll_on = 0;
+  endtask
+
+  // A replay target fails in the middle of the walk (DR-06); two engines fail at one interval end
+  task automatic test_overlap();
+    int first;
+    int target;
+    int interval;
+    int start;
+    first    = 5;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 20;
+    ack_max = 100;
+    poll_on = 1;
+
+    agent_ack[first] = 0;
+    for (int n = 0; n < 32; n++)
+      void'(send_bucket(random_bucket_of(first), 1024));
+    gen_min_bytes = 64;
+    gen_max_bytes = 512;
+    gen_on        = 1;
+    while (model.granted[first] < 32)
+      @(negedge clk);
+    kill(first);
+    wait_seen_failed(first, 8 * interval);
+
+    // kill the first engine that receives a replay, while the walk goes on
+    start = cyc;
+    target = -1;
+    while (target < 0 && cyc - start < 20000) begin
+      @(negedge clk);
+      for (int e = 0; e < engines; e++)
+        if (replay_seen_to[e] > 0 && e != first)
+          target = e;
+    end
+    if (target < 0)
+      fail("no replay seen");
+    else begin
+      $display("overlap: replay target %0d fails during the walk of engine %0d", target, first);
+      kill(target);
+      wait_seen_failed(target, 8 * interval);
+    end
+    gen_on = 0;
+    wait_quiet(40000);
+    wait_failover_idle(20000);
+    model.settle();
+
+    // two engines at one interval end: stop both just after the later heartbeat slot
+    gen_on = 1;
+    while ((cyc % engines) != 12)
+      @(negedge clk);
+    kill(11);
+    kill(12);
+    wait_seen_failed(11, 8 * interval);
+    wait_seen_failed(12, 8 * interval);
+    if (model.marked_at[11] != model.marked_at[12])
+      $display("overlap: engines 11 and 12 were seen failed in different polls");
+    cycles(800);
+    gen_on = 0;
+    wait_quiet(40000);
+    wait_failover_idle(20000);
+    model.settle();
+    for (int b = 0; b < 4096; b += 3)
+      void'(send_bucket(b, 64));
+    wait_quiet(20000);
+    check_idle();
+    poll_on = 0;
+  endtask
+
+  // Restore during failover; a packet still arriving while its engine fails under backpressure
+  task automatic test_restore();
+    int engine;
+    int big;
+    int interval;
+    int start;
+    logic [31:0] data;
+    logic [1:0]  response;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 20;
+    ack_max = 100;
+    poll_on = 1;
+
+    // a 2,048-byte packet granted on its first beat, egress stalled after ten beats
+    engine = 7;
+    big = send_bucket(random_bucket_of(engine), 2048);
+    while (model.p_state[big] == P_PLANNED)
+      @(negedge clk);
+    kill(engine);
+    while (!(sink_in_packet && sink_id == big && sink_beat >= 10))
+      @(negedge clk);
+    sink_hold = 1;
+    wait_seen_failed(engine, 8 * interval);
+    cycles(1500);
+    sink_hold = 0;
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    if (model.p_copies[big] != 2)
+      fail($sformatf("the packet stalled at the failure left %0d times, expected live and replayed", model.p_copies[big]));
+    model.settle();
+
+    // restore while the engine's own failover runs
+    engine = 3;
+    write_ok(A_IRQ_ENABLE, 1 << S_ENGINE_FAILED);
+    write_ok(A_STATUS, 32'h3F);
+    agent_ack[engine] = 0;
+    for (int n = 0; n < 32; n++)
+      void'(send_bucket(random_bucket_of(engine), random_bytes(64, 512)));
+    while (model.granted[engine] < 32)
+      @(negedge clk);
+    kill(engine);
+    start = cyc;
+    while (irq !== 1'b1 && cyc - start < 10 * interval)
+      @(negedge clk);
+    write_ok(A_RESTORE, engine);
+    agent_hb[engine] = 1;
+    axi_write(A_RESTORE, engine, response);
+    if (response !== SLVERR)
+      fail("second RESTORE write while pending was not refused");
+    read_ok(A_RESTORE, data);
+    if (data[31] !== 1'b1 || data[5:0] != engine)
+      fail($sformatf("RESTORE reads %08h during the failover", data));
+    gen_min_bytes = 64;
+    gen_max_bytes = 512;
+    gen_on        = 1;
+    cycles(1000);
+    gen_on = 0;
+    start  = cyc;
+    do begin
+      read_ok(A_RESTORE, data);
+      if (cyc - start > 30000) begin
+        fail("restore never completed");
+        break;
+      end
+    end while (data[31]);
+    if (!model.marked[engine])
+      wait_seen_failed(engine, 100);
+    note_restored(engine);
+    agent_ack[engine] = 1;
+    expect_read(A_STATUS, 1 << S_RESTORE_DONE, 1 << S_RESTORE_DONE);
+    expect_read(A_WINDOW + 4 * engine, 0, 32'h013F_3F3F);
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+
+    // the restored engine takes buckets from the next failure, from sequence 0
+    kill(2);
+    gen_on = 1;
+    wait_seen_failed(2, 8 * interval);
+    cycles(2000);
+    gen_on = 0;
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+    if (model.granted[3] == 0)
+      fail("restored engine 3 received nothing after engine 2 failed");
+
+    // restore of a live engine, and of an engine beyond ENGINES
+    write_ok(A_STATUS, 1 << S_RESTORE_DONE);
+    write_ok(A_RESTORE, 9);
+    cycles(40);
+    expect_read(A_STATUS, 1 << S_RESTORE_DONE, 1 << S_RESTORE_DONE);
+    expect_read(A_RESTORE, 9, 32'h8000_003F);
+    if (engines < 64)
+      expect_write_error(A_RESTORE, engines);
+    check_idle();
+    poll_on = 0;
+  endtask
+
+  // Page shortage from one engine's open packets, and a full hold queue
+  task automatic test_shortage();
+    int interval;
+    int failed;
+    int blocker;
+    int start;
+    int held;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 20;
+    ack_max = 80;
+    poll_on = 1;
+
+    // engine 3 holds 31 packets of 2,048 bytes and one of 64; engine 5 then gets 2,048 bytes
+    failed = 3;
+    agent_ack[failed] = 0;
+    for (int n = 0; n < 31; n++)
+      void'(send_bucket(random_bucket_of(failed), 2048));
+    void'(send_bucket(random_bucket_of(failed), 64));
+    void'(send_bucket(random_bucket_of(5), 2048));
+    void'(send_bucket(random_bucket_of(6), 2048));
+    cycles(3000);
+    kill(failed);
+    wait_seen_failed(failed, 8 * interval);
+    wait_quiet(40000);
+    wait_failover_idle(20000);
+    model.settle();
+    check_idle();
+
+    // hold queue: the walk waits for a full window while new packets of the failed buckets pile up
+    failed  = 9;
+    poll_hold_max = 0;
+    agent_ack[failed] = 0;
+    blocker = (failed + 1) % engines;
+    void'(send_bucket(failed, 64));
+    for (int n = 0; n < 20; n++)
+      void'(send_bucket(random_bucket_of(failed), 64));
+    while (model.granted[failed] < 21)
+      @(negedge clk);
+    agent_ack[blocker] = 0;
+    for (int n = 0; n < 32; n++)
+      void'(send_bucket(random_bucket_of(blocker), 64));
+    while (model.granted[blocker] < 32)
+      @(negedge clk);
+    kill(failed);
+    wait_seen_failed(failed, 8 * interval);
+    for (int n = 0; n < 300; n++)
+      void'(send(tuple_for_bucket(failed + engines * (n % 100)), 2, 32));
+    start = cyc;
+    while (cyc - start < 3000)
+      @(negedge clk);
+    $display("shortage: hold queue reached %0d entries while the walk waited", poll_hold_max);
+    if (poll_hold_max < 200)
+      fail($sformatf("hold queue reached only %0d entries", poll_hold_max));
+    agent_ack[blocker] = 1;
+    for (int s = 0; s < 64; s++)
+      if (model.slot_id[blocker][s] >= 0 && model.p_state[model.slot_id[blocker][s]] == P_OUT && model.p_holder[model.slot_id[blocker][s]] == blocker)
+        ack_queue.push_back('{engine: blocker, seq: s, due: cyc + 10});
+    wait_quiet(40000);
+    wait_failover_idle(20000);
+    model.settle();
+    check_idle();
+    poll_on = 0;
+  endtask
+
+  // Oversize, missing in_last, short packets, bad IDs, stale and failed-engine acks
+  task automatic test_errors();
+    int          id;
+    int          interval;
+    logic [31:0] data;
+    ack_min = 20;
+    ack_max = 60;
+
+    // packet rules (DR-07)
+    void'(send_bucket(100, 64));
+    void'(send(tuple_for_bucket(101), 70, 32));
+    void'(send_bucket(102, 2048));
+    void'(send(tuple_for_bucket(103), 64, 7));
+    void'(send(tuple_for_bucket(104), 100, 5));
+    void'(send(tuple_for_bucket(105), 1, 1));
+    void'(send(tuple_for_bucket(106), 1, 32));
+    void'(send_bucket(107, 65));
+    wait_quiet(5000);
+    expect_read(A_OVERSIZE, 2);
+    expect_read(A_STATUS, 1 << S_OVERSIZE);
+    check_idle();
+    write_ok(A_STATUS, 1 << S_OVERSIZE);
+    expect_read(A_STATUS, 0);
+
+    // engine IDs at and beyond ENGINES
+    force_message(ack_message(63, 0), heartbeat_message(engines));
+    force_message(ack_message(engines, 1), 14'd0);
+    cycles(20);
+    expect_read(A_BAD_MESSAGE, 3);
+    expect_read(A_STATUS, 1 << S_BAD_MESSAGE);
+    expect_read(A_ACK_DROP, 0);
+
+    // stale acknowledgment, and one ahead of the tail
+    agent_ack[0] = 0;
+    id = send_bucket(random_bucket_of(0), 64);
+    while (model.p_state[id] != P_OUT)
+      @(negedge clk);
+    cycles(10);
+    force_message(ack_message(0, model.p_seq[id]), 14'd0);
+    void'(model.ack(0, model.p_seq[id]));
+    cycles(30);
+    force_message(ack_message(0, model.p_seq[id]), 14'd0);
+    force_message(ack_message(0, (model.p_seq[id] + 5) % 64), 14'd0);
+    cycles(20);
+    expect_read(A_ACK_DROP, 2);
+    agent_ack[0] = 1;
+
+    // acknowledgment and heartbeat from a failed engine
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    poll_on = 1;
+    agent_ack[4] = 0;
+    id = send_bucket(random_bucket_of(4), 64);
+    while (model.p_state[id] != P_OUT)
+      @(negedge clk);
+    kill(4);
+    wait_seen_failed(4, 8 * interval);
+    force_message(ack_message(4, model.p_seq[id]), heartbeat_message(4));
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+    expect_read(A_ACK_DROP, 3);
+    expect_read(A_BAD_MESSAGE, 3);
+    expect_read(A_STATUS, (1 << S_BAD_MESSAGE) | (1 << S_ACK_DROPPED) | (1 << S_ENGINE_FAILED));
+    expect_read(A_WINDOW + 4 * 4, 32'h0100_0000, 32'h0100_0000);
+    check_idle();
+    poll_on = 0;
+  endtask
+
+  // No live engine: drops counted, pages freed, traffic back after a restore
+  task automatic test_nolive();
+    int          interval;
+    int          start;
+    int          drops;
+    int          engine;
+    logic [31:0] data;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 200;
+    ack_max = 400;
+    poll_on = 1;
+    gen_min_bytes = 64;
+    gen_max_bytes = 400;
+    gen_on        = 1;
+    cycles(600);
+    for (int e = 0; e < engines; e++)
+      kill(e);
+    start = cyc;
+    while (seen_failed_mask != ((64'd1 << engines) - 1) && cyc - start < 10 * interval)
+      @(negedge clk);
+    if (seen_failed_mask != ((64'd1 << engines) - 1))
+      fail("not every engine was marked failed");
+    cycles(300);
+    gen_on = 0;
+    wait_quiet(10000);
+    wait_failover_idle(60000);
+    drops = model.count_nolive_drops();
+    expect_read(A_NOLIVE, drops);
+    expect_read(A_STATUS, 1 << S_NO_LIVE_DROP, 1 << S_NO_LIVE_DROP);
+    model.settle();
+    model.clear_nolive();
+    check_idle();
+    $display("nolive: %0d packets dropped", drops);
+
+    // restore one engine: every bucket moves to it
+    engine = 6;
+    write_ok(A_RESTORE, engine);
+    agent_hb[engine]  = 1;
+    agent_ack[engine] = 1;
+    start = cyc;
+    do
+      read_ok(A_RESTORE, data);
+    while (data[31] && cyc - start < 20000);
+    note_restored(engine);
+    wait_failover_idle(80000);
+    model.settle();
+    ack_min = 20;
+    ack_max = 60;
+    for (int n = 0; n < 60; n++)
+      void'(send_bucket($urandom % 4096, 64));
+    wait_quiet(20000);
+    if (model.granted[engine] != 60)
+      fail($sformatf("restored engine %0d took %0d of 60 packets", engine, model.granted[engine]));
+    check_idle();
+    poll_on = 0;
+  endtask
+
+  // rst_n alone in mid-traffic at its minimum length (DR-09 through it)
+  task automatic core_reset_mid_traffic(int phase, bit during_failover);
+    int          id;
+    int          start;
+    logic [31:0] data;
+    logic [1:0]  response;
+    gen_min_bytes = 64;
+    gen_max_bytes = 2048;
+    gen_on        = 1;
+    cycles(urange(300, 700));
+    if (during_failover) begin
+      kill(8);
+      wait_seen_failed(8, 30 * engines);
+      cycles(urange(20, 300));
+    end
+    while ((cyc % 2) != phase)
+      @(negedge clk);
+
+    // assert for exactly 8 cycles; ports keep offering transfers
+    gen_on = 0;
+    poll_on = 0;
+    rst_n = 1'b0;
+    model.reset_core();
+    seen_failed_mask = 0;
+    src_busy = 0;
+    src_queue.delete();
+    ack_queue.delete();
+    sink_in_packet = 0;
+    sink_present = -1;
+    engines_on();
+    id = send_bucket(777, 300);
+    for (int n = 0; n < 8; n++) begin
+      forced_messages.push_back({heartbeat_message(63), ack_message(engines, 0)});
+      @(negedge clk);
+      if (in_ready !== 1'b0)
+        fail("in_ready high during rst_n");
+    end
+    rst_n = 1'b1;
+
+    // first cycle after reset: a core register read and an AXI-domain read
+    fork
+      begin
+        axi_read(A_FREE_PAGES, data, response);
+        if (response !== SLVERR || data !== 0)
+          fail($sformatf("FREE_PAGES read right after rst_n: response %0d data %08h, expected SLVERR", response, data));
+        expect_read(A_HB_INTERVAL, 3 * engines);
+      end
+      begin
+        start = cyc;
+        while (in_ready !== 1'b1 && cyc - start < 2000)
+          @(negedge clk);
+        if (cyc - start < 256)
+          fail($sformatf("in_ready rose %0d cycles after rst_n, before the table could be initialised", cyc - start));
+      end
+    join
+    wait_quiet(20000);
+    if (model.p_copies[id] != 1)
+      fail("packet offered through the reset was not delivered once");
+    cycles(4);
+    force_message(ack_message(engines, 0), 14'd0);
+    cycles(20);
+    expect_read(A_BAD_MESSAGE, 1);
+    expect_read(A_STATUS, 1 << S_BAD_MESSAGE);
+    write_ok(A_STATUS, 32'h3F);
+    expect_read(A_FAILED_LO, 0);
+    expect_read(A_HB_INTERVAL, 3 * engines);
+    expect_read(A_CONTROL, 1);
+    check_idle();
+  endtask
+
+  task automatic test_reset_core();
+    heartbeats(3 * engines, 1);
+    ack_min = 20;
+    ack_max = 200;
+    core_reset_mid_traffic(0, 0);
+    core_reset_mid_traffic(1, 0);
+    core_reset_mid_traffic(urange(0, 1), 1);
+  endtask
+
+  // rst_axi_n alone, both resets, random start, each cycle of a crossing
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          free;
+    ack_min = 20;
+    ack_max = 100;
+
+    // known core state: OVERSIZE set and counted, engine 12 failed
+    void'(send(tuple_for_bucket(5), 80, 32));
+    heartbeats(3 * engines, 1);
+    poll_on = 1;
+    kill(12);
+    wait_seen_failed(12, 30 * engines);
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+    poll_on = 0;
+    write_ok(A_IRQ_ENABLE, 32'h3F);
+
+    // rst_axi_n alone in mid-traffic at its minimum length
+    gen_min_bytes = 64;
+    gen_max_bytes = 1024;
+    gen_on        = 1;
+    cycles(300);
+    axi_acquire();
+    axi_tick();
+    rst_axi_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      axi_tick();
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("AXI port accepts or responds during rst_axi_n");
+    end
+    rst_axi_n = 1'b1;
+    axi_read_raw(A_CONTROL, data, response);
+    axi_lock = 0;
+    if (response !== OKAY || data !== 0)
+      fail($sformatf("CONTROL after rst_axi_n: response %0d data %08h", response, data));
+    cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after rst_axi_n cleared IRQ_ENABLE");
+    expect_read(A_HB_INTERVAL, 1024);
+    expect_read(A_IRQ_ENABLE, 0);
+    expect_read(A_OVERSIZE, 1);
+    expect_read(A_STATUS, (1 << S_OVERSIZE) | (1 << S_ENGINE_FAILED));
+    expect_read(A_FAILED_LO, 1 << 12);
+    expect_read(A_RESTORE, 0, 32'h8000_0000);
+    cycles(400);
+    gen_on = 0;
+    hb_on  = 0;
+    wait_quiet(20000);
+
+    // rst_axi_n at every clk_axi cycle of a core-register read, then a read right after
+    for (int offset = 0; offset < 12; offset++) begin
+      axi_acquire();
+      fork
+        axi_read_raw(A_OVERSIZE, data, response);
+        begin
+          axi_tick();
+          repeat (offset) axi_tick();
+          rst_axi_n = 1'b0;
+        end
+      join_any
+      disable fork;
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_arvalid = 1'b0;
+      repeat (4) axi_tick();
+      rst_axi_n = 1'b1;
+      axi_read_raw(A_OVERSIZE, data, response);
+      axi_lock = 0;
+      if (response !== OKAY || data !== 1)
+        fail($sformatf("OVERSIZE_COUNT after rst_axi_n at offset %0d: response %0d data %0d", offset, response, data));
+      expect_read(A_FAILED_LO, 1 << 12);
+      expect_read(A_RESTORE, 0, 32'h8000_0000);
+      expect_read(A_STATUS, (1 << S_OVERSIZE) | (1 << S_ENGINE_FAILED));
+    end
+
+    // rst_n at every clk cycle of a core-register write and read
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        begin
+          axi_write(A_STATUS, 1 << S_OVERSIZE, response);
+          if (response !== OKAY && response !== SLVERR)
+            fail($sformatf("STATUS write across rst_n: response %0d", response));
+          axi_read(A_OVERSIZE, data, response);
+          if (!((response === OKAY && (data == 1 || data == 0)) || (response === SLVERR && data == 0)))
+            fail($sformatf("OVERSIZE_COUNT read across rst_n: response %0d data %0d", response, data));
+        end
+        begin
+          axi_tick();
+          cycles(offset);
+          rst_n = 1'b0;
+          model.reset_core();
+          seen_failed_mask = 0;
+          engines_on();
+          cycles(8);
+          rst_n = 1'b1;
+        end
+      join
+      wait_ready();
+      expect_read(A_OVERSIZE, 0);
+      expect_read(A_STATUS, 0);
+      expect_read(A_FAILED_LO, 0);
+      void'(send(tuple_for_bucket(5), 80, 32));
+      wait_quiet(5000);
+      expect_read(A_OVERSIZE, 1);
+    end
+
+    // both resets together in mid-traffic, accesses in the first cycle after each
+    for (int round = 0; round < 2; round++) begin
+      gen_on = 1;
+      cycles(urange(200, 500));
+      gen_on = 0;
+      while ((cyc % 2) != round)
+        @(negedge clk);
+      model.reset_core();
+      src_busy = 0;
+      src_queue.delete();
+      ack_queue.delete();
+      sink_in_packet = 0;
+      sink_present = -1;
+      axi_acquire();
+      reset_all(8, 4);
+      axi_read_raw(A_PARAMS, data, response);
+      axi_lock = 0;
+      if (response !== OKAY || data[7:0] != engines)
+        fail($sformatf("PARAMS right after both resets: response %0d data %08h", response, data));
+      wait_ready();
+      expect_read(A_CONTROL, 0);
+      check_idle();
+    end
+  endtask
+
+  // Register map, access rules and interrupt
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    int          id;
+    int          count_before;
+
+    // reset values
+    expect_read(A_ID, 32'h4652_5501);
+    read_ok(A_PARAMS, data);
+    if (data[11:8] != (engines + 7) / 8 || data[23:16] < 9 || data[31:24] != 0 || data[15:12] != 0)
+      fail($sformatf("PARAMS reads %08h", data));
+    expect_read(A_CONTROL, 0);
+    expect_read(A_HB_INTERVAL, 1024);
+    expect_read(A_STATUS, 0);
+    expect_read(A_IRQ_ENABLE, 0);
+    expect_read(A_FAILED_LO, 0);
+    expect_read(A_FAILED_HI, 0);
+    expect_read(A_RESTORE, 0);
+    expect_read(A_FAILOVER, 0);
+    expect_read(A_FREE_PAGES, 512);
+    for (int a = 12'h030; a <= 12'h044; a += 4)
+      expect_read(a, 0);
+    for (int e = 0; e < engines; e++) begin
+      expect_read(A_PACKETS + 4 * e, 0);
+      expect_read(A_WINDOW + 4 * e, 0);
+    end
+
+    // unmapped addresses and read-only registers
+    expect_read_error(12'h02C);
+    expect_read_error(12'h048);
+    expect_read_error(12'h0FC);
+    expect_read_error(12'h300);
+    expect_read_error(12'hFFC);
+    if (engines < 64) begin
+      expect_read_error(A_PACKETS + 4 * engines);
+      expect_read_error(A_WINDOW + 4 * engines);
+    end
+    expect_write_error(12'h048, 32'hFFFF_FFFF);
+    expect_write_error(A_ID, 0);
+    expect_write_error(A_PARAMS, 0);
+    expect_write_error(A_FREE_PAGES, 0);
+    expect_write_error(A_FAILED_LO, 32'hFFFF_FFFF);
+    expect_write_error(A_OVERSIZE, 5);
+    expect_write_error(A_PACKETS, 5);
+    expect_write_error(A_WINDOW, 5);
+    expect_read(A_ID, 32'h4652_5501);
+    expect_read(A_FREE_PAGES, 512);
+    expect_read(A_OVERSIZE, 0);
+
+    // write strobes, reserved bits, AW and W in either order
+    write_ok(A_HB_INTERVAL, 32'h0012_3456);
+    axi_write(A_HB_INTERVAL, 32'hFFAB_CDEF, response, 4'b0101);
+    expect_read(A_HB_INTERVAL, 32'h00AB_34EF);
+    axi_write(A_HB_INTERVAL, 32'h0000_0777, response, 4'hF, 1);
+    expect_read(A_HB_INTERVAL, 32'h0000_0777);
+    axi_write(A_HB_INTERVAL, 32'h0000_0888, response, 4'hF, 2);
+    expect_read(A_HB_INTERVAL, 32'h0000_0888);
+    write_ok(A_CONTROL, 32'hFFFF_FFFE);
+    expect_read(A_CONTROL, 0);
+    axi_write(A_CONTROL, 32'h0000_0001, response, 4'b1110);
+    expect_read(A_CONTROL, 0);
+    write_ok(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(A_IRQ_ENABLE, 32'h3F, 32'hFFFF_FFBF);
+    write_ok(A_IRQ_ENABLE, 0);
+
+    // write and read of one address in the same cycle: old value; after the response: new
+    for (int skew = 0; skew < 4; skew++) begin
+      write_ok(A_HB_INTERVAL, 100 + skew);
+      axi_acquire();
+      fork
+        axi_write_raw(A_HB_INTERVAL, 200 + skew, 4'hF, 0, response);
+        begin
+          repeat (skew) axi_tick();
+          axi_read_raw(A_HB_INTERVAL, data, read_response);
+        end
+      join
+      axi_lock = 0;
+      if (ar_cycle <= ((aw_cycle > w_cycle) ? aw_cycle : w_cycle) && data != 100 + skew)
+        fail($sformatf("read in the write's cycle returned %0d, expected the old value", data));
+      if (ar_cycle > b_cycle && data != 200 + skew)
+        fail($sformatf("read after the write's response returned %0d, expected the new value", data));
+      if (data != 100 + skew && data != 200 + skew)
+        fail($sformatf("read during a write returned %0d", data));
+    end
+    write_ok(A_HB_INTERVAL, 1024);
+
+    // counter reads during traffic stay within the packets seen
+    ack_min = 20;
+    ack_max = 60;
+    gen_min_bytes = 64;
+    gen_max_bytes = 256;
+    gen_on = 1;
+    for (int n = 0; n < 20; n++) begin
+      count_before = model.granted[n % engines];
+      read_ok(A_PACKETS + 4 * (n % engines), data);
+      if (data > model.granted[n % engines] + 2 || data + 4 < count_before)
+        fail($sformatf("PACKET_COUNT[%0d] read %0d while %0d to %0d packets were seen", n % engines, data, count_before, model.granted[n % engines]));
+      cycles(urange(5, 40));
+    end
+    gen_on = 0;
+    wait_quiet(10000);
+    check_idle();
+
+    // interrupt: STATUS event, enable, W1C, and set winning over a late clear
+    if (irq !== 1'b0)
+      fail("irq high with STATUS clear");
+    id = send(tuple_for_bucket(9), 66, 32);
+    wait_quiet(5000);
+    expect_read(A_STATUS, 1 << S_OVERSIZE);
+    cycles(20);
+    if (irq !== 1'b0)
+      fail("irq high with IRQ_ENABLE clear");
+    write_ok(A_IRQ_ENABLE, 1 << S_ENGINE_FAILED);
+    cycles(16);
+    if (irq !== 1'b0)
+      fail("irq high for a STATUS bit that is not enabled");
+    write_ok(A_IRQ_ENABLE, 1 << S_OVERSIZE);
+    cycles(16);
+    if (irq !== 1'b1)
+      fail("irq low with OVERSIZE set and enabled");
+    write_ok(A_STATUS, 1 << S_ENGINE_FAILED);
+    expect_read(A_STATUS, 1 << S_OVERSIZE);
+    write_ok(A_STATUS, 0);
+    expect_read(A_STATUS, 1 << S_OVERSIZE);
+    write_ok(A_STATUS, 1 << S_OVERSIZE);
+    cycles(16);
+    if (irq !== 1'b0)
+      fail("irq high after STATUS was cleared");
+    expect_read(A_STATUS, 0);
+    force_message(ack_message(63, 0), 14'd0);
+    write_ok(A_IRQ_ENABLE, 1 << S_BAD_MESSAGE);
+    cycles(16);
+    if (irq !== 1'b1)
+      fail("irq low with BAD_MESSAGE set and enabled");
+    expect_read(A_BAD_MESSAGE, 1);
+    write_ok(A_STATUS, 32'h3F);
+    cycles(16);
+    if (irq !== 1'b0)
+      fail("irq high after STATUS was cleared");
+
+    // heartbeat monitor: misses counted in WINDOW, cleared by heartbeats, held at 0 when disabled
+    hb_gap = 1;
+    hb_on  = 1;
+    agent_hb[2] = 0;
+    write_ok(A_HB_INTERVAL, 4 * engines);
+    write_ok(A_CONTROL, 1);
+    cycles(4 * engines + 40);
+    read_ok(A_WINDOW + 8, data);
+    if (data[26:25] == 0)
+      fail($sformatf("engine 2 sent no heartbeat for an interval; WINDOW[2] reads %08h", data));
+    read_ok(A_WINDOW + 12, data);
+    if (data[26:25] != 0)
+      fail($sformatf("engine 3 sent heartbeats; WINDOW[3] reads %08h", data));
+    agent_hb[2] = 1;
+    cycles(8 * engines + 40);
+    expect_read(A_WINDOW + 8, 0, 32'h0700_0000);
+    agent_hb[2] = 0;
+    write_ok(A_CONTROL, 0);
+    cycles(16 * engines);
+    expect_read(A_WINDOW + 8, 0, 32'h0700_0000);
+    expect_read(A_FAILED_LO, 0);
+    agent_hb[2] = 1;
+
+    // RESTORE: live engine, beyond ENGINES, and a read of the last request
+    write_ok(A_RESTORE, 4);
+    cycles(40);
+    expect_read(A_RESTORE, 4);
+    expect_read(A_STATUS, 1 << S_RESTORE_DONE);
+    if (engines < 64)
+      expect_write_error(A_RESTORE, 63);
+    expect_read(A_RESTORE, 4);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          seed;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    errors           = 0;
+    finished         = 0;
+    engines          = 0;
+    watchdog_cycles  = 150000;
+    src_busy         = 0;
+    src_gap_pct      = 0;
+    in_beats         = 0;
+    eg_beats         = 0;
+    sink_ready_pct   = 100;
+    sink_hold        = 0;
+    sink_in_packet   = 0;
+    sink_present     = -1;
+    eg_was_stalled   = 0;
+    last_eg_cycle    = 0;
+    ack_min          = 20;
+    ack_max          = 60;
+    hb_gap           = 1;
+    hb_on            = 0;
+    pair_acks        = 0;
+    axi_lock         = 0;
+    track_held       = 0;
+    seen_failed_mask = 0;
+    poll_hold_max    = 0;
+    tel_checked_from = 3;
+    gen_engine_limit = 0;
+    for (int e = 0; e < 64; e++)
+      replay_seen_to[e] = 0;
+    for (int i = 0; i < 4096; i++)
+      crc_inverse[crc12(104'(i))] = i;
+
+    // quiet ports
+    rst_n       = 1'b0;
+    rst_axi_n   = 1'b0;
+    in_valid    = 1'b0;
+    in_data     = '0;
+    in_keep     = '0;
+    in_last     = 1'b0;
+    in_tuple    = '0;
+    eg_ready    = 1'b1;
+    msg_ch0     = '0;
+    msg_ch1     = '0;
+    tel_s_in    = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr  = '0;
+    axi_awprot  = '0;
+    axi_wvalid  = 1'b0;
+    axi_wdata   = '0;
+    axi_wstrb   = '0;
+    axi_bready  = 1'b1;
+    axi_arvalid = 1'b0;
+    axi_araddr  = '0;
+    axi_arprot  = '0;
+    axi_rready  = 1'b1;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+    for (int i = 0; i < 4; i++)
+      tel_history[i] = '0;
+
+    // random start: inputs wander before the first reset
+    if (test == "reset_axi") begin
+      rst_n     = 1'b1;
+      rst_axi_n = 1'b1;
+      repeat (urange(50, 200)) begin
+        @(negedge clk);
+        {in_valid, in_last} = $urandom;
+        in_data   = {8{$urandom}};
+        in_keep   = $urandom;
+        in_tuple  = random_tuple();
+        msg_ch0   = $urandom;
+        msg_ch1   = $urandom;
+        {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} = $urandom;
+        axi_awaddr = $urandom;
+        axi_araddr = $urandom;
+        axi_wdata  = $urandom;
+        axi_wstrb  = $urandom;
+        tel_s_in   = {10{$urandom}};
+        tel_history[(cyc + 1) % 4] = tel_s_in;
+      end
+      @(negedge clk);
+      in_valid    = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready  = 1'b1;
+      axi_rready  = 1'b1;
+      msg_ch0     = '0;
+      msg_ch1     = '0;
+    end
+
+    // reset at the minimum lengths, then learn ENGINES from PARAMS
+    reset_all(8, 4);
+    axi_read_raw(A_PARAMS, data, response);
+    engines = data[7:0];
+    if (response !== OKAY || engines < 8 || engines > 40 || errors > 0) begin
+      $display("ERROR: PARAMS reads %08h (response %0d)", data, response);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    model = new(engines);
+    engines_on();
+    wait_ready();
+    $display("test %s: ENGINES %0d", test, engines);
+
+    case (test)
+      "workload":   begin watchdog_cycles = 60000;  test_workload();   end
+      "linerate":   begin watchdog_cycles = 30000;  test_linerate();   end
+      "windows":    begin watchdog_cycles = 40000;  test_windows();    end
+      "failover":   begin watchdog_cycles = 80000;  test_failover();   end
+      "overlap":    begin watchdog_cycles = 100000; test_overlap();    end
+      "restore":    begin watchdog_cycles = 100000; test_restore();    end
+      "shortage":   begin watchdog_cycles = 100000; test_shortage();   end
+      "errors":     begin watchdog_cycles = 60000;  test_errors();     end
+      "nolive":     begin watchdog_cycles = 150000; test_nolive();     end
+      "reset_core": begin watchdog_cycles = 80000;  test_reset_core(); end
+      "reset_axi":  begin watchdog_cycles = 100000; test_reset_axi();  end
+      "registers":  begin watchdog_cycles = 40000;  test_registers();  end
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    model.final_check();
+    finished = 1;
+    $display("test %s: %0d cycles, %0d packets, %0d replays, %0d errors", test, cyc, model.packets, model.replays_seen, model.errors);
+    $display("FIGURE cycles %0d", cyc);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
