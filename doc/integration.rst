@@ -18,29 +18,24 @@ LEF will be the reference for them once it exists.
 1. Outline and pins
 ===================
 
-The outline is a 4:3 rectangle. Its planning estimate is 306.0 x 229.5 um ("FRU specification and plan",
+The outline is a 4:3 rectangle. Its planning estimate is 304.56 x 228.42 um ("FRU specification and plan",
 section 9.1), and the outline is frozen at RTL freeze from the first synthesis. The block uses M1 to M7 for
 signals and carries its own M8 and M9 power straps, so the chip routes no signal over it.
 
-Every port sits on the edge given in the table below, on every fourth routing track (0.192 um). The order is
-the planned one, listed from the first pin to the last.
+Every port sits on the edge given in the table below. Pins on the west and east edges are on M4, those on the
+south and north edges on M5. Each bus keeps bit order within its group, and the block's LEF gives the exact
+positions.
 
-======  =====  ==============  ================================================================================
-Edge    Layer  Direction       Pin order
-======  =====  ==============  ================================================================================
-West    M4     south to north  ``in_tuple[0:103]``, ``in_data[0:255]``, ``in_keep[0:31]``, ``in_last``,
-                               ``in_valid``, ``in_ready``
-East    M4     south to north  ``msg_ch0[0:13]``, ``msg_ch1[0:13]``, ``eg_ready``, ``eg_valid``, ``eg_last``,
-                               ``eg_replay``, ``eg_engine[0:5]``, ``eg_seq[0:5]``, ``eg_keep[0:31]``,
-                               ``eg_data[0:255]``
-South   M5     west to east    ``tel_s_in[0:319]``
-North   M5     west to east    ``tel_n_out[0:319]``, ``clk``, ``clk_axi``, ``rst_n``, ``rst_axi_n``, AXI4-Lite
-                               (AW, W, B, AR, R channels), ``irq``, ``scan_en``, ``scan_in[0:31]``,
-                               ``scan_out[0:31]``
-======  =====  ==============  ================================================================================
-
-The west pins (75.8 um) and east pins (63.7 um) are centred on the mid-height of the retention array. The
-north pins other than the telemetry bus (34.9 um) stand east of the telemetry span.
+======  ================================================================================================
+Edge    Pin groups
+======  ================================================================================================
+West    buses ``in_tuple``, ``in_data`` and ``in_keep``, and the group ``in_valid``, ``in_last``, ``in_ready``
+East    buses ``eg_data``, ``eg_keep``, ``eg_engine``, ``eg_seq``, ``msg_ch0`` and ``msg_ch1``, and the group
+        ``eg_valid``, ``eg_ready``, ``eg_last``, ``eg_replay``
+South   ``tel_s_in[319:0]``, bit 0 at the west end
+North   from west to east: ``scan_en``, ``scan_in``, ``scan_out``, then ``tel_n_out[319:0]`` (bit 0 at the
+        west end), then ``clk``, ``clk_axi``, ``rst_n``, ``rst_axi_n``, then the AXI4-Lite ports and ``irq``
+======  ================================================================================================
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with 5 fF. The port
 budgets that the chip must meet on its side are external delays from the mean clock arrival at the block's
@@ -67,12 +62,12 @@ every port (mode ``shift``)           2,000         both clocks
 either reset. The two pipeline stages inside the block take no reset, so after ``clk`` starts
 ``tel_n_out`` is unknown for its first two cycles. The bus has no enable and no clock gate.
 
-``tel_s_in[i]`` and ``tel_n_out[i]`` stand at the same x, in bit order with bit 0 at the west end, so the
-chip's bus passes straight through. The 320 pins of each edge span 61.4 um and are centred on the centre
-line of the retention array, which stands west of the die's centre. Inside the block, stage one sits in the
-south band and stage two in the north band, and the wire between them crosses the array. Each pin-to-stage
-segment is budgeted at 320 ps outside the block, so the chip's flop before ``tel_s_in`` and after
-``tel_n_out`` must reach the pin within 320 ps of its clock.
+``tel_s_in[i]`` and ``tel_n_out[i]`` stand at the same x, in bit order with bit 0 at the west end and one
+bit every 0.576 um, so the chip's bus passes straight through. The 320 pins of each edge span 184.3 um and
+are centred on the centre line of the retention array, which stands 18.88 um west of the die's centre.
+Inside the block, stage one sits in the south band and stage two in the north band, and the wire between
+them crosses the array. Each pin-to-stage segment is budgeted at 320 ps outside the block, so the chip's
+flop before ``tel_s_in`` and after ``tel_n_out`` must reach the pin within 320 ps of its clock.
 
 3. Clocks
 =========
@@ -117,8 +112,8 @@ layout and is not known yet.
 6. Views
 ========
 
-The views below are planned, built by make from the repository's own checkout into a folder under
-``build/`` that the flow will name. None is delivered yet.
+The views below are planned, built by make from the repository's own checkout into the flow's build
+folder, ``build/fru/``. None is delivered yet.
 
 =========  =====================================================================
 View       Content

@@ -349,29 +349,29 @@ shift. The SRAM macros are outside the chains, and no memory test logic is plann
 9.1 Die
 -------
 
-The die is a 4:3 rectangle at 62% starting utilization, counting cells and macros over the core. With a core
-margin m on each side, the die height H follows from the equation below. ::
+The die is a 4:3 rectangle at 62% starting utilization, counting cells and macros over the core. The die is
+4d wide and 3d high, with d a whole number of rows (0.27 um), and the core lies one margin m = 1.08 um
+(4 rows) inside it. The size follows from the equation below. ::
 
-   (4/3 H - 2m) (H - 2m) x 0.62 = cell area + macro area
-
+   (4d - 2m) (3d - 2m) x 0.62 = cell area + macro area
 
 The cell area is estimated at about 16,000 um2 for about 85,000 cells: 23,000 scan flops of 0.3645 um2
-(8,384 um2) and 62,000 other cells at about 0.12 um2 (7,440 um2). With 26,334 um2 of macros and m = 1.62 um
-(6 rows), the planning estimate is a die of 306.0 x 229.5 um and a core of 302.76 x 226.26 um, at 61.8%.
-The first synthesis replaces the cell area, and the outline is frozen at RTL freeze (section 12).
+(8,384 um2) and 62,000 other cells at about 0.12 um2 (7,440 um2). With 26,334 um2 of macros, d comes to
+76.06 um, rounded to 282 rows (76.14 um). The planning estimate is a die of 304.56 x 228.42 um and a core of
+302.40 x 226.26 um, at 61.9%. The first synthesis replaces the cell area, and the outline is frozen at RTL
+freeze (section 12).
 
 9.2 Retention array
 -------------------
 
-The 32 retention macros stand in the middle of the core in 8 columns (one bank each) and 4 rows (one 64-bit
-slice each). Columns are mirrored in pairs, MY on the left and R0 on the right, so the pins of two banks face
-one vertical channel that holds their write buffers and first read-mux stage. Macros keep R0 or MY so that
-their M4 pins stay on vertical edges. A pin channel is 14.4 um wide, so that every row in it receives tap
-cells, and the back-to-back gap between pairs is 2.0 um of placement blockage. A halo of 2.0 um lies above
-and below the array, which gives the sizes below. ::
+The 32 retention macros stand in 8 columns (one bank each) and 4 rows (one 64-bit slice each). Columns are
+mirrored in pairs, MY on the left and R0 on the right, so the pins of two banks face one vertical channel
+that holds their write buffers and first read-mux stage. The pairs abut back to back. Macros keep R0 or MY
+so that their M4 pins stay on vertical edges. A pin channel is 15.12 um wide, so that every row in it is
+long enough to receive tap cells, and a halo of 1.08 um surrounds the macros. This gives the sizes below. ::
 
-   width  = 8 x 16.72 + 4 x 14.4 + 3 x 2.0 = 197.36 um
-   height = 4 x 42.00 + 2 x 2.0 = 172.00 um
+   width  = 8 x 16.72 + 4 x 15.12 = 194.24 um
+   height = 4 x 42.00 = 168.00 um, 170.16 um with the halo
 
 The horizontal buses cross the array on M6 above the macros. One macro row has 42.00 / 0.064 = 656 M6
 tracks, and about 230 signals cross it (64 write bits, 64 read bits, a quarter of the 300-bit live beat,
@@ -380,14 +380,15 @@ and the bank controls), a little over a third.
 9.3 Regions
 -----------
 
-Bands of standard cells (226.26 - 172.00) / 2 = 27.1 um high remain south and north of the array. The core
-width left beside the array (105.4 um) is split by the estimated cell area of each side at a local density of about 60%, about
-3,000 um2 west and 8,500 um2 east (the rest lies in the bands and channels), so the array stands west of
-centre. The west region is 36.0 um wide and holds the
-ingress, lookup and page logic with the bucket table and the two link macros. The east region is 69.4 um
-wide and holds the egress, scoreboard and failover logic with the four descriptor macros and the hold-queue
-macro. The scoreboard's 10,900 flops also take the east ends of the two bands. The register block sits in
-the north band beside its pins. The split is revised from the first synthesis's area per unit.
+Bands of standard cells (226.26 - 170.16) / 2 = 28.0 um high remain south and north of the array. The
+bucket table stands between the two link macros in one column of 168 um on the west side of the array, pins
+facing west. The four descriptor macros and the hold-queue macro stand in one column on the east side, pins
+facing east. The estimated cell area is about 3,000 um2 west and 8,500 um2 east (the rest lies in the bands
+and channels), so the array and its two macro columns are shifted 18.88 um west of centre, the width of the
+east column and its gap. The west region is then 35.2 um wide and the east region 73.0 um, both counting
+their macro columns. At a local density of about 60% the east logic needs more than its region, so the
+scoreboard's 10,900 flops also take the east ends of the two bands. The register block sits in the north
+band beside its pins. The split is revised from the first synthesis's area per unit.
 
 Spare-cell islands (gates and flops, inputs tied) stand beside the bucket table and beside the register
 block for the parity change.
@@ -396,23 +397,25 @@ block for the parity change.
 --------
 
 Pins on the west and east edges are on M4 and those on the south and north edges on M5, both with a
-0.048 um pitch. Every pin is placed on every fourth track (0.192 um). That spacing is four M5 tracks and
-three M7 tracks, so each telemetry bit has a track on both layers at its own x. The span of an edge is its
-pin count times 0.192 um, as the table below gives.
+0.048 um pitch. The table below checks each edge at one pin every fourth track (0.192 um), the closest
+spacing planned.
 
 ======  ================================================  =====  =====  =========  ===========
 Edge    Ports                                             Pins   Layer  Span (um)  Edge (um)
 ======  ================================================  =====  =====  =========  ===========
-West    ``in_*``                                          395    M4     75.8       229.5
-East    ``eg_*``, ``msg_ch0``, ``msg_ch1``                332    M4     63.7       229.5
-South   ``tel_s_in``                                      320    M5     61.4       306.0
-North   ``tel_n_out``, AXI4-Lite, ``irq``, clocks,        502    M5     96.4       306.0
+West    ``in_*``                                          395    M4     75.8       228.4
+East    ``eg_*``, ``msg_ch0``, ``msg_ch1``                332    M4     63.7       228.4
+South   ``tel_s_in``                                      320    M5     61.4       304.6
+North   ``tel_n_out``, AXI4-Lite, ``irq``, clocks,        502    M5     96.4       304.6
         resets, scan
 ======  ================================================  =====  =====  =========  ===========
 
-The west and east pins are centred on the array's mid-height. The telemetry pins are centred on the array's
-centre line, bit 0 at the west end, with ``tel_s_in[i]`` and ``tel_n_out[i]`` at the same x. The other 182
-north pins (34.9 um) stand east of the telemetry span, above the register block.
+The telemetry pins are spread wider than that, one every 0.576 um (12 M5 tracks, 9 M7 tracks), so each bit
+has a track on both layers at its own x and the 320 wires use one M5 track in twelve over the macros. Their
+span of 184.3 um is centred on the array's centre line, which it nearly covers, with bit 0 at the west end
+and ``tel_s_in[i]`` and ``tel_n_out[i]`` at the same x. On the north edge the scan ports stand west of the
+telemetry span, and the clocks and resets just east of it, followed by the AXI4-Lite ports and ``irq``
+above the register block. The other buses keep bit order within their group.
 
 9.5 Telemetry segments
 ----------------------
@@ -422,7 +425,7 @@ two in the north band over its pins, each at the middle of its band. Each short 
 its stage, has 640 - 320 - 20 = 300 ps, less the flop's setup (about 30 ps) on the input side or its
 clock-to-output on the output side.
 
-The middle segment runs from band centre to band centre, 172.0 + 27.1 = 199 um, taken as 200 um, on M5
+The middle segment runs from band centre to band centre, 170.2 + 28.0 = 198 um, taken as 200 um, on M5
 (and M7 where a strap takes the track) above the macros, where no repeater can stand. On M5 the wire has
 R = 19.3 x 200 = 3.86 kohm and C = 0.17 x 200 = 34 fF. Its own delay is 0.38 RC to 0.5 RC, 50 to 66 ps. A
 scan flop (SDFHx1) cannot drive 34 fF within the 320 ps transition limit (about 400 ps at the slow corner),
