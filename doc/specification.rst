@@ -190,7 +190,7 @@ gate (``fru_clock_gate``) and the reset pipeline (``fru_reset_pipe``).
 
 The free-page search finds the first free page of each parity in the 512-bit bitmap. It is a prefix OR
 over the bitmap, the same prefix problem as carry computation with every position propagating, and it is
-built as a parallel-prefix tree. The prefix formulation and the tree depth of log2 n stages follow
+built as a parallel-prefix tree of about log2 n stages, in the prefix formulation of
 "Fast parallel-prefix Ling carry adders in QCA", section 3. Because two pages are always prefetched, the
 search has a whole cycle and may take two. A sparse tree with few nodes and short wires, as in the
 Brent-Kung structure of "16-bit area efficient Ling carry select adder", section II, suits the bitmap's
