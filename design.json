@@ -1,0 +1,29 @@
+{
+  "top": "fru",
+  "files": ["rtl/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.64, "target_ns": 0.64},
+    {"port": "clk_axi", "period_ns": 1.28, "target_ns": 1.28}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "fru_tb",
+    "files": ["tb/fru_ref_pkg.sv", "tb/fru_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=linerate", "+test=windows", "+test=failover",
+                 "+test=overlap", "+test=restore", "+test=shortage", "+test=errors",
+                 "+test=nolive", "+test=reset_core", "+test=reset_axi", "+test=registers"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fru_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/fru/setup.tcl", "sdc": ["constraints/fru_func.sdc", "constraints/fru_shift.sdc"]},
+  "goal": {"figure": "bench_throughput_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

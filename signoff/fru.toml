@@ -1,0 +1,60 @@
+# ==============================================================
+# fru.toml
+# Sign-off configuration of the FRU block
+# ==============================================================
+
+include = "signoff/fru.limits.toml"
+design  = "design.json"
+patience = 3.0
+
+# clk_axi is divided from the source of clk outside the block and rises
+# with every other clk edge
+related_clocks = [["clk", "clk_axi"]]
+
+[files]
+synth = "build/fru/synth/fru.v"
+def   = "build/fru/final/fru.def"
+gds   = "build/fru/final/fru.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fru_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# --------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
