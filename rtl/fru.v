@@ -61,7 +61,9 @@ module fru #(
 
   // scan
   input  wire         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [31:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [31:0]  scan_out
 );
 
@@ -123,7 +125,7 @@ module fru #(
   wire         link_read_valid;
   wire [8:0]   link_read_page;
   wire         link_read_grant;
-  wire [9:0]   link_read_data;
+  wire [8:0]   link_read_data;
 
   // write bus
   wire         store_valid;
@@ -234,6 +236,8 @@ module fru #(
   wire [31:0]  hold_push_data;
   wire         hold_space;
   wire         hold_in_flight;
+  wire         retained_pending;
+  wire         desc_write_idle;
   wire         packet_completed;
 
   // registers and events
@@ -259,6 +263,7 @@ module fru #(
     .clk              (clk),
     .reset            (reset_ingress),
     .scan_en          (scan_en),
+    .port_reset_n     (rst_n),
     .in_valid         (in_valid),
     .in_ready         (in_ready),
     .in_data          (in_data),
@@ -396,6 +401,7 @@ module fru #(
     .desc_write_data   (desc_write_data),
     .desc_write_live   (desc_write_live),
     .desc_written_live (desc_written_live),
+    .desc_write_idle   (desc_write_idle),
     .desc_read_valid   (desc_read_valid),
     .desc_read_engine  (desc_read_engine),
     .desc_read_slot    (desc_read_slot),
@@ -414,6 +420,7 @@ module fru #(
     .clk               (clk),
     .reset             (reset_egress),
     .scan_en           (scan_en),
+    .port_reset_n      (rst_n),
     .live_valid        (live_valid),
     .live_first        (live_first),
     .live_last         (live_last),
@@ -467,6 +474,7 @@ module fru #(
     .hold_push_data    (hold_push_data),
     .hold_space        (hold_space),
     .hold_in_flight    (hold_in_flight),
+    .retained_pending  (retained_pending),
     .free_drop_valid   (free_drop_valid),
     .free_drop_page    (free_drop_page),
     .free_drop_ready   (free_drop_ready),
@@ -500,6 +508,8 @@ module fru #(
     .drain_active        (drain_active),
     .lookup_busy         (lookup_busy),
     .hold_in_flight      (hold_in_flight),
+    .retained_pending    (retained_pending),
+    .desc_write_idle     (desc_write_idle),
     .packet_entered      (packet_entered),
     .packet_completed    (packet_completed),
     .desc_written_live   (desc_written_live),
@@ -548,6 +558,7 @@ module fru #(
     .clk_axi              (clk_axi),
     .axi_reset            (reset_regs_axi),
     .scan_en              (scan_en),
+    .port_reset_axi_n     (rst_axi_n),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
     .axi_awaddr           (axi_awaddr),

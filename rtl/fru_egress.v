@@ -10,6 +10,7 @@ module fru_egress #(
   input  wire                 clk,
   input  wire                 reset,
   input  wire                 scan_en,
+  input  wire                 port_reset_n,
 
   // live delay line
   input  wire                 live_valid,
@@ -75,6 +76,7 @@ module fru_egress #(
   output wire [31:0]          hold_push_data,
   input  wire                 hold_space,
   output reg                  hold_in_flight,
+  output reg                  retained_pending,
   output wire                 free_drop_valid,
   output wire [8:0]           free_drop_page,
   input  wire                 free_drop_ready,
@@ -82,37 +84,391 @@ module fru_egress #(
   output wire                 nolive_drop_event
 );
 
-  assign eg_valid = 1'b0;
-  assign eg_data = 256'd0;
-  assign eg_keep = 32'd0;
-  assign eg_last = 1'b0;
-  assign eg_engine = 6'd0;
-  assign eg_seq = 6'd0;
-  assign eg_replay = 1'b0;
-  assign grant_valid = 1'b0;
-  assign grant_engine = 6'd0;
-  assign grant_page = 9'd0;
-  assign grant_replay = 1'b0;
-  assign desc_write_valid = 1'b0;
-  assign desc_write_engine = 6'd0;
-  assign desc_write_slot = 5'd0;
-  assign desc_write_data = 32'd0;
-  assign desc_write_live = 1'b0;
-  assign retained_grant = 1'b0;
-  assign replay_start = 1'b0;
-  assign replay_page = 9'd0;
-  assign replay_length = 11'd0;
-  assign beat_pop = 1'b0;
-  assign hold_push_valid = 1'b0;
-  assign hold_push_data = 32'd0;
-  assign free_drop_valid = 1'b0;
-  assign free_drop_page = 9'd0;
-  assign packet_completed = 1'b0;
-  assign nolive_drop_event = 1'b0;
+  localparam E          = ENGINES;
+  localparam ENTRY      = 329;
+  localparam REPLAY_DEPTH = 4;
+
+  genvar n;
+
+  wire [63:0] failed_wide = {{(64-E){1'b0}}, engine_failed};
+  wire [63:0] room_wide   = {{(64-E){1'b0}}, window_room};
+
+  // ==========================================================================
+  // East-side input stage: liveness, draining and class
+  // ==========================================================================
+
+  reg          s5_valid;
+  reg          s5_first;
+  reg          s5_last;
+  reg          s5_hold;
+  reg  [5:0]   s5_engine;
+  reg  [11:0]  s5_bucket;
+  reg  [8:0]   s5_page;
+  reg  [10:0]  s5_length;
+  reg  [255:0] s5_data;
+  reg  [31:0]  s5_keep;
 
   always @(posedge clk) begin
-    egress_room <= 'd0;
-    hold_in_flight <= 'd0;
+    if (reset) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= live_valid;
+    end
   end
+
+  wire s5_clk;
+  fru_clock_gate u_s5_gate (.clk(clk), .enable(live_valid), .scan_en(scan_en), .gated_clk(s5_clk));
+
+  always @(posedge s5_clk) begin
+    s5_first  <= live_first;
+    s5_last   <= live_last;
+    s5_page   <= live_page;
+    s5_length <= live_length;
+    s5_data   <= live_data;
+    s5_keep   <= live_keep;
+  end
+
+  wire owner_clk;
+  fru_clock_gate u_owner_gate (.clk(clk), .enable(owner_valid), .scan_en(scan_en), .gated_clk(owner_clk));
+
+  always @(posedge owner_clk) begin
+    s5_engine <= owner_engine;
+    s5_bucket <= owner_bucket;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      s5_hold <= 1'b0;
+    end else begin
+      s5_hold <= owner_valid && owner_hold;
+    end
+  end
+
+  wire s5_flagged = s5_valid && s5_first && (s5_hold || failed_wide[s5_engine]);
+
+  // ==========================================================================
+  // Egress FIFO
+  // ==========================================================================
+
+  wire [ENTRY*FIFO_DEPTH-1:0] fifo_flat;
+  reg  [4:0]       fifo_put;
+  reg  [4:0]       fifo_get;
+  reg  [4:0]       fifo_count;
+  reg  [4:0]       flagged_count;
+  wire             fifo_pop;
+
+  wire [ENTRY-1:0] fifo_in = {s5_flagged, s5_engine, s5_bucket, s5_page, s5_length, s5_first, s5_last, s5_keep, s5_data};
+
+  generate
+    for (n = 0; n < FIFO_DEPTH; n = n + 1) begin : g_fifo
+      wire entry_clk;
+      fru_clock_gate u_gate (.clk(clk), .enable(s5_valid && (fifo_put[3:0] == n)), .scan_en(scan_en), .gated_clk(entry_clk));
+      reg [ENTRY-1:0] entry;
+      always @(posedge entry_clk) begin
+        entry <= fifo_in;
+      end
+      assign fifo_flat[ENTRY*n +: ENTRY] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fifo_put <= 5'd0;
+    end else if (s5_valid) begin
+      fifo_put <= fifo_put + 5'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fifo_get <= 5'd0;
+    end else if (fifo_pop) begin
+      fifo_get <= fifo_get + 5'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fifo_count <= 5'd0;
+    end else begin
+      fifo_count <= fifo_count + {4'd0, s5_valid} - {4'd0, fifo_pop};
+    end
+  end
+
+  // beats on their way: five stages and three acceptances behind a registered in_ready
+  always @(posedge clk) begin
+    if (reset) begin
+      egress_room <= 1'b0;
+    end else begin
+      egress_room <= (fifo_count <= FIFO_DEPTH - 9);
+    end
+  end
+
+  wire [ENTRY-1:0] head_entry   = fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY];
+  wire             head_valid   = (fifo_count != 5'd0);
+  wire [255:0]     head_data    = head_entry[255:0];
+  wire [31:0]      head_keep    = head_entry[287:256];
+  wire             head_last    = head_entry[288];
+  wire             head_first   = head_entry[289];
+  wire [10:0]      head_length  = head_entry[300:290];
+  wire [8:0]       head_page    = head_entry[309:301];
+  wire [11:0]      head_bucket  = head_entry[321:310];
+  wire [5:0]       head_engine  = head_entry[327:322];
+  wire             head_flagged = head_entry[328];
+
+  // ==========================================================================
+  // Replay buffer for beats read from the retention banks
+  // ==========================================================================
+
+  wire [289*REPLAY_DEPTH-1:0] replay_flat;
+  reg  [1:0]   replay_put;
+  reg  [1:0]   replay_get;
+  reg  [2:0]   replay_count;
+
+  generate
+    for (n = 0; n < REPLAY_DEPTH; n = n + 1) begin : g_replay
+      wire entry_clk;
+      fru_clock_gate u_gate (.clk(clk), .enable(beat_valid && (replay_put == n)), .scan_en(scan_en), .gated_clk(entry_clk));
+      reg [288:0] entry;
+      always @(posedge entry_clk) begin
+        entry <= {beat_last, beat_keep, beat_data};
+      end
+      assign replay_flat[289*n +: 289] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      replay_put <= 2'd0;
+    end else if (beat_valid) begin
+      replay_put <= replay_put + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      replay_get <= 2'd0;
+    end else if (beat_pop) begin
+      replay_get <= replay_get + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      replay_count <= 3'd0;
+    end else begin
+      replay_count <= replay_count + {2'd0, beat_valid} - {2'd0, beat_pop};
+    end
+  end
+
+  wire [288:0] replay_head       = replay_flat[289*replay_get +: 289];
+  wire         replay_head_valid = (replay_count != 3'd0);
+  wire         replay_head_last  = replay_head[288];
+
+  // ==========================================================================
+  // Arbiter: retained packets first, then the packet at the FIFO head
+  // ==========================================================================
+
+  localparam [2:0] MODE_IDLE     = 3'd0;
+  localparam [2:0] MODE_LIVE     = 3'd1;
+  localparam [2:0] MODE_HOLD     = 3'd2;
+  localparam [2:0] MODE_DROP     = 3'd3;
+  localparam [2:0] MODE_RETAINED = 3'd4;
+
+  reg  [2:0]   mode;
+  reg  [5:0]   packet_engine;
+  reg  [5:0]   packet_seq;
+  reg          packet_replay;
+  reg  [11:0]  packet_bucket;
+  reg  [8:0]   packet_page;
+  reg  [10:0]  packet_length;
+  reg          packet_flagged;
+  reg          out_valid;
+  reg          skid_valid;
+
+  wire         out_accept    = !skid_valid;
+  wire [5:0]   head_tail     = window_tail[6*head_engine +: 6];
+  wire [5:0]   retained_tail = window_tail[6*retained_engine +: 6];
+  wire         head_failed   = failed_wide[head_engine];
+  wire         head_start    = (mode == MODE_IDLE) && head_valid && head_first;
+  wire         retained_go   = (mode == MODE_IDLE) && retained_valid && room_wide[retained_engine] &&
+                               !replay_busy && out_accept;
+  wire         start_hold    = head_start && !retained_go && (head_flagged || head_failed) && (!head_failed || any_live);
+  wire         start_drop    = head_start && !retained_go && head_failed && !any_live;
+  wire         start_live    = head_start && !retained_go && !head_flagged && !head_failed &&
+                               room_wide[head_engine] && out_accept;
+  wire [2:0]   mode_now      = start_hold ? MODE_HOLD : (start_drop ? MODE_DROP : (start_live ? MODE_LIVE : mode));
+
+  // beats of the current packet
+  wire         live_send     = (mode_now == MODE_LIVE) && head_valid && out_accept;
+  wire         hold_beat     = (mode_now == MODE_HOLD) && head_valid && (!head_last || hold_space);
+  wire         drop_beat     = (mode_now == MODE_DROP) && head_valid && (!head_last || free_drop_ready);
+  wire         retained_send = (mode == MODE_RETAINED) && replay_head_valid && out_accept;
+  wire         packet_end    = (live_send || hold_beat || drop_beat) && head_last;
+  wire         retained_end  = retained_send && replay_head_last;
+
+  assign fifo_pop = live_send || hold_beat || drop_beat;
+  assign beat_pop = retained_send;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      mode <= MODE_IDLE;
+    end else if (retained_go) begin
+      mode <= MODE_RETAINED;
+    end else if (packet_end || retained_end) begin
+      mode <= MODE_IDLE;
+    end else begin
+      mode <= mode_now;
+    end
+  end
+
+  wire packet_load = start_live || retained_go;
+  wire packet_clk;
+  fru_clock_gate u_packet_gate (.clk(clk), .enable(packet_load || head_start), .scan_en(scan_en), .gated_clk(packet_clk));
+
+  always @(posedge packet_clk) begin
+    packet_engine  <= retained_go ? retained_engine : head_engine;
+    packet_seq     <= retained_go ? retained_tail : head_tail;
+    packet_replay  <= retained_go && retained_replay;
+    packet_bucket  <= retained_go ? retained_bucket : head_bucket;
+    packet_page    <= retained_go ? retained_page : head_page;
+    packet_length  <= retained_length;
+    packet_flagged <= !retained_go && head_flagged;
+  end
+
+  assign grant_valid    = start_live || retained_go;
+  assign grant_engine   = retained_go ? retained_engine : head_engine;
+  assign grant_page     = retained_go ? retained_page : head_page;
+  assign grant_replay   = retained_go && retained_replay;
+  assign retained_grant = retained_go;
+  assign replay_start   = retained_go;
+  assign replay_page    = retained_page;
+  assign replay_length  = retained_length;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      retained_pending <= 1'b0;
+    end else if (retained_go) begin
+      retained_pending <= 1'b1;
+    end else if (retained_end) begin
+      retained_pending <= 1'b0;
+    end
+  end
+
+  // descriptor at the last beat, when the length is known
+  wire [5:0] send_engine = start_live ? head_engine : packet_engine;
+  wire [5:0] send_seq    = start_live ? head_tail : packet_seq;
+  wire       live_end    = live_send && head_last;
+
+  assign desc_write_valid  = live_end || retained_end;
+  assign desc_write_engine = send_engine;
+  assign desc_write_slot   = send_seq[4:0];
+  assign desc_write_data   = retained_end ? {packet_bucket, packet_length, packet_page} :
+                                            {(start_live ? head_bucket : packet_bucket), head_length, (start_live ? head_page : packet_page)};
+  assign desc_write_live   = live_end;
+
+  // hold push and drop at the last beat
+  wire [11:0] held_bucket = start_hold ? head_bucket : packet_bucket;
+  wire [8:0]  held_page   = (start_hold || start_drop) ? head_page : packet_page;
+  wire        flagged_end = packet_end && (head_start ? head_flagged : packet_flagged) && (mode_now != MODE_LIVE);
+
+  assign hold_push_valid   = hold_beat && head_last;
+  assign hold_push_data    = {held_bucket, head_length, held_page};
+  assign free_drop_valid   = (mode_now == MODE_DROP) && head_valid && head_last;
+  assign free_drop_page    = held_page;
+  assign packet_completed  = hold_push_valid || (drop_beat && head_last);
+  assign nolive_drop_event = drop_beat && head_last;
+
+  // hold-flagged packets between the input stage and their push
+  always @(posedge clk) begin
+    if (reset) begin
+      flagged_count <= 5'd0;
+    end else begin
+      flagged_count <= flagged_count + {4'd0, s5_flagged && s5_valid} - {4'd0, flagged_end};
+    end
+  end
+
+  always @(*) begin
+    hold_in_flight = (flagged_count != 5'd0) || s5_flagged;
+  end
+
+  // ==========================================================================
+  // East-edge registers with a skid stage; eg_ready only steers muxes
+  // ==========================================================================
+
+  wire         push       = live_send || retained_send;
+  wire [255:0] push_data  = retained_send ? replay_head[255:0] : head_data;
+  wire [31:0]  push_keep  = retained_send ? replay_head[287:256] : head_keep;
+  wire         push_last  = retained_send ? replay_head_last : head_last;
+  wire [5:0]   push_engine = retained_send ? packet_engine : send_engine;
+  wire [5:0]   push_seq    = retained_send ? packet_seq : send_seq;
+  wire         push_replay = retained_send && packet_replay;
+
+  reg  [255:0] out_data;
+  reg  [31:0]  out_keep;
+  reg          out_last;
+  reg  [5:0]   out_engine;
+  reg  [5:0]   out_seq;
+  reg          out_replay;
+  reg  [255:0] skid_data;
+  reg  [31:0]  skid_keep;
+  reg          skid_last;
+  reg  [5:0]   skid_engine;
+  reg  [5:0]   skid_seq;
+  reg          skid_replay;
+
+  wire out_free  = !out_valid || eg_ready;
+  wire out_load  = out_free && (skid_valid || push);
+  wire skid_load = push && !out_free;
+
+  always @(posedge clk) begin
+    if (!port_reset_n || reset) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid || push;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!port_reset_n || reset) begin
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  wire out_clk;
+  fru_clock_gate u_out_gate (.clk(clk), .enable(out_load), .scan_en(scan_en), .gated_clk(out_clk));
+
+  always @(posedge out_clk) begin
+    out_data   <= skid_valid ? skid_data : push_data;
+    out_keep   <= skid_valid ? skid_keep : push_keep;
+    out_last   <= skid_valid ? skid_last : push_last;
+    out_engine <= skid_valid ? skid_engine : push_engine;
+    out_seq    <= skid_valid ? skid_seq : push_seq;
+    out_replay <= skid_valid ? skid_replay : push_replay;
+  end
+
+  wire skid_clk;
+  fru_clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
+
+  always @(posedge skid_clk) begin
+    skid_data   <= push_data;
+    skid_keep   <= push_keep;
+    skid_last   <= push_last;
+    skid_engine <= push_engine;
+    skid_seq    <= push_seq;
+    skid_replay <= push_replay;
+  end
+
+  assign eg_valid  = out_valid;
+  assign eg_data   = out_data;
+  assign eg_keep   = out_keep;
+  assign eg_last   = out_last;
+  assign eg_engine = out_engine;
+  assign eg_seq    = out_seq;
+  assign eg_replay = out_replay;
 
 endmodule

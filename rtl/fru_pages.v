@@ -20,7 +20,7 @@ module fru_pages (
   input  wire        link_read_valid,
   input  wire [8:0]  link_read_page,
   output wire        link_read_grant,
-  output wire [9:0]  link_read_data,
+  output wire [8:0]  link_read_data,
 
   // packets to free, by start page
   input  wire        free_drop_valid,
@@ -37,20 +37,300 @@ module fru_pages (
   output reg  [9:0]  free_count
 );
 
-  wire [31:0] link_read [0:1];
-  fru_sram_256x32 u_link0 (.clk(clk), .enable(1'b0), .write(1'b0), .address(8'd0), .write_data(32'd0), .read_data(link_read[0]));
-  fru_sram_256x32 u_link1 (.clk(clk), .enable(1'b0), .write(1'b0), .address(8'd0), .write_data(32'd0), .read_data(link_read[1]));
-  assign page_available = 1'b0;
-  assign page_number = 9'd0;
-  assign link_read_grant = 1'b0;
-  assign link_read_data = 10'd0;
-  assign free_drop_ready = 1'b0;
-  assign free_failover_ready = 1'b0;
-  assign free_slot_ready = 1'b0;
+  genvar p;
+
+  // ==========================================================================
+  // Free-page bitmap and search (lowest and highest free page together)
+  // ==========================================================================
+
+  reg  [511:0] bitmap;
+  reg          found_pending;
+  reg          low_valid;
+  reg  [8:0]   low_page;
+  reg          high_valid;
+  reg  [8:0]   high_page;
+  reg  [2:0]   prefetch_count;
+  wire         freed_valid;
+  wire [8:0]   freed_page;
+
+  wire [511:0] bitmap_reversed;
+  wire         low_found;
+  wire [8:0]   low_index;
+  wire         high_found;
+  wire [8:0]   high_reversed;
+
+  generate
+    for (p = 0; p < 512; p = p + 1) begin : g_reverse
+      assign bitmap_reversed[p] = bitmap[511-p];
+    end
+  endgenerate
+
+  fru_find_first #(.WIDTH(512), .INDEX(9)) u_low_first (
+    .bits  (bitmap),
+    .found (low_found),
+    .index (low_index)
+  );
+
+  fru_find_first #(.WIDTH(512), .INDEX(9)) u_high_first (
+    .bits  (bitmap_reversed),
+    .found (high_found),
+    .index (high_reversed)
+  );
+
+  wire [8:0] high_index = 9'd511 - high_reversed;
+  wire       search = !found_pending && (prefetch_count <= 3'd2) && low_found;
 
   always @(posedge clk) begin
-    pages_room <= 'd0;
-    free_count <= 'd0;
+    if (reset) begin
+      found_pending <= 1'b0;
+    end else begin
+      found_pending <= search;
+    end
   end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      low_valid  <= 1'b0;
+      high_valid <= 1'b0;
+    end else begin
+      low_valid  <= search;
+      high_valid <= search && high_found && (high_index != low_index);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (search) begin
+      low_page  <= low_index;
+      high_page <= high_index;
+    end
+  end
+
+  generate
+    for (p = 0; p < 512; p = p + 1) begin : g_bitmap
+      wire take_here = (low_valid && (low_page == p)) || (high_valid && (high_page == p));
+      wire free_here = freed_valid && (freed_page == p);
+      always @(posedge clk) begin
+        if (reset) begin
+          bitmap[p] <= 1'b1;
+        end else if (take_here) begin
+          bitmap[p] <= 1'b0;
+        end else if (free_here) begin
+          bitmap[p] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Prefetched free pages
+  // ==========================================================================
+
+  wire [35:0] prefetch_flat;
+  reg  [1:0] prefetch_put;
+  reg  [1:0] prefetch_get;
+  wire [1:0] prefetch_put_second = prefetch_put + 2'd1;
+
+  genvar f;
+  generate
+    for (f = 0; f < 4; f = f + 1) begin : g_prefetch
+      wire load_low  = low_valid && (prefetch_put == f);
+      wire load_high = high_valid && (prefetch_put_second == f);
+      wire entry_clk;
+      fru_clock_gate u_gate (.clk(clk), .enable(load_low || load_high), .scan_en(scan_en), .gated_clk(entry_clk));
+      reg [8:0] entry;
+      always @(posedge entry_clk) begin
+        entry <= load_low ? low_page : high_page;
+      end
+      assign prefetch_flat[9*f +: 9] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      prefetch_put <= 2'd0;
+    end else begin
+      prefetch_put <= prefetch_put + {1'b0, low_valid} + {1'b0, high_valid};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      prefetch_get <= 2'd0;
+    end else if (page_take) begin
+      prefetch_get <= prefetch_get + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      prefetch_count <= 3'd0;
+    end else begin
+      prefetch_count <= prefetch_count + {2'd0, low_valid} + {2'd0, high_valid} - {2'd0, page_take};
+    end
+  end
+
+  assign page_available = (prefetch_count != 3'd0);
+  assign page_number    = prefetch_flat[9*prefetch_get +: 9];
+
+  // ==========================================================================
+  // Free-page count and the room to start a packet
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free_count <= 10'd512;
+    end else begin
+      free_count <= free_count + {9'd0, freed_valid} - {9'd0, page_take};
+    end
+  end
+
+  // 16 pages for the next packet, 16 for the one in progress, 4 for the registered in_ready
+  always @(posedge clk) begin
+    if (reset) begin
+      pages_room <= 1'b0;
+    end else begin
+      pages_room <= (free_count >= 10'd36);
+    end
+  end
+
+  // ==========================================================================
+  // Start pages of packets to free
+  // ==========================================================================
+
+  wire [35:0] start_flat;
+  reg  [1:0] start_put;
+  reg  [1:0] start_get;
+  reg  [2:0] start_count;
+  wire       start_room = (start_count != 3'd4);
+  wire       start_pop;
+
+  assign free_drop_ready     = start_room;
+  assign free_failover_ready = start_room && !free_drop_valid;
+  assign free_slot_ready     = start_room && !free_drop_valid && !free_failover_valid;
+
+  wire       start_push = start_room && (free_drop_valid || free_failover_valid || free_slot_valid);
+  wire [8:0] start_in   = free_drop_valid ? free_drop_page : (free_failover_valid ? free_failover_page : free_slot_page);
+
+  generate
+    for (f = 0; f < 4; f = f + 1) begin : g_start
+      wire entry_clk;
+      fru_clock_gate u_gate (.clk(clk), .enable(start_push && (start_put == f)), .scan_en(scan_en), .gated_clk(entry_clk));
+      reg [8:0] entry;
+      always @(posedge entry_clk) begin
+        entry <= start_in;
+      end
+      assign start_flat[9*f +: 9] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_put <= 2'd0;
+    end else if (start_push) begin
+      start_put <= start_put + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_get <= 2'd0;
+    end else if (start_pop) begin
+      start_get <= start_get + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      start_count <= 3'd0;
+    end else begin
+      start_count <= start_count + {2'd0, start_push} - {2'd0, start_pop};
+    end
+  end
+
+  // ==========================================================================
+  // Link chase: one page freed a cycle, the next page straight from the link
+  // ==========================================================================
+
+  wire [31:0] link_macro_read [0:1];
+  reg         chase_read;
+  reg  [8:0]  chase_read_page;
+  reg         chase_held;
+  reg  [8:0]  chase_held_page;
+
+  wire [9:0]  chase_link   = link_macro_read[chase_read_page[0]][9:0];
+  wire        chase_follow = chase_read && !chase_link[9];
+  wire        start_ready  = (start_count != 3'd0);
+  wire [8:0]  start_head   = start_flat[9*start_get +: 9];
+  wire        use_start    = !chase_follow && !chase_held && start_ready;
+  wire        chase_want   = chase_follow || chase_held || start_ready;
+  wire [8:0]  chase_page   = chase_follow ? chase_link[8:0] : (chase_held ? chase_held_page : start_head);
+  wire        chase_issue  = chase_want && !(link_write_valid && (link_write_page[0] == chase_page[0]));
+
+  assign start_pop   = use_start;
+  assign freed_valid = chase_read;
+  assign freed_page  = chase_read_page;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      chase_read <= 1'b0;
+    end else begin
+      chase_read <= chase_issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (chase_issue) begin
+      chase_read_page <= chase_page;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      chase_held <= 1'b0;
+    end else begin
+      chase_held <= chase_want && !chase_issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (chase_want && !chase_issue) begin
+      chase_held_page <= chase_page;
+    end
+  end
+
+  // ==========================================================================
+  // Link macros: link of page p in macro p[0], row p[8:1]
+  // ==========================================================================
+
+  reg reader_macro;
+
+  assign link_read_grant = link_read_valid &&
+                           !(link_write_valid && (link_write_page[0] == link_read_page[0])) &&
+                           !(chase_issue && (chase_page[0] == link_read_page[0]));
+
+  generate
+    for (f = 0; f < 2; f = f + 1) begin : g_link
+      wire       macro_write = link_write_valid && (link_write_page[0] == f);
+      wire       macro_chase = chase_issue && (chase_page[0] == f);
+      wire       macro_read  = link_read_grant && (link_read_page[0] == f);
+      wire [7:0] macro_row   = macro_write ? link_write_page[8:1] : (macro_chase ? chase_page[8:1] : link_read_page[8:1]);
+      fru_sram_256x32 u_link (
+        .clk        (clk),
+        .enable     (macro_write || macro_chase || macro_read),
+        .write      (macro_write),
+        .address    (macro_row),
+        .write_data ({22'd0, link_write_data}),
+        .read_data  (link_macro_read[f])
+      );
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (link_read_grant) begin
+      reader_macro <= link_read_page[0];
+    end
+  end
+
+  assign link_read_data = link_macro_read[reader_macro][8:0];
 
 endmodule

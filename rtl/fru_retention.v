@@ -26,7 +26,7 @@ module fru_retention #(
   output wire         link_read_valid,
   output wire [8:0]   link_read_page,
   input  wire         link_read_grant,
-  input  wire [9:0]   link_read_data,
+  input  wire [8:0]   link_read_data,
 
   // beats to egress
   output reg          beat_valid,
@@ -75,14 +75,19 @@ module fru_retention #(
     end
   end
 
-  always @(posedge clk) begin
-    if (replay_start) begin
-      page        <= replay_page;
-      last_beat   <= replay_length[10:5];
-      last_bytes  <= replay_length[4:0];
-    end else if (fetch && page_step) begin
-      page        <= next_page;
-    end
+  wire page_clk;
+  fru_clock_gate u_page_gate (.clk(clk), .enable(replay_start || (fetch && page_step)), .scan_en(scan_en), .gated_clk(page_clk));
+
+  always @(posedge page_clk) begin
+    page <= replay_start ? replay_page : next_page;
+  end
+
+  wire length_clk;
+  fru_clock_gate u_length_gate (.clk(clk), .enable(replay_start), .scan_en(scan_en), .gated_clk(length_clk));
+
+  always @(posedge length_clk) begin
+    last_beat  <= replay_length[10:5];
+    last_bytes <= replay_length[4:0];
   end
 
   always @(posedge clk) begin
@@ -126,10 +131,11 @@ module fru_retention #(
     end
   end
 
-  always @(posedge clk) begin
-    if (link_waiting) begin
-      next_page <= link_read_data[8:0];
-    end
+  wire next_clk;
+  fru_clock_gate u_next_gate (.clk(clk), .enable(link_waiting), .scan_en(scan_en), .gated_clk(next_clk));
+
+  always @(posedge next_clk) begin
+    next_page <= link_read_data;
   end
 
   // egress buffer credits
@@ -172,7 +178,7 @@ module fru_retention #(
   // Read return
   // --------------------------------------------------------------------------
 
-  wire [31:0] last_keep = {1'b0, {31{1'b1}}} >> (5'd31 - last_bytes);
+  wire [31:0] last_keep = 32'hffff_ffff >> (5'd31 - last_bytes);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -182,12 +188,13 @@ module fru_retention #(
     end
   end
 
-  always @(posedge clk) begin
-    if (fetch) begin
-      read_bank <= fetch_bank;
-      beat_last <= fetch_last;
-      beat_keep <= fetch_last ? {last_keep[30:0], 1'b1} : 32'hffff_ffff;
-    end
+  wire fetch_clk;
+  fru_clock_gate u_fetch_gate (.clk(clk), .enable(fetch), .scan_en(scan_en), .gated_clk(fetch_clk));
+
+  always @(posedge fetch_clk) begin
+    read_bank <= fetch_bank;
+    beat_last <= fetch_last;
+    beat_keep <= fetch_last ? last_keep : 32'hffff_ffff;
   end
 
   assign beat_data = bank_read[read_bank];

@@ -39,6 +39,7 @@ module fru_scoreboard #(
   input  wire [31:0]          desc_write_data,
   input  wire                 desc_write_live,
   output reg                  desc_written_live,
+  output wire                 desc_write_idle,
   input  wire                 desc_read_valid,
   input  wire [5:0]           desc_read_engine,
   input  wire [4:0]           desc_read_slot,
@@ -57,31 +58,344 @@ module fru_scoreboard #(
   input  wire                 free_slot_ready
 );
 
-  localparam MACROS = (ENGINES + 7) / 8;
-  wire [31:0] desc_read [0:MACROS-1];
-  genvar m;
-  generate
-    for (m = 0; m < MACROS; m = m + 1) begin : g_desc
-      fru_sram_256x32 u_desc (.clk(clk), .enable(1'b0), .write(1'b0), .address(8'd0), .write_data(32'd0), .read_data(desc_read[m]));
-    end
-  endgenerate
-  assign window_room = {ENGINES{1'b0}};
-  assign window_settled = {ENGINES{1'b0}};
-  assign window_tail = {6*ENGINES{1'b0}};
-  assign window_head = {6*ENGINES{1'b0}};
-  assign window_free = {6*ENGINES{1'b0}};
-  assign desc_read_grant = 1'b0;
-  assign desc_read_data = desc_read[0];
+  localparam E      = ENGINES;
+  localparam MACROS = (E + 7) / 8;
+
+  genvar e;
+  genvar s;
+
+  // ==========================================================================
+  // Message registers at the east edge
+  // ==========================================================================
+
+  reg  [13:0] msg_q [0:1];
 
   always @(posedge clk) begin
-    message_valid <= 'd0;
-    message_heartbeat <= 'd0;
-    message_engine <= 'd0;
-    ack_drop_count <= 'd0;
-    bad_message_count <= 'd0;
-    desc_written_live <= 'd0;
-    free_slot_valid <= 'd0;
-    free_slot_page <= 'd0;
+    if (reset) begin
+      msg_q[0] <= 14'd0;
+      msg_q[1] <= 14'd0;
+    end else begin
+      msg_q[0] <= msg_ch0;
+      msg_q[1] <= msg_ch1;
+    end
   end
+
+  wire [1:0]  msg_present = {msg_q[1][13], msg_q[0][13]};
+  wire [1:0]  msg_heartbeat = {msg_q[1][12], msg_q[0][12]};
+  wire [5:0]  msg_engine [0:1];
+  wire [5:0]  msg_seq [0:1];
+  wire [1:0]  msg_known;
+  wire [1:0]  msg_ack;
+
+  assign msg_engine[0] = msg_q[0][11:6];
+  assign msg_engine[1] = msg_q[1][11:6];
+  assign msg_seq[0]    = msg_q[0][5:0];
+  assign msg_seq[1]    = msg_q[1][5:0];
+  assign msg_known[0]  = msg_present[0] && (msg_engine[0] < E);
+  assign msg_known[1]  = msg_present[1] && (msg_engine[1] < E);
+  assign msg_ack       = msg_known & ~msg_heartbeat;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      message_valid     <= 2'd0;
+      message_heartbeat <= 2'd0;
+      message_engine    <= 12'd0;
+    end else begin
+      message_valid     <= msg_known;
+      message_heartbeat <= msg_heartbeat;
+      message_engine    <= {msg_engine[1], msg_engine[0]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      bad_message_count <= 2'd0;
+    end else begin
+      bad_message_count <= {1'b0, msg_present[0] && !msg_known[0]} + {1'b0, msg_present[1] && !msg_known[1]};
+    end
+  end
+
+  // ==========================================================================
+  // Windows
+  // ==========================================================================
+
+  wire [9*32*E-1:0] start_flat;
+
+  wire [E-1:0] taken_ch0;
+  wire [E-1:0] taken_ch1;
+  wire [E-1:0] free_step;
+  wire [E-1:0] free_pending;
+  reg          select_valid;
+  reg  [5:0]   select_engine;
+
+  generate
+    for (e = 0; e < E; e = e + 1) begin : g_window
+      reg  [5:0]  tail;
+      reg  [5:0]  head;
+      reg  [5:0]  free;
+      reg  [31:0] acked;
+      wire        restore_here = restore_clear && (restore_engine == e);
+      wire        grant_here   = grant_valid && (grant_engine == e);
+      wire        skip_here    = walk_skip && (walk_engine == e);
+      wire [5:0]  span         = tail - head;
+      wire [5:0]  offset_ch0   = msg_seq[0] - head;
+      wire [5:0]  offset_ch1   = msg_seq[1] - head;
+      wire        ack_ch0      = msg_ack[0] && (msg_engine[0] == e) && !engine_failed[e];
+      wire        ack_ch1      = msg_ack[1] && (msg_engine[1] == e) && !engine_failed[e];
+      wire        advance      = (head != tail) && acked[head[4:0]];
+      wire [5:0]  used         = tail - free;
+
+      assign taken_ch0[e]   = ack_ch0 && (offset_ch0 < span);
+      assign taken_ch1[e]   = ack_ch1 && (offset_ch1 < span);
+      assign window_room[e] = (used < 6'd32);
+      assign window_settled[e] = !advance;
+      assign free_pending[e] = (free != head) && !(select_valid && (select_engine == e));
+      assign window_tail[6*e+5:6*e] = tail;
+      assign window_head[6*e+5:6*e] = head;
+      assign window_free[6*e+5:6*e] = free;
+
+      // tail
+      wire tail_clk;
+      fru_clock_gate u_tail_gate (.clk(clk), .enable(reset || restore_here || grant_here), .scan_en(scan_en), .gated_clk(tail_clk));
+      always @(posedge tail_clk) begin
+        if (reset || restore_here) begin
+          tail <= 6'd0;
+        end else begin
+          tail <= tail + 6'd1;
+        end
+      end
+
+      // head
+      wire head_clk;
+      fru_clock_gate u_head_gate (.clk(clk), .enable(reset || restore_here || advance || skip_here), .scan_en(scan_en), .gated_clk(head_clk));
+      always @(posedge head_clk) begin
+        if (reset || restore_here) begin
+          head <= 6'd0;
+        end else begin
+          head <= head + 6'd1;
+        end
+      end
+
+      // free pointer
+      wire free_clk;
+      fru_clock_gate u_free_gate (.clk(clk), .enable(reset || restore_here || free_step[e] || skip_here), .scan_en(scan_en), .gated_clk(free_clk));
+      always @(posedge free_clk) begin
+        if (reset || restore_here) begin
+          free <= 6'd0;
+        end else begin
+          free <= free + 6'd1;
+        end
+      end
+
+      // acknowledgment bitmap; an allocated slot starts clear
+      for (s = 0; s < 32; s = s + 1) begin : g_slot
+        wire set_here   = (taken_ch0[e] && (msg_seq[0][4:0] == s)) || (taken_ch1[e] && (msg_seq[1][4:0] == s));
+        wire clear_here = reset || restore_here || (grant_here && (tail[4:0] == s));
+        always @(posedge clk) begin
+          if (clear_here) begin
+            acked[s] <= 1'b0;
+          end else if (set_here) begin
+            acked[s] <= 1'b1;
+          end
+        end
+
+        wire page_clk;
+        fru_clock_gate u_page_gate (.clk(clk), .enable(grant_here && (tail[4:0] == s)), .scan_en(scan_en), .gated_clk(page_clk));
+        reg [8:0] page;
+        always @(posedge page_clk) begin
+          page <= grant_page;
+        end
+        assign start_flat[9*(32*e+s) +: 9] = page;
+      end
+    end
+  endgenerate
+
+  // dropped acknowledgments
+  wire dropped_ch0 = msg_ack[0] && (taken_ch0 == {E{1'b0}});
+  wire dropped_ch1 = msg_ack[1] && (taken_ch1 == {E{1'b0}});
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ack_drop_count <= 2'd0;
+    end else begin
+      ack_drop_count <= {1'b0, dropped_ch0} + {1'b0, dropped_ch1};
+    end
+  end
+
+  // ==========================================================================
+  // Slot freeing: pick an engine whose free pointer trails its head
+  // ==========================================================================
+
+  reg  [5:0]   free_turn;
+  wire [E-1:0] pending_upper;
+  wire         upper_found;
+  wire [5:0]   upper_index;
+  wire         lower_found;
+  wire [5:0]   lower_index;
+
+  generate
+    for (e = 0; e < E; e = e + 1) begin : g_pending
+      assign pending_upper[e] = free_pending[e] && (e >= free_turn);
+      assign free_step[e]     = select_valid && (select_engine == e) && (!free_slot_valid || free_slot_ready);
+    end
+  endgenerate
+
+  fru_find_first #(.WIDTH(E), .INDEX(6)) u_upper_first (
+    .bits  (pending_upper),
+    .found (upper_found),
+    .index (upper_index)
+  );
+
+  fru_find_first #(.WIDTH(E), .INDEX(6)) u_lower_first (
+    .bits  (free_pending),
+    .found (lower_found),
+    .index (lower_index)
+  );
+
+  wire       select_advance = select_valid && (!free_slot_valid || free_slot_ready);
+  wire       select_load    = !select_valid || select_advance;
+  wire [5:0] select_next    = upper_found ? upper_index : lower_index;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else if (select_load) begin
+      select_valid <= lower_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      select_engine <= 6'd0;
+    end else if (select_load && lower_found) begin
+      select_engine <= select_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free_turn <= 6'd0;
+    end else if (select_load && lower_found) begin
+      free_turn <= (select_next == E - 1) ? 6'd0 : select_next + 6'd1;
+    end
+  end
+
+  wire [4:0] select_free = window_free[6*select_engine +: 5];
+  wire [10:0] select_slot = {select_engine, select_free};
+
+  always @(posedge clk) begin
+    if (reset) begin
+      free_slot_valid <= 1'b0;
+    end else if (select_advance) begin
+      free_slot_valid <= 1'b1;
+    end else if (free_slot_ready) begin
+      free_slot_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (select_advance) begin
+      free_slot_page <= start_flat[9*select_slot +: 9];
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor macros: engine e in macro e/8, row {e[2:0], slot}
+  // ==========================================================================
+
+  wire [4*44-1:0] write_flat;
+  reg  [2:0]  write_put;
+  reg  [2:0]  write_get;
+  reg  [MACROS-1:0] last_was_write;
+  reg  [2:0]  read_macro;
+  wire [32*8-1:0] desc_macro_read;
+
+  wire [7:0]  last_wide     = {{(8-MACROS){1'b0}}, last_was_write};
+  wire        write_pending = (write_put != write_get);
+  wire [43:0] write_entry   = write_flat[44*write_get[1:0] +: 44];
+  wire [5:0]  write_engine  = write_entry[43:38];
+  wire [2:0]  write_macro   = write_engine[5:3];
+  wire [2:0]  request_macro = desc_read_engine[5:3];
+  wire        read_wins     = desc_read_valid && (request_macro == write_macro) && last_wide[write_macro];
+  wire        write_go      = write_pending && !read_wins;
+
+  assign desc_read_grant = desc_read_valid && !(write_go && (request_macro == write_macro));
+  assign desc_write_idle = !write_pending;
+
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_write_fifo
+      wire entry_clk;
+      fru_clock_gate u_gate (.clk(clk), .enable(desc_write_valid && (write_put[1:0] == w)), .scan_en(scan_en), .gated_clk(entry_clk));
+      reg [43:0] entry;
+      always @(posedge entry_clk) begin
+        entry <= {desc_write_engine, desc_write_slot, desc_write_data, desc_write_live};
+      end
+      assign write_flat[44*w +: 44] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_put <= 3'd0;
+    end else if (desc_write_valid) begin
+      write_put <= write_put + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_get <= 3'd0;
+    end else if (write_go) begin
+      write_get <= write_get + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      desc_written_live <= 1'b0;
+    end else begin
+      desc_written_live <= write_go && write_entry[0];
+    end
+  end
+
+  generate
+    for (w = MACROS; w < 8; w = w + 1) begin : g_no_desc
+      assign desc_macro_read[32*w +: 32] = 32'd0;
+    end
+  endgenerate
+
+  generate
+    for (w = 0; w < MACROS; w = w + 1) begin : g_desc
+      wire macro_write = write_go && (write_macro == w);
+      wire macro_read  = desc_read_grant && (request_macro == w);
+      wire [7:0] macro_row = macro_write ? {write_engine[2:0], write_entry[37:33]} : {desc_read_engine[2:0], desc_read_slot};
+
+      always @(posedge clk) begin
+        if (reset) begin
+          last_was_write[w] <= 1'b0;
+        end else if (macro_write || macro_read) begin
+          last_was_write[w] <= macro_write;
+        end
+      end
+
+      fru_sram_256x32 u_desc (
+        .clk        (clk),
+        .enable     (macro_write || macro_read),
+        .write      (macro_write),
+        .address    (macro_row),
+        .write_data (write_entry[32:1]),
+        .read_data  (desc_macro_read[32*w +: 32])
+      );
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (desc_read_grant) begin
+      read_macro <= request_macro;
+    end
+  end
+
+  assign desc_read_data = desc_macro_read[32*read_macro +: 32];
 
 endmodule
