@@ -1,0 +1,14 @@
+# ==============================================================
+# tools.mk
+# Commands of synthesis, layout, simulation and equivalence
+# ==============================================================
+
+THREADS      ?= 8
+
+SYNTH_CMD     = gatesyn tools/synth.tcl
+PNR_CMD       = laypnr -no_splash -threads $(THREADS) -exit
+SIM_CMD       = poppy
+EQUIV_CMD     = eqcheck
+
+# Tool versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
