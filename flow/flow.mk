@@ -1,0 +1,97 @@
+# ==============================================================
+# flow.mk
+# Stage targets of the FRU layout flow
+# ==============================================================
+# Each stage reruns when the content of its inputs changes: a stage's
+# stamp holds a hash of its scripts, settings and the stamp of the
+# stage before, and is rewritten only when that hash changes.
+
+include tools/tools.mk
+
+ENGINES      ?= 32
+BLOCK        := fru
+BUILD        := build/$(BLOCK)
+KLAYOUT      ?= klayout
+
+FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk
+SYNTH_IN     := $(sort $(wildcard rtl/*.v)) constraints/fru_func.sdc tools/synth.tcl
+FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
+PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-fails count-cells FORCE
+
+# --------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,WORDS): hash of the inputs' names and
+# contents and of the words, written only if it differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do echo "$$file"; cat "$$file"; done; echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(SYNTH_IN),ENGINES=$(ENGINES))
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
+	$(call stamp,$@,$(FLOORPLAN_IN) $(BUILD)/synth.stamp,)
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
+	$(call stamp,$@,$(PLACE_IN) $(BUILD)/floorplan.stamp,)
+
+# --------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------
+
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	$(SYNTH_CMD) $(ENGINES) $(BUILD)/synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
+
+$(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan.stamp $(BUILD)/synth/$(BLOCK).v
+	@mkdir -p $(BUILD)/floorplan $(BUILD)/logs
+	$(PNR_CMD) flow/$(BLOCK)/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|scan):" $(BUILD)/logs/floorplan.log
+
+$(BUILD)/place/$(BLOCK).odb: $(BUILD)/place.stamp $(BUILD)/floorplan/$(BLOCK).odb
+	@mkdir -p $(BUILD)/place $(BUILD)/logs
+	$(PNR_CMD) flow/$(BLOCK)/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }
+	@cat $(BUILD)/reports/place_summary.rpt
+
+synth:     $(BUILD)/synth/$(BLOCK).v
+floorplan: $(BUILD)/floorplan/$(BLOCK).odb
+place:     $(BUILD)/place/$(BLOCK).odb
+
+# --------------------------------------------------------------
+# Picture and checks
+# --------------------------------------------------------------
+
+$(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/place/$(BLOCK).def -rd png=$@
+
+picture: $(BUILD)/place/$(BLOCK).png
+	cp $< doc/fru_placed.png
+
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py flow/$(BLOCK)/setup.tcl $(BUILD)/floorplan/$(BLOCK).def
+
+check-floorplan: $(BUILD)/place/$(BLOCK).odb
+	$(FLOORPLAN_CHECK) $(BUILD)/place/$(BLOCK).def --chains
+
+# The check must fail on a layout with one macro turned to R180.
+check-floorplan-fails: $(BUILD)/place/$(BLOCK).odb
+	@mkdir -p $(BUILD)/checks
+	sed -E '0,/(fakeram[^;]*FIXED \( [0-9]+ [0-9]+ \)) (N|FN) ;/s//\1 S ;/' \
+	    $(BUILD)/place/$(BLOCK).def > $(BUILD)/checks/turned_macro.def
+	@if $(FLOORPLAN_CHECK) $(BUILD)/checks/turned_macro.def > $(BUILD)/checks/turned_macro.log; then \
+	    echo "floorplan check passed a turned macro"; exit 1; \
+	else grep FAIL $(BUILD)/checks/turned_macro.log; echo "floorplan check failed on the turned macro, as it must"; fi
+
+# Cell counts at other sizes, without touching the main build
+count-cells:
+	@for n in $(COUNT_ENGINES); do \
+	    mkdir -p $(BUILD)/count/$$n; \
+	    $(SYNTH_CMD) $$n $(BUILD)/count/$$n > $(BUILD)/count/$$n/synth.log 2>&1 || exit 1; \
+	    echo "ENGINES=$$n $$(grep -E '^(cells|registers|area)' $(BUILD)/count/$$n/synth.log | tr '\n' ' ')"; \
+	done

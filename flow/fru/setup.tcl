@@ -1,0 +1,85 @@
+# ==============================================================
+# setup.tcl
+# Block settings of the FRU, by stage
+# ==============================================================
+
+set design     fru
+set build_dir  build/fru
+set netlist    $build_dir/synth/$design.v
+set sdc_file   constraints/fru_func.sdc
+set shift_sdc  constraints/fru_shift.sdc
+set macros     {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
+
+# ==============================================================
+# Floorplan
+# ==============================================================
+
+set utilization   0.62
+set aspect        {4 3}
+set core_margin   1.08
+set site          asap7sc7p5t
+set row_height    0.270
+set site_width    0.054
+
+# retention array: 8 bank columns in mirrored pairs, 4 slice rows
+set bank_columns  8
+set slice_rows    4
+set pin_channel   15.12
+set macro_halo    {1.08 1.08}
+
+# west and east macro columns stand this far off the array; the
+# west region takes this share of the width beside them
+set side_gap      2.16
+set west_share    0.40
+
+# ==============================================================
+# Pins
+# ==============================================================
+
+set pin_layer_h   M4
+set pin_layer_v   M5
+set telemetry_bits 320
+set telemetry_pitch 0.576
+
+# telemetry fences along the south and north edges, 16 rows deep
+set telemetry_depth 4.32
+
+# ==============================================================
+# Power grid
+# ==============================================================
+
+set rail_width    0.018
+set strap_pitch   {M5 10.8 M6 10.8 M7 21.6 M8 43.2 M9 43.2}
+set strap_width   {M5 0.12 M6 0.288 M7 0.544 M8 1.6 M9 1.6}
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+set tap_distance     25
+set place_density    0.70
+set routing_layers   M2-M7
+set clock_layers     M4-M7
+
+# strong driver after telemetry stage one, across the array
+set telemetry_buffer BUFx12f_ASAP7_75t_L
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+set scan_chains      32
+# each DFFHQN takes the SDFH of the same drive and Vt
+set scan_flop        {^DFFHQN(x[1-3]_ASAP7_75t_S?L)$}
+set scan_twin        {SDFH\1}
+set lockup_latch     DLLx1_ASAP7_75t_L
+
+# ==============================================================
+# Spare cells
+# ==============================================================
+
+set spare_cells {
+    NAND2x1_ASAP7_75t_L 4  NOR2x1_ASAP7_75t_L 4  INVx2_ASAP7_75t_L 4
+    XOR2x1_ASAP7_75t_L  4  AO22x1_ASAP7_75t_L 2  OA21x2_ASAP7_75t_L 2
+    SDFHx1_ASAP7_75t_L  4
+}
