@@ -115,7 +115,7 @@ package fru_ref_pkg;
 
     function void fail(string text);
       errors++;
-      if (errors <= 40)
+      if (errors <= 60)
         $display("ERROR cycle %0d: %s", cycle, text);
     endfunction
 

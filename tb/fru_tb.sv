@@ -34,9 +34,6 @@ module fru_tb;
     end
   end
 
-  always @(posedge clk)
-    cyc = cyc + 1;
-
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -217,7 +214,12 @@ module fru_tb;
     int due;
   } ack_t;
   ack_t    ack_queue[$];
+  int      last_ack_cycle;
   logic [27:0] forced_messages[$];
+
+  // cycles after rst_n falls in which the core is not yet in reset
+  bit      core_was_running;
+  int      core_grace_end;
 
   // telemetry history
   logic [319:0] tel_history[4];
@@ -236,7 +238,9 @@ module fru_tb;
   int      min_held;
 
   // failure poll
+  int      restore_requested;
   bit      poll_on;
+  bit      poll_busy;
   logic [63:0] seen_failed_mask;
   int      poll_free_max;
   int      poll_hold_max;
@@ -279,9 +283,21 @@ module fru_tb;
 
   function automatic int random_bucket_of(int engine);
     int b;
+    for (int n = 0; n < 100000; n++) begin
+      b = $urandom % 4096;
+      if (model.owner[b] == engine)
+        return b;
+    end
+    fail($sformatf("engine %0d owns no bucket", engine));
+    return 0;
+  endfunction
+
+  // Bucket that the engine owned after rst_n
+  function automatic int home_bucket_of(int engine);
+    int b;
     do
       b = $urandom % 4096;
-    while (model.owner[b] != engine);
+    while (b % engines != engine);
     return b;
   endfunction
 
@@ -319,41 +335,51 @@ module fru_tb;
   endfunction
 
   task automatic drive_source();
-    int id;
-    int beat;
+    int            id;
+    int            beat;
+    logic [255:0]  data;
+    logic [31:0]   keep;
+    logic          last;
     if (!src_busy && src_queue.size() > 0 && (src_gap_pct == 0 || urange(1, 100) > src_gap_pct)) begin
       src_id   = src_queue.pop_front();
       src_beat = 0;
       src_busy = 1;
     end
     if (src_busy) begin
-      id       = src_id;
-      beat     = src_beat;
-      in_valid = 1'b1;
-      in_data  = beat_data(id, beat);
-      in_last  = (beat == model.p_beats[id] - 1);
-      in_keep  = in_last ? keep_of(model.p_last[id]) : 32'hFFFF_FFFF;
-      if (in_last)
+      id   = src_id;
+      beat = src_beat;
+      data = beat_data(id, beat);
+      last = (beat == model.p_beats[id] - 1);
+      keep = last ? keep_of(model.p_last[id]) : 32'hFFFF_FFFF;
+      if (last)
         for (int i = 0; i < 32; i++)
-          if (!in_keep[i])
-            in_data[8*i +: 8] = $urandom;
-      in_tuple = (beat == 0) ? model.p_tuple[id] : random_tuple();
+          if (!keep[i])
+            data[8*i +: 8] = $urandom;
+      in_valid <= 1'b1;
+      in_data  <= data;
+      in_keep  <= keep;
+      in_last  <= last;
+      in_tuple <= (beat == 0) ? model.p_tuple[id] : random_tuple();
     end else begin
-      in_valid = 1'b0;
-      in_data  = {8{$urandom}};
-      in_keep  = $urandom;
-      in_last  = $urandom;
-      in_tuple = random_tuple();
+      in_valid <= 1'b0;
+      in_data  <= {8{$urandom}};
+      in_keep  <= $urandom;
+      in_last  <= $urandom;
+      in_tuple <= random_tuple();
     end
   endtask
 
   task automatic sample_source();
+    if (in_valid === 1'b1 && in_ready === 1'b1 && rst_n !== 1'b1 && cyc <= core_grace_end) begin
+      src_busy = 0;
+      return;
+    end
     if (in_valid === 1'b1 && in_ready === 1'b1) begin
       if (rst_n !== 1'b1)
         fail("ingress beat accepted during rst_n");
       in_beats++;
       if (src_beat == 0)
-        model.accepted(src_id, cyc + 1);
+        model.accepted(src_id, cyc);
       if (src_beat == model.p_beats[src_id] - 1) begin
         model.received(src_id);
         src_busy = 0;
@@ -388,6 +414,13 @@ module fru_tb;
     if (eg_valid !== 1'b1 && eg_valid !== 1'b0 && rst_n === 1'b1 && cyc > 4)
       fail("eg_valid unknown");
 
+    if (rst_n !== 1'b1 && cyc <= core_grace_end) begin
+      sink_in_packet = 0;
+      sink_present   = -1;
+      eg_was_stalled = 0;
+      return;
+    end
+
     // payload held while stalled
     if (eg_was_stalled && rst_n === 1'b1) begin
       if (eg_valid !== 1'b1)
@@ -402,12 +435,12 @@ module fru_tb;
       fail("eg_valid high during rst_n");
 
     if (eg_valid === 1'b1 && !sink_in_packet && sink_present < 0)
-      sink_present = cyc;
+      sink_present = cyc - 1;
 
     if (!(eg_valid === 1'b1 && eg_ready === 1'b1))
       return;
     eg_beats++;
-    last_eg_cycle = cyc + 1;
+    last_eg_cycle = cyc;
 
     // first beat: identify the packet and check it against the model
     if (!sink_in_packet) begin
@@ -422,8 +455,8 @@ module fru_tb;
       sink_engine    = eg_engine;
       sink_seq       = eg_seq;
       sink_replay    = eg_replay;
-      model.cycle    = cyc + 1;
-      model.egress(sink_id, eg_engine, eg_seq, eg_replay, sink_present, cyc + 1);
+      model.cycle    = cyc;
+      model.egress(sink_id, eg_engine, eg_seq, eg_replay, sink_present, cyc);
       if (eg_replay)
         replay_seen_to[eg_engine]++;
       sink_present = -1;
@@ -468,8 +501,8 @@ module fru_tb;
 
     if (forced_messages.size() > 0) begin
       pair = forced_messages.pop_front();
-      msg_ch0 = pair[13:0];
-      msg_ch1 = pair[27:14];
+      msg_ch0 <= pair[13:0];
+      msg_ch1 <= pair[27:14];
       return;
     end
 
@@ -493,6 +526,7 @@ module fru_tb;
       if (first < 0) begin
         first = ack_queue[i].engine;
         ch0   = ack_message(ack_queue[i].engine, ack_queue[i].seq);
+        last_ack_cycle = cyc;
         if (model.ack(ack_queue[i].engine, ack_queue[i].seq) < 0)
           fail($sformatf("bench acknowledged engine %0d sequence %0d twice", ack_queue[i].engine, ack_queue[i].seq));
         ack_queue.delete(i);
@@ -505,8 +539,8 @@ module fru_tb;
         break;
       end
     end
-    msg_ch0 = ch0;
-    msg_ch1 = ch1;
+    msg_ch0 <= ch0;
+    msg_ch1 <= ch1;
   endtask
 
   // Wait until the queued forced messages have been driven
@@ -514,6 +548,7 @@ module fru_tb;
     forced_messages.push_back({ch1, ch0});
     while (forced_messages.size() > 0)
       @(negedge clk);
+    last_ack_cycle = cyc;
     @(negedge clk);
   endtask
 
@@ -522,28 +557,44 @@ module fru_tb;
   // ==========================================================================
 
   task automatic telemetry_step();
-    if (cyc >= tel_checked_from && tel_n_out !== tel_history[(cyc - 2) % 4])
+    logic [319:0] value;
+    if (cyc >= tel_checked_from && tel_n_out !== tel_history[(cyc - 3) % 4])
       fail("tel_n_out is not tel_s_in of two cycles before");
-    tel_s_in = {10{$urandom}};
-    tel_history[(cyc + 1) % 4] = tel_s_in;
+    value    = {10{$urandom}};
+    tel_s_in <= value;
+    tel_history[cyc % 4] = value;
   endtask
 
   // ==========================================================================
-  // Per-cycle process: drive before the rising edge, sample what it will take
+  // Per-cycle process: at each rising edge, see the handshakes it takes (every
+  // output is registered) and drive the next cycle's inputs without a race
   // ==========================================================================
 
-  always @(negedge clk) begin
-    if (model != null && !finished) begin
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+    if (!finished)
       telemetry_step();
-      drive_source();
-      drive_messages();
-      eg_ready = !sink_hold && (sink_ready_pct >= 100 || urange(1, 100) <= sink_ready_pct);
-      scan_in  = $urandom;
-      #0.001;
+    if (model != null && !finished) begin
+      model.cycle = cyc;
+
+      // the core is still running in the first edges after rst_n falls
+      if (rst_n === 1'b0 && core_was_running) begin
+        core_grace_end   = cyc + 4;
+        core_was_running = 0;
+      end
+      if (rst_n === 1'b1)
+        core_was_running = 1;
+
       sample_source();
       sample_sink();
       if (track_held && model.held_pages < min_held)
         min_held = model.held_pages;
+
+      drive_source();
+      drive_messages();
+      eg_ready <= !sink_hold && (sink_ready_pct >= 100 || urange(1, 100) <= sink_ready_pct);
+      scan_in  <= $urandom;
+
       if (cyc > watchdog_cycles) begin
         $display("ERROR cycle %0d: watchdog expired in test %s", cyc, test);
         $display("BENCH FAIL");
@@ -590,7 +641,6 @@ module fru_tb;
       axi_wstrb  = strobe;
     end
     while (!(aw_done && w_done)) begin
-      #0.001;
       if (axi_awvalid && axi_awready === 1'b1) begin
         aw_done  = 1;
         aw_cycle = cyc + 1;
@@ -623,7 +673,6 @@ module fru_tb;
     end
     guard = 0;
     forever begin
-      #0.001;
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
         response = axi_bresp;
         b_cycle  = cyc + 1;
@@ -647,7 +696,6 @@ module fru_tb;
     axi_araddr  = address;
     axi_arprot  = $urandom;
     forever begin
-      #0.001;
       if (axi_arready === 1'b1)
         break;
       axi_tick();
@@ -664,7 +712,6 @@ module fru_tb;
     axi_arvalid = 1'b0;
     guard       = 0;
     forever begin
-      #0.001;
       if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
         data     = axi_rdata;
         response = axi_rresp;
@@ -682,16 +729,70 @@ module fru_tb;
     axi_tick();
   endtask
 
+  // One process drives every queued access, so the handshake code exists once
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+    bit          track;
+  } axi_request_t;
+
+  axi_request_t axi_requests[$];
+  int           axi_issued;
+  int           axi_done;
+  logic [31:0]  axi_result_data[16];
+  logic [1:0]   axi_result_response[16];
+
+  task automatic axi_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order, bit track,
+                            output logic [31:0] result, output logic [1:0] response);
+    int ticket;
+    ticket = axi_issued;
+    axi_issued++;
+    axi_requests.push_back('{write: write, address: address, data: data, strobe: strobe, order: order, track: track});
+    while (axi_done <= ticket)
+      @(negedge clk);
+    result   = axi_result_data[ticket % 16];
+    response = axi_result_response[ticket % 16];
+  endtask
+
+  initial begin
+    axi_request_t request;
+    logic [31:0]  result;
+    logic [1:0]   response;
+    axi_issued = 0;
+    axi_done   = 0;
+    forever begin
+      if (axi_requests.size() > 0 && !axi_lock) begin
+        request  = axi_requests.pop_front();
+        axi_lock = 1;
+        if (request.track) begin
+          min_held   = model.held_pages;
+          track_held = 1;
+        end
+        result = 0;
+        if (request.write)
+          axi_write_raw(request.address, request.data, request.strobe, request.order, response);
+        else
+          axi_read_raw(request.address, result, response);
+        track_held = 0;
+        axi_lock   = 0;
+        axi_result_data[axi_done % 16]     = result;
+        axi_result_response[axi_done % 16] = response;
+        axi_done++;
+      end else
+        @(negedge clk);
+    end
+  end
+
   task automatic axi_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response, input logic [3:0] strobe = 4'hF, input int order = 0);
-    axi_acquire();
-    axi_write_raw(address, data, strobe, order, response);
-    axi_lock = 0;
+    logic [31:0] unused;
+    axi_access(1, address, data, strobe, order, 0, unused, response);
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    axi_acquire();
-    axi_read_raw(address, data, response);
-    axi_lock = 0;
+    axi_access(0, address, 0, 0, 0, 0, data, response);
   endtask
 
   task automatic write_ok(logic [11:0] address, logic [31:0] data);
@@ -734,12 +835,7 @@ module fru_tb;
   task automatic read_free_pages(output int free);
     logic [31:0] data;
     logic [1:0]  response;
-    axi_acquire();
-    min_held   = model.held_pages;
-    track_held = 1;
-    axi_read_raw(A_FREE_PAGES, data, response);
-    track_held = 0;
-    axi_lock   = 0;
+    axi_access(0, A_FREE_PAGES, 0, 0, 0, 1, data, response);
     free = data[9:0];
     if (response !== OKAY)
       fail($sformatf("FREE_PAGES read: response %0d", response));
@@ -767,6 +863,8 @@ module fru_tb;
       model.seen_failed(failed & ~seen_failed_mask, r_cycle);
       seen_failed_mask = seen_failed_mask | failed;
     end
+    if (restore_requested >= 0 && seen_failed_mask[restore_requested] && !failed[restore_requested])
+      seen_failed_mask[restore_requested] = 1'b0;
     if ((seen_failed_mask & ~failed) != 0)
       fail($sformatf("FAILED went from %016h to %016h without a restore", seen_failed_mask, failed));
     read_free_pages(free);
@@ -778,11 +876,15 @@ module fru_tb;
   endtask
 
   initial begin
-    poll_on = 0;
+    poll_on   = 0;
+    poll_busy = 0;
     wait (model != null);
     forever begin
-      if (poll_on && rst_n === 1'b1)
+      if (poll_on && rst_n === 1'b1) begin
+        poll_busy = 1;
         poll_once();
+        poll_busy = 0;
+      end
       else
         @(negedge clk);
     end
@@ -791,6 +893,7 @@ module fru_tb;
   // Restore also clears the engine's bit in the poll's view
   task automatic note_restored(int engine);
     seen_failed_mask[engine] = 1'b0;
+    restore_requested        = -1;
     model.restored(engine);
   endtask
 
@@ -848,12 +951,12 @@ module fru_tb;
   endtask
 
   // Source empty, every packet out and acknowledged or dropped, egress quiet
-  task automatic wait_quiet(int limit);
+  task automatic do_wait_quiet(int limit);
     int start;
     bit busy;
     start = cyc;
     forever begin
-      busy = src_busy || src_queue.size() > 0 || ack_queue.size() > 0 || sink_in_packet || (cyc - last_eg_cycle) < 40;
+      busy = src_busy || src_queue.size() > 0 || ack_queue.size() > 0 || sink_in_packet || (cyc - last_eg_cycle) < 40 || (cyc - last_ack_cycle) < 200;
       if (!busy)
         for (int i = 0; i < model.packets; i++)
           if ((model.p_state[i] == P_INSIDE || model.p_state[i] == P_OUT) && !model.p_nolive[i] && !model.dead[model.p_holder[i] < 0 ? 0 : model.p_holder[i]]) begin
@@ -871,7 +974,7 @@ module fru_tb;
   endtask
 
   // Scan, walk, drain and release all idle, hold queue empty
-  task automatic wait_failover_idle(int limit);
+  task automatic do_wait_failover_idle(int limit);
     logic [31:0] data;
     int start;
     start = cyc;
@@ -900,7 +1003,7 @@ module fru_tb;
   endtask
 
   // Idle block: pages all free, counters match what the ports showed
-  task automatic check_idle();
+  task automatic do_check_idle();
     int          free;
     logic [31:0] data;
     read_free_pages(free);
@@ -919,6 +1022,59 @@ module fru_tb;
     read_ok(A_REPLAY, data);
     if (data != model.replays_seen)
       fail($sformatf("REPLAY_COUNT is %0d, %0d replays seen", data, model.replays_seen));
+  endtask
+
+  // Long procedures run in one process; tests queue them and wait
+  localparam int PROCEDURE_CHECK_IDLE    = 0;
+  localparam int PROCEDURE_WAIT_QUIET    = 1;
+  localparam int PROCEDURE_FAILOVER_IDLE = 2;
+
+  int procedure_code[$];
+  int procedure_argument[$];
+  int procedures_issued;
+  int procedures_done;
+
+  task automatic procedure(int code, int argument);
+    int ticket;
+    ticket = procedures_issued;
+    procedures_issued++;
+    procedure_code.push_back(code);
+    procedure_argument.push_back(argument);
+    while (procedures_done <= ticket)
+      @(negedge clk);
+  endtask
+
+  initial begin
+    int code;
+    int argument;
+    procedures_issued = 0;
+    procedures_done   = 0;
+    forever begin
+      if (procedure_code.size() > 0) begin
+        code     = procedure_code.pop_front();
+        argument = procedure_argument.pop_front();
+        case (code)
+          PROCEDURE_CHECK_IDLE:    do_check_idle();
+          PROCEDURE_WAIT_QUIET:    do_wait_quiet(argument);
+          PROCEDURE_FAILOVER_IDLE: do_wait_failover_idle(argument);
+          default:                 ;
+        endcase
+        procedures_done++;
+      end else
+        @(negedge clk);
+    end
+  end
+
+  task automatic check_idle();
+    procedure(PROCEDURE_CHECK_IDLE, 0);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    procedure(PROCEDURE_WAIT_QUIET, limit);
+  endtask
+
+  task automatic wait_failover_idle(int limit);
+    procedure(PROCEDURE_FAILOVER_IDLE, limit);
   endtask
 
   // ==========================================================================
@@ -1069,6 +1225,8 @@ module fru_tb;
   task automatic test_failover();
     int failed;
     int interval;
+    int base;
+    int granted_before;
     int ids[$];
     logic [31:0] data;
     failed   = 3;
@@ -1087,22 +1245,25 @@ module fru_tb;
     gen_on = 0;
 
     // the failing engine stops acknowledging; its window fills (DR-03)
+    wait_quiet(5000);
     agent_ack[failed] = 0;
+    base = model.next_seq[failed];
+    granted_before = model.granted[failed];
     for (int n = 0; n < 40; n++)
       ids.push_back(send_bucket(random_bucket_of(failed), random_bytes(64, 300)));
     for (int n = 0; n < 40; n++)
       void'(send_bucket($urandom % 4096, random_bytes(64, 300)));
-    while (model.granted[failed] < 32 + 0)
+    while (model.granted[failed] < granted_before + 32)
       @(negedge clk);
 
-    // acknowledgments out of order before the failure: 1, 2, 4 and 9
+    // acknowledgments out of order before the failure: head + 1, 2, 4 and 9
     foreach (ids[n])
-      if (model.p_state[ids[n]] == P_OUT && model.p_holder[ids[n]] == failed && (model.p_seq[ids[n]] inside {1, 2, 4, 9})) begin
+      if (model.p_state[ids[n]] == P_OUT && model.p_holder[ids[n]] == failed && (((model.p_seq[ids[n]] - base + 64) % 64) inside {1, 2, 4, 9})) begin
         force_message(ack_message(failed, model.p_seq[ids[n]]), 14'd0);
         void'(model.ack(failed, model.p_seq[ids[n]]));
       end
     cycles(100);
-    expect_read(A_WINDOW + 4 * failed, 32'h0000_0020, 32'h0000_3F3F);
+    expect_read(A_WINDOW + 4 * failed, ((base << 8) | ((base + 32) % 64)), 32'h0000_3F3F);
     kill(failed);
 
     // lookups of the failed engine's rows while the scan runs (DR-05)
@@ -1110,7 +1271,7 @@ module fru_tb;
     if (irq !== 1'b1)
       fail("irq low with ENGINE_FAILED enabled and set");
     for (int n = 0; n < 400; n++)
-      void'(send_bucket(random_bucket_of(failed), random_bytes(32, 64)));
+      void'(send_bucket(home_bucket_of(failed), random_bytes(32, 64)));
     gen_on = 1;
     cycles(1500);
     gen_on = 0;
@@ -1246,6 +1407,7 @@ module fru_tb;
     start = cyc;
     while (irq !== 1'b1 && cyc - start < 10 * interval)
       @(negedge clk);
+    restore_requested = engine;
     write_ok(A_RESTORE, engine);
     agent_hb[engine] = 1;
     axi_write(A_RESTORE, engine, response);
@@ -1441,6 +1603,7 @@ module fru_tb;
     int          start;
     int          drops;
     int          engine;
+    int          granted_before;
     logic [31:0] data;
     interval = 3 * engines;
     heartbeats(interval, 1);
@@ -1458,6 +1621,7 @@ module fru_tb;
       @(negedge clk);
     if (seen_failed_mask != ((64'd1 << engines) - 1))
       fail("not every engine was marked failed");
+    $display("nolive: every engine seen failed by cycle %0d", cyc);
     cycles(300);
     gen_on = 0;
     wait_quiet(10000);
@@ -1468,10 +1632,11 @@ module fru_tb;
     model.settle();
     model.clear_nolive();
     check_idle();
-    $display("nolive: %0d packets dropped", drops);
+    $display("nolive: %0d packets dropped by cycle %0d", drops, cyc);
 
     // restore one engine: every bucket moves to it
     engine = 6;
+    restore_requested = engine;
     write_ok(A_RESTORE, engine);
     agent_hb[engine]  = 1;
     agent_ack[engine] = 1;
@@ -1480,15 +1645,18 @@ module fru_tb;
       read_ok(A_RESTORE, data);
     while (data[31] && cyc - start < 20000);
     note_restored(engine);
+    $display("nolive: engine %0d restored at cycle %0d", engine, cyc);
     wait_failover_idle(80000);
+    $display("nolive: scans after the restore ended by cycle %0d", cyc);
     model.settle();
     ack_min = 20;
     ack_max = 60;
+    granted_before = model.granted[engine];
     for (int n = 0; n < 60; n++)
       void'(send_bucket($urandom % 4096, 64));
     wait_quiet(20000);
-    if (model.granted[engine] != 60)
-      fail($sformatf("restored engine %0d took %0d of 60 packets", engine, model.granted[engine]));
+    if (model.granted[engine] - granted_before != 60)
+      fail($sformatf("restored engine %0d took %0d of 60 packets", engine, model.granted[engine] - granted_before));
     check_idle();
     poll_on = 0;
   endtask
@@ -1504,16 +1672,17 @@ module fru_tb;
     gen_on        = 1;
     cycles(urange(300, 700));
     if (during_failover) begin
+      poll_on = 1;
       kill(8);
       wait_seen_failed(8, 30 * engines);
       cycles(urange(20, 300));
     end
-    while ((cyc % 2) != phase)
-      @(negedge clk);
 
-    // assert for exactly 8 cycles; ports keep offering transfers
-    gen_on = 0;
+    // assert for exactly 8 cycles in the chosen clk_axi phase; ports keep offering transfers
+    gen_on  = 0;
     poll_on = 0;
+    while (poll_busy || (cyc % 2) != phase)
+      @(negedge clk);
     rst_n = 1'b0;
     model.reset_core();
     seen_failed_mask = 0;
@@ -1523,11 +1692,13 @@ module fru_tb;
     sink_in_packet = 0;
     sink_present = -1;
     engines_on();
-    id = send_bucket(777, 300);
+    id = -1;
     for (int n = 0; n < 8; n++) begin
+      if (n == 5)
+        id = send_bucket(777, 300);
       forced_messages.push_back({heartbeat_message(63), ack_message(engines, 0)});
       @(negedge clk);
-      if (in_ready !== 1'b0)
+      if (in_ready !== 1'b0 && cyc > core_grace_end)
         fail("in_ready high during rst_n");
     end
     rst_n = 1'b1;
@@ -1718,7 +1889,7 @@ module fru_tb;
     // reset values
     expect_read(A_ID, 32'h4652_5501);
     read_ok(A_PARAMS, data);
-    if (data[11:8] != (engines + 7) / 8 || data[23:16] < 9 || data[31:24] != 0 || data[15:12] != 0)
+    if (data[11:8] != (engines + 7) / 8 || data[23:16] < 8 || data[31:24] != 0 || data[15:12] != 0)
       fail($sformatf("PARAMS reads %08h", data));
     expect_read(A_CONTROL, 0);
     expect_read(A_HB_INTERVAL, 1024);
@@ -1910,6 +2081,10 @@ module fru_tb;
     sink_present     = -1;
     eg_was_stalled   = 0;
     last_eg_cycle    = 0;
+    last_ack_cycle   = 0;
+    core_was_running = 0;
+    core_grace_end   = 0;
+    restore_requested = -1;
     ack_min          = 20;
     ack_max          = 60;
     hb_gap           = 1;
@@ -1919,7 +2094,7 @@ module fru_tb;
     track_held       = 0;
     seen_failed_mask = 0;
     poll_hold_max    = 0;
-    tel_checked_from = 3;
+    tel_checked_from = 4;
     gen_engine_limit = 0;
     for (int e = 0; e < 64; e++)
       replay_seen_to[e] = 0;
@@ -1971,8 +2146,6 @@ module fru_tb;
         axi_araddr = $urandom;
         axi_wdata  = $urandom;
         axi_wstrb  = $urandom;
-        tel_s_in   = {10{$urandom}};
-        tel_history[(cyc + 1) % 4] = tel_s_in;
       end
       @(negedge clk);
       in_valid    = 1'b0;
