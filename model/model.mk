@@ -1,11 +1,12 @@
 # -----------------------------------------------------------------------------
-# model.mk    model checks of the failover protocol
+# model.mk    model checks of failover and lookup pipeline
 # -----------------------------------------------------------------------------
 
 MODEL_DIR   ?= model
 MODEL_BUILD ?= build/model
 MODEL_CHECK := MODEL_BUILD=$(MODEL_BUILD) bash $(MODEL_DIR)/check.sh
 FAILOVER_M  := $(MODEL_DIR)/failover.m
+PIPELINE_M  := $(MODEL_DIR)/pipeline.m
 
 .PHONY: model model-proofs model-counterexamples
 
@@ -16,6 +17,7 @@ model-proofs:
 	$(MODEL_CHECK) failover_two_failures $(FAILOVER_M) pass
 	$(MODEL_CHECK) failover_restore      $(FAILOVER_M) pass FAILURES=1 RESTORES=1
 	$(MODEL_CHECK) failover_no_live      $(FAILOVER_M) pass ENGINES=2 RESTORES=1
+	$(MODEL_CHECK) pipeline              $(PIPELINE_M) pass
 
 # each rule taken out again must give its counterexample
 model-counterexamples:
@@ -26,3 +28,6 @@ model-counterexamples:
 	$(MODEL_CHECK) failover_without_walk_stop     $(FAILOVER_M) fail:"failed owner"              RULE_5_STOP_WALKS=false
 	$(MODEL_CHECK) failover_without_send_boundary $(FAILOVER_M) fail:"descriptor that has not been written" FIX_E_SEND_BOUNDARY=false
 	$(MODEL_CHECK) failover_without_rescan        $(FAILOVER_M) fail:"failed owner"              FIX_F_RESCAN=false ENGINES=2 RESTORES=1
+	$(MODEL_CHECK) pipeline_without_bypass_honour $(PIPELINE_M) fail:"pending replay"          RULE_2_BYPASS_HONOUR=false
+	$(MODEL_CHECK) pipeline_without_read_pointer  $(PIPELINE_M) fail:order                     FIX_G_HONOUR_AT_READ=false
+	$(MODEL_CHECK) pipeline_without_confirm       $(PIPELINE_M) fail:order                     FIX_H_CONFIRM_HONOUR=false
