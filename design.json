@@ -23,7 +23,7 @@
   "model": "tb/fru_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/fru/setup.tcl", "sdc": ["constraints/fru_func.sdc", "constraints/fru_shift.sdc"]},
+  "flow": {"config": "flow/fru/setup.tcl", "sdc": ["constraints/fru_func.sdc"]},
   "goal": {"figure": "bench_throughput_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
