@@ -251,10 +251,16 @@ allowed.
        monitoring is disabled and ``irq`` falls. Core state (packets, windows, bucket table, STATUS, counters,
        a pending restore) is kept, and no request reaches the core because of this reset.
 
+Each reset is registered at the north edge and distributed through a pipeline, so the logic behind the ports
+enters and leaves reset up to 5 cycles of the reset's own clock after the port changes. A transfer taken in
+those first cycles after assertion is lost with the rest of the state. The rules below apply from then on.
+Every output of the block (``in_ready``, ``eg_*``, the AXI4-Lite outputs, ``irq`` and ``tel_n_out``) is driven
+from a register.
+
 No port accepts a transfer while the logic behind it is in reset:
 
-* ``in_ready`` is 0 from the first cycle of ``rst_n`` until the bucket table initialisation has ended (about
-  260 ``clk`` cycles after deassertion), and ``eg_valid`` is 0 during ``rst_n``.
+* ``in_ready`` is 0 while the core is in reset and until the bucket table initialisation has ended (at least
+  256 ``clk`` cycles after deassertion), and ``eg_valid`` is 0 while the core is in reset.
 * Messages are ignored during ``rst_n``. Messages are taken from the 8th ``clk`` cycle after ``rst_n`` is
   deasserted on.
 * ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 during
@@ -460,7 +466,7 @@ Writing an engine ID to RESTORE records a restore request. The request stays pen
 release or drain is active, so an engine is never given back its own buckets or its own window during its
 failover. Then the engine's window is cleared (pointers 0, bitmap 0), its miss count is cleared, it is marked
 live, its sequence numbers restart at 0, and STATUS.RESTORE_DONE is set. Completing a restore also queues a
-remap scan for every engine that is still failed, so that buckets left with a failed owner while no engine was
+remap scan for every engine that is still failed, in increasing engine order, so that buckets left with a failed owner while no engine was
 live (section 7) move to live engines. Restoring an engine gives no buckets back to it, but later scans may
 assign buckets to it.
 

@@ -1299,6 +1299,7 @@ module fru_tb;
   task automatic test_overlap();
     int first;
     int target;
+    int owed;
     int interval;
     int start;
     first    = 5;
@@ -1334,6 +1335,14 @@ module fru_tb;
       $display("overlap: replay target %0d fails during the walk of engine %0d", target, first);
       kill(target);
       wait_seen_failed(target, 8 * interval);
+      owed = 0;
+      foreach (model.pending_list[i])
+        if (model.p_holder[model.pending_list[i]] == first)
+          owed++;
+      if (owed == 0)
+        fail("the first walk had ended before its replay target was marked failed");
+      else
+        $display("overlap: %0d replays of engine %0d still owed when engine %0d was seen failed", owed, first, target);
     end
     gen_on = 0;
     wait_quiet(40000);

@@ -7,7 +7,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
+rtl=${BENCH_RTL:-rtl}
 models=$build/models
 mkdir -p $models
 
@@ -21,7 +22,7 @@ runs=(workload linerate windows failover overlap restore shortage errors nolive 
 
 verilator --binary --timing -j 4 --top-module fru_tb -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps -Mdir $build/obj \
-  rtl/*.v $models/*.v tb/icg_model.v -f tb/bench.f > $build/build.log 2>&1 \
+  $rtl/*.v $models/*.v tb/icg_model.v -f tb/bench.f > $build/build.log 2>&1 \
   || { tail -30 $build/build.log; exit 1; }
 
 status=0
