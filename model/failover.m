@@ -15,6 +15,7 @@ const
 
   -- rules under test (a check run turns one off to see its counterexample)
   FIX_A_PAGE_RESERVE  : true;
+  FIX_A_HOLD_ROOM     : true;
   FIX_B_RESTORE_WAIT  : true;
   FIX_C_WALK_START    : true;
   FIX_D_PARTIAL_ACKS  : true;
@@ -40,6 +41,7 @@ type
     place     : place_t;
     bucket    : bucket_t;
     pages     : pages_t;
+    size      : pages_t;
     receiving : boolean;
     owner     : engine_t;
     hold      : boolean;
@@ -288,6 +290,7 @@ begin
   packet[p].place := DONE;
   undefine packet[p].bucket;
   undefine packet[p].pages;
+  undefine packet[p].size;
   undefine packet[p].receiving;
   undefine packet[p].owner;
   undefine packet[p].hold;
@@ -316,16 +319,18 @@ end;
 -- ingress and lookup
 -- -----------------------------------------------------------------------------
 
-ruleset b : bucket_t do
+ruleset b : bucket_t; size : 1..MAX_PAGES do
   rule "packet starts"
     arrived < PACKETS & !receiving() &
-    (FIX_A_PAGE_RESERVE -> (free_pages() >= MAX_PAGES & held + in_flight() < HOLD)) &
+    (FIX_A_PAGE_RESERVE -> free_pages() >= MAX_PAGES) &
+    (FIX_A_HOLD_ROOM -> held + in_flight() < HOLD) &
     free_pages() >= 1
   ==>
   begin
     packet[arrived].place := INGRESS;
     packet[arrived].bucket := b;
     packet[arrived].pages := 1;
+    packet[arrived].size := size;
     packet[arrived].receiving := true;
     arrived := arrived + 1;
   end;
@@ -334,17 +339,19 @@ end;
 ruleset p : packet_t do
   rule "packet takes another page"
     packet[p].place != ABSENT & packet[p].place != DONE &
-    packet[p].receiving & packet[p].pages < MAX_PAGES & free_pages() >= 1
+    packet[p].receiving & packet[p].pages < packet[p].size & free_pages() >= 1
   ==>
   begin
     packet[p].pages := packet[p].pages + 1;
   end;
 
   rule "packet last beat"
-    packet[p].place != ABSENT & packet[p].place != DONE & packet[p].receiving
+    packet[p].place != ABSENT & packet[p].place != DONE & packet[p].receiving &
+    packet[p].pages = packet[p].size
   ==>
   begin
     packet[p].receiving := false;
+    undefine packet[p].size;
   end;
 
   rule "lookup"

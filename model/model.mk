@@ -22,6 +22,7 @@ model-proofs:
 # each rule taken out again must give its counterexample
 model-counterexamples:
 	$(MODEL_CHECK) failover_without_page_reserve  $(FAILOVER_M) fail:deadlock                    FIX_A_PAGE_RESERVE=false
+	$(MODEL_CHECK) failover_without_hold_room     $(FAILOVER_M) fail:deadlock                    FIX_A_HOLD_ROOM=false
 	$(MODEL_CHECK) failover_without_restore_wait  $(FAILOVER_M) fail:ownership                   FIX_B_RESTORE_WAIT=false FAILURES=1 RESTORES=1
 	$(MODEL_CHECK) failover_without_walk_start    $(FAILOVER_M) fail:"descriptor that has not been written" FIX_C_WALK_START=false
 	$(MODEL_CHECK) failover_without_partial_acks  $(FAILOVER_M) fail:"acknowledged packet sent again" FIX_D_PARTIAL_ACKS=false
