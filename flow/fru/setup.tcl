@@ -83,3 +83,21 @@ set spare_cells {
     XOR2x1_ASAP7_75t_L  4  AO22x1_ASAP7_75t_L 2  OA21x2_ASAP7_75t_L 2
     SDFHx1_ASAP7_75t_L  4
 }
+
+# ==============================================================
+# Clock trees
+# ==============================================================
+
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set clock_delay_cell       BUFx4f_ASAP7_75t_L
+set clock_balance_step     10
+set hold_margin            0
+
+# ==============================================================
+# Routing
+# ==============================================================
+
+set route_adjustment       0.25

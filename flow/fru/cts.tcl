@@ -1,0 +1,131 @@
+# ==============================================================
+# cts.tcl
+# Clock trees of clk and clk_axi, then timing repair
+# ==============================================================
+
+source flow/common.tcl
+source flow/fru/setup.tcl
+source flow/scan.tcl
+
+open_stage place
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# Clock wires run on M5 and above; the kit's default clock RC is
+# that of the lower layers.
+set_wire_rc -clock -layer M5
+
+# ==============================================================
+# SRAM clock pins
+# ==============================================================
+
+# The SRAMs are taken off the clock before the tree is built, so no
+# macro tree clocks them ahead of their registers, and are hung on
+# the nearest leaf of the register tree afterwards.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_pins [list $pin [clock_root $pin]]
+    $pin disconnect
+}
+
+# ==============================================================
+# Trees
+# ==============================================================
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# leaf drivers of each clock, by the port behind them
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set leaves [clock_root [$inst findITerm CLK]] [$iterm getInst] 1
+        }
+    }
+}
+foreach item $sram_pins {
+    lassign $item pin port
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    foreach driver [dict keys [dict get $leaves $port]] {
+        if {[string match ICG* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $d < $distance} {
+            set best $driver
+            set distance $d
+        }
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { $pin connect [$iterm getNet] }
+    }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins on leaves of the register trees"
+
+# ==============================================================
+# Balance of the two trees
+# ==============================================================
+
+# Paths between clk and clk_axi are single-cycle, so both trees must
+# reach their registers at the same mean time. The shorter tree, the
+# register clock's with 131 sinks, gets buffers at its root until
+# its mean latency at the slow corner is within a step of the core's.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_latency [mean_clock_arrival clk ss]
+set axi_port     [$block findBTerm clk_axi]
+set dbu    [$block getDbUnitsPerMicron]
+set axi_x  [expr {[[$axi_port getBBox] xMin] / double($dbu)}]
+set axi_y  [expr {[[$axi_port getBBox] yMin] / double($dbu)}]
+set step 0
+while {[set axi_latency [mean_clock_arrival clk_axi ss]] < $core_latency - $clock_balance_step} {
+    insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $clock_delay_cell \
+        -buffer_name clk_axi_delay_$step -net_name clk_axi_delay_net_$step \
+        -location [list $axi_x [expr {$axi_y - 5.0 - $step * 0.54}]]
+    estimate_parasitics -placement
+    incr step
+}
+puts [format "cts: mean latency clk %.1f ps, clk_axi %.1f ps after %d root buffers" $core_latency $axi_latency $step]
+
+# ==============================================================
+# Timing repair on the built trees
+# ==============================================================
+
+# Port budgets follow the trees from here: the constraints are read
+# again with the tree built, so they count from the mean arrival.
+read_constraints
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ==============================================================
+# Reports
+# ==============================================================
+
+estimate_parasitics -placement
+report_checks -corner ss -path_delay max -group_path_count 20 -format end > $build_dir/reports/cts_ends.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build_dir/reports/cts_paths.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $build_dir/reports/cts_ends.rpt
+set summary $build_dir/reports/cts_summary.rpt
+report_clock_skew > $summary
+report_clock_latency >> $summary
+report_wns -max -digits 1 >> $summary
+report_tns -max -digits 1 >> $summary
+report_wns -min -digits 1 >> $summary
+report_tns -min -digits 1 >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $summary
+report_design_area >> $summary
+
+save_stage cts
