@@ -78,6 +78,7 @@ package fru_ref_pkg;
     int marked_at   [MAX_IDS];
     int next_seq    [MAX_IDS];
     int unacked     [MAX_IDS];
+    int most_unacked[MAX_IDS];
     int granted     [MAX_IDS];
     int slot_id     [MAX_IDS][64];
 
@@ -135,6 +136,7 @@ package fru_ref_pkg;
         marked_at[e] = 0;
         next_seq[e]  = 0;
         unacked[e]   = 0;
+        most_unacked[e] = 0;
         granted[e]   = 0;
         for (int s = 0; s < 64; s++)
           slot_id[e][s] = -1;
@@ -296,6 +298,8 @@ package fru_ref_pkg;
       p_state[id]   = P_OUT;
       slot_id[engine][seq] = id;
       unacked[engine]++;
+      if (unacked[engine] > most_unacked[engine])
+        most_unacked[engine] = unacked[engine];
       if (dead[engine]) begin
         p_pending[id] = 1;
         pending_list.push_back(id);

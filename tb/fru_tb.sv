@@ -207,6 +207,7 @@ module fru_tb;
   int      ack_max;
   int      hb_gap;
   bit      hb_on;
+  bit      hb_dual;
   bit      pair_acks;
   typedef struct {
     int engine;
@@ -503,6 +504,14 @@ module fru_tb;
       pair = forced_messages.pop_front();
       msg_ch0 <= pair[13:0];
       msg_ch1 <= pair[27:14];
+      return;
+    end
+
+    // both channels carry heartbeats, each engine every ENGINES/2 cycles
+    if (hb_dual) begin
+      hb_engine = 2 * (cyc % (engines / 2));
+      msg_ch0 <= agent_hb[hb_engine] ? heartbeat_message(hb_engine) : 14'd0;
+      msg_ch1 <= agent_hb[hb_engine + 1] ? heartbeat_message(hb_engine + 1) : 14'd0;
       return;
     end
 
@@ -1184,11 +1193,11 @@ module fru_tb;
     logic [31:0] data;
     int          free;
     int          id;
-    ack_min   = 250;
-    ack_max   = 400;
+    ack_min   = 700;
+    ack_max   = 900;
     pair_acks = 1;
     for (int round = 0; round < 3; round++) begin
-      for (int n = 0; n < 160; n++)
+      for (int n = 0; n < 200; n++)
         void'(send_bucket(random_bucket_of(n % 4), random_bytes(64, 200)));
       for (int n = 0; n < 12; n++) begin
         cycles(60);
@@ -1200,6 +1209,9 @@ module fru_tb;
         fail($sformatf("FREE_PAGES is %0d after round %0d", free, round));
     end
     pair_acks = 0;
+    for (int e = 0; e < 4; e++)
+      if (model.most_unacked[e] != 32)
+        fail($sformatf("engine %0d had at most %0d packets open, the window never filled", e, model.most_unacked[e]));
 
     // two acknowledgments of one slot in one cycle count once and drop nothing
     agent_ack[5] = 0;
@@ -2052,6 +2064,22 @@ module fru_tb;
     expect_read(A_FAILED_LO, 0);
     agent_hb[2] = 1;
 
+    // an interval below 16 acts as 16: heartbeats every 16 cycles keep every engine live
+    if (engines <= 32 && engines % 2 == 0) begin
+      hb_on   = 0;
+      hb_dual = 1;
+      write_ok(A_HB_INTERVAL, 3);
+      cycles(engines);
+      write_ok(A_CONTROL, 1);
+      cycles(400);
+      expect_read(A_FAILED_LO, 0);
+      expect_read(A_STATUS, 0);
+      write_ok(A_CONTROL, 0);
+      cycles(20);
+      hb_dual = 0;
+      write_ok(A_HB_INTERVAL, 1024);
+    end
+
     // RESTORE: live engine, beyond ENGINES, and a read of the last request
     write_ok(A_RESTORE, 4);
     cycles(40);
@@ -2098,6 +2126,7 @@ module fru_tb;
     ack_max          = 60;
     hb_gap           = 1;
     hb_on            = 0;
+    hb_dual          = 0;
     pair_acks        = 0;
     axi_lock         = 0;
     track_held       = 0;
