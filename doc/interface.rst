@@ -785,7 +785,17 @@ scoreboard checks the rule rather than one value.
      - ``rst_axi_n`` alone in mid-traffic, both resets together, resets from a random start state and in each
        cycle of transfers between the clocks, accesses in the first cycle after each
    * - ``registers``
-     - Register map, reset values, access rules, write and read at one address, counter reads, interrupt
+     - Register map, reset values, access rules, write and read at one address, counter reads, interrupt,
+       miss counts in WINDOW, a heartbeat interval below 16
+
+The bench cannot see the scan pointer, so the ``failover`` run sweeps the failed engine's rows in scan order at
+three paces to make lookups meet rows in their read-modify-write (DR-05). The cycle invariants are checked on
+every packet or every read: sequence numbers of each engine consecutive from 0, at most 32 unacknowledged
+packets per engine, and FREE_PAGES never above 512 minus the pages the model knows are held, which a page
+freed twice or too early breaks. The reference model is used at packet level only. Where timing leaves the
+owner free (a packet looked up before or after the scan wrote its row), the scoreboard accepts any owner the
+bucket had since the failure and checks the ordering rule instead, and the exact round-robin mapping is checked
+by traffic to every moved bucket once the failover has ended.
 
 The parity change of the bucket table is not built yet. Its tests will be added with it: a parity
 error on a lookup with a live and with a failed spare engine, a parity error on a walk's owner read (DR-08),

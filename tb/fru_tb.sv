@@ -181,7 +181,6 @@ module fru_tb;
   int      src_beat;
   bit      src_busy;
   int      src_gap_pct;
-  bit      src_random_tuple_tail;
   int      in_beats;
 
   // sink
@@ -243,7 +242,6 @@ module fru_tb;
   bit      poll_on;
   bit      poll_busy;
   logic [63:0] seen_failed_mask;
-  int      poll_free_max;
   int      poll_hold_max;
 
   // CRC inverse for choosing tuples of a given bucket
@@ -1193,9 +1191,11 @@ module fru_tb;
     logic [31:0] data;
     int          free;
     int          id;
-    ack_min   = 700;
-    ack_max   = 900;
-    pair_acks = 1;
+    ack_min        = 700;
+    ack_max        = 900;
+    pair_acks      = 1;
+    src_gap_pct    = 10;
+    sink_ready_pct = 85;
     for (int round = 0; round < 3; round++) begin
       for (int n = 0; n < 200; n++)
         void'(send_bucket(random_bucket_of(n % 4), random_bytes(64, 200)));
@@ -1282,8 +1282,17 @@ module fru_tb;
     wait_seen_failed(failed, 8 * interval);
     if (irq !== 1'b1)
       fail("irq low with ENGINE_FAILED enabled and set");
-    for (int n = 0; n < 400; n++)
+    for (int n = 0; n < 100; n++)
       void'(send_bucket(home_bucket_of(failed), random_bytes(32, 64)));
+
+    // sweeps of the failed engine's rows in scan order, at three paces, so that
+    // lookups overtake the scan pointer and meet a row in its read-modify-write
+    for (int pace = 0; pace < 3; pace++)
+      for (int b = failed; b < 4096; b += engines) begin
+        void'(send_bucket(b, 64));
+        for (int gap = 0; gap < pace; gap++)
+          void'(send_bucket($urandom % 4096, 64));
+      end
     gen_on = 1;
     cycles(1500);
     gen_on = 0;
@@ -1316,6 +1325,8 @@ module fru_tb;
     int start;
     first    = 5;
     interval = 3 * engines;
+    src_gap_pct    = 15;
+    sink_ready_pct = 80;
     heartbeats(interval, 1);
     ack_min = 20;
     ack_max = 100;
