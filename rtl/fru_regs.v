@@ -494,9 +494,9 @@ module fru_regs #(
   // read path
   wire [63:0] failed_wide = {{(64-E){1'b0}}, engine_failed};
   wire [5:0]  read_engine = ar_word[5:0];
-  wire        engine_word = (ar_word[5:0] < E) && (ar_word[7:6] == 2'd0);
-  wire        counter_word = (ar_word[9:8] == 2'd1) && engine_word;
-  wire        window_word  = (ar_word[9:8] == 2'd2) && engine_word;
+  wire        engine_word  = (ar_word[5:0] < E);
+  wire        counter_word = (ar_word[9:6] == 4'd1) && engine_word;
+  wire        window_word  = (ar_word[9:6] == 4'd2) && engine_word;
   wire [5:0]  window_tail_e = window_tail[6*read_engine +: 6];
   wire [5:0]  window_head_e = window_head[6*read_engine +: 6];
   wire [5:0]  window_free_e = window_free[6*read_engine +: 6];
