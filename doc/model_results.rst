@@ -64,9 +64,9 @@ changes of section 4.
 2.2 Configurations and results
 ------------------------------
 
-The full combination of two failures and a restore at three engines ran for 333 s, so ``make model``
-checks three configurations, each under the five-minute limit. The table gives each one with the figures
-of the last ``make model`` run.
+The full combination of two failures and a restore at three engines took 292 s, too close to the
+five-minute limit, so ``make model`` checks three smaller configurations instead. The table gives each
+one with the figures of the last ``make model`` run.
 
 ==============  ===========================================  ===========  ============  ======
 Configuration   Constants changed                            States       Rules fired   Time
@@ -81,7 +81,7 @@ A state takes 224 bits in the first configuration.
 2.3 Deadlock check
 ------------------
 
-Rumur's liveness check proved too slow at this size (about 5,000 states a second). Deadlock is therefore
+Rumur's liveness check proved too slow at this size (about 5,000 states a second in an early run). Deadlock is therefore
 checked as a stuck state. Every rule changes the state, the arrivals, failures and restores are bounded,
 and packets only move forward, so the state graph has no cycle. A rule named ``quiescent`` is enabled only
 in the final state (every packet retired, nothing scanning, walking, held, draining or pending). Any other
@@ -94,9 +94,9 @@ The following are not in the message model: cycle timing and the pipeline (secti
 the heartbeat miss count (a failure can be marked at any step instead), HB_ENABLE, oversize cutting, bad
 engine IDs, counters and STATUS, two acknowledgments in one cycle, the descriptor write buffer, page
 identities and link chains (pages are counted per packet), and the separate free pointer (pages are freed
-as the head advances). Two failures together with a restore are not in ``make model``. The configuration
-that holds both was run once during development of the model (24,643,590 states, 333 s, no error) on a
-version without the changes of findings F6 and F7, and has not been run on the final model.
+as the head advances). Two failures together with a restore are not in ``make model``. That
+configuration (``RESTORES`` = 1 on the first line of the table) was run once on the final model through
+``model/check.sh`` with a limit of 600 s: 27,463,708 states, 103,685,064 rules fired, 292 s, no error.
 
 3. Lookup and remap pipeline model
 ==================================
