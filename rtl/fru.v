@@ -144,6 +144,7 @@ module fru #(
   wire         owner_valid;
   wire [5:0]   owner_engine;
   wire         owner_hold;
+  wire         owner_honour;
   wire [11:0]  owner_bucket;
   wire         lookup_busy;
   wire         packet_entered;
@@ -307,6 +308,7 @@ module fru #(
     .owner_valid      (owner_valid),
     .owner_engine     (owner_engine),
     .owner_hold       (owner_hold),
+    .owner_honour     (owner_honour),
     .owner_bucket     (owner_bucket),
     .lookup_busy      (lookup_busy),
     .table_ready      (table_ready),
@@ -321,8 +323,7 @@ module fru #(
     .bypass_row       (bypass_row),
     .bypass_data      (bypass_data),
     .scan_active      (scan_active),
-    .scan_row         (scan_row),
-    .drain_active     (drain_active)
+    .scan_row         (scan_row)
   );
 
   fru_pages u_pages (
@@ -431,6 +432,9 @@ module fru #(
     .owner_valid       (owner_valid),
     .owner_engine      (owner_engine),
     .owner_hold        (owner_hold),
+    .owner_honour      (owner_honour),
+    .drain_active      (drain_active),
+    .scan_active       (scan_active),
     .owner_bucket      (owner_bucket),
     .egress_room       (egress_room),
     .eg_valid          (eg_valid),

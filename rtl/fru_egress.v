@@ -23,6 +23,9 @@ module fru_egress #(
   input  wire                 owner_valid,
   input  wire [5:0]           owner_engine,
   input  wire                 owner_hold,
+  input  wire                 owner_honour,
+  input  wire                 drain_active,
+  input  wire                 scan_active,
   input  wire [11:0]          owner_bucket,
   output reg                  egress_room,
 
@@ -101,6 +104,7 @@ module fru_egress #(
   reg          s5_first;
   reg          s5_last;
   reg          s5_hold;
+  reg          s5_honour;
   reg  [5:0]   s5_engine;
   reg  [11:0]  s5_bucket;
   reg  [8:0]   s5_page;
@@ -138,13 +142,18 @@ module fru_egress #(
 
   always @(posedge clk) begin
     if (reset) begin
-      s5_hold <= 1'b0;
+      s5_hold   <= 1'b0;
+      s5_honour <= 1'b0;
     end else begin
-      s5_hold <= owner_valid && owner_hold;
+      s5_hold   <= owner_valid && owner_hold;
+      s5_honour <= owner_valid && owner_honour;
     end
   end
 
-  wire s5_flagged = s5_valid && s5_first && (s5_hold || failed_wide[s5_engine]);
+  // a draining flag counts while the drain is active, or during the scan when
+  // the row was behind the scan pointer or in its bypass at the read
+  wire s5_draining = s5_hold && (drain_active || (scan_active && s5_honour));
+  wire s5_flagged  = s5_valid && s5_first && (s5_draining || failed_wide[s5_engine]);
 
   // ==========================================================================
   // Egress FIFO

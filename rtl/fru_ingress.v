@@ -175,8 +175,17 @@ module fru_ingress (
 
   assign page_take = new_page;
 
+  // prefetched page present whenever one is taken, once reset has been seen
+  reg reset_seen;
+
   always @(posedge clk) begin
-    if (!reset && new_page) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !reset && new_page) begin
       assert (page_available);
     end
   end

@@ -18,6 +18,7 @@ module fru_lookup #(
   output reg          owner_valid,
   output reg  [5:0]   owner_engine,
   output reg          owner_hold,
+  output reg          owner_honour,
   output reg  [11:0]  owner_bucket,
   output wire         lookup_busy,
 
@@ -37,8 +38,7 @@ module fru_lookup #(
   input  wire [7:0]   bypass_row,
   input  wire [127:0] bypass_data,
   input  wire         scan_active,
-  input  wire [8:0]   scan_row,
-  input  wire         drain_active
+  input  wire [8:0]   scan_row
 );
 
   localparam E = ENGINES;
@@ -201,7 +201,7 @@ module fru_lookup #(
   wire [6:0] table_byte  = table_read_data[8*data_bucket[3:0] +: 7];
   wire [6:0] bypass_byte = bypass_data[8*data_bucket[3:0] +: 7];
   wire [6:0] entry       = bypass_hit ? bypass_byte : table_byte;
-  wire       honour      = drain_active || bypass_hit || data_behind;
+  wire       honour      = bypass_hit || data_behind;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -213,9 +213,11 @@ module fru_lookup #(
 
   always @(posedge clk) begin
     if (reset) begin
-      owner_hold <= 1'b0;
+      owner_hold   <= 1'b0;
+      owner_honour <= 1'b0;
     end else begin
-      owner_hold <= data_valid && entry[6] && honour;
+      owner_hold   <= data_valid && entry[6];
+      owner_honour <= data_valid && honour;
     end
   end
 

@@ -208,10 +208,9 @@ module fru_regs #(
     end
   end
 
-  // A reset of this domain takes the core's count, so no request is left pending
   always @(posedge clk_axi) begin
     if (axi_reset) begin
-      write_request <= write_seen;
+      write_request <= 1'b0;
     end else if (write_remote) begin
       write_request <= !write_request;
     end
@@ -328,7 +327,7 @@ module fru_regs #(
 
   always @(posedge clk_axi) begin
     if (axi_reset) begin
-      read_request <= read_seen;
+      read_request <= 1'b0;
     end else if (read_remote) begin
       read_request <= !read_request;
     end
@@ -381,8 +380,8 @@ module fru_regs #(
   reg  [31:0] hold_counter;
   wire [32*E-1:0] packet_flat;
 
-  wire        write_new = (write_request != write_seen);
-  wire        read_new  = (read_request != read_seen);
+  wire        write_new = (write_request != write_seen) && !axi_reset;
+  wire        read_new  = (read_request != read_seen) && !axi_reset;
   wire        status_write = write_new && (aw_word == WORD_STATUS) && w_strb[0];
   wire        restore_write = write_new && (aw_word == WORD_RESTORE);
   wire        restore_bad = restore_pending || (w_data[5:0] >= E);
@@ -401,10 +400,14 @@ module fru_regs #(
   assign restore_request        = restore_write && !restore_bad && w_strb[0];
   assign restore_request_engine = w_data[5:0];
 
+  // The copies follow the requests while either domain is in reset, so no
+  // request is seen from a reset of one side alone
+  wire quiet = core_reset || axi_reset;
+
   always @(posedge clk) begin
-    if (core_reset) begin
+    if (quiet) begin
       write_seen <= write_request;
-    end else begin
+    end else if (write_new) begin
       write_seen <= write_request;
     end
   end
@@ -418,9 +421,9 @@ module fru_regs #(
   end
 
   always @(posedge clk) begin
-    if (core_reset) begin
+    if (quiet) begin
       read_seen <= read_request;
-    end else begin
+    end else if (read_new) begin
       read_seen <= read_request;
     end
   end
