@@ -42,7 +42,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* D
 set tap_cell    TAPCELL_ASAP7_75t_L
 set tie_low     {TIELOx1_ASAP7_75t_L L}
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
-set fill_cells  {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# fillers of both flavours, so each gap takes the implant of its neighbours
+set fill_cells  {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # --------------------------------------------------------------
 # Session helpers

@@ -17,8 +17,11 @@ FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk
 SYNTH_IN     := $(sort $(wildcard rtl/*.v)) constraints/fru_func.sdc tools/synth.tcl
 FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
+CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl
+ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
+GDS_IN       := flow/gds.py
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: synth floorplan place cts route gds picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -41,6 +44,15 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp FORCE
 $(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
 	$(call stamp,$@,$(PLACE_IN) $(BUILD)/floorplan.stamp,)
 
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	$(call stamp,$@,$(CTS_IN) $(BUILD)/place.stamp,)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
+	$(call stamp,$@,$(ROUTE_IN) $(BUILD)/cts.stamp,)
+
+$(BUILD)/gds.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$(GDS_IN) $(BUILD)/route.stamp,)
+
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
@@ -60,9 +72,25 @@ $(BUILD)/place/$(BLOCK).odb: $(BUILD)/place.stamp $(BUILD)/floorplan/$(BLOCK).od
 	$(PNR_CMD) flow/$(BLOCK)/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_summary.rpt
 
+$(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts.stamp $(BUILD)/place/$(BLOCK).odb
+	@mkdir -p $(BUILD)/cts $(BUILD)/logs
+	$(PNR_CMD) flow/$(BLOCK)/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@grep -E "^cts:" $(BUILD)/logs/cts.log; cat $(BUILD)/reports/cts_summary.rpt
+
+$(BUILD)/route/$(BLOCK).odb: $(BUILD)/route.stamp $(BUILD)/cts/$(BLOCK).odb
+	@mkdir -p $(BUILD)/route $(BUILD)/final $(BUILD)/logs
+	$(PNR_CMD) flow/$(BLOCK)/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	@cat $(BUILD)/reports/route_summary.rpt
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/route/$(BLOCK).odb
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/final/$(BLOCK).def -rd gds=$@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
 synth:     $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 place:     $(BUILD)/place/$(BLOCK).odb
+cts:       $(BUILD)/cts/$(BLOCK).odb
+route:     $(BUILD)/route/$(BLOCK).odb
+gds:       $(BUILD)/final/$(BLOCK).gds
 
 # --------------------------------------------------------------
 # Picture and checks

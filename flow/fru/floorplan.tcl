@@ -92,7 +92,7 @@ lassign [macro_master_size fakeram7_256x32] small_w small_h
 # north; each even bank is mirrored (MY) so that its pins and those
 # of the next bank face the channel between them
 set array_w [expr {$bank_columns * $bank_w + ($bank_columns / 2) * $pin_channel}]
-set array_h [expr {$slice_rows * $slice_h}]
+set array_h [expr {$slice_rows * $slice_h + ($slice_rows - 1) * $stack_gap}]
 
 # The west column, the array and the east column form one block.
 # The room left beside it goes to the west and east regions by
@@ -118,7 +118,7 @@ foreach name [macros_of fakeram_256x64 {^u_retention\.}] {
     regexp {g_bank\\?\[(\d+)\\?\]\.g_slice\\?\[(\d+)\\?\]} $name -> bank slice
     set pair [expr {$bank / 2}]
     set x [expr {$array_x0 + $bank * $bank_w + ($pair + $bank % 2) * $pin_channel}]
-    set y [expr {$array_y0 + $slice * $slice_h}]
+    set y [expr {$array_y0 + $slice * ($slice_h + $stack_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation [expr {$bank % 2 ? "R0" : "MY"}]
 }
 
@@ -128,17 +128,18 @@ set west_x [expr {$array_x0 - $side_gap - $table_w}]
 set table  [macros_of fakeram_256x128 {^u_lookup\.}]
 lassign [macros_of fakeram7_256x32 {^u_pages\.}] link0 link1
 place_macro -macro_name $link0 -location [list [expr {$west_x + $table_w - $small_w}] $array_y0] -orientation R0
-place_macro -macro_name $table -location [list $west_x [expr {$array_y0 + $small_h}]] -orientation R0
-place_macro -macro_name $link1 -location [list [expr {$west_x + $table_w - $small_w}] [expr {$array_y0 + $small_h + $table_h}]] -orientation R0
+place_macro -macro_name $table -location [list $west_x [expr {$array_y0 + $small_h + $stack_gap}]] -orientation R0
+place_macro -macro_name $link1 -location [list [expr {$west_x + $table_w - $small_w}] [expr {$array_y0 + $small_h + $table_h + 2 * $stack_gap}]] -orientation R0
 
 # east column: descriptor macros and the hold queue, pins east
 # toward the scoreboards and the failover logic
 set east_x [expr {$array_x1 + $side_gap}]
 set east_column [concat [macros_of fakeram7_256x32 {^u_scoreboard\.}] [macros_of fakeram7_256x32 {^u_failover\.}]]
-set east_y [snap [expr {($core_y0 + $core_y1 - [llength $east_column] * $small_h) / 2.0}] $row_height]
+set east_h [expr {[llength $east_column] * ($small_h + $stack_gap) - $stack_gap}]
+set east_y [snap [expr {($core_y0 + $core_y1 - $east_h) / 2.0}] $row_height]
 foreach name $east_column {
     place_macro -macro_name $name -location [list $east_x $east_y] -orientation MY
-    set east_y [expr {$east_y + $small_h}]
+    set east_y [expr {$east_y + $small_h + $stack_gap}]
 }
 
 foreach inst [$block getInsts] {

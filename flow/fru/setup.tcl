@@ -27,6 +27,10 @@ set slice_rows    4
 set pin_channel   15.12
 set macro_halo    {1.08 1.08}
 
+# Stacked SRAMs stand apart by this much: abutted, the clock pin at
+# the top of one breaks M4 spacing to the macro above.
+set stack_gap     1.08
+
 # west and east macro columns stand this far off the array; the
 # west region takes this share of the width beside them
 set side_gap      2.16

@@ -1,0 +1,54 @@
+# ==============================================================
+# route.tcl
+# Global and detailed routing of the FRU on M2 to M7
+# ==============================================================
+
+source flow/common.tcl
+source flow/fru/setup.tcl
+
+set ::clock_tree_built 1
+open_stage cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+
+# ==============================================================
+# Global routing
+# ==============================================================
+
+set_global_routing_layer_adjustment $routing_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ==============================================================
+# Detailed routing
+# ==============================================================
+
+filler_placement $fill_cells
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
+    -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+    -top_routing_layer [lindex [split $routing_layers -] 1]
+
+# ==============================================================
+# Reports
+# ==============================================================
+
+save_stage route
+file mkdir $build_dir/final
+write_def $build_dir/final/$design.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary $build_dir/reports/route_summary.rpt
+report_wns -max -digits 1 > $summary
+report_tns -max -digits 1 >> $summary
+report_wns -min -digits 1 >> $summary
+report_tns -min -digits 1 >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -digits 1 >> $summary
+report_design_area >> $summary
+report_checks -corner ss -path_delay max -group_path_count 20 -format end > $build_dir/reports/route_ends.rpt
