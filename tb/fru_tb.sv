@@ -194,7 +194,7 @@ module fru_tb;
   bit      sink_replay;
   int      sink_present;
   bit      eg_was_stalled;
-  logic [303:0] eg_stalled_payload;
+  logic [301:0] eg_stalled_payload;
   int      eg_beats;
   int      last_eg_cycle;
   int      replay_seen_to[64];
@@ -1744,6 +1744,10 @@ module fru_tb;
         expect_read(A_HB_INTERVAL, 3 * engines);
       end
       begin
+        cycles(7);
+        force_message(ack_message(engines, 0), 14'd0);
+      end
+      begin
         start = cyc;
         while (in_ready !== 1'b1 && cyc - start < 2000)
           @(negedge clk);
@@ -1757,7 +1761,7 @@ module fru_tb;
     cycles(4);
     force_message(ack_message(engines, 0), 14'd0);
     cycles(20);
-    expect_read(A_BAD_MESSAGE, 1);
+    expect_read(A_BAD_MESSAGE, 2);
     expect_read(A_STATUS, 1 << S_BAD_MESSAGE);
     write_ok(A_STATUS, 32'h3F);
     expect_read(A_FAILED_LO, 0);
