@@ -132,7 +132,8 @@ def main(argv):
     target = float(settings["utilization"])
     check(abs(area / core - target) <= 0.01,
           f"starting utilization {100 * area / core:.1f}% against {100 * target:.0f}%")
-    placed_area = sum(sizes[master][0] * sizes[master][1] for master, _ in placed["components"].values())
+    placed_area = sum(sizes[master][0] * sizes[master][1] for master, _ in placed["components"].values()
+                      if not master.startswith(("FILLER", "DECAP")))
     print(f"info  placed utilization {100 * placed_area / core:.1f}% with taps and repairs")
 
     # macros: fixed, inside the core, R0 or MY, no overlap, halo kept
