@@ -452,12 +452,27 @@ module fru_egress #(
   fru_clock_gate u_out_gate (.clk(clk), .enable(out_load), .scan_en(scan_en), .gated_clk(out_clk));
 
   always @(posedge out_clk) begin
-    out_data   <= skid_valid ? skid_data : push_data;
-    out_keep   <= skid_valid ? skid_keep : push_keep;
-    out_last   <= skid_valid ? skid_last : push_last;
-    out_engine <= skid_valid ? skid_engine : push_engine;
-    out_seq    <= skid_valid ? skid_seq : push_seq;
-    out_replay <= skid_valid ? skid_replay : push_replay;
+    out_data <= skid_valid ? skid_data : push_data;
+  end
+
+  // the qualifiers of eg_data are known from reset on
+  wire side_clk;
+  fru_clock_gate u_side_gate (.clk(clk), .enable(out_load || reset), .scan_en(scan_en), .gated_clk(side_clk));
+
+  always @(posedge side_clk) begin
+    if (reset) begin
+      out_keep   <= 32'd0;
+      out_last   <= 1'b0;
+      out_engine <= 6'd0;
+      out_seq    <= 6'd0;
+      out_replay <= 1'b0;
+    end else begin
+      out_keep   <= skid_valid ? skid_keep : push_keep;
+      out_last   <= skid_valid ? skid_last : push_last;
+      out_engine <= skid_valid ? skid_engine : push_engine;
+      out_seq    <= skid_valid ? skid_seq : push_seq;
+      out_replay <= skid_valid ? skid_replay : push_replay;
+    end
   end
 
   wire skid_clk;

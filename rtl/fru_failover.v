@@ -561,6 +561,7 @@ module fru_failover #(
   localparam [3:0] RET_DECIDE     = 4'd8;
   localparam [3:0] RET_OFFER      = 4'd9;
   localparam [3:0] RET_DROP       = 4'd10;
+  localparam [3:0] RET_LOAD       = 4'd11;
 
   reg  [3:0]  ret_state;
   reg         ret_walk;
@@ -568,15 +569,24 @@ module fru_failover #(
   reg  [31:0] ret_desc;
   reg  [5:0]  ret_owner;
 
-  wire [5:0]  walk_head = window_head[6*ret_engine +: 6];
-  wire [5:0]  walk_tail = window_tail[6*ret_engine +: 6];
-  wire [5:0]  walk_free = window_free[6*ret_engine +: 6];
+  // The walked window's pointers are taken one cycle late; a settled window
+  // with its free pointer at its head cannot change in that cycle
+  reg  [5:0]  walk_head;
+  reg  [5:0]  walk_tail;
+  reg  [5:0]  walk_free;
+  reg         walk_settled;
   wire [63:0] failed_wide  = {{(64-E){1'b0}}, failed};
   wire [63:0] settled_wide = {{(64-E){1'b0}}, window_settled};
-  wire        walk_settled = settled_wide[ret_engine];
+
+  always @(posedge clk) begin
+    walk_head    <= window_head[6*ret_engine +: 6];
+    walk_tail    <= window_tail[6*ret_engine +: 6];
+    walk_free    <= window_free[6*ret_engine +: 6];
+    walk_settled <= settled_wide[ret_engine];
+  end
   wire        owner_failed = failed_wide[ret_owner];
 
-  wire        abortable = (ret_state == RET_CHECK) || (ret_state == RET_DESC) || (ret_state == RET_DESC_DATA) ||
+  wire        abortable = (ret_state == RET_LOAD) || (ret_state == RET_CHECK) || (ret_state == RET_DESC) || (ret_state == RET_DESC_DATA) ||
                           (ret_state == RET_OWNER) || (ret_state == RET_OWNER_DATA) || (ret_state == RET_DECIDE) ||
                           (ret_state == RET_HOLD) || (ret_state == RET_HOLD_DATA);
   wire        offer_abort = (ret_state == RET_OFFER) && failure_pending;
@@ -584,7 +594,7 @@ module fru_failover #(
   wire        walk_start = (ret_state == RET_IDLE) && !failure_pending && (stack_count != 0) &&
                            entered_done && !retained_pending && desc_write_idle;
   wire        release_start = (ret_state == RET_IDLE) && !failure_pending && (stack_count == 0) &&
-                              (hold_entries != 9'd0);
+                              (hold_entries != 9'd0) && !retained_pending && desc_write_idle;
   wire        walk_empty = walk_settled && (walk_head == walk_tail) && (walk_free == walk_head);
   wire        walk_ready = walk_settled && (walk_head != walk_tail) && (walk_free == walk_head);
   wire        offer_taken = (ret_state == RET_OFFER) && retained_grant;
@@ -603,7 +613,8 @@ module fru_failover #(
       ret_state <= RET_IDLE;
     end else begin
       case (ret_state)
-        RET_IDLE:       ret_state <= walk_start ? RET_CHECK : (release_start ? RET_HOLD : RET_IDLE);
+        RET_IDLE:       ret_state <= walk_start ? RET_LOAD : (release_start ? RET_HOLD : RET_IDLE);
+        RET_LOAD:       ret_state <= RET_CHECK;
         RET_CHECK:      ret_state <= walk_empty ? RET_IDLE : (walk_ready ? RET_DESC : RET_CHECK);
         RET_DESC:       ret_state <= desc_read_grant ? RET_DESC_DATA : RET_DESC;
         RET_DESC_DATA:  ret_state <= RET_OWNER;
@@ -711,7 +722,7 @@ module fru_failover #(
   wire       request_live = restore_request && !failed_wide[restore_request_engine];
 
   assign restore_fire = restore_waiting && !failure_pending && (stack_count == 0) && (ret_state == RET_IDLE) &&
-                        (hold_entries == 9'd0) && !drain_active;
+                        (hold_entries == 9'd0) && !drain_active && !hold_in_flight;
 
   always @(posedge clk) begin
     if (reset) begin

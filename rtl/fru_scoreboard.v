@@ -83,17 +83,48 @@ module fru_scoreboard #(
   wire [1:0]  msg_present = {msg_q[1][13], msg_q[0][13]};
   wire [1:0]  msg_heartbeat = {msg_q[1][12], msg_q[0][12]};
   wire [5:0]  msg_engine [0:1];
-  wire [5:0]  msg_seq [0:1];
   wire [1:0]  msg_known;
   wire [1:0]  msg_ack;
 
   assign msg_engine[0] = msg_q[0][11:6];
   assign msg_engine[1] = msg_q[1][11:6];
-  assign msg_seq[0]    = msg_q[0][5:0];
-  assign msg_seq[1]    = msg_q[1][5:0];
   assign msg_known[0]  = msg_present[0] && (msg_engine[0] < E);
   assign msg_known[1]  = msg_present[1] && (msg_engine[1] < E);
   assign msg_ack       = msg_known & ~msg_heartbeat;
+
+  // acknowledgments decoded to one engine bit each, judged in the next cycle
+  reg  [E-1:0] ack_one_ch0;
+  reg  [E-1:0] ack_one_ch1;
+  reg  [1:0]   ack_present;
+  reg  [5:0]   ack_seq [0:1];
+
+  genvar d;
+  generate
+    for (d = 0; d < E; d = d + 1) begin : g_decode
+      always @(posedge clk) begin
+        if (reset) begin
+          ack_one_ch0[d] <= 1'b0;
+          ack_one_ch1[d] <= 1'b0;
+        end else begin
+          ack_one_ch0[d] <= msg_ack[0] && (msg_engine[0] == d);
+          ack_one_ch1[d] <= msg_ack[1] && (msg_engine[1] == d);
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ack_present <= 2'd0;
+    end else begin
+      ack_present <= msg_ack;
+    end
+  end
+
+  always @(posedge clk) begin
+    ack_seq[0] <= msg_q[0][5:0];
+    ack_seq[1] <= msg_q[1][5:0];
+  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -119,7 +150,7 @@ module fru_scoreboard #(
   // Windows
   // ==========================================================================
 
-  wire [9*32*E-1:0] start_flat;
+  wire [9*E-1:0] candidate_flat;
 
   wire [E-1:0] taken_ch0;
   wire [E-1:0] taken_ch1;
@@ -138,16 +169,25 @@ module fru_scoreboard #(
       wire        grant_here   = grant_valid && (grant_engine == e);
       wire        skip_here    = walk_skip && (walk_engine == e);
       wire [5:0]  span         = tail - head;
-      wire [5:0]  offset_ch0   = msg_seq[0] - head;
-      wire [5:0]  offset_ch1   = msg_seq[1] - head;
-      wire        ack_ch0      = msg_ack[0] && (msg_engine[0] == e) && !engine_failed[e];
-      wire        ack_ch1      = msg_ack[1] && (msg_engine[1] == e) && !engine_failed[e];
+      wire [5:0]  offset_ch0   = ack_seq[0] - head;
+      wire [5:0]  offset_ch1   = ack_seq[1] - head;
+      wire        ack_ch0      = ack_one_ch0[e] && !engine_failed[e];
+      wire        ack_ch1      = ack_one_ch1[e] && !engine_failed[e];
       wire        advance      = (head != tail) && acked[head[4:0]];
       wire [5:0]  used         = tail - free;
 
       assign taken_ch0[e]   = ack_ch0 && (offset_ch0 < span);
       assign taken_ch1[e]   = ack_ch1 && (offset_ch1 < span);
-      assign window_room[e] = (used < 6'd32);
+      // room is registered; a grant in this cycle needs one slot more
+      reg room;
+      always @(posedge clk) begin
+        if (reset || restore_here) begin
+          room <= 1'b1;
+        end else begin
+          room <= grant_here ? (used < 6'd31) : (used < 6'd32);
+        end
+      end
+      assign window_room[e] = room;
       assign window_settled[e] = !advance;
       assign free_pending[e] = (free != head) && !(select_valid && (select_engine == e));
       assign window_tail[6*e+5:6*e] = tail;
@@ -187,9 +227,14 @@ module fru_scoreboard #(
         end
       end
 
+      // start pages, written at the grant
+      wire [9*32-1:0] slot_pages;
+      wire            page_clk;
+      fru_clock_gate u_page_gate (.clk(clk), .enable(grant_here), .scan_en(scan_en), .gated_clk(page_clk));
+
       // acknowledgment bitmap; an allocated slot starts clear
       for (s = 0; s < 32; s = s + 1) begin : g_slot
-        wire set_here   = (taken_ch0[e] && (msg_seq[0][4:0] == s)) || (taken_ch1[e] && (msg_seq[1][4:0] == s));
+        wire set_here   = (taken_ch0[e] && (ack_seq[0][4:0] == s)) || (taken_ch1[e] && (ack_seq[1][4:0] == s));
         wire clear_here = reset || restore_here || (grant_here && (tail[4:0] == s));
         always @(posedge clk) begin
           if (clear_here) begin
@@ -199,20 +244,27 @@ module fru_scoreboard #(
           end
         end
 
-        wire page_clk;
-        fru_clock_gate u_page_gate (.clk(clk), .enable(grant_here && (tail[4:0] == s)), .scan_en(scan_en), .gated_clk(page_clk));
         reg [8:0] page;
         always @(posedge page_clk) begin
-          page <= grant_page;
+          if (tail[4:0] == s) begin
+            page <= grant_page;
+          end
         end
-        assign start_flat[9*(32*e+s) +: 9] = page;
+        assign slot_pages[9*s +: 9] = page;
       end
+
+      // start page of the slot at the free pointer, one cycle behind it
+      reg [8:0] candidate;
+      always @(posedge clk) begin
+        candidate <= slot_pages[9*free[4:0] +: 9];
+      end
+      assign candidate_flat[9*e +: 9] = candidate;
     end
   endgenerate
 
   // dropped acknowledgments
-  wire dropped_ch0 = msg_ack[0] && (taken_ch0 == {E{1'b0}});
-  wire dropped_ch1 = msg_ack[1] && (taken_ch1 == {E{1'b0}});
+  wire dropped_ch0 = ack_present[0] && (taken_ch0 == {E{1'b0}});
+  wire dropped_ch1 = ack_present[1] && (taken_ch1 == {E{1'b0}});
 
   always @(posedge clk) begin
     if (reset) begin
@@ -280,8 +332,6 @@ module fru_scoreboard #(
     end
   end
 
-  wire [4:0] select_free = window_free[6*select_engine +: 5];
-  wire [10:0] select_slot = {select_engine, select_free};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -295,7 +345,7 @@ module fru_scoreboard #(
 
   always @(posedge clk) begin
     if (select_advance) begin
-      free_slot_page <= start_flat[9*select_slot +: 9];
+      free_slot_page <= candidate_flat[9*select_engine +: 9];
     end
   end
 
