@@ -30,5 +30,7 @@ Cell area with macros (um2)      43,086       42,660
 
 Most of the remaining hold buffers (about 3,700 endpoints, 11,000 buffers) sit on scan paths from
 one flop's QN to the next flop's SI, between flops that sit side by side but hang on different
-leaves of the tree. Ordering each chain by clock leaf after the tree is built would remove most
-of them; that has not been tried yet.
+leaves of the tree. A third run (``cts-3``) ordered each chain by clock leaf after the tree was
+built, keeping each chain's members: the chains still crossed 150 to 230 leaves each, and the
+hold buffers stayed at 12,900, so the reorder was dropped. The misses come from the early and
+late derates on the unshared part of the tree, which a scan path between two leaves pays in full.

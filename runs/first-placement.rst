@@ -31,3 +31,27 @@ input slew at 306 ps against the 320 ps limit, by the placement's wire estimate.
 Open: the placed worst slack on clk is far from the -32 ps target until the RTL changes land.
 The telemetry fences first filled the whole south and north bands, and the placer kept every
 other cell out of them, so they were cut to 16-row strips along the edges.
+
+Placement on the revised RTL
+============================
+
+Run ``place-3`` placed the RTL of the second count (clock gates of the slot registers replaced by
+enables, several units pipelined). The worst slack on clk rose from -375.6 to -196.8 ps, but
+8,559 endpoints still miss -32 ps. The groups below lead, all in the RTL's logic depth:
+
+============================================  ==========  =========
+Endpoint group                                Worst (ps)  Endpoints
+============================================  ==========  =========
+``u_failover.completed_count``                -196.8      16
+``u_lookup.read_bucket``                      -168.0      9
+``u_failover.hold_entries``                   -167.2      9
+``u_scoreboard.g_window[].acked``             -162.1      1,024
+``u_scoreboard.g_window[].g_slot[].page``     -156.1      6,847
+``u_regs.read_value``                         -146.1      23
+``u_lookup.u_table.u_macro`` (address)        -132.5      8
+============================================  ==========  =========
+
+One group comes partly from the floorplan: the remap scan's write to the bucket table starts in
+the failover logic east of the array and ends at the table west of it, with about 130 ps of wire
+and repeaters after 15 logic levels. A register stage on the west side, in the lookup unit's
+table port, would take the wire out of the logic's cycle.
