@@ -300,6 +300,18 @@ module fru_tb;
     return b;
   endfunction
 
+  // Lowest engine at or after start that the model has live, with the next one live too
+  function automatic int live_engine_from(int start, bit with_next);
+    int e;
+    for (int n = 0; n < engines; n++) begin
+      e = (start + n) % engines;
+      if (!model.dead[e] && !model.marked[e] && (!with_next || (e + 1 < engines && !model.dead[e + 1] && !model.marked[e + 1])))
+        return e;
+    end
+    fail("no live engine to choose");
+    return 0;
+  endfunction
+
   function automatic logic [13:0] ack_message(int engine, int seq);
     return {1'b1, 1'b0, engine[5:0], seq[5:0]};
   endfunction
@@ -1321,6 +1333,7 @@ module fru_tb;
     int first;
     int target;
     int owed;
+    int pair;
     int interval;
     int start;
     first    = 5;
@@ -1374,14 +1387,15 @@ module fru_tb;
 
     // two engines at one interval end: stop both just after the later heartbeat slot
     gen_on = 1;
-    while ((cyc % engines) != 12)
+    pair = live_engine_from(11, 1);
+    while ((cyc % engines) != pair + 1)
       @(negedge clk);
-    kill(11);
-    kill(12);
-    wait_seen_failed(11, 8 * interval);
-    wait_seen_failed(12, 8 * interval);
-    if (model.marked_at[11] != model.marked_at[12])
-      $display("overlap: engines 11 and 12 were seen failed in different polls");
+    kill(pair);
+    kill(pair + 1);
+    wait_seen_failed(pair, 8 * interval);
+    wait_seen_failed(pair + 1, 8 * interval);
+    if (model.marked_at[pair] != model.marked_at[pair + 1])
+      $display("overlap: engines %0d and %0d were seen failed in different polls", pair, pair + 1);
     cycles(800);
     gen_on = 0;
     wait_quiet(40000);
@@ -1485,10 +1499,11 @@ module fru_tb;
 
     // restore of a live engine, and of an engine beyond ENGINES
     write_ok(A_STATUS, 1 << S_RESTORE_DONE);
-    write_ok(A_RESTORE, 9);
+    engine = live_engine_from(9, 0);
+    write_ok(A_RESTORE, engine);
     cycles(40);
     expect_read(A_STATUS, 1 << S_RESTORE_DONE, 1 << S_RESTORE_DONE);
-    expect_read(A_RESTORE, 9, 32'h8000_003F);
+    expect_read(A_RESTORE, engine, 32'h8000_003F);
     if (engines < 64)
       expect_write_error(A_RESTORE, engines);
     check_idle();
@@ -1525,7 +1540,7 @@ module fru_tb;
     check_idle();
 
     // hold queue: the walk waits for a full window while new packets of the failed buckets pile up
-    failed  = 9;
+    failed  = 9 % engines;
     poll_hold_max = 0;
     agent_ack[failed] = 0;
     blocker = (failed + 1) % engines;
@@ -1705,8 +1720,8 @@ module fru_tb;
     cycles(urange(300, 700));
     if (during_failover) begin
       poll_on = 1;
-      kill(8);
-      wait_seen_failed(8, 30 * engines);
+      kill(8 % engines);
+      wait_seen_failed(8 % engines, 30 * engines);
       cycles(urange(20, 300));
     end
 
@@ -1791,8 +1806,8 @@ module fru_tb;
     void'(send(tuple_for_bucket(5), 80, 32));
     heartbeats(3 * engines, 1);
     poll_on = 1;
-    kill(12);
-    wait_seen_failed(12, 30 * engines);
+    kill(12 % engines);
+    wait_seen_failed(12 % engines, 30 * engines);
     wait_quiet(20000);
     wait_failover_idle(20000);
     model.settle();
@@ -1824,7 +1839,7 @@ module fru_tb;
     expect_read(A_IRQ_ENABLE, 0);
     expect_read(A_OVERSIZE, 1);
     expect_read(A_STATUS, (1 << S_OVERSIZE) | (1 << S_ENGINE_FAILED));
-    expect_read(A_FAILED_LO, 1 << 12);
+    expect_read(A_FAILED_LO, 1 << (12 % engines));
     expect_read(A_RESTORE, 0, 32'h8000_0000);
     cycles(400);
     gen_on = 0;
@@ -1852,7 +1867,7 @@ module fru_tb;
       axi_lock = 0;
       if (response !== OKAY || data !== 1)
         fail($sformatf("OVERSIZE_COUNT after rst_axi_n at offset %0d: response %0d data %0d", offset, response, data));
-      expect_read(A_FAILED_LO, 1 << 12);
+      expect_read(A_FAILED_LO, 1 << (12 % engines));
       expect_read(A_RESTORE, 0, 32'h8000_0000);
       expect_read(A_STATUS, (1 << S_OVERSIZE) | (1 << S_ENGINE_FAILED));
     end
