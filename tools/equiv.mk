@@ -46,7 +46,7 @@ define equiv_run
 	    tools/equiv/fru.yaml > $(1)/job.yaml
 	@echo "equiv: $(2) against rtl/ in $$(cd $(1) && pwd -P)"
 	@real=$$(cd $(1) && pwd -P); start=$$(date +%s); \
-	    ( cd $$real && eqcheck --config job.yaml ) > $(1)/eqcheck.out 2>&1; status=$$?; \
+	    ( cd $$real && $(EQUIV_CMD) --config job.yaml ) > $(1)/eqcheck.out 2>&1; status=$$?; \
 	    echo "equiv: eqcheck exit $$status after $$(($$(date +%s) - start)) s"; \
 	    grep -E "Verdict|suspect" $(1)/eqcheck.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /'; \
 	    echo $$status > $(1)/exit; \
@@ -81,7 +81,7 @@ define reset_run
 	@for file in $(2) $(foreach macro,$(EQUIV_MACROS),$(ASAP7_VERILOG)/$(macro).v) tb/icg_model.v tb/fru_reset_x_tb.sv; do \
 	    test -f $$file || { echo "reset-check: $$file is missing"; exit 1; }; echo $$file; done > $(1)/files.f
 	@start=$$(date +%s); \
-	    poppy sim -f $(1)/files.f --top fru_reset_x_tb --seed $(RESET_CHECK_SEED) --threads 1 --build-threads 1 \
+	    $(SIM_CMD) sim -f $(1)/files.f --top fru_reset_x_tb --seed $(RESET_CHECK_SEED) --threads 1 --build-threads 1 \
 	        > $(1)/sim.log 2>&1; status=$$?; \
 	    echo "reset-check: simulator exit $$status after $$(($$(date +%s) - start)) s"; \
 	    grep -E "ERROR|resets released|cycles checked|unknown in|^read " $(1)/sim.log | head -40; \
