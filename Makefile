@@ -1,0 +1,40 @@
+# ==============================================================
+# Makefile
+# Build, check and sign off the FRU block
+# ==============================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/fru.toml
+JOBS    ?= 8
+
+include flow/flow.mk
+include model/model.mk
+include tools/equiv.mk
+
+.PHONY: all bench function early signoff ci
+
+all: place
+
+# --------------------------------------------------------------
+# Function: bench on the RTL, mutants
+# --------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# --------------------------------------------------------------
+# Constraints and taps on the placed layout
+# --------------------------------------------------------------
+
+early: $(BUILD)/place/$(BLOCK).def
+	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def -j $(JOBS) --out build/signoff/early
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+ci:
+	bash .ci/steps.sh
