@@ -159,19 +159,28 @@ module fru_egress #(
   // Egress FIFO
   // ==========================================================================
 
+  // storage plus a registered head entry, which the first beat of an empty
+  // FIFO enters directly
   wire [ENTRY*FIFO_DEPTH-1:0] fifo_flat;
   reg  [4:0]       fifo_put;
   reg  [4:0]       fifo_get;
   reg  [4:0]       fifo_count;
   reg  [4:0]       flagged_count;
+  reg              head_valid;
+  reg  [ENTRY-1:0] head_entry;
   wire             fifo_pop;
+  wire             head_free     = !head_valid || fifo_pop;
+  wire             storage_empty = (fifo_count == 5'd0);
+  wire             head_from_storage = head_free && !storage_empty;
+  wire             head_from_input   = head_free && storage_empty && s5_valid;
+  wire             storage_write = s5_valid && !head_from_input;
 
   wire [ENTRY-1:0] fifo_in = {s5_flagged, s5_engine, s5_bucket, s5_page, s5_length, s5_first, s5_last, s5_keep, s5_data};
 
   generate
     for (n = 0; n < FIFO_DEPTH; n = n + 1) begin : g_fifo
       wire entry_clk;
-      fru_clock_gate u_gate (.clk(clk), .enable(s5_valid && (fifo_put[3:0] == n)), .scan_en(scan_en), .gated_clk(entry_clk));
+      fru_clock_gate u_gate (.clk(clk), .enable(storage_write && (fifo_put[3:0] == n)), .scan_en(scan_en), .gated_clk(entry_clk));
       reg [ENTRY-1:0] entry;
       always @(posedge entry_clk) begin
         entry <= fifo_in;
@@ -183,7 +192,7 @@ module fru_egress #(
   always @(posedge clk) begin
     if (reset) begin
       fifo_put <= 5'd0;
-    end else if (s5_valid) begin
+    end else if (storage_write) begin
       fifo_put <= fifo_put + 5'd1;
     end
   end
@@ -191,7 +200,7 @@ module fru_egress #(
   always @(posedge clk) begin
     if (reset) begin
       fifo_get <= 5'd0;
-    end else if (fifo_pop) begin
+    end else if (head_from_storage) begin
       fifo_get <= fifo_get + 5'd1;
     end
   end
@@ -200,7 +209,7 @@ module fru_egress #(
     if (reset) begin
       fifo_count <= 5'd0;
     end else begin
-      fifo_count <= fifo_count + {4'd0, s5_valid} - {4'd0, fifo_pop};
+      fifo_count <= fifo_count + {4'd0, storage_write} - {4'd0, head_from_storage};
     end
   end
 
@@ -209,12 +218,24 @@ module fru_egress #(
     if (reset) begin
       egress_room <= 1'b0;
     end else begin
-      egress_room <= (fifo_count <= FIFO_DEPTH - 9);
+      egress_room <= (fifo_count + {4'd0, head_valid} <= FIFO_DEPTH - 9);
     end
   end
 
-  wire [ENTRY-1:0] head_entry   = fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY];
-  wire             head_valid   = (fifo_count != 5'd0);
+  always @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= head_from_storage || head_from_input;
+    end
+  end
+
+  wire head_clk;
+  fru_clock_gate u_head_gate (.clk(clk), .enable(head_from_storage || head_from_input), .scan_en(scan_en), .gated_clk(head_clk));
+
+  always @(posedge head_clk) begin
+    head_entry <= head_from_storage ? fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY] : fifo_in;
+  end
   wire [255:0]     head_data    = head_entry[255:0];
   wire [31:0]      head_keep    = head_entry[287:256];
   wire             head_last    = head_entry[288];

@@ -186,7 +186,6 @@ module fru_failover #(
   wire             arrival_found;
   wire [5:0]       arrival_index;
   wire [E-1:0]     arrival_onehot;
-  wire [E-1:0]     arrivals_left = arrivals & ~arrival_onehot;
 
   fru_find_first #(.WIDTH(E), .INDEX(6)) u_arrival_first (
     .bits  (arrivals),
@@ -204,8 +203,8 @@ module fru_failover #(
     if (reset) begin
       arrivals      <= {E{1'b0}};
       arrivals_next <= {E{1'b0}};
-    end else if (arrivals_left != {E{1'b0}}) begin
-      arrivals      <= arrivals_left;
+    end else if (arrival_found) begin
+      arrivals      <= arrivals & ~arrival_onehot;
       arrivals_next <= arrivals_next | batch_in;
     end else if (arrivals_next != {E{1'b0}}) begin
       arrivals      <= arrivals_next;
@@ -697,8 +696,21 @@ module fru_failover #(
   // Drain
   // ==========================================================================
 
-  assign failure_pending = !queue_empty || (arrivals != {E{1'b0}}) || (arrivals_next != {E{1'b0}}) ||
-                           (batch_in != {E{1'b0}}) || (scan_state != SCAN_IDLE);
+  // Registered: a failure marked in this cycle shows from the next, and a
+  // grant in the marking cycle counts as made before the failure and is walked
+  // with the window. It also stays up one cycle after the last scan ends.
+  reg pending_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= !queue_empty || (arrivals != {E{1'b0}}) || (arrivals_next != {E{1'b0}}) ||
+                   (batch_in != {E{1'b0}}) || (scan_state != SCAN_IDLE);
+    end
+  end
+
+  assign failure_pending = pending_q;
 
   wire drain_idle = !failure_pending && (stack_count == 0) && (hold_entries == 9'd0) &&
                     (ret_state == RET_IDLE) && !hold_in_flight && !lookup_busy && !hold_push_valid;
