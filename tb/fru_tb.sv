@@ -227,6 +227,7 @@ module fru_tb;
 
   // register access
   bit      axi_lock;
+  int      axi_stall_pct;
   int      ar_cycle;
   int      r_cycle;
   int      aw_cycle;
@@ -243,6 +244,7 @@ module fru_tb;
   bit      poll_busy;
   logic [63:0] seen_failed_mask;
   int      poll_hold_max;
+  logic [3:0] failover_bits_seen;
 
   // CRC inverse for choosing tuples of a given bucket
   int      crc_inverse[4096];
@@ -642,6 +644,8 @@ module fru_tb;
 
   // order: 0 AW and W together, 1 AW first, 2 W first
   task automatic axi_write_raw(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order, output logic [1:0] response);
+    bit         held;
+    logic [1:0] held_response;
     bit aw_done;
     bit w_done;
     int guard;
@@ -691,12 +695,19 @@ module fru_tb;
       end
     end
     guard = 0;
+    held  = 0;
     forever begin
+      // response held while the master stalls it
+      if (held && (axi_bvalid !== 1'b1 || axi_bresp !== held_response))
+        fail($sformatf("write response to %03h changed before it was taken", address));
+      axi_bready = (axi_stall_pct == 0) || (urange(1, 100) > axi_stall_pct);
       if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
         response = axi_bresp;
         b_cycle  = cyc + 1;
         break;
       end
+      held          = (axi_bvalid === 1'b1);
+      held_response = axi_bresp;
       axi_tick();
       if (++guard > 2000) begin
         fail($sformatf("write to %03h got no response", address));
@@ -708,6 +719,9 @@ module fru_tb;
   endtask
 
   task automatic axi_read_raw(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit          held;
+    logic [1:0]  held_response;
+    logic [31:0] held_data;
     int guard;
     guard = 0;
     axi_tick();
@@ -730,13 +744,21 @@ module fru_tb;
     axi_tick();
     axi_arvalid = 1'b0;
     guard       = 0;
+    held        = 0;
     forever begin
+      // data held while the master stalls it
+      if (held && (axi_rvalid !== 1'b1 || axi_rresp !== held_response || axi_rdata !== held_data))
+        fail($sformatf("read data of %03h changed before it was taken", address));
+      axi_rready = (axi_stall_pct == 0) || (urange(1, 100) > axi_stall_pct);
       if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
         data     = axi_rdata;
         response = axi_rresp;
         r_cycle  = cyc + 1;
         break;
       end
+      held          = (axi_rvalid === 1'b1);
+      held_response = axi_rresp;
+      held_data     = axi_rdata;
       axi_tick();
       if (++guard > 2000) begin
         fail($sformatf("read of %03h got no data", address));
@@ -888,6 +910,7 @@ module fru_tb;
       fail($sformatf("FAILED went from %016h to %016h without a restore", seen_failed_mask, failed));
     read_free_pages(free);
     read_ok(A_FAILOVER, failover);
+    failover_bits_seen = failover_bits_seen | failover[3:0];
     if (failover[24:16] > poll_hold_max)
       poll_hold_max = failover[24:16];
     if (failover[24:16] > 256)
@@ -1325,6 +1348,8 @@ module fru_tb;
       fail($sformatf("only %0d replays for a full window", model.replays_seen));
     if (data == 0)
       fail("HOLD_COUNT is 0 after a failover under traffic");
+    if (failover_bits_seen != 4'hF)
+      fail($sformatf("FAILOVER showed only the activity bits %04b during the failover", failover_bits_seen));
     poll_on = 0;
   endtask
 
@@ -1340,6 +1365,7 @@ module fru_tb;
     interval = 3 * engines;
     src_gap_pct    = 15;
     sink_ready_pct = 80;
+    axi_stall_pct  = 20;
     heartbeats(interval, 1);
     ack_min = 20;
     ack_max = 100;
@@ -2071,13 +2097,35 @@ module fru_tb;
     if (irq !== 1'b0)
       fail("irq high after STATUS was cleared");
 
+    // irq follows each STATUS bit through its own enable
+    axi_stall_pct = 30;
+    void'(send(tuple_for_bucket(9), 66, 32));
+    wait_quiet(5000);
+    force_message(ack_message(63, 0), 14'd0);
+    force_message(ack_message(1, (model.next_seq[1] + 7) % 64), 14'd0);
+    write_ok(A_RESTORE, 1);
+    cycles(40);
+    read_ok(A_STATUS, data);
+    if (data != ((1 << S_OVERSIZE) | (1 << S_BAD_MESSAGE) | (1 << S_ACK_DROPPED) | (1 << S_RESTORE_DONE)))
+      fail($sformatf("STATUS reads %08h after oversize, bad ID, stale acknowledgment and restore", data));
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      write_ok(A_IRQ_ENABLE, 1 << bit_index);
+      cycles(16);
+      if (irq !== data[bit_index])
+        fail($sformatf("irq is %b with only STATUS bit %0d enabled (STATUS %08h)", irq, bit_index, data));
+    end
+    write_ok(A_IRQ_ENABLE, 0);
+    write_ok(A_STATUS, 32'h3F);
+    expect_read(A_STATUS, 0);
+    axi_stall_pct = 0;
+
     // heartbeat monitor: misses counted in WINDOW, cleared by heartbeats, held at 0 when disabled
     hb_gap = 1;
     hb_on  = 1;
     agent_hb[2] = 0;
-    write_ok(A_HB_INTERVAL, 4 * engines);
+    write_ok(A_HB_INTERVAL, 256);
     write_ok(A_CONTROL, 1);
-    cycles(4 * engines + 40);
+    cycles(256 + 40);
     read_ok(A_WINDOW + 8, data);
     if (data[26:25] == 0)
       fail($sformatf("engine 2 sent no heartbeat for an interval; WINDOW[2] reads %08h", data));
@@ -2085,7 +2133,7 @@ module fru_tb;
     if (data[26:25] != 0)
       fail($sformatf("engine 3 sent heartbeats; WINDOW[3] reads %08h", data));
     agent_hb[2] = 1;
-    cycles(8 * engines + 40);
+    cycles(2 * 256 + 40);
     expect_read(A_WINDOW + 8, 0, 32'h0700_0000);
     agent_hb[2] = 0;
     write_ok(A_CONTROL, 0);
@@ -2159,9 +2207,11 @@ module fru_tb;
     hb_dual          = 0;
     pair_acks        = 0;
     axi_lock         = 0;
+    axi_stall_pct    = 0;
     track_held       = 0;
     seen_failed_mask = 0;
     poll_hold_max    = 0;
+    failover_bits_seen = 0;
     tel_checked_from = 4;
     gen_engine_limit = 0;
     for (int e = 0; e < 64; e++)
