@@ -58,11 +58,13 @@ foreach vt {L SL} {
 # typical view, which serves both corners under their own derate;
 # the second corner reads a copy under another library name, since
 # a library name may be read only once.
-proc read_libraries {macros} {
+proc read_libraries {macros {corners {}}} {
     global cell_libs lib_dir build_dir
-    define_corners {*}[dict keys $cell_libs]
+    if {![llength $corners]} { set corners [dict keys $cell_libs] }
+    define_corners {*}$corners
     file mkdir $build_dir/views
-    dict for {corner files} $cell_libs {
+    foreach corner $corners {
+        set files [dict get $cell_libs $corner]
         foreach file $files { read_liberty -corner $corner $file }
         foreach macro $macros {
             set copy $build_dir/views/${macro}_$corner.lib
@@ -87,9 +89,9 @@ proc read_constraints {} {
 }
 
 # Opens the database that an earlier stage wrote.
-proc open_stage {stage} {
+proc open_stage {stage {corners {}}} {
     global build_dir design macros
-    read_libraries $macros
+    read_libraries $macros $corners
     read_db $build_dir/$stage/$design.odb
     read_constraints
 }

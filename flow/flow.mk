@@ -20,8 +20,9 @@ PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
 GDS_IN       := flow/gds.py
+VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
 
-.PHONY: synth floorplan place cts route gds picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: synth floorplan place cts route gds views picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -52,6 +53,9 @@ $(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
 
 $(BUILD)/gds.stamp: $(BUILD)/route.stamp FORCE
 	$(call stamp,$@,$(GDS_IN) $(BUILD)/route.stamp,)
+
+$(BUILD)/views.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$(VIEWS_IN) $(BUILD)/route.stamp,)
 
 # --------------------------------------------------------------
 # Stages
@@ -85,12 +89,20 @@ $(BUILD)/route/$(BLOCK).odb: $(BUILD)/route.stamp $(BUILD)/cts/$(BLOCK).odb
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/route/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/final/$(BLOCK).def -rd gds=$@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
+# hand-off views: LEF, Liberty and SPEF at each corner, netlist, SDC
+$(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/route/$(BLOCK).odb
+	@mkdir -p $(BUILD)/final $(BUILD)/logs
+	for corner in ss ff; do \
+	    VIEW_CORNER=$$corner $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
 synth:     $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 place:     $(BUILD)/place/$(BLOCK).odb
 cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
 gds:       $(BUILD)/final/$(BLOCK).gds
+views:     $(BUILD)/final/$(BLOCK).lef
 
 # --------------------------------------------------------------
 # Picture and checks

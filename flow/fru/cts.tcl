@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
 }
 foreach item $sram_pins {
     lassign $item pin port
-    lassign [[$pin getInst] getLocation] x y
+    set box [$pin getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
     set best ""
     foreach driver [dict keys [dict get $leaves $port]] {
         if {[string match ICG* [[$driver getMaster] getName]]} continue
