@@ -319,7 +319,15 @@ follows::
    feedback = crc[11] ^ t
    crc      = {crc[10:0], 1'b0} ^ (feedback ? 12'h80F : 12'h000)
 
-As a check value, the tuple 104'h1 gives bucket 0x80F and the tuple 104'h1000 gives bucket 0x841 and the tuple 104'h0123456789ABCDEF0123456789 gives bucket 0x18D.
+The check values below can be used to verify an implementation of the hash.
+
+=================================  ======
+Tuple                              Bucket
+=================================  ======
+104'h1                             0x80F
+104'h1000                          0x841
+104'h0123456789ABCDEF0123456789    0x18D
+=================================  ======
 
 4. Egress and messages
 ======================
@@ -388,7 +396,7 @@ taken. An acknowledgment that is outside the window, or that comes from a failed
 ACK_DROP_COUNT increments and STATUS.ACK_DROPPED is set. An acknowledgment for a slot already acknowledged but
 not yet passed by the head has no further effect and is not counted.
 
-Engines are expected to acknowledge every packet. Full throughput (section 9) holds while every packet is
+Engines are expected to acknowledge every packet. Full throughput (section 10) holds while every packet is
 acknowledged within 900 ``clk`` cycles of its first beat at ``in_*``, and no engine holds 32 unacknowledged
 packets when its next packet reaches the egress grant.
 
