@@ -88,7 +88,7 @@ module fru #(
   wire reset_regs_core;
   wire reset_regs_axi;
 
-  fru_reset_pipe #(.STAGES(2)) u_core_reset_root      (.clk(clk),     .reset_in(~rst_n),          .reset_out(core_reset_root));
+  fru_reset_pipe #(.STAGES(1)) u_core_reset_root      (.clk(clk),     .reset_in(~rst_n),          .reset_out(core_reset_root));
   fru_reset_pipe #(.STAGES(2)) u_core_reset_ingress   (.clk(clk),     .reset_in(core_reset_root), .reset_out(reset_ingress));
   fru_reset_pipe #(.STAGES(2)) u_core_reset_lookup    (.clk(clk),     .reset_in(core_reset_root), .reset_out(reset_lookup));
   fru_reset_pipe #(.STAGES(2)) u_core_reset_pages     (.clk(clk),     .reset_in(core_reset_root), .reset_out(reset_pages));

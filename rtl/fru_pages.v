@@ -40,7 +40,8 @@ module fru_pages (
   genvar p;
 
   // ==========================================================================
-  // Free-page bitmap and search (lowest and highest free page together)
+  // Free-page bitmap and search: lowest free even and odd page together, so
+  // the pages taken alternate between the two link macros
   // ==========================================================================
 
   reg  [511:0] bitmap;
@@ -53,31 +54,37 @@ module fru_pages (
   wire         freed_valid;
   wire [8:0]   freed_page;
 
-  wire [511:0] bitmap_reversed;
-  wire         low_found;
-  wire [8:0]   low_index;
-  wire         high_found;
-  wire [8:0]   high_reversed;
+  wire [255:0] even_free;
+  wire [255:0] odd_free;
+  wire         even_found;
+  wire [7:0]   even_index;
+  wire         odd_found;
+  wire [7:0]   odd_index;
 
   generate
-    for (p = 0; p < 512; p = p + 1) begin : g_reverse
-      assign bitmap_reversed[p] = bitmap[511-p];
+    for (p = 0; p < 256; p = p + 1) begin : g_parity
+      assign even_free[p] = bitmap[2*p];
+      assign odd_free[p]  = bitmap[2*p+1];
     end
   endgenerate
 
-  fru_find_first #(.WIDTH(512), .INDEX(9)) u_low_first (
-    .bits  (bitmap),
-    .found (low_found),
-    .index (low_index)
+  fru_find_first #(.WIDTH(256), .INDEX(8)) u_even_first (
+    .bits  (even_free),
+    .found (even_found),
+    .index (even_index)
   );
 
-  fru_find_first #(.WIDTH(512), .INDEX(9)) u_high_first (
-    .bits  (bitmap_reversed),
-    .found (high_found),
-    .index (high_reversed)
+  fru_find_first #(.WIDTH(256), .INDEX(8)) u_odd_first (
+    .bits  (odd_free),
+    .found (odd_found),
+    .index (odd_index)
   );
 
-  wire [8:0] high_index = 9'd511 - high_reversed;
+  // with one parity left, its page goes first
+  wire       low_found  = even_found || odd_found;
+  wire [8:0] low_index  = even_found ? {even_index, 1'b0} : {odd_index, 1'b1};
+  wire       high_found = even_found && odd_found;
+  wire [8:0] high_index = {odd_index, 1'b1};
   wire       search = !found_pending && (prefetch_count <= 3'd2) && low_found;
 
   always @(posedge clk) begin
@@ -94,7 +101,7 @@ module fru_pages (
       high_valid <= 1'b0;
     end else begin
       low_valid  <= search;
-      high_valid <= search && high_found && (high_index != low_index);
+      high_valid <= search && high_found;
     end
   end
 
@@ -184,12 +191,12 @@ module fru_pages (
     end
   end
 
-  // 16 pages for the next packet, 16 for the one in progress, 4 for the registered in_ready
+  // 16 pages for the next packet, 16 for the one in progress, 2 taken before the count shows them
   always @(posedge clk) begin
     if (reset) begin
       pages_room <= 1'b0;
     end else begin
-      pages_room <= (free_count >= 10'd36);
+      pages_room <= (free_count >= 10'd34);
     end
   end
 
