@@ -108,7 +108,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

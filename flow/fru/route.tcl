@@ -21,7 +21,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

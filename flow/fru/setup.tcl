@@ -100,6 +100,10 @@ set clock_delay_cell       BUFx4f_ASAP7_75t_L
 set clock_balance_step     10
 set hold_margin            0
 
+# The kit's hold buffers fall under the fractional-drive bar; freed
+# for hold repair alone, each pads several times a BUFx2's delay.
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ==============================================================
 # Routing
 # ==============================================================
