@@ -216,9 +216,11 @@ package fru_ref_pkg;
     // Egress side: checks made when a packet's first beat is taken
     // ------------------------------------------------------------------------
 
-    function bit pending_older(int id, int bucket);
+    // An older owed copy on the same engine is fine: it stays ahead in that
+    // engine's window and is replayed again first.
+    function bit pending_older(int id, int bucket, int engine);
       foreach (pending_list[i])
-        if (p_bucket[pending_list[i]] == bucket && pending_list[i] < id)
+        if (p_bucket[pending_list[i]] == bucket && pending_list[i] < id && p_holder[pending_list[i]] != engine)
           return 1;
       return 0;
     endfunction
@@ -268,7 +270,7 @@ package fru_ref_pkg;
         replays_seen++;
         if (!p_pending[id])
           fail($sformatf("packet %0d replayed although it was not owed (acknowledged or never sent)", id));
-        else if (pending_older(id, b))
+        else if (pending_older(id, b, engine))
           fail($sformatf("replay of packet %0d overtakes an older replay of bucket %03h", id, b));
         drop_pending(id);
         p_pending[id] = 0;
