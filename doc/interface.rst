@@ -754,7 +754,8 @@ The top-level testbench ``fru_tb`` runs the block at its default parameters, wit
 ``BENCH PASS`` or ``BENCH FAIL``. In every run the scoreboard checks each packet's owner, sequence number,
 data, keep and ``eg_replay`` against the packet-level reference model, the ordering rule of section 6.3, the
 stream rules, and the telemetry relation on every cycle. Where timing leaves an owner or an order free, the
-scoreboard checks the rule rather than one value.
+scoreboard checks the rule rather than one value. The bench reads ``ENGINES`` from PARAMS and chooses its
+engines from it, so the same runs serve every legal size.
 
 .. list-table::
    :header-rows: 1
