@@ -120,14 +120,27 @@ module fru_failover #(
     end
   end
 
+  // the interval is taken two cycles late, and applies from the next interval
+  reg [23:0] interval_taken;
+  reg [23:0] interval_limit;
+
+  always @(posedge clk) begin
+    interval_taken <= interval_clamped;
+  end
+
+  always @(posedge clk) begin
+    interval_limit <= interval_taken - 24'd1;
+  end
+
   always @(posedge clk) begin
     if (reset || !hb_enable || interval_end) begin
-      hb_limit <= interval_clamped - 24'd1;
+      hb_limit <= interval_limit;
     end
   end
 
   // restore target decode
   wire         restore_fire;
+  reg          restore_apply;
   reg  [5:0]   restore_target;
   wire [E-1:0] newly_failed;
   wire [E-1:0] restore_onehot;
@@ -138,7 +151,7 @@ module fru_failover #(
       wire heartbeat_ch1 = message_valid[1] && message_heartbeat[1] && (message_engine[11:6] == e);
       wire heartbeat_now = (heartbeat_ch0 || heartbeat_ch1) && !failed[e];
       wire heard_now     = heard[e] || heartbeat_now;
-      wire restore_here  = restore_fire && (restore_target == e);
+      wire restore_here  = restore_apply && (restore_target == e);
 
       assign newly_failed[e]   = interval_end && !failed[e] && !heard_now && (miss[e] == 2'd2);
       assign restore_onehot[e] = restore_here;
@@ -185,17 +198,34 @@ module fru_failover #(
   wire [E-1:0]     batch_in = newly_failed | requeue;
   wire             arrival_found;
   wire [5:0]       arrival_index;
+  reg              arrival_valid;
+  reg  [5:0]       arrival_taken;
   wire [E-1:0]     arrival_onehot;
 
+  // the lowest waiting engine is found in one cycle and queued in the next
   fru_find_first #(.WIDTH(E), .INDEX(6)) u_arrival_first (
     .bits  (arrivals),
     .found (arrival_found),
     .index (arrival_index)
   );
 
+  always @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= !arrival_valid && arrival_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!arrival_valid) begin
+      arrival_taken <= arrival_index;
+    end
+  end
+
   generate
     for (e = 0; e < E; e = e + 1) begin : g_arrival
-      assign arrival_onehot[e] = arrival_found && (arrival_index == e);
+      assign arrival_onehot[e] = arrival_valid && (arrival_taken == e);
     end
   endgenerate
 
@@ -203,7 +233,7 @@ module fru_failover #(
     if (reset) begin
       arrivals      <= {E{1'b0}};
       arrivals_next <= {E{1'b0}};
-    end else if (arrival_found) begin
+    end else if (arrivals != {E{1'b0}}) begin
       arrivals      <= arrivals & ~arrival_onehot;
       arrivals_next <= arrivals_next | batch_in;
     end else if (arrivals_next != {E{1'b0}}) begin
@@ -225,12 +255,12 @@ module fru_failover #(
   genvar q;
   generate
     for (q = 0; q < QDEPTH; q = q + 1) begin : g_queue
-      wire entry_load = arrival_found && (queue_write[QBITS-1:0] == q);
+      wire entry_load = arrival_valid && (queue_write[QBITS-1:0] == q);
       wire entry_clk;
       fru_clock_gate u_gate (.clk(clk), .enable(entry_load), .scan_en(scan_en), .gated_clk(entry_clk));
       reg [5:0] entry;
       always @(posedge entry_clk) begin
-        entry <= arrival_index;
+        entry <= arrival_taken;
       end
       assign queue_flat[6*q +: 6] = entry;
     end
@@ -239,7 +269,7 @@ module fru_failover #(
   always @(posedge clk) begin
     if (reset) begin
       queue_write <= {(QBITS+1){1'b0}};
-    end else if (arrival_found) begin
+    end else if (arrival_valid) begin
       queue_write <= queue_write + 1'b1;
     end
   end
@@ -263,6 +293,7 @@ module fru_failover #(
   localparam [2:0] SCAN_DATA   = 3'd2;
   localparam [2:0] SCAN_MODIFY = 3'd3;
   localparam [2:0] SCAN_WRITE  = 3'd4;
+  localparam [2:0] SCAN_MATCH  = 3'd5;
 
   reg  [2:0]   scan_state;
   reg  [5:0]   scan_engine;
@@ -322,11 +353,31 @@ module fru_failover #(
     end
   endgenerate
 
+  // buckets still to remap in the working row
+  reg  [15:0] match_mask;
+  wire [15:0] match_onehot;
+
   fru_find_first #(.WIDTH(16), .INDEX(4)) u_match_first (
-    .bits  (byte_match),
+    .bits  (match_mask),
     .found (match_found),
     .index (match_index)
   );
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_match_onehot
+      assign match_onehot[i] = (match_index == i);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      match_mask <= 16'd0;
+    end else if (scan_state == SCAN_MATCH) begin
+      match_mask <= byte_match;
+    end else if (scan_state == SCAN_MODIFY) begin
+      match_mask <= match_mask & ~match_onehot;
+    end
+  end
 
   // stale draining flags are cleared when the scan starts without a drain
   wire [127:0] flag_clear;
@@ -343,7 +394,8 @@ module fru_failover #(
       case (scan_state)
         SCAN_IDLE:   scan_state <= scan_start ? SCAN_READ : SCAN_IDLE;
         SCAN_READ:   scan_state <= table_grant ? SCAN_DATA : SCAN_READ;
-        SCAN_DATA:   scan_state <= SCAN_MODIFY;
+        SCAN_DATA:   scan_state <= SCAN_MATCH;
+        SCAN_MATCH:  scan_state <= SCAN_MODIFY;
         SCAN_MODIFY: scan_state <= match_found ? SCAN_MODIFY : SCAN_WRITE;
         SCAN_WRITE:  scan_state <= table_grant ? (scan_pointer[8] ? SCAN_IDLE : SCAN_READ) : SCAN_WRITE;
         default:     scan_state <= SCAN_IDLE;
@@ -768,16 +820,24 @@ module fru_failover #(
     if (reset) begin
       requeue_q <= {E{1'b0}};
     end else begin
-      requeue_q <= restore_fire ? (failed & ~restore_onehot) : {E{1'b0}};
+      requeue_q <= restore_apply ? (failed & ~restore_onehot) : {E{1'b0}};
     end
   end
 
   assign requeue                = requeue_q;
-  assign restore_clear          = restore_fire;
+  always @(posedge clk) begin
+    if (reset) begin
+      restore_apply <= 1'b0;
+    end else begin
+      restore_apply <= restore_fire;
+    end
+  end
+
+  assign restore_clear          = restore_apply;
   assign restore_engine         = restore_target;
   assign restore_pending        = restore_waiting;
   assign restore_pending_engine = restore_last;
-  assign restore_done_event     = restore_fire || request_live;
+  assign restore_done_event     = restore_apply || request_live;
 
   assign failover_state = {(ret_state != RET_IDLE) && !ret_walk, drain_active, stack_count != 0, scan_active};
 

@@ -380,14 +380,59 @@ module fru_regs #(
   reg  [31:0] hold_counter;
   wire [32*E-1:0] packet_flat;
 
+  // events, registered once at the block's edge
+  reg         oversize_event_q;
+  reg         nolive_drop_live_q;
+  reg         nolive_drop_retained_q;
+  reg  [1:0]  bad_message_count_q;
+  reg  [1:0]  ack_drop_count_q;
+  reg         grant_valid_q;
+  reg  [5:0]  grant_engine_q;
+  reg         grant_replay_q;
+  reg         hold_event_q;
+  reg         failed_event_q;
+  reg         restore_done_event_q;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      oversize_event_q       <= 1'b0;
+      nolive_drop_live_q     <= 1'b0;
+      nolive_drop_retained_q <= 1'b0;
+      bad_message_count_q    <= 2'd0;
+      ack_drop_count_q       <= 2'd0;
+      grant_valid_q          <= 1'b0;
+      grant_replay_q         <= 1'b0;
+      hold_event_q           <= 1'b0;
+      failed_event_q         <= 1'b0;
+      restore_done_event_q   <= 1'b0;
+    end else begin
+      oversize_event_q       <= oversize_event;
+      nolive_drop_live_q     <= nolive_drop_live;
+      nolive_drop_retained_q <= nolive_drop_retained;
+      bad_message_count_q    <= bad_message_count;
+      ack_drop_count_q       <= ack_drop_count;
+      grant_valid_q          <= grant_valid;
+      grant_replay_q         <= grant_replay;
+      hold_event_q           <= hold_event;
+      failed_event_q         <= failed_event;
+      restore_done_event_q   <= restore_done_event;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_engine_q <= grant_engine;
+  end
+
   wire        write_new = (write_request != write_seen) && !axi_reset;
-  wire        read_new  = (read_request != read_seen) && !axi_reset;
+  reg  [1:0]  read_step;
+  reg  [9:0]  core_word;
+  wire        read_new  = (read_request != read_seen) && !axi_reset && (read_step == 2'd0);
   wire        status_write = write_new && (aw_word == WORD_STATUS) && w_strb[0];
   wire        restore_write = write_new && (aw_word == WORD_RESTORE);
   wire        restore_bad = restore_pending || (w_data[5:0] >= E);
   wire [5:0]  status_clear = status_write ? w_data[5:0] : 6'd0;
-  wire [5:0]  status_set = {restore_done_event, ack_drop_count != 2'd0, bad_message_count != 2'd0,
-                            nolive_drop_live || nolive_drop_retained, oversize_event, failed_event};
+  wire [5:0]  status_set = {restore_done_event_q, ack_drop_count_q != 2'd0, bad_message_count_q != 2'd0,
+                            nolive_drop_live_q || nolive_drop_retained_q, oversize_event_q, failed_event_q};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -420,19 +465,37 @@ module fru_regs #(
     end
   end
 
+  // a core read takes three cycles: address, value, return
   always @(posedge clk) begin
     if (quiet) begin
       read_seen <= read_request;
-    end else if (read_new) begin
+    end else if (read_step == 2'd2) begin
       read_seen <= read_request;
     end
+  end
+
+  always @(posedge clk) begin
+    if (quiet) begin
+      read_step <= 2'd0;
+    end else if (read_new) begin
+      read_step <= 2'd1;
+    end else if (read_step != 2'd0) begin
+      read_step <= (read_step == 2'd1) ? 2'd2 : 2'd0;
+    end
+  end
+
+  wire word_clk;
+  fru_clock_gate u_word_gate (.clk(clk), .enable(read_new), .scan_en(scan_en), .gated_clk(word_clk));
+
+  always @(posedge word_clk) begin
+    core_word <= ar_word;
   end
 
   // counters
   always @(posedge clk) begin
     if (core_reset) begin
       oversize_counter <= 32'd0;
-    end else if (oversize_event) begin
+    end else if (oversize_event_q) begin
       oversize_counter <= oversize_counter + 32'd1;
     end
   end
@@ -440,31 +503,31 @@ module fru_regs #(
   always @(posedge clk) begin
     if (core_reset) begin
       nolive_counter <= 32'd0;
-    end else if (nolive_drop_live || nolive_drop_retained) begin
-      nolive_counter <= nolive_counter + {31'd0, nolive_drop_live} + {31'd0, nolive_drop_retained};
+    end else if (nolive_drop_live_q || nolive_drop_retained_q) begin
+      nolive_counter <= nolive_counter + {31'd0, nolive_drop_live_q} + {31'd0, nolive_drop_retained_q};
     end
   end
 
   always @(posedge clk) begin
     if (core_reset) begin
       bad_message_counter <= 32'd0;
-    end else if (bad_message_count != 2'd0) begin
-      bad_message_counter <= bad_message_counter + {30'd0, bad_message_count};
+    end else if (bad_message_count_q != 2'd0) begin
+      bad_message_counter <= bad_message_counter + {30'd0, bad_message_count_q};
     end
   end
 
   always @(posedge clk) begin
     if (core_reset) begin
       ack_drop_counter <= 32'd0;
-    end else if (ack_drop_count != 2'd0) begin
-      ack_drop_counter <= ack_drop_counter + {30'd0, ack_drop_count};
+    end else if (ack_drop_count_q != 2'd0) begin
+      ack_drop_counter <= ack_drop_counter + {30'd0, ack_drop_count_q};
     end
   end
 
   always @(posedge clk) begin
     if (core_reset) begin
       replay_counter <= 32'd0;
-    end else if (grant_valid && grant_replay) begin
+    end else if (grant_valid_q && grant_replay_q) begin
       replay_counter <= replay_counter + 32'd1;
     end
   end
@@ -472,14 +535,14 @@ module fru_regs #(
   always @(posedge clk) begin
     if (core_reset) begin
       hold_counter <= 32'd0;
-    end else if (hold_event) begin
+    end else if (hold_event_q) begin
       hold_counter <= hold_counter + 32'd1;
     end
   end
 
   generate
     for (e = 0; e < E; e = e + 1) begin : g_packet_counter
-      wire count_here = grant_valid && (grant_engine == e);
+      wire count_here = grant_valid_q && (grant_engine_q == e);
       wire count_clk;
       fru_clock_gate u_gate (.clk(clk), .enable(core_reset || count_here), .scan_en(scan_en), .gated_clk(count_clk));
       reg [31:0] counter;
@@ -496,10 +559,10 @@ module fru_regs #(
 
   // read path
   wire [63:0] failed_wide = {{(64-E){1'b0}}, engine_failed};
-  wire [5:0]  read_engine = ar_word[5:0];
-  wire        engine_word  = (ar_word[5:0] < E);
-  wire        counter_word = (ar_word[9:6] == 4'd1) && engine_word;
-  wire        window_word  = (ar_word[9:6] == 4'd2) && engine_word;
+  wire [5:0]  read_engine = core_word[5:0];
+  wire        engine_word  = (core_word[5:0] < E);
+  wire        counter_word = (core_word[9:6] == 4'd1) && engine_word;
+  wire        window_word  = (core_word[9:6] == 4'd2) && engine_word;
   wire [5:0]  window_tail_e = window_tail[6*read_engine +: 6];
   wire [5:0]  window_head_e = window_head[6*read_engine +: 6];
   wire [5:0]  window_free_e = window_free[6*read_engine +: 6];
@@ -507,10 +570,17 @@ module fru_regs #(
 
   reg  [31:0] core_value;
   reg         core_known;
+  reg  [31:0] fixed_value;
+  reg         fixed_known;
+  reg  [31:0] table_value;
+  reg         table_known;
+
+  wire [31:0] engine_value = counter_word ? packet_flat[32*read_engine +: 32] :
+                             {5'd0, window_miss_e, failed_wide[read_engine], 2'd0, window_free_e, 2'd0, window_head_e, 2'd0, window_tail_e};
 
   always @(*) begin
     core_known = 1'b1;
-    case (ar_word)
+    case (core_word)
       WORD_STATUS:      core_value = {26'd0, status};
       WORD_FAILED_LO:   core_value = failed_wide[31:0];
       WORD_FAILED_HI:   core_value = failed_wide[63:32];
@@ -524,16 +594,20 @@ module fru_regs #(
       WORD_REPLAY:      core_value = replay_counter;
       WORD_HOLD:        core_value = hold_counter;
       default: begin
-        core_known = counter_word || window_word;
-        if (counter_word) begin
-          core_value = packet_flat[32*read_engine +: 32];
-        end else if (window_word) begin
-          core_value = {5'd0, window_miss_e, failed_wide[read_engine], 2'd0, window_free_e, 2'd0, window_head_e, 2'd0, window_tail_e};
-        end else begin
-          core_value = 32'd0;
-        end
+        core_known = 1'b0;
+        core_value = 32'd0;
       end
     endcase
+  end
+
+  wire value_clk;
+  fru_clock_gate u_value_gate (.clk(clk), .enable(read_step == 2'd1), .scan_en(scan_en), .gated_clk(value_clk));
+
+  always @(posedge value_clk) begin
+    fixed_value <= core_value;
+    fixed_known <= core_known;
+    table_value <= engine_value;
+    table_known <= counter_word || window_word;
   end
 
   assign read_core_word = !read_axi;
@@ -542,9 +616,9 @@ module fru_regs #(
     if (core_reset) begin
       read_value <= 32'd0;
       read_error <= 1'b1;
-    end else if (read_new) begin
-      read_value <= core_known ? core_value : 32'd0;
-      read_error <= !core_known;
+    end else if (read_step == 2'd2) begin
+      read_value <= table_known ? table_value : (fixed_known ? fixed_value : 32'd0);
+      read_error <= !(table_known || fixed_known);
     end
   end
 
