@@ -94,6 +94,7 @@ module fru_failover #(
 );
 
   localparam E      = ENGINES;
+  localparam [5:0] LAST_ENGINE  = ENGINES[5:0] - 6'd1;
   localparam QBITS  = (E > 32) ? 6 : (E > 16) ? 5 : (E > 8) ? 4 : 3;
   localparam QDEPTH = 1 << QBITS;
 
@@ -339,7 +340,7 @@ module fru_failover #(
   );
 
   wire [5:0]  target_engine = upper_found ? upper_index : lower_index;
-  wire [5:0]  target_next   = (target_engine == E - 1) ? 6'd0 : target_engine + 6'd1;
+  wire [5:0]  target_next   = (target_engine == LAST_ENGINE) ? 6'd0 : target_engine + 6'd1;
 
   // buckets of the failed engine in the working row
   wire [15:0] byte_match;
@@ -426,7 +427,7 @@ module fru_failover #(
     if (reset) begin
       round_robin <= 6'd0;
     end else if (scan_start) begin
-      round_robin <= (queue_head == E - 1) ? 6'd0 : queue_head + 6'd1;
+      round_robin <= (queue_head == LAST_ENGINE) ? 6'd0 : queue_head + 6'd1;
     end else if ((scan_state == SCAN_MODIFY) && match_found) begin
       round_robin <= target_next;
     end

@@ -41,7 +41,7 @@ module fru_lookup #(
   input  wire [8:0]   scan_row
 );
 
-  localparam E = ENGINES;
+  localparam [5:0] ENGINE_COUNT = ENGINES[5:0];
 
   genvar i;
 
@@ -92,15 +92,15 @@ module fru_lookup #(
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_init
       wire [5:0] sum   = init_base + i;
-      wire [5:0] once  = (sum >= E) ? sum - E : sum;
-      wire [5:0] twice = (once >= E) ? once - E : once;
+      wire [5:0] once  = (sum >= ENGINE_COUNT) ? sum - ENGINE_COUNT : sum;
+      wire [5:0] twice = (once >= ENGINE_COUNT) ? once - ENGINE_COUNT : once;
       assign init_data[8*i+7:8*i] = {2'b00, twice};
     end
   endgenerate
 
   wire [5:0] base_sum   = init_base + 6'd16;
-  wire [5:0] base_once  = (base_sum >= E) ? base_sum - E : base_sum;
-  wire [5:0] base_twice = (base_once >= E) ? base_once - E : base_once;
+  wire [5:0] base_once  = (base_sum >= ENGINE_COUNT) ? base_sum - ENGINE_COUNT : base_sum;
+  wire [5:0] base_twice = (base_once >= ENGINE_COUNT) ? base_once - ENGINE_COUNT : base_once;
 
   always @(posedge clk) begin
     if (reset) begin

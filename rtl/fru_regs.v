@@ -74,6 +74,7 @@ module fru_regs #(
 );
 
   localparam E          = ENGINES;
+  localparam [5:0] ENGINE_COUNT = ENGINES[5:0];
   localparam MACROS     = (E + 7) / 8;
   localparam FIFO_DEPTH = 16;
 
@@ -429,7 +430,7 @@ module fru_regs #(
   wire        read_new  = (read_request != read_seen) && !axi_reset && (read_step == 2'd0);
   wire        status_write = write_new && (aw_word == WORD_STATUS) && w_strb[0];
   wire        restore_write = write_new && (aw_word == WORD_RESTORE);
-  wire        restore_bad = restore_pending || (w_data[5:0] >= E);
+  wire        restore_bad = restore_pending || (w_data[5:0] >= ENGINE_COUNT);
   wire [5:0]  status_clear = status_write ? w_data[5:0] : 6'd0;
   wire [5:0]  status_set = {restore_done_event_q, ack_drop_count_q != 2'd0, bad_message_count_q != 2'd0,
                             nolive_drop_live_q || nolive_drop_retained_q, oversize_event_q, failed_event_q};
@@ -560,7 +561,7 @@ module fru_regs #(
   // read path
   wire [63:0] failed_wide = {{(64-E){1'b0}}, engine_failed};
   wire [5:0]  read_engine = core_word[5:0];
-  wire        engine_word  = (core_word[5:0] < E);
+  wire        engine_word  = (core_word[5:0] < ENGINE_COUNT);
   wire        counter_word = (core_word[9:6] == 4'd1) && engine_word;
   wire        window_word  = (core_word[9:6] == 4'd2) && engine_word;
   wire [5:0]  window_tail_e = window_tail[6*read_engine +: 6];

@@ -59,6 +59,8 @@ module fru_scoreboard #(
 );
 
   localparam E      = ENGINES;
+  localparam [5:0] ENGINE_COUNT = ENGINES[5:0];
+  localparam [5:0] LAST_ENGINE  = ENGINE_COUNT - 6'd1;
   localparam MACROS = (E + 7) / 8;
 
   genvar e;
@@ -88,8 +90,8 @@ module fru_scoreboard #(
 
   assign msg_engine[0] = msg_q[0][11:6];
   assign msg_engine[1] = msg_q[1][11:6];
-  assign msg_known[0]  = msg_present[0] && (msg_engine[0] < E);
-  assign msg_known[1]  = msg_present[1] && (msg_engine[1] < E);
+  assign msg_known[0]  = msg_present[0] && (msg_engine[0] < ENGINE_COUNT);
+  assign msg_known[1]  = msg_present[1] && (msg_engine[1] < ENGINE_COUNT);
   assign msg_ack       = msg_known & ~msg_heartbeat;
 
   // acknowledgments decoded to one engine bit each, judged in the next cycle
@@ -328,7 +330,7 @@ module fru_scoreboard #(
     if (reset) begin
       free_turn <= 6'd0;
     end else if (select_load && lower_found) begin
-      free_turn <= (select_next == E - 1) ? 6'd0 : select_next + 6'd1;
+      free_turn <= (select_next == LAST_ENGINE) ? 6'd0 : select_next + 6'd1;
     end
   end
 
