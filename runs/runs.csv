@@ -3,8 +3,8 @@ count-24,874ba86,bb8d82d+regs,24,synthesis,55639,,,,,,,35315,first-count.rst
 count-32,874ba86,bb8d82d+regs,32,synthesis,66171,,,,,,,37422,first-count.rst
 count-40,874ba86,bb8d82d+regs,40,synthesis,78289,,,,,,,39690,first-count.rst
 place-1,874ba86,bb8d82d+regs,32,placement,66171,76234,-380.2,-404200,-5.0,,,40871,first-placement.rst
-cts-1,874ba86,bb8d82d+regs,32,clock trees,66171,,-146.7,-500236,-64.8,,,43086,clock-balance.rst
-cts-2,874ba86,bb8d82d+regs,32,clock trees,66171,92115,-130.6,-503949,-0.1,,,42660,clock-balance.rst
+cts-1,before 4a8602f,bb8d82d+regs,32,clock trees,66171,,-146.7,-500236,-64.8,,,43086,clock-balance.rst
+cts-2,4a8602f,bb8d82d+regs,32,clock trees,66171,92115,-130.6,-503949,-0.1,,,42660,clock-balance.rst
 cts-3,4a8602f,bb8d82d+regs,32,clock trees,66171,91898,-152.6,-455981,0.0,,,42679,clock-balance.rst
 place-2,12bbeea,bb8d82d+regs,32,placement,66171,,-375.6,-432133,,,,,first-placement.rst
 cts-4,12bbeea,bb8d82d+regs,32,clock trees,66171,,-146.3,-493317,-1.1,,,42885,clock-balance.rst
@@ -14,3 +14,7 @@ count2-28,421319f,eb423c3+edits,28,synthesis,75534,,,,,,,37590,first-count.rst
 count2-32,421319f,eb423c3+edits,32,synthesis,81656,,,,,,,38482,first-count.rst
 count2-40,421319f,eb423c3+edits,40,synthesis,96857,,,,,,,41013,first-count.rst
 place-3,421319f,eb423c3+edits,32,placement,81656,92476,-196.8,-633331,-4.5,,,42008,first-placement.rst
+place-4,4b020ff,8ea6f54+edits,32,placement,81693,92035,-129.6,-63456,-5.0,,,42145,latest-flow.rst
+cts-6,4b020ff,8ea6f54+edits,32,clock trees,81693,,-174.1,-116614,0.0,,,43372,latest-flow.rst
+route-2,4b020ff,8ea6f54+edits,32,detailed route,81693,110755,-180.8,-131359,0.0,0,0,43628,latest-flow.rst
+place-5,4b020ff,a72e5f0+edits,32,placement,82516,92806,-200.2,-65159,-1.7,,,42215,latest-flow.rst
