@@ -233,8 +233,9 @@ module fru_egress #(
   wire head_clk;
   fru_clock_gate u_head_gate (.clk(clk), .enable(head_from_storage || head_from_input), .scan_en(scan_en), .gated_clk(head_clk));
 
+  // the gate carries the late pop; the data select is registered state only
   always @(posedge head_clk) begin
-    head_entry <= head_from_storage ? fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY] : fifo_in;
+    head_entry <= storage_empty ? fifo_in : fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY];
   end
   wire [255:0]     head_data    = head_entry[255:0];
   wire [31:0]      head_keep    = head_entry[287:256];

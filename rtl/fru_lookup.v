@@ -49,18 +49,34 @@ module fru_lookup #(
   // Hash: CRC-12, polynomial 0x80F, most significant tuple bit first
   // ==========================================================================
 
-  reg  [11:0] crc;
-  reg         crc_feedback;
-  integer     bit_index;
-
-  always @(*) begin
-    crc = 12'd0;
-    crc_feedback = 1'b0;
-    for (bit_index = 103; bit_index >= 0; bit_index = bit_index - 1) begin
-      crc_feedback = crc[11] ^ lookup_tuple[bit_index];
-      crc = {crc[10:0], 1'b0} ^ (crc_feedback ? 12'h80f : 12'h000);
+  // The CRC is linear, so each bucket bit is the parity of a fixed set of tuple
+  // bits; the sets are worked out at elaboration and built as balanced trees
+  function [103:0] crc_sources;
+    input [3:0] target;
+    integer source;
+    integer step;
+    reg [11:0] state;
+    reg        feedback;
+    begin
+      for (source = 0; source < 104; source = source + 1) begin
+        state = 12'd0;
+        for (step = 103; step >= 0; step = step - 1) begin
+          feedback = state[11] ^ (step == source);
+          state = {state[10:0], 1'b0} ^ (feedback ? 12'h80f : 12'h000);
+        end
+        crc_sources[source] = state[target];
+      end
     end
-  end
+  endfunction
+
+  wire [11:0] crc;
+
+  generate
+    for (i = 0; i < 12; i = i + 1) begin : g_crc
+      localparam [103:0] SOURCES = crc_sources(i[3:0]);
+      assign crc[i] = ^(lookup_tuple & SOURCES);
+    end
+  endgenerate
 
   reg         read_valid;
   reg  [11:0] read_bucket;

@@ -154,6 +154,27 @@ module fru_scoreboard #(
 
   wire [9*E-1:0] candidate_flat;
 
+  // grants, one cycle late, for the start pages
+  reg          grant_late;
+  reg  [5:0]   grant_late_engine;
+  reg  [8:0]   grant_late_page;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      grant_late <= 1'b0;
+    end else begin
+      grant_late <= grant_valid;
+    end
+  end
+
+  wire grant_late_clk;
+  fru_clock_gate u_grant_late_gate (.clk(clk), .enable(grant_valid), .scan_en(scan_en), .gated_clk(grant_late_clk));
+
+  always @(posedge grant_late_clk) begin
+    grant_late_engine <= grant_engine;
+    grant_late_page   <= grant_page;
+  end
+
   wire [E-1:0] taken_ch0;
   wire [E-1:0] taken_ch1;
   wire [E-1:0] free_step;
@@ -169,6 +190,8 @@ module fru_scoreboard #(
       reg  [31:0] acked;
       wire        restore_here = restore_clear && (restore_engine == e);
       wire        grant_here   = grant_valid && (grant_engine == e);
+      wire        written_here = grant_late && (grant_late_engine == e);
+      wire [4:0]  written_slot = tail[4:0] - 5'd1;
       wire        skip_here    = walk_skip && (walk_engine == e);
       wire [5:0]  span         = tail - head;
       wire [5:0]  offset_ch0   = ack_seq[0] - head;
@@ -196,14 +219,12 @@ module fru_scoreboard #(
       assign window_head[6*e+5:6*e] = head;
       assign window_free[6*e+5:6*e] = free;
 
-      // tail
-      wire tail_clk;
-      fru_clock_gate u_tail_gate (.clk(clk), .enable(reset || restore_here || grant_here), .scan_en(scan_en), .gated_clk(tail_clk));
-      always @(posedge tail_clk) begin
+      // tail, counted every cycle so that the grant only feeds an adder
+      always @(posedge clk) begin
         if (reset || restore_here) begin
           tail <= 6'd0;
         end else begin
-          tail <= tail + 6'd1;
+          tail <= tail + {5'd0, grant_here};
         end
       end
 
@@ -229,10 +250,11 @@ module fru_scoreboard #(
         end
       end
 
-      // start pages, written at the grant
+      // start pages, written the cycle after the grant (the slot is then tail - 1);
+      // the slot cannot reach the free pointer before then
       wire [9*32-1:0] slot_pages;
       wire            page_clk;
-      fru_clock_gate u_page_gate (.clk(clk), .enable(grant_here), .scan_en(scan_en), .gated_clk(page_clk));
+      fru_clock_gate u_page_gate (.clk(clk), .enable(written_here), .scan_en(scan_en), .gated_clk(page_clk));
 
       // acknowledgment bitmap; an allocated slot starts clear
       for (s = 0; s < 32; s = s + 1) begin : g_slot
@@ -248,8 +270,8 @@ module fru_scoreboard #(
 
         reg [8:0] page;
         always @(posedge page_clk) begin
-          if (tail[4:0] == s) begin
-            page <= grant_page;
+          if (written_slot == s) begin
+            page <= grant_late_page;
           end
         end
         assign slot_pages[9*s +: 9] = page;
@@ -264,15 +286,25 @@ module fru_scoreboard #(
     end
   endgenerate
 
-  // dropped acknowledgments
-  wire dropped_ch0 = ack_present[0] && (taken_ch0 == {E{1'b0}});
-  wire dropped_ch1 = ack_present[1] && (taken_ch1 == {E{1'b0}});
+  // dropped acknowledgments, counted a cycle after the judgement
+  reg [1:0] judged;
+  reg [1:0] judged_taken;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      judged       <= 2'd0;
+      judged_taken <= 2'd0;
+    end else begin
+      judged       <= ack_present;
+      judged_taken <= {taken_ch1 != {E{1'b0}}, taken_ch0 != {E{1'b0}}};
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin
       ack_drop_count <= 2'd0;
     end else begin
-      ack_drop_count <= {1'b0, dropped_ch0} + {1'b0, dropped_ch1};
+      ack_drop_count <= {1'b0, judged[0] && !judged_taken[0]} + {1'b0, judged[1] && !judged_taken[1]};
     end
   end
 
