@@ -661,8 +661,9 @@ unmapped.
      - 0
      - [5:0] tail, [13:8] head, [21:16] free pointer, [24] failed, [26:25] miss count
 
-FREE_PAGES is 512 from 200 ``clk`` cycles after the block became idle (no packet inside, and the acknowledgment of
-every packet sent taken) on, and it never
+Pages come free at one a cycle or faster once their packet's acknowledgment has been taken. FREE_PAGES is 512
+from 200 ``clk`` cycles plus one cycle for each page still held after the block became idle (no packet inside,
+and the acknowledgment of every packet sent taken) on, and it never
 exceeds 512 minus the pages of the packets that the block must still hold (a packet holds ceil(beats / 4)
 pages, 16 for a cut packet, from its acceptance until its acknowledgment is taken or it is dropped).
 

@@ -208,6 +208,7 @@ module fru_tb;
   bit      hb_on;
   bit      hb_dual;
   bit      pair_acks;
+  bit      ack_by_sequence;
   typedef struct {
     int engine;
     int seq;
@@ -544,6 +545,23 @@ module fru_tb;
       end
       if (ack_queue[i].due > cyc)
         continue;
+
+      // channel from bit 5 of the sequence number: every slot sees both channels
+      if (ack_by_sequence) begin
+        if (ack_queue[i].seq[5] ? ch1[13] : ch0[13])
+          continue;
+        if (ack_queue[i].seq[5])
+          ch1 = ack_message(ack_queue[i].engine, ack_queue[i].seq);
+        else
+          ch0 = ack_message(ack_queue[i].engine, ack_queue[i].seq);
+        last_ack_cycle = cyc;
+        if (model.ack(ack_queue[i].engine, ack_queue[i].seq) < 0)
+          fail($sformatf("bench acknowledged engine %0d sequence %0d twice", ack_queue[i].engine, ack_queue[i].seq));
+        ack_queue.delete(i);
+        i--;
+        continue;
+      end
+
       if (first < 0) begin
         first = ack_queue[i].engine;
         ch0   = ack_message(ack_queue[i].engine, ack_queue[i].seq);
@@ -768,6 +786,85 @@ module fru_tb;
       end
     end
     axi_tick();
+  endtask
+
+  // Second address offered right after the first is taken, before its data:
+  // the slave holds one read in progress and must take the second only after it
+  task automatic axi_read_pair(logic [11:0] first, logic [11:0] second, output logic [31:0] data[2], output logic [1:0] response[2]);
+    int taken;
+    int guard;
+    bit second_taken;
+    taken        = 0;
+    guard        = 0;
+    second_taken = 0;
+    axi_tick();
+    axi_arvalid = 1'b1;
+    axi_araddr  = first;
+    while (axi_arready !== 1'b1 && guard < 2000) begin
+      guard++;
+      axi_tick();
+    end
+    axi_tick();
+    axi_araddr = second;
+    axi_rready = 1'b1;
+    while (taken < 2 && guard < 4000) begin
+      guard++;
+      if (axi_arvalid && axi_arready === 1'b1)
+        second_taken = 1;
+      if (axi_rvalid === 1'b1) begin
+        data[taken]     = axi_rdata;
+        response[taken] = axi_rresp;
+        taken++;
+      end
+      axi_tick();
+      if (second_taken)
+        axi_arvalid = 1'b0;
+    end
+    axi_arvalid = 1'b0;
+    if (taken < 2)
+      fail($sformatf("pipelined reads of %03h and %03h: %0d responses", first, second, taken));
+  endtask
+
+  // Second write offered right after the first is taken, before its response
+  task automatic axi_write_pair(logic [11:0] first, logic [31:0] first_data, logic [11:0] second, logic [31:0] second_data,
+                                output logic [1:0] response[2]);
+    int aw_taken;
+    int w_taken;
+    int b_taken;
+    int guard;
+    aw_taken = 0;
+    w_taken  = 0;
+    b_taken  = 0;
+    guard    = 0;
+    axi_tick();
+    axi_awvalid = 1'b1;
+    axi_awaddr  = first;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = first_data;
+    axi_wstrb   = 4'hF;
+    axi_bready  = 1'b1;
+    while (b_taken < 2 && guard < 4000) begin
+      guard++;
+      if (axi_awvalid && axi_awready === 1'b1)
+        aw_taken++;
+      if (axi_wvalid && axi_wready === 1'b1)
+        w_taken++;
+      if (axi_bvalid === 1'b1) begin
+        response[b_taken] = axi_bresp;
+        b_taken++;
+      end
+      axi_tick();
+      axi_awvalid = (aw_taken < 2);
+      axi_wvalid  = (w_taken < 2);
+      if (aw_taken == 1)
+        axi_awaddr = second;
+      if (w_taken == 1)
+        axi_wdata = second_data;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    if (b_taken < 2)
+      fail($sformatf("pipelined writes to %03h and %03h: %0d responses", first, second, b_taken));
   endtask
 
   // One process drives every queued access, so the handshake code exists once
@@ -1045,12 +1142,22 @@ module fru_tb;
   endtask
 
   // Idle block: pages all free, counters match what the ports showed
+  // Pages come free at one a cycle after their acknowledgments, so a burst of
+  // them settles within 200 cycles plus one a page.
   task automatic do_check_idle();
     int          free;
+    int          start;
     logic [31:0] data;
+    start = last_ack_cycle;
     read_free_pages(free);
+    while (free != 512 && cyc - start < 200 + 512) begin
+      cycles(20);
+      read_free_pages(free);
+    end
     if (free != 512)
       fail($sformatf("FREE_PAGES is %0d with the block idle", free));
+    else if (cyc - start > 400)
+      $display("idle: FREE_PAGES reached 512 %0d cycles after the last acknowledgment", cyc - start);
     for (int e = 0; e < engines; e++) begin
       read_ok(A_PACKETS + 4 * e, data);
       if (data != model.granted[e])
@@ -1216,6 +1323,16 @@ module fru_tb;
     ack_max = 90;
     line_rate_phase("64-byte packets to engines 0 to 7", 64, 8, 4000);
     line_rate_phase("129-byte packets", 129, 0, 3000);
+
+    // every slot of every engine, used twice and acknowledged once on each channel
+    ack_by_sequence = 1;
+    for (int n = 0; n < 66 * engines; n++)
+      void'(send_bucket(random_bucket_of(n % engines), 64));
+    wait_quiet(20000);
+    ack_by_sequence = 0;
+    for (int e = 0; e < engines; e++)
+      if (model.granted[e] < 66)
+        fail($sformatf("engine %0d received only %0d packets", e, model.granted[e]));
     if (model.max_latency > 8)
       fail($sformatf("largest live latency %0d cycles, more than 8", model.max_latency));
     check_idle();
@@ -1543,6 +1660,8 @@ module fru_tb;
     int blocker;
     int start;
     int held;
+    int hog;
+    int big;
     interval = 3 * engines;
     heartbeats(interval, 1);
     ack_min = 20;
@@ -1563,6 +1682,28 @@ module fru_tb;
     wait_quiet(40000);
     wait_failover_idle(20000);
     model.settle();
+    check_idle();
+
+    // the tail of an oversize packet is taken while pages are short, since the packet has started
+    hog = live_engine_from(12, 0);
+    agent_ack[hog] = 0;
+    for (int n = 0; n < 29; n++)
+      void'(send_bucket(random_bucket_of(hog), 2048));
+    big = send(tuple_for_bucket(random_bucket_of(hog)), 100, 32);
+    start = cyc;
+    while (model.p_state[big] == P_PLANNED && cyc - start < 20000)
+      @(negedge clk);
+    start = cyc;
+    while ((src_busy && src_id == big) && cyc - start < 1000)
+      @(negedge clk);
+    if (src_busy && src_id == big)
+      fail("the tail of an oversize packet stopped for lack of pages");
+    cycles(200);
+    agent_ack[hog] = 1;
+    for (int s = 0; s < 64; s++)
+      if (model.slot_id[hog][s] >= 0 && model.p_state[model.slot_id[hog][s]] == P_OUT && model.p_holder[model.slot_id[hog][s]] == hog)
+        ack_queue.push_back('{engine: hog, seq: s, due: cyc + 10});
+    wait_quiet(20000);
     check_idle();
 
     // hold queue: the walk waits for a full window while new packets of the failed buckets pile up
@@ -2043,6 +2184,28 @@ module fru_tb;
     end
     write_ok(A_HB_INTERVAL, 1024);
 
+    // a second access offered while the first is in progress waits for it
+    begin
+      logic [31:0] pair_data[2];
+      logic [1:0]  pair_response[2];
+      axi_acquire();
+      axi_read_pair(A_FREE_PAGES, A_ID, pair_data, pair_response);
+      if (pair_response[0] !== OKAY || pair_data[0] !== 512 || pair_response[1] !== OKAY || pair_data[1] !== 32'h4652_5501)
+        fail($sformatf("pipelined reads returned %08h (%0d) and %08h (%0d)", pair_data[0], pair_response[0], pair_data[1], pair_response[1]));
+      axi_read_pair(A_ID, A_OVERSIZE, pair_data, pair_response);
+      if (pair_response[0] !== OKAY || pair_data[0] !== 32'h4652_5501 || pair_response[1] !== OKAY || pair_data[1] !== 0)
+        fail($sformatf("pipelined reads returned %08h (%0d) and %08h (%0d)", pair_data[0], pair_response[0], pair_data[1], pair_response[1]));
+      axi_write_pair(A_HB_INTERVAL, 32'h0000_0321, A_IRQ_ENABLE, 32'h0000_0000, pair_response);
+      if (pair_response[0] !== OKAY || pair_response[1] !== OKAY)
+        fail("pipelined writes not both OKAY");
+      axi_write_pair(A_STATUS, 32'h0000_0000, A_HB_INTERVAL, 32'h0000_0654, pair_response);
+      if (pair_response[0] !== OKAY || pair_response[1] !== OKAY)
+        fail("pipelined writes to STATUS and HB_INTERVAL not both OKAY");
+      axi_lock = 0;
+      expect_read(A_HB_INTERVAL, 32'h0000_0654);
+      write_ok(A_HB_INTERVAL, 1024);
+    end
+
     // counter reads during traffic stay within the packets seen
     ack_min = 20;
     ack_max = 60;
@@ -2206,6 +2369,7 @@ module fru_tb;
     hb_on            = 0;
     hb_dual          = 0;
     pair_acks        = 0;
+    ack_by_sequence  = 0;
     axi_lock         = 0;
     axi_stall_pct    = 0;
     track_held       = 0;
