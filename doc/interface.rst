@@ -769,7 +769,7 @@ engines from it, so the same runs serve every legal size.
        the throughput and the largest live latency (DR-10)
    * - ``linerate``
      - Back-to-back 64-byte packets to engines 0 to 7 (DR-01) and back-to-back 129-byte packets (DR-11), each
-       at 100% throughput
+       at 100% throughput, then every slot of every engine used twice and acknowledged once on each channel
    * - ``windows``
      - Full windows with paired acknowledgments on both channels, free-page count back to 512 and no page freed
        twice (DR-02), unique and consecutive sequence numbers (DR-04)
@@ -782,7 +782,8 @@ engines from it, so the same runs serve every legal size.
      - Restore during failover, a second restore write while pending, a packet still arriving when its engine
        fails under egress backpressure
    * - ``shortage``
-     - A page shortage caused by one engine's unacknowledged packets, and a full hold queue, without deadlock
+     - A page shortage caused by one engine's unacknowledged packets, the tail of an oversize packet taken
+       while pages are short, and a full hold queue, without deadlock
    * - ``errors``
      - Oversize and missing ``in_last`` (DR-07), bad engine ID, stale acknowledgment, acknowledgment from a
        failed engine
@@ -795,8 +796,9 @@ engines from it, so the same runs serve every legal size.
      - ``rst_axi_n`` alone in mid-traffic, both resets together, resets from a random start state and in each
        cycle of transfers between the clocks, accesses in the first cycle after each
    * - ``registers``
-     - Register map, reset values, access rules, write and read at one address, counter reads, interrupt,
-       miss counts in WINDOW, a heartbeat interval below 16
+     - Register map, reset values, access rules, write and read at one address, a second access offered
+       while the first is in progress, responses stalled by the master, counter reads, the interrupt against
+       each STATUS bit, miss counts in WINDOW, a heartbeat interval below 16
 
 The bench cannot see the scan pointer, so the ``failover`` run sweeps the failed engine's rows in scan order at
 three paces to make lookups meet rows in their read-modify-write (DR-05). The cycle invariants are checked on
