@@ -373,12 +373,12 @@ module fru_regs #(
   // Core domain: status, counters and the register requests
   // ==========================================================================
 
-  reg  [31:0] oversize_counter;
-  reg  [31:0] nolive_counter;
-  reg  [31:0] bad_message_counter;
-  reg  [31:0] ack_drop_counter;
-  reg  [31:0] replay_counter;
-  reg  [31:0] hold_counter;
+  wire [31:0] oversize_counter;
+  wire [31:0] nolive_counter;
+  wire [31:0] bad_message_counter;
+  wire [31:0] ack_drop_counter;
+  wire [31:0] replay_counter;
+  wire [31:0] hold_counter;
   wire [32*E-1:0] packet_flat;
 
   // events, registered once at the block's edge
@@ -493,68 +493,64 @@ module fru_regs #(
   end
 
   // counters
-  always @(posedge clk) begin
-    if (core_reset) begin
-      oversize_counter <= 32'd0;
-    end else if (oversize_event_q) begin
-      oversize_counter <= oversize_counter + 32'd1;
-    end
-  end
+  fru_event_counter u_oversize_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment ({1'b0, oversize_event_q}),
+    .value     (oversize_counter)
+  );
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      nolive_counter <= 32'd0;
-    end else if (nolive_drop_live_q || nolive_drop_retained_q) begin
-      nolive_counter <= nolive_counter + {31'd0, nolive_drop_live_q} + {31'd0, nolive_drop_retained_q};
-    end
-  end
+  fru_event_counter u_nolive_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment ({1'b0, nolive_drop_live_q} + {1'b0, nolive_drop_retained_q}),
+    .value     (nolive_counter)
+  );
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      bad_message_counter <= 32'd0;
-    end else if (bad_message_count_q != 2'd0) begin
-      bad_message_counter <= bad_message_counter + {30'd0, bad_message_count_q};
-    end
-  end
+  fru_event_counter u_bad_message_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment (bad_message_count_q),
+    .value     (bad_message_counter)
+  );
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      ack_drop_counter <= 32'd0;
-    end else if (ack_drop_count_q != 2'd0) begin
-      ack_drop_counter <= ack_drop_counter + {30'd0, ack_drop_count_q};
-    end
-  end
+  fru_event_counter u_ack_drop_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment (ack_drop_count_q),
+    .value     (ack_drop_counter)
+  );
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      replay_counter <= 32'd0;
-    end else if (grant_valid_q && grant_replay_q) begin
-      replay_counter <= replay_counter + 32'd1;
-    end
-  end
+  fru_event_counter u_replay_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment ({1'b0, grant_valid_q && grant_replay_q}),
+    .value     (replay_counter)
+  );
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      hold_counter <= 32'd0;
-    end else if (hold_event_q) begin
-      hold_counter <= hold_counter + 32'd1;
-    end
-  end
+  fru_event_counter u_hold_counter (
+    .clk       (clk),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .increment ({1'b0, hold_event_q}),
+    .value     (hold_counter)
+  );
 
   generate
     for (e = 0; e < E; e = e + 1) begin : g_packet_counter
       wire count_here = grant_valid_q && (grant_engine_q == e);
-      wire count_clk;
-      fru_clock_gate u_gate (.clk(clk), .enable(core_reset || count_here), .scan_en(scan_en), .gated_clk(count_clk));
-      reg [31:0] counter;
-      always @(posedge count_clk) begin
-        if (core_reset) begin
-          counter <= 32'd0;
-        end else begin
-          counter <= counter + 32'd1;
-        end
-      end
-      assign packet_flat[32*e +: 32] = counter;
+      fru_event_counter u_counter (
+        .clk       (clk),
+        .reset     (core_reset),
+        .scan_en   (scan_en),
+        .increment ({1'b0, count_here}),
+        .value     (packet_flat[32*e +: 32])
+      );
     end
   endgenerate
 
