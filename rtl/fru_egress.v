@@ -104,6 +104,8 @@ module fru_egress #(
   reg          s5_first;
   reg          s5_last;
   reg          s5_hold;
+  reg          s5_owner_failed;
+  reg          flagged_entered;
   reg          s5_honour;
   reg  [5:0]   s5_engine;
   reg  [11:0]  s5_bucket;
@@ -142,18 +144,23 @@ module fru_egress #(
 
   always @(posedge clk) begin
     if (reset) begin
-      s5_hold   <= 1'b0;
-      s5_honour <= 1'b0;
+      s5_hold         <= 1'b0;
+      s5_honour       <= 1'b0;
+      s5_owner_failed <= 1'b0;
     end else begin
-      s5_hold   <= owner_valid && owner_hold;
-      s5_honour <= owner_valid && owner_honour;
+      s5_hold         <= owner_valid && owner_hold;
+      s5_honour       <= owner_valid && owner_honour;
+      s5_owner_failed <= owner_valid && failed_wide[owner_engine];
     end
   end
 
-  // a draining flag counts while the drain is active, or during the scan when
+  // The owner's liveness is looked up a cycle early, so a failure marked in that
+  // cycle is missed here; such a packet entered before the failure, and the
+  // FIFO head judges liveness again in any case.
+  // A draining flag counts while the drain is active, or during the scan when
   // the row was behind the scan pointer or in its bypass at the read
   wire s5_draining = s5_hold && (drain_active || (scan_active && s5_honour));
-  wire s5_flagged  = s5_valid && s5_first && (s5_draining || failed_wide[s5_engine]);
+  wire s5_flagged  = s5_valid && s5_first && (s5_draining || s5_owner_failed);
 
   // ==========================================================================
   // Egress FIFO
@@ -410,17 +417,26 @@ module fru_egress #(
   assign packet_completed  = hold_push_valid || (drop_beat && head_last);
   assign nolive_drop_event = drop_beat && head_last;
 
-  // hold-flagged packets between the input stage and their push
+  // hold-flagged packets between the input stage and their push; an entry is
+  // counted the cycle after it enters, no earlier than it can leave
+  always @(posedge clk) begin
+    if (reset) begin
+      flagged_entered <= 1'b0;
+    end else begin
+      flagged_entered <= s5_flagged;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       flagged_count <= 5'd0;
     end else begin
-      flagged_count <= flagged_count + {4'd0, s5_flagged && s5_valid} - {4'd0, flagged_end};
+      flagged_count <= flagged_count + {4'd0, flagged_entered} - {4'd0, flagged_end};
     end
   end
 
   always @(*) begin
-    hold_in_flight = (flagged_count != 5'd0) || s5_flagged;
+    hold_in_flight = (flagged_count != 5'd0) || s5_flagged || flagged_entered;
   end
 
   // ==========================================================================
