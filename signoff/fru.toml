@@ -11,10 +11,13 @@ patience = 3.0
 # with every other clk edge
 related_clocks = [["clk", "clk_axi"]]
 
+[vars]
+layout = "build/fru"
+
 [files]
-synth = "build/fru/synth/fru.v"
-def   = "build/fru/final/fru.def"
-gds   = "build/fru/final/fru.gds"
+synth = "$layout/synth/fru.v"
+def   = "$layout/final/fru.def"
+gds   = "$layout/final/fru.gds"
 
 # --------------------------------------------------------------
 # Modes
