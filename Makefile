@@ -11,7 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
 
-.PHONY: all bench function early signoff ci
+.PHONY: all bench function early route-gate signoff ci
 
 all: place
 
@@ -31,6 +31,13 @@ function:
 
 early: $(BUILD)/place/$(BLOCK).def
 	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def -j $(JOBS) --out build/signoff/early
+
+# --------------------------------------------------------------
+# Routed slack and router violations against the pending list
+# --------------------------------------------------------------
+
+route-gate: $(BUILD)/route/$(BLOCK).odb
+	python3 checks/route_gate.py $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/route_drc.rpt signoff/pending
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -26,7 +26,8 @@ step() {
 }
 
 step function        make function
-step place           make place
+step flow            make route gds
+step route-gate      make route-gate
 step floorplan-check make check-floorplan
 step early           make early
 step equivalence     make equiv

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# ==============================================================
+# route_gate.py
+# Routed slack and router violations against the pending list
+# ==============================================================
+"""Usage: route_gate.py SUMMARY.rpt DRC.rpt PENDING
+
+Fails when the routed layout has negative setup or hold slack, or router
+violations, that the pending list does not name. A report that is missing
+or lacks a figure fails too."""
+
+import re
+import sys
+
+
+def figure(text, name):
+    found = re.search(rf"^{name}\s+(-?[\d.]+)\s*$", text, re.M)
+    if not found:
+        sys.exit(f"route-gate: FAIL: '{name}' is missing from the summary")
+    return float(found.group(1))
+
+
+def listed(pending, key):
+    return any(line.split()[0].startswith(key) for line in pending if line.strip() and not line.startswith("#"))
+
+
+summary_path, drc_path, pending_path = sys.argv[1:4]
+summary = open(summary_path).read()
+markers = len(re.findall(r"^\s*violation type", open(drc_path).read(), re.M | re.I))
+try:
+    pending = open(pending_path).read().splitlines()
+except FileNotFoundError:
+    pending = []
+
+misses = []
+setup = figure(summary, "wns max")
+hold = figure(summary, "wns min")
+if setup < 0 and not listed(pending, "fru:slack"):
+    misses.append(f"setup slack {setup} ps")
+if hold < 0 and not listed(pending, "fru:slack"):
+    misses.append(f"hold slack {hold} ps")
+if markers and not listed(pending, "fru:routing"):
+    misses.append(f"{markers} router violations")
+
+print(f"route-gate: setup {setup} ps, hold {hold} ps, router violations {markers}")
+if misses:
+    sys.exit("route-gate: FAIL: not in the pending list: " + ", ".join(misses))
+print("route-gate: PASS")
