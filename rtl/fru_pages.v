@@ -255,54 +255,100 @@ module fru_pages (
   end
 
   // ==========================================================================
-  // Link chase: one page freed a cycle, the next page straight from the link
+  // Link chase: two chains take turns, so one link is read a cycle while each
+  // chain registers its link data before reading the next page
   // ==========================================================================
 
   wire [31:0] link_macro_read [0:1];
-  reg         chase_read;
-  reg  [8:0]  chase_read_page;
-  reg         chase_held;
-  reg  [8:0]  chase_held_page;
+  reg         issued;
+  reg         issued_chain;
+  reg  [8:0]  issued_page;
+  reg         link_valid;
+  reg         link_chain;
+  reg  [8:0]  link_page;
+  reg  [9:0]  link_data;
+  reg  [1:0]  held;
+  reg  [8:0]  held_page [0:1];
 
-  wire [9:0]  chase_link   = link_macro_read[chase_read_page[0]][9:0];
-  wire        chase_follow = chase_read && !chase_link[9];
-  wire        start_ready  = (start_count != 3'd0);
-  wire [8:0]  start_head   = start_flat[9*start_get +: 9];
-  wire        use_start    = !chase_follow && !chase_held && start_ready;
-  wire        chase_want   = chase_follow || chase_held || start_ready;
-  wire [8:0]  chase_page   = chase_follow ? chase_link[8:0] : (chase_held ? chase_held_page : start_head);
-  wire        chase_issue  = chase_want && !(link_write_valid && (link_write_page[0] == chase_page[0]));
+  wire        start_ready = (start_count != 3'd0);
+  wire [8:0]  start_head  = start_flat[9*start_get +: 9];
+  wire        follow      = link_valid && !link_data[9];
+  wire [1:0]  follow_here;
+  wire [1:0]  busy;
+  wire [1:0]  want;
+  wire [1:0]  clear_to_read;
+  wire [8:0]  chain_page [0:1];
 
-  assign start_pop   = use_start;
-  assign freed_valid = chase_read;
-  assign freed_page  = chase_read_page;
+  assign follow_here[0] = follow && !link_chain;
+  assign follow_here[1] = follow && link_chain;
+  assign busy[0] = held[0] || (issued && !issued_chain) || follow_here[0];
+  assign busy[1] = held[1] || (issued && issued_chain) || follow_here[1];
+
+  // one chain a cycle takes a new packet's start page
+  wire        take_start = start_ready && (busy != 2'b11);
+  wire        start_chain = !busy[0] ? 1'b0 : 1'b1;
+
+  genvar c;
+  generate
+    for (c = 0; c < 2; c = c + 1) begin : g_chain
+      wire start_here = take_start && (start_chain == c);
+      assign want[c]       = follow_here[c] || held[c] || start_here;
+      assign chain_page[c] = follow_here[c] ? link_data[8:0] : (held[c] ? held_page[c] : start_head);
+      assign clear_to_read[c] = want[c] && !(link_write_valid && (link_write_page[0] == chain_page[c][0]));
+    end
+  endgenerate
+
+  wire        chase_issue = clear_to_read[0] || clear_to_read[1];
+  wire        issue_chain = !clear_to_read[0];
+  wire [8:0]  chase_page  = issue_chain ? chain_page[1] : chain_page[0];
+
+  assign start_pop   = take_start;
+  assign freed_valid = link_valid;
+  assign freed_page  = link_page;
+
+  generate
+    for (c = 0; c < 2; c = c + 1) begin : g_held
+      wire wait_here = want[c] && !(chase_issue && (issue_chain == c));
+      always @(posedge clk) begin
+        if (reset) begin
+          held[c] <= 1'b0;
+        end else begin
+          held[c] <= wait_here;
+        end
+      end
+      always @(posedge clk) begin
+        if (wait_here) begin
+          held_page[c] <= chain_page[c];
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      chase_read <= 1'b0;
+      issued     <= 1'b0;
+      link_valid <= 1'b0;
     end else begin
-      chase_read <= chase_issue;
+      issued     <= chase_issue;
+      link_valid <= issued;
     end
   end
 
   always @(posedge clk) begin
     if (chase_issue) begin
-      chase_read_page <= chase_page;
+      issued_chain <= issue_chain;
+      issued_page  <= chase_page;
     end
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      chase_held <= 1'b0;
-    end else begin
-      chase_held <= chase_want && !chase_issue;
-    end
-  end
+  // data cycle: select the macro and register
+  wire link_clk;
+  fru_clock_gate u_link_gate (.clk(clk), .enable(issued), .scan_en(scan_en), .gated_clk(link_clk));
 
-  always @(posedge clk) begin
-    if (chase_want && !chase_issue) begin
-      chase_held_page <= chase_page;
-    end
+  always @(posedge link_clk) begin
+    link_chain <= issued_chain;
+    link_page  <= issued_page;
+    link_data  <= link_macro_read[issued_page[0]][9:0];
   end
 
   // ==========================================================================
