@@ -2,7 +2,7 @@
 # synth.tcl
 # Synthesis of the FRU at the slow corner
 # ==============================================================
-# gatesyn tools/synth.tcl ENGINES OUT_DIR
+# gatesyn tools/synth.tcl ENGINES OUT_DIR (RTL copied to OUT_DIR/rtl)
 
 lassign $argv engines out_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -41,7 +41,7 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_slang -top fru -G ENGINES=$engines {*}[lsort [glob rtl/*.v]]
+read_slang -top fru -G ENGINES=$engines {*}[lsort [glob $out_dir/rtl/*.v]]
 link_design fru
 read_sdc -read_dir /opt/signoff constraints/fru_func.sdc
 

@@ -9,6 +9,7 @@ SYNTH_CMD     = gatesyn tools/synth.tcl
 PNR_CMD       = laypnr -no_splash -threads $(THREADS) -exit
 SIM_CMD       = poppy
 EQUIV_CMD     = eqcheck
+EQUIV_RUN     = tools/equiv.sh
 
 # Tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
