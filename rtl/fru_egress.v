@@ -443,13 +443,15 @@ module fru_egress #(
   // East-edge registers with a skid stage; eg_ready only steers muxes
   // ==========================================================================
 
-  wire         push       = live_send || retained_send;
-  wire [255:0] push_data  = retained_send ? replay_head[255:0] : head_data;
-  wire [31:0]  push_keep  = retained_send ? replay_head[287:256] : head_keep;
-  wire         push_last  = retained_send ? replay_head_last : head_last;
-  wire [5:0]   push_engine = retained_send ? packet_engine : send_engine;
-  wire [5:0]   push_seq    = retained_send ? packet_seq : send_seq;
-  wire         push_replay = retained_send && packet_replay;
+  // the beat's source follows the registered mode alone
+  wire         from_replay = (mode == MODE_RETAINED);
+  wire         push        = live_send || retained_send;
+  wire [255:0] push_data   = from_replay ? replay_head[255:0] : head_data;
+  wire [31:0]  push_keep   = from_replay ? replay_head[287:256] : head_keep;
+  wire         push_last   = from_replay ? replay_head_last : head_last;
+  wire [5:0]   push_engine = from_replay ? packet_engine : send_engine;
+  wire [5:0]   push_seq    = from_replay ? packet_seq : send_seq;
+  wire         push_replay = from_replay && packet_replay;
 
   reg  [255:0] out_data;
   reg  [31:0]  out_keep;
