@@ -182,6 +182,8 @@ module fru_tb;
   bit      src_busy;
   int      src_gap_pct;
   int      in_beats;
+  int      tail_start;
+  int      tail_end;
 
   // sink
   int      sink_ready_pct;
@@ -394,6 +396,10 @@ module fru_tb;
       in_beats++;
       if (src_beat == 0)
         model.accepted(src_id, cyc);
+      if (src_beat == 63)
+        tail_start = cyc;
+      if (src_beat == model.p_beats[src_id] - 1 && src_beat >= 64)
+        tail_end = cyc;
       if (src_beat == model.p_beats[src_id] - 1) begin
         model.received(src_id);
         src_busy = 0;
@@ -1698,6 +1704,8 @@ module fru_tb;
       @(negedge clk);
     if (src_busy && src_id == big)
       fail("the tail of an oversize packet stopped for lack of pages");
+    else if (tail_end - tail_start != 100 - 64)
+      fail($sformatf("the 36 tail beats of an oversize packet took %0d cycles after its 64th beat while pages were short", tail_end - tail_start));
     cycles(200);
     agent_ack[hog] = 1;
     for (int s = 0; s < 64; s++)
