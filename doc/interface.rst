@@ -474,9 +474,9 @@ Writing an engine ID to RESTORE records a restore request. The request stays pen
 release or drain is active, so an engine is never given back its own buckets or its own window during its
 failover. Then the engine's window is cleared (pointers 0, bitmap 0), its miss count is cleared, it is marked
 live, its sequence numbers restart at 0, and STATUS.RESTORE_DONE is set. Completing a restore also queues a
-remap scan for every engine that is still failed, in increasing engine order, so that buckets left with a failed owner while no engine was
-live (section 7) move to live engines. Restoring an engine gives no buckets back to it, but later scans may
-assign buckets to it.
+remap scan for every engine that is still failed, in increasing engine order, so that buckets left with a
+failed owner while no engine was live (section 7) move to live engines. Restoring an engine gives no buckets
+back to it, but later scans may assign buckets to it.
 
 A restore of a live engine completes at once with no effect other than STATUS.RESTORE_DONE. A write to RESTORE
 while a request is pending, or naming an ID of ``ENGINES`` or more, completes with SLVERR and has no effect. The
@@ -523,7 +523,8 @@ The block keeps running in each of the cases below, and none of them loses a pag
 ----------------
 
 The registers are reached through AXI4-Lite with a 12-bit byte address and 32-bit data, at word addresses.
-AW and W may come in either order. One write and one read can be in progress at a time. ``axi_wstrb`` is
+AW and W may come in either order. One write and one read can be in progress at a time, and an address offered
+while another access of its kind is in progress is taken once that access has completed. ``axi_wstrb`` is
 honoured on RW registers, a write to a RO register or an unmapped address completes with SLVERR and has no
 effect, and a read of an unmapped address completes with SLVERR and returns 0. Reserved bits read 0 and ignore
 writes. Core-domain registers return SLVERR while the core is in reset or initialising (section 2).
