@@ -85,48 +85,17 @@ module fru_scoreboard #(
   wire [1:0]  msg_present = {msg_q[1][13], msg_q[0][13]};
   wire [1:0]  msg_heartbeat = {msg_q[1][12], msg_q[0][12]};
   wire [5:0]  msg_engine [0:1];
+  wire [5:0]  msg_seq [0:1];
   wire [1:0]  msg_known;
   wire [1:0]  msg_ack;
 
   assign msg_engine[0] = msg_q[0][11:6];
   assign msg_engine[1] = msg_q[1][11:6];
+  assign msg_seq[0]    = msg_q[0][5:0];
+  assign msg_seq[1]    = msg_q[1][5:0];
   assign msg_known[0]  = msg_present[0] && (msg_engine[0] < ENGINE_COUNT);
   assign msg_known[1]  = msg_present[1] && (msg_engine[1] < ENGINE_COUNT);
   assign msg_ack       = msg_known & ~msg_heartbeat;
-
-  // acknowledgments decoded to one engine bit each, judged in the next cycle
-  reg  [E-1:0] ack_one_ch0;
-  reg  [E-1:0] ack_one_ch1;
-  reg  [1:0]   ack_present;
-  reg  [5:0]   ack_seq [0:1];
-
-  genvar d;
-  generate
-    for (d = 0; d < E; d = d + 1) begin : g_decode
-      always @(posedge clk) begin
-        if (reset) begin
-          ack_one_ch0[d] <= 1'b0;
-          ack_one_ch1[d] <= 1'b0;
-        end else begin
-          ack_one_ch0[d] <= msg_ack[0] && (msg_engine[0] == d);
-          ack_one_ch1[d] <= msg_ack[1] && (msg_engine[1] == d);
-        end
-      end
-    end
-  endgenerate
-
-  always @(posedge clk) begin
-    if (reset) begin
-      ack_present <= 2'd0;
-    end else begin
-      ack_present <= msg_ack;
-    end
-  end
-
-  always @(posedge clk) begin
-    ack_seq[0] <= msg_q[0][5:0];
-    ack_seq[1] <= msg_q[1][5:0];
-  end
 
   always @(posedge clk) begin
     if (reset) begin
@@ -149,34 +118,80 @@ module fru_scoreboard #(
   end
 
   // ==========================================================================
-  // Windows
+  // Acknowledgment stage
   // ==========================================================================
 
-  wire [9*E-1:0] candidate_flat;
-
-  // grants, one cycle late, for the start pages
-  reg          grant_late;
-  reg  [5:0]   grant_late_engine;
-  reg  [8:0]   grant_late_page;
+  // An acknowledgment is judged in the cycle after the message register,
+  // against head, tail and the failed flag as they stand in that cycle. The
+  // verdict is registered, so the bitmap is set one cycle later. Only the
+  // restore and the walk move a window backwards or past unacknowledged slots,
+  // and both act on failed engines, whose acknowledgments are never taken.
+  wire [E-1:0] taken_ch0;
+  wire [E-1:0] taken_ch1;
+  reg  [E-1:0] taken_ch0_q;
+  reg  [E-1:0] taken_ch1_q;
+  reg  [31:0]  slot_ch0_q;
+  reg  [31:0]  slot_ch1_q;
+  reg  [1:0]   ack_q;
 
   always @(posedge clk) begin
     if (reset) begin
-      grant_late <= 1'b0;
+      taken_ch0_q <= {E{1'b0}};
+      taken_ch1_q <= {E{1'b0}};
+      ack_q       <= 2'd0;
     end else begin
-      grant_late <= grant_valid;
+      taken_ch0_q <= taken_ch0;
+      taken_ch1_q <= taken_ch1;
+      ack_q       <= msg_ack;
     end
   end
 
-  wire grant_late_clk;
-  fru_clock_gate u_grant_late_gate (.clk(clk), .enable(grant_valid), .scan_en(scan_en), .gated_clk(grant_late_clk));
+  generate
+    for (s = 0; s < 32; s = s + 1) begin : g_slot_decode
+      always @(posedge clk) begin
+        slot_ch0_q[s] <= (msg_seq[0][4:0] == s);
+        slot_ch1_q[s] <= (msg_seq[1][4:0] == s);
+      end
+    end
+  endgenerate
 
-  always @(posedge grant_late_clk) begin
-    grant_late_engine <= grant_engine;
-    grant_late_page   <= grant_page;
+  // dropped acknowledgments
+  wire dropped_ch0 = ack_q[0] && (taken_ch0_q == {E{1'b0}});
+  wire dropped_ch1 = ack_q[1] && (taken_ch1_q == {E{1'b0}});
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ack_drop_count <= 2'd0;
+    end else begin
+      ack_drop_count <= {1'b0, dropped_ch0} + {1'b0, dropped_ch1};
+    end
   end
 
-  wire [E-1:0] taken_ch0;
-  wire [E-1:0] taken_ch1;
+  // ==========================================================================
+  // Windows
+  // ==========================================================================
+
+  wire [9*64-1:0] free_page_flat;
+  wire [E-1:0]    grant_one;
+
+  // Start pages are written one cycle after the grant, so the window's gate
+  // enable comes straight from a flop. A slot's page is read only after the
+  // head has passed the slot, several cycles after its acknowledgment.
+  reg  [E-1:0]    page_write_q;
+  reg  [8:0]      page_data_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      page_write_q <= {E{1'b0}};
+    end else begin
+      page_write_q <= grant_one;
+    end
+  end
+
+  always @(posedge clk) begin
+    page_data_q <= grant_page;
+  end
+
   wire [E-1:0] free_step;
   wire [E-1:0] free_pending;
   reg          select_valid;
@@ -190,41 +205,55 @@ module fru_scoreboard #(
       reg  [31:0] acked;
       wire        restore_here = restore_clear && (restore_engine == e);
       wire        grant_here   = grant_valid && (grant_engine == e);
-      wire        written_here = grant_late && (grant_late_engine == e);
-      wire [4:0]  written_slot = tail[4:0] - 5'd1;
       wire        skip_here    = walk_skip && (walk_engine == e);
-      wire [5:0]  span         = tail - head;
-      wire [5:0]  offset_ch0   = ack_seq[0] - head;
-      wire [5:0]  offset_ch1   = ack_seq[1] - head;
-      wire        ack_ch0      = ack_one_ch0[e] && !engine_failed[e];
-      wire        ack_ch1      = ack_one_ch1[e] && !engine_failed[e];
+      wire        ack_ch0      = msg_ack[0] && (msg_engine[0] == e) && !engine_failed[e];
+      wire        ack_ch1      = msg_ack[1] && (msg_engine[1] == e) && !engine_failed[e];
       wire        advance      = (head != tail) && acked[head[4:0]];
       wire [5:0]  used         = tail - free;
+      wire        free_move    = free_step[e] || skip_here;
+      reg         room;
 
-      assign taken_ch0[e]   = ack_ch0 && (offset_ch0 < span);
-      assign taken_ch1[e]   = ack_ch1 && (offset_ch1 < span);
-      // room is registered; a grant in this cycle needs one slot more
-      reg room;
-      always @(posedge clk) begin
-        if (reset || restore_here) begin
-          room <= 1'b1;
-        end else begin
-          room <= grant_here ? (used < 6'd31) : (used < 6'd32);
-        end
-      end
+      // (seq - head) mod 64 < (tail - head) mod 64, as two compares
+      wire        wrap         = (tail < head);
+      wire        above_ch0    = (msg_seq[0] >= head);
+      wire        above_ch1    = (msg_seq[1] >= head);
+      wire        below_ch0    = (msg_seq[0] < tail);
+      wire        below_ch1    = (msg_seq[1] < tail);
+      wire        inside_ch0   = wrap ? (above_ch0 || below_ch0) : (above_ch0 && below_ch0);
+      wire        inside_ch1   = wrap ? (above_ch1 || below_ch1) : (above_ch1 && below_ch1);
+
+      assign taken_ch0[e]   = ack_ch0 && inside_ch0;
+      assign taken_ch1[e]   = ack_ch1 && inside_ch1;
       assign window_room[e] = room;
       assign window_settled[e] = !advance;
       assign free_pending[e] = (free != head) && !(select_valid && (select_engine == e));
+      assign grant_one[e]   = grant_here;
       assign window_tail[6*e+5:6*e] = tail;
       assign window_head[6*e+5:6*e] = head;
       assign window_free[6*e+5:6*e] = free;
 
-      // tail, counted every cycle so that the grant only feeds an adder
-      always @(posedge clk) begin
+      // tail
+      wire tail_clk;
+      fru_clock_gate u_tail_gate (.clk(clk), .enable(reset || restore_here || grant_here), .scan_en(scan_en), .gated_clk(tail_clk));
+      always @(posedge tail_clk) begin
         if (reset || restore_here) begin
           tail <= 6'd0;
         end else begin
-          tail <= tail + {5'd0, grant_here};
+          tail <= tail + 6'd1;
+        end
+      end
+
+      // room for a grant (tail - free < 32), registered from the next
+      // pointers; a free pointer that moves always leaves room
+      always @(posedge clk) begin
+        if (reset || restore_here) begin
+          room <= 1'b1;
+        end else if (grant_here && !free_move) begin
+          room <= (used < 6'd31);
+        end else if (free_move && !grant_here) begin
+          room <= 1'b1;
+        end else begin
+          room <= (used < 6'd32);
         end
       end
 
@@ -250,15 +279,15 @@ module fru_scoreboard #(
         end
       end
 
-      // start pages, written the cycle after the grant (the slot is then tail - 1);
-      // the slot cannot reach the free pointer before then
-      wire [9*32-1:0] slot_pages;
+      // start pages, one gate for the window
       wire            page_clk;
-      fru_clock_gate u_page_gate (.clk(clk), .enable(written_here), .scan_en(scan_en), .gated_clk(page_clk));
+      wire [9*32-1:0] slot_pages;
+      wire [4:0]      written_slot = tail[4:0] - 5'd1;
+      fru_clock_gate u_page_gate (.clk(clk), .enable(page_write_q[e]), .scan_en(scan_en), .gated_clk(page_clk));
 
-      // acknowledgment bitmap; an allocated slot starts clear
       for (s = 0; s < 32; s = s + 1) begin : g_slot
-        wire set_here   = (taken_ch0[e] && (ack_seq[0][4:0] == s)) || (taken_ch1[e] && (ack_seq[1][4:0] == s));
+        // acknowledgment bitmap; an allocated slot starts clear
+        wire set_here   = (taken_ch0_q[e] && slot_ch0_q[s]) || (taken_ch1_q[e] && slot_ch1_q[s]);
         wire clear_here = reset || restore_here || (grant_here && (tail[4:0] == s));
         always @(posedge clk) begin
           if (clear_here) begin
@@ -271,48 +300,36 @@ module fru_scoreboard #(
         reg [8:0] page;
         always @(posedge page_clk) begin
           if (written_slot == s) begin
-            page <= grant_late_page;
+            page <= page_data_q;
           end
         end
         assign slot_pages[9*s +: 9] = page;
       end
 
-      // start page of the slot at the free pointer, one cycle behind it
-      reg [8:0] candidate;
+      // Start page at the free pointer, one cycle behind it. It is read only
+      // for the selected engine, which was chosen while free != head. Then
+      // its free pointer cannot have moved in the cycle before, because the
+      // selected engine is masked from the choice, and its slot at free is
+      // not written, because a slot is written before its acknowledgment can
+      // move the head past it.
+      reg [8:0] free_page;
       always @(posedge clk) begin
-        candidate <= slot_pages[9*free[4:0] +: 9];
+        free_page <= slot_pages[9*free[4:0] +: 9];
       end
-      assign candidate_flat[9*e +: 9] = candidate;
+      assign free_page_flat[9*e +: 9] = free_page;
+    end
+
+    for (e = E; e < 64; e = e + 1) begin : g_no_window
+      assign free_page_flat[9*e +: 9] = 9'd0;
     end
   endgenerate
-
-  // dropped acknowledgments, counted a cycle after the judgement
-  reg [1:0] judged;
-  reg [1:0] judged_taken;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      judged       <= 2'd0;
-      judged_taken <= 2'd0;
-    end else begin
-      judged       <= ack_present;
-      judged_taken <= {taken_ch1 != {E{1'b0}}, taken_ch0 != {E{1'b0}}};
-    end
-  end
-
-  always @(posedge clk) begin
-    if (reset) begin
-      ack_drop_count <= 2'd0;
-    end else begin
-      ack_drop_count <= {1'b0, judged[0] && !judged_taken[0]} + {1'b0, judged[1] && !judged_taken[1]};
-    end
-  end
 
   // ==========================================================================
   // Slot freeing: pick an engine whose free pointer trails its head
   // ==========================================================================
 
-  reg  [5:0]   free_turn;
+  reg          spare_valid;
+  reg  [8:0]   spare_page;
   wire [E-1:0] pending_upper;
   wire         upper_found;
   wire [5:0]   upper_index;
@@ -321,8 +338,12 @@ module fru_scoreboard #(
 
   generate
     for (e = 0; e < E; e = e + 1) begin : g_pending
-      assign pending_upper[e] = free_pending[e] && (e >= free_turn);
-      assign free_step[e]     = select_valid && (select_engine == e) && (!free_slot_valid || free_slot_ready);
+      if (e == 0) begin : g_first
+        assign pending_upper[e] = 1'b0;
+      end else begin : g_rest
+        assign pending_upper[e] = free_pending[e] && (select_engine < e);
+      end
+      assign free_step[e] = select_advance && (select_engine == e);
     end
   endgenerate
 
@@ -338,7 +359,9 @@ module fru_scoreboard #(
     .index (lower_index)
   );
 
-  wire       select_advance = select_valid && (!free_slot_valid || free_slot_ready);
+  // The selection moves on while the spare register is empty, so it never
+  // waits for free_slot_ready, which arrives late from the page unit.
+  wire       select_advance = select_valid && !spare_valid;
   wire       select_load    = !select_valid || select_advance;
   wire [5:0] select_next    = upper_found ? upper_index : lower_index;
 
@@ -350,36 +373,49 @@ module fru_scoreboard #(
     end
   end
 
+  // Round robin from the engine after the last one chosen; the reset value
+  // makes engine 0 the first choice.
   always @(posedge clk) begin
     if (reset) begin
-      select_engine <= 6'd0;
+      select_engine <= LAST_ENGINE;
     end else if (select_load && lower_found) begin
       select_engine <= select_next;
     end
   end
 
-  always @(posedge clk) begin
-    if (reset) begin
-      free_turn <= 6'd0;
-    end else if (select_load && lower_found) begin
-      free_turn <= (select_next == LAST_ENGINE) ? 6'd0 : select_next + 6'd1;
-    end
-  end
-
+  // output register and its spare
+  wire [8:0] select_page = free_page_flat[9*select_engine +: 9];
+  wire       slot_taken  = free_slot_valid && free_slot_ready;
+  wire       output_load = !free_slot_valid || slot_taken;
+  wire       spare_load  = select_advance && !output_load;
 
   always @(posedge clk) begin
     if (reset) begin
       free_slot_valid <= 1'b0;
-    end else if (select_advance) begin
-      free_slot_valid <= 1'b1;
-    end else if (free_slot_ready) begin
-      free_slot_valid <= 1'b0;
+    end else if (output_load) begin
+      free_slot_valid <= spare_valid || select_advance;
     end
   end
 
   always @(posedge clk) begin
-    if (select_advance) begin
-      free_slot_page <= candidate_flat[9*select_engine +: 9];
+    if (output_load) begin
+      free_slot_page <= spare_valid ? spare_page : select_page;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      spare_valid <= 1'b0;
+    end else if (slot_taken) begin
+      spare_valid <= 1'b0;
+    end else if (spare_load) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (spare_load) begin
+      spare_page <= select_page;
     end
   end
 
