@@ -22,7 +22,7 @@ ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
 GDS_IN       := flow/gds.py
 VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
 
-.PHONY: synth floorplan place cts route gds views picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: synth floorplan place cts route gds views equiv picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -62,7 +62,9 @@ $(BUILD)/views.stamp: $(BUILD)/route.stamp FORCE
 # --------------------------------------------------------------
 
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
-	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	@rm -rf $(BUILD)/synth/rtl
+	@mkdir -p $(BUILD)/synth/rtl $(BUILD)/logs
+	cp rtl/*.v $(BUILD)/synth/rtl/
 	$(SYNTH_CMD) $(ENGINES) $(BUILD)/synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
 
@@ -104,6 +106,10 @@ route:     $(BUILD)/route/$(BLOCK).odb
 gds:       $(BUILD)/final/$(BLOCK).gds
 views:     $(BUILD)/final/$(BLOCK).lef
 
+# routed netlist against the RTL that synthesis read
+equiv: $(BUILD)/route/$(BLOCK).odb
+	$(EQUIV_RUN) $(BUILD)/route/$(BLOCK).v $(BUILD)/synth/rtl $(BUILD)/equiv
+
 # --------------------------------------------------------------
 # Picture and checks
 # --------------------------------------------------------------
@@ -131,7 +137,7 @@ check-floorplan-fails: $(BUILD)/place/$(BLOCK).odb
 # Cell counts at other sizes, without touching the main build
 count-cells:
 	@for n in $(COUNT_ENGINES); do \
-	    mkdir -p $(BUILD)/count/$$n; \
+	    mkdir -p $(BUILD)/count/$$n/rtl; cp rtl/*.v $(BUILD)/count/$$n/rtl/; \
 	    $(SYNTH_CMD) $$n $(BUILD)/count/$$n > $(BUILD)/count/$$n/synth.log 2>&1 || exit 1; \
 	    echo "ENGINES=$$n $$(grep -E '^(cells|registers|area)' $(BUILD)/count/$$n/synth.log | tr '\n' ' ')"; \
 	done

@@ -37,7 +37,10 @@ Global route overflow                                         0
 
 The floorplan check passed on the placed layout, with 32 chains of 765 and 766 flops, and failed
 on the copy with one macro turned to R180, as it must. The early sign-off run on the placed DEF
-was started on this layout; its verdict is not recorded here.
+(``signoff run signoff/fru.toml --early build/fru/place/fru.def``) gave SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passing (105,460 timed endpoints, 2 exceptions). Its
+placement item judged place-4's 92,035 cells; the placement of ``place-5`` rewrote the DEF while
+the run's later items were reading it, so those may have read either layout.
 
 The slack lost from placement to the trees comes mainly from clock-gate enables: a gate sits part
 way down its tree, so its enable has about 100 ps less time than a flop's data. The placed worst

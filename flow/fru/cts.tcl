@@ -39,14 +39,35 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# leaf drivers of each clock, by the port behind them
+# True if a clock gate stands between the pin and its clock port.
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set net "NULL"
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return 0
+}
+
+# ungated leaf drivers of each clock, by the port behind them; an
+# SRAM hung behind a clock gate would be clocked only when the gate
+# is open
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL" || [behind_gate $pin]} continue
+    foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set leaves [clock_root [$inst findITerm CLK]] [$iterm getInst] 1
+            dict set leaves [clock_root $pin] [$iterm getInst] 1
         }
     }
 }
@@ -57,7 +78,6 @@ foreach item $sram_pins {
     set y [$box yMin]
     set best ""
     foreach driver [dict keys [dict get $leaves $port]] {
-        if {[string match ICG* [[$driver getMaster] getName]]} continue
         lassign [$driver getLocation] dx dy
         set d [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $d < $distance} {
