@@ -1347,6 +1347,11 @@ module fru_tb;
   // Full windows, paired acknowledgments and page accounting (DR-02, DR-04)
   task automatic test_windows();
     logic [31:0] data;
+    logic [31:0] window;
+    int          drops;
+    int          seq;
+    int          ack_mark;
+    string       outcome;
     int          free;
     int          id;
     ack_min        = 700;
@@ -1387,6 +1392,40 @@ module fru_tb;
     cycles(30);
     expect_read(A_ACK_DROP, 1);
     expect_read(A_STATUS, 1 << S_ACK_DROPPED);
+
+    // acknowledgment sent k cycles after the packet's first beat, around its grant:
+    // either taken (head passes the slot) or dropped and counted, never both or neither
+    drops = 1;
+    for (int k = -4; k < 12; k++) begin
+      seq = model.next_seq[5];
+      if (k < 0) begin
+        ack_mark = cyc;
+        forced_messages.push_back({14'd0, ack_message(5, seq)});
+        cycles(-k);
+        id = send_bucket(random_bucket_of(5), 64);
+      end else begin
+        id = send_bucket(random_bucket_of(5), 64);
+        cycles(k);
+        ack_mark = cyc;
+        forced_messages.push_back({14'd0, ack_message(5, seq)});
+      end
+      while (model.p_state[id] != P_OUT)
+        @(negedge clk);
+      cycles(30);
+      read_ok(A_ACK_DROP, data);
+      read_ok(A_WINDOW + 4 * 5, window);
+      outcome = (data == drops) ? "taken" : "dropped";
+      if (data == drops + 1 && window[13:8] == seq) begin
+        drops++;
+        force_message(ack_message(5, seq), 14'd0);
+        void'(model.ack(5, seq));
+      end else if (data == drops && window[13:8] == (seq + 1) % 64)
+        void'(model.ack(5, seq));
+      else
+        fail($sformatf("acknowledgment %0d cycles after the first beat: ACK_DROP_COUNT %0d (was %0d), WINDOW[5] %08h", ack_mark + 2 - model.p_in_cycle[id], data, drops, window));
+      $display("windows: acknowledgment on the channel %0d cycles after the first beat was %s", ack_mark + 2 - model.p_in_cycle[id], outcome);
+      cycles(30);
+    end
     agent_ack[5] = 1;
     check_idle();
   endtask
