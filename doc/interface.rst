@@ -773,7 +773,8 @@ engines from it, so the same runs serve every legal size.
        at 100% throughput, then every slot of every engine used twice and acknowledged once on each channel
    * - ``windows``
      - Full windows with paired acknowledgments on both channels, free-page count back to 512 and no page freed
-       twice (DR-02), unique and consecutive sequence numbers (DR-04)
+       twice (DR-02), unique and consecutive sequence numbers (DR-04), two acknowledgments of one slot in one
+       cycle, an acknowledgment swept across its packet's grant
    * - ``failover``
      - Replay and the ordering rule, the failing engine's window full before it is marked failed (DR-03),
        partial acknowledgments before failure, lookups during the remap scan of the same rows (DR-05)
