@@ -18,3 +18,6 @@ place-4,4b020ff,8ea6f54+edits,32,placement,81693,92035,-129.6,-63456,-5.0,,,4214
 cts-6,4b020ff,8ea6f54+edits,32,clock trees,81693,,-174.1,-116614,0.0,,,43372,latest-flow.rst
 route-2,4b020ff,8ea6f54+edits,32,detailed route,81693,110755,-180.8,-131359,0.0,0,0,43628,latest-flow.rst
 place-5,4b020ff,a72e5f0+edits,32,placement,82516,92806,-200.2,-65159,-1.7,,,42215,latest-flow.rst
+place-6,c7d236a,1a29985,32,placement,82814,91304,-16.3,-122,-4.4,,,42191,placed-timing-met.rst
+cts-7,c7d236a,1a29985,32,clock trees,82814,,-87.6,-3148,0.0,,,43490,placed-timing-met.rst
+route-3,c7d236a,1a29985,32,detailed route,82814,110854,-120.1,-7621,0.0,0,0,43759,placed-timing-met.rst
