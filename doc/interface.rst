@@ -14,7 +14,7 @@ heartbeat intervals, its buckets move to live engines, its unacknowledged packet
 owners, and new packets for those buckets are held back until the replay has left. This document states what
 is seen at the ports and registers of the top module ``fru``, fully enough to verify the block from them.
 
-The block has one sizing parameter, ``ENGINES`` (default 32, legal 8 to 40), the number of engines tracked.
+The block has one sizing parameter, ``ENGINES`` (default 28, legal 8 to 40), the number of engines tracked.
 Engine IDs are 6 bits wide at every size. Valid IDs are 0 to ``ENGINES`` - 1, and software reads the value
 from PARAMS.
 

@@ -15,8 +15,9 @@ move round-robin to live engines, its unacknowledged packets are replayed in ord
 new packets for those buckets are held until the replay has left.
 
 The block is one flat ASAP7 level, ``fru``, clocked at 1.5625 GHz (640 ps). Its sizing parameter
-``ENGINES`` (default 32, legal 8 to 40) sets the number of engines tracked and the number of descriptor
-macros. Throughput does not depend on it. Ports, registers, reset behaviour and the outcome of every
+``ENGINES`` (default 28, legal 8 to 40) sets the number of engines tracked and the number of descriptor
+macros. It was planned at 32 and set to 28 after the first placements, because 28 comes nearest the
+estimate of 85,000 placed cells (runs/first-count.rst). Throughput does not depend on it. Ports, registers, reset behaviour and the outcome of every
 collision at the pins are given in "FRU interface specification" and are not repeated here.
 
 No synthesis or layout run has produced a figure in this document yet. Sizes are calculated from the kit's
@@ -117,7 +118,7 @@ released packets alike. A replayed or released packet writes its new descriptor 
 3. Memories
 ===========
 
-All 40 macros at ``ENGINES`` = 32 are the kit's single-port SRAMs, each behind a wrapper module. The table
+All 40 macros at ``ENGINES`` = 28 (and at 32) are the kit's single-port SRAMs, each behind a wrapper module. The table
 gives their use and their sizes from the LEF views.
 
 ==================  ===================  =====  ===============  =============================================
@@ -142,7 +143,7 @@ second cycle, so a replay read waits at most one cycle.
 -------------------------
 
 Freeing a slot never reads the descriptor macro. The start page of every slot is held in flops beside the
-scoreboard (9 bits a slot, 9,216 flops at ``ENGINES`` = 32), and the other pages of the packet come from the
+scoreboard (9 bits a slot, 8,064 flops at ``ENGINES`` = 28), and the other pages of the packet come from the
 link macros. A descriptor macro therefore carries one write per live packet. At line rate with 64-byte
 packets that is one write every second cycle, even when all traffic goes to the 8 engines of one macro, and
 the free cycles serve the walk's reads. A replay of 64-byte packets whose failed and new owners share a
@@ -299,8 +300,8 @@ register to the free, and one link read per page. 64-byte packets set the limit.
 specification", section 4.3, states the resulting rule for the engines (900 cycles from the first beat).
 
 A single engine's window of 32 slots also bounds the time. With all traffic to one engine in 64-byte
-packets, the engine must acknowledge within 64 cycles (41 ns). Spread evenly over 32 engines, the window
-allows 2,048 cycles, so the pages limit first.
+packets, the engine must acknowledge within 64 cycles (41 ns). Spread evenly over 28 engines, the windows
+allow 1,792 cycles, so the pages limit first.
 
 7. Clocking and reset
 =====================

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fru #(
-  parameter ENGINES = 32
+  parameter ENGINES = 28
 ) (
   input  wire         clk,
   input  wire         clk_axi,

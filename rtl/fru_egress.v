@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fru_egress #(
-  parameter ENGINES    = 32,
+  parameter ENGINES    = 28,
   parameter FIFO_DEPTH = 16
 ) (
   input  wire                 clk,

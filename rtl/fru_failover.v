@@ -4,7 +4,7 @@
 // ============================================================================
 
 module fru_failover #(
-  parameter ENGINES = 32
+  parameter ENGINES = 28
 ) (
   input  wire                 clk,
   input  wire                 reset,
