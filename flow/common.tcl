@@ -51,7 +51,7 @@ foreach vt {L SL} {
 }
 
 # --------------------------------------------------------------
-# Session helpers
+# Session procedures
 # --------------------------------------------------------------
 
 # Slow corner for setup, fast corner for hold. The SRAMs have one

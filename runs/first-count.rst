@@ -32,7 +32,7 @@ Second count
 
 The RTL then changed: most of the 1,266 clock gates of the scoreboard's slot registers gave way
 to enables (278 gates were left), and other units were pipelined. The second count was taken on
-commit eb423c3 with the RTL author's edits of the egress, failover and scoreboard units then in
+commit eb423c3 with uncommitted edits of the egress, failover and scoreboard units then in
 the working tree.
 
 =========  =================  =========  ======================  ===================

@@ -25,7 +25,7 @@ Cell area with macros       40,864          40,871
 The worst paths are in the RTL, not in the floorplan: the 1024:1 start-page selection of the
 scoreboard (-380 ps), the failover walk's stack count behind a 32:1 select of window pointers
 (-261 ps), and the acknowledgment bitmap update behind the message decode (-220 ps). Each has a
-proposed pipeline change for the RTL's author. The telemetry paths met, with the north stage's
+proposed pipeline change in the RTL. The telemetry paths met, with the north stage's
 input slew at 306 ps against the 320 ps limit, by the placement's wire estimate.
 
 Open: the placed worst slack on clk is far from the -32 ps target until the RTL changes land.
@@ -37,7 +37,7 @@ Placement on the revised RTL
 
 Run ``place-3`` placed the RTL of the second count (clock gates of the slot registers replaced by
 enables, several units pipelined). The worst slack on clk rose from -375.6 to -196.8 ps, but
-8,559 endpoints still miss -32 ps. The groups below lead, all in the RTL's logic depth:
+8,559 endpoints still miss -32 ps. The groups below come first, all in the RTL's logic depth:
 
 ============================================  ==========  =========
 Endpoint group                                Worst (ps)  Endpoints

@@ -2,7 +2,7 @@
 Full flow on the pipelined RTL
 =====================================
 
-The last runs took the RTL at commit 8ea6f54, with the RTL author's edits of the failover and
+These runs took the RTL at commit 8ea6f54, with uncommitted edits of the failover and
 register units then in the working tree, through every stage from synthesis to the hand-off views
 (``make route gds views check-floorplan check-floorplan-fails``), at ``ENGINES`` = 32. The whole
 flow took about seven minutes on 8 threads. The synthesized netlist grew to 81,693 cells, so the
@@ -46,8 +46,8 @@ The slack lost from placement to the trees comes mainly from clock-gate enables:
 way down its tree, so its enable has about 100 ps less time than a flop's data. The placed worst
 slack is still 98 ps short of the -32 ps target, and every path group below the target is in
 the RTL's logic depth (the hash, the egress head register, the counters, the link chase), which
-the RTL author has as proposed changes.
+have proposed RTL changes.
 
-A later placement (``place-5``) on commit a72e5f0 with the RTL author's egress edits then in the
+A later placement (``place-5``) on commit a72e5f0 with uncommitted egress edits then in the
 working tree gave -200.2 ps and 65.2 ns of negative slack, led by the same egress head register
 and the failover's hold-queue entry count; the committed layout picture comes from this run.
