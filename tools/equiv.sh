@@ -8,7 +8,8 @@
 # The scan outputs come off both designs and scan_en is held at 0,
 # so the chains stitched in layout stay out of the comparison. The
 # reference leaves some values x (reads past an array's end), which
-# the netlist may fill as it likes: golden_x is dont_care.
+# the netlist may fill as it likes: golden_x is dont_care. Both
+# resets are held for 8 core cycles, the specification's minimum.
 
 set -e
 netlist=$1
@@ -53,6 +54,8 @@ golden_x: dont_care
 clock: ['clk', 'clk_axi']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, rst_axi_n: 0}
+reset_cycles: 8
 ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLER_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_SL', 'DECAPx1_ASAP7_75t_L', 'DECAPx2_ASAP7_75t_L', 'DECAPx4_ASAP7_75t_L', 'DECAPx6_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_L', 'DECAPx1_ASAP7_75t_SL', 'DECAPx2_ASAP7_75t_SL', 'DECAPx4_ASAP7_75t_SL', 'DECAPx6_ASAP7_75t_SL', 'DECAPx10_ASAP7_75t_SL']
 threads: 8
 budget_wall_s: 1800
