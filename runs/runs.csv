@@ -21,3 +21,4 @@ place-5,4b020ff,a72e5f0+edits,32,placement,82516,92806,-200.2,-65159,-1.7,,,4221
 place-6,c7d236a,1a29985,32,placement,82814,91304,-16.3,-122,-4.4,,,42191,placed-timing-met.rst
 cts-7,c7d236a,1a29985,32,clock trees,82814,,-87.6,-3148,0.0,,,43490,placed-timing-met.rst
 route-3,c7d236a,1a29985,32,detailed route,82814,110854,-120.1,-7621,0.0,0,0,43759,placed-timing-met.rst
+equiv-3,c7d236a,1a29985,32,equivalence,82814,110854,,,,,,,equivalence.rst
