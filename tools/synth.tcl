@@ -2,9 +2,9 @@
 # synth.tcl
 # Synthesis of the FRU at the slow corner
 # ==============================================================
-# gatesyn tools/synth.tcl ENGINES OUT_DIR (RTL copied to OUT_DIR/rtl)
+# gatesyn tools/synth.tcl OUT_DIR [ENGINES] (RTL copied to OUT_DIR/rtl)
 
-lassign $argv engines out_dir
+lassign $argv out_dir engines
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
@@ -41,7 +41,10 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_slang -top fru -G ENGINES=$engines {*}[lsort [glob $out_dir/rtl/*.v]]
+# ENGINES keeps the RTL's default unless one is given
+set parameters {}
+if {$engines ne ""} { lappend parameters -G ENGINES=$engines }
+read_slang -top fru {*}$parameters {*}[lsort [glob $out_dir/rtl/*.v]]
 link_design fru
 read_sdc -read_dir /opt/signoff constraints/fru_func.sdc
 
