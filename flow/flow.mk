@@ -8,7 +8,8 @@
 
 include tools/tools.mk
 
-ENGINES      ?= 32
+# ENGINES empty: the RTL's default
+ENGINES      ?=
 BLOCK        := fru
 BUILD        := build/$(BLOCK)
 KLAYOUT      ?= klayout
@@ -65,7 +66,7 @@ $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
 	@rm -rf $(BUILD)/synth/rtl
 	@mkdir -p $(BUILD)/synth/rtl $(BUILD)/logs
 	cp rtl/*.v $(BUILD)/synth/rtl/
-	$(SYNTH_CMD) $(ENGINES) $(BUILD)/synth > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	$(SYNTH_CMD) $(BUILD)/synth $(ENGINES) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
 
 $(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan.stamp $(BUILD)/synth/$(BLOCK).v
@@ -138,6 +139,6 @@ check-floorplan-fails: $(BUILD)/place/$(BLOCK).odb
 count-cells:
 	@for n in $(COUNT_ENGINES); do \
 	    mkdir -p $(BUILD)/count/$$n/rtl; cp rtl/*.v $(BUILD)/count/$$n/rtl/; \
-	    $(SYNTH_CMD) $$n $(BUILD)/count/$$n > $(BUILD)/count/$$n/synth.log 2>&1 || exit 1; \
+	    $(SYNTH_CMD) $(BUILD)/count/$$n $$n > $(BUILD)/count/$$n/synth.log 2>&1 || exit 1; \
 	    echo "ENGINES=$$n $$(grep -E '^(cells|registers|area)' $(BUILD)/count/$$n/synth.log | tr '\n' ' ')"; \
 	done
