@@ -32,3 +32,12 @@ the core clock. The SRAMs now join only ungated leaves, and the check was run ag
 database.
 
 Not checked here: sign-off timing with extracted parasitics at every corner, and the shift mode.
+
+At 28 engines
+=============
+
+With ``ENGINES`` = 28, the RTL's default from commit 3b1134e, synthesis gave 75,770 cells and
+the die 295.92 x 221.94 um (61.9%). The placement (``place-7``) held 83,353 standard cells and
+9,914 taps, with a worst slack on ``clk`` of -8.1 ps and 28 ps of negative slack, led by
+``u_regs.table_value``. The committed layout picture comes from this run. The clock-tree and
+routing stages were not run at 28 engines.

@@ -22,3 +22,4 @@ place-6,c7d236a,1a29985,32,placement,82814,91304,-16.3,-122,-4.4,,,42191,placed-
 cts-7,c7d236a,1a29985,32,clock trees,82814,,-87.6,-3148,0.0,,,43490,placed-timing-met.rst
 route-3,c7d236a,1a29985,32,detailed route,82814,110854,-120.1,-7621,0.0,0,0,43759,placed-timing-met.rst
 equiv-3,c7d236a,1a29985,32,equivalence,82814,110854,,,,,,,equivalence.rst
+place-7,0a0f7fe,3b1134e,28,placement,75770,83353,-8.1,-28,-2.5,,,,placed-timing-met.rst
