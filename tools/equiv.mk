@@ -32,8 +32,8 @@ define equiv_run
 	@test -f $(2) || { echo "equiv: netlist $(2) is missing"; exit 1; }
 	@rm -rf $(addprefix $(1)/,in exit job.yaml ref.log eqcheck.out eqcheck.log report.json)
 	@mkdir -p $(1)/in
-	@echo "equiv: reference from rtl/ (ENGINES=$(ENGINES))"
-	@gatesyn ref --top fru -G ENGINES=$(ENGINES) --threads $(EQUIV_THREADS) \
+	@echo "equiv: reference from rtl/ (ENGINES=$(if $(ENGINES),$(ENGINES),RTL default))"
+	@gatesyn ref --top fru $(if $(ENGINES),-G ENGINES=$(ENGINES)) --threads $(EQUIV_THREADS) \
 	    $(addprefix --lib ,$(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(EQUIV_CELLS))) \
 	    $(foreach macro,$(EQUIV_MACROS),--lib $(ASAP7_LIB)/$(macro).lib) \
 	    --remove-port $(EQUIV_SCAN_OUT) --findings $(1)/in/findings.txt \
