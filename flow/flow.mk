@@ -23,7 +23,7 @@ ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
 GDS_IN       := flow/gds.py
 VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
 
-.PHONY: synth floorplan place cts route gds views equiv picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: synth floorplan place cts route gds views equiv-route picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -108,7 +108,7 @@ gds:       $(BUILD)/final/$(BLOCK).gds
 views:     $(BUILD)/final/$(BLOCK).lef
 
 # routed netlist against the RTL that synthesis read
-equiv: $(BUILD)/route/$(BLOCK).odb
+equiv-route: $(BUILD)/route/$(BLOCK).odb
 	$(EQUIV_RUN) $(BUILD)/route/$(BLOCK).v $(BUILD)/synth/rtl $(BUILD)/equiv
 
 # --------------------------------------------------------------
