@@ -54,6 +54,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from the clk_axi tree to the clk tree"
+
 # --------------------------------------------------------------
 # Power
 # --------------------------------------------------------------
