@@ -23,3 +23,5 @@ cts-7,c7d236a,1a29985,32,clock trees,82814,,-87.6,-3148,0.0,,,43490,placed-timin
 route-3,c7d236a,1a29985,32,detailed route,82814,110854,-120.1,-7621,0.0,0,0,43759,placed-timing-met.rst
 equiv-3,c7d236a,1a29985,32,equivalence,82814,110854,,,,,,,equivalence.rst
 place-7,0a0f7fe,3b1134e,28,placement,75770,83353,-8.1,-28,-2.5,,,,placed-timing-met.rst
+cts-8,042398c,3b1134e,28,clock trees,75770,,-70.3,-3400,0.0,,,42239,route-28.rst
+route-4,042398c,3b1134e,28,detailed route,75770,101864,-102.8,-8802,0.0,0,0,42497,route-28.rst
