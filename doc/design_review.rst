@@ -9,7 +9,8 @@ FRU design review
 
 The plan was checked before design work by working concrete cases through it. Each fault below was shown
 with a failing case, and the plan in "FRU specification and plan" reads as fixed. DR-01 to DR-12 come from
-the first check, and DR-13 to DR-17 from a later check of the fixed plan. The last column names the testbench
+the first check, DR-13 to DR-17 from a later check of the fixed plan, and DR-18 to DR-21 from the
+model checking of "FRU failover protocol: model checking results". The last column names the testbench
 run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned does not exist
 yet.
 
@@ -40,7 +41,7 @@ yet.
      - serious
      - Every hold push is made at the FIFO head in arrival order, and a packet there with a failed owner is
        held.
-     - ``failover``, failover message model (planned)
+     - ``failover``, failover message model
    * - DR-04
      - A replay, a release and a live packet to one owner allocate from its tail in one cycle, giving a
        duplicate sequence number or a lost slot.
@@ -52,14 +53,14 @@ yet.
        the draining flag, so the packet overtakes its bucket's replay.
      - serious
      - The scan pointer passes a row at its read, and a row from the bypass always honours its flag.
-     - ``failover``, lookup pipeline model (planned)
+     - ``failover``, lookup pipeline model
    * - DR-06
      - A replay target fails mid-walk. A later packet of the bucket reaches the next owner before an earlier
        one is replayed from the failed target, or the walk waits on a dead window.
      - serious
      - A new failure stops every walk and release at a descriptor boundary. They resume after the new
        failure's walk, newest first, with fresh owner reads.
-     - ``overlap``, failover message model with two failures (planned)
+     - ``overlap``, failover message model with two failures
    * - DR-07
      - A 2,176-byte packet stores a wrapped length and leaks 16 pages. A missing ``in_last`` does the same.
      - serious
@@ -81,7 +82,7 @@ yet.
        check, about 86 ps short.
      - serious
      - That cycle carries only select and bypass. The checks move one cycle east, 7 of 8 cycles planned.
-     - ``workload`` (latency figure), first placed timing at SS (planned)
+     - ``workload`` (latency figure), placed timing at SS of run ``place-7`` (-8.1 ps over the whole design)
    * - DR-11
      - A 5-beat packet takes its second page the cycle before the next packet takes its first, so one
        prefetched page is not enough.
@@ -93,7 +94,7 @@ yet.
        segments have 300 ps, not 320.
      - minor
      - A strong buffer per bit in the south band, budgets restated.
-     - Routed timing of the telemetry paths and the floorplan check of a straight crossing (planned)
+     - Floorplan check of a straight crossing at matching offsets (CI); sign-off timing of the telemetry paths (planned)
    * - DR-13
      - One engine's unacknowledged packets leave 15 free pages. A 2,048-byte live packet is granted, stalls
        for pages in its middle and blocks the replay that would free them. The port hangs.
@@ -128,3 +129,28 @@ yet.
      - Planned with the parity change. The scan's read is checked, a bad entry is written back with the
        spare (or next live) engine and its draining flag, and the status bit is set.
      - Parity-change run with a corrupted entry read by the scan (planned)
+   * - DR-18
+     - A replay is still leaving when its target engine fails. The new failure's walk reads the slot of that
+       replay before its descriptor is written.
+     - serious
+     - A walk starts or resumes, and a release sends, only when no replay or release packet is in flight.
+     - Failover message model (rule taken out gives the counterexample), ``overlap``
+   * - DR-19
+     - Every engine fails, then one is restored. The buckets left on failed owners while no engine was live
+       are never moved, and the ordering rule breaks.
+     - serious
+     - A scan that finds no live engine leaves its engine stranded, and a restore queues every failed engine
+       for a new scan. Liveness is judged at the egress FIFO head.
+     - Failover message model, ``nolive``
+   * - DR-20
+     - A stale draining flag is compared with the scan pointer at the east-side decision, after the pointer
+       has moved, and a packet overtakes a held one of its bucket.
+     - serious
+     - The pointer comparison is taken in the table-read cycle and carried with the packet.
+     - Lookup pipeline model, ``failover``
+   * - DR-21
+     - The drain ends between a packet's table read and its decision, so that packet is held while a later
+       one of its bucket goes live.
+     - serious
+     - A set flag counts at the decision only if the drain is active then or the scan that set it still runs.
+     - Lookup pipeline model, ``failover``
