@@ -85,6 +85,12 @@ foreach inst [$block getInsts] {
 }
 spare_island spare_regs [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]
 
+# The lockup latches and spares were made in the database, so their
+# supply pins join the grid's nets here.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 # ==============================================================
 # Repair and legalization
 # ==============================================================
