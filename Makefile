@@ -11,7 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
 
-.PHONY: all bench function early route-gate signoff ci
+.PHONY: all bench function early layout-checks route-gate signoff ci
 
 all: place
 
@@ -31,6 +31,13 @@ function:
 
 early: $(BUILD)/place/$(BLOCK).def
 	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def -j $(JOBS) --out build/signoff/early
+
+# --------------------------------------------------------------
+# Supplies and macros of the routed layout
+# --------------------------------------------------------------
+
+layout-checks: $(BUILD)/final/$(BLOCK).gds
+	signoff run $(CONFIG) --only grid,macros -j $(JOBS) --out build/signoff/layout
 
 # --------------------------------------------------------------
 # Routed slack and router violations against the pending list

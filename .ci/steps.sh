@@ -28,6 +28,7 @@ step() {
 step function        make function
 step flow            make route gds
 step route-gate      make route-gate
+step layout-checks   make layout-checks
 step floorplan-check make check-floorplan
 step early           make early
 step equivalence     make equiv
