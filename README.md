@@ -18,8 +18,9 @@ fences along the south and north edges.
 
 The design is **not signed off**, and the RTL is not frozen. The RTL, the testbench, both protocol models,
 the constraints and the flow through detailed routing, GDS and hand-off views are in place at full size
-(`ENGINES` = 28, 40 macros). Placed timing is within the trial target, but routed setup timing misses by
-about 100 ps at the egress FIFO's clock-gate enables. Open items stand in `signoff/pending` and in the
+(`ENGINES` = 28, 40 macros). Placed timing is within the trial target, but the first whole sign-off run
+found routed setup short by 59.7 ps at the egress FIFO's clock-gate enables, small hold misses at the
+retention SRAMs and slew misses at hold buffers. Open items stand in `signoff/pending` and in the
 table below.
 
 ## Targets and results
@@ -30,9 +31,9 @@ from sign-off.
 
 | Target | Requirement | Result | Commit, run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | placed -8.1 ps (trial target -32 ps); routed -102.8 ps | 0a0f7fe `place-7`; 042398c `route-4` |
-| Register clock | 1,280 ps | met after routing | 042398c `route-4` |
-| Hold, 8 ps uncertainty | >= 0, also at FF | 0.0 ps at SS after routing; FF not yet judged | 042398c `route-4` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | placed -8.1 ps (trial target -32 ps); routed, sign-off -59.7 ps (107 endpoints) | 0a0f7fe `place-7`; 042398c `route-4`, `runs/signoff-first.rst` |
+| Register clock | 1,280 ps | met after routing | 042398c `route-4`, `runs/signoff-first.rst` |
+| Hold, 8 ps uncertainty | >= 0, also at FF | sign-off -0.2 ps at SS, -6.1 ps at FF (retention SRAM data inputs) | 042398c `route-4`, `runs/signoff-first.rst` |
 | Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% | 3b1134e, bench `test=workload` |
 | Latency, live packet | at most 8 cycles | 7 cycles | 3b1134e, bench `test=workload` |
 | Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run | 3b1134e, all 12 runs pass |
@@ -41,10 +42,12 @@ from sign-off.
 | Outline | 4:3, 62% starting utilization | 295.92 x 221.94 um, 61.9% (not frozen) | `place-7` |
 | Routing layers | M2 to M7 for signals | M2 to M7, 0 router violations, no overflow | `route-4` |
 | SLVT share | at most 35% of cells | not yet measured | |
-| Static IR drop | at most 2.5% per rail | not yet measured | |
+| Static IR drop | at most 2.5% per rail | not measured: the first run could not count unconnected spare cells (fixed since) | `runs/signoff-first.rst` |
 | Scan | 32 balanced chains | 32 chains stitched in layout; shift not yet simulated | `place-7` |
-| Equivalence | netlist equal to RTL | synthesized netlist proved; routed netlist inconclusive | `runs/equivalence.rst` |
-| DRC and LVS | no error beyond a stock block's | not yet run | |
+| Equivalence | netlist equal to RTL | synthesized netlist proved against the RTL (CI); routed netlist equal to the synthesized one (sign-off); the project's routed-against-RTL proof inconclusive | `runs/equivalence.rst`, `runs/signoff-first.rst` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass | sign-off run of the bench at 1a29985 (ENGINES 32) and `runs/signoff-first.rst` |
+| LVS | every pin on its net | pass (metal traced to the cells' pins; the kit has no LVS deck) | `runs/signoff-first.rst` |
+| DRC | no error beyond a stock block's | not yet judged | |
 
 The design is flat, so there is no second level whose timing would have to be joined across a hierarchy.
 
