@@ -34,9 +34,9 @@ from sign-off.
 | Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | placed -8.1 ps (trial target -32 ps); routed, sign-off -59.7 ps (107 endpoints) | 0a0f7fe `place-7`; 042398c `route-4`, `runs/signoff-first.rst` |
 | Register clock | 1,280 ps | met after routing | 042398c `route-4`, `runs/signoff-first.rst` |
 | Hold, 8 ps uncertainty | >= 0, also at FF | sign-off -0.2 ps at SS, -6.1 ps at FF (retention SRAM data inputs) | 042398c `route-4`, `runs/signoff-first.rst` |
-| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% | 3b1134e, bench `test=workload` |
-| Latency, live packet | at most 8 cycles | 7 cycles | 3b1134e, bench `test=workload` |
-| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run | 3b1134e, all 12 runs pass |
+| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% | f926bdb, CI run of `make function`, bench `test=workload` |
+| Latency, live packet | at most 8 cycles | 7 cycles | f926bdb, CI run of `make function`, bench `test=workload` |
+| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run | f926bdb, all 12 runs pass |
 | Placed cells | about 85,000 | 83,353 (101,864 after clock trees, hold repair and routing) | `place-7`, `route-4` |
 | SRAM macros | 40 | 40 | all runs |
 | Outline | 4:3, 62% starting utilization | 295.92 x 221.94 um, 61.9% (not frozen) | `place-7` |
@@ -45,7 +45,7 @@ from sign-off.
 | Static IR drop | at most 2.5% per rail | not measured: the first run could not count unconnected spare cells (fixed since) | `runs/signoff-first.rst` |
 | Scan | 32 balanced chains | 32 chains stitched in layout; shift not yet simulated | `place-7` |
 | Equivalence | netlist equal to RTL | synthesized netlist proved against the RTL (CI); routed netlist equal to the synthesized one (sign-off); the project's routed-against-RTL proof inconclusive | `runs/equivalence.rst`, `runs/signoff-first.rst` |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass | sign-off run of the bench at 1a29985 (ENGINES 32) and `runs/signoff-first.rst` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass; mutants 90% of all, 80% in control logic | coverage: `runs/signoff-first.rst`; mutants: f926bdb, CI run of `make function` |
 | LVS | every pin on its net | pass (metal traced to the cells' pins; the kit has no LVS deck) | `runs/signoff-first.rst` |
 | DRC | no error beyond a stock block's | not yet judged | |
 
