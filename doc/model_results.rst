@@ -390,8 +390,27 @@ abstract it. Each is stated so that the RTL and the testbench can follow it.
 7. The no-live-engine drop and the stranded mark of F7 apply to the owner as read at the FIFO head, by a
    walk or by a release.
 
-For the testbench, each counterexample above is a directed case (F1 to F10). The models also leave one
-point open for it: a run of back-to-back 1-beat packets during a remap scan, checking that the scan ends.
+For the testbench, each counterexample above is meant to be a directed case. The table gives the bench
+run that holds each one so far. F7b, F9 and F10 have no directed case yet: the ``failover`` run only sweeps
+lookups of the failed engine's rows across the scan at three paces, which can pass through these cycles but
+is not built to. They are open, and so is the point that the models leave to the bench, a run of
+back-to-back 1-beat packets during a remap scan that checks that the scan ends.
+
+=====  ===================================================================
+Case   Bench run
+=====  ===================================================================
+F1     ``shortage`` (page shortage; hold queue filled to over 200 entries)
+F2     ``restore`` (restore during the engine's own failover)
+F3     ``restore`` (packet stalled mid-way while its engine fails)
+F4     ``failover`` (acknowledgments out of order before the failure)
+F5     ``overlap`` (replay target fails while the first walk runs)
+F6     ``overlap`` (same run; the in-flight replay is not forced)
+F7     ``nolive`` (every engine failed, then a restore)
+F7b    none yet
+F8     ``failover`` (lookups swept across the scan's read and write)
+F9     none yet
+F10    none yet
+=====  ===================================================================
 
 6. Running the models
 =====================
