@@ -47,6 +47,7 @@ from sign-off.
 | Equivalence | netlist equal to RTL | synthesized netlist proved against the RTL (CI); routed netlist equal to the synthesized one (sign-off); the project's routed-against-RTL proof inconclusive | `runs/equivalence.rst`, `runs/signoff-first.rst` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass; mutants 90% of all, 80% in control logic | coverage: `runs/signoff-first.rst`; mutants: f926bdb, CI run of `make function` |
 | LVS | every pin on its net | pass (metal traced to the cells' pins; the kit has no LVS deck) | `runs/signoff-first.rst` |
+| Routing, gate-level simulation | clean routing; bench on both netlists | pass | `runs/signoff-first.rst` |
 | DRC | no error beyond a stock block's | not yet judged | |
 
 The design is flat, so there is no second level whose timing would have to be joined across a hierarchy.
