@@ -25,3 +25,4 @@ equiv-3,c7d236a,1a29985,32,equivalence,82814,110854,,,,,,,equivalence.rst
 place-7,0a0f7fe,3b1134e,28,placement,75770,83353,-8.1,-28,-2.5,,,,placed-timing-met.rst
 cts-8,042398c,3b1134e,28,clock trees,75770,,-70.3,-3400,0.0,,,42239,route-28.rst
 route-4,042398c,3b1134e,28,detailed route,75770,101864,-102.8,-8802,0.0,0,0,42497,route-28.rst
+signoff-1,042398c,3b1134e,28,sign-off (stopped),75770,101864,-59.7,-1968,-6.1,0,,42497,signoff-first.rst
