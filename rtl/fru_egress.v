@@ -185,9 +185,15 @@ module fru_egress #(
   wire [ENTRY-1:0] fifo_in = {s5_flagged, s5_engine, s5_bucket, s5_page, s5_length, s5_first, s5_last, s5_keep, s5_data};
 
   generate
+    // The entry at the put pointer takes every valid input beat, whether the
+    // beat goes on into storage or straight to the head: that entry is free
+    // (egress_room keeps the count at 15 or less), and the put pointer
+    // advances only on storage_write. The gate's enable is thus registered
+    // state only; the late pop reaches the pointers and not the gates, which
+    // sit up the clock tree from their registers.
     for (n = 0; n < FIFO_DEPTH; n = n + 1) begin : g_fifo
       wire entry_clk;
-      fru_clock_gate u_gate (.clk(clk), .enable(storage_write && (fifo_put[3:0] == n)), .scan_en(scan_en), .gated_clk(entry_clk));
+      fru_clock_gate u_gate (.clk(clk), .enable(s5_valid && (fifo_put[3:0] == n)), .scan_en(scan_en), .gated_clk(entry_clk));
       reg [ENTRY-1:0] entry;
       always @(posedge entry_clk) begin
         entry <= fifo_in;
