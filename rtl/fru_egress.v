@@ -474,7 +474,6 @@ module fru_egress #(
 
   wire out_free  = !out_valid || eg_ready;
   wire out_load  = out_free && (skid_valid || push);
-  wire skid_load = push && !out_free;
 
   always @(posedge clk) begin
     if (!port_reset_n || reset) begin
@@ -521,8 +520,11 @@ module fru_egress #(
     end
   end
 
+  // The skid registers take every pushed beat, which they hold only
+  // when skid_valid rises; a push finds the skid stage empty, so its
+  // gate needs no eg_ready, the port's latest input.
   wire skid_clk;
-  fru_clock_gate u_skid_gate (.clk(clk), .enable(skid_load), .scan_en(scan_en), .gated_clk(skid_clk));
+  fru_clock_gate u_skid_gate (.clk(clk), .enable(push), .scan_en(scan_en), .gated_clk(skid_clk));
 
   always @(posedge skid_clk) begin
     skid_data   <= push_data;
