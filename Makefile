@@ -43,8 +43,8 @@ layout-checks: $(BUILD)/final/$(BLOCK).gds
 # Routed slack and router violations against the pending list
 # --------------------------------------------------------------
 
-route-gate: $(BUILD)/route/$(BLOCK).odb
-	python3 checks/route_gate.py $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/route_drc.rpt signoff/pending
+route-gate: $(BUILD)/eco/$(BLOCK).odb
+	python3 checks/route_gate.py $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/eco_drc.rpt signoff/pending
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -83,9 +83,13 @@ proc read_libraries {macros {corners {}}} {
 }
 
 proc read_constraints {} {
-    global sdc_file platform
+    global sdc_file platform sram_hold_uncertainty
     read_sdc $sdc_file
     source $platform/setRC.tcl
+    if {[info exists sram_hold_uncertainty]} {
+        set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+        set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+    }
 }
 
 # Opens the database that an earlier stage wrote.

@@ -20,10 +20,11 @@ FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
+ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
 VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
 
-.PHONY: synth floorplan place cts route gds views equiv-route picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: synth floorplan place cts route eco gds views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -52,11 +53,14 @@ $(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
 $(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
 	$(call stamp,$@,$(ROUTE_IN) $(BUILD)/cts.stamp,)
 
-$(BUILD)/gds.stamp: $(BUILD)/route.stamp FORCE
-	$(call stamp,$@,$(GDS_IN) $(BUILD)/route.stamp,)
+$(BUILD)/eco.stamp: $(BUILD)/route.stamp FORCE
+	$(call stamp,$@,$(ECO_IN) $(BUILD)/route.stamp,)
 
-$(BUILD)/views.stamp: $(BUILD)/route.stamp FORCE
-	$(call stamp,$@,$(VIEWS_IN) $(BUILD)/route.stamp,)
+$(BUILD)/gds.stamp: $(BUILD)/eco.stamp FORCE
+	$(call stamp,$@,$(GDS_IN) $(BUILD)/eco.stamp,)
+
+$(BUILD)/views.stamp: $(BUILD)/eco.stamp FORCE
+	$(call stamp,$@,$(VIEWS_IN) $(BUILD)/eco.stamp,)
 
 # --------------------------------------------------------------
 # Stages
@@ -89,11 +93,16 @@ $(BUILD)/route/$(BLOCK).odb: $(BUILD)/route.stamp $(BUILD)/cts/$(BLOCK).odb
 	$(PNR_CMD) flow/$(BLOCK)/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 	@cat $(BUILD)/reports/route_summary.rpt
 
-$(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/route/$(BLOCK).odb
+$(BUILD)/eco/$(BLOCK).odb: $(BUILD)/eco.stamp $(BUILD)/route/$(BLOCK).odb
+	@mkdir -p $(BUILD)/eco $(BUILD)/final $(BUILD)/logs
+	$(PNR_CMD) flow/$(BLOCK)/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	@cat $(BUILD)/reports/eco_summary.rpt
+
+$(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/eco/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/final/$(BLOCK).def -rd gds=$@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # hand-off views: LEF, Liberty and SPEF at each corner, netlist, SDC
-$(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/route/$(BLOCK).odb
+$(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/eco/$(BLOCK).odb
 	@mkdir -p $(BUILD)/final $(BUILD)/logs
 	for corner in ss ff; do \
 	    VIEW_CORNER=$$corner $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
@@ -104,12 +113,28 @@ floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 place:     $(BUILD)/place/$(BLOCK).odb
 cts:       $(BUILD)/cts/$(BLOCK).odb
 route:     $(BUILD)/route/$(BLOCK).odb
+eco:       $(BUILD)/eco/$(BLOCK).odb
 gds:       $(BUILD)/final/$(BLOCK).gds
 views:     $(BUILD)/final/$(BLOCK).lef
 
-# routed netlist against the RTL that synthesis read
-equiv-route: $(BUILD)/route/$(BLOCK).odb
-	$(EQUIV_RUN) $(BUILD)/route/$(BLOCK).v $(BUILD)/synth/rtl $(BUILD)/equiv
+# Routed netlist against the RTL that synthesis read, in two proofs
+# through the synthesized netlist. The bad input is a copy with one
+# gate changed, and passes only if the proof finds a difference.
+EQUIV_ROUTE_NETLIST  ?= $(BUILD)/final/$(BLOCK).v
+EQUIV_ROUTE_SYNTH    ?= $(BUILD)/synth/$(BLOCK).v
+EQUIV_ROUTE_RTL      ?= $(BUILD)/synth/rtl
+EQUIV_ROUTE_DIR      ?= build/equiv-r
+EQUIV_ROUTE_BAD_GATE ?= AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L 1000
+EQUIV_ROUTE_ARGS      = $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH) $(EQUIV_ROUTE_RTL)
+
+$(BUILD)/final/$(BLOCK).v: $(BUILD)/final/$(BLOCK).lef
+
+equiv-route: $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH)
+	$(EQUIV_RUN) $(EQUIV_ROUTE_ARGS) $(EQUIV_ROUTE_DIR) $(ENGINES)
+
+equiv-route-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH)
+	$(EQUIV_RUN) --change-gate $(EQUIV_ROUTE_BAD_GATE) $(EQUIV_ROUTE_ARGS) $(EQUIV_ROUTE_DIR)/bad $(ENGINES); \
+	    test $$? = 1 && echo "equiv-route-bad: the changed netlist was rejected"
 
 # --------------------------------------------------------------
 # Picture and checks

@@ -131,3 +131,181 @@ proc stitch_scan_chains {chains master_pattern latch_master first_domain} {
     }
     puts "scan: $total flops in $chains chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"
 }
+
+# ==============================================================
+# Restitching in clock tree order
+# ==============================================================
+
+# Scan flops in the order of a depth-first walk of the clock trees.
+# Each net's flops and then its branches are taken nearest first from
+# the last flop placed in the order, which keeps the links short.
+proc nearest_first {items position_name} {
+    upvar 1 $position_name position
+    lassign $position px py
+    set result {}
+    while {[llength $items]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend result [lindex $item 0]
+        set px [lindex $item 1]
+        set py [lindex $item 2]
+    }
+    set position [list $px $py]
+    return $result
+}
+
+proc clock_tree_order {net members order_name position_name} {
+    upvar 1 $order_name order $position_name position
+    set flops {}
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $members $inst]} {
+            if {$pin eq "CLK"} {
+                lassign [$inst getLocation] x y
+                lappend flops [list $inst $x $y]
+            }
+            continue
+        }
+        if {$pin ni {A CLK} || [string match DLL* [$master getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lassign [$inst getLocation] x y
+                lappend children [list [$output getNet] $x $y]
+            }
+        }
+    }
+    lappend order {*}[nearest_first $flops position]
+    while {[llength $children]} {
+        set start $position
+        set next [lindex [nearest_first $children start] 0]
+        set index [lsearch -exact -index 0 $children $next]
+        set children [lreplace $children $index $index]
+        clock_tree_order $next $members order position
+    }
+}
+
+# Removes cells and nets that drive nothing any more: buffers that
+# repair put on scan links, the lockup latches, and flop outputs that
+# fed only a link. Flops and cells kept by dont_touch stay.
+proc remove_unloaded {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach net [$block getNets] {
+            if {[llength [$net getBTerms]]} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            set loads 0
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads } else { lappend drivers $iterm }
+            }
+            if {$loads} continue
+            set keep 0
+            foreach iterm $drivers {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$inst isDoNotTouch] || [$master isBlock]} {
+                    set keep 1
+                } elseif {[$master isSequential] && ![string match DLL* [$master getName]]} {
+                    $iterm disconnect
+                } else {
+                    odb::dbInst_destroy $inst
+                    incr removed
+                }
+            }
+            if {!$keep} {
+                odb::dbNet_destroy $net
+                set changed 1
+            }
+        }
+    }
+    return $removed
+}
+
+# Once the trees are built, the chains are stitched again with the
+# same lengths, in the order of a depth-first walk of the trees. A
+# link then joins two flops of one leaf, or of sibling leaves, whose
+# clocks share all but the last levels of the tree. Stitched by
+# location alone, most links joined flops on unrelated branches, and
+# each needed hold padding for the derated skew between them.
+proc restitch_scan_chains {chains latch_master clocks} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+
+    # chain flops: every scan flop but the spares, whose SI is tied
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+        dict set members $inst 1
+    }
+    set order {}
+    set position {0 0}
+    foreach port $clocks {
+        clock_tree_order [[$block findBTerm $port] getNet] $members order position
+    }
+    if {[llength $order] != [dict size $members]} {
+        error "scan: [llength $order] of [dict size $members] chain flops found on the clock trees"
+    }
+
+    # take the chains apart
+    foreach inst $order { [$inst findITerm SI] disconnect }
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        [$block findBTerm "scan_out\[$chain\]"] disconnect
+    }
+    set removed [remove_unloaded]
+
+    # stitch in tree order
+    set total [llength $order]
+    set short [expr {$total / $chains}]
+    set long  [expr {$total % $chains}]
+    set index 0
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set length [expr {$short + ($chain < $long)}]
+        set chain_members [lrange $order $index [expr {$index + $length - 1}]]
+        incr index $length
+        lappend lengths $length
+
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous_domain ""
+        foreach inst $chain_members {
+            set domain [clock_root [$inst findITerm CLK]]
+            if {$previous_domain ne "" && $domain ne $previous_domain} {
+                set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_$chain"]
+                [$latch findITerm D] connect $source
+                [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+                set source [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+                [$latch findITerm Q] connect $source
+                lassign [$previous getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                puts "scan: chain $chain crosses from $previous_domain to $domain through [$latch getName]"
+            }
+            [$inst findITerm SI] connect $source
+            set source [output_net $block $inst QN]
+            set previous $inst
+            set previous_domain $domain
+        }
+        [$block findBTerm "scan_out\[$chain\]"] connect $source
+    }
+    puts "scan: $total flops restitched in clock tree order, chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $removed link cells removed"
+}

@@ -71,6 +71,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set sram_count 0
 foreach item $sram_pins {
     lassign $item pin port
     set box [$pin getBBox]
@@ -85,11 +86,21 @@ foreach item $sram_pins {
             set distance $d
         }
     }
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} { $pin connect [$iterm getNet] }
-    }
+    # a buffer of its own beside the pin, on the net that feeds the
+    # nearest leaf, so the SRAM is clocked at the leaves' time and no
+    # leaf driver takes its load
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clkbuf_$sram_count"]
+    set net [odb::dbNet_create $block "sram_clknet_$sram_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_count
 }
-puts "cts: [llength $sram_pins] SRAM clock pins on leaves of the register trees"
+puts "cts: $sram_count SRAM clock pins on buffers of their own beside the leaves of the register trees"
 
 # ==============================================================
 # Balance of the two trees
@@ -118,6 +129,12 @@ while {[set axi_latency [mean_clock_arrival clk_axi ss]] < $core_latency - $cloc
 puts [format "cts: mean latency clk %.1f ps, clk_axi %.1f ps after %d root buffers" $core_latency $axi_latency $step]
 
 # ==============================================================
+# Scan chains in clock tree order
+# ==============================================================
+
+restitch_scan_chains $scan_chains $lockup_latch {clk_axi clk}
+
+# ==============================================================
 # Timing repair on the built trees
 # ==============================================================
 
@@ -131,6 +148,7 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
 

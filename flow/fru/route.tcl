@@ -24,6 +24,7 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -42,8 +43,6 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
 # ==============================================================
 
 save_stage route
-file mkdir $build_dir/final
-write_def $build_dir/final/$design.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set summary $build_dir/reports/route_summary.rpt

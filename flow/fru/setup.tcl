@@ -97,8 +97,18 @@ set clock_buffers          {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set clock_delay_cell       BUFx4f_ASAP7_75t_L
+set sram_clock_buffer      BUFx6f_ASAP7_75t_L
 set clock_balance_step     10
 set hold_margin            0
+
+# The SRAMs' data inputs read about 14 ps less hold slack at sign-off
+# than on the estimated wires of the flow, so in the flow alone their
+# clock pins carry 15 ps of hold uncertainty over the constraints' 8.
+set sram_hold_uncertainty  23
+
+# Hold buffers are weak: limits keep a margin after hold repair.
+set slew_margin            10
+set cap_margin             10
 
 # The kit's hold buffers fall under the fractional-drive bar; freed
 # for hold repair alone, each pads several times a BUFx2's delay.
@@ -109,3 +119,10 @@ set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP
 # ==============================================================
 
 set route_adjustment       0.25
+
+# ==============================================================
+# Routed repair
+# ==============================================================
+
+set routed_setup_margin    5
+set routed_hold_margin     5

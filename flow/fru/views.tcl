@@ -7,11 +7,14 @@
 source flow/common.tcl
 source flow/fru/setup.tcl
 
+# the views carry the constraints alone, without the flow's margins
+unset sram_hold_uncertainty
+
 # One corner a session: with several loaded, a written timing model
 # takes the slow corner's clock-to-output at the fast corner too.
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
-open_stage route [list $corner]
+open_stage eco [list $corner]
 set_propagated_clock [all_clocks]
 
 set final $build_dir/final
