@@ -13,3 +13,7 @@ EQUIV_RUN     = tools/equiv.sh
 
 # Tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Routed repair on extracted parasitics, sourced by the ECO stage
+ROUTED_REPAIR = tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR

@@ -1,0 +1,13 @@
+# ==============================================================
+# routed_repair.tcl
+# Routed repair with the router's own command
+# ==============================================================
+
+# Sourced by flow/fru/eco.tcl on the routed database (ROUTED_REPAIR in
+# tools.mk). Each round extracts, repairs setup, hold and limits,
+# routes the changed nets and keeps the round only if it gains.
+repair_routed_timing -rounds 3 \
+    -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer [lindex [split $::routing_layers -] 0] \
+                      -top_routing_layer [lindex [split $::routing_layers -] 1]]
