@@ -59,6 +59,13 @@ what   = "latch"
 names  = ["scan_lockup_0"]
 reason = "lockup latch where scan chain 0 passes from the clk_axi tree to the clk tree"
 
+[[allow]]
+what   = "unread_input"
+names  = ["axi_arprot", "axi_awprot", "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "AXI4-Lite inputs that the register map leaves unused: no protection check, word addresses only, and no register field above bit 23"
+
 # --------------------------------------------------------------
 # Power
 # --------------------------------------------------------------
