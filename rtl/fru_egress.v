@@ -472,8 +472,12 @@ module fru_egress #(
   reg  [5:0]   skid_seq;
   reg          skid_replay;
 
-  wire out_free  = !out_valid || eg_ready;
-  wire out_load  = out_free && (skid_valid || push);
+  // The output registers load whenever they are free and a beat may
+  // be on offer, from registered state alone; out_valid says whether
+  // one was. eg_ready then meets only this AND ahead of the gate.
+  wire out_free   = !out_valid || eg_ready;
+  wire out_source = skid_valid || (from_replay ? replay_head_valid : head_valid);
+  wire out_load   = out_free && out_source;
 
   always @(posedge clk) begin
     if (!port_reset_n || reset) begin
