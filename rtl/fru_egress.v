@@ -472,12 +472,12 @@ module fru_egress #(
   reg  [5:0]   skid_seq;
   reg          skid_replay;
 
-  // The output registers load whenever they are free and a beat may
-  // be on offer, from registered state alone; out_valid says whether
-  // one was. eg_ready then meets only this AND ahead of the gate.
+  // The output gates open whenever a beat may be on offer, from
+  // registered state alone, and eg_ready steers a hold mux ahead of
+  // the registers, with the whole cycle less its input delay. Through
+  // the gates it missed setup by 31.6 ps at sign-off.
   wire out_free   = !out_valid || eg_ready;
   wire out_source = skid_valid || (from_replay ? replay_head_valid : head_valid);
-  wire out_load   = out_free && out_source;
 
   always @(posedge clk) begin
     if (!port_reset_n || reset) begin
@@ -498,15 +498,17 @@ module fru_egress #(
   end
 
   wire out_clk;
-  fru_clock_gate u_out_gate (.clk(clk), .enable(out_load), .scan_en(scan_en), .gated_clk(out_clk));
+  fru_clock_gate u_out_gate (.clk(clk), .enable(out_source), .scan_en(scan_en), .gated_clk(out_clk));
 
   always @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : push_data;
+    if (out_free) begin
+      out_data <= skid_valid ? skid_data : push_data;
+    end
   end
 
   // the qualifiers of eg_data are known from reset on
   wire side_clk;
-  fru_clock_gate u_side_gate (.clk(clk), .enable(out_load || reset), .scan_en(scan_en), .gated_clk(side_clk));
+  fru_clock_gate u_side_gate (.clk(clk), .enable(out_source || reset), .scan_en(scan_en), .gated_clk(side_clk));
 
   always @(posedge side_clk) begin
     if (reset) begin
@@ -515,7 +517,7 @@ module fru_egress #(
       out_engine <= 6'd0;
       out_seq    <= 6'd0;
       out_replay <= 1'b0;
-    end else begin
+    end else if (out_free) begin
       out_keep   <= skid_valid ? skid_keep : push_keep;
       out_last   <= skid_valid ? skid_last : push_last;
       out_engine <= skid_valid ? skid_engine : push_engine;
