@@ -1,67 +1,132 @@
-#!/bin/sh
+#!/bin/bash
 # ==============================================================
 # equiv.sh
-# Equivalence of a layout netlist against the RTL
+# Routed netlist against the RTL, through synthesis
 # ==============================================================
-# tools/equiv.sh NETLIST RTL_DIR WORK_DIR
+# tools/equiv.sh [--change-gate FROM TO WHICH] ROUTED SYNTH RTL_DIR WORK_DIR [ENGINES]
 #
-# The scan outputs come off both designs and scan_en is held at 0,
-# so the chains stitched in layout stay out of the comparison. The
-# reference leaves some values x (reads past an array's end), which
-# the netlist may fill as it likes: golden_x is dont_care. Both
-# resets are held for 8 core cycles, the specification's minimum.
+# Exit: 0 both proofs pass, 1 the routed netlist differs from the
+# synthesized one, 2 a proof is undecided, 3 the synthesized netlist
+# differs from the RTL, 4 a file, job or tool failed.
 
-set -e
-netlist=$1
-rtl=$2
-work=$(realpath -m "$3")
+set -u -o pipefail
+change_gate=()
+if [ "${1:-}" = --change-gate ]; then
+    change_gate=("$2" "$3" "$4")
+    shift 4
+fi
+if [ $# -lt 4 ]; then
+    sed -n '6p' "$0"
+    exit 4
+fi
+routed=$1
+synth=$2
+rtl=$3
+engines=${5:-}
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET:-1800}
+registers=${EQUIV_REGISTERS:-paired}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+tools=$(cd "$(dirname "$0")" && pwd)
 
-rm -rf "$work"
-mkdir -p "$work/in"
+# Registers paired by name prove the routed netlist register by
+# register; free ones (mode replace) allow copies that layout made.
+case $registers in
+    paired) claim="registers: paired" ;;
+    free)   claim="mode: replace" ;;
+    *)      echo "equiv-route: EQUIV_REGISTERS is paired or free, not $registers"; exit 4 ;;
+esac
 
-# libraries, unpacked, LVT and SLVT at the slow corner
-libs=""
+for file in "$routed" "$synth" "$rtl"; do
+    test -e "$file" || { echo "equiv-route: $file is missing"; exit 4; }
+done
+
+# eqcheck refuses paths through a link and inputs in its own folder
+mkdir -p "$4"
+work=$(cd "$4" && pwd -P)
+rm -rf "$work/synth" "$work/route" "$work/ref.log" "$work/exit"
+mkdir -p "$work/synth/in" "$work/route/in"
+
+# --------------------------------------------------------------
+# Libraries: LVT and SLVT at SS, macros
+# --------------------------------------------------------------
+
+seq_libs=()
+libs=()
 for vt in LVT SLVT; do
-    for group in SEQ_${vt}_SS_nldm_220123 INVBUF_${vt}_SS_nldm_220122 SIMPLE_${vt}_SS_nldm_211120 AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120; do
-        file=$lib_dir/asap7sc7p5t_$group.lib
-        if [ -f "$file.gz" ]; then gzip -dc "$file.gz" > "$work/in/$group.lib"; else cp "$file" "$work/in/$group.lib"; fi
-        libs="$libs, 'in/$group.lib'"
-    done
+    seq_libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+    libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+           "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+           "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+           "$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
+           "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
 done
+macro_libs=()
 for macro in fakeram_256x64 fakeram_256x128 fakeram7_256x32; do
-    cp "$lib_dir/$macro.lib" "$work/in/$macro.lib"
-    libs="$libs, 'in/$macro.lib'"
+    macro_libs+=("$lib_dir/$macro.lib")
 done
-libs=${libs#, }
+liberty=$(printf "'%s', " "${libs[@]}" "${macro_libs[@]}")
+liberty=${liberty%, }
 
-# the clock gate is a library cell; the SRAMs are compared at their pins
-gatesyn ref --top fru --remove-port scan_out --lib "$work/in/SEQ_LVT_SS_nldm_220123.lib" \
-    --lib "$work/in/fakeram_256x64.lib" --lib "$work/in/fakeram_256x128.lib" --lib "$work/in/fakeram7_256x32.lib" \
-    -o "$work/in/ref.v" "$rtl"/*.v > "$work/ref.log" 2>&1
-python3 tools/drop_ports.py "$netlist" scan_out > "$work/in/net.v"
+# --------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------
 
-cat > "$work/job.yaml" <<JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'fru'
-verilog_design2_top: 'fru'
-liberty_files: [$libs]
-coarse_cells: true
-mode: replace
-golden_x: dont_care
-clock: ['clk', 'clk_axi']
-control_rule: off
-constants: {scan_en: 0}
-reset: {rst_n: 0, rst_axi_n: 0}
-reset_cycles: 8
-ignored_cells: ['TAPCELL_ASAP7_75t_L', 'FILLER_ASAP7_75t_L', 'FILLERxp5_ASAP7_75t_L', 'FILLER_ASAP7_75t_SL', 'FILLERxp5_ASAP7_75t_SL', 'DECAPx1_ASAP7_75t_L', 'DECAPx2_ASAP7_75t_L', 'DECAPx4_ASAP7_75t_L', 'DECAPx6_ASAP7_75t_L', 'DECAPx10_ASAP7_75t_L', 'DECAPx1_ASAP7_75t_SL', 'DECAPx2_ASAP7_75t_SL', 'DECAPx4_ASAP7_75t_SL', 'DECAPx6_ASAP7_75t_SL', 'DECAPx10_ASAP7_75t_SL']
-threads: 8
-budget_wall_s: 1800
-report_json: 'report.json'
-JOB
+echo "equiv-route: reference from $rtl (ENGINES=${engines:-RTL default})"
+gatesyn ref --top fru ${engines:+-G ENGINES=$engines} --threads "$threads" \
+    $(printf -- "--lib %s " "${seq_libs[@]}" "${macro_libs[@]}") \
+    --remove-port scan_out --findings "$work/synth/in/findings.txt" \
+    -o "$work/synth/in/ref.v" $(ls "$rtl"/*.v | sort) > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; echo "equiv-route: FAIL, no reference"; exit 4; }
 
-cd "$work"
-eqcheck --config job.yaml > equiv.log 2>&1 || { status=$?; tail -20 equiv.log; exit $status; }
-tail -5 equiv.log
+python3 "$tools/equiv/remove_ports.py" "$synth" "$work/synth/in/net.v" fru scan_out || exit 4
+cp "$work/synth/in/net.v" "$work/route/in/synth.v"
+
+# Taps, fillers and decaps connect nothing and have no library cell.
+# The lockup latch feeds scan inputs alone, which scan_en = 0 leaves
+# unread, and is the only register that synthesis has no twin of.
+python3 "$tools/equiv/remove_unconnected.py" "$routed" "$work/route/in/connected.v" | tail -1 || exit 4
+python3 "$tools/equiv/remove_ports.py" "$work/route/in/connected.v" "$work/route/in/ports.v" fru scan_out || exit 4
+python3 "$tools/equiv/bypass_lockups.py" "$work/route/in/ports.v" "$work/route/in/net.v" "scan_lockup_*" || exit 4
+rm "$work/route/in/connected.v" "$work/route/in/ports.v"
+if [ ${#change_gate[@]} -gt 0 ]; then
+    python3 "$tools/equiv/change_gate.py" "$work/route/in/net.v" "$work/route/in/net.v" "${change_gate[@]}" || exit 4
+fi
+
+# --------------------------------------------------------------
+# Proofs: the synthesized netlist against the reference, then
+# the routed netlist against the synthesized one
+# --------------------------------------------------------------
+
+# $1 folder, $2 job template, $3 title
+prove() {
+    sed -e "s|@LIBERTY@|$liberty|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" -e "s|@CLAIM@|$claim|" \
+        "$tools/equiv/$2" > "$1/job.yaml"
+    local start status
+    start=$(date +%s)
+    ( cd "$1" && eqcheck --config job.yaml ) > "$1/eqcheck.out" 2>&1
+    status=$?
+    echo $status > "$1/exit"
+    echo "equiv-route: $3: exit $status after $(($(date +%s) - start)) s"
+    grep -E "Verdict|diagnosis|suspect" "$1/eqcheck.out" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] /  /'
+    return $status
+}
+
+prove "$work/synth" fru.yaml "synthesized netlist against the RTL"
+synth_status=$?
+prove "$work/route" route.yaml "routed netlist against the synthesized netlist"
+route_status=$?
+
+case $synth_status in
+    0) case $route_status in
+           0) status=0; echo "equiv-route: PASS, EQUIVALENT" ;;
+           1) status=1; echo "equiv-route: FAIL, the routed netlist differs from the synthesized one" ;;
+           2) status=2; echo "equiv-route: FAIL, no answer on the routed netlist (an undecided proof is no pass)" ;;
+           *) status=4; echo "equiv-route: FAIL, the routed job or netlist was refused, or the tool could not run" ;;
+       esac ;;
+    1) status=3; echo "equiv-route: FAIL, the synthesized netlist differs from the RTL" ;;
+    2) status=2; echo "equiv-route: FAIL, no answer on the synthesized netlist (an undecided proof is no pass)" ;;
+    *) status=4; echo "equiv-route: FAIL, the synthesized job or netlist was refused, or the tool could not run" ;;
+esac
+echo $status > "$work/exit"
+exit $status
