@@ -26,3 +26,4 @@ place-7,0a0f7fe,3b1134e,28,placement,75770,83353,-8.1,-28,-2.5,,,,placed-timing-
 cts-8,042398c,3b1134e,28,clock trees,75770,,-70.3,-3400,0.0,,,42239,route-28.rst
 route-4,042398c,3b1134e,28,detailed route,75770,101864,-102.8,-8802,0.0,0,0,42497,route-28.rst
 signoff-1,042398c,3b1134e,28,sign-off (stopped),75770,101864,-59.7,-1968,-6.1,0,,42497,signoff-first.rst
+equiv-4,048bf1e,3b1134e,28,equivalence,75770,101864,,,,,,,equivalence.rst
