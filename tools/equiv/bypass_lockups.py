@@ -46,7 +46,7 @@ def main():
                 sys.exit(f"bypass_lockups: {match.group('name')} is a {match.group('cell')}, not a latch")
             latches.append((match, pins))
     if not latches:
-        sys.exit(f"bypass_lockups: no latch matches {pattern} in {source}")
+        print(f"bypass_lockups: no instance matches {pattern}, copy unchanged")
 
     # Fan-out of each latch, then the swap from the end of the file
     for match, pins in reversed(latches):
