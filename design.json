@@ -15,9 +15,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=linerate", "+test=windows", "+test=failover",
-                 "+test=overlap", "+test=restore", "+test=shortage", "+test=errors",
-                 "+test=nolive", "+test=reset_core", "+test=reset_axi", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=linerate", "+test=windows",
+                 "+test=failover,stale_flag,drain_end,scan_starve", "+test=overlap", "+test=restore",
+                 "+test=shortage", "+test=errors,registers", "+test=nolive", "+test=reset_core",
+                 "+test=reset_axi", "+test=restore_race"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fru_ref_pkg.sv",

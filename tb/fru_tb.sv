@@ -181,6 +181,8 @@ module fru_tb;
   int      src_beat;
   bit      src_busy;
   int      src_gap_pct;
+  int      src_pause;
+  int      src_idle;
   int      in_beats;
   int      tail_start;
   int      tail_end;
@@ -356,7 +358,9 @@ module fru_tb;
     logic [255:0]  data;
     logic [31:0]   keep;
     logic          last;
-    if (!src_busy && src_queue.size() > 0 && (src_gap_pct == 0 || urange(1, 100) > src_gap_pct)) begin
+    if (!src_busy && src_idle > 0)
+      src_idle--;
+    else if (!src_busy && src_queue.size() > 0 && (src_gap_pct == 0 || urange(1, 100) > src_gap_pct)) begin
       src_id   = src_queue.pop_front();
       src_beat = 0;
       src_busy = 1;
@@ -403,6 +407,7 @@ module fru_tb;
       if (src_beat == model.p_beats[src_id] - 1) begin
         model.received(src_id);
         src_busy = 0;
+        src_idle = src_pause;
       end else
         src_beat++;
     end
@@ -1253,6 +1258,36 @@ module fru_tb;
           while (model.owner[b] >= gen_engine_limit)
             b = $urandom % 4096;
         void'(send_bucket(b, random_bytes(gen_min_bytes, gen_max_bytes)));
+      end
+    end
+  end
+
+  // Back-to-back stream: one bucket, or 1-beat packets to random buckets that
+  // mostly avoid one engine (every 50th packet goes to it)
+  bit stream_on;
+  int stream_bucket;
+  int stream_avoid;
+  int stream_count;
+
+  initial begin
+    stream_on = 0;
+    stream_count = 0;
+    wait (model != null);
+    forever begin
+      @(negedge clk);
+      while (stream_on && src_queue.size() < 4) begin
+        int b;
+        stream_count++;
+        if (stream_bucket >= 0)
+          void'(send_bucket(stream_bucket, 64));
+        else begin
+          b = home_bucket_of(stream_avoid);
+          if (stream_count % 50 != 0)
+            do
+              b = $urandom % 4096;
+            while (model.owner[b] == stream_avoid);
+          void'(send(tuple_for_bucket(b), 1, urange(4, 32)));
+        end
       end
     end
   end
@@ -2379,6 +2414,353 @@ module fru_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases of the model counterexamples
+  // ==========================================================================
+
+  // Poll FAILED_LO until the engine shows, tell the model, return the read's cycle
+  task automatic watch_failure(int engine, int limit, output int seen);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] failed;
+    int          start;
+    start = cyc;
+    seen  = -1;
+    forever begin
+      read_ok(A_FAILED_LO, low);
+      high = 0;
+      if (engines > 32)
+        read_ok(A_FAILED_HI, high);
+      failed = {high, low};
+      if ((failed & ~seen_failed_mask) != 0) begin
+        model.cycle = cyc;
+        model.seen_failed(failed & ~seen_failed_mask, r_cycle);
+        seen_failed_mask = seen_failed_mask | failed;
+      end
+      if (failed[engine]) begin
+        seen = r_cycle;
+        return;
+      end
+      if (cyc - start > limit) begin
+        fail($sformatf("engine %0d not marked failed within %0d cycles", engine, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Poll FAILOVER until none of the bits in the mask is set, return the read's cycle
+  task automatic watch_failover(logic [3:0] mask, int limit, string what, output int done);
+    logic [31:0] data;
+    int          start;
+    start = cyc;
+    done  = -1;
+    forever begin
+      read_ok(A_FAILOVER, data);
+      if ((data[3:0] & mask) == 0) begin
+        done = r_cycle;
+        return;
+      end
+      if (cyc - start > limit) begin
+        fail($sformatf("%s still active %0d cycles on (FAILOVER %08h)", what, limit, data));
+        return;
+      end
+    end
+  endtask
+
+  // A draining flag left in the table by an earlier drain, met by lookups in
+  // the cycles before and after the next scan reads its row (F9)
+  task automatic test_stale_flag();
+    int          first;
+    int          second;
+    int          bucket;
+    int          interval;
+    int          seen;
+    int          packets;
+    logic [31:0] data;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 10;
+    ack_max = 40;
+
+    // the first failure moves bucket 2 of row 0 and its flag stays set after the drain
+    first  = 2;
+    bucket = first;
+    kill(first);
+    watch_failure(first, 8 * interval, seen);
+    wait_failover_idle(20000);
+    model.settle();
+    second = (model.owner[bucket] == 7) ? 6 : 7;
+
+    // back-to-back 64-byte packets of that bucket from before the second
+    // failure until well after its scan, started without a drain, has read row 0
+    packets = model.packets;
+    stream_bucket = bucket;
+    stream_on = 1;
+    cycles(100);
+    kill(second);
+    watch_failure(second, 8 * interval, seen);
+    cycles(300);
+    stream_on = 0;
+    packets = model.packets - packets;
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+
+    // the stale flag is never honoured, so none of them is held
+    read_ok(A_HOLD, data);
+    $display("stale_flag: %0d packets of bucket %03h across the scan of engine %0d, %0d held", packets, bucket, second, data);
+    if (data != 0)
+      fail($sformatf("%0d packets of bucket %03h were held for a draining flag left from an earlier drain", data, bucket));
+    check_idle();
+  endtask
+
+  // Lookups of the last row's remapped bucket in its read-modify-write while
+  // the scan ends; the failed window is empty, so the walk and the drain end
+  // as early as they can (F10)
+  task automatic test_drain_end();
+    int          failed;
+    int          bucket;
+    int          interval;
+    int          seen;
+    int          done;
+    int          scan_cycles;
+    int          stream_start;
+    int          packets;
+    int          held;
+    logic [31:0] data;
+    interval = 3 * engines;
+    bucket   = 4095;
+    failed   = bucket % engines;
+    ack_min  = 10;
+    ack_max  = 40;
+
+    // scan time without traffic, from the failure seen in FAILED_LO to the scan bit clear
+    heartbeats(interval, 1);
+    kill(failed);
+    watch_failure(failed, 8 * interval, seen);
+    watch_failover(4'b0001, 20000, "remap scan", done);
+    scan_cycles = done - seen;
+    wait_failover_idle(20000);
+    model.settle();
+    restart();
+
+    // again from the reset table, with back-to-back 64-byte packets of the bucket
+    // from 150 cycles before the scan is expected to end until 40 cycles after
+    heartbeats(interval, 1);
+    kill(failed);
+    watch_failure(failed, 8 * interval, seen);
+    while (cyc < seen + scan_cycles - 150)
+      @(negedge clk);
+    packets       = model.packets;
+    stream_start  = cyc;
+    stream_bucket = bucket;
+    stream_on     = 1;
+    watch_failover(4'b0001, 20000, "remap scan", done);
+    cycles(40);
+    stream_on = 0;
+    packets = model.packets - packets;
+    if (done - stream_start < 40)
+      fail($sformatf("the stream started only %0d cycles before the scan was seen ended", done - stream_start));
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+    read_ok(A_HOLD, data);
+    held = data;
+
+    // once the drain has ended the bucket is live on its new owner
+    void'(send_bucket(bucket, 64));
+    wait_quiet(5000);
+    expect_read(A_HOLD, held);
+    $display("drain_end: scan of %0d cycles, stream of %0d packets from %0d cycles before its end, %0d held", scan_cycles, packets, done - stream_start, held);
+    if (held != packets)
+      fail($sformatf("%0d of %0d packets held, expected every one looked up between the failure and the drain end", held, packets));
+    check_idle();
+  endtask
+
+  // Restore of a stranded engine while packets of its own bucket stream in:
+  // none of them may be held once another goes live (F7b)
+  task automatic test_restore_race();
+    int          target;
+    int          interval;
+    int          start;
+    int          drops;
+    int          packets;
+    logic [31:0] data;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 5;
+    ack_max = 20;
+
+    // every engine fails; the scans find no live engine and leave their buckets
+    poll_on = 1;
+    for (int e = 0; e < engines; e++)
+      kill(e);
+    start = cyc;
+    while (seen_failed_mask != ((64'd1 << engines) - 1) && cyc - start < 10 * interval)
+      @(negedge clk);
+    if (seen_failed_mask != ((64'd1 << engines) - 1))
+      fail("not every engine was marked failed");
+    poll_on = 0;
+    wait_failover_idle(60000);
+    model.settle();
+
+    // back-to-back 64-byte packets of the target's own bucket; those before
+    // the restore are dropped, those after it go live in order
+    target = 5;
+    agent_hb[target]  = 1;
+    agent_ack[target] = 1;
+    packets       = model.packets;
+    stream_bucket = target;
+    stream_on     = 1;
+    cycles(80);
+
+    // packets until the restore is seen complete may be dropped or delivered
+    note_restored(target);
+    model.all_dead = 1;
+    write_ok(A_RESTORE, target);
+
+    // no scan, walk, release or drain is active, so the restore must complete
+    // while the packets arrive; if it waits, two idle cycles between packets
+    // let it through, and the first packet after it still must not be held
+    start = cyc;
+    do
+      read_ok(A_RESTORE, data);
+    while (data[31] && cyc - start < 1500);
+    if (data[31]) begin
+      fail("RESTORE still pending 1500 cycles after its write, with no scan, walk, release or drain active, while packets of the stranded engine's own bucket arrive back to back");
+      src_pause = 2;
+      do
+        read_ok(A_RESTORE, data);
+      while (data[31] && cyc - start < 5000);
+    end
+    if (data[31])
+      fail("restore of a stranded engine never completed");
+    cycles(20);
+    model.all_dead = 0;
+    cycles(200);
+    stream_on = 0;
+    src_pause = 0;
+    packets = model.packets - packets;
+    wait_quiet(20000);
+    wait_failover_idle(60000);
+    model.settle();
+    drops = model.count_nolive_drops();
+    expect_read(A_NOLIVE, drops);
+    model.clear_nolive();
+    read_ok(A_HOLD, data);
+    $display("restore_race: %0d packets of bucket %03h, %0d dropped before the restore, %0d held", packets, target, drops, data);
+    check_idle();
+  endtask
+
+  // Back-to-back 1-beat packets while an engine fails: the remap scan and then
+  // the walk must end while they last
+  task automatic test_scan_starve();
+    int          victim;
+    int          interval;
+    int          seen;
+    int          scan_done;
+    int          walk_done;
+    int          packets;
+    int          beats;
+    interval = 3 * engines;
+    heartbeats(interval, 1);
+    ack_min = 10;
+    ack_max = 40;
+
+    // the failing engine holds twelve unacknowledged packets for its walk
+    victim = 9 % engines;
+    agent_ack[victim] = 0;
+    for (int n = 0; n < 12; n++)
+      void'(send_bucket(random_bucket_of(victim), 64));
+    while (model.granted[victim] < 12)
+      @(negedge clk);
+
+    packets       = model.packets;
+    beats         = in_beats;
+    stream_bucket = -1;
+    stream_avoid  = victim;
+    stream_on     = 1;
+    cycles(50);
+    kill(victim);
+    watch_failure(victim, 8 * interval, seen);
+    watch_failover(4'b0001, 30000, "remap scan under 1-beat packets", scan_done);
+    watch_failover(4'b0011, 30000, "replay walk under 1-beat packets", walk_done);
+    stream_on = 0;
+    packets = model.packets - packets;
+    beats   = in_beats - beats;
+    $display("scan_starve: scan ended %0d and walk %0d cycles after the failure was seen, %0d 1-beat packets in %0d ingress beats",
+             scan_done - seen, walk_done - seen, packets, beats);
+    wait_quiet(20000);
+    wait_failover_idle(20000);
+    model.settle();
+    if (model.replays_seen < 12)
+      fail($sformatf("%0d replays for 12 unacknowledged packets", model.replays_seen));
+    check_idle();
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     begin watchdog_cycles = cyc + 60000;  test_workload();     end
+      "linerate":     begin watchdog_cycles = cyc + 30000;  test_linerate();     end
+      "windows":      begin watchdog_cycles = cyc + 50000;  test_windows();      end
+      "failover":     begin watchdog_cycles = cyc + 80000;  test_failover();     end
+      "overlap":      begin watchdog_cycles = cyc + 100000; test_overlap();      end
+      "restore":      begin watchdog_cycles = cyc + 100000; test_restore();      end
+      "shortage":     begin watchdog_cycles = cyc + 100000; test_shortage();     end
+      "errors":       begin watchdog_cycles = cyc + 60000;  test_errors();       end
+      "nolive":       begin watchdog_cycles = cyc + 150000; test_nolive();       end
+      "reset_core":   begin watchdog_cycles = cyc + 80000;  test_reset_core();   end
+      "reset_axi":    begin watchdog_cycles = cyc + 100000; test_reset_axi();    end
+      "registers":    begin watchdog_cycles = cyc + 40000;  test_registers();    end
+      "stale_flag":   begin watchdog_cycles = cyc + 40000;  test_stale_flag();   end
+      "drain_end":    begin watchdog_cycles = cyc + 60000;  test_drain_end();    end
+      "restore_race": begin watchdog_cycles = cyc + 150000; test_restore_race(); end
+      "scan_starve":  begin watchdog_cycles = cyc + 60000;  test_scan_starve();  end
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Bench back to its start state, then both resets at their minimum lengths
+  task automatic restart();
+    gen_on = 0;
+    poll_on = 0;
+    while (poll_busy || axi_lock || axi_requests.size() > 0)
+      @(negedge clk);
+    hb_on            = 0;
+    hb_dual          = 0;
+    pair_acks        = 0;
+    ack_by_sequence  = 0;
+    src_gap_pct      = 0;
+    src_pause        = 0;
+    src_idle         = 0;
+    sink_ready_pct   = 100;
+    sink_hold        = 0;
+    axi_stall_pct    = 0;
+    ack_min          = 20;
+    ack_max          = 60;
+    gen_engine_limit = 0;
+    restore_requested = -1;
+    seen_failed_mask = 0;
+    poll_hold_max    = 0;
+    failover_bits_seen = 0;
+    for (int e = 0; e < 64; e++)
+      replay_seen_to[e] = 0;
+    src_busy = 0;
+    src_queue.delete();
+    ack_queue.delete();
+    forced_messages.delete();
+    sink_in_packet = 0;
+    sink_present   = -1;
+    model.reset_core();
+    reset_all(8, 4);
+    engines_on();
+    wait_ready();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2386,6 +2768,8 @@ module fru_tb;
     logic [31:0] data;
     logic [1:0]  response;
     int          seed;
+    string       tests[$];
+    int          start;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -2398,6 +2782,8 @@ module fru_tb;
     watchdog_cycles  = 150000;
     src_busy         = 0;
     src_gap_pct      = 0;
+    src_pause        = 0;
+    src_idle         = 0;
     in_beats         = 0;
     eg_beats         = 0;
     sink_ready_pct   = 100;
@@ -2501,23 +2887,22 @@ module fru_tb;
     wait_ready();
     $display("test %s: ENGINES %0d", test, engines);
 
-    case (test)
-      "workload":   begin watchdog_cycles = 60000;  test_workload();   end
-      "linerate":   begin watchdog_cycles = 30000;  test_linerate();   end
-      "windows":    begin watchdog_cycles = 40000;  test_windows();    end
-      "failover":   begin watchdog_cycles = 80000;  test_failover();   end
-      "overlap":    begin watchdog_cycles = 100000; test_overlap();    end
-      "restore":    begin watchdog_cycles = 100000; test_restore();    end
-      "shortage":   begin watchdog_cycles = 100000; test_shortage();   end
-      "errors":     begin watchdog_cycles = 60000;  test_errors();     end
-      "nolive":     begin watchdog_cycles = 150000; test_nolive();     end
-      "reset_core": begin watchdog_cycles = 80000;  test_reset_core(); end
-      "reset_axi":  begin watchdog_cycles = 100000; test_reset_axi();  end
-      "registers":  begin watchdog_cycles = 40000;  test_registers();  end
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
+    // one run may chain several tests, each from both resets
+    tests = {};
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (tests[n]) begin
+      if (n > 0)
+        restart();
+      $display("test %s: cycle %0d", tests[n], cyc);
+      run_test(tests[n]);
+      model.final_check();
+    end
 
-    model.final_check();
     finished = 1;
     $display("test %s: %0d cycles, %0d packets, %0d replays, %0d errors", test, cyc, model.packets, model.replays_seen, model.errors);
     $display("FIGURE cycles %0d", cyc);
