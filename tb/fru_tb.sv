@@ -1360,10 +1360,28 @@ module fru_tb;
   endtask
 
   task automatic test_linerate();
+    int start;
+    int start_in;
+    int latency;
     ack_min = 30;
     ack_max = 90;
     line_rate_phase("64-byte packets to engines 0 to 7", 64, 8, 4000);
     line_rate_phase("129-byte packets", 129, 0, 3000);
+
+    // back-to-back 1-beat packets, below the rated sizes: neither rate nor
+    // latency is required, but every packet needs its own page, one a cycle
+    latency  = model.max_latency;
+    start_in = in_beats;
+    start    = cyc;
+    gen_min_bytes = 4;
+    gen_max_bytes = 32;
+    gen_on        = 1;
+    cycles(4000);
+    gen_on = 0;
+    $display("linerate: %0d 1-beat packets in %0d cycles", in_beats - start_in, cyc - start);
+    wait_quiet(5000);
+    check_idle();
+    model.max_latency = latency;
 
     // every slot of every engine, used twice and acknowledged once on each channel
     ack_by_sequence = 1;
@@ -1463,6 +1481,74 @@ module fru_tb;
     end
     agent_ack[5] = 1;
     check_idle();
+    acknowledge_newest_first();
+    check_idle();
+  endtask
+
+  // Every slot of every engine acknowledged newest first behind a full window,
+  // eight engines at a time, each slot once on each channel: the head must
+  // wait for the oldest slot and then pass all 32
+  task automatic acknowledge_newest_first();
+    int          count;
+    int          base[8];
+    int          start;
+    int          seq;
+    logic [13:0] message[2];
+    logic [31:0] data;
+    logic [31:0] drops;
+    read_ok(A_ACK_DROP, drops);
+    for (int group = 0; group < engines; group += 8) begin
+      count = (engines - group < 8) ? engines - group : 8;
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < count; i++) begin
+          agent_ack[group + i] = 0;
+          base[i] = model.next_seq[group + i];
+        end
+        for (int n = 0; n < 32; n++)
+          for (int i = 0; i < count; i++)
+            void'(send_bucket(random_bucket_of(group + i), 64));
+        start = cyc;
+        for (int i = 0; i < count; i++)
+          while (model.next_seq[group + i] != (base[i] + 32) % 64 && cyc - start < 5000)
+            @(negedge clk);
+        cycles(20);
+
+        for (int k = 31; k >= 0; k--) begin
+          if (k == 0) begin
+            while (forced_messages.size() > 0)
+              @(negedge clk);
+            cycles(20);
+            for (int i = 0; i < count; i++) begin
+              read_ok(A_WINDOW + 4 * (group + i), data);
+              if (data[13:8] != base[i] || data[5:0] != (base[i] + 32) % 64)
+                fail($sformatf("WINDOW[%0d] reads %08h with slots %0d to %0d acknowledged and %0d not",
+                               group + i, data, (base[i] + 1) % 64, (base[i] + 31) % 64, base[i]));
+            end
+          end
+          for (int i = 0; i < count; i += 2) begin
+            message[0] = 14'd0;
+            message[1] = 14'd0;
+            for (int j = i; j < i + 2 && j < count; j++) begin
+              seq = (base[j] + k) % 64;
+              message[(j + round) % 2] = ack_message(group + j, seq);
+              void'(model.ack(group + j, seq));
+            end
+            forced_messages.push_back({message[1], message[0]});
+          end
+        end
+        while (forced_messages.size() > 0)
+          @(negedge clk);
+        last_ack_cycle = cyc;
+        cycles(60);
+        for (int i = 0; i < count; i++) begin
+          read_ok(A_WINDOW + 4 * (group + i), data);
+          if (data[13:8] != (base[i] + 32) % 64)
+            fail($sformatf("WINDOW[%0d] reads %08h after all 32 slots were acknowledged newest first", group + i, data));
+          agent_ack[group + i] = 1;
+        end
+      end
+    end
+    expect_read(A_ACK_DROP, drops);
   endtask
 
   // Replay and the ordering rule with a full window, partial acks and lookups during the scan
@@ -2041,6 +2127,58 @@ module fru_tb;
     core_reset_mid_traffic(0, 0);
     core_reset_mid_traffic(1, 0);
     core_reset_mid_traffic(urange(0, 1), 1);
+    reset_during_initialisation();
+  endtask
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    model.reset_core();
+    seen_failed_mask = 0;
+    engines_on();
+    cycles(8);
+    rst_n = 1'b1;
+  endtask
+
+  // Core-register reads offered in each cycle around the end of rst_n complete
+  // with SLVERR while the table initialises; a reset in the middle of the
+  // initialisation starts it again, and every row reads b mod ENGINES after it
+  task automatic reset_during_initialisation();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          start;
+    for (int offset = 0; offset < 16; offset++) begin
+      while ((cyc % 2) != offset % 2)
+        @(negedge clk);
+      fork
+        core_reset_pulse();
+        begin
+          cycles(6 + offset / 2);
+          axi_read(A_FREE_PAGES, data, response);
+        end
+      join
+      if (response !== SLVERR || data !== 0)
+        fail($sformatf("FREE_PAGES read offered %0d cycles after rst_n fell: response %0d data %08h, expected SLVERR until the table is initialised",
+                       6 + offset / 2, response, data));
+      wait_ready();
+    end
+
+    core_reset_pulse();
+    start = cyc;
+    while (cyc - start < 100) begin
+      @(negedge clk);
+      if (in_ready !== 1'b0)
+        fail("in_ready high during the table initialisation");
+    end
+    core_reset_pulse();
+    start = cyc;
+    while (in_ready !== 1'b1 && cyc - start < 2000)
+      @(negedge clk);
+    if (cyc - start < 256)
+      fail($sformatf("in_ready rose %0d cycles after a reset in the middle of the table initialisation", cyc - start));
+    for (int row = 0; row < 256; row++)
+      void'(send_bucket(16 * row + urange(0, 15), 64));
+    wait_quiet(20000);
+    check_idle();
   endtask
 
   // rst_axi_n alone, both resets, random start, each cycle of a crossing
