@@ -390,27 +390,94 @@ abstract it. Each is stated so that the RTL and the testbench can follow it.
 7. The no-live-engine drop and the stranded mark of F7 apply to the owner as read at the FIFO head, by a
    walk or by a release.
 
-For the testbench, each counterexample above is meant to be a directed case. The table gives the bench
-run that holds each one so far. F7b, F9 and F10 have no directed case yet: the ``failover`` run only sweeps
-lookups of the failed engine's rows across the scan at three paces, which can pass through these cycles but
-is not built to. They are open, and so is the point that the models leave to the bench, a run of
-back-to-back 1-beat packets during a remap scan that checks that the scan ends.
+Each counterexample above is a directed case of the testbench. The table gives the bench test that holds
+each one, by its ``+test`` name. A run of ``design.json`` may chain several tests, each after both resets
+(for example ``+test=failover,stale_flag,drain_end,scan_starve``). The figures below come from
+``tb/run.sh`` on commit 03ef82e, which added the four new tests, at ``ENGINES`` = 28.
 
-=====  ===================================================================
-Case   Bench run
-=====  ===================================================================
-F1     ``shortage`` (page shortage; hold queue filled to over 200 entries)
-F2     ``restore`` (restore during the engine's own failover)
-F3     ``restore`` (packet stalled mid-way while its engine fails)
-F4     ``failover`` (acknowledgments out of order before the failure)
-F5     ``overlap`` (replay target fails while the first walk runs)
-F6     ``overlap`` (same run; the in-flight replay is not forced)
-F7     ``nolive`` (every engine failed, then a restore)
-F7b    none yet
-F8     ``failover`` (lookups swept across the scan's read and write)
-F9     none yet
-F10    none yet
-=====  ===================================================================
+======  =====================================================================
+Case    Bench test
+======  =====================================================================
+F1      ``shortage`` (page shortage; hold queue filled to over 200 entries)
+F2      ``restore`` (restore during the engine's own failover)
+F3      ``restore`` (packet stalled mid-way while its engine fails)
+F4      ``failover`` (acknowledgments out of order before the failure)
+F5      ``overlap`` (replay target fails while the first walk runs)
+F6      ``overlap`` (same run; the in-flight replay is not forced)
+F7      ``nolive`` (every engine failed, then a restore)
+F7b     ``restore_race`` (restore of a stranded engine under its own bucket's packets), fails
+F8      ``failover`` (lookups swept across the scan's read and write)
+F9      ``stale_flag`` (lookups of a stale flagged row around the scan's read)
+F10     ``drain_end`` (lookups in the last row's read-modify-write as the scan ends)
+1-beat  ``scan_starve`` (back-to-back 1-beat packets through a scan and its walk)
+======  =====================================================================
+
+Each new check was seen to fail on a mutated copy of the RTL without the rule it guards (copies kept
+under ``build/`` only) and to pass on the RTL, with two exceptions. The check that the scan ends under
+1-beat packets has not been seen to fail (section 5.4), and the two checks of ``restore_race`` fail on
+the RTL itself and stand as open misses (section 5.1).
+
+5.1 F7b: restore of a stranded engine
+-------------------------------------
+
+Every engine fails, and each scan finds no live engine, so every bucket stays with its failed owner.
+Back-to-back 64-byte packets of bucket 5 (engine 5's own) then arrive, and engine 5 is restored. Packets
+looked up before the restore are dropped and counted, and the others leave in arrival order. The test
+also requires the restore to complete within 1,500 cycles, because no scan, walk, release or drain is
+active. If it does not, two idle cycles are put between packets so that it can.
+
+Both checks fail on the RTL. The restore waits for every packet in flight whose owner has failed, and
+with no gap between packets there is always one, so the request stayed pending (``RESTORE still pending
+1500 cycles after its write``). With the gaps, the restore completed between two packets, and the packet
+whose lookup met the owner still failed, in the cycle of the restore, reached the FIFO head with its
+owner live. It was held all the same, because the head holds a packet that the lookup flagged, and the
+packets behind it went live (``packet 795 of bucket 005 overtakes packet 859``). This is the trace of F7b,
+in which the lookup's verdict on the owner's liveness outlives the restore.
+
+5.2 F9: stale flag around the scan's read
+-----------------------------------------
+
+Engine 2 fails, and its scan sets the draining flag of bucket 2 in row 0, which stays in the table after
+the drain. Back-to-back 64-byte packets of bucket 2 then run from before engine 7 fails until 300 cycles
+after it is seen failed. Their lookups take every other cycle, so the fresh scan of engine 7 reads row 0
+in a cycle between two of them, and lookups fall just before and just after its read. None may be held
+(HOLD_COUNT stays 0), and all leave in order. The RTL passed with 348 packets. A copy that takes the
+comparison with the scan pointer two cycles after the table read failed (``packet 189 of bucket 002
+overtakes packet 347`` and ``1 packets of bucket 002 were held for a draining flag left from an earlier
+drain``).
+
+5.3 F10: lookups as the scan ends
+---------------------------------
+
+The failing engine owns bucket 4095, in row 255, which the scan writes last. Its window is empty, so its
+walk ends at once and the drain ends as early as it can. A first failure without traffic measures the
+scan time (1,428 cycles from FAILED_LO to the scan bit of FAILOVER clearing). After both resets the same
+failure is repeated with back-to-back 64-byte packets of bucket 4095 from 150 cycles before the scan is
+expected to end until 40 cycles after it is seen to end. Lookups then fall in row 255's read-modify-write,
+where the bypass gives the new owner with the flag set, and their decisions fall in the cycles in which
+the scan ends and the drain begins. Every packet from the failure to the drain end must be held and leave
+in order, and a packet sent after the drain end must go live. The RTL passed with 115 packets held.
+
+A copy whose decision ignores a flag honoured through the bypass, so that only an active drain holds a
+packet, failed (``packet 0 of bucket fff overtakes packet 85``). A copy without the rule of F10, in which
+a set honour bit holds the packet whatever the scan and the drain do, passed. This was expected from
+the RTL's timing. The walk of an empty window starts and ends, and the drain ends, no earlier than six
+cycles after the scan's last write, while a packet whose lookup read the table before that write is
+decided at most two cycles after it. The drain therefore cannot end between such a lookup and its
+decision, this RTL never reaches the trace of F10, and its rule remains as a second guard.
+
+5.4 Back-to-back 1-beat packets during a scan
+---------------------------------------------
+
+Engine 9 holds 12 unacknowledged packets and fails while back-to-back 1-beat packets arrive, one in 50 of
+them for its own buckets. The scan must end, and then the walk, while the packets still arrive, each
+within 30,000 cycles. The RTL gives the table port to a scan or walk that has waited 8 cycles by dropping
+``in_ready`` for one cycle. On the RTL the scan ended 4,260 cycles and the walk 4,956 cycles after the
+failure was seen, over 4,156 packets. A copy that never drops ``in_ready`` for the table failed the test,
+but not at the check of the scan's end. With the RTL's assertions on, a page was taken with none
+prefetched in cycle 2,014. With them off, the scan still ended (5,544 cycles after the failure was seen)
+in gaps that the ingress credits left, and packets went to the wrong engine (``packet 4526 of bucket 7c3
+sent to engine 18, owner 27``). The check that the scan ends has therefore not yet been seen to fail.
 
 6. Running the models
 =====================
