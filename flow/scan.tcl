@@ -200,41 +200,53 @@ proc clock_tree_order {net members order_name position_name} {
     }
 }
 
-# Removes cells and nets that drive nothing any more: buffers that
-# repair put on scan links, the lockup latches, and flop outputs that
-# fed only a link. Flops and cells kept by dont_touch stay.
+# Removes cells that drive nothing any more on any output: buffers
+# that repair put on scan links, and the flop outputs that fed only a
+# link. Cells with another output in use, flops, macros and cells kept
+# by dont_touch stay.
+proc unloaded {net} {
+    if {$net eq "NULL"} { return 1 }
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    return 1
+}
+
 proc remove_unloaded {} {
     set block [ord::get_db_block]
     set removed 0
     set changed 1
     while {$changed} {
         set changed 0
-        foreach net [$block getNets] {
-            if {[llength [$net getBTerms]]} continue
-            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-            set loads 0
-            set drivers {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} { incr loads } else { lappend drivers $iterm }
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst isDoNotTouch] || [$master isBlock]} continue
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
             }
-            if {$loads} continue
-            set keep 0
-            foreach iterm $drivers {
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$inst isDoNotTouch] || [$master isBlock]} {
-                    set keep 1
-                } elseif {[$master isSequential] && ![string match DLL* [$master getName]]} {
+            if {![llength $outputs]} continue
+            set idle 1
+            foreach iterm $outputs {
+                if {![unloaded [$iterm getNet]]} { set idle 0 }
+            }
+            if {!$idle} continue
+            if {[$master isSequential] && ![string match DLL* [$master getName]]} {
+                foreach iterm $outputs {
+                    set net [$iterm getNet]
                     $iterm disconnect
-                } else {
-                    odb::dbInst_destroy $inst
-                    incr removed
+                    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
                 }
+                continue
             }
-            if {!$keep} {
-                odb::dbNet_destroy $net
-                set changed 1
+            set nets [lmap iterm $outputs { $iterm getNet }]
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
             }
+            incr removed
+            set changed 1
         }
     }
     return $removed
@@ -266,12 +278,34 @@ proc restitch_scan_chains {chains latch_master clocks} {
         error "scan: [llength $order] of [dict size $members] chain flops found on the clock trees"
     }
 
-    # take the chains apart
-    foreach inst $order { [$inst findITerm SI] disconnect }
+    # take the chains apart, keeping the port buffers
+    set sources {}
+    set sinks {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        [$block findBTerm "scan_out\[$chain\]"] disconnect
+        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach iterm [$source getITerms] {
+            if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set source [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        lappend sources $source
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set sink $port
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set sink [[$iterm getInst] findITerm A]
+            }
+        }
+        $sink disconnect
+        lappend sinks $sink
     }
-    set removed [remove_unloaded]
+    foreach inst $order { [$inst findITerm SI] disconnect }
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} continue
+        set net [[$inst findITerm Q] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
 
     # stitch in tree order
     set total [llength $order]
@@ -285,7 +319,7 @@ proc restitch_scan_chains {chains latch_master clocks} {
         incr index $length
         lappend lengths $length
 
-        set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set source [lindex $sources $chain]
         set previous_domain ""
         foreach inst $chain_members {
             set domain [clock_root [$inst findITerm CLK]]
@@ -293,7 +327,9 @@ proc restitch_scan_chains {chains latch_master clocks} {
                 set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_$chain"]
                 [$latch findITerm D] connect $source
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-                set source [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+                set name "scan_lockup_${chain}_q"
+                while {[$block findNet $name] ne "NULL"} { append name _1 }
+                set source [odb::dbNet_create $block $name]
                 [$latch findITerm Q] connect $source
                 lassign [$previous getLocation] x y
                 $latch setLocation $x $y
@@ -305,7 +341,18 @@ proc restitch_scan_chains {chains latch_master clocks} {
             set previous $inst
             set previous_domain $domain
         }
-        [$block findBTerm "scan_out\[$chain\]"] connect $source
+        [lindex $sinks $chain] connect $source
     }
+    set removed [remove_unloaded]
+    set undriven 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driven 1 }
+        }
+        if {!$driven && [llength [$net getITerms]]} { incr undriven }
+    }
+    if {$undriven} { error "scan: $undriven nets left without a driver after restitching" }
     puts "scan: $total flops restitched in clock tree order, chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $removed link cells removed"
 }

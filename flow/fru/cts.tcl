@@ -145,9 +145,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement

@@ -19,9 +19,7 @@ set_propagated_clock [all_clocks]
 # Fillers come out first so that new and resized cells find room,
 # and go back in once the changed nets are routed again.
 remove_fillers
-unset_dont_use $hold_cells
 source $::env(ROUTED_REPAIR)
-set_dont_use $hold_cells
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

@@ -110,9 +110,9 @@ set sram_hold_uncertainty  23
 set slew_margin            10
 set cap_margin             10
 
-# The kit's hold buffers fall under the fractional-drive bar; freed
-# for hold repair alone, each pads several times a BUFx2's delay.
-set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold repair uses the ordinary buffers. The kit's hold buffers pad
+# two to three times more at SS than at FF, and on the telemetry
+# inputs four of them took 160 ps of setup for 30 ps of hold.
 
 # ==============================================================
 # Routing
