@@ -5,8 +5,10 @@
 
 # Sourced by flow/fru/eco.tcl on the routed database (ROUTED_REPAIR in
 # tools.mk). Each round extracts, repairs setup, hold and limits,
-# routes the changed nets and keeps the round only if it gains.
-repair_routed_timing -rounds 3 \
+# routes the changed nets and keeps the round only if it gains; with
+# -all_gains a round stands for any gain, since one round alone was
+# kept without it and setup stayed 51 ps short.
+repair_routed_timing -rounds 6 -more_rounds -all_gains \
     -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer [lindex [split $::routing_layers -] 0] \
