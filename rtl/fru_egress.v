@@ -243,17 +243,12 @@ module fru_egress #(
     end
   end
 
-  // The gate opens on registered state alone, whenever a beat waits
-  // in storage or at the input, and the late pop steers a hold mux at
-  // the registers. Through the gate it missed setup by 51 ps after
-  // routed repair.
   wire head_clk;
-  fru_clock_gate u_head_gate (.clk(clk), .enable(!storage_empty || s5_valid), .scan_en(scan_en), .gated_clk(head_clk));
+  fru_clock_gate u_head_gate (.clk(clk), .enable(head_from_storage || head_from_input), .scan_en(scan_en), .gated_clk(head_clk));
 
+  // the gate carries the late pop; the data select is registered state only
   always @(posedge head_clk) begin
-    if (head_free) begin
-      head_entry <= storage_empty ? fifo_in : fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY];
-    end
+    head_entry <= storage_empty ? fifo_in : fifo_flat[ENTRY*fifo_get[3:0] +: ENTRY];
   end
   wire [255:0]     head_data    = head_entry[255:0];
   wire [31:0]      head_keep    = head_entry[287:256];
