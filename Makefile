@@ -10,8 +10,10 @@ JOBS    ?= 8
 include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
+include tools/scan_shift.mk
+include checks/checks.mk
 
-.PHONY: all bench function early layout-checks route-gate signoff ci
+.PHONY: all bench function early layout-checks route-gate check-floorplan-final own-checks signoff ci
 
 all: place
 
@@ -23,7 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # --------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -45,6 +47,31 @@ layout-checks: $(BUILD)/final/$(BLOCK).gds
 
 route-gate: $(BUILD)/eco/$(BLOCK).odb
 	python3 checks/route_gate.py $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/eco_drc.rpt signoff/pending
+
+# --------------------------------------------------------------
+# Sign-off: the command and the project's own checks
+# --------------------------------------------------------------
+
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    := scan-shift reset-check slvt-share port-clocks check-floorplan-final equiv-route
+
+check-floorplan-final: $(BUILD)/final/$(BLOCK).gds
+	$(FLOORPLAN_CHECK) $(BUILD)/final/$(BLOCK).def --chains
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
+
+# Rebuilds the layout from the committed files, then runs the sign-off
+# command and every own check, and fails if any of them fails.
+signoff: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fru || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------
 # Continuous integration

@@ -26,12 +26,16 @@ step() {
 }
 
 step function        make function
-step flow            make route gds
+step flow            make gds views
 step route-gate      make route-gate
 step layout-checks   make layout-checks
 step floorplan-check make check-floorplan
+step final-chains    make check-floorplan-final
 step early           make early
-step equivalence     make equiv
+step equivalence     make equiv-route
+step scan-shift      make scan-shift
+step reset-check     make reset-check
+step slvt-share      make slvt-share
 
 [ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
