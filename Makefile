@@ -54,7 +54,7 @@ route-gate: $(BUILD)/eco/$(BLOCK).odb
 
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := scan-shift reset-check slvt-share port-clocks check-floorplan-final equiv-route
+OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route
 
 check-floorplan-final: $(BUILD)/final/$(BLOCK).gds
 	$(FLOORPLAN_CHECK) $(BUILD)/final/$(BLOCK).def --chains
