@@ -327,10 +327,9 @@ module fru_egress #(
   reg  [8:0]   packet_page;
   reg  [10:0]  packet_length;
   reg          packet_flagged;
-  reg          out_valid;
-  reg          skid_valid;
+  wire         out_full;
 
-  wire         out_accept    = !skid_valid;
+  wire         out_accept    = !out_full;
   wire [5:0]   head_tail     = window_tail[6*head_engine +: 6];
   wire [5:0]   retained_tail = window_tail[6*retained_engine +: 6];
   wire         head_failed   = failed_wide[head_engine];
@@ -446,8 +445,13 @@ module fru_egress #(
   end
 
   // ==========================================================================
-  // East-edge registers with a skid stage; eg_ready only steers muxes
+  // East-edge output buffer: two entries read in turn
   // ==========================================================================
+
+  // eg_ready reaches only the count and the read pointer; the entries
+  // load on the push and drive the port through a mux on the pointer.
+  // Held in one register stage, eg_ready had to reach 300 hold muxes
+  // and missed setup by 35.8 ps at sign-off.
 
   // the beat's source follows the registered mode alone
   wire         from_replay = (mode == MODE_RETAINED);
@@ -459,94 +463,70 @@ module fru_egress #(
   wire [5:0]   push_seq    = from_replay ? packet_seq : send_seq;
   wire         push_replay = from_replay && packet_replay;
 
-  reg  [255:0] out_data;
-  reg  [31:0]  out_keep;
-  reg          out_last;
-  reg  [5:0]   out_engine;
-  reg  [5:0]   out_seq;
-  reg          out_replay;
-  reg  [255:0] skid_data;
-  reg  [31:0]  skid_keep;
-  reg          skid_last;
-  reg  [5:0]   skid_engine;
-  reg  [5:0]   skid_seq;
-  reg          skid_replay;
-
-  // The output gates open whenever a beat may be on offer, from
-  // registered state alone, and eg_ready steers a hold mux ahead of
-  // the registers, with the whole cycle less its input delay. Through
-  // the gates it missed setup by 31.6 ps at sign-off.
-  wire out_free   = !out_valid || eg_ready;
-  wire out_source = skid_valid || (from_replay ? replay_head_valid : head_valid);
+  reg  [1:0]   out_count;
+  reg          out_write;
+  reg          out_read;
+  wire         pop = (out_count != 2'd0) && eg_ready;
 
   always @(posedge clk) begin
     if (!port_reset_n || reset) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= skid_valid || push;
+      out_count <= 2'd0;
+      out_write <= 1'b0;
+      out_read  <= 1'b0;
+    end else begin
+      out_count <= out_count + {1'b0, push} - {1'b0, pop};
+      out_write <= out_write ^ push;
+      out_read  <= out_read ^ pop;
     end
   end
 
-  always @(posedge clk) begin
-    if (!port_reset_n || reset) begin
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+  assign out_full = (out_count == 2'd2);
+
+  genvar k;
+  generate
+    for (k = 0; k < 2; k = k + 1) begin : g_out
+      reg  [255:0] data;
+      reg  [31:0]  keep;
+      reg          last;
+      reg  [5:0]   engine;
+      reg  [5:0]   seq;
+      reg          replay;
+
+      wire data_clk;
+      fru_clock_gate u_data_gate (.clk(clk), .enable(push && (out_write == k)), .scan_en(scan_en), .gated_clk(data_clk));
+
+      always @(posedge data_clk) begin
+        data <= push_data;
+      end
+
+      // the qualifiers of eg_data are known from reset on
+      wire side_clk;
+      fru_clock_gate u_side_gate (.clk(clk), .enable((push && (out_write == k)) || reset), .scan_en(scan_en), .gated_clk(side_clk));
+
+      always @(posedge side_clk) begin
+        if (reset) begin
+          keep   <= 32'd0;
+          last   <= 1'b0;
+          engine <= 6'd0;
+          seq    <= 6'd0;
+          replay <= 1'b0;
+        end else begin
+          keep   <= push_keep;
+          last   <= push_last;
+          engine <= push_engine;
+          seq    <= push_seq;
+          replay <= push_replay;
+        end
+      end
     end
-  end
+  endgenerate
 
-  wire out_clk;
-  fru_clock_gate u_out_gate (.clk(clk), .enable(out_source), .scan_en(scan_en), .gated_clk(out_clk));
-
-  always @(posedge out_clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : push_data;
-    end
-  end
-
-  // the qualifiers of eg_data are known from reset on
-  wire side_clk;
-  fru_clock_gate u_side_gate (.clk(clk), .enable(out_source || reset), .scan_en(scan_en), .gated_clk(side_clk));
-
-  always @(posedge side_clk) begin
-    if (reset) begin
-      out_keep   <= 32'd0;
-      out_last   <= 1'b0;
-      out_engine <= 6'd0;
-      out_seq    <= 6'd0;
-      out_replay <= 1'b0;
-    end else if (out_free) begin
-      out_keep   <= skid_valid ? skid_keep : push_keep;
-      out_last   <= skid_valid ? skid_last : push_last;
-      out_engine <= skid_valid ? skid_engine : push_engine;
-      out_seq    <= skid_valid ? skid_seq : push_seq;
-      out_replay <= skid_valid ? skid_replay : push_replay;
-    end
-  end
-
-  // The skid registers take every pushed beat, which they hold only
-  // when skid_valid rises; a push finds the skid stage empty, so its
-  // gate needs no eg_ready, the port's latest input.
-  wire skid_clk;
-  fru_clock_gate u_skid_gate (.clk(clk), .enable(push), .scan_en(scan_en), .gated_clk(skid_clk));
-
-  always @(posedge skid_clk) begin
-    skid_data   <= push_data;
-    skid_keep   <= push_keep;
-    skid_last   <= push_last;
-    skid_engine <= push_engine;
-    skid_seq    <= push_seq;
-    skid_replay <= push_replay;
-  end
-
-  assign eg_valid  = out_valid;
-  assign eg_data   = out_data;
-  assign eg_keep   = out_keep;
-  assign eg_last   = out_last;
-  assign eg_engine = out_engine;
-  assign eg_seq    = out_seq;
-  assign eg_replay = out_replay;
+  assign eg_valid  = (out_count != 2'd0);
+  assign eg_data   = out_read ? g_out[1].data   : g_out[0].data;
+  assign eg_keep   = out_read ? g_out[1].keep   : g_out[0].keep;
+  assign eg_last   = out_read ? g_out[1].last   : g_out[0].last;
+  assign eg_engine = out_read ? g_out[1].engine : g_out[0].engine;
+  assign eg_seq    = out_read ? g_out[1].seq    : g_out[0].seq;
+  assign eg_replay = out_read ? g_out[1].replay : g_out[0].replay;
 
 endmodule
