@@ -463,20 +463,24 @@ module fru_egress #(
   wire [5:0]   push_seq    = from_replay ? packet_seq : send_seq;
   wire         push_replay = from_replay && packet_replay;
 
-  reg  [1:0]   out_count;
-  reg          out_write;
-  reg          out_read;
-  wire         pop = (out_count != 2'd0) && eg_ready;
+  // The read pointer is kept in 19 equal copies, one for each 16 bits
+  // of the port, so that no select net fans out to all 302 port muxes.
+  localparam READ_COPIES = 19;
+
+  reg  [1:0]             out_count;
+  reg                    out_write;
+  reg  [READ_COPIES-1:0] out_read;
+  wire                   pop = (out_count != 2'd0) && eg_ready;
 
   always @(posedge clk) begin
     if (!port_reset_n || reset) begin
       out_count <= 2'd0;
       out_write <= 1'b0;
-      out_read  <= 1'b0;
+      out_read  <= {READ_COPIES{1'b0}};
     end else begin
       out_count <= out_count + {1'b0, push} - {1'b0, pop};
       out_write <= out_write ^ push;
-      out_read  <= out_read ^ pop;
+      out_read  <= out_read ^ {READ_COPIES{pop}};
     end
   end
 
@@ -521,12 +525,22 @@ module fru_egress #(
     end
   endgenerate
 
+  wire [301:0] entry_0 = {g_out[0].replay, g_out[0].seq, g_out[0].engine, g_out[0].last, g_out[0].keep, g_out[0].data};
+  wire [301:0] entry_1 = {g_out[1].replay, g_out[1].seq, g_out[1].engine, g_out[1].last, g_out[1].keep, g_out[1].data};
+  wire [301:0] port_entry;
+
+  generate
+    for (k = 0; k < 302; k = k + 1) begin : g_port
+      assign port_entry[k] = out_read[k / 16] ? entry_1[k] : entry_0[k];
+    end
+  endgenerate
+
   assign eg_valid  = (out_count != 2'd0);
-  assign eg_data   = out_read ? g_out[1].data   : g_out[0].data;
-  assign eg_keep   = out_read ? g_out[1].keep   : g_out[0].keep;
-  assign eg_last   = out_read ? g_out[1].last   : g_out[0].last;
-  assign eg_engine = out_read ? g_out[1].engine : g_out[0].engine;
-  assign eg_seq    = out_read ? g_out[1].seq    : g_out[0].seq;
-  assign eg_replay = out_read ? g_out[1].replay : g_out[0].replay;
+  assign eg_data   = port_entry[255:0];
+  assign eg_keep   = port_entry[287:256];
+  assign eg_last   = port_entry[288];
+  assign eg_engine = port_entry[294:289];
+  assign eg_seq    = port_entry[300:295];
+  assign eg_replay = port_entry[301];
 
 endmodule
