@@ -288,6 +288,7 @@ source may leave gaps between beats and between packets.
 * the egress FIFO has no room for the beats already on their way to it (this may stop a packet in its middle);
 * between packets, fewer than 16 pages beyond those reserved for the packet in progress are free, or fewer than
   32 hold-queue entries are free;
+* between packets, a restore request is waiting for the packets already taken (section 6.4);
 * the core is in reset or initialising.
 
 A shortage of pages or hold-queue room never stops a packet that has started, so a packet that has started
@@ -472,11 +473,19 @@ Which engine a bucket finally goes to follows section 6.1 for each scan in turn.
 
 Writing an engine ID to RESTORE records a restore request. The request stays pending while any scan, walk,
 release or drain is active, so an engine is never given back its own buckets or its own window during its
-failover. Then the engine's window is cleared (pointers 0, bitmap 0), its miss count is cleared, it is marked
-live, its sequence numbers restart at 0, and STATUS.RESTORE_DONE is set. Completing a restore also queues a
-remap scan for every engine that is still failed, in increasing engine order, so that buckets left with a
-failed owner while no engine was live (section 7) move to live engines. Restoring an engine gives no buckets
-back to it, but later scans may assign buckets to it.
+failover. Once none is active, the request completes as soon as every packet taken has had its lookup and
+every one whose owner was failed at its lookup has been held or dropped at the egress grant point. Until then
+``in_ready`` falls between packets, so no new packet starts, while the packet in progress and the packets
+already taken go on. When the request completes, the engine's window is cleared (pointers 0, bitmap 0), its
+miss count is cleared, it is marked live, its sequence numbers restart at 0, STATUS.RESTORE_DONE is set, and
+``in_ready`` may rise again. Packets taken before the restore completes are handled with the engine failed,
+and packets taken after it see the engine live, so no packet overtakes an earlier one of its bucket across a
+restore. With the source sending, no window full and ``eg_ready`` high, the wait lasts no longer than the rest
+of the packet in progress and the beats already in the block take to reach the grant point.
+
+Completing a restore also queues a remap scan for every engine that is still failed, in increasing engine
+order, so that buckets left with a failed owner while no engine was live (section 7) move to live engines.
+Restoring an engine gives no buckets back to it, but later scans may assign buckets to it.
 
 A restore of a live engine completes at once with no effect other than STATUS.RESTORE_DONE. A write to RESTORE
 while a request is pending, or naming an ID of ``ENGINES`` or more, completes with SLVERR and has no effect. The
@@ -720,6 +729,9 @@ The outcome of every case in which two requests meet on one address or resource 
      - Replay first, then release, then live.
    * - A restore request and an active failover
      - The request waits (section 6.4).
+   * - A restore request and packets of a failed owner in flight
+     - New packets wait at ``in_ready`` until the packets already taken that saw a failed owner have been held
+       or dropped, and the restore then completes (section 6.4).
 
 10. Performance
 ===============

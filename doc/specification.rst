@@ -249,6 +249,23 @@ engine's window is cleared, its miss count cleared and the engine marked live, a
 set. A restore gives no buckets back, but later scans may assign buckets to the engine. This keeps a walk
 from waiting on the restored engine's own full window.
 
+A packet whose owner is failed at its liveness check (cycle 5) is marked for holding, and the FIFO head holds
+a marked packet even if the owner has come back since. A restore must therefore not complete while a packet
+that saw the engine failed is still before the head, or a later packet of its bucket, checked with the engine
+live, would leave first. Once the failover is quiet, the restore applies in the first cycle in which both of
+these hold:
+
+* no first beat is in the lookup stages (cycles 1 to 4 of section 2), because a lookup in its data or owner
+  stage in that cycle still reads the engine as failed;
+* no marked packet (for a draining flag or a failed owner) is between the liveness check and its hold push or
+  drop.
+
+The engine is marked live two cycles later, so a packet taken in the firing cycle or after it reaches its
+liveness check with the engine live. Back-to-back packets of a failed engine's bucket would never leave such
+a cycle, so while the restore waits, ``in_ready`` falls between packets as it does for a page shortage, and it
+may rise again two cycles after the firing cycle. The wait is bounded by the rest of the packet in progress
+and the beats ahead of the last marked packet in the FIFO.
+
 When no engine is live, a packet whose owner is failed (at the lookup, or at a walk's or release's owner
 read) is dropped, its pages are freed and NOLIVE_DROP_COUNT counts it. Note that the drain lasts as long as
 new packets for draining buckets keep the hold queue from emptying. Under line-rate traffic to such a bucket
@@ -262,13 +279,13 @@ while the sink is ready and the engines acknowledge in time. The bucket table is
 every second cycle, and a descriptor is written once a packet, so both have free cycles for the scan and
 the walk.
 
-``in_ready`` is registered and computed from credits. Egress FIFO credits may stop a packet in its middle.
-A shortage of pages or hold-queue room stops ingress only between packets, so a packet that has started
-always finishes and never blocks the replay that would free pages. A new packet starts only when at least
-16 pages beyond those reserved for the packet in progress are free, plus 2 pages for the packet start that
-the registered ``in_ready`` can still admit, and when at least 32 hold-queue entries are free. At most 14
-packets can be between the west edge and the hold push (section 6.1), so a hold push does not wait in
-normal operation.
+``in_ready`` is registered and computed from credits. Egress FIFO credits may stop a packet in its middle. A
+shortage of pages or hold-queue room stops ingress only between packets, so a packet that has started always
+finishes and never blocks the replay that would free pages. A restore about to apply also stops ingress
+between packets (section 5). A new packet starts only when at least 16 pages beyond those reserved for the
+packet in progress are free, plus 2 pages for the packet start that the registered ``in_ready`` can still
+admit, and when at least 32 hold-queue entries are free. At most 14 packets can be between the west edge and
+the hold push (section 6.1), so a hold push does not wait in normal operation.
 
 6.1 Egress FIFO depth
 ---------------------

@@ -108,6 +108,7 @@ module fru #(
   wire         egress_room;
   wire         pages_room;
   wire         hold_room;
+  wire         restore_ready;
   wire         table_ready;
   wire         table_starved;
 
@@ -147,6 +148,7 @@ module fru #(
   wire         owner_honour;
   wire [11:0]  owner_bucket;
   wire         lookup_busy;
+  wire         lookup_active;
   wire         packet_entered;
   wire         oversize_event;
 
@@ -274,6 +276,7 @@ module fru #(
     .egress_room      (egress_room),
     .pages_room       (pages_room),
     .hold_room        (hold_room),
+    .restore_ready    (restore_ready),
     .table_ready      (table_ready),
     .table_starved    (table_starved),
     .lookup_valid     (lookup_valid),
@@ -311,6 +314,7 @@ module fru #(
     .owner_honour     (owner_honour),
     .owner_bucket     (owner_bucket),
     .lookup_busy      (lookup_busy),
+    .lookup_active    (lookup_active),
     .table_ready      (table_ready),
     .table_starved    (table_starved),
     .table_request    (table_request),
@@ -511,6 +515,7 @@ module fru #(
     .scan_row            (scan_row),
     .drain_active        (drain_active),
     .lookup_busy         (lookup_busy),
+    .lookup_active       (lookup_active),
     .hold_in_flight      (hold_in_flight),
     .retained_pending    (retained_pending),
     .desc_write_idle     (desc_write_idle),
@@ -547,6 +552,7 @@ module fru #(
     .restore_request     (restore_request),
     .restore_request_engine (restore_request_engine),
     .restore_pending     (restore_pending),
+    .restore_ready       (restore_ready),
     .restore_pending_engine (restore_pending_engine),
     .failed_event        (failed_event),
     .restore_done_event  (restore_done_event),

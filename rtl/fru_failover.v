@@ -38,6 +38,7 @@ module fru_failover #(
   output wire [8:0]           scan_row,
   output reg                  drain_active,
   input  wire                 lookup_busy,
+  input  wire                 lookup_active,
   input  wire                 hold_in_flight,
   input  wire                 retained_pending,
   input  wire                 desc_write_idle,
@@ -84,6 +85,7 @@ module fru_failover #(
   input  wire                 restore_request,
   input  wire [5:0]           restore_request_engine,
   output wire                 restore_pending,
+  output reg                  restore_ready,
   output wire [5:0]           restore_pending_engine,
   output wire                 failed_event,
   output wire                 restore_done_event,
@@ -785,9 +787,23 @@ module fru_failover #(
   reg        restore_waiting;
   reg [5:0]  restore_last;
   wire       request_live = restore_request && !failed_wide[restore_request_engine];
+  wire       restore_quiet = restore_waiting && !failure_pending && (stack_count == 0) && (ret_state == RET_IDLE) &&
+                             (hold_entries == 9'd0) && !drain_active;
 
-  assign restore_fire = restore_waiting && !failure_pending && (stack_count == 0) && (ret_state == RET_IDLE) &&
-                        (hold_entries == 9'd0) && !drain_active && !hold_in_flight;
+  // The restore applies when no first beat is in the lookup stages and no
+  // packet that saw a failed owner at its liveness check is still before its
+  // hold push or drop. A packet taken in the firing cycle or later reaches
+  // that check after the engine is marked live. Back-to-back traffic would
+  // never leave such a gap, so ingress closes between packets meanwhile.
+  assign restore_fire = restore_quiet && !lookup_active && !hold_in_flight;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      restore_ready <= 1'b0;
+    end else begin
+      restore_ready <= restore_quiet && !restore_fire;
+    end
+  end
 
   always @(posedge clk) begin
     if (reset) begin

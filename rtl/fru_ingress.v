@@ -21,6 +21,7 @@ module fru_ingress (
   input  wire         egress_room,
   input  wire         pages_room,
   input  wire         hold_room,
+  input  wire         restore_ready,
   input  wire         table_ready,
   input  wire         table_starved,
 
@@ -106,7 +107,8 @@ module fru_ingress (
     end
   end
 
-  // in_ready: shortages of pages or hold-queue room stop ingress only between packets
+  // in_ready: shortages of pages or hold-queue room, and a restore about to
+  // apply, stop ingress only between packets
   wire in_packet_next = keep_beat ? !ends : in_packet;
   wire dropping_next  = (keep_beat && cut) || (dropping && !(accept && in_last));
   wire start_next     = !in_packet_next && !dropping_next;
@@ -115,7 +117,7 @@ module fru_ingress (
     if (!port_reset_n || reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= table_ready && egress_room && !table_starved && (!start_next || (pages_room && hold_room));
+      in_ready <= table_ready && egress_room && !table_starved && (!start_next || (pages_room && hold_room && !restore_ready));
     end
   end
 

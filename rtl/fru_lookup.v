@@ -21,6 +21,7 @@ module fru_lookup #(
   output reg          owner_honour,
   output reg  [11:0]  owner_bucket,
   output wire         lookup_busy,
+  output wire         lookup_active,
 
   output reg          table_ready,
   output reg          table_starved,
@@ -245,6 +246,7 @@ module fru_lookup #(
     owner_bucket <= data_bucket;
   end
 
-  assign lookup_busy = data_valid || owner_hold;
+  assign lookup_busy   = data_valid || owner_hold;
+  assign lookup_active = lookup_valid || read_valid || data_valid || owner_valid;
 
 endmodule
