@@ -33,6 +33,60 @@ foreach inst [$block getInsts] {
 }
 
 # ==============================================================
+# Copies of late-enabled clock gates
+# ==============================================================
+
+# A gate with hundreds of registers stands near the root of its own
+# subtree, well ahead of its registers, and its enable loses that
+# time. The gates named in the settings, whose enables come late, are
+# copied for every group of nearby registers over the count given, so
+# each copy stands a level or so above its registers.
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+foreach name $clock_gate_copies {
+    set gate [$block findInst $name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set groups [split_by_location $sinks $clock_gate_sinks]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] "${name}_copy_$index"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+    }
+    puts "cts: $name in [llength $groups] copies"
+}
+detailed_placement
+
+# ==============================================================
 # Trees
 # ==============================================================
 

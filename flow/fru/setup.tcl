@@ -98,6 +98,10 @@ set clock_cluster_size     24
 set clock_cluster_diameter 40
 set clock_delay_cell       BUFx4f_ASAP7_75t_L
 set sram_clock_buffer      BUFx6f_ASAP7_75t_L
+
+# the head register's gate takes the FIFO pop, the latest enable
+set clock_gate_copies      {u_egress.u_head_gate.u_icg}
+set clock_gate_sinks       32
 set clock_balance_step     10
 set hold_margin            0
 
