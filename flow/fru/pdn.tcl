@@ -19,11 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 43.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 43.2 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_width M5] -spacing 0.072 -pitch [dict get $strap_pitch M5] -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width [dict get $strap_width M6] -spacing 0.096 -pitch [dict get $strap_pitch M6] -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width [dict get $strap_width M7] -spacing 0.128 -pitch [dict get $strap_pitch M7] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width [dict get $strap_width M8] -spacing 1.0   -pitch [dict get $strap_pitch M8] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width [dict get $strap_width M9] -spacing 1.0   -pitch [dict get $strap_pitch M9] -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
