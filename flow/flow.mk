@@ -132,9 +132,12 @@ $(BUILD)/final/$(BLOCK).v: $(BUILD)/final/$(BLOCK).lef
 equiv-route: $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH)
 	$(EQUIV_RUN) $(EQUIV_ROUTE_ARGS) $(EQUIV_ROUTE_DIR) $(ENGINES)
 
+# With copied clock gates, a changed copy ends as a difference (exit 1)
+# or as no answer with the differing points listed (exit 2); either
+# rejects it, and only a pass (exit 0) or a refused job fails here.
 equiv-route-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH)
 	$(EQUIV_RUN) --change-gate $(EQUIV_ROUTE_BAD_GATE) $(EQUIV_ROUTE_ARGS) $(EQUIV_ROUTE_DIR)/bad $(ENGINES); \
-	    test $$? = 1 && echo "equiv-route-bad: the changed netlist was rejected"
+	    status=$$?; test $$status = 1 -o $$status = 2 && echo "equiv-route-bad: the changed netlist was rejected (exit $$status)"
 
 # --------------------------------------------------------------
 # Picture and checks
