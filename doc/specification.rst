@@ -493,6 +493,20 @@ sets STATUS bit 6, which raises ``irq``. Outline, pins and targets stay as they 
 12. RTL freeze
 ==============
 
-The outline is set at RTL freeze from the first synthesis of the full design, with the formula of section
-9.1 and the synthesized cell area. No synthesized figures exist yet, and the die size, the region split and
-the array position of section 9 remain the planning estimate until then.
+The RTL is frozen at commit f2557f1 (``ENGINES`` = 28), the last change of ``rtl/`` before the sign-off
+run of this layout (``runs/routed-closure.rst``). Its synthesis gives 75,856 cells with 13,648 um2 of
+cells after the scan swap, and with 26,334 um2 of macros the formula of section 9.1 gives d = 73.98 um
+(274 rows). The outline is frozen at the figures below, and the flow keeps them (``frozen_die`` in the
+settings) while it reports the formula's figure beside them.
+
+============  ============
+Figure        Value
+============  ============
+Die           295.920 x 221.940 um
+Die area      65,676 um2
+Core          293.760 x 219.780 um
+Utilization   61.9% of the core (cells and macros, after the scan swap)
+============  ============
+
+A later change of the RTL needs a reason from a report, a review or a failing test, which its commit
+message gives.

@@ -59,6 +59,13 @@ set d  [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 set d  [expr {round($d / $row_height) * $row_height}]
 set die_w [expr {$ratio_w * $d}]
 set die_h [expr {$ratio_h * $d}]
+
+# From the RTL freeze on, the outline stays as frozen, and the formula's
+# figure is only reported beside it.
+if {[llength $frozen_die]} {
+    puts [format "floorplan: the formula gives %.3f x %.3f um, the frozen outline is kept" $die_w $die_h]
+    lassign $frozen_die die_w die_h
+}
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$die_w - $m}]

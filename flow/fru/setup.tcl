@@ -16,6 +16,9 @@ set macros     {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
 
 set utilization   0.62
 set aspect        {4 3}
+
+# outline frozen at the RTL freeze, from the formula at 62%
+set frozen_die    {295.920 221.940}
 set core_margin   1.08
 set site          asap7sc7p5t
 set row_height    0.270
