@@ -18,7 +18,7 @@
     "plusargs": ["+test=workload", "+test=linerate", "+test=windows",
                  "+test=failover,stale_flag,drain_end,scan_starve", "+test=overlap", "+test=restore",
                  "+test=shortage", "+test=errors,registers", "+test=nolive", "+test=reset_core",
-                 "+test=reset_axi", "+test=restore_race"]
+                 "+test=reset_axi", "+test=restore_race,restore_lookup"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fru_ref_pkg.sv",

@@ -1109,7 +1109,8 @@ module fru_tb;
       busy = src_busy || src_queue.size() > 0 || ack_queue.size() > 0 || sink_in_packet || (cyc - last_eg_cycle) < 40 || (cyc - last_ack_cycle) < 200;
       if (!busy)
         for (int i = 0; i < model.packets; i++)
-          if ((model.p_state[i] == P_INSIDE || model.p_state[i] == P_OUT) && !model.p_nolive[i] && !model.dead[model.p_holder[i] < 0 ? 0 : model.p_holder[i]]) begin
+          if ((model.p_state[i] == P_INSIDE || model.p_state[i] == P_OUT) && !model.p_nolive[i] &&
+              (model.p_holder[i] < 0 || !model.dead[model.p_holder[i]])) begin
             busy = 1;
             break;
           end
@@ -2789,6 +2790,73 @@ module fru_tb;
     check_idle();
   endtask
 
+  // One packet of a stranded engine's bucket taken two cycles after the
+  // RESTORE write is still in the lookup stages when the failover is quiet.
+  // The restore must wait for its lookup, so the packet is dropped with the
+  // engine failed, or is taken after the restore and goes live; it is never
+  // held.
+  task automatic test_restore_lookup();
+    int          target;
+    int          interval;
+    int          start;
+    int          packet;
+    int          drops;
+    logic [31:0] data;
+    interval = 3 * engines;
+    target   = 5;
+    ack_min  = 5;
+    ack_max  = 20;
+
+    // every engine silent before the timer starts, so all are marked at one
+    // interval end and no scan finds a live engine
+    for (int e = 0; e < engines; e++)
+      kill(e);
+    poll_on = 1;
+    heartbeats(interval, 1);
+    start = cyc;
+    while (seen_failed_mask != ((64'd1 << engines) - 1) && cyc - start < 10 * interval)
+      @(negedge clk);
+    if (seen_failed_mask != ((64'd1 << engines) - 1))
+      fail("not every engine was marked failed");
+    poll_on = 0;
+    wait_failover_idle(60000);
+    model.settle();
+
+    // restore with one packet of the target's own bucket behind the write
+    agent_hb[target]  = 1;
+    agent_ack[target] = 1;
+    note_restored(target);
+    model.all_dead = 1;
+    axi_tick();
+    fork
+      write_ok(A_RESTORE, target);
+      begin
+        cycles(2);
+        packet = send_bucket(target, 64);
+      end
+    join
+    start = cyc;
+    do
+      read_ok(A_RESTORE, data);
+    while (data[31] && cyc - start < 2000);
+    if (data[31])
+      fail($sformatf("restore of stranded engine %0d still pending 2000 cycles after its write", target));
+    cycles(20);
+    model.all_dead = 0;
+
+    // dropped or live, never held
+    wait_quiet(5000);
+    cycles(100);
+    read_ok(A_HOLD, data);
+    if (data != 0)
+      fail($sformatf("HOLD_COUNT is %0d after a restore with packet %0d of bucket %03h in the lookup stages", data, packet, target));
+    drops = model.count_nolive_drops();
+    expect_read(A_NOLIVE, drops);
+    model.clear_nolive();
+    $display("restore_lookup: packet %0d of bucket %03h taken at cycle %0d, %0d dropped, HOLD_COUNT %0d", packet, target,
+             model.p_in_cycle[packet], drops, data);
+  endtask
+
   // Back-to-back 1-beat packets while an engine fails: the remap scan and then
   // the walk must end while they last
   task automatic test_scan_starve();
@@ -2856,6 +2924,7 @@ module fru_tb;
       "stale_flag":   begin watchdog_cycles = cyc + 40000;  test_stale_flag();   end
       "drain_end":    begin watchdog_cycles = cyc + 60000;  test_drain_end();    end
       "restore_race": begin watchdog_cycles = cyc + 150000; test_restore_race(); end
+      "restore_lookup": begin watchdog_cycles = cyc + 100000; test_restore_lookup(); end
       "scan_starve":  begin watchdog_cycles = cyc + 60000;  test_scan_starve();  end
       default:        fail($sformatf("unknown test %s", name));
     endcase

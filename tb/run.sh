@@ -20,7 +20,7 @@ done
 
 # the runs of design.json; a run may chain tests, each after both resets
 runs=(workload linerate windows failover,stale_flag,drain_end,scan_starve overlap restore shortage
-      errors,registers nolive reset_core reset_axi restore_race)
+      errors,registers nolive reset_core reset_axi restore_race,restore_lookup)
 [ $# -gt 0 ] && runs=("$@")
 
 verilator --binary --timing -j ${BENCH_JOBS:-4} ${BENCH_FLAGS:-} --top-module fru_tb -Wno-fatal -Wno-lint -Wno-style \
