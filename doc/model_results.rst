@@ -405,7 +405,7 @@ F4      ``failover`` (acknowledgments out of order before the failure)
 F5      ``overlap`` (replay target fails while the first walk runs)
 F6      ``overlap`` (same run; the in-flight replay is not forced)
 F7      ``nolive`` (every engine failed, then a restore)
-F7b     ``restore_race`` (restore of a stranded engine under its own bucket's packets), fails
+F7b     ``restore_race`` (restore of a stranded engine under its own bucket's packets)
 F8      ``failover`` (lookups swept across the scan's read and write)
 F9      ``stale_flag`` (lookups of a stale flagged row around the scan's read)
 F10     ``drain_end`` (lookups in the last row's read-modify-write as the scan ends)
@@ -414,8 +414,8 @@ F10     ``drain_end`` (lookups in the last row's read-modify-write as the scan e
 
 Each new check was seen to fail on a mutated copy of the RTL without the rule it guards (copies kept
 under ``build/`` only) and to pass on the RTL, with two exceptions. The check that the scan ends under
-1-beat packets has not been seen to fail (section 5.4), and the two checks of ``restore_race`` fail on
-the RTL itself and stand as open misses (section 5.1).
+1-beat packets has not been seen to fail (section 5.4), and the two checks of ``restore_race`` failed on
+the RTL itself until commit f2557f1 (section 5.1).
 
 5.1 F7b: restore of a stranded engine
 -------------------------------------
@@ -433,6 +433,27 @@ whose lookup met the owner still failed, in the cycle of the restore, reached th
 owner live. It was held all the same, because the head holds a packet that the lookup flagged, and the
 packets behind it went live (``packet 795 of bucket 005 overtakes packet 859``). This is the trace of F7b,
 in which the lookup's verdict on the owner's liveness outlives the restore.
+
+Commit f2557f1 changed the RTL. A pending restore stops ingress between packets once the failover is
+quiet, and applies in a cycle with no first beat in the lookup stages and no flagged packet in flight.
+Both checks pass on it (161 packets, 44 dropped before the restore, none held).
+
+A copy of the fix without the lookup stages in its condition also passed ``restore_race``, so the test
+``restore_lookup`` (chained after it) was added. It silences every engine before the heartbeat timer
+starts, so that all 28 are marked failed at one interval end, then restores engine 5 with one packet of
+bucket 5 taken two cycles after the RESTORE write, and requires HOLD_COUNT to stay 0 and the no-live drop
+count to match the model. On the copy it fails (``HOLD_COUNT is 1 after a restore with packet 161 of
+bucket 005 in the lookup stages``), and on the RTL it passes.
+
+A sweep of 14 restores, with one packet of the bucket at another offset in each, had earlier shown held
+packets on the RTL in one trial of each of two draws. The trace showed a testbench and model artefact,
+not an RTL fault. A bench that stops the heartbeats part-way through an interval has the engines marked
+failed in two batches 84 cycles apart, so the first batch's scans move the bucket to an engine of the
+second batch, which the model, reading both batches at once, did not follow. The bench's wait for a quiet
+block (``do_wait_quiet``) also skipped the packets still inside whenever engine 0 was failed, so the
+counters were read while packets were held. The wait is fixed, and with it those packets left in order.
+``restore_race`` still stops the heartbeats part-way through an interval, and its start cycle happens
+to avoid the two batches, so a change of its timing could move its bucket during the stranding.
 
 5.2 F9: stale flag around the scan's read
 -----------------------------------------
