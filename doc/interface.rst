@@ -764,7 +764,8 @@ The figures below are the block's stated performance at 1.5625 GHz.
 =============
 
 The top-level testbench ``fru_tb`` runs the block at its default parameters, with ``clk`` at 640 ps and
-``clk_axi`` at twice that period, in the runs listed below. Each run has a watchdog and ends with
+``clk_axi`` at twice that period, in the tests listed below. One run may chain several tests, with both
+resets between them (``+test=errors,registers``). Each run has a watchdog and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. In every run the scoreboard checks each packet's owner, sequence number,
 data, keep and ``eg_replay`` against the packet-level reference model, the ordering rule of section 6.3, the
 stream rules, and the telemetry relation on every cycle. Where timing leaves an owner or an order free, the
@@ -813,6 +814,12 @@ engines from it, so the same runs serve every legal size.
      - Register map, reset values, access rules, write and read at one address, a second access offered
        while the first is in progress, responses stalled by the master, counter reads, the interrupt against
        each STATUS bit, miss counts in WINDOW, a heartbeat interval below 16
+   * - ``stale_flag``, ``drain_end``, ``scan_starve``
+     - Chained after ``failover``: a draining flag left from an earlier drain around the scan's read,
+       lookups at the end of a drain, and back-to-back 1-beat packets through a remap scan and its walk
+   * - ``restore_race``, ``restore_lookup``
+     - Restore of a stranded engine under back-to-back packets of its own bucket, and with one packet of
+       the bucket in the lookup stages when the restore applies
 
 The bench cannot see the scan pointer, so the ``failover`` run sweeps the failed engine's rows in scan order at
 three paces to make lookups meet rows in their read-modify-write (DR-05). The cycle invariants are checked on
