@@ -6,8 +6,10 @@
 """Usage: route_gate.py SUMMARY.rpt DRC.rpt PENDING
 
 Fails when the routed layout has negative setup or hold slack, or router
-violations, that the pending list does not name. A report that is missing
-or lacks a figure fails too."""
+violations, that the pending list does not name. Slack is named by a
+sign-off slack row (fru:slack...) or by the own row routed_slack, which
+holds a miss of the router's extraction that sign-off does not see. A
+report that is missing or lacks a figure fails too."""
 
 import re
 import sys
@@ -35,9 +37,10 @@ except FileNotFoundError:
 misses = []
 setup = figure(summary, "wns max")
 hold = figure(summary, "wns min")
-if setup < 0 and not listed(pending, "fru:slack"):
+slack_listed = listed(pending, "fru:slack") or listed(pending, "routed_slack")
+if setup < 0 and not slack_listed:
     misses.append(f"setup slack {setup} ps")
-if hold < 0 and not listed(pending, "fru:slack"):
+if hold < 0 and not slack_listed:
     misses.append(f"hold slack {hold} ps")
 if markers and not listed(pending, "fru:routing"):
     misses.append(f"{markers} router violations")
