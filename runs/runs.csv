@@ -27,3 +27,17 @@ cts-8,042398c,3b1134e,28,clock trees,75770,,-70.3,-3400,0.0,,,42239,route-28.rst
 route-4,042398c,3b1134e,28,detailed route,75770,101864,-102.8,-8802,0.0,0,0,42497,route-28.rst
 signoff-1,042398c,3b1134e,28,sign-off (stopped),75770,101864,-59.7,-1968,-6.1,0,,42497,signoff-first.rst
 equiv-4,048bf1e,3b1134e,28,equivalence,75770,101864,,,,,,,equivalence.rst
+cts-9,ce2a78a,ce2a78a,28,clock trees,75800,,-119.1,-47307,,,,,routed-closure.rst
+cts-10,7f09d41,ce2a78a,28,clock trees,75800,,-88.5,-4202,,,,42313,routed-closure.rst
+cts-11,7f09d41,ce2a78a,28,clock trees,75800,,-101.6,-4222,,,,41648,routed-closure.rst
+cts-12,7f09d41+copies,ce2a78a,28,clock trees,75800,,-94.5,-11539,,,,42035,routed-closure.rst
+cts-13,f8c65e8,f8c65e8,28,clock trees,,,-53.0,-877,,,,41568,routed-closure.rst
+s2n,f78a872,c446317,28,routed repair,,,-51.2,-892,0.0,,0,42294,routed-closure.rst
+s2o,f78a872,f78a872,28,routed repair,,,-52.6,-9040,0.0,,0,42237,routed-closure.rst
+s2p,a880f4c,a880f4c,28,routed repair,,97361,-51.2,-892,0.0,,0,42294,routed-closure.rst
+signoff-2,a880f4c,a880f4c,28,sign-off (stopped),,97361,-52.6,-2647,8.8,,,42294,routed-closure.rst
+t1,1449e3e,1449e3e,28,routed repair,,,-49.6,-5165,0.0,,0,42316,routed-closure.rst
+t2,4e777a4,4e777a4,28,routed repair,,,-14.9,-36,0.0,,0,,routed-closure.rst
+t3,4e777a4+copies,4e777a4,28,routed repair,,,5.7,0,0.0,,0,,routed-closure.rst
+s2q,ebf9cba,f2557f1,28,routed repair,75856,96489,-2.3,-4,0.0,0,0,42315,routed-closure.rst
+s2r,7472b55,f2557f1,28,routed repair,75856,96489,-2.3,-4,0.0,0,0,42315,routed-closure.rst
