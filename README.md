@@ -75,7 +75,9 @@ all 32 chains (`make scan-shift`), the four-state reset check (`make reset-check
 (`make slvt-share`), and closes with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds the layout from the committed files, runs the sign-off command and then every own
-check (`make own-checks`), and fails if any fails. It takes about two hours and runs outside CI.
+check (`make own-checks`), and fails if any fails. It runs outside CI. The target has not yet been run as
+one: its parts were, the flow from a clean checkout in CI (36 minutes in all), the whole sign-off run
+`signoff-3` (99 minutes) and `make own-checks` on the same layout (2 minutes).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make gds`, `make views`, `make picture`, `make model` (the Murphi models, outside CI), and the bad-input
