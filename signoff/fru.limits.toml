@@ -125,3 +125,14 @@ min    = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 8
+
+# --------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# --------------------------------------------------------------
+
+# 295.920 x 221.940 um: 4:3 at 62% starting utilization of the
+# frozen netlist; the parity change keeps it
+[[goal]]
+figure = "die_area_um2"
+min    = 65676.0
+max    = 65677.0
