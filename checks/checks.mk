@@ -30,3 +30,21 @@ slvt-share-bad:
 	    grep -F "$$reason" $$log || { echo "slvt-share failed tests/cases/$$name.def for another reason"; cat $$log; exit 1; }; \
 	done
 	@echo "slvt-share rejected both bad layouts, as it must"
+
+# --------------------------------------------------------------
+# M4 end-to-end spacing apart from the SRAM abstracts
+# --------------------------------------------------------------
+
+M4_SPACING = QT_QPA_PLATFORM=offscreen klayout -b -r checks/m4_macro_spacing.py -rd def=$(CHECK_DEF)
+
+.PHONY: m4-spacing m4-spacing-bad
+
+m4-spacing:
+	$(M4_SPACING)
+
+# two wire ends 24 nm apart beside the bucket table must fail it
+m4-spacing-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@if $(M4_SPACING) -rd bad=1 > $(CHECK_BUILD)/m4_spacing_bad.log 2>&1; then \
+	    echo "m4-spacing passed a layout with two wire ends 24 nm apart"; cat $(CHECK_BUILD)/m4_spacing_bad.log; exit 1; fi
+	@grep "FAIL, 2 marker edges" $(CHECK_BUILD)/m4_spacing_bad.log

@@ -16,7 +16,7 @@ KLAYOUT      ?= klayout
 
 FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk
 SYNTH_IN     := $(sort $(wildcard rtl/*.v)) constraints/fru_func.sdc tools/synth.tcl
-FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
+FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl
@@ -24,7 +24,7 @@ ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
 VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
 
-.PHONY: synth floorplan place cts route eco gds views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: macro-tracks-bad synth floorplan place cts route eco gds views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -107,6 +107,13 @@ $(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/eco/$(BLOCK).odb
 	for corner in ss ff; do \
 	    VIEW_CORNER=$$corner $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
+
+# The macro pin check must stop on a macro moved off the M4 tracks.
+macro-tracks-bad: $(BUILD)/floorplan/$(BLOCK).odb
+	@mkdir -p $(BUILD)/checks
+	@if $(PNR_CMD) tests/macro_tracks_bad.tcl > $(BUILD)/checks/macro_tracks_bad.log 2>&1; then \
+	    echo "macro-tracks-bad: a macro off the tracks was not stopped"; exit 1; fi
+	@grep "lies off the M4 tracks" $(BUILD)/checks/macro_tracks_bad.log
 
 synth:     $(BUILD)/synth/$(BLOCK).v
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb

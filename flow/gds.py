@@ -4,7 +4,10 @@
 # ==============================================================
 # klayout -zz -r flow/gds.py -rd def=IN.def -rd gds=OUT.gds
 #
-# The kit's SRAMs have no layout: they stay as their LEF abstracts.
+# The kit's SRAMs have no layout, so their cells stay empty and
+# sign-off takes them as black boxes from their LEF. Drawn as their
+# abstracts, they would count each signal pin that stands 24 nm from
+# the SRAM's own supply stripe as an M4 spacing error of the layout.
 
 import os
 import pya
@@ -34,6 +37,15 @@ for name in cell_gds:
         if target is not None and target.cell_index() != top.cell_index():
             target.clear()
             target.copy_tree(cell)
+
+# SRAM cells emptied
+sram_masters = {"fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"}
+srams = [cell for cell in layout.each_cell() if cell.name in sram_masters]
+if {cell.name for cell in srams} != sram_masters:
+    raise SystemExit(f"gds: SRAM masters found {sorted(cell.name for cell in srams)}, expected {sorted(sram_masters)}")
+for cell in srams:
+    cell.clear()
+print(f"gds: {len(srams)} SRAM masters left as empty cells")
 
 layout.write(globals()["gds"])
 print(f"gds: wrote {globals()['gds']}")
