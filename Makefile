@@ -12,8 +12,9 @@ include model/model.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include checks/checks.mk
+include eco/eco.mk
 
-.PHONY: all bench function early layout-checks route-gate check-floorplan-final own-checks signoff ci
+.PHONY: all bench function early early-run layout-checks route-gate check-floorplan-final own-checks signoff ci
 
 all: place
 
@@ -31,7 +32,11 @@ function:
 # Constraints and taps on the placed layout
 # --------------------------------------------------------------
 
-early: $(BUILD)/place/$(BLOCK).def
+early: $(BUILD)/place/$(BLOCK).odb
+	$(MAKE) --no-print-directory early-run
+
+# the same run on the saved placement, without rebuilding it
+early-run:
 	signoff run $(CONFIG) --early $(BUILD)/place/$(BLOCK).def -j $(JOBS) --out build/signoff/early
 
 # --------------------------------------------------------------
@@ -54,7 +59,7 @@ route-gate: $(BUILD)/eco/$(BLOCK).odb
 
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route
+OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route m4-spacing
 
 check-floorplan-final: $(BUILD)/final/$(BLOCK).gds
 	$(FLOORPLAN_CHECK) $(BUILD)/final/$(BLOCK).def --chains
@@ -67,10 +72,15 @@ own-checks:
 
 # Rebuilds the layout from the committed files, then runs the sign-off
 # command and every own check, and fails if any of them fails.
+# The command's output and wall time are kept in build/signoff/fru.log
+# for the run record.
 signoff: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
-	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fru || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@mkdir -p build/signoff; status=0; start=$$(date +%s); \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/fru 2>&1 | tee build/signoff/fru.log; \
+	test $${PIPESTATUS[0]} = 0 || status=1; \
+	echo "signoff: wall time $$(( $$(date +%s) - start )) s" | tee -a build/signoff/fru.log; \
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/signoff/own-checks.log; \
+	test $${PIPESTATUS[0]} = 0 || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------

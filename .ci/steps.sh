@@ -6,36 +6,98 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# Three lanes run side by side: the bench, coverage and mutants on the
+# RTL; the layout flow and the checks of its results; and the early
+# sign-off of the placed layout, which starts once placement is saved.
+# Thread counts keep the lanes within the machine's cores.
+FUNCTION_JOBS=${FUNCTION_JOBS:-6}
+FLOW_THREADS=${FLOW_THREADS:-8}
+EARLY_JOBS=${EARLY_JOBS:-4}
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
 step() {
-    local name=$1
-    shift
-    echo "=== ci step: $name"
+    local lane=$1 name=$2
+    shift 2
     local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== ci step: $name passed in $((SECONDS - start)) s"
+    echo "=== ci step: $name started" >> "$logs/$lane.log"
+    if "$@" >> "$logs/$lane.log" 2>&1; then
+        echo "$name passed $((SECONDS - start))" >> "$logs/$lane.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== ci step: $name FAILED in $((SECONDS - start)) s"
+        echo "$name FAILED $((SECONDS - start))" >> "$logs/$lane.result"
+        return 1
     fi
 }
 
-step function        make function
-step flow            make gds views
-step route-gate      make route-gate
-step layout-checks   make layout-checks
-step floorplan-check make check-floorplan
-step final-chains    make check-floorplan-final
-step early           make early
-step equivalence     make equiv-route
-step scan-shift      make scan-shift
-step reset-check     make reset-check
-step slvt-share      make slvt-share
+# ==============================================================
+# Lanes
+# ==============================================================
+
+function_lane() {
+    step function function make function JOBS=$FUNCTION_JOBS
+}
+
+flow_lane() {
+    step flow place make place THREADS=$FLOW_THREADS || { touch "$logs/place.failed"; return 1; }
+    touch "$logs/place.done"
+    step flow flow            make gds views THREADS=$FLOW_THREADS
+    step flow route-gate      make route-gate
+    step flow layout-checks   make layout-checks JOBS=$FLOW_THREADS
+    step flow floorplan-check make check-floorplan
+    step flow final-chains    make check-floorplan-final
+    step flow equivalence     make equiv-route
+    step flow scan-shift      make scan-shift
+    step flow reset-check     make reset-check
+    step flow slvt-share      make slvt-share
+    step flow m4-spacing      make m4-spacing
+}
+
+early_lane() {
+    while [ ! -e "$logs/place.done" ] && [ ! -e "$logs/place.failed" ]; do sleep 10; done
+    if [ -e "$logs/place.failed" ]; then
+        echo "early FAILED 0" >> "$logs/early.result"
+        return 1
+    fi
+    step early early make early-run JOBS=$EARLY_JOBS
+}
+
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+early_lane &
+early_pid=$!
+wait $function_pid $flow_pid $early_pid
+
+# ==============================================================
+# Summary
+# ==============================================================
+
+passed=0
+failed=0
+failures=()
+for lane in function flow early; do
+    echo "=== ci lane: $lane"
+    cat "$logs/$lane.log" 2>/dev/null
+    while read -r name status seconds; do
+        echo "=== ci step: $name $status in $seconds s"
+        if [ "$status" = passed ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done < <(cat "$logs/$lane.result" 2>/dev/null)
+done
+
+# each lane must have reported every one of its steps
+expected=13
+if [ $((passed + failed)) -ne $expected ]; then
+    echo "ci: $((passed + failed)) of $expected steps reported"
+    failed=$((failed + 1))
+fi
 
 [ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"
