@@ -9,10 +9,11 @@ FRU design review
 
 The plan was checked before design work by working concrete cases through it. Each fault below was shown
 with a failing case, and the plan in "FRU specification and plan" reads as fixed. DR-01 to DR-12 come from
-the first check, DR-13 to DR-17 from a later check of the fixed plan, and DR-18 to DR-21 from the
-model checking of "FRU failover protocol: model checking results". The last column names the testbench
-run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned does not exist
-yet.
+the first check, DR-13 to DR-17 from a later check of the fixed plan, DR-18 to DR-21 from the model checking
+of "FRU failover protocol: model checking results", and DR-22 to DR-26 from a check of the plan of the
+parity change (ENGINES = 28, SPARE_ENGINE = 27, bucket 0x123 in row 0x12, byte 3). The last column names
+the testbench run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned
+does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,46 @@ yet.
      - serious
      - A set flag counts at the decision only if the drain is active then or the scan that set it still runs.
      - Lookup pipeline model, ``failover``
+   * - DR-22
+     - Engine 5 owns bucket 0x123 with packet P1 unacknowledged. Bit 7 of the entry flips (0x05 to 0x85)
+       and engine 5 fails. Before the scan reaches row 0x12, P2 of 0x123 mismatches, goes live to the
+       spare and leaves ahead of P1's replay, where without the change it would have been held.
+     - serious
+     - A mismatch counts as a set draining flag, so the packet is held and the release sends it to the
+       spare. The fix as proposed held it only while a scan or drain is active, which leaves the cycles
+       between the marking and the scan's start open. The hold runs from the cycle after the marking
+       (failure pending) until the drain ends. A packet looked up before the marking is not held.
+     - Parity-change run of this sequence with the ordering check (planned)
+   * - DR-23
+     - The scan's work byte for a remap to engine 3 is 0x43 with bit 7 at 0, and a stale-flag clear
+       leaves odd parity as well. A lookup that takes the row from the bypass mismatches with no bad bit
+       stored, sets the status bit and sends the packet ahead of the replay.
+     - serious
+     - Parity is made in the work register on a remap, on a flag clear and for a spare entry, and the
+       lookup checks the byte after the bypass mux.
+     - Parity-change run of lookups in the scan's read-modify-write during the DR-05 sweep, no status
+       bit expected (planned)
+   * - DR-24
+     - Spare 27 fails, then bucket 0x123 (owner 9, live) flips a bit. Every packet of 0x123 is dropped as
+       no-live with 27 engines live, and if engine 9 fails, the walk drops its retained packet.
+     - serious
+     - An effective spare, recomputed in every cycle, is SPARE_ENGINE or the first live engine after it.
+       Lookup, walk, release and scan use it, and a drop happens only when no engine is live.
+     - Parity-change runs of a mismatch at lookup and at walk with the spare failed (planned)
+   * - DR-25
+     - An 8-input XOR and a steering mux in the table's data cycle add about 170 ps at SS where about
+       100 ps are left.
+     - serious
+     - Bit 7 is registered with the selected byte and checked at the start of the next cycle beside the
+       table, and the steering sits at the east-side input stage. Latency stays 7. The walk's and
+       release's check waits for their decide state for the same reason.
+     - ``workload`` on the patched sources (7 cycles), routed timing at SS of the changed database
+       (planned)
+   * - DR-26
+     - The spare islands hold a few gates and flops each, none east of the array, where the patch needs
+       on the order of a hundred gates and about 12 flops, some 200 um from the islands.
+     - minor
+     - Handled in the layout. The change's ECO uses the islands where they serve and places its other
+       cells beside their logic. Synthesis of the new logic gives 643 gates and 48 flops, more than the
+       review assumed.
+     - Count of spare cells used and cells added by region in the ECO run record (planned)

@@ -835,3 +835,134 @@ error on a lookup with a live and with a failed spare engine, a parity error on 
 and a corrupted entry read by the remap scan of a failed engine, which must be written back with the spare (or
 the next live engine) as owner and its draining flag set, must raise the status bit, and must not let a new
 packet of that bucket overtake its replay.
+
+12. Parity change
+=================
+
+The block built with the parity change ("FRU specification and plan", section 11) differs from the base
+block only as this section states. Ports, pin order, clocks, resets, latency and throughput are those of
+sections 1 to 10, and so is every register not named here.
+
+12.1 Bucket entry parity
+------------------------
+
+Bit 7 of every bucket entry holds even parity, so the XOR of the entry's eight bits is 0. Every entry that
+the block writes has even parity: the initialisation after ``rst_n`` (bucket b to engine b mod ``ENGINES``,
+draining flag clear), and every row that a remap scan writes back. An entry read with odd parity is a
+mismatch. The block never repairs an entry except through a remap scan.
+
+12.2 Registers
+--------------
+
+The change adds the register below and bit 6 of STATUS and IRQ_ENABLE. The access rules of section 8.1
+apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Content
+   * - 0x080
+     - SPARE_ENGINE
+     - RW
+     - axi
+     - ``ENGINES`` - 1
+     - [5:0] configured spare engine. A write of an ID of ``ENGINES`` or more completes with SLVERR and
+       has no effect.
+   * - 0x010
+     - STATUS
+     - RW1C
+     - core
+     - 0
+     - [6] PARITY_ERROR: a lookup, walk, release or remap scan read an entry with odd parity. Bits 0 to 5
+       as in section 8.2.
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - axi
+     - 0
+     - [6] enables PARITY_ERROR, bits 0 to 5 as in section 8.2
+
+SPARE_ENGINE is a configuration register like CONTROL. ``rst_axi_n`` returns it to ``ENGINES`` - 1 and
+``rst_n`` keeps it. ``irq`` follows bit 6 as section 8.3 states for every STATUS bit.
+
+The effective spare is SPARE_ENGINE if that engine is live, otherwise the first live engine after it in
+increasing order, wrapping from ``ENGINES`` - 1 to 0. It is recomputed from the engines' states in every
+cycle. When no engine is live there is none, and a packet sent to the spare is dropped as section 7 states.
+
+12.3 Outcome of a mismatch
+--------------------------
+
+Every mismatch sets STATUS.PARITY_ERROR. For a lookup the bit is set before the packet's first beat is
+presented on ``eg_*``. The table below gives the rest of the outcome for each read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Read
+     - Outcome
+   * - Lookup of a packet
+     - The packet goes to the effective spare with ``eg_replay`` 0 and that engine's next sequence number.
+       If the lookup falls in a failover, from the cycle after an engine is marked failed until the drain
+       ends, the packet is held like a packet of a draining bucket and released later, reading its owner
+       again. With no engine live it is dropped and counted in NOLIVE_DROP_COUNT.
+   * - Owner read of the walk
+     - The unacknowledged packet is replayed to the effective spare with ``eg_replay`` 1, or dropped when
+       no engine is live.
+   * - Owner read of the release
+     - The held packet goes to the effective spare with ``eg_replay`` 0, or is dropped when no engine is
+       live.
+   * - Remap scan read
+     - The bucket moves to the effective spare with its draining flag set, whichever engine the scan is for.
+       It does not advance the round-robin pointer, so the other buckets of the scan map as section 6.1
+       states. The bucket then counts as a bucket that the failure moves (section 6.3).
+
+The ordering rule of section 6.3 covers every packet of a bucket with a corrupted entry whose lookup comes
+from the cycle after the failure is marked. A packet of such a bucket that was looked up earlier and sent to
+the spare may leave ahead of that bucket's replay, because its real owner was not known when it was sent.
+
+12.4 Concurrent requests
+------------------------
+
+The table below adds the cases of the parity change to section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - A mismatch on a row that the scan is about to write
+     - A lookup of the corrupted bucket before the scan reads the row mismatches, and a lookup between the
+       scan's read and its write of that bucket takes the scan's copy, which still mismatches until the
+       scan has given the bucket the spare. Either packet is held, since a failover is running, and is
+       released to the bucket's new owner. STATUS.PARITY_ERROR is set by the scan and may also be set by
+       the lookup. A lookup after the scan has given the bucket the spare sees its draining flag.
+   * - A lookup of a row in the scan's bypass register
+     - The scan's copy of the row has even parity in every entry that it remapped, cleared a stale flag of
+       or gave the spare. A lookup of such an entry does not mismatch and behaves as section 9 states, and
+       STATUS.PARITY_ERROR is not set.
+   * - A mismatch while the spare engine is failing
+     - The effective spare follows a failure one cycle after the engine is marked. A lookup in that cycle
+       may name the failing engine, and the packet is held since a failover is running. A walk or release
+       stops on the new failure and reads the owner again. Either packet leaves to the new effective spare.
+   * - A mismatch while the spare engine is restored
+     - A restore completes only while no packet is in its lookup (section 6.4). Every packet taken from the
+       cycle in which the restore completes goes to the restored engine if it is SPARE_ENGINE, and every
+       packet taken earlier goes to the effective spare that it was given before.
+   * - A write of SPARE_ENGINE and a mismatch
+     - A packet taken at ``in_*`` from the cycle of the write's response on goes to the new effective spare.
+       For a packet taken earlier the order is free.
+   * - Both message channels acknowledging in the mismatch cycle
+     - Both acknowledgments take effect as section 9 states, and the mismatch changes neither. The
+       packet's sequence number is allocated at its grant, later, so an acknowledgment in the mismatch
+       cycle is judged against the window without it. If an acknowledgment is dropped in that cycle,
+       STATUS.ACK_DROPPED and STATUS.PARITY_ERROR are both set.
+   * - A mismatch and a write of 1 to STATUS bit 6
+     - The bit stays set.

@@ -481,14 +481,124 @@ known only from the workload's activity, after the first layout.
 11. Parity change
 =================
 
-After the first signed-off database, even parity is added in each bucket entry's spare bit. It is not built
-yet, and the rules below are planned for it. Every table write generates parity. Parity is checked on the
-lookup read beside the table, on the owner reads of the walk and the release, and on the remap scan's read.
-On a mismatch at a lookup, walk or release, the packet goes to the engine in a new SPARE_ENGINE register if
-that engine is live, and otherwise the no-live-engine outcome applies. A mismatching entry read by the scan
-is written back with the spare engine as owner (or the next live engine in round-robin order if the spare is
-failed) and its draining flag set, so a new packet of that bucket cannot overtake its replay. Each mismatch
-sets STATUS bit 6, which raises ``irq``. Outline, pins and targets stay as they are.
+After the first signed-off database, bit 7 of every bucket entry holds even parity over the entry, so the
+XOR of its eight bits is 0. The change is kept as a patch of the frozen RTL (``eco/parity.patch``), which
+make applies to a copy of ``rtl/`` and ``tb/`` (``make eco-src``). Ports, pin order, clocks, the 7-cycle
+latency and full throughput are those of the base block. What is seen at the pins and registers is given
+in "FRU interface specification", section 12. The review cases DR-22 to DR-26 of "FRU design review" are
+settled below.
+
+11.1 Parity generation
+----------------------
+
+Every write of the table carries good parity. No register writes the table. The table below gives how
+bit 7 is made for each kind of write.
+
+=======================  ==================================================================================
+Write                    Bit 7
+=======================  ==================================================================================
+Initialisation           For each of the 16 bytes of a row, a 64-entry table indexed by the row's first
+                         engine (``init_base``), worked out at elaboration. It stays off the adders that
+                         make the engine field.
+Scan, stale flag clear   Flipped together with the cleared flag (bit 6), so a good entry stays good and a
+                         bad one stays bad.
+Scan, remap              Parity of ``{1, target}``. Engine e stands at bit 2e + parity(e) of the vectors
+                         that the round-robin search scans, so bit 0 of the place found is the target's
+                         parity, with no stage after the search.
+Scan, spare              Parity of ``{1, effective spare}``.
+=======================  ==================================================================================
+
+Parity is made in the scan's work register and not at the table's write port, because a lookup of a row
+between the scan's read and write takes the row from that register through the bypass and checks it
+(DR-23).
+
+11.2 Checks
+-----------
+
+Every read of the table is checked, as the table below gives.
+
+===================  ==================================================================================
+Read                 Check
+===================  ==================================================================================
+Lookup               Bit 7 is registered with the selected byte, after the bypass mux, in cycle 3. The
+                     XOR of the eight registered bits is taken at the start of cycle 4 in ``fru_lookup``,
+                     beside the table. The data cycle carries one more bit through the same select and
+                     bypass, and the latency stays at 7 cycles (DR-25).
+Walk, release        Bits 7 and 6 are registered with the owner in the owner data state and checked in
+                     the decide state. The owner data cycle had 44.9 ps of slack at SS in the routed base
+                     database, too little for the check.
+Scan                 All 16 bytes of the work register in the match state.
+===================  ==================================================================================
+
+11.3 Outcome of a mismatch
+--------------------------
+
+Every mismatch sets STATUS.PARITY_ERROR (bit 6). The table below gives the rest of the outcome.
+
+===================  ==================================================================================
+Read                 Outcome
+===================  ==================================================================================
+Lookup               The packet is given the effective spare at the east-side input stage. Its liveness
+                     there is "some engine is live", because the effective spare is failed only when no
+                     engine is. From the cycle after a failure is marked until the drain ends (failure
+                     pending or drain active), the mismatch counts as a set draining flag, so the packet
+                     is held and the release reads its owner again (DR-22). Otherwise it is sent live to
+                     the spare. It is dropped only when no engine is live.
+Walk, release        The packet goes to the effective spare, with ``eg_replay`` as for any walk or
+                     release. It is dropped, and its pages freed, only when no engine is live.
+Scan                 The entry joins the buckets to remap and is written back in the modify step as
+                     ``{parity, 1, effective spare}``. The round-robin pointer does not move for it.
+                     Every scan does this for every bad entry, whichever engine failed.
+===================  ==================================================================================
+
+DR-22 proposed to count a mismatch only while a scan or the drain is active. Between the marking of a
+failure and the start of its scan neither is, for about four cycles (more while a walk stops), and a
+mismatch there would still go live ahead of the replay. The hold is therefore tied to the registered
+failure-pending state, which covers that window, or to the drain.
+
+A packet whose lookup mismatched and whose liveness check came before the failure was marked is not judged
+again at the FIFO head, since its real owner is not known there. If its real owner is the engine that
+fails, it can leave ahead of that bucket's replay, as a packet sent to the spare before the failure does.
+Carrying the mismatch through the FIFO for a second check at the head would cost 17 flops and is not done.
+
+11.4 Effective spare
+--------------------
+
+``fru_spare`` holds the effective spare: SPARE_ENGINE if that engine is live, else the first live engine
+after it in round-robin order, and SPARE_ENGINE itself when no engine is live (DR-24). It is computed again
+in every cycle from the engines' states, so a failure or a restore shows one cycle after the engine's state
+changes, and a write of SPARE_ENGINE two cycles after the register changes. The lookup's steering, the walk,
+the release and the scan all use it. The compare of every engine against SPARE_ENGINE is kept in 28 flops,
+because in series with the search it missed the period by 101.9 ps in synthesis.
+
+A spare that has just failed may still be named for one cycle. A lookup then sees the failure pending and
+holds the packet, a walk or release stops on the pending failure and reads the owner again, and the scan
+starts later than that.
+
+11.5 Cost and placement
+-----------------------
+
+The figures below come from synthesis of the new logic alone, written out as small modules of the changed
+cones, with the block's settings at ``ENGINES`` = 28. No layout of the change has been run. Synthesis of the
+whole patched block gives 76,649 cells and 23,340 registers, 793 cells and 48 registers more than the base,
+the cell figure including resynthesis of unchanged logic.
+
+================  =====  =====  ================================================================
+Unit              Cells  Flops  New logic
+================  =====  =====  ================================================================
+``fru_lookup``    85     1      initialisation tables, bit 7 select, owner-stage flop, check
+``fru_failover``  300    2      row check, spare steering of the modify step, search parity,
+                                walk and release check
+``fru_egress``    12     1      steering, liveness of the spare, the held mismatch
+``fru_regs``      68     10     SPARE_ENGINE, STATUS and IRQ_ENABLE bit 6, event flops
+``fru_spare``     226    34     threshold flops, two searches, effective spare
+Total             691    48     85 um2 of cells
+================  =====  =====  ================================================================
+
+By kind, the 643 gates are 92 XOR stages (36 XOR2 or XNOR2 and 56 full adders used as 3-input XOR), 216
+AND, OR, NAND and NOR, 232 multiplexers and AND-OR gates, 101 inverters and 2 others. A spare island of
+section 9.3 holds 4 flops and 20 gates, far fewer than this, so the change uses the islands where they serve
+and places its other cells beside their logic (DR-26).
 
 12. RTL freeze
 ==============
