@@ -10,6 +10,7 @@
 # kept without it and setup stayed 51 ps short.
 repair_routed_timing -rounds 6 -more_rounds -all_gains \
     -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer [lindex [split $::routing_layers -] 0] \
                       -top_routing_layer [lindex [split $::routing_layers -] 1]]
