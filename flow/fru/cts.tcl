@@ -53,7 +53,7 @@ proc split_by_location {items limit} {
                    [split_by_location [lrange $sorted $half end] $limit]]
 }
 
-foreach name $clock_gate_copies {
+foreach {name sinks_per_copy} $clock_gate_copies {
     set gate [$block findInst $name]
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
@@ -62,7 +62,7 @@ foreach name $clock_gate_copies {
         lassign [[$iterm getInst] getLocation] x y
         lappend sinks [list $iterm $x $y]
     }
-    set groups [split_by_location $sinks $clock_gate_sinks]
+    set groups [split_by_location $sinks $sinks_per_copy]
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
@@ -197,9 +197,13 @@ restitch_scan_chains $scan_chains $lockup_latch {clk_axi clk}
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Hold repair pads only the ends that miss. By default it also pads
+# ends that meet narrowly, and on estimated wires that left about half
+# of the layout's 10,443 hold buffers beyond what the routed layout
+# needs.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin -hold_missed_only
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement

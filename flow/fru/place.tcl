@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
 # ==============================================================
 
 # Islands of spare gates and flops, inputs tied low, for the parity
-# change: one west of the bucket table, one at the register block.
+# change. Each stands beside the logic that the change touches: west
+# of the bucket table (lookup check), at the register block, among the
+# walk and release registers, and east of the array by the egress.
 proc spare_island {name x y} {
-    global spare_cells tie_low
+    global spare_islands tie_low
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_low 0]] ${name}_tie]
@@ -55,7 +57,7 @@ proc spare_island {name x y} {
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
     set index 0
-    foreach {master count} $spare_cells {
+    foreach {master count} [dict get $spare_islands $name] {
         for {set n 0} {$n < $count} {incr n} {
             set spare [odb::dbInst_create $block [$db findMaster $master] ${name}_$index]
             foreach iterm [$spare getITerms] {
@@ -67,23 +69,48 @@ proc spare_island {name x y} {
             incr index
         }
     }
+    puts [format "place: spare island %s with %d cells at (%.1f, %.1f) um" $name $index \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 
-set table [$block findInst [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^u_lookup\..*u_macro$}] 0]]
-set table_box [$table getBBox]
+# Mean location of the cells whose names match a pattern.
+proc cells_centre {pattern} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$count} { error "place: no cell matches $pattern" }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc macro_box {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} { return [$inst getBBox] }
+    }
+    error "place: no macro matches $pattern"
+}
+
+set table_box [macro_box {^u_lookup\..*u_macro$}]
 spare_island spare_table [expr {[$table_box xMin] - round(4.0 * $dbu)}] [expr {([$table_box yMin] + [$table_box yMax]) / 2}]
 
-set sum_x 0
-set sum_y 0
-set count 0
+spare_island spare_regs {*}[cells_centre {^u_regs\.}]
+
+spare_island spare_walk {*}[cells_centre {^u_failover\.(ret_|walk_|hold_)}]
+
+set east_x 0
 foreach inst [$block getInsts] {
-    if {![string match u_regs.* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
+    if {[[$inst getMaster] isBlock] && [regexp {^u_(scoreboard|failover)\.} [$inst getName]]} {
+        set east_x [expr {max($east_x, [[$inst getBBox] xMax])}]
+    }
 }
-spare_island spare_regs [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}]
+lassign [cells_centre {^u_egress\.g_out}] egress_x egress_y
+spare_island spare_east [expr {$east_x + round(4.0 * $dbu)}] $egress_y
 
 # The lockup latches and spares were made in the database, so their
 # supply pins join the grid's nets here.

@@ -88,10 +88,20 @@ set lockup_latch     DLLx1_ASAP7_75t_L
 # Spare cells
 # ==============================================================
 
-set spare_cells {
-    NAND2x1_ASAP7_75t_L 4  NOR2x1_ASAP7_75t_L 4  INVx2_ASAP7_75t_L 4
-    XOR2x1_ASAP7_75t_L  4  AO22x1_ASAP7_75t_L 2  OA21x2_ASAP7_75t_L 2
-    SDFHx1_ASAP7_75t_L  4
+# Each island holds what the parity change's new logic needs in its
+# region, from that logic synthesized alone (691 cells, 48 flops): a
+# full adder of its parity trees counts as two XOR2, AND and OR gates
+# as NAND2 and NOR2, muxes and AND-OR gates as AO22 and OA21. The east
+# island takes the egress steering and the effective spare.
+set spare_islands {
+    spare_table {XOR2x1_ASAP7_75t_L 8   NAND2x1_ASAP7_75t_L 13 NOR2x1_ASAP7_75t_L 12
+                 AO22x1_ASAP7_75t_L 20  OA21x2_ASAP7_75t_L 20  INVx2_ASAP7_75t_L 14  SDFHx1_ASAP7_75t_L 2}
+    spare_walk  {XOR2x1_ASAP7_75t_L 140 NAND2x1_ASAP7_75t_L 51 NOR2x1_ASAP7_75t_L 50
+                 AO22x1_ASAP7_75t_L 47  OA21x2_ASAP7_75t_L 47  INVx2_ASAP7_75t_L 14  SDFHx1_ASAP7_75t_L 3}
+    spare_regs  {XOR2x1_ASAP7_75t_L 2   NAND2x1_ASAP7_75t_L 14 NOR2x1_ASAP7_75t_L 13
+                 AO22x1_ASAP7_75t_L 7   OA21x2_ASAP7_75t_L 6   INVx2_ASAP7_75t_L 18  SDFHx1_ASAP7_75t_L 10}
+    spare_east  {XOR2x1_ASAP7_75t_L 2   NAND2x1_ASAP7_75t_L 32 NOR2x1_ASAP7_75t_L 31
+                 AO22x1_ASAP7_75t_L 43  OA21x2_ASAP7_75t_L 42  INVx2_ASAP7_75t_L 55  SDFHx1_ASAP7_75t_L 35}
 }
 
 # ==============================================================
@@ -105,11 +115,24 @@ set clock_cluster_diameter 40
 set clock_delay_cell       BUFx4f_ASAP7_75t_L
 set sram_clock_buffer      BUFx6f_ASAP7_75t_L
 
-# the head register's gate takes the FIFO pop, the latest enable
-set clock_gate_copies      {u_egress.u_head_gate.u_icg}
-set clock_gate_sinks       32
+# Gates with late enables are copied for groups of nearby sinks, each
+# given here, so that a copy drives its registers through fewer buffer
+# levels and is clocked that much later. The head register's gate takes
+# the FIFO pop, and the ingress gates take in_valid, whose budget leaves
+# 380 ps. Groups of 10 at the ingress put 48 enables on in_valid, which
+# lost more than the copies gained.
+set clock_gate_copies {
+    u_egress.u_head_gate.u_icg     32
+    u_ingress.u_s1_gate.u_icg      32
+    u_ingress.u_tuple_gate.u_icg   32
+}
 set clock_balance_step     10
 set hold_margin            0
+
+# On the trees' estimated wires the port inputs read 15 to 45 ps more
+# hold miss than on the routed extraction, so hold repair there stops
+# 15 ps short, and global routing's repair takes the rest.
+set tree_hold_margin       -15
 
 # The SRAMs' data inputs read about 14 ps less hold slack at sign-off
 # than on the estimated wires of the flow, so in the flow alone their
