@@ -150,11 +150,12 @@ equiv-route-bad: $(EQUIV_ROUTE_NETLIST) $(EQUIV_ROUTE_SYNTH)
 # Picture and checks
 # --------------------------------------------------------------
 
-$(BUILD)/place/$(BLOCK).png: $(BUILD)/place/$(BLOCK).odb flow/picture.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/place/$(BLOCK).def -rd png=$@
+# picture of the final layout, the one that sign-off judges
+$(BUILD)/final/$(BLOCK).png: $(BUILD)/eco/$(BLOCK).odb flow/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd def=$(BUILD)/final/$(BLOCK).def -rd png=$@
 
-picture: $(BUILD)/place/$(BLOCK).png
-	cp $< doc/fru_placed.png
+picture: $(BUILD)/final/$(BLOCK).png
+	cp $< doc/fru_layout.png
 
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py flow/$(BLOCK)/setup.tcl $(BUILD)/floorplan/$(BLOCK).def
 

@@ -40,9 +40,10 @@ for name in lefs[1:]:
         elif words[:1] == ["SIZE"] and master:
             sizes[master] = (float(words[1]), float(words[3]))
 
+# fillers and taps left out, so that the density of the logic shows
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes:
+    if name not in sizes or name.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     width, height = sizes[name]
     kind = "macro" if name.startswith("fakeram") else "cell"

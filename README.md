@@ -8,7 +8,7 @@ engines, its unacknowledged packets are replayed in order to the new owners, and
 wait in a hold queue until the replay has left. The block is one flat ASAP7 design, `fru`, at 1.5625 GHz
 (640 ps), with 40 SRAM macros. The 320-bit chip telemetry bus crosses it south to north in exactly two cycles.
 
-![Placed layout](doc/fru_placed.png)
+![Routed layout](doc/fru_layout.png)
 
 The picture shows the placed layout of run `s2r` (commit 7472b55): the retention array of 32 SRAMs in the
 centre, the bucket table and page links west, the descriptor and hold-queue SRAMs east, and the telemetry pin
