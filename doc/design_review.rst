@@ -71,8 +71,9 @@ does not exist yet.
      - After the parity change, a parity error sends packets to a spare engine that has failed, and walk and
        release reads go unchecked.
      - serious
-     - The spare is used only if live, else the no-live-engine outcome. Every table read is checked.
-     - Parity-change runs with a failed spare and with an error on a walk read (planned)
+     - The spare is used only if live, else the no-live-engine outcome. Every table read is checked. With
+       the patch, the effective spare (DR-24) replaces the first rule.
+     - ``parity_walk``, ``parity_dr24`` on the patched sources
    * - DR-09
      - A core reset in mid-traffic clears the telemetry stages, so ``tel_n_out`` loses data.
      - serious
@@ -129,7 +130,7 @@ does not exist yet.
      - serious
      - Planned with the parity change. The scan's read is checked, a bad entry is written back with the
        spare (or next live) engine and its draining flag, and the status bit is set.
-     - Parity-change run with a corrupted entry read by the scan (planned)
+     - ``parity_case5``, ``parity_scan`` on the patched sources
    * - DR-18
      - A replay is still leaving when its target engine fails. The new failure's walk reads the slot of that
        replay before its descriptor is written.
@@ -164,7 +165,8 @@ does not exist yet.
        spare. The fix as proposed held it only while a scan or drain is active, which leaves the cycles
        between the marking and the scan's start open. The hold runs from the cycle after the marking
        (failure pending) until the drain ends. A packet looked up before the marking is not held.
-     - Parity-change run of this sequence with the ordering check (planned)
+     - ``parity_dr22`` on the patched sources, with the ordering check, and a stream across the marking
+       that a hold from the scan's start alone fails
    * - DR-23
      - The scan's work byte for a remap to engine 3 is 0x43 with bit 7 at 0, and a stale-flag clear
        leaves odd parity as well. A lookup that takes the row from the bypass mismatches with no bad bit
@@ -172,15 +174,16 @@ does not exist yet.
      - serious
      - Parity is made in the work register on a remap, on a flag clear and for a spare entry, and the
        lookup checks the byte after the bypass mux.
-     - Parity-change run of lookups in the scan's read-modify-write during the DR-05 sweep, no status
-       bit expected (planned)
+     - ``parity_dr23`` on the patched sources: lookups paced by the scan's row writes into its bypass,
+       of remapped entries and cleared flags, no status bit
    * - DR-24
      - Spare 27 fails, then bucket 0x123 (owner 9, live) flips a bit. Every packet of 0x123 is dropped as
        no-live with 27 engines live, and if engine 9 fails, the walk drops its retained packet.
      - serious
      - An effective spare, recomputed in every cycle, is SPARE_ENGINE or the first live engine after it.
        Lookup, walk, release and scan use it, and a drop happens only when no engine is live.
-     - Parity-change runs of a mismatch at lookup and at walk with the spare failed (planned)
+     - ``parity_dr24`` on the patched sources (lookup and walk with the spare failed, then restored),
+       ``parity_scan`` (scan with the spare failed)
    * - DR-25
      - An 8-input XOR and a steering mux in the table's data cycle add about 170 ps at SS where about
        100 ps are left.

@@ -133,5 +133,7 @@ the base database, and again with the database of the parity change.
 ====================
 
 No synthesized netlist, layout, view or report exists yet. The outline, pin positions and IR share above
-are planned figures. The parity change of the bucket table (a new SPARE_ENGINE
-register and STATUS bit 6) is not built, and it keeps the outline, pins and targets of the base block.
+are planned figures. The parity change of the bucket table (a new SPARE_ENGINE register at 0x080 and STATUS
+bit 6, "FRU interface specification", section 12) exists as a change of the RTL and the testbench, which
+passes the testbench's runs. Its layout is not built. It keeps the outline, pins and targets of the base
+block.

@@ -585,7 +585,7 @@ unmapped.
      - core
      - 0
      - [0] ENGINE_FAILED, [1] OVERSIZE, [2] NO_LIVE_DROP, [3] BAD_MESSAGE, [4] ACK_DROPPED, [5] RESTORE_DONE,
-       [6] reserved for the parity change (reads 0)
+       [6] reads 0 in the base block and is PARITY_ERROR with the parity change (section 12.2)
    * - 0x014
      - IRQ_ENABLE
      - RW
@@ -830,11 +830,8 @@ owner free (a packet looked up before or after the scan wrote its row), the scor
 bucket had since the failure and checks the ordering rule instead, and the exact round-robin mapping is checked
 by traffic to every moved bucket once the failover has ended.
 
-The parity change of the bucket table is not built yet. Its tests will be added with it: a parity
-error on a lookup with a live and with a failed spare engine, a parity error on a walk's owner read (DR-08),
-and a corrupted entry read by the remap scan of a failed engine, which must be written back with the spare (or
-the next live engine) as owner and its draining flag set, must raise the status bit, and must not let a new
-packet of that bucket overtake its replay.
+The block with the parity change is tested by this testbench as the change patches it, with the tests of
+section 12.5 added to its runs.
 
 12. Parity change
 =================
@@ -966,3 +963,101 @@ The table below adds the cases of the parity change to section 9.
        STATUS.ACK_DROPPED and STATUS.PARITY_ERROR are both set.
    * - A mismatch and a write of 1 to STATUS bit 6
      - The bit stays set.
+
+12.5 Tests
+----------
+
+The testbench of section 11 is patched with the change. It simulates the bucket table's macro with its own
+model, whose rows are kept where the testbench can read them and flip a bit of an entry without a path into
+the block. Three checks run in every test of every run:
+
+* the macro model checks each write of the table, and a row written with an odd entry fails the run;
+* when ``in_ready`` rises after the resets that start each test, and after most other ``rst_n`` pulses,
+  every entry must read as the initialisation writes it, with even parity;
+* whenever the testbench finds the block idle, an entry that a test flipped and no scan has rewritten must
+  have odd parity, and every other entry even parity, with the reference model's owner where that owner is
+  live.
+
+The reference model follows section 12.3. A flipped bucket may go only to the effective spare, every failure
+or restore adds the new effective spare, and every scan gives each flipped entry the effective spare without
+moving the round-robin pointer. The ordering rule of section 6.3 is checked on every packet. A packet of a
+flipped bucket looked up before the failure of the replayed packet's engine is exempt, as section 12.3
+allows. The model takes the marking from the register poll, a few cycles late, so the directed tests below
+send their packets after the poll has seen it, and the stream of ``parity_dr22`` that crosses the marking has
+its own check.
+
+The tests are listed in the table below. They run at ``ENGINES`` = 28 with SPARE_ENGINE = 27 unless a test
+writes it, and each fails unless the case it names was reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Covers
+   * - ``parity_registers``
+     - SPARE_ENGINE reset value, write strobe, reserved bits and SLVERR for an ID of ``ENGINES`` or more, kept
+       by ``rst_n`` and reset by ``rst_axi_n``. IRQ_ENABLE bit 6, STATUS bit 6 set by a mismatch and cleared
+       by writing 1, ``irq`` through bit 6 alone. Acknowledgments on both channels offered at ten successive
+       offsets around a mismatching packet's lookup, all taken and none dropped
+   * - ``parity_lookup``
+     - Entries of row 0x12 with bit 7, bit 6 or an engine bit flipped: every packet goes live to the spare
+       with ``eg_replay`` 0, none is held or dropped, and the entries stay flipped. After SPARE_ENGINE is
+       written, packets taken after the response go to the new spare
+   * - ``parity_scan``
+     - Flipped entries of failed engine 3 and of live engines, in rows with and without engine 3's buckets,
+       written back as the spare with the draining flag, STATUS bit 6 and ``irq`` set, and the other
+       buckets mapped as section 6.1 states. Then spare 27 fails and its scan gives a flipped entry
+       engine 0
+   * - ``parity_walk``
+     - An entry flipped after the scan wrote its row: the walk replays the failed engine's packets of that
+       bucket to the spare with ``eg_replay`` 1, and the entry stays flipped
+   * - ``parity_release``
+     - The same for held packets: the release sends them to the spare with ``eg_replay`` 0
+   * - ``parity_case5``
+     - Bucket 5 owned by engine 3, with a packet open on it, flipped to engine 7 (0x03 to 0x07). Engine 3
+       fails before the next lookup. The open packet is replayed to the spare, later packets are held and
+       follow it, none goes to engine 7, and the scan writes the spare with its flag (DR-17)
+   * - ``parity_dr22``
+     - Bucket 0x123 of engine 5 with P1 open flips 0x05 to 0x85, engine 5 fails, and P2 is looked up
+       before the scan reads row 0x12. P2 is held and leaves after P1's replay, both to the spare. Then
+       64-byte packets of the bucket stream across the marking of engine 20: the hold must start in the
+       cycle after the marking, not when the scan starts
+   * - ``parity_dr23``
+     - A second failure whose scan clears the draining flags of the first. One lookup a row is sent as the
+       scan writes the row before, so that it reads its row from the scan's bypass, alternating between a
+       remapped entry and a cleared flag. STATUS bit 6 stays clear and ``irq``, enabled for bit 6 alone,
+       stays low
+   * - ``parity_dr24``
+     - Spare 27 failed. Bucket 0x123 of engine 9, with P1 open on it, flips: its packets go live to
+       engine 0, the first live engine after 27, and none is dropped. Engine 9 fails with the entry flipped
+       again after the scan, and the walk replays P1 to engine 0. Spare 27 is restored and takes the
+       bucket's packets again
+
+The runs of the configuration with the change chain these tests after runs of section 11, as the table below
+gives.
+
+==  ==================================================================
+#   Run (``+test=``)
+==  ==================================================================
+1   ``workload``
+2   ``linerate``
+3   ``windows,parity_registers``
+4   ``failover,stale_flag,drain_end,scan_starve``
+5   ``overlap,parity_dr23``
+6   ``restore,parity_dr24``
+7   ``shortage,parity_walk,parity_release``
+8   ``errors,registers,parity_lookup``
+9   ``nolive``
+10  ``reset_core,parity_scan``
+11  ``reset_axi,parity_case5,parity_dr22``
+12  ``restore_race,restore_lookup``
+==  ==================================================================
+
+Some cases are not tested. A mismatch with no engine live, which is dropped and counted, has no test,
+because marking every engine failed and scanning for each adds several seconds to runs that must stay
+under 40 seconds together. The cycles
+in which the spare is failing or being restored (section 12.4) and a write of SPARE_ENGINE in the cycle of
+a mismatch are not aimed at. STATUS bit 6 is read through the register port, so the testbench does not
+check that it is set before the first beat leaves. A mismatch in the cycle of a write of 1 to STATUS bit 6
+is not aimed at either.
