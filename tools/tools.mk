@@ -17,3 +17,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Routed repair on extracted parasitics, sourced by the ECO stage
 ROUTED_REPAIR = tools/hooks/routed_repair.tcl
 export ROUTED_REPAIR
+
+# Hold repair at the trees and at global routing
+HOLD_REPAIR   = tools/hooks/hold_repair.tcl
+export HOLD_REPAIR
