@@ -197,13 +197,13 @@ restitch_scan_chains $scan_chains $lockup_latch {clk_axi clk}
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Hold repair pads only the ends that miss. By default it also pads
-# ends that meet narrowly, and on estimated wires that left about half
-# of the layout's 10,443 hold buffers beyond what the routed layout
-# needs.
+# Hold repair pads only the ends that miss. Padding ends that met
+# narrowly too, on estimated wires, left about half of the layout's
+# 10,443 hold buffers beyond what the routed layout needs.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $tree_hold_margin -hold_missed_only
+set ::hold_repair_margin $tree_hold_margin
+source $::env(HOLD_REPAIR)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement

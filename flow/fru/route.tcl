@@ -21,7 +21,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set ::hold_repair_margin $hold_margin
+source $::env(HOLD_REPAIR)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -start_incremental
