@@ -50,9 +50,21 @@ def is_scan_flop(master):
 
 
 def is_spare(instances, drivers, pins):
-    # spare flops have every pin on a tie cell
+    # A spare flop's clock comes from a tie cell, through the buffers
+    # that repair puts on a tie net with many loads.
     driver = drivers.get(pins.get("CLK", ""))
-    return driver is None or instances[driver[0]][0].startswith("TIE")
+    if driver is None:
+        return True
+    for _ in range(100):
+        master = instances[driver[0]][0]
+        if master.startswith("TIE"):
+            return True
+        if not master.startswith("BUF"):
+            return False
+        driver = drivers.get(instances[driver[0]][1].get("A", ""))
+        if driver is None:
+            return False
+    return False
 
 
 # Walks from scan_out[chain] back to scan_in[chain] through buffers,
