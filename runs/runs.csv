@@ -41,3 +41,8 @@ t2,4e777a4,4e777a4,28,routed repair,,,-14.9,-36,0.0,,0,,routed-closure.rst
 t3,4e777a4+copies,4e777a4,28,routed repair,,,5.7,0,0.0,,0,,routed-closure.rst
 s2q,ebf9cba,f2557f1,28,routed repair,75856,96489,-2.3,-4,0.0,0,0,42315,routed-closure.rst
 s2r,7472b55,f2557f1,28,routed repair,75856,96489,-2.3,-4,0.0,0,0,42315,routed-closure.rst
+a1,1debce5 (ingress copies only),f2557f1,28,routed repair,75856,,6.9,0,0.0,0,0,42449,closure.rst
+a2,1debce5 (a1 + hold of missing ends),f2557f1,28,routed repair,75856,,2.2,0,0.0,0,0,42239,closure.rst
+a3,1debce5 (a2 + tree hold margin),f2557f1,28,routed repair,75856,,-1.8,-1.8,0.0,0,0,41809,closure.rst
+b4,(none),f2557f1,28,routed repair,75856,,-12.0,-47.8,0.0,0,0,42088,closure.rst
+a4,1debce5,f2557f1,28,routed repair,75856,,9.7,0,0.0,0,0,42070,closure.rst
