@@ -1,0 +1,740 @@
+#!/usr/bin/env python3
+# ==============================================================
+# handoff.py
+# Hand-off report excerpts of a routed layout
+# ==============================================================
+"""Usage: handoff.py --layout DIR --out DIR --telemetry TSV --signoff RUN [options]"""
+
+import argparse
+import collections
+import hashlib
+import json
+import os
+import re
+import sys
+import tomllib
+
+DBU = 1000.0
+TELEMETRY_BITS = 320
+
+
+class ReportError(Exception):
+    pass
+
+
+def um(value):
+    return f"{value:.3f}"
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 22), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()[:12]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# ==============================================================
+# DEF
+# ==============================================================
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+PLACED = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+CROSS_NET = re.compile(r"^u_telemetry\.cross_(\d+)$")
+
+
+def statements(lines):
+    """Yields each '- name ... ;' statement of a section as one string."""
+    text = []
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("END "):
+            return
+        if stripped.startswith("- ") or text:
+            text.append(stripped)
+            if stripped.endswith(";"):
+                yield " ".join(text)
+                text = []
+
+
+def wire_lengths(statement):
+    """Routed length per layer, in um, of a regular net's wiring."""
+    lengths = collections.Counter()
+    routing = re.split(r"\+\s+ROUTED\s+", statement, maxsplit=1)
+    if len(routing) < 2:
+        raise ReportError("a telemetry cross net has no routing")
+    for part in re.split(r"\s+NEW\s+", routing[1].rstrip(" ;")):
+        layer = part.split()[0]
+        body = re.sub(r"RECT\s*\([^)]*\)", "", part)
+        last = None
+        for x_text, y_text in POINT.findall(body):
+            x = last[0] if x_text == "*" else int(x_text)
+            y = last[1] if y_text == "*" else int(y_text)
+            if last is not None:
+                lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / DBU
+            last = (x, y)
+    return lengths
+
+
+def read_def(path):
+    layout = {"components": {}, "pins": {}, "cross": {}, "die": None}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                layout["die"] = (numbers[2] / DBU, numbers[3] / DBU)
+            elif line.startswith("COMPONENTS "):
+                for statement in statements(stream):
+                    words = statement.split()
+                    placed = PLACED.search(statement)
+                    if placed is None:
+                        raise ReportError(f"component {words[1]} is not placed")
+                    layout["components"][unescape(words[1])] = (
+                        words[2], int(placed.group(1)) / DBU, int(placed.group(2)) / DBU, placed.group(3))
+            elif line.startswith("PINS "):
+                for statement in statements(stream):
+                    name = statement.split()[1]
+                    placed = PLACED.search(statement)
+                    shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                        statement)
+                    if placed is None or not shapes or placed.group(3) != "N":
+                        raise ReportError(f"pin {name} has no placed shape in north orientation")
+                    x0, y0 = int(placed.group(1)), int(placed.group(2))
+                    layout["pins"][unescape(name)] = [
+                        (layer, (x0 + int(a)) / DBU, (y0 + int(b)) / DBU, (x0 + int(c)) / DBU, (y0 + int(d)) / DBU)
+                        for layer, a, b, c, d in shapes]
+            elif line.startswith("NETS "):
+                text = None
+                for line in stream:
+                    stripped = line.strip()
+                    if stripped.startswith("END NETS"):
+                        break
+                    if stripped.startswith("- "):
+                        match = CROSS_NET.match(unescape(stripped.split()[1]))
+                        text = [stripped] if match else None
+                        bit = int(match.group(1)) if match else None
+                    elif text is not None:
+                        text.append(stripped)
+                    if text is not None and stripped.endswith(";"):
+                        layout["cross"][bit] = wire_lengths(" ".join(text))
+                        text = None
+    if layout["die"] is None:
+        raise ReportError(f"{path} has no DIEAREA")
+    return layout
+
+
+# ==============================================================
+# LEF
+# ==============================================================
+
+def read_lef(path):
+    pins, size, name, layer = {}, None, None, None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                name = words[1]
+                pins[name] = {"direction": None, "use": None, "shapes": []}
+            elif name and words[0] == "DIRECTION":
+                pins[name]["direction"] = words[1]
+            elif name and words[0] == "USE":
+                pins[name]["use"] = words[1]
+            elif name and words[0] == "LAYER":
+                layer = words[1]
+            elif name and words[0] == "RECT":
+                pins[name]["shapes"].append((layer, *[float(value) for value in words[1:5]]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    if size is None or not pins:
+        raise ReportError(f"{path} holds no macro with pins")
+    return size, pins
+
+
+# ==============================================================
+# Sign-off run
+# ==============================================================
+
+def read_facts(path):
+    """Slack rows, port directions and port budgets of one timing run."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    facts = {"slacks": [], "ports": {}, "budgets": {}, "worst": {}, "periods": {}, "uncertainty": {}}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind == "slack":
+                side, role, at_port, slack, end, start = fields[1:7]
+                facts["slacks"].append((side, role, at_port == "1", float(slack) * 1000.0, end, start))
+            elif kind == "worst":
+                facts["worst"][fields[1]] = float(fields[2]) * 1000.0
+            elif kind == "port":
+                facts["ports"][fields[1]] = fields[2]
+            elif kind == "clock":
+                facts["periods"][fields[1]] = float(fields[2]) * 1000.0
+            elif kind == "sdc" and fields[1] == "set_clock_uncertainty" and fields[2] == "-setup":
+                facts["uncertainty"][fields[4]] = float(fields[3]) * 1000.0
+            elif kind == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+                port = fields[-1]
+                if not port.startswith("ports:"):
+                    continue
+                sides = [side for side in ("max", "min") if f"-{side}" in fields] or ["max", "min"]
+                clock = fields[fields.index("-clock") + 1].split(":", 1)[1] if "-clock" in fields else ""
+                for side in sides:
+                    facts["budgets"][(port[6:], side)] = (float(fields[2]) * 1000.0, clock)
+    for side in ("max", "min"):
+        rows = [row for row in facts["slacks"] if row[0] == side]
+        if side not in facts["worst"] or not rows:
+            raise ReportError(f"{path} has no {side} slacks")
+        if abs(min(row[3] for row in rows) - facts["worst"][side]) > 0.001:
+            raise ReportError(f"{path}: the worst {side} slack differs from its rows")
+    return facts
+
+
+class TimingRun:
+    def __init__(self, folder, name, partial_of=None):
+        self.folder, self.name, self.partial_of = folder, name, partial_of
+        self.partial = partial_of is not None
+        self.facts = {}
+
+    def facts_of(self, mode, corner):
+        if (mode, corner) not in self.facts:
+            self.facts[(mode, corner)] = read_facts(os.path.join(self.folder, "timing", mode, corner, "sta.tsv"))
+        return self.facts[(mode, corner)]
+
+    def check(self, name):
+        if self.partial:
+            return None
+        with open(os.path.join(self.folder, "report.json")) as stream:
+            return json.load(stream)["checks"].get(name)
+
+    def describe(self):
+        if self.partial:
+            return f"partial run {self.name} ({self.folder}),\ntaken while sign-off run {self.partial_of} had not ended"
+        return f"sign-off run {self.name} ({self.folder})"
+
+
+def check_same_layout(run_folder, layout_digest):
+    copy = os.path.join(run_folder, "layout", "final.def")
+    if not os.path.exists(copy):
+        raise ReportError(f"{copy} is missing, so the run cannot be tied to the layout")
+    if digest(copy) != layout_digest:
+        raise ReportError(f"{copy} differs from the layout's DEF")
+
+
+# ==============================================================
+# Pin order
+# ==============================================================
+
+EDGES = ("west", "north", "east", "south")
+
+
+def pin_edge(shape, size):
+    _, x0, y0, x1, y1 = shape
+    width, height = size
+    if x0 <= 0.0005:
+        return "west"
+    if x1 >= width - 0.0005:
+        return "east"
+    if y0 <= 0.0005:
+        return "south"
+    if y1 >= height - 0.0005:
+        return "north"
+    raise ReportError(f"a pin shape at ({x0}, {y0}) is on no edge")
+
+
+def pin_order(layout, size, lef_pins):
+    signal = {name: pin for name, pin in lef_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    supply = {name: pin for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
+    if set(lef_pins) != set(layout["pins"]):
+        missing = sorted(set(lef_pins) ^ set(layout["pins"]))
+        raise ReportError(f"LEF and DEF pins differ: {', '.join(missing[:5])}")
+
+    rows = {edge: [] for edge in EDGES}
+    for name, pin in signal.items():
+        if len(pin["shapes"]) != 1:
+            raise ReportError(f"pin {name} has {len(pin['shapes'])} shapes")
+        shape = pin["shapes"][0]
+        placed = layout["pins"][name][0]
+        if placed[0] != shape[0] or any(abs(a - b) > 0.0005 for a, b in zip(placed[1:], shape[1:])):
+            raise ReportError(f"pin {name} stands elsewhere in the LEF than in the DEF")
+        edge = pin_edge(shape, size)
+        x, y = (shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2
+        along = y if edge in ("west", "east") else x
+        rows[edge].append((along, name, pin["direction"], shape[0], x, y))
+
+    lines = [f"Die {um(size[0])} x {um(size[1])} um. Positions are pin centres in um from the die's lower-left",
+             "corner. West and east pins are listed from south to north, north and south pins from west",
+             "to east.", ""]
+    lines.append(f"{'Edge':<6}  {'Pins':>5}  Layers")
+    for edge in EDGES:
+        layers = sorted({row[3] for row in rows[edge]})
+        lines.append(f"{edge:<6}  {len(rows[edge]):>5}  {', '.join(layers)}")
+    lines.append(f"{'supply':<6}  {len(supply):>5}  "
+                 + ", ".join(sorted({shape[0] for pin in supply.values() for shape in pin["shapes"]})))
+    lines.append("")
+
+    lines.append("Supply pins, straps across the die:")
+    lines.append(f"{'Pin':<6}  {'Layer':<5}  {'Straps':>6}  {'Width':>6}  {'First x':>8}  {'Last x':>8}  {'Pitch':>6}")
+    for name in sorted(supply):
+        shapes = sorted(supply[name]["shapes"], key=lambda shape: shape[1])
+        centres = [(shape[1] + shape[3]) / 2 for shape in shapes]
+        pitches = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+        lines.append(f"{name:<6}  {shapes[0][0]:<5}  {len(shapes):>6}  {shapes[0][3] - shapes[0][1]:>6.3f}  "
+                     f"{centres[0]:>8.3f}  {centres[-1]:>8.3f}  {'/'.join(f'{p:.3f}' for p in pitches):>6}")
+    lines.append("")
+
+    lines.append(f"{'Edge':<6}  {'#':>4}  {'Pin':<18}  {'Dir':<6}  {'Layer':<5}  {'x':>8}  {'y':>8}")
+    for edge in EDGES:
+        for index, (_, name, direction, layer, x, y) in enumerate(sorted(rows[edge])):
+            lines.append(f"{edge:<6}  {index:>4}  {name:<18}  {direction.lower():<6}  {layer:<5}  {x:>8.3f}  {y:>8.3f}")
+    return lines, rows
+
+
+# ==============================================================
+# Telemetry bus
+# ==============================================================
+
+def read_segments(path):
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    segments = {}
+    with open(path) as stream:
+        if stream.readline().split() != ["bit", "segment", "delay_ps", "masters"]:
+            raise ReportError(f"{path} has an unknown header")
+        for line in stream:
+            bit, name, delay, masters = line.rstrip("\n").split("\t")
+            segments[(int(bit), name)] = (float(delay), [master for master in masters.split(",") if master])
+    for bit in range(TELEMETRY_BITS):
+        for name in ("pin_stage1", "stage1_stage2", "stage2_pin"):
+            if (bit, name) not in segments:
+                raise ReportError(f"{path} has no {name} delay for bit {bit}")
+    return segments
+
+
+def telemetry(layout, segments, facts, run):
+    pins = layout["pins"]
+    components = layout["components"]
+    by_end = {(row[0], row[4]): row for row in facts["slacks"]}
+    slack_rows = []
+    table = []
+    for bit in range(TELEMETRY_BITS):
+        south_pin = pins.get(f"tel_s_in[{bit}]")
+        north_pin = pins.get(f"tel_n_out[{bit}]")
+        stage1 = components.get(f"u_telemetry.south_stage[{bit}]$_DFF_P_")
+        stage2 = components.get(f"u_telemetry.north_stage[{bit}]$_DFF_P_")
+        driver = components.get(f"u_telemetry.cross_drive_{bit}")
+        wire = layout["cross"].get(bit)
+        if None in (south_pin, north_pin, stage1, stage2, driver, wire):
+            raise ReportError(f"telemetry bit {bit} lacks a pin, a stage flop, its driver or its wire")
+        south_x = (south_pin[0][1] + south_pin[0][3]) / 2
+        north_x = (north_pin[0][1] + north_pin[0][3]) / 2
+
+        ends = (("pin_stage1", f"u_telemetry.south_stage[{bit}]$_DFF_P_/D", f"tel_s_in[{bit}]"),
+                ("stage1_stage2", f"u_telemetry.north_stage[{bit}]$_DFF_P_/D",
+                 f"u_telemetry.south_stage[{bit}]$_DFF_P_/QN"),
+                ("stage2_pin", f"tel_n_out[{bit}]", f"u_telemetry.north_stage[{bit}]$_DFF_P_/QN"))
+        for name, end, start in ends:
+            row = by_end.get(("max", end))
+            if row is None or row[5] != start:
+                raise ReportError(f"{run.name}: no setup row from {start} to {end}")
+            slack_rows.append((name, bit, row[3]))
+
+        table.append((bit, south_x, north_x, stage1, driver, stage2, wire,
+                      [segments[(bit, name)][0] for name, _, _ in ends]))
+
+    period, uncertainty = facts["periods"].get("clk"), facts["uncertainty"].get("clk")
+    budgets = {facts["budgets"].get((f"{bus}[{bit}]", "max"), (None,))[0]
+               for bus in ("tel_s_in", "tel_n_out") for bit in range(TELEMETRY_BITS)}
+    if period is None or uncertainty is None or len(budgets) != 1 or None in budgets:
+        raise ReportError(f"{run.name}: no single clk period, uncertainty and telemetry budget")
+    budget = budgets.pop()
+    names = (("pin_stage1", "pin to stage one", period - budget - uncertainty),
+             ("stage1_stage2", "stage one to two", period - uncertainty),
+             ("stage2_pin", "stage two to pin", period - budget - uncertainty))
+    lines = ["Delays are the router's timer on the layout's own SS parasitics (fru.ss.spef, mode func,",
+             "late derate). A segment starts at the pin or at the launching flop's clock pin, so stage",
+             f"delays hold the clock-to-output. The room is the {period:.0f} ps period less {uncertainty:.0f} ps "
+             "of setup uncertainty",
+             f"and, at the pins, the {budget:.0f} ps budget outside the block, before setup time and skew.",
+             "Slacks, mode func at SS, from the", f"{run.describe()}.", ""]
+    lines.append(f"{'Segment':<18}  {'Worst delay':>11}  {'Bit':>3}  {'Room':>5}  {'Worst slack':>11}  {'Bit':>3}")
+    for index, (name, label, room) in enumerate(names):
+        delay, bit = max((row[7][index], row[0]) for row in table)
+        slack, slack_bit = min((row[2], row[1]) for row in slack_rows if row[0] == name)
+        lines.append(f"{label:<18}  {delay:>8.1f} ps  {bit:>3}  {room:>5.0f}  {slack:>8.1f} ps  {slack_bit:>3}")
+    lines.append("")
+    for name, label in (("pin_stage1", "Pin to stage one"), ("stage1_stage2", "Stage one to two"),
+                        ("stage2_pin", "Stage two to pin")):
+        counts = sorted({len(segments[(bit, name)][1]) for bit in range(TELEMETRY_BITS)})
+        masters = collections.Counter(master for bit in range(TELEMETRY_BITS) for master in segments[(bit, name)][1])
+        span = f"{counts[0]}" if counts[0] == counts[-1] else f"{counts[0]} to {counts[-1]}"
+        lines.append(f"{label} passes {span} cells: "
+                     + ", ".join(f"{master} x {count}" for master, count in sorted(masters.items())) + ".")
+
+    lengths = [sum(row[6].values()) for row in table]
+    offset = max(abs(row[1] - row[2]) for row in table)
+    pitches = sorted({round(b[1] - a[1], 3) for a, b in zip(table, table[1:])})
+    main_layers = collections.Counter(max(row[6], key=row[6].get) for row in table)
+    lines += [f"The cross wires are {min(lengths):.1f} to {max(lengths):.1f} um long, mostly on "
+              + " or ".join(f"{layer} ({count} bits)" for layer, count in sorted(main_layers.items())) + ".",
+              ("South and north pins of every bit stand at the same x" if offset < 0.0005 else
+               f"South and north pins of a bit differ by up to {offset:.3f} um in x")
+              + f", {' or '.join(f'{p:.3f}' for p in pitches)} um from the next bit.",
+              f"South pins are at y = 0, north pins at y = {um(layout['die'][1])}.", ""]
+
+    lines.append("Positions in um, cells at their lower-left corner. Wire is the cross net's routed length, with")
+    lines.append("its lengths on M5 and M7. Delays in ps.")
+    lines.append(f"{'Bit':>3}  {'S pin x':>7}  {'N pin x':>7}  {'Stage one':>15}  {'Driver':>15}  {'Stage two':>15}  "
+                 f"{'Wire':>5}  {'M5':>5}  {'M7':>5}  {'Pin-1':>5}  {'1-2':>5}  {'2-pin':>5}")
+    for bit, south_x, north_x, stage1, driver, stage2, wire, delays in table:
+        cells_text = [f"{cell[1]:>7.3f} {cell[2]:>7.3f}" for cell in (stage1, driver, stage2)]
+        lines.append(f"{bit:>3}  {south_x:>7.3f}  {north_x:>7.3f}  {cells_text[0]}  {cells_text[1]}  {cells_text[2]}  "
+                     f"{sum(wire.values()):>5.1f}  {wire['M5']:>5.1f}  {wire['M7']:>5.1f}  "
+                     + "  ".join(f"{delay:>5.1f}" for delay in delays))
+    return lines
+
+
+# ==============================================================
+# Timing
+# ==============================================================
+
+def port_family(name):
+    base = re.sub(r"\[\d+\]$", "", name)
+    return base if base.startswith("rst_") else base.split("_")[0]
+
+
+def port_budgets(facts_setup, facts_hold, mode):
+    directions = facts_setup["ports"]
+    groups = collections.defaultdict(list)
+    for (port, side), (budget, clock) in facts_setup["budgets"].items():
+        if side != "max":
+            continue
+        direction = directions.get(port)
+        if direction not in ("input", "output"):
+            raise ReportError(f"mode {mode}: port {port} has a budget and no direction")
+        groups[(port_family(port), direction, budget, clock)].append(port)
+
+    def worst(facts, side, ports):
+        members = set(ports)
+        slacks = [row[3] for row in facts["slacks"] if row[0] == side
+                  and ((row[2] and row[4] in members) or row[5] in members)]
+        seen = {row[4] if row[2] else row[5] for row in facts["slacks"] if row[0] == side
+                and ((row[2] and row[4] in members) or row[5] in members)}
+        return (min(slacks) if slacks else None), len(seen)
+
+    rows = []
+    for (family, direction, budget, clock), ports in sorted(groups.items()):
+        setup, setup_seen = worst(facts_setup, "max", ports)
+        hold, hold_seen = worst(facts_hold, "min", ports)
+        bases = ", ".join(sorted({re.sub(r"\[\d+\]$", "", port) for port in ports}))
+        if len(bases) > 24:
+            bases = f"{family}_*"
+        rows.append((bases, direction, len(ports), budget, clock, setup, setup_seen, hold, hold_seen))
+    return rows
+
+
+def timing(run):
+    lines = [f"Source: {run.describe()}.",
+             "Slacks in ps, setup at SS and hold at FF, over every path of the mode.", ""]
+    lines.append(f"{'Mode':<5}  {'Check':<5}  {'Corner':<6}  {'Slack':>7}  Path")
+    missed = []
+    for mode in ("func", "shift"):
+        for side, check, corner in (("max", "setup", "SS"), ("min", "hold", "FF")):
+            facts = run.facts_of(mode, corner)
+            row = min((row for row in facts["slacks"] if row[0] == side), key=lambda row: row[3])
+            lines.append(f"{mode:<5}  {check:<5}  {corner:<6}  {row[3]:>+7.1f}  {row[5]} to {row[4]}")
+            if row[3] < 0:
+                missed.append(f"{mode} {check} {corner}")
+    lines.append("")
+
+    lines += ["Port budgets are external delays from the mean clock arrival at the block's registers, with",
+              "minimum delays of 0 ps. The slacks are the worst of the paths that start or end at the group's",
+              "ports, and n counts the ports with such a path. An input's path to an endpoint whose worst",
+              "path starts elsewhere is not listed, and it meets whenever that endpoint meets.", ""]
+    for mode in ("func", "shift"):
+        rows = port_budgets(run.facts_of(mode, "SS"), run.facts_of(mode, "FF"), mode)
+        for row in rows:
+            if (row[5] is not None and row[5] < 0) or (row[7] is not None and row[7] < 0):
+                missed.append(f"{mode} {row[0]} {row[1]}")
+        if len({(row[3], row[4]) for row in rows}) == len({row[4] for row in rows}):
+            setup = min((row[5], row[0]) for row in rows if row[5] is not None)
+            hold = min((row[7], row[0]) for row in rows if row[7] is not None)
+            clocks = collections.defaultdict(set)
+            for row in rows:
+                clocks[row[3]].add(row[4])
+            budgets = ", ".join(f"{budget:.0f} ps ({', '.join(sorted(names))})" for budget, names in sorted(clocks.items()))
+            lines.append(f"Mode {mode}: every port's budget is {budgets}. Worst port setup slack at SS {setup[0]:+.1f} ps "
+                         f"({setup[1]}),")
+            lines.append(f"worst port hold slack at FF {hold[0]:+.1f} ps ({hold[1]}).")
+            lines.append("")
+            continue
+        lines.append(f"Mode {mode}:")
+        lines.append(f"{'Ports':<24}  {'Dir':<6}  {'Pins':>4}  {'Budget':>6}  {'Clock':<7}  "
+                     f"{'Setup SS':>8}  {'n':>3}  {'Hold FF':>8}  {'n':>3}")
+        for bases, direction, count, budget, clock, setup, setup_seen, hold, hold_seen in rows:
+            setup_text = "-" if setup is None else f"{setup:+.1f}"
+            hold_text = "-" if hold is None else f"{hold:+.1f}"
+            lines.append(f"{bases:<24}  {direction:<6}  {count:>4}  {budget:>6.0f}  {clock:<7}  "
+                         f"{setup_text:>8}  {setup_seen:>3}  {hold_text:>8}  {hold_seen:>3}")
+        lines.append("")
+
+    if missed:
+        lines.append("Missed: " + "; ".join(missed) + ".")
+    else:
+        lines.append("Every endpoint meets setup at SS and hold at FF in both modes, so every port budget is met.")
+    verdict = run.check("slack")
+    if verdict is not None:
+        lines.append(f"The sign-off check of slack ends as {verdict['status']}.")
+        for item in verdict.get("items", []):
+            if item["status"] != "pass":
+                lines.append(f"  {item['name']}: {item['status']}, {item['text']}")
+    return lines
+
+
+# ==============================================================
+# Static IR drop
+# ==============================================================
+
+def read_ir_log(path):
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    text = open(path).read()
+    figures = {}
+    for key, label in (("supply", "Supply voltage"), ("worst", "Worstcase IR drop"),
+                       ("average", "Average IR drop"), ("percent", "Percentage drop"), ("power", "Total power")):
+        match = re.search(rf"{label}\s*:\s*(\S+)", text)
+        if match is None:
+            raise ReportError(f"{path} has no '{label}' line")
+        figures[key] = float(match.group(1))
+    return figures
+
+
+def worst_nodes(path, ground, count):
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    worst = {}
+    with open(path) as stream:
+        if not stream.readline().startswith("Instance,"):
+            raise ReportError(f"{path} has an unknown header")
+        for line in stream:
+            instance, _, layer, x, y, volts = line.rstrip("\n").split(",")
+            instance, volts = unescape(instance), float(volts)
+            key = volts if ground else -volts
+            if instance not in worst or key > worst[instance][0]:
+                worst[instance] = (key, layer, float(x), float(y), volts)
+    if not worst:
+        raise ReportError(f"{path} has no nodes")
+    return sorted(worst.items(), key=lambda item: -item[1][0])[:count]
+
+
+def macro_sizes(paths):
+    sizes, master = {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+    if not sizes:
+        raise ReportError("no macro LEF gives the macro sizes")
+    return sizes
+
+
+def macro_boxes(layout, lef_sizes):
+    boxes = {}
+    for name, (master, x, y, orient) in layout["components"].items():
+        if master in lef_sizes:
+            width, height = lef_sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes[name] = (x, y, x + width, y + height)
+    return boxes
+
+
+def union(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def area_of(x, y, boxes):
+    array = union([box for name, box in boxes.items() if name.startswith("u_retention.")])
+    west = union([box for name, box in boxes.items() if name.startswith(("u_lookup.", "u_pages."))])
+    east = union([box for name, box in boxes.items() if name.startswith(("u_scoreboard.", "u_failover."))])
+    for name, box in boxes.items():
+        if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+            where = "over the retention array" if name.startswith("u_retention.") else "over a macro column"
+            return f"{where}, macro {name}"
+    if y < array[1]:
+        return "south band"
+    if y > array[3]:
+        return "north band"
+    if array[0] <= x <= array[2]:
+        return "pin channel of the retention array"
+    if x < west[0]:
+        return "west region"
+    if x > east[2]:
+        return "east region"
+    return "beside a macro column"
+
+
+def ir_drop(run, layout, limits_path, lef_sizes):
+    with open(limits_path, "rb") as stream:
+        limit = tomllib.load(stream)["limits"]["ir_drop_pct"]
+    boxes = macro_boxes(layout, lef_sizes)
+    report = json.load(open(os.path.join(run.folder, "report.json")))
+    verdicts = {item["name"]: f"{item['status']}: {item['text']}"
+                for item in report["checks"].get("ir", {}).get("items", [])}
+
+    lines = [f"Source: {run.describe()}, folder ir/.",
+             "Static analysis at the workload's power, with ideal sources at the M9 supply straps.",
+             f"Limit {limit}% of the supply per rail.", ""]
+    logs = {rail: read_ir_log(os.path.join(run.folder, "ir", f"{rail}.log")) for rail in ("VDD", "VSS")}
+    supply = logs["VDD"]["supply"]
+    if supply <= 0:
+        raise ReportError("the VDD analysis names no supply voltage")
+    if abs(logs["VDD"]["power"] - logs["VSS"]["power"]) > 1e-6:
+        raise ReportError("the two rails were analysed at different powers")
+    lines.append(f"Supply {supply:.2f} V, block power {logs['VDD']['power'] * 1000:.1f} mW. "
+                 "Drops in mV and in % of the supply, the top share in % and in mV.")
+    lines.append(f"{'Rail':<4}  {'Drop':>6}  {'Drop':>6}  {'Average':>7}  {'Top share':>15}  Worst node")
+    lines.append(f"{'':<4}  {'mV':>6}  {'%':>6}  {'mV':>7}  {'%':>6}  {'mV':>8}")
+    details = []
+    for rail, ground in (("VDD", False), ("VSS", True)):
+        figures = logs[rail]
+        nodes = worst_nodes(os.path.join(run.folder, "ir", f"{rail}.voltage.csv"), ground, 5)
+        drop = nodes[0][1][4] if ground else supply - nodes[0][1][4]
+        if abs(drop - figures["worst"]) > 6e-5:
+            raise ReportError(f"{rail}: the worst node's drop differs from the analysis's figure")
+        percent = 100.0 * drop / supply
+        if abs(percent - figures["percent"]) > 0.006:
+            raise ReportError(f"{rail}: the drop in % differs from the analysis's figure")
+        share = limit - percent
+        instance, (_, layer, x, y, _) = nodes[0]
+        lines.append(f"{rail:<4}  {drop * 1000:>6.2f}  {percent:>6.2f}  {figures['average'] * 1000:>7.2f}  "
+                     f"{share:>6.2f}  {share * supply * 10:>8.2f}  {instance} {layer} ({x:.3f}, {y:.3f})")
+        details.append(f"{rail}: worst at ({x:.3f}, {y:.3f}), {area_of(x, y, boxes)}.")
+        details.append(f"  Sign-off item: {verdicts.get('drop/' + rail, 'none')}")
+        details.append("  Five worst instances:")
+        details += [f"    {(value if ground else supply - value) * 1000:6.2f} mV  {name}"
+                    for name, (_, _, _, _, value) in nodes]
+    lines.append("")
+    lines.append(f"The top share is the limit less the block's worst drop, in % of the supply, which the chip's")
+    lines.append("grid may use down to the block's M9 straps.")
+    lines.append("")
+    lines += details
+    return lines
+
+
+# ==============================================================
+# Main
+# ==============================================================
+
+def discard(out, name):
+    path = os.path.join(out, name)
+    if os.path.exists(path):
+        os.remove(path)
+        print(f"handoff: removed the stale {path}")
+
+
+def write(out, name, header, body):
+    path = os.path.join(out, name)
+    with open(path, "w") as stream:
+        stream.write(header.format(report=name) + "\n\n" + "\n".join(body) + "\n")
+    print(f"handoff: wrote {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--layout-name")
+    parser.add_argument("--design", default="fru")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--telemetry", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff-name")
+    parser.add_argument("--partial")
+    parser.add_argument("--partial-name")
+    parser.add_argument("--limits", default="signoff/fru.limits.toml")
+    parser.add_argument("--macro-lef", nargs="*", default=[])
+    args = parser.parse_args()
+
+    def_path = os.path.join(args.layout, "final", f"{args.design}.def")
+    lef_path = os.path.join(args.layout, "final", f"{args.design}.lef")
+    layout_digest = digest(def_path)
+    layout_name = args.layout_name or args.layout
+    header = (f"{args.design} {{report}}: written by flow/handoff.py (make handoff-reports) from the layout {layout_name}, "
+              f"{args.design}.def sha256 {layout_digest}")
+    os.makedirs(args.out, exist_ok=True)
+    failures = []
+
+    layout = read_def(def_path)
+    size, lef_pins = read_lef(lef_path)
+    if abs(size[0] - layout["die"][0]) > 0.0005 or abs(size[1] - layout["die"][1]) > 0.0005:
+        raise ReportError("LEF and DEF outlines differ")
+
+    try:
+        lines, _ = pin_order(layout, size, lef_pins)
+        write(args.out, "pin_order.txt", header, lines)
+    except ReportError as error:
+        failures.append(f"pin_order.txt: {error}")
+        discard(args.out, "pin_order.txt")
+
+    run = None
+    try:
+        if os.path.exists(os.path.join(args.signoff, "report.json")):
+            run = TimingRun(args.signoff, args.signoff_name or args.signoff)
+        elif args.partial:
+            run = TimingRun(args.partial, args.partial_name or args.partial, args.signoff_name or args.signoff)
+        else:
+            raise ReportError(f"{args.signoff} has no report.json and no partial run is named")
+        check_same_layout(run.folder, layout_digest)
+    except ReportError as error:
+        failures.append(f"timing run: {error}")
+        discard(args.out, "telemetry.txt")
+        discard(args.out, "timing.txt")
+        run = None
+
+    if run is not None:
+        try:
+            segments = read_segments(args.telemetry)
+            write(args.out, "telemetry.txt", header, telemetry(layout, segments, run.facts_of("func", "SS"), run))
+        except ReportError as error:
+            failures.append(f"telemetry.txt: {error}")
+            discard(args.out, "telemetry.txt")
+        try:
+            write(args.out, "timing.txt", header, timing(run))
+        except ReportError as error:
+            failures.append(f"timing.txt: {error}")
+            discard(args.out, "timing.txt")
+
+    try:
+        if not os.path.exists(os.path.join(args.signoff, "report.json")):
+            raise ReportError(f"{args.signoff} has not ended (no report.json)")
+        check_same_layout(args.signoff, layout_digest)
+        signoff = TimingRun(args.signoff, args.signoff_name or args.signoff)
+        write(args.out, "ir_drop.txt", header,
+              ir_drop(signoff, layout, args.limits, macro_sizes(args.macro_lef)))
+    except ReportError as error:
+        failures.append(f"ir_drop.txt: {error}")
+        discard(args.out, "ir_drop.txt")
+
+    for failure in failures:
+        print(f"handoff: FAIL {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except ReportError as error:
+        print(f"handoff: FAIL {error}")
+        sys.exit(1)
