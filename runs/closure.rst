@@ -155,10 +155,31 @@ spare_east   east of the east column,       240     35
 6. Surviving mutants
 ====================
 
-Not closed. ``signoff-4`` draws the same four survivors as ``signoff-3``: the condition of
-``table_ready <= 1'b0`` (rtl/fru_lookup.v:148), two free-page search nodes (rtl/fru_find_first.v:46) and
-bitmap bit 254 (rtl/fru_pages.v:118). Tests that kill them are being written against internal state in the
-bench; none is committed, so the figures stay 93.3% of all and 90% of control mutants, within the bars.
+``signoff-4`` drew four survivors with the bench of 78c725a: the condition of ``table_ready <= 1'b0``
+(rtl/fru_lookup.v:148), two free-page search nodes (rtl/fru_find_first.v:46) and bitmap bit 254
+(rtl/fru_pages.v:118). The earlier reading, that the 16-page ingress credit hides the last three, was
+wrong: unacknowledged packets hold many more pages. Each mutant changes which page is taken, and shows at
+the ports once the free pages of one parity run out. The bench now checks both at the ports, with no look
+inside the block:
+
+- ``shortage`` ends with a phase that holds one page parity with 3-page packets, then sends a burst of
+  1-beat packets to an engine that fails, and judges the replay. Each of the three page mutants then
+  replays a wrong packet.
+- ``reset_core`` reads a core register from two ``clk`` edges after ``rst_n`` falls, in both ``clk_axi``
+  phases, and expects the AXI-domain response time. The table_ready mutant takes 6 cycles instead of 4.
+  That latency comes from the RTL's reset pipeline, and the interface specification does not state it.
+
+Each mutant was built by hand and failed its run; the real RTL passes all 12 runs. A run of lock, design,
+bench, coverage and mutants with this bench (``h-mut``) caught 30 of 30 and 20 of 20 mutants, with lines at
+99.5% and branches at 98.7%. Gate-level simulation of the new bench was not run.
+
+Weakness found. With every free page of one parity in use, each search returns one page and the prefetch
+gains one page every other cycle (rtl/fru_pages.v:86 and 88), while back-to-back 1-beat packets take one a
+cycle and ``in_ready`` does not look at ``page_available``. The prefetch count then wraps and stale entries
+hand out pages in use. ``+test=shortage +parity_burst_extra=2`` fails on the frozen RTL (the ingress
+assertion at rtl/fru_ingress.v:191, wrong replays at the ports), and the bench's bursts stand one packet
+below that point. This is a fault of the frozen RTL under legal traffic. It is not fixed and has no failing
+run in the bench yet, and fixing it will likely hide the three page mutants again.
 
 7. Continuous integration
 =========================

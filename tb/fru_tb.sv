@@ -1908,6 +1908,92 @@ module fru_tb;
     wait_failover_idle(20000);
     model.settle();
     check_idle();
+    parity_shortage();
+  endtask
+
+  // Acknowledgments that a held engine owes, queued at once
+  task automatic acknowledge_owed(int engine);
+    agent_ack[engine] = 1;
+    for (int s = 0; s < 64; s++)
+      if (model.slot_id[engine][s] >= 0 && model.p_state[model.slot_id[engine][s]] == P_OUT && model.p_holder[model.slot_id[engine][s]] == engine)
+        ack_queue.push_back('{engine: engine, seq: s, due: cyc + 10});
+  endtask
+
+  // One page parity used up but for four pages. Free pages are searched as an
+  // even and odd pair, so from rst_n on the pages taken alternate in parity.
+  // Engines 0 to 3 hold 3-page packets that start on the parity, and 1-page
+  // packets to the other engines take the pages in between. A burst of 1-beat
+  // packets to an engine that then fails takes the last pages of the parity,
+  // and the replay reads them back. Step 0 holds the even pages up to 254 once.
+  //
+  // Keep the bursts at 9 and 8 packets. Once a parity is used up the prefetch
+  // gets one page every other cycle while a 1-beat packet takes one a cycle,
+  // so two more packets in either burst (+parity_burst_extra=2) take a page
+  // the prefetch does not have yet, and a replay carries another packet.
+  task automatic parity_shortage();
+    int interval;
+    int extra;
+    int burst;
+    int parity;
+    int held;
+    int take;
+    int victim;
+    if (!$value$plusargs("parity_burst_extra=%d", extra))
+      extra = 0;
+    interval = 3 * engines;
+    victim   = engines - 1;
+    for (int step = 0; step < 3; step++) begin
+      parity = (step == 2);
+      held   = (step == 0) ? 64 : 126;
+      burst  = ((step == 1) ? 9 : 8) + extra;
+
+      // page count back to 0
+      if (step != 1) begin
+        poll_on = 0;
+        while (poll_busy)
+          @(negedge clk);
+        core_reset_pulse();
+        wait_ready();
+        poll_on = 1;
+        take = 0;
+      end
+
+      // two pages of the parity held in every three
+      for (int e = 0; e < 4; e++)
+        agent_ack[e] = 0;
+      for (int count = 0; count < held; )
+        if (take % 2 == parity) begin
+          void'(send(tuple_for_bucket(random_bucket_of(count % 4)), 9, 32));
+          take += 3;
+          count++;
+        end else begin
+          void'(send(tuple_for_bucket(random_bucket_of(4 + take % (engines - 5))), 1, 32));
+          take++;
+        end
+      while (src_busy || src_queue.size() > 0)
+        @(negedge clk);
+      cycles(300);
+
+      // burst, then its replay
+      if (step > 0) begin
+        agent_ack[victim] = 0;
+        for (int n = 0; n < burst; n++)
+          void'(send(tuple_for_bucket(random_bucket_of(victim)), 1, 32));
+        while (src_busy || src_queue.size() > 0)
+          @(negedge clk);
+        cycles(100);
+        kill(victim);
+        wait_seen_failed(victim, 8 * interval);
+        cycles(500);
+      end
+
+      for (int e = 0; e < 4; e++)
+        acknowledge_owed(e);
+      wait_quiet(40000);
+      wait_failover_idle(20000);
+      model.settle();
+      check_idle();
+    end
     poll_on = 0;
   endtask
 
@@ -2128,7 +2214,38 @@ module fru_tb;
     core_reset_mid_traffic(0, 0);
     core_reset_mid_traffic(1, 0);
     core_reset_mid_traffic(urange(0, 1), 1);
+    reset_entry_reads();
     reset_during_initialisation();
+  endtask
+
+  // From the second clk edge after rst_n is sampled low, the register
+  // interface answers a core-register read itself, as fast as an AXI-domain
+  // read. A read taken earlier may still go to the core and back.
+  task automatic reset_entry_reads();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          fall;
+    int          latency;
+    axi_read(A_ID, data, response);
+    latency = r_cycle - ar_cycle;
+    for (int offset = 0; offset < 8; offset++) begin
+      axi_acquire();
+      while ((cyc % 2) != offset % 2)
+        @(negedge clk);
+      fall = cyc + 1;
+      fork
+        core_reset_pulse();
+        begin
+          cycles(offset / 2);
+          axi_read_raw(A_OVERSIZE, data, response);
+        end
+      join
+      axi_lock = 0;
+      if (ar_cycle - fall >= 2 && (r_cycle - ar_cycle != latency || response !== SLVERR || data !== 0))
+        fail($sformatf("OVERSIZE_COUNT read taken %0d cycles after rst_n fell: %0d cycles, response %0d data %08h, expected %0d cycles, SLVERR and 0",
+                       ar_cycle - fall, r_cycle - ar_cycle, response, data, latency));
+      wait_ready();
+    end
   endtask
 
   task automatic core_reset_pulse();
