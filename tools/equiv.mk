@@ -92,9 +92,13 @@ define reset_run
 	    fi
 endef
 
+RESET_CHECK_RTL ?= rtl
+RESET_CHECK_DIR ?= build/reset_check
+
 reset-check:
-	$(call reset_run,build/reset_check,$(sort $(wildcard rtl/*.v)))
-	@test "$$(cat build/reset_check/exit)" = 0
+	@test -n "$(wildcard $(RESET_CHECK_RTL)/*.v)" || { echo "reset-check: no RTL in $(RESET_CHECK_RTL)"; exit 1; }
+	$(call reset_run,$(RESET_CHECK_DIR),$(sort $(wildcard $(RESET_CHECK_RTL)/*.v)))
+	@test "$$(cat $(RESET_CHECK_DIR)/exit)" = 0
 
 # Bad input: the write address flag (aw_full) in a copy of the
 # registers loses its reset. Passes only if the check fails and
