@@ -17,6 +17,9 @@ include flow/handoff.mk
 
 .PHONY: all bench function early early-run layout-checks route-gate check-floorplan-final own-checks signoff ci
 
+FINAL_DEF    ?= $(BUILD)/final/$(BLOCK).def
+FINAL_LAYOUT ?= $(BUILD)/final/$(BLOCK).gds
+
 all: place
 
 # --------------------------------------------------------------
@@ -62,27 +65,55 @@ SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route m4-spacing
 
-check-floorplan-final: $(BUILD)/final/$(BLOCK).gds
-	$(FLOORPLAN_CHECK) $(BUILD)/final/$(BLOCK).def --chains
+check-floorplan-final: $(FINAL_LAYOUT)
+	$(FLOORPLAN_CHECK) $(FINAL_DEF) --chains
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
-# Rebuilds the layout from the committed files, then runs the sign-off
-# command and every own check, and fails if any of them fails.
-# The command's output and wall time are kept in build/signoff/fru.log
-# for the run record.
-signoff: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
+# The own checks read the parity ECO's layout and patched RTL with these
+ECO_CHECK_VARS := FINAL_DEF=$(ECO_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO_FINAL)/$(BLOCK).gds CHECK_DEF=$(ECO_FINAL)/$(BLOCK).def \
+                  SCAN_SHIFT_NETLIST=$(ECO_FINAL)/$(BLOCK).v SCAN_SHIFT_DIR=build/scan_shift_eco \
+                  EQUIV_ROUTE_NETLIST=$(ECO_FINAL)/$(BLOCK).v EQUIV_ROUTE_SYNTH=$(ECO_SYNTH)/$(BLOCK).v \
+                  EQUIV_ROUTE_RTL=$(ECO_SYNTH)/rtl EQUIV_ROUTE_DIR=build/equiv-r-eco \
+                  RESET_CHECK_RTL=$(ECO_SRC)/rtl RESET_CHECK_DIR=build/reset_check_eco
+
+# $(call signoff_level,NAME,CONFIG,OWN_CHECK_VARS): the sign-off command
+# with --record and every own check on one level. Output and wall time
+# are kept in build/signoff/NAME.log and NAME-own-checks.log for the
+# run record, and the status in build/signoff/NAME.status.
+define signoff_level
 	@mkdir -p build/signoff; status=0; start=$$(date +%s); \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/fru 2>&1 | tee build/signoff/fru.log; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log; \
 	test $${PIPESTATUS[0]} = 0 || status=1; \
-	echo "signoff: wall time $$(( $$(date +%s) - start )) s" | tee -a build/signoff/fru.log; \
-	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/signoff/own-checks.log; \
+	echo "signoff: $(1) wall time $$(( $$(date +%s) - start )) s" | tee -a build/signoff/$(1).log; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(3)" 2>&1 | tee build/signoff/$(1)-own-checks.log; \
 	test $${PIPESTATUS[0]} = 0 || status=1; \
-	exit $$status
+	echo $$status > build/signoff/$(1).status
+endef
+
+.PHONY: signoff-fru signoff-eco
+
+signoff-fru: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
+	$(call signoff_level,fru,$(CONFIG),)
+
+signoff-eco: $(ECO_FINAL)/$(BLOCK).gds eco-views
+	$(call signoff_level,fru_eco,signoff/fru_eco.toml,$(ECO_CHECK_VARS))
+
+# Rebuilds both levels from the committed files, the base and then the
+# parity ECO on the base's routed database, runs the sign-off command
+# and every own check on each, and fails if either level fails. With
+# make -j2 the two levels' sign-off runs go side by side once both
+# layouts are built.
+signoff: signoff-fru signoff-eco
+	@for level in fru fru_eco; do \
+	    verdict=$$(grep -E "^SIGNOFF " build/signoff/$$level.log | tail -1); \
+	    echo "signoff: $$level: $${verdict:-no verdict}, own checks $$(tail -1 build/signoff/$$level-own-checks.log)"; \
+	done
+	@test "$$(cat build/signoff/fru.status build/signoff/fru_eco.status)" = "$$(printf '0\n0')"
 
 # --------------------------------------------------------------
 # Continuous integration

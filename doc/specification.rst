@@ -526,8 +526,11 @@ Lookup               Bit 7 is registered with the selected byte, after the bypas
                      bypass, and the latency stays at 7 cycles (DR-25).
 Walk, release        Bits 7 and 6 are registered with the owner in the owner data state and checked in
                      the decide state. The owner data cycle had 44.9 ps of slack at SS in the routed base
-                     database, too little for the check.
-Scan                 All 16 bytes of the work register in the match state.
+                     database, too little for the check. A bad owner is replaced by the effective spare
+                     in the decide state, which decides again on the next cycle, so the check stays off
+                     the select of the owner's failed flag.
+Scan                 All 16 bytes of the work register in the match state. The bad bytes are kept in a
+                     mask of their own beside the mask of buckets to remap.
 ===================  ==================================================================================
 
 11.3 Outcome of a mismatch
@@ -546,9 +549,12 @@ Lookup               The packet is given the effective spare at the east-side in
                      the spare. It is dropped only when no engine is live.
 Walk, release        The packet goes to the effective spare, with ``eg_replay`` as for any walk or
                      release. It is dropped, and its pages freed, only when no engine is live.
-Scan                 The entry joins the buckets to remap and is written back in the modify step as
-                     ``{parity, 1, effective spare}``. The round-robin pointer does not move for it.
-                     Every scan does this for every bad entry, whichever engine failed.
+Scan                 The entry is written back in the modify step as ``{parity, 1, effective spare}``.
+                     The round-robin pointer does not move for it. The bad entries of a row are
+                     modified first and the buckets to remap after them, each in increasing order. As
+                     the pointer moves only for the second kind, the row written back is the one that a
+                     single pass in byte order would give. Every scan does this for every bad entry,
+                     whichever engine failed.
 ===================  ==================================================================================
 
 DR-22 proposed to count a mismatch only while a scan or the drain is active. Between the marking of a

@@ -61,3 +61,35 @@ eco-patch:
 	cd $(ECO_DIR)/diff && diff -ruN a/tb b/tb > tb.diff; test $$? -le 1
 	cat $(ECO_DIR)/diff/rtl.diff $(ECO_DIR)/diff/tb.diff | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$$/\1/' > $(ECO_PATCH)
 	@grep -c "^+++ " $(ECO_PATCH) | sed 's/^/eco-patch: files changed: /'
+
+# --------------------------------------------------------------
+# Parity ECO on the routed base database
+# --------------------------------------------------------------
+
+ECO_LAYOUT    := $(ECO_DIR)/parity
+ECO_FINAL     := $(ECO_DIR)/final
+ECO_CONE_REPAIR   := tools/hooks/eco_cone_repair.tcl
+ECO_ROUTED_REPAIR := tools/hooks/eco_routed_repair.tcl
+export ECO_CONE_REPAIR ECO_ROUTED_REPAIR
+ECO_PARITY_IN := $(FLOW_COMMON) flow/$(BLOCK)/eco_parity.tcl flow/eco_cones.py $(ECO_CONE_REPAIR) $(ECO_ROUTED_REPAIR)
+
+.PHONY: eco-parity eco-frozen-except
+
+$(ECO_DIR)/parity.stamp: $(ECO_SRC)/applied FORCE
+	$(call stamp,$@,$(ECO_PARITY_IN) $(ECO_SRC)/applied $(BUILD)/eco.stamp,)
+
+# The base's routed database is built first if it is missing. A change
+# of the base changes its stamp, which is part of the ECO's.
+$(ECO_LAYOUT)/$(BLOCK).odb: $(ECO_DIR)/parity.stamp $(ECO_SYNTH)/$(BLOCK).v | $(BUILD)/eco/$(BLOCK).odb
+	@mkdir -p $(ECO_LAYOUT) $(ECO_DIR)/logs
+	$(PNR_CMD) flow/$(BLOCK)/eco_parity.tcl > $(ECO_DIR)/logs/eco_parity.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_parity.log; exit 1; }
+	@cat $(ECO_DIR)/reports/eco_parity.rpt $(ECO_DIR)/reports/eco_parity_summary.rpt
+
+$(ECO_FINAL)/$(BLOCK).gds: $(ECO_LAYOUT)/$(BLOCK).odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_FINAL)/$(BLOCK).def -rd gds=$@ > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+eco-parity: $(ECO_FINAL)/$(BLOCK).gds
+
+# base cells that the ECO removed or moved, for the frozen placement
+eco-frozen-except: $(ECO_LAYOUT)/$(BLOCK).odb
+	cp $(ECO_DIR)/reports/eco_parity_frozen.toml eco/frozen_except.toml
