@@ -22,9 +22,9 @@ CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)
 ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
-VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl
+VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl constraints/fru_func.sdc constraints/fru_shift.sdc
 
-.PHONY: macro-tracks-bad synth floorplan place cts route eco gds views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
+.PHONY: macro-tracks-bad synth floorplan place cts route eco gds views eco-views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
 
 # --------------------------------------------------------------
 # Stamps
@@ -101,12 +101,38 @@ $(BUILD)/eco/$(BLOCK).odb: $(BUILD)/eco.stamp $(BUILD)/route/$(BLOCK).odb
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/eco/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/final/$(BLOCK).def -rd gds=$@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
-# hand-off views: LEF, Liberty and SPEF at each corner, netlist, SDC
-$(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/eco/$(BLOCK).odb
-	@mkdir -p $(BUILD)/final $(BUILD)/logs
-	for corner in ss ff; do \
-	    VIEW_CORNER=$$corner $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+# hand-off views: LEF, netlist, Liberty and SPEF at each corner, SDC
+# of each mode
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+
+# $(call write_views,DATABASE,FOLDER,WORK): a session for each corner,
+# then one for each mode, which reads the corners' SPEF.
+define write_views
+	@mkdir -p $(2) $(3)/logs
+	for corner in $(VIEW_CORNERS); do \
+	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_CORNER=$$corner \
+	        $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(3)/logs/views_$$corner.log 2>&1 || { tail -20 $(3)/logs/views_$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_MODE=$$mode \
+	        $(PNR_CMD) flow/$(BLOCK)/views_sdc.tcl > $(3)/logs/views_$$mode.log 2>&1 || { tail -20 $(3)/logs/views_$$mode.log; exit 1; }; \
+	done
+endef
+
+$(BUILD)/final/$(BLOCK).lef: $(BUILD)/views.stamp $(BUILD)/eco/$(BLOCK).odb
+	$(call write_views,$(BUILD)/eco/$(BLOCK).odb,$(BUILD)/final,$(BUILD))
+
+# The parity ECO's database is taken as its make rule leaves it.
+ECO_VIEWS_DB   ?= build/eco/parity/$(BLOCK).odb
+ECO_VIEWS_OUT  ?= build/eco/final
+ECO_VIEWS_WORK ?= build/eco
+
+$(ECO_VIEWS_WORK)/views.stamp: FORCE
+	$(call stamp,$@,$(VIEWS_IN),)
+
+$(ECO_VIEWS_OUT)/$(BLOCK).lef: $(ECO_VIEWS_WORK)/views.stamp $(ECO_VIEWS_DB)
+	$(call write_views,$(ECO_VIEWS_DB),$(ECO_VIEWS_OUT),$(ECO_VIEWS_WORK))
 
 # The macro pin check must stop on a macro moved off the M4 tracks.
 macro-tracks-bad: $(BUILD)/floorplan/$(BLOCK).odb
@@ -123,6 +149,7 @@ route:     $(BUILD)/route/$(BLOCK).odb
 eco:       $(BUILD)/eco/$(BLOCK).odb
 gds:       $(BUILD)/final/$(BLOCK).gds
 views:     $(BUILD)/final/$(BLOCK).lef
+eco-views: $(ECO_VIEWS_OUT)/$(BLOCK).lef
 
 # Routed netlist against the RTL that synthesis read, in two proofs
 # through the synthesized netlist. The bad input is a copy with one

@@ -3,10 +3,13 @@
 # handoff.py
 # Hand-off report excerpts of a routed layout
 # ==============================================================
-"""Usage: handoff.py --layout DIR --out DIR --telemetry TSV --signoff RUN [options]"""
+"""Usage: handoff.py reports --final DIR --out DIR --telemetry TSV --signoff RUN [options]
+       handoff.py views --final DIR --corner-lib CORNER=LIB ... --constraints MODE=SDC ..."""
 
 import argparse
+import bisect
 import collections
+import gzip
 import hashlib
 import json
 import os
@@ -635,6 +638,429 @@ def ir_drop(run, layout, limits_path, lef_sizes):
 
 
 # ==============================================================
+# Hand-off views
+# ==============================================================
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+# Clock-to-output is compared at this clock slew and at the
+# constraints' output load (set_load 5).
+CLOCK_SLEW = 20.0
+OUTPUT_LOAD = 5.0
+
+
+def read_liberty(path):
+    """Nested (name, kind, arguments, body) items of a Liberty file."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    with open(path) as stream:
+        tokens = [token for token in LIBERTY_TOKEN.findall(stream.read())
+                  if not token.startswith("/*") and token != "\\\n"]
+    position = 0
+
+    def group(outermost=False):
+        nonlocal position
+        items = []
+        while position < len(tokens):
+            name = tokens[position]
+            position += 1
+            if name == "}":
+                return items
+            if position >= len(tokens):
+                break
+            if tokens[position] == ":":
+                items.append((name, "attribute", tokens[position + 1].strip('"'), None))
+                position += 2
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+            elif tokens[position] == "(":
+                end = tokens.index(")", position)
+                arguments = [token.strip('"') for token in tokens[position + 1:end] if token != ","]
+                position = end + 1
+                if position < len(tokens) and tokens[position] == "{":
+                    position += 1
+                    items.append((name, "group", arguments, group()))
+                else:
+                    items.append((name, "complex", arguments, None))
+                    if position < len(tokens) and tokens[position] == ";":
+                        position += 1
+            else:
+                raise ReportError(f"{path}: cannot parse near '{name} {tokens[position]}'")
+        if not outermost:
+            raise ReportError(f"{path}: a group is not closed")
+        return items
+
+    items = group(outermost=True)
+    if len(items) != 1 or items[0][0] != "library":
+        raise ReportError(f"{path} holds no single library")
+    return items[0]
+
+
+def numbers(texts):
+    return [float(value) for text in texts for value in text.replace("\\", "").split(",") if value.strip()]
+
+
+def attribute(body, name):
+    values = [item[2] for item in body if item[0] == name and item[1] == "attribute"]
+    return values[0] if values else None
+
+
+def table_value(table, template, point):
+    """Value of a delay table at the point, linear between its indices."""
+    variables = [template.get("variable_1"), template.get("variable_2")]
+    axes = [table.get("index_1", template.get("index_1")), table.get("index_2", template.get("index_2"))]
+    rows = table["values"]
+
+    def weights(axis, x):
+        if axis is None or len(axis) < 2:
+            return 0, 0, 0.0
+        low = max(0, min(len(axis) - 2, bisect.bisect_right(axis, x) - 1))
+        return low, low + 1, (x - axis[low]) / (axis[low + 1] - axis[low])
+
+    coordinates = [point.get(variable, 0.0) for variable in variables]
+    if axes[1] is None:
+        row = rows[0] if len(rows) == 1 else [values[0] for values in rows]
+        low, high, share = weights(axes[0], coordinates[0])
+        return row[low] * (1 - share) + row[high] * share
+    low, high, share = weights(axes[0], coordinates[0])
+    left, right, part = weights(axes[1], coordinates[1])
+    near = rows[low][left] * (1 - part) + rows[low][right] * part
+    far = rows[high][left] * (1 - part) + rows[high][right] * part
+    return near * (1 - share) + far * share
+
+
+def liberty_model(path):
+    """Library facts, pins and arcs of a block's timing model."""
+    name, _, arguments, body = read_liberty(path)
+    templates = {}
+    for item in body:
+        if item[0] == "lu_table_template":
+            template = {}
+            for key, kind, value, _ in item[3]:
+                if kind == "attribute":
+                    template[key] = value
+                elif kind == "complex":
+                    template[key] = numbers(value)
+            templates[item[2][0]] = template
+    cells = [item for item in body if item[0] == "cell"]
+    if len(cells) != 1:
+        raise ReportError(f"{path} holds {len(cells)} cells, not one")
+    point = {"input_net_transition": CLOCK_SLEW, "total_output_net_capacitance": OUTPUT_LOAD}
+    pins = {}
+
+    def collect(items):
+        for key, kind, value, group in items:
+            if key == "bus" and kind == "group":
+                collect(group)
+            elif key == "pin" and kind == "group":
+                arcs = []
+                for arc in (item for item in group if item[0] == "timing"):
+                    tables = {}
+                    for table_name, table_kind, table_arguments, table_body in arc[3]:
+                        if table_kind != "group":
+                            continue
+                        table = {entry[0]: (numbers(entry[2]) if entry[0] != "values" else
+                                            [numbers([row]) for row in entry[2]])
+                                 for entry in table_body if entry[1] == "complex"}
+                        template = templates.get(table_arguments[0], {}) if table_arguments else {}
+                        if "values" in table:
+                            tables[table_name] = table_value(table, template, point)
+                    arcs.append({"type": attribute(arc[3], "timing_type"),
+                                 "related": attribute(arc[3], "related_pin"),
+                                 "early": attribute(arc[3], "sdf_cond") is not None,
+                                 "tables": tables})
+                pins[value[0]] = {"direction": attribute(group, "direction"), "arcs": arcs}
+
+    collect(cells[0][3])
+    return {"library": arguments[0], "cell": cells[0][2][0], "pins": pins,
+            "voltage": attribute(body, "nom_voltage"), "temperature": attribute(body, "nom_temperature")}
+
+
+def library_conditions(path):
+    """Nominal voltage and temperature from a library's header."""
+    opener = gzip.open if path.endswith(".gz") else open
+    found = {}
+    with opener(path, "rt") as stream:
+        for line in stream:
+            match = re.match(r"\s*nom_(voltage|temperature)\s*:\s*([-\d.]+)", line)
+            if match:
+                found[match.group(1)] = match.group(2)
+            if len(found) == 2 or re.match(r"\s*cell\s*\(", line):
+                break
+    if len(found) != 2:
+        raise ReportError(f"{path} gives no nominal voltage and temperature")
+    return found["voltage"], found["temperature"]
+
+
+def read_netlist_ports(path):
+    """Ports of the top module and the nets that some cell reads."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    with open(path) as stream:
+        text = stream.read()
+    ports, connected = {}, set()
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if width:
+                high, low = (int(value) for value in re.findall(r"\d+", width))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    for expression in re.findall(r"\.\w+\(\s*([^()]*?)\s*\)", text):
+        connected.add(expression.replace(" ", ""))
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", text, re.M):
+        connected.update((left, right))
+    if not ports:
+        raise ReportError(f"{path} declares no ports")
+    return ports, connected
+
+
+def spef_facts(path):
+    """Design name, ports and net count of a SPEF file."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    design, ports, nets, names, section = None, set(), 0, {}, None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*D_NET"):
+                nets += 1
+                continue
+            if not nets:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "*DESIGN":
+                    design = words[1].strip('"')
+                elif words[0] in ("*NAME_MAP", "*PORTS"):
+                    section = words[0]
+                elif section == "*NAME_MAP" and len(words) == 2:
+                    names[words[0]] = words[1]
+                elif section == "*PORTS" and len(words) >= 2:
+                    ports.add(names.get(words[0], words[0]).replace("\\", ""))
+    return design, ports, nets
+
+
+SDC_CLOCK = re.compile(r"create_clock\s+.*?-name\s+(\S+)\s+-period\s+([\d.]+)")
+SDC_CASE = re.compile(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^}\]]+?)\}?\]", re.M)
+
+
+def sdc_facts(path):
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    with open(path) as stream:
+        text = stream.read()
+    clocks = {name: float(period) for name, period in SDC_CLOCK.findall(text)}
+    cases = {port.strip(): value for value, port in SDC_CASE.findall(text)}
+    delays = collections.defaultdict(set)
+    unreferenced = 0
+    for line in text.splitlines():
+        match = re.match(r"set_(input|output)_delay\s.*-(min|max)\s.*\[get_ports \{(\S+)\}\]\s*$", line)
+        if match:
+            delays[match.group(3)].add((match.group(1), match.group(2)))
+            if "-reference_pin" not in line:
+                unreferenced += 1
+    return {"text": text, "clocks": clocks, "cases": cases, "delays": delays, "unreferenced": unreferenced}
+
+
+def check_liberty(model, corner, design, ports, connected, clocks, cases, conditions):
+    problems = []
+    if model["library"] != f"{design}_{corner}" or model["cell"] != design:
+        problems.append(f"library {model['library']}, cell {model['cell']}, not {design}_{corner} and {design}")
+    if None in (model["voltage"], model["temperature"]) or any(
+            abs(float(value) - float(kit)) > 1e-6 for value, kit in zip((model["voltage"], model["temperature"]), conditions)):
+        problems.append(f"nominal {model['voltage']} V and {model['temperature']} C, the kit's {corner.upper()} cells "
+                        f"{conditions[0]} V and {conditions[1]} C")
+    if set(model["pins"]) != set(ports):
+        odd = sorted(set(model["pins"]) ^ set(ports))
+        problems.append(f"pins differ from the netlist's ports: {', '.join(odd[:5])}")
+        return problems
+    for name, pin in sorted(model["pins"].items()):
+        types = {(arc["type"], arc["early"]) for arc in pin["arcs"]}
+        if pin["direction"] != ports[name]:
+            problems.append(f"{name} is an {pin['direction']}, in the netlist an {ports[name]}")
+        elif name in clocks:
+            if not {("minimum_period", False), ("max_clock_tree_path", False)} <= types:
+                problems.append(f"clock {name} has no period or clock tree arc")
+        elif ports[name] == "output":
+            if not {("rising_edge", False), ("rising_edge", True)} <= types:
+                problems.append(f"output {name} has no early and late clock-to-output arcs")
+        elif name in connected and name not in cases:
+            if not {("setup_rising", False), ("hold_rising", False)} <= types:
+                problems.append(f"input {name} has no setup and hold arcs")
+    return problems
+
+
+def clock_to_output(model, early):
+    """Clock-to-output of each output, the larger of rise and fall."""
+    found = {}
+    for name, pin in model["pins"].items():
+        values = [value for arc in pin["arcs"] if arc["type"] == "rising_edge" and arc["early"] == early
+                  for key, value in arc["tables"].items() if key in ("cell_rise", "cell_fall")]
+        if values:
+            found[name] = max(values)
+    return found
+
+
+def check_views(args):
+    final, design = args.final, args.design
+    failures, lines = [], []
+
+    def run(label, step):
+        try:
+            result = step()
+            if result:
+                failures.extend(f"{label}: {problem}" for problem in result)
+        except ReportError as error:
+            failures.append(f"{label}: {error}")
+
+    netlist = {}
+
+    def netlist_step():
+        netlist["ports"], netlist["connected"] = read_netlist_ports(os.path.join(final, f"{design}.v"))
+        counts = collections.Counter(netlist["ports"].values())
+        lines.append(f"netlist: {counts['input']} inputs, {counts['output']} outputs, "
+                     f"{sum(1 for name, kind in netlist['ports'].items() if kind == 'input' and name not in netlist['connected'])}"
+                     " inputs read by no cell")
+    run(f"{design}.v", netlist_step)
+    if not netlist:
+        return report_views(failures, lines)
+    ports = netlist["ports"]
+
+    die = {}
+
+    def lef_step():
+        with open(os.path.join(final, f"{design}.def")) as stream:
+            for line in stream:
+                if line.startswith("DIEAREA"):
+                    values = [int(value) / DBU for value in re.findall(r"-?\d+", line)]
+                    die["size"] = (values[2] - values[0], values[3] - values[1])
+                    break
+        size, pins = read_lef(os.path.join(final, f"{design}.lef"))
+        problems = []
+        if "size" not in die or any(abs(a - b) > 0.0005 for a, b in zip(size, die["size"])):
+            problems.append(f"size {size} differs from the DEF's die {die.get('size')}")
+        supply = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+        if set(pins) - supply != set(ports) or not supply:
+            odd = sorted((set(pins) - supply) ^ set(ports))
+            problems.append(f"pins differ from the netlist's ports ({', '.join(odd[:5])}), or no supply pin")
+        lines.append(f"LEF: {um(size[0])} x {um(size[1])} um, {len(pins) - len(supply)} signal pins, "
+                     f"supply {', '.join(sorted(supply))}")
+        return problems
+    run(f"{design}.lef", lef_step)
+
+    constraints = {}
+    for mode, committed in args.constraints:
+        def sdc_step(mode=mode, committed=committed):
+            written = sdc_facts(os.path.join(final, f"{design}.{mode}.sdc"))
+            source = sdc_facts(committed)
+            constraints[mode] = written
+            problems = []
+            if written["clocks"] != source["clocks"] or not written["clocks"]:
+                problems.append(f"clocks {written['clocks']}, the constraints {source['clocks']}")
+            if written["cases"] != source["cases"]:
+                problems.append(f"case analysis {written['cases']}, the constraints {source['cases']}")
+            for name, kind in sorted(ports.items()):
+                if name in written["clocks"]:
+                    continue
+                side = "input" if kind == "input" else "output"
+                if written["delays"].get(name) != {(side, "min"), (side, "max")}:
+                    problems.append(f"{name} lacks its {side} delays")
+                    break
+            if written["unreferenced"]:
+                problems.append(f"{written['unreferenced']} port delays count from the clock source, not a reference pin")
+            if re.search(r"-library |\w_(?:ss|tt|ff)/", written["text"]):
+                problems.append("a command names one corner's library")
+            lines.append(f"SDC {mode}: clocks " + ", ".join(f"{name} {period:g} ps" for name, period
+                                                            in sorted(written["clocks"].items()))
+                         + f", {sum(len(value) for value in written['delays'].values())} port delays, case analysis "
+                         + (", ".join(f"{port} = {value}" for port, value in sorted(written["cases"].items())) or "none"))
+            return problems
+        run(f"{design}.{mode}.sdc", sdc_step)
+
+    clocks = set(constraints.get("func", {}).get("clocks", {})) or {"clk", "clk_axi"}
+    cases = constraints.get("func", {}).get("cases", {})
+    models = {}
+    nets = {}
+    for corner, kit_library in args.corner_lib:
+        def liberty_step(corner=corner, kit_library=kit_library):
+            model = liberty_model(os.path.join(final, f"{design}.{corner}.lib"))
+            models[corner] = model
+            arcs = sum(len(pin["arcs"]) for pin in model["pins"].values())
+            late, early = clock_to_output(model, False), clock_to_output(model, True)
+            lines.append(f"Liberty {corner}: {model['voltage']} V, {model['temperature']} C, {len(model['pins'])} pins, "
+                         f"{arcs} arcs, clock-to-output late {min(late.values()):.1f} to {max(late.values()):.1f} ps, "
+                         f"early {min(early.values()):.1f} to {max(early.values()):.1f} ps")
+            return check_liberty(model, corner, design, ports, netlist["connected"], clocks, cases,
+                                 library_conditions(kit_library))
+        run(f"{design}.{corner}.lib", liberty_step)
+
+        def spef_step(corner=corner):
+            name, spef_ports, count = spef_facts(os.path.join(final, f"{design}.{corner}.spef"))
+            nets[corner] = count
+            lines.append(f"SPEF {corner}: design {name}, {len(spef_ports)} ports, {count} nets")
+            problems = []
+            if name != design:
+                problems.append(f"design {name}")
+            if spef_ports != set(ports):
+                problems.append("ports differ from the netlist's")
+            if not count:
+                problems.append("no nets")
+            return problems
+        run(f"{design}.{corner}.spef", spef_step)
+    if len(set(nets.values())) > 1:
+        failures.append(f"SPEF: the corners hold different net counts {nets}")
+
+    # each corner's clock-to-output below the slower corner's, output by output
+    order = [corner for corner in ("ff", "tt", "ss") if corner in models]
+    for early in (False, True):
+        side = "early" if early else "late"
+        figures = {corner: clock_to_output(models[corner], early) for corner in order}
+        for faster, slower in zip(order, order[1:]):
+            slow_outputs = [name for name, value in figures[faster].items()
+                            if value >= figures[slower].get(name, float("inf"))]
+            if slow_outputs:
+                failures.append(f"{faster} against {slower}: {len(slow_outputs)} outputs have no shorter {side} "
+                                f"clock-to-output, such as {slow_outputs[0]} ({figures[faster][slow_outputs[0]]:.1f} "
+                                f"against {figures[slower].get(slow_outputs[0], float('nan')):.1f} ps)")
+        if len(order) == 3:
+            worst = {corner: max(figures[corner].items(), key=lambda item: item[1]) for corner in order}
+            lines.append(f"Worst {side} clock-to-output: " + ", ".join(
+                f"{corner} {worst[corner][1]:.1f} ps ({worst[corner][0]})" for corner in reversed(order)))
+    if len(order) != len(args.corner_lib):
+        failures.append("the clock-to-output order is not checked: a corner's Liberty did not load")
+
+    def gds_step():
+        import klayout.db
+        layout = klayout.db.Layout()
+        layout.read(os.path.join(final, f"{design}.gds"))
+        tops = [cell.name for cell in layout.top_cells()]
+        box = layout.top_cells()[0].dbbox() if len(tops) == 1 else None
+        lines.append(f"GDS: top cell {', '.join(tops)}, {box.width():.3f} x {box.height():.3f} um" if box else
+                     f"GDS: top cells {', '.join(tops)}")
+        if tops != [design]:
+            return [f"top cells {tops}, not {design}"]
+        if "size" in die and any(abs(a - b) > 0.0005 for a, b in zip((box.width(), box.height()), die["size"])):
+            return [f"outline {box.width():.3f} x {box.height():.3f} differs from the DEF's die"]
+        return []
+    if not os.path.exists(os.path.join(final, f"{design}.gds")):
+        failures.append(f"{design}.gds is missing")
+    else:
+        run(f"{design}.gds", gds_step)
+
+    return report_views(failures, lines)
+
+
+def report_views(failures, lines):
+    for line in lines:
+        print(f"views: {line}")
+    for failure in failures:
+        print(f"views: FAIL {failure}")
+    print("views: FAIL" if failures else "views: PASS")
+    return 1 if failures else 0
+
+
+# ==============================================================
 # Main
 # ==============================================================
 
@@ -652,26 +1078,44 @@ def write(out, name, header, body):
     print(f"handoff: wrote {path}")
 
 
+def pairs(text):
+    key, _, value = text.partition("=")
+    if not key or not value:
+        raise argparse.ArgumentTypeError(f"'{text}' is not NAME=PATH")
+    return key, value
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True)
-    parser.add_argument("--layout-name")
-    parser.add_argument("--design", default="fru")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--telemetry", required=True)
-    parser.add_argument("--signoff", required=True)
-    parser.add_argument("--signoff-name")
-    parser.add_argument("--partial")
-    parser.add_argument("--partial-name")
-    parser.add_argument("--limits", default="signoff/fru.limits.toml")
-    parser.add_argument("--macro-lef", nargs="*", default=[])
-    args = parser.parse_args()
+    commands = parser.add_subparsers(dest="command", required=True)
 
-    def_path = os.path.join(args.layout, "final", f"{args.design}.def")
-    lef_path = os.path.join(args.layout, "final", f"{args.design}.lef")
+    reports = commands.add_parser("reports")
+    reports.add_argument("--final", required=True)
+    reports.add_argument("--layout-name", required=True)
+    reports.add_argument("--target", default="make handoff-reports")
+    reports.add_argument("--design", default="fru")
+    reports.add_argument("--out", required=True)
+    reports.add_argument("--telemetry", required=True)
+    reports.add_argument("--signoff", required=True)
+    reports.add_argument("--signoff-name")
+    reports.add_argument("--partial")
+    reports.add_argument("--partial-name")
+    reports.add_argument("--limits", default="signoff/fru.limits.toml")
+    reports.add_argument("--macro-lef", nargs="*", default=[])
+
+    views = commands.add_parser("views")
+    views.add_argument("--final", required=True)
+    views.add_argument("--design", default="fru")
+    views.add_argument("--corner-lib", nargs="+", type=pairs, required=True)
+    views.add_argument("--constraints", nargs="+", type=pairs, required=True)
+    args = parser.parse_args()
+    if args.command == "views":
+        return check_views(args)
+
+    def_path = os.path.join(args.final, f"{args.design}.def")
+    lef_path = os.path.join(args.final, f"{args.design}.lef")
     layout_digest = digest(def_path)
-    layout_name = args.layout_name or args.layout
-    header = (f"{args.design} {{report}}: written by flow/handoff.py (make handoff-reports) from the layout {layout_name}, "
+    header = (f"{args.design} {{report}}: written by flow/handoff.py ({args.target}) from the layout {args.layout_name}, "
               f"{args.design}.def sha256 {layout_digest}")
     os.makedirs(args.out, exist_ok=True)
     failures = []

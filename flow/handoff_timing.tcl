@@ -9,8 +9,9 @@ source flow/fru/setup.tcl
 # common.tcl fixes its own count, so the make rule's one is set again
 set_thread_count $::env(THREADS)
 
-set layout $::env(HANDOFF_LAYOUT)
-set work   $::env(HANDOFF_WORK)
+set database $::env(HANDOFF_DB)
+set final    $::env(HANDOFF_FINAL)
+set work     $::env(HANDOFF_WORK)
 file mkdir $work
 
 # the constraints alone, as in the views, without the flow's margins
@@ -24,8 +25,8 @@ unset sram_hold_uncertainty
 # folder is only read.
 set build_dir $work
 read_libraries $macros ss
-read_db $layout/eco/$design.odb
-read_spef $layout/final/$design.ss.spef
+read_db $database
+read_spef $final/$design.ss.spef
 
 set ::clock_tree_built 1
 read_constraints
