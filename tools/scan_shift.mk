@@ -14,6 +14,8 @@ SCAN_SHIFT_CHAINS    ?= 32
 SCAN_SHIFT_THREADS   ?= 1
 SCAN_SHIFT_TIMEOUT   ?= 900
 SCAN_SHIFT_BAD_CHAIN ?= 5
+# base netlist of an ECO, whose chains hold the ECO's flops on top
+SCAN_SHIFT_BASE      ?=
 SCAN_SHIFT_MACROS     = fakeram_256x64 fakeram_256x128 fakeram7_256x32
 SCAN_SHIFT_SRAMS      = $(FLOW_HOME)/platforms/asap7/verilog
 
@@ -31,7 +33,7 @@ define scan_shift_run
 	@echo 1 > $(1)/exit; echo 1 > $(1)/sim.exit
 	@test -f $(2) || { echo "scan-shift: FAIL, netlist $(2) is missing"; exit 1; }
 	@start=$$(date +%s); \
-	    python3 checks/scan_chains.py $(2) $(1) --chains $(SCAN_SHIFT_CHAINS) > $(1)/trace.log 2>&1; trace=$$?; \
+	    python3 checks/scan_chains.py $(2) $(1) --chains $(SCAN_SHIFT_CHAINS) $(if $(SCAN_SHIFT_BASE),--base $(SCAN_SHIFT_BASE)) > $(1)/trace.log 2>&1; trace=$$?; \
 	    echo "scan-shift: chain trace exit $$trace after $$(($$(date +%s) - start)) s, table in $(1)/trace.txt"; \
 	    sed 's/^/  /' $(1)/trace.log; \
 	    { echo $(1)/models/primitives.v; ls $(1)/models/asap7sc7p5t_*.v $(1)/models/empty_*.v; \
