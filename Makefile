@@ -15,10 +15,12 @@ include checks/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: all bench function early early-run layout-checks route-gate check-floorplan-final own-checks signoff ci
+.PHONY: all bench function eco-function early early-run layout-checks route-gate eco-route-gate check-floorplan-final own-checks eco-own-checks signoff ci
 
 FINAL_DEF    ?= $(BUILD)/final/$(BLOCK).def
 FINAL_LAYOUT ?= $(BUILD)/final/$(BLOCK).gds
+# base layout of an ECO, whose chains hold the ECO's flops on top
+FINAL_BASE_DEF ?=
 
 all: place
 
@@ -31,6 +33,10 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# the same on the RTL and bench of the parity change
+eco-function: eco-src
+	signoff run signoff/fru_eco.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco-function
 
 # --------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -57,6 +63,10 @@ layout-checks: $(BUILD)/final/$(BLOCK).gds
 route-gate: $(BUILD)/eco/$(BLOCK).odb
 	python3 checks/route_gate.py $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/eco_drc.rpt signoff/pending
 
+eco-route-gate: $(ECO_LAYOUT)/$(BLOCK).odb
+	python3 checks/route_gate.py $(ECO_DIR)/reports/eco_parity_summary.rpt $(ECO_DIR)/reports/eco_parity_drc.rpt \
+	    signoff/pending fru_eco
+
 # --------------------------------------------------------------
 # Sign-off: the command and the project's own checks
 # --------------------------------------------------------------
@@ -66,7 +76,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route m4-spacing
 
 check-floorplan-final: $(FINAL_LAYOUT)
-	$(FLOORPLAN_CHECK) $(FINAL_DEF) --chains
+	$(FLOORPLAN_CHECK) $(FINAL_DEF) --chains $(if $(FINAL_BASE_DEF),--base $(FINAL_BASE_DEF))
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -75,11 +85,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
 # The own checks read the parity ECO's layout and patched RTL with these
-ECO_CHECK_VARS := FINAL_DEF=$(ECO_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO_FINAL)/$(BLOCK).gds CHECK_DEF=$(ECO_FINAL)/$(BLOCK).def \
-                  SCAN_SHIFT_NETLIST=$(ECO_FINAL)/$(BLOCK).v SCAN_SHIFT_DIR=build/scan_shift_eco \
+ECO_CHECK_VARS := FINAL_DEF=$(ECO_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO_FINAL)/$(BLOCK).gds \
+                  FINAL_BASE_DEF=$(BUILD)/final/$(BLOCK).def CHECK_DEF=$(ECO_FINAL)/$(BLOCK).def \
+                  SCAN_SHIFT_NETLIST=$(ECO_FINAL)/$(BLOCK).v SCAN_SHIFT_BASE=$(BUILD)/final/$(BLOCK).v \
+                  SCAN_SHIFT_DIR=build/scan_shift_eco \
                   EQUIV_ROUTE_NETLIST=$(ECO_FINAL)/$(BLOCK).v EQUIV_ROUTE_SYNTH=$(ECO_SYNTH)/$(BLOCK).v \
                   EQUIV_ROUTE_RTL=$(ECO_SYNTH)/rtl EQUIV_ROUTE_DIR=build/equiv-r-eco \
                   RESET_CHECK_RTL=$(ECO_SRC)/rtl RESET_CHECK_DIR=build/reset_check_eco
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(ECO_CHECK_VARS)"
 
 # $(call signoff_level,NAME,CONFIG,OWN_CHECK_VARS): the sign-off command
 # with --record and every own check on one level. Output and wall time

@@ -7,9 +7,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Three lanes run side by side: the bench, coverage and mutants on the
-# RTL; the layout flow and the checks of its results; and the early
-# sign-off of the placed layout, which starts once placement is saved.
-# Thread counts keep the lanes within the machine's cores.
+# RTL; the layout flow, the parity ECO on its routed database and the
+# checks of both; and the early sign-off of the placed layout, which
+# starts once placement is saved, then the bench, coverage and mutants
+# of the parity change. Thread counts keep the lanes within the
+# machine's cores.
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 FLOW_THREADS=${FLOW_THREADS:-8}
 EARLY_JOBS=${EARLY_JOBS:-4}
@@ -35,7 +37,14 @@ step() {
 # Lanes
 # ==============================================================
 
+# the patched sources are made once, before any lane reads them
+wait_for() {
+    while [ ! -e "$logs/$1.done" ] && [ ! -e "$logs/$1.failed" ]; do sleep 10; done
+    [ -e "$logs/$1.done" ]
+}
+
 function_lane() {
+    if step function eco-src make eco-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
     step function function make function JOBS=$FUNCTION_JOBS
 }
 
@@ -52,6 +61,10 @@ flow_lane() {
     step flow reset-check     make reset-check
     step flow slvt-share      make slvt-share
     step flow m4-spacing      make m4-spacing
+    wait_for eco-src || { echo "eco-flow FAILED 0" >> "$logs/flow.result"; return 1; }
+    step flow eco-flow        make eco-parity THREADS=$FLOW_THREADS
+    step flow eco-route-gate  make eco-route-gate
+    step flow eco-own-checks  make eco-own-checks
 }
 
 early_lane() {
@@ -61,6 +74,8 @@ early_lane() {
         return 1
     fi
     step early early make early-run JOBS=$EARLY_JOBS
+    wait_for eco-src || { echo "eco-function FAILED 0" >> "$logs/early.result"; return 1; }
+    step early eco-function make eco-function JOBS=$EARLY_JOBS
 }
 
 function_lane &
@@ -93,7 +108,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=13
+expected=18
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))

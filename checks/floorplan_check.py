@@ -3,7 +3,11 @@
 # floorplan_check.py
 # Placed layout against the floorplan and scan targets
 # ==============================================================
-"""Usage: floorplan_check.py SETUP.tcl FLOORPLAN.def PLACED.def [--chains]"""
+"""Usage: floorplan_check.py SETUP.tcl FLOORPLAN.def PLACED.def [--chains [--base BASE.def]]
+
+With --base, PLACED.def is an ECO of BASE.def: the base chains must be
+balanced, and each chain of the ECO must hold its base flops plus the
+ECO's own."""
 
 import os
 import re
@@ -211,13 +215,16 @@ def main(argv):
 
     # scan chains, once stitched
     if "--chains" in argv:
-        check_chains(placed, int(settings["scan_chains"]))
+        base = None
+        if "--base" in argv:
+            base = read_def(argv[argv.index("--base") + 1])
+        check_chains(placed, int(settings["scan_chains"]), base)
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 
 
-def check_chains(design, chains):
+def trace_chains(design, chains):
     net_of = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
@@ -246,10 +253,10 @@ def check_chains(design, chains):
         return found
 
     seen = set()
-    lengths = []
+    traced = []
     for chain in range(chains):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
-        length, ends = 0, False
+        members, ends = [], False
         while True:
             following = reached(net)
             if following == [("PIN", f"scan_out[{chain}]")]:
@@ -259,14 +266,32 @@ def check_chains(design, chains):
                 break
             inst = following[0][0]
             seen.add(inst)
-            length += 1
+            members.append(inst)
             net = net_of.get((inst, "QN"))
-        check(ends, f"chain {chain} runs from scan_in to scan_out ({length} flops)")
-        lengths.append(length)
+        traced.append((members, ends))
     spares = {name for name in flops if name.startswith("spare_")}
-    missing = flops - seen - spares
+    return traced, flops - seen - spares
+
+
+def check_chains(design, chains, base=None):
+    traced, missing = trace_chains(design, chains)
+    for chain, (members, ends) in enumerate(traced):
+        check(ends, f"chain {chain} runs from scan_in to scan_out ({len(members)} flops)")
     check(not missing, f"every scan flop in a chain but the spares ({len(missing)} left out)")
-    check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} differ by one at most")
+    lengths = [len(members) for members, _ in traced]
+    if base is None:
+        check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} differ by one at most")
+        return
+
+    # an ECO's flops join the chains where they stand
+    base_traced, _ = trace_chains(base, chains)
+    base_lengths = [len(members) for members, _ in base_traced]
+    check(max(base_lengths) - min(base_lengths) <= 1,
+          f"base chain lengths {min(base_lengths)} to {max(base_lengths)} differ by one at most")
+    for chain, (members, _) in enumerate(traced):
+        added = sum(1 for name in members if name not in base["components"])
+        check(len(members) == base_lengths[chain] + added,
+              f"chain {chain} holds its {base_lengths[chain]} base flops and {added} of the ECO ({len(members)})")
 
 
 if __name__ == "__main__":

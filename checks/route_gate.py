@@ -7,9 +7,10 @@
 
 Fails when the routed layout has negative setup or hold slack, or router
 violations, that the pending list does not name. Slack is named by a
-sign-off slack row (fru:slack...) or by the own row routed_slack, which
-holds a miss of the router's extraction that sign-off does not see. A
-report that is missing or lacks a figure fails too."""
+sign-off slack row (LEVEL:slack..., LEVEL fru by default) or by the own
+row routed_slack, which holds a miss of the router's extraction that
+sign-off does not see. A report that is missing or lacks a figure fails
+too."""
 
 import re
 import sys
@@ -27,6 +28,7 @@ def listed(pending, key):
 
 
 summary_path, drc_path, pending_path = sys.argv[1:4]
+level = sys.argv[4] if len(sys.argv) > 4 else "fru"
 summary = open(summary_path).read()
 markers = len(re.findall(r"^\s*violation type", open(drc_path).read(), re.M | re.I))
 try:
@@ -37,15 +39,15 @@ except FileNotFoundError:
 misses = []
 setup = figure(summary, "wns max")
 hold = figure(summary, "wns min")
-slack_listed = listed(pending, "fru:slack") or listed(pending, "routed_slack")
+slack_listed = listed(pending, f"{level}:slack") or listed(pending, "routed_slack")
 if setup < 0 and not slack_listed:
     misses.append(f"setup slack {setup} ps")
 if hold < 0 and not slack_listed:
     misses.append(f"hold slack {hold} ps")
-if markers and not listed(pending, "fru:routing"):
+if markers and not listed(pending, f"{level}:routing"):
     misses.append(f"{markers} router violations")
 
-print(f"route-gate: setup {setup} ps, hold {hold} ps, router violations {markers}")
+print(f"route-gate: {level}: setup {setup} ps, hold {hold} ps, router violations {markers}")
 if misses:
     sys.exit("route-gate: FAIL: not in the pending list: " + ", ".join(misses))
 print("route-gate: PASS")

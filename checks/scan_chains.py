@@ -3,12 +3,16 @@
 # scan_chains.py
 # Scan chain table and cell models for shift simulation
 # ==============================================================
-"""Usage: scan_chains.py NETLIST OUTDIR [--chains N] [--break CHAIN BADNETLIST]
+"""Usage: scan_chains.py NETLIST OUTDIR [--chains N] [--base BASENETLIST]
+                      [--break CHAIN BADNETLIST]
 
 Writes the chain table (chains.svh), the trace of each chain (trace.txt) and
 run-time copies of the kit's cell models (models/) into OUTDIR, and fails
-when a traced chain differs from its expected length. With --break it writes
-only BADNETLIST, a copy of NETLIST in which CHAIN skips its middle flop."""
+when a traced chain differs from its expected length. The stitching deals
+the flops evenly. With --base, NETLIST is an ECO of BASENETLIST: a chain is
+then expected to hold its base length plus the ECO's own flops in it. With
+--break it writes only BADNETLIST, a copy of NETLIST in which CHAIN skips
+its middle flop."""
 
 import argparse
 import glob
@@ -136,6 +140,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("outdir")
 parser.add_argument("--chains", type=int, default=32)
+parser.add_argument("--base")
 parser.add_argument("--break", dest="broken", nargs=2, metavar=("CHAIN", "BADNETLIST"))
 args = parser.parse_args()
 
@@ -152,6 +157,24 @@ if not scan_flops:
 # the stitching deals the remainder to the first chains
 short, long_chains = divmod(len(scan_flops), args.chains)
 expected = [short + (chain < long_chains) for chain in range(args.chains)]
+shape = f"{args.chains} chains of {short} or {short + 1}"
+
+# An ECO adds its flops where they stand, so each chain is held to its
+# base length, which must itself be a clean trace, plus the new flops
+# traced in it.
+if args.base:
+    if not os.path.isfile(args.base):
+        sys.exit(f"scan-chains: FAIL: base netlist {args.base} is missing")
+    _, base_instances, base_drivers = read_netlist(args.base)
+    expected = []
+    for chain in range(args.chains):
+        base_members, _, problem = trace(chain, base_instances, base_drivers)
+        if problem:
+            sys.exit(f"scan-chains: FAIL: base chain {chain}: {problem}")
+        members, _, _ = trace(chain, instances, drivers)
+        added = sum(1 for name, _ in members if name not in base_instances)
+        expected.append(len(base_members) + added)
+    shape = f"{args.chains} chains of {min(expected)} to {max(expected)}, base lengths plus the ECO's flops"
 
 if args.broken:
     chain, bad_path = int(args.broken[0]), args.broken[1]
@@ -184,7 +207,7 @@ with open(os.path.join(args.outdir, "chains.svh"), "w") as out:
 problems = 0
 owner = {}
 lines = [f"{len(scan_flops)} scan flops, {len(spares)} spare flops outside the chains, "
-         f"{args.chains} chains of {short} or {short + 1}", "",
+         f"{shape}", "",
          f"{'chain':>5}  {'expected':>8}  {'traced':>6}  {'buffers':>7}  {'inverters':>9}  {'latches':>7}  result"]
 for chain in range(args.chains):
     members, counts, problem = trace(chain, instances, drivers)

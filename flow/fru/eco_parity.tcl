@@ -334,8 +334,8 @@ foreach flop $new_flops {
         set square [list [$leaf getName] [expr {$x / $leaf_reach}] [expr {$y / $leaf_reach}]]
         if {![dict exists $leaf_copies $square]} {
             set index [dict size $leaf_copies]
-            set copy [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_leaf_$index]
-            set copy_net [odb::dbNet_create $block eco_clock_leaf_$index]
+            set copy [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clkbuf_leaf_$index]
+            set copy_net [odb::dbNet_create $block eco_clknet_leaf_$index]
             $copy_net setSigType CLOCK
             connect $copy A [[$leaf_buffer findITerm A] getNet]
             connect $copy Y $copy_net
@@ -474,7 +474,7 @@ foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[regexp {^(clknet_|eco_clock_leaf_)} [$net getName]]} continue
+        if {[regexp {^(clknet_|eco_clknet_)} [$net getName]]} continue
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {[dict exists $base_cells [$neighbour getName]] && ![[$neighbour getMaster] isBlock]} {
