@@ -53,6 +53,7 @@ flow_lane() {
     touch "$logs/place.done"
     step flow flow            make gds views THREADS=$FLOW_THREADS
     step flow route-gate      make route-gate
+    step flow views-check     make views-check
     step flow layout-checks   make layout-checks JOBS=$FLOW_THREADS
     step flow floorplan-check make check-floorplan
     step flow final-chains    make check-floorplan-final
@@ -64,6 +65,7 @@ flow_lane() {
     wait_for eco-src || { echo "eco-flow FAILED 0" >> "$logs/flow.result"; return 1; }
     step flow eco-flow        make eco-parity THREADS=$FLOW_THREADS
     step flow eco-route-gate  make eco-route-gate
+    step flow eco-views-check make eco-views-check THREADS=$FLOW_THREADS
     step flow eco-own-checks  make eco-own-checks
 }
 
@@ -108,7 +110,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=18
+expected=20
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))
