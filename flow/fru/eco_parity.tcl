@@ -578,7 +578,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[dict exists $fill_masters [$master getName]]} continue
     set name [$inst getName]
-    if {[dict exists $spare_names $inst]} { set name [dict get $spare_names $inst] }
+    if {[dict exists $spare_names $inst]} {
+        # a renamed spare flop is gone from the base's view
+        set name [dict get $spare_names $inst]
+        dict set changed_cells $name 1
+    }
     if {![dict exists $base_cells $name]} {
         incr added
         continue
