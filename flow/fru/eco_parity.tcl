@@ -76,6 +76,13 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched_nets $net 1 }
 }
 
+# Names from the netlists carry bare brackets. The database keeps them
+# escaped, as it does for the base registers; a bare one reads as a bus
+# bit in the netlist and the SPEF, and its pins then get no parasitics.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc resolve {ref} {
     set block [ord::get_db_block]
     lassign $ref kind name pin
@@ -84,8 +91,8 @@ proc resolve {ref} {
         pin  { set net [[$block findInst $name] findITerm $pin]; set net [$net getNet] }
         port { set net [[$block findBTerm $name] getNet] }
         new  {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            set net [$block findNet [escaped $name]]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block [escaped $name]] }
         }
     }
     if {$net eq "NULL"} { error "eco: $ref has no net in the database" }
@@ -113,7 +120,7 @@ foreach cell $eco_cells {
 set new_flops {}
 foreach flop $eco_flops {
     lassign $flop name master data output siblings
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
     connect $inst D [resolve $data]
     connect $inst QN [resolve $output]
     lappend new_cells $inst
@@ -271,7 +278,7 @@ dict for {inst spare} $spare_for {
     # registers keep their names, so a spare flop takes the register's
     if {[[$spare getMaster] isSequential]} {
         dict set spare_names $spare [$spare getName]
-        $spare rename $name
+        $spare rename [escaped $name]
     }
     lappend spare_cells $spare
     dict set fixed $spare 1
@@ -534,6 +541,11 @@ foreach pass {1 2} {
 # Routed repair, fill and supplies
 # ==============================================================
 
+# The sign-off run of the first layout that met timing read the port path
+# from eg_ready to u_egress.out_read[12] at -0.4 ps where this repair's
+# extraction read +7.6 ps, so the ECO's routed repair aims further than
+# the base's 5 ps.
+set routed_setup_margin 12
 source $::env(ECO_ROUTED_REPAIR)
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
