@@ -190,9 +190,11 @@ does not exist yet.
      - serious
      - Bit 7 is registered with the selected byte and checked at the start of the next cycle beside the
        table, and the steering sits at the east-side input stage. Latency stays 7. The walk's and
-       release's check waits for their decide state for the same reason.
-     - ``workload`` on the patched sources (7 cycles), routed timing at SS of the changed database
-       (planned)
+       release's check waits for their decide state for the same reason. In the layout the scan's modify
+       cycle and the decide state still missed by 153 and 84 ps, so the scan now keeps its bad entries
+       in a mask of their own, and a bad owner is replaced and decided again a cycle later.
+     - ``workload`` on the patched sources (7 cycles); the ECO's routed timing at SS, no end below zero
+       on the router's extraction (run e7 of "Closure of the parity ECO")
    * - DR-26
      - The spare islands hold a few gates and flops each, none east of the array, where the patch needs
        on the order of a hundred gates and about 12 flops, some 200 um from the islands.
@@ -200,4 +202,6 @@ does not exist yet.
      - Handled in the layout. The change's ECO uses the islands where they serve and places its other
        cells beside their logic. Synthesis of the new logic gives 643 gates and 48 flops, more than the
        review assumed.
-     - Count of spare cells used and cells added by region in the ECO run record (planned)
+     - ECO run record of run e7: 79 of the 751 spare cells used (32 of 89 beside the table), 3,336 cells
+       added, of them 1,500 nearest the table island, 1,030 the walk's, 726 the registers' and 157 east
+       of the array

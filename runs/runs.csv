@@ -46,3 +46,8 @@ a2,1debce5 (a1 + hold of missing ends),f2557f1,28,routed repair,75856,,2.2,0,0.0
 a3,1debce5 (a2 + tree hold margin),f2557f1,28,routed repair,75856,,-1.8,-1.8,0.0,0,0,41809,closure.rst
 b4,(none),f2557f1,28,routed repair,75856,,-12.0,-47.8,0.0,0,0,42088,closure.rst
 a4,1debce5,f2557f1,28,routed repair,75856,,9.7,0,0.0,0,0,42070,closure.rst
+e0,(none),f2557f1+parity,28,eco routed repair,76649,,-152.9,-5832.1,0.0,,0,42264,eco.rst
+e1,(none),f2557f1+parity,28,eco routed repair,77097,,-85.9,-4247.3,0.0,,0,42333,eco.rst
+e2,(none),f2557f1+parity,28,eco routed repair,77097,,-80.6,-4351.0,0.0,,0,42321,eco.rst
+e3,c53f31b,f2557f1+parity,28,eco routed repair,76680,,5.1,0,0.0,,0,42340,eco.rst
+e7,f369219,f2557f1+parity,28,eco routed repair,76680,,4.8,0,0.0,,0,42342,eco.rst

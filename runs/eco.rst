@@ -1,0 +1,123 @@
+.. ==============================================================
+.. eco.rst
+.. Closure of the parity ECO on the routed base database
+.. ==============================================================
+
+==================================
+Closure of the parity ECO
+==================================
+
+The parity change ("FRU specification and plan", section 11) is applied by ``make eco-parity`` to the
+routed base database that run ``signoff-4`` signed off (DEF of commit 78c725a). The first complete ECO
+run routed clean but missed setup by 152.9 ps at SS on the router's extraction. This record takes that
+miss from its causes to the run that met timing, and gives the sign-off figures of the ECO level
+``fru_eco``. Figures are in ps unless named otherwise.
+
+1. Runs
+=======
+
+Each run is the whole ECO stage at 8 threads, from the patched netlist to the GDS. Setup and hold are the
+router's figures after the routed repair (its own extraction, SS for setup, FF for hold). Cells are those
+of the run record (``build/eco/reports/eco_parity.rpt``).
+
+======  =========================================================  =========  ======  =====  =======  =====
+Run     Change                                                     Setup WNS  Setup   Hold   Cells    Spare
+                                                                   (router)   TNS     WNS    added    cells
+======  =========================================================  =========  ======  =====  =======  =====
+e0      first complete run (earlier session, not committed)        -152.9     -5,832  0      2,684    100
+e1      parity kept per work byte; no hold repair on global        -85.9      -4,247  0      3,377    69
+        routes
+e2      e1, clock leaf copies for far new registers                -80.6      -4,351  0      3,196    69
+e3      e2, bad entries modified first, owner decided again;       +5.1       0       +5.1   3,330    79
+        base cells beside the new logic free for repair
+e4      e3, clock leaf copies renamed apart from their nets        +5.1       0       +5.1   3,330    79
+e5      e4, record counts renamed spare flops (same DEF)           +5.1       0       +5.1   3,330    79
+e6      e5, routed repair aims 12 ps past zero                     +4.8       0       +5.1   3,336    79
+e7      e6, new register and net names escaped                     +4.8       0       +5.1   3,336    79
+======  =========================================================  =========  ======  =====  =======  =====
+
+2. Causes and fixes
+===================
+
+Copied cones at global routes. The ECO copies the fan-in cone of every register, macro pin and port whose
+function changed (291 to 311 ends) from the synthesized patched netlist, where it was sized for no wire.
+Before repair these ends missed by 717 to 885 ps. The repair on global routes held every base cell by
+dont_touch, so a base register that now also drove a parity tree (``u_failover.work_data[4]``, 115 ps of
+slew into six loads) could not be sized. In e3 the base cells that share a net with a new cell are left
+free; 761 cells were resized, and the repair on global routes ended at -21 ps instead of -145.
+
+Hold padding on estimates. On global routes the SRAM inputs read 5 to 25 ps short of their 50 ps hold,
+and the repair padded them with chains of three buffers, 96 to 140 ps of delay on the page-link address
+(``u_pages.g_link[0].u_link.u_macro/addr_in[4]``, -73.6) and the bucket-table write data (``wd_in[120]``,
+-73.5). They meet hold once extracted. From e1 the stage runs no hold repair of its own before routing,
+and the setup repair's hold pass has a margin of -50 ps; the routed repair reads hold on extracted wires.
+
+New registers on far clock leaves. A new register took the clock leaf of the nearest register of its clock.
+The 16 registers that keep each work byte's parity stood 50 um east of that leaf, and the leaf's wire to
+them put 70 ps on every register of the leaf, among them the match mask (launch at 425 ps, capture of the
+round-robin pointer at 307). From e2 a register farther than 20 um from its leaf's buffer gets a copy of
+that buffer, fed from the same net and placed among the new registers that share it (7 copies in e3).
+
+Logic depth in the modify cycle. In the patched RTL the round-robin pointer's enable waited for the parity
+of the byte picked by the match index: the byte select, an 8-input XOR and the find-first of the match
+mask in series (17 stages, -152.9 in e0). e1 kept each byte's parity from the match state, which left the
+find-first and a 16-input select (-80.6 in e2). e3 keeps bad entries in a mask of their own and modifies
+them first, so the enable is an OR of two registered masks. As the pointer moves only for the buckets to
+remap, the row written back is the one that a single pass in byte order gives. The walk's and release's
+check of the owner read (an 8-input XOR ahead of the failed-engine select and the state decision, -84) now
+replaces a bad owner in the decide state and decides again on the next cycle. Every bench run passes on
+the RTL of e3, and the patch was rewritten with ``make eco-patch``.
+
+3. The committed ECO
+====================
+
+The run record of e7 (``eco_parity.rpt``), the ECO of the committed scripts, gives the figures below.
+
+==============================  =======
+Figure                          Value
+==============================  =======
+Changed ends                    311
+Cells copied from the patch     1,915
+Cells added                     3,336
+Cells removed                   955
+Cells resized                   790
+Base cells moved                1,005
+Nets routed again               6,832
+New registers                   64
+Spare cells used                79 of 751
+Clock leaf copies               7
+Router violations               0
+==============================  =======
+
+By island, the spares used were 32 of 89 beside the bucket table, 44 of 352 beside the walk, 1 of 70 by the
+registers and 2 of 240 east of the array. New cells by region (nearest island): 1,500 table, 1,030 walk,
+726 registers, 157 east. The spares serve only where a copied gate's function and place match one, so
+most new cells stand beside their logic, as DR-26 allows.
+
+4. Trial sign-off
+=================
+
+A whole run of ``signoff/fru_eco.toml`` on a copy of e4 (``signoff-eco2``, 6 jobs) was stopped after 21
+checks, once the causes of its three misses were known and fixed. It passed lock, size, placement,
+structure, design, LVS, crossings, equiv, rtl, electrical, corners, grid, coverage, macros, bench and routing.
+Hold at FF was +1.8 ps in mode ``func``. It missed the three items below.
+
+==========  ===========================================================  ====================================
+Check       Miss                                                         Fix, run
+==========  ===========================================================  ====================================
+frozen      ``spare_walk_349`` and ``spare_walk_350`` removed: two        the run record lists renamed spares
+            spare flops renamed to new registers                         (e5); ``--only frozen`` then passed
+parasitics  193 nets partly annotated; power and IR stopped on            names escaped (e7); read-back of the
+            ``u_regs.spare_engine_q\[0\]$_DFFE_PP_:SI``                   extraction: no net partly annotated
+slack       ``eg_ready`` to ``u_egress.out_read[12]`` -0.4 ps at SS,       routed repair margin 12 ps (e6)
+            +7.6 ps on the router's extraction
+==========  ===========================================================  ====================================
+
+The port path's miss is a difference of 8 ps between the two extractions on one path, where the base's
+worst path agreed within 0.6 ps. The ECO's routed repair therefore aims 12 ps past zero. Sign-off of the
+committed ECO is the release run, section 5.
+
+5. Sign-off
+===========
+
+To be completed from the release run.
