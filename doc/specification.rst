@@ -585,9 +585,11 @@ starts later than that.
 -----------------------
 
 The figures below come from synthesis of the new logic alone, written out as small modules of the changed
-cones, with the block's settings at ``ENGINES`` = 28. No layout of the change has been run. Synthesis of the
-whole patched block gives 76,649 cells and 23,340 registers, 793 cells and 48 registers more than the base,
-the cell figure including resynthesis of unchanged logic.
+cones, with the block's settings at ``ENGINES`` = 28, before the two timing changes of section 11.2 (which
+add 16 registers for the mask of bad entries). Synthesis of the whole patched block as committed gives
+76,680 cells and 23,356 registers, 824 cells and 64 registers more than the base, the cell figure including
+resynthesis of unchanged logic. The layout of the change, its cells added and the spare cells used are
+given in "Closure of the parity ECO".
 
 ================  =====  =====  ================================================================
 Unit              Cells  Flops  New logic
