@@ -73,7 +73,7 @@ eco-route-gate: $(ECO_LAYOUT)/$(BLOCK).odb
 
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route m4-spacing
+OWN_CHECKS    := scan-shift reset-check slvt-share check-floorplan-final equiv-route m4-spacing def-names
 
 check-floorplan-final: $(FINAL_LAYOUT)
 	$(FLOORPLAN_CHECK) $(FINAL_DEF) --chains $(if $(FINAL_BASE_DEF),--base $(FINAL_BASE_DEF))

@@ -62,6 +62,7 @@ flow_lane() {
     step flow reset-check     make reset-check
     step flow slvt-share      make slvt-share
     step flow m4-spacing      make m4-spacing
+    step flow def-names       make def-names
     wait_for eco-src || { echo "eco-flow FAILED 0" >> "$logs/flow.result"; return 1; }
     step flow eco-flow        make eco-parity THREADS=$FLOW_THREADS
     step flow eco-route-gate  make eco-route-gate
@@ -110,7 +111,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=20
+expected=21
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))

@@ -48,3 +48,19 @@ m4-spacing-bad:
 	@if $(M4_SPACING) -rd bad=1 > $(CHECK_BUILD)/m4_spacing_bad.log 2>&1; then \
 	    echo "m4-spacing passed a layout with two wire ends 24 nm apart"; cat $(CHECK_BUILD)/m4_spacing_bad.log; exit 1; fi
 	@grep "FAIL, 2 marker edges" $(CHECK_BUILD)/m4_spacing_bad.log
+
+# --------------------------------------------------------------
+# Escaped names
+# --------------------------------------------------------------
+
+.PHONY: def-names def-names-bad
+
+def-names:
+	python3 checks/def_names.py $(CHECK_DEF)
+
+# a cell whose bracket is escaped twice, as a renamed spare flop was
+def-names-bad:
+	@mkdir -p $(CHECK_BUILD)
+	@if python3 checks/def_names.py tests/cases/def_names_twice.def > $(CHECK_BUILD)/def_names_bad.log 2>&1; then \
+	    echo "def-names passed tests/cases/def_names_twice.def"; exit 1; fi
+	@grep "escaped twice" $(CHECK_BUILD)/def_names_bad.log

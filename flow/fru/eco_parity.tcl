@@ -275,10 +275,11 @@ dict for {inst spare} $spare_for {
         }
     }
     foreach {pin net} $nets { connect $spare $pin $net }
-    # registers keep their names, so a spare flop takes the register's
+    # registers keep their names, so a spare flop takes the register's,
+    # which is escaped already
     if {[[$spare getMaster] isSequential]} {
         dict set spare_names $spare [$spare getName]
-        $spare rename [escaped $name]
+        $spare rename $name
     }
     lappend spare_cells $spare
     dict set fixed $spare 1
