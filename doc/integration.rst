@@ -12,11 +12,35 @@ The FRU is delivered as one hard block, ``fru``, placed once per 400 Gb/s port b
 south to north. The behaviour at every port is given in "FRU interface specification". This note gives what
 the chip needs to place, connect, clock, reset, power and test the block.
 
-The base database is the layout of commit 1753db9, built at ``ENGINES`` = 28 with the outline frozen at RTL
-freeze ("FRU specification and plan", section 12). Its figures come from the whole sign-off run of commit
-78c725a, which rebuilt exactly the same layout from the repository (its DEF has the same digest) and ended
-with SIGNOFF PASS in both modes at every corner. The report excerpts in ``doc/handoff/fru/`` were written
-from that layout and run, and name both in their first line.
+The block exists as two databases with the same abstract. The base database is the layout built at
+``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12). Commit
+f369219 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
+parity change of section 9, applied by ``make eco-parity`` to the routed base layout. Sections 1 to 7 hold
+for both, and where a figure differs it is given for each database side by side.
+
+Every figure names the sign-off run that it was read from, as listed below.
+
+=========  ============  ==============================  ================================================
+Database   Run           Layout (DEF sha256)             Verdict line of the run
+=========  ============  ==============================  ================================================
+Base       signoff-5     commit f369219, same DEF as     SIGNOFF PASS fru: 28 passed; not applicable:
+                         1753db9 (185778315b77)          frozen, antenna, rebuilt, levels, faults,
+                                                         record
+Parity     signoff-eco2  ECO of commit 8cf5356           trial run, stopped before its verdict
+                         (487102f4d550)                  (section 9.3)
+=========  ============  ==============================  ================================================
+
+Run ``signoff-5`` is the whole sign-off (``make signoff``) of commit f369219 on a clean clone, which rebuilt
+the base layout from the repository. Its DEF has the same digest as those of commit 1753db9 and of the
+earlier run ``signoff-4`` (commit 78c725a), and every base figure of this note is the same in both runs.
+The project's own checks of that level, run after it, all passed. The report excerpts in ``doc/handoff/fru/``
+were written from this layout and run ``signoff-5``. Each names the layout and its DEF digest in its first
+line, and those read from the run also name the run.
+
+The parity figures are those of run ``signoff-eco2``, a whole trial sign-off of an earlier parity database
+(ECO of commit 8cf5356), configured by ``signoff/fru_eco.toml``. The release run of the parity database,
+``signoff-eco4`` of the ECO of commit 7da0218, had not ended when this note was written, so no parity
+figure below is taken from it.
 
 1. Block and instantiation
 ==========================
@@ -35,8 +59,8 @@ Supply pins     ``VDD`` and ``VSS``, straps on M9 (section 3)
 The netlist view is the Verilog module ``fru`` with every port of "FRU interface specification", section 1,
 and no parameter. ``ENGINES`` is fixed at 28 in the layout. Every port must be connected. The block does
 not read ``axi_awprot``, ``axi_arprot``, bits 1 and 0 of ``axi_awaddr`` and ``axi_araddr``,
-``axi_wdata[31:24]`` and ``axi_wstrb[3]``, so these may be tied. An instance looks as follows, with the
-buses shortened. ::
+``axi_wdata[31:24]`` and ``axi_wstrb[3]``, so these may be tied. The parity change adds no port and reads
+none of these inputs either. An instance looks as follows, with the buses shortened. ::
 
    fru u_fru_port0 (
        .clk (clk_core), .clk_axi (clk_reg), .rst_n (rst_core_n), .rst_axi_n (rst_reg_n),
@@ -46,6 +70,9 @@ buses shortened. ::
        .tel_s_in (tel_bus_south), .tel_n_out (tel_bus_north),
        .axi_awvalid (...), ... , .axi_rresp (...), .irq (...),
        .scan_en (scan_en), .scan_in (scan_in_port0), .scan_out (scan_out_port0));
+
+A chip can place either database in the same site. The LEF, the pins and the supply straps of the two are
+the same, as section 2 gives.
 
 2. Pins
 =======
@@ -72,11 +99,14 @@ The buses of the west and east edges keep bit order within their group. The scan
 ports are placed for short wires inside the block and do not follow bit order, so the chip takes their
 positions from the list.
 
+The parity database keeps the base's ports, pins, pin order and outline. The frozen-layout check of run
+``signoff-eco2``, which compares the parity DEF with the base DEF, found 0 changes in each of the four.
+
 3. Power
 ========
 
 The block's supply pins are its M9 straps, which run from y = 1.071 to 220.869 um. The chip's grid joins them
-there.
+there. The parity change added no strap.
 
 =======  ======  =====  ===========  ===========================
 Pin      Straps  Width  Pitch        x of the first and last
@@ -87,45 +117,66 @@ Pin      Straps  Width  Pitch        x of the first and last
 
 The static drop limit is 2.5% of the supply per rail. The block's analysis takes ideal sources at its M9
 straps, so the chip's own drop down to those straps adds to the block's, and the limit is shared between
-the two levels. The sign-off analysis takes a 0.70 V supply and the workload's power of 352.5 mW at the
-typical corner, so the limit is 17.5 mV per rail. The table gives what the block uses and the share left for
-the chip.
+the two levels. The sign-off analysis takes a 0.70 V supply and the workload's power at the typical corner,
+so the limit is 17.5 mV per rail. The chip's share is the limit less the block's worst drop. The table gives
+both for each database.
 
-======  ==========  ==========  ==============================  =========================
-Rail    Block (mV)  Block (%)   Worst point                     Chip's share
-======  ==========  ==========  ==============================  =========================
-VDD     11.41       1.63        descriptor macro ``g_desc[2]``   0.87% (6.09 mV)
-                                of the east column
-VSS     11.83       1.69        retention macro of bank 5,       0.81% (5.67 mV)
-                                slice 2
-======  ==========  ==========  ==============================  =========================
+======  ==============  ==============  ==============  ==============
+Rail    Base drop       Parity drop     Base chip's     Parity chip's
+        mV (%)          mV (%)          share % (mV)    share % (mV)
+======  ==============  ==============  ==============  ==============
+VDD     11.41 (1.63)    not known       0.87 (6.09)     not known
+VSS     11.83 (1.69)    not known       0.81 (5.67)     not known
+======  ==============  ==============  ==============  ==============
 
-"FRU specification and plan", section 10, planned two thirds of the limit for the block. On VDD the block
-stays within that share, and on VSS it uses 0.02% (0.2 mV) more, so the chip's share of VSS is 0.81% instead
-of the planned 0.83%. The plan gave its figures at 0.63 V, the slow corner's supply, and the sign-off analysis
-runs at 0.70 V, so the shares are compared in %. Each rail's worst point and the five worst instances are
-given in ``doc/handoff/fru/ir_drop.txt``.
+The worst point of each rail in the base database is given in the table below.
+
+======  ==========================================================================
+Rail    Worst point
+======  ==========================================================================
+VDD     descriptor macro ``u_scoreboard.g_desc[2]`` of the east column,
+        at (248.586, 111.120) um
+VSS     retention macro of bank 5, slice 2, at (185.326, 132.336) um
+======  ==========================================================================
+
+The base figures are those of run ``signoff-5``, at the workload's power of 352.5 mW. The drop of the
+parity database is not known yet. Run ``signoff-eco2`` did not analyse it, because its power and IR-drop
+analyses stopped with an error (section 9.3). The chip's share for the parity database must be confirmed by a
+run that analyses it.
+
+"FRU specification and plan", section 10, planned two thirds of the limit for the block. In the base
+database VDD stays within that share, and VSS uses 0.02% (0.2 mV) more, so the chip's share of VSS is 0.81%
+instead of the planned 0.83%. The plan gave its figures at 0.63 V, the slow corner's supply, and the
+sign-off analysis runs at 0.70 V, so the shares are compared in %. Each rail's worst point and the five worst
+instances of the base database are given in ``doc/handoff/fru/ir_drop.txt``.
 
 4. Clocks and resets
 ====================
 
 ``clk`` runs at 1.5625 GHz (640 ps) and ``clk_axi`` at 781.25 MHz (1,280 ps). Both must be divided from one
-source outside the block, and every rising edge of ``clk_axi`` must coincide with a rising edge of ``clk`` at
-the block's pins. Both clocks enter at the north edge, 0.096 um apart. The block times every path between
+source outside the block, with ``clk_axi`` at half the rate of ``clk``, so that every rising edge of
+``clk_axi`` coincides with a rising edge of ``clk`` at the block's pins. The block times every path between
 the two clocks as an ordinary single-cycle path of 640 ps and takes no skew between the two pins, so any
-skew that the chip adds between them at the boundary must be covered in the chip's own timing. Setup
-uncertainty is 20 ps and hold uncertainty 8 ps on both clocks.
+phase error or skew that the chip adds between them at the boundary must be covered in the chip's own
+timing. Both clocks enter at the north edge, 0.096 um apart. Setup uncertainty is 20 ps and hold uncertainty
+8 ps on both clocks.
 
-Inside the block the two trees are balanced to the figures below, from the clock check of the same run.
-The mean arrival is counted from the clock pin to the registers that face the ports, and the port budgets of
-section 5 start from it.
+Inside the block the two trees are balanced to the figures below, from the clock check of each run. The mean
+arrival is counted from the clock pin to the registers that face the ports, and the port budgets of section
+5 start from it. The port register skew is held to 32 ps on ``clk`` and 64 ps on ``clk_axi``.
 
-===========  =====================  =====================  ============================
-Clock        Mean arrival, SS (ps)  Mean arrival, FF (ps)  Port register skew, SS (ps)
-===========  =====================  =====================  ============================
-``clk``      327.6                  197.3                  14.7 (limit 32)
-``clk_axi``  335.4                  191.1                  4.8 (limit 64)
-===========  =====================  =====================  ============================
+===========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock        Arrival at  Arrival at  Arrival at  Arrival at  Port skew   Port skew
+             SS, base    SS, parity  FF, base    FF, parity  at SS,      at SS,
+                                                             base        parity
+===========  ==========  ==========  ==========  ==========  ==========  ==========
+``clk``      327.6       not known   197.3       not known   14.7        not known
+``clk_axi``  335.4       not known   191.1       not known   4.8         not known
+===========  ==========  ==========  ==========  ==========  ==========  ==========
+
+Figures are in ps, from the clock check of run ``signoff-5`` for the base. Run ``signoff-eco2`` was stopped
+before its clock check, so the parity database's arrivals are not known. The parity change adds 7 copies of
+clock leaf buffers for new registers (section 9.2).
 
 Both resets are active low, synchronous to their own clock and registered at the north edge. They may be
 asserted alone or together, and the minimum lengths are given in the table below.
@@ -138,39 +189,58 @@ Reset          Minimum length          After release
 ``rst_axi_n``  4 ``clk_axi`` cycles    the first AXI4-Lite access is accepted, ready may rise later
 =============  ======================  ===============================================================
 
-What each reset does is given in "FRU interface specification", section 2.
+What each reset does is given in "FRU interface specification", section 2. In the parity database the
+initialisation after ``rst_n`` writes every bucket entry with good parity, and ``rst_axi_n`` also returns
+SPARE_ENGINE to 27 (section 9).
 
 5. Port budgets
 ===============
 
 Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with 5 fF. The port
 budgets are the external delays that the chip may use on its side, counted from the mean clock arrival at the
-block's registers (section 4). Minimum delays are 0 ps at every port. The table gives the budgets of mode
-``func`` and the worst slack that the sign-off run of commit 78c725a found on paths from or to each group.
+block's registers (section 4). Minimum delays are 0 ps at every port. The budgets are the same in both
+databases. The table gives the budgets of mode ``func`` and the worst slack found on paths from or to each
+group, in run ``signoff-5`` for the base and in run ``signoff-eco2`` for the parity database.
 
-==========================  ===  ====  ===========  ===========  ==============  =============
-Ports                       Dir  Pins  Budget (ps)  Clock        Setup, SS (ps)  Hold, FF (ps)
-==========================  ===  ====  ===========  ===========  ==============  =============
-``in_*``, not ``in_ready``  in   394   260          ``clk``      +10.6           +9.4
-``in_ready``                out  1     260          ``clk``      +170.4          +79.3
-``eg_*``, not ``eg_ready``  out  303   330          ``clk``      +49.7           +60.3
-``eg_ready``                in   1     330          ``clk``      +9.1            +24.4
-``msg_ch0``, ``msg_ch1``    in   28    320          ``clk``      +63.8           +16.6
-``tel_s_in``                in   320   320          ``clk``      +57.3           +11.2
-``tel_n_out``               out  320   320          ``clk``      +118.4          +40.3
-``rst_n``                   in   1     320          ``clk``      +21.5           +22.0
-``scan_en``, ``scan_in``    in   33    64           ``clk``      +172.1          +12.8
-``scan_out``                out  32    64           ``clk``      +166.2          +52.9
-AXI4-Lite inputs            in   71    600          ``clk_axi``  +408.0          +5.4
-AXI4-Lite outputs           out  41    600          ``clk_axi``  +524.0          +43.6
-``irq``                     out  1     600          ``clk_axi``  +540.0          +49.6
-``rst_axi_n``               in   1     640          ``clk_axi``  +447.8          +6.3
-==========================  ===  ====  ===========  ===========  ==============  =============
+==========================  ===  ====  ======  ===========  =========  =========  =========  =========
+Ports                       Dir  Pins  Budget  Clock        Setup at   Setup at   Hold at    Hold at
+                                       (ps)                 SS, base   SS,        FF, base   FF,
+                                                                       parity                parity
+==========================  ===  ====  ======  ===========  =========  =========  =========  =========
+``in_*``, not ``in_ready``  in   394   260     ``clk``      +10.6      +5.4       +9.4       +10.6
+``in_ready``                out  1     260     ``clk``      +170.4     +172.8     +79.3      +78.9
+``eg_*``, not ``eg_ready``  out  303   330     ``clk``      +49.7      +49.5      +60.3      +60.0
+``eg_ready``                in   1     330     ``clk``      +9.1       -0.4       +24.4      +24.6
+``msg_ch0``, ``msg_ch1``    in   28    320     ``clk``      +63.8      +61.5      +16.6      +16.6
+``tel_s_in``                in   320   320     ``clk``      +57.3      +55.5      +11.2      +11.4
+``tel_n_out``               out  320   320     ``clk``      +118.4     +120.2     +40.3      +40.0
+``rst_n``                   in   1     320     ``clk``      +21.5      +37.1      +22.0      +23.1
+``scan_en``, ``scan_in``    in   33    64      ``clk``      +172.1     +164.6     +12.8      +12.3
+``scan_out``                out  32    64      ``clk``      +166.2     +170.9     +52.9      +52.4
+AXI4-Lite inputs            in   71    600     ``clk_axi``  +408.0     +390.3     +5.4       +6.4
+AXI4-Lite outputs           out  41    600     ``clk_axi``  +524.0     +527.0     +43.6      +42.4
+``irq``                     out  1     600     ``clk_axi``  +540.0     +542.1     +49.6      +49.1
+``rst_axi_n``               in   1     640     ``clk_axi``  +447.8     +437.2     +6.3       +10.3
+==========================  ===  ====  ======  ===========  =========  =========  =========  =========
 
-In mode ``shift`` every port has a budget of 2,000 ps on both clocks. Over every path of the block, the worst
-setup slack at SS is +9.1 ps in mode ``func`` (``eg_ready`` to ``u_egress.out_read[4]``) and +2,203.6 ps in
-mode ``shift``, and the worst hold slack at FF is +1.5 ps in both modes. Every budget is met. The full table
-is in ``doc/handoff/fru/timing.txt``.
+In mode ``shift`` every port has a budget of 2,000 ps on both clocks. The table below gives the worst slack
+over every path of the block in each mode.
+
+=====  =====  ======  ========================================  ========================================
+Mode   Check  Corner  Base (``signoff-5``)                      Parity (``signoff-eco2``)
+=====  =====  ======  ========================================  ========================================
+func   setup  SS      +9.1 ps, ``eg_ready`` to                  -0.4 ps, ``eg_ready`` to
+                      ``u_egress.out_read[4]``                  ``u_egress.out_read[12]``
+func   hold   FF      +1.5 ps, ``u_ingress.s4_data[33]`` to     +1.8 ps, ``u_ingress.s4_data[124]`` to
+                      ``u_egress.s5_data[33]``                  ``u_egress.s5_data[124]``
+shift  setup  SS      +2,203.6 ps                               +2,205.6 ps
+shift  hold   FF      +1.5 ps, as in mode ``func``              +1.8 ps, as in mode ``func``
+=====  =====  ======  ========================================  ========================================
+
+In the base database every budget is met. In the parity database of run ``signoff-eco2`` one endpoint of
+49,770 misses, the path from ``eg_ready`` that has a budget of 330 ps, by 0.4 ps. That run also found 193 of
+98,198 loaded nets with no or partial parasitics at every corner, so its slacks are not final. Every other
+port budget of that run is met. The full table of the base database is in ``doc/handoff/fru/timing.txt``.
 
 6. Telemetry through-bus
 ========================
@@ -189,28 +259,44 @@ Each pin-to-stage segment leaves the chip 320 ps of the 640 ps period, so the ch
 ``tel_s_in`` and after ``tel_n_out`` must reach the pin within 320 ps of its clock. The table below gives
 the worst segments of the 320 bits at SS.
 
-==================  =================  ==========  =================
-Segment             Worst delay (ps)   Room (ps)   Worst slack (ps)
-==================  =================  ==========  =================
-pin to stage one    176.4 (bit 30)     300         +57.3 (bit 20)
-stage one to two    218.1 (bit 193)    620         +325.0 (bit 193)
-stage two to pin    176.9 (bit 316)    300         +118.4 (bit 316)
-==================  =================  ==========  =================
+==================  ==========  =================  =================  =================
+Segment             Room (ps)   Worst delay, base  Worst slack, base  Worst slack,
+                                (ps)               (ps)               parity (ps)
+==================  ==========  =================  =================  =================
+pin to stage one    300         176.4 (bit 30)     +57.3 (bit 20)     +55.5 (bit 20)
+stage one to two    620         218.1 (bit 193)    +325.0 (bit 193)   +322.9 (bit 193)
+stage two to pin    300         176.9 (bit 316)    +118.4 (bit 316)   +120.2 (bit 316)
+==================  ==========  =================  =================  =================
 
 A segment's delay starts at the pin or at the launching flop's clock pin and is taken by the router's timer on
 the layout's own SS parasitics. The room is the period less 20 ps of setup uncertainty and, at the pins, the
-320 ps outside the block. The slacks are those of the sign-off run. Each ``tel_s_in`` pin reaches its
+320 ps outside the block. The slacks are those of run ``signoff-5`` and run ``signoff-eco2``. The segment
+delays of the parity layout were not measured. In the base database each ``tel_s_in`` pin reaches its
 stage-one flop through its input buffer and 4 to 7 buffers that hold repair added. The cross wires are 211.5
 to 224.7 um long, mostly on M7 (225 bits) or M5 (95 bits). Every bit's pins, flops, driver, wire and delays
-are listed in ``doc/handoff/fru/telemetry.txt``.
+in the base database are listed in ``doc/handoff/fru/telemetry.txt``.
 
 7. Scan
 =======
 
 Every flop of the block is a scan flop in one of 32 chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]`` and holds 727 or 728 flops, 23,292 in all, as traced in the routed netlist. The SRAM macros
-and the 50 spare flops are outside the chains. The chip connects the 32 chains to its own scan
-controller or joins them to its chains.
+``scan_out[i]``. The SRAM macros and the spare flops are outside the chains. The table gives the chains of
+each database, as traced in its routed netlist. For the parity database this is the netlist of the layout
+of run ``signoff-eco2``.
+
+================================  ===============  ===============
+Figure                            Base             Parity
+================================  ===============  ===============
+Scan flops                        23,292           23,356
+Flops per chain                   727 or 728       727 to 750
+Spare flops outside the chains    50               47
+Lockup latches                    1                1
+================================  ===============  ===============
+
+The parity change enters each of its 64 new registers into the chain just ahead of the nearest register of
+the same clock, on the same scan enable, so chains 0, 9, 13 to 16 and 18 grew. The chip connects the 32
+chains to its own scan controller or joins them to its chains, and must take each chain's length from the
+database that it places.
 
 In mode ``shift`` ``scan_en`` is high and both clock ports run at 200 MHz (5.0 ns) in phase. Every clock
 gate's test enable is on ``scan_en``, so every gated clock runs during shift. The flops of the register
@@ -222,28 +308,43 @@ clocks. In mode ``func`` ``scan_en`` must be held low. It reaches every flop, an
 8. Views
 ========
 
-The views are built by make from the repository, into ``build/fru/final/``, and are not kept in the
-repository. ``make gds`` builds the layout and its GDS, and ``make views`` writes the others from the
-routed database, one corner a session.
+The views are built by make from the repository and are not kept in it. ``make views`` writes those of the
+base database into ``build/fru/final/`` and ``make eco-views`` those of the parity database into
+``build/eco/final/``, each from its routed database and one corner a session. The GDS comes with the layout
+(``make gds`` for the base, ``make eco-parity`` for the parity database). Every database has the views
+below.
 
-=========  ==================================  ====================================================
-View       File                                Content
-=========  ==================================  ====================================================
-GDS        ``fru.gds``                         full layout, the kit's SRAMs as empty cells
-LEF        ``fru.lef``                         abstract with pins, obstructions and supply straps
-Liberty    ``fru.ss.lib``, ``fru.ff.lib``      timing model at the slow and the fast corner
-Netlist    ``fru.v``                           routed Verilog netlist with the scan chains stitched
-SPEF       ``fru.ss.spef``, ``fru.ff.spef``    extracted parasitics at each corner
-SDC        ``fru.sdc``                         constraints of mode ``func``
-=========  ==================================  ====================================================
+=========  ===============================================  ==============================================
+View       File                                             Content
+=========  ===============================================  ==============================================
+GDS        ``fru.gds``                                      full layout, the kit's SRAMs as empty cells
+LEF        ``fru.lef``                                      abstract with pins, obstructions and supply
+                                                            straps
+Liberty    ``fru.ss.lib``, ``fru.tt.lib``, ``fru.ff.lib``   timing model of mode ``func`` at each corner
+Netlist    ``fru.v``                                        routed Verilog netlist with the scan chains
+                                                            stitched
+SPEF       ``fru.ss.spef``, ``fru.tt.spef``,                extracted parasitics at each corner
+           ``fru.ff.spef``
+SDC        ``fru.func.sdc``, ``fru.shift.sdc``              constraints of each mode
+=========  ===============================================  ==============================================
 
-No Liberty view is built at the typical corner. The constraints of mode ``shift`` are those of the
-repository (``constraints/fru_shift.sdc``), and the GDS carries no SRAM layout, so the chip merges the
-kit's SRAM views itself.
+The timing models are written from the constraints of mode ``func`` without ``set_driving_cell``, because
+the model would otherwise count the input's driving cell into its arcs, and with the extraction read back,
+so every arc holds the wire delay. They carry the constraints' derates on the setup and hold arcs but not on
+the clock-to-output arcs, so the top applies its own derates to those. No Liberty view of mode ``shift`` is
+written. The SDC views keep the port budgets with a reference pin at the register nearest the mean clock
+arrival, chosen on the extracted trees of the slow and fast corners, so one file serves a top at every corner.
+The GDS carries no SRAM layout, so the chip merges the kit's SRAM views itself.
 
-The report excerpts are kept in ``doc/handoff/fru/`` and written by ``make handoff-reports`` from a built
-layout (``LAYOUT``, ``build/fru`` by default) and a sign-off run of it (``SIGNOFF_RUN``, ``build/signoff/fru``
-by default). The same target writes the excerpts of another database into another folder (``OUT``).
+``make views-check`` and ``make eco-views-check`` read the views back. They check the netlist's ports, the
+LEF's outline and pins, each mode's clocks and port delays, the voltage and temperature of each corner's
+Liberty against the kit's cells, each SPEF's ports and the GDS's top cell.
+
+The report excerpts are written by ``make handoff-reports`` from a built layout and a sign-off run of it
+that has ended. The target refuses a run whose DEF differs from the layout's. ``make handoff-eco-reports``
+writes those of the parity database into ``doc/handoff/fru_eco/``. The base's excerpts are in
+``doc/handoff/fru/``. Those of the parity database have not been written, because its release run
+``signoff-eco4`` had not ended when this note was written.
 
 =====================  ==========================================================================
 Excerpt                Content
@@ -259,20 +360,100 @@ Excerpt                Content
 
 The parity change ("FRU specification and plan", section 11) adds even parity to bit 7 of every bucket entry,
 generated on every write of the bucket table and checked on every read. A packet whose entry mismatches goes
-to a configured spare engine, and every mismatch sets a status bit that can raise ``irq``. The change is
-planned as an ECO of the base database, with new cells in the spare islands and beside the logic they serve.
+to the effective spare engine, and every mismatch sets a status bit that can raise ``irq``. The change is
+applied as an ECO of the routed base database, so the base cells keep their places, except those that the
+run record lists as moved.
 
-Ports, pin order, outline, clocks, resets, port budgets, latency and throughput stay as in the base block, so
-the hookup of sections 1 to 7 holds for it. What the chip sees of the change is the register change below
-("FRU interface specification", section 12).
+9.1 What the chip sees
+----------------------
+
+Ports, pin order, outline, supply straps, clocks, resets, port budgets, latency and throughput stay as in
+the base block, so the hookup of sections 1 to 7 holds for the parity database. The chip sees the register
+change below ("FRU interface specification", section 12), the chain lengths of section 7 and the figures that
+sections 3 to 6 give for each database.
 
 ============  =========  ================================================================================
 Register      Address    Change
 ============  =========  ================================================================================
-SPARE_ENGINE  0x080      new, RW in the AXI domain, reset to ``ENGINES`` - 1 by ``rst_axi_n``
+SPARE_ENGINE  0x080      new, RW in the AXI domain, reset to ``ENGINES`` - 1 (27) by ``rst_axi_n`` and
+                         kept by ``rst_n``, a write of 28 or more completes with SLVERR
 STATUS        0x010      bit 6 PARITY_ERROR, set by every mismatch, cleared by writing 1
 IRQ_ENABLE    0x014      bit 6 enables PARITY_ERROR on ``irq``
 ============  =========  ================================================================================
 
-The database of the parity change has not been built, so none of the figures of this note applies to it. Its
-views and excerpts are to come from the same make targets, with the excerpts in their own folder.
+Software that never writes SPARE_ENGINE gets engine 27 as the configured spare, or the first live engine
+after it.
+
+9.2 Change to the layout
+------------------------
+
+The change is kept as a patch of the frozen RTL. ``make eco-parity`` compares the synthesized netlists
+with and without it, copies the logic of every changed register, macro or port input into the routed base
+database, and then places, repairs and routes the new cells with the unchanged base cells held. The figures
+below are from the run record of the layout that run ``signoff-eco2`` checked.
+
+========================================  =======
+Figure                                    Value
+========================================  =======
+Changed register, macro and port inputs   311
+Cells added                               3,330
+Cells removed                             955
+Cells resized                             761
+Base cells moved                          961
+Nets routed again                         6,832
+New gates and registers                   1,986
+New gates and registers on spare cells    79
+New registers                             64
+Clock leaf buffer copies                  7
+========================================  =======
+
+The spare cells used by island are listed below. A spare cell serves only where a new gate's function and
+place match one, so most new cells stand beside the logic they serve.
+
+===============================  ===========  ===========
+Island                           Spares used  New cells
+                                              nearest
+===============================  ===========  ===========
+beside the bucket table          32 of 89     1,499
+beside the walk                  44 of 352    1,028
+by the registers                 1 of 70      726
+east of the array                2 of 240     154
+===============================  ===========  ===========
+
+The 64 new registers are the threshold flops and effective spare of ``fru_spare`` (34), ``spare_mask`` and
+``ret_flags`` of ``fru_failover`` (18), SPARE_ENGINE, STATUS bit 6, IRQ_ENABLE bit 6 and the event flops of
+``fru_regs`` (10), the owner parity flop of ``fru_lookup`` and the held mismatch of ``fru_egress``. A new
+register that stands more than 20 um from its clock leaf's buffer takes a copy of that buffer, fed from
+the same net.
+
+9.3 Parity database in sign-off
+-------------------------------
+
+Run ``signoff-eco2`` checked the parity database against the base database as well as on its own. Its
+frozen-layout check first failed on two spare flops (``spare_walk_349`` and ``spare_walk_350``) that had
+become new registers and were not yet listed among the allowed changes. With them listed, the same check
+passed on the same DEF, with 0 changes of ports, pins, pin order, outline and unlisted placement.
+
+The checks of the run that had ended gave the results below. Each check that did not pass is listed with
+its reason.
+
+==============  =======================================================================================
+Result          Checks
+==============  =======================================================================================
+Pass            lock, size, placement, structure, design, lvs, crossings, equiv, electrical, corners,
+                grid, coverage, rtl, macros, bench, routing
+Fail            frozen, on the two renamed spare flops above
+Fail            parasitics, 193 of 98,198 loaded nets with no or partial parasitics at every corner
+Fail            slack, setup in mode ``func`` at SS at -0.4 ps from ``eg_ready`` to
+                ``u_egress.out_read[12]``, 1 of 49,770 endpoints
+Error           power and ir, the extraction did not fit the layout (instance
+                ``u_regs.spare_engine_q\[0\]$_DFFE_PP_:SI`` not found)
+Not run         gatesim, drc, mutants, clocks, exceptions, constrained and sdc, as the run was stopped
+==============  =======================================================================================
+
+The extraction of that run named a new register and its net with escaped brackets, as the base's names
+are, where the parity layout named them without, and the errors of power and IR drop come from that. The
+parity layout of that run is therefore not signed off, and its slacks in sections 5 and 6 rest on an
+extraction that lacks parasitics on 193 nets. Later sources of the ECO escape the new names and repair with
+a wider setup margin, so they build another parity layout, whose figures and report excerpts are to come
+from its own sign-off run.

@@ -117,7 +117,48 @@ The port path's miss is a difference of 8 ps between the two extractions on one 
 worst path agreed within 0.6 ps. The ECO's routed repair therefore aims 12 ps past zero. Sign-off of the
 committed ECO is the release run, section 5.
 
-5. Sign-off
-===========
+5. Release run
+==============
 
-To be completed from the release run.
+The release checkout (a clean clone of f369219 with an empty build folder) ran ``make -j2 signoff``. The
+base level passed (``signoff-5``: SIGNOFF PASS, 28 passed, every own check passed, 8,797 s for the sign-off
+command with the ECO's run beside it), on a layout with the DEF digest of ``signoff-4``. Its ECO level,
+``signoff-eco3``, stopped at timing with a syntax error in the SPEF (STA-1670): the two spare flops renamed
+to new registers had their brackets escaped twice, since the name taken from the database was escaped
+again. That run was stopped, the rename fixed (7da0218, the DEF otherwise the same), ``make def-names``
+added to the own checks, and the same checkout, pulled to 7da0218, ran ``make signoff-eco``, which rebuilt
+only the ECO stage and its views and ran ``signoff-eco4``.
+
+The table below gives the checks of ``signoff-eco4`` that had ended when this record was written.
+
+==========  ========  =========
+Check       Verdict   Items
+==========  ========  =========
+lock        PASS      1 of 1
+size        PASS      2 of 2
+placement   PASS      4 of 4
+structure   PASS      7 of 7
+design      PASS      14 of 14
+frozen      PASS      6 of 6
+grid        PASS      7 of 7
+lvs         PASS      7 of 7
+crossings   PASS      2 of 2
+equiv       PASS      6 of 6
+coverage    PASS      3 of 3
+electrical  PASS      13 of 13
+parasitics  PASS      3 of 3
+slack       PASS      36 of 36
+corners     PASS      11 of 11
+bench       PASS      16 of 16
+macros      PASS      15 of 15
+rtl         PASS      7 of 7
+power       PASS      4 of 4
+ir          PASS      2 of 2
+==========  ========  =========
+
+Slack at SS in mode ``func`` was +7.4 ps (TT +76.4, FF +111.3) and hold +11.5 ps at SS, +6.2 at TT and
++1.8 at FF; in mode ``shift`` setup was +2,205.6 ps and hold +1.8 ps. Static drop was 1.63% on VDD
+(11.4 mV) and 1.69% on VSS (11.8 mV). Still running when this record was written, at 20:45 UTC: routing,
+drc, clocks, sdc, constrained, exceptions, gatesim, mutants, goals and record, and the ECO's own checks
+after them. The level is therefore not signed off by this run. The own checks passed on the same DEF in
+the working build (scan shift, reset check, SLVT share, floorplan chains, equiv-route, M4 spacing, names).
