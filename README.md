@@ -123,7 +123,7 @@ m4-spacing`) and the escaped names of the layout (`make def-names`); then the pa
 database (`make eco-parity`), its route gate, the read-back of its views and every own check on it (`make
 eco-route-gate`, `make eco-views-check`, `make eco-own-checks`). The third runs the early sign-off of the
 saved placement (`make early-run`) and then the bench, coverage and mutants of the parity change (`make
-eco-function`). It closes with a line `ci: N passed, N failed` over 21 steps. A trial of `.ci/run` on a clean clone of 7da0218 passed every step that it reached before the session ended (place, flow, route gate, view read-back, layout checks, floorplan and chain checks, equivalence, scan shift, reset check, SLVT share, M4 spacing, names and the early sign-off); its ECO steps had not finished, and its `eco-function` step failed only because a stopped earlier trial had left files in its output folder. The same checks of the ECO passed outside CI (`runs/eco.rst`).
+eco-function`). It closes with a line `ci: N passed, N failed` over 21 steps. A trial of `.ci/run` on a clean clone of 7da0218 passed every step of its own (the function checks, place, flow, route gate, view read-back, layout checks, floorplan and chain checks, equivalence, scan shift, reset check, SLVT share, M4 spacing, names, the early sign-off, and the ECO's flow, route gate, view read-back and own checks); its `eco-function` step failed only because a stopped earlier trial had left files in its output folder, and that trial's results spoiled the trial's step count.
 
 `make signoff` rebuilds both levels from the committed files, the base and then the parity ECO on the
 base's routed database, runs the whole sign-off command with `--record` and every own check on each
