@@ -154,11 +154,13 @@ macros      PASS      15 of 15
 rtl         PASS      7 of 7
 power       PASS      4 of 4
 ir          PASS      2 of 2
+routing     PASS      (items in the run's log)
+gatesim     PASS      (items in the run's log)
 ==========  ========  =========
 
 Slack at SS in mode ``func`` was +7.4 ps (TT +76.4, FF +111.3) and hold +11.5 ps at SS, +6.2 at TT and
 +1.8 at FF; in mode ``shift`` setup was +2,205.6 ps and hold +1.8 ps. Static drop was 1.63% on VDD
-(11.4 mV) and 1.69% on VSS (11.8 mV). Still running when this record was written, at 20:45 UTC: routing,
-drc, clocks, sdc, constrained, exceptions, gatesim, mutants, goals and record, and the ECO's own checks
+(11.4 mV) and 1.69% on VSS (11.8 mV). Still running when this record was written, at 21:04 UTC: drc, clocks,
+sdc, constrained, exceptions, mutants, goals and record, and the ECO's own checks
 after them. The level is therefore not signed off by this run. The own checks passed on the same DEF in
 the working build (scan shift, reset check, SLVT share, floorplan chains, equiv-route, M4 spacing, names).

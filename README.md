@@ -23,14 +23,14 @@ sign-off configuration:
 | Level | Configuration | Database | Release run | Verdict |
 |---|---|---|---|---|
 | `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1 | `signoff-5`, commit f369219 | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
-| `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/`) | `signoff-eco4`, commit 7da0218 | **not signed off**: 20 checks passed, slack, frozen, IR and parasitics among them; drc, clocks, sdc, gatesim, mutants, goals and its own checks were still running when the session ended (`runs/eco.rst`, section 5) |
+| `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/`) | `signoff-eco4`, commit 7da0218 | **not signed off**: 22 checks passed, slack, frozen, IR, parasitics, routing and gate-level simulation among them; drc, clocks, sdc, mutants, goals and its own checks were still running when the session ended (`runs/eco.rst`, section 5) |
 
 Both release runs were made by make in one checkout, independent of any earlier build: `make -j2
 signoff` on a clean clone of f369219 with an empty build folder rebuilt the base from synthesis to GDS and
 views, then ran the sign-off command with `--record` and every own check (`signoff-5`). Its ECO level,
 `signoff-eco3`, stopped at timing: two spare flops renamed to new registers had names escaped twice, which
 broke the SPEF. After the fix (7da0218) the same checkout, pulled to 7da0218, ran `make signoff-eco`, which
-rebuilt the ECO stage from the unchanged base and started the ECO's sign-off and own checks (`signoff-eco4`), which had passed 20 checks and not yet ended when the session did.
+rebuilt the ECO stage from the unchanged base and started the ECO's sign-off and own checks (`signoff-eco4`), which had passed 22 checks and not yet ended when the session did.
 The base layout has the same DEF digest as the one signed off before (`signoff-4`, commit 78c725a). The
 outline is 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the specification's section
 12 gives. `signoff/pending` holds no row.
@@ -48,8 +48,8 @@ Open and weaknesses: the items below are known and not closed.
 
 - The `fru_eco` level is not signed off: its release run `signoff-eco4` had not ended (see above). Its
   trial run `signoff-eco2` of an earlier ECO layout had passed routing, LVS, bench and coverage,
-  and its misses are fixed (`runs/eco.rst`, section 4); drc, clocks, gatesim and mutants of the final ECO
-  layout have no finished run. None is on the pending list, since none fails a check.
+  and its misses are fixed (`runs/eco.rst`, section 4); drc, clocks and mutants of the final ECO
+  layout have no finished run; its gate-level simulation of the bench passed in `signoff-eco4`. None is on the pending list, since none fails a check.
 
 - A fault of the frozen RTL found by a bench probe: with one page's parity used up, back-to-back 1-beat
   packets outrun the page prefetch (`rtl/fru_pages.v`, lines 86 and 88), and wrong replays follow
