@@ -73,7 +73,7 @@ does not exist yet.
      - serious
      - The spare is used only if live, else the no-live-engine outcome. Every table read is checked. With
        the patch, the effective spare (DR-24) replaces the first rule.
-     - ``parity_walk``, ``parity_dr24`` on the patched sources
+     - ``parity_walk``, ``parity_dr24``, ``parity_failed_owner`` and ``parity_nolive`` on the patched sources
    * - DR-09
      - A core reset in mid-traffic clears the telemetry stages, so ``tel_n_out`` loses data.
      - serious

@@ -1033,6 +1033,15 @@ writes it, and each fails unless the case it names was reached.
        engine 0, the first live engine after 27, and none is dropped. Engine 9 fails with the entry flipped
        again after the scan, and the walk replays P1 to engine 0. Spare 27 is restored and takes the
        bucket's packets again
+   * - ``parity_failed_owner``
+     - Engine 6 fails with three packets open on bucket 6. One engine bit of bucket 6 and of the first other
+       bucket of engine 6 whose new owner differs from 6 in one bit is flipped after the scan wrote it, so
+       both entries name engine 6 with odd parity. The walk replays the open packets and the release sends
+       four held packets of the other bucket to the spare, none is dropped, and the entries stay flipped
+   * - ``parity_nolive``
+     - Four packets of a bucket of failed engine 6 are held and every other engine fails. Bit 7 of the entry
+       is flipped after the last scan wrote its row, and the release drops the four packets. NOLIVE_DROP_COUNT
+       reads 4, STATUS bits 0, 2 and 6 are set, every page is free and the entry stays flipped
 
 The runs of the configuration with the change chain these tests after runs of section 11, as the table below
 gives.
@@ -1046,18 +1055,18 @@ gives.
 4   ``failover,stale_flag,drain_end,scan_starve``
 5   ``overlap,parity_dr23``
 6   ``restore,parity_dr24``
-7   ``shortage,parity_walk,parity_release``
+7   ``shortage,parity_walk,parity_release,parity_failed_owner``
 8   ``errors,registers,parity_lookup``
-9   ``nolive``
+9   ``nolive,parity_nolive``
 10  ``reset_core,parity_scan``
 11  ``reset_axi,parity_case5,parity_dr22``
 12  ``restore_race,restore_lookup``
 ==  ==================================================================
 
-Some cases are not tested. A mismatch with no engine live, which is dropped and counted, has no test,
-because marking every engine failed and scanning for each adds several seconds to runs that must stay
-under 40 seconds together. The cycles
-in which the spare is failing or being restored (section 12.4) and a write of SPARE_ENGINE in the cycle of
-a mismatch are not aimed at. STATUS bit 6 is read through the register port, so the testbench does not
-check that it is set before the first beat leaves. A mismatch in the cycle of a write of 1 to STATUS bit 6
-is not aimed at either.
+Some cases are not tested. A mismatch with no engine live is tested at the release's owner read alone
+(``parity_nolive``, about 37,000 cycles with its 28 scans). A lookup or a walk that mismatches with no engine
+live has no test. The cycles in which the spare is failing or being restored (section 12.4) and a write of
+SPARE_ENGINE in the cycle of a mismatch are not aimed at. No run has a walk or release read a good entry
+that names a failed engine while another engine is live. STATUS bit 6 is read through the register port, so
+the testbench does not check that it is set before the first beat leaves. A mismatch in the cycle of a write
+of 1 to STATUS bit 6 is not aimed at either.

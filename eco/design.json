@@ -17,8 +17,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=linerate", "+test=windows,parity_registers",
                  "+test=failover,stale_flag,drain_end,scan_starve", "+test=overlap,parity_dr23",
-                 "+test=restore,parity_dr24", "+test=shortage,parity_walk,parity_release",
-                 "+test=errors,registers,parity_lookup", "+test=nolive", "+test=reset_core,parity_scan",
+                 "+test=restore,parity_dr24", "+test=shortage,parity_walk,parity_release,parity_failed_owner",
+                 "+test=errors,registers,parity_lookup", "+test=nolive,parity_nolive", "+test=reset_core,parity_scan",
                  "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup"]
   },
   "spec": "doc/interface.rst",
