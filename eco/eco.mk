@@ -75,7 +75,9 @@ ECO_PARITY_IN := $(FLOW_COMMON) flow/$(BLOCK)/eco_parity.tcl flow/eco_cones.py $
 
 .PHONY: eco-parity eco-frozen-except
 
-$(ECO_DIR)/parity.stamp: $(ECO_SRC)/applied FORCE
+# The base's stamp must exist before this one reads it, or a clean
+# build records a stamp without it and the next make redoes the ECO.
+$(ECO_DIR)/parity.stamp: $(ECO_SRC)/applied $(BUILD)/eco.stamp FORCE
 	$(call stamp,$@,$(ECO_PARITY_IN) $(ECO_SRC)/applied $(BUILD)/eco.stamp,)
 
 # The base's routed database is built first if it is missing. A change
