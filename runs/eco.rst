@@ -105,11 +105,11 @@ Hold at FF was +1.8 ps in mode ``func``. It missed the three items below.
 ==========  ===========================================================  ====================================
 Check       Miss                                                         Fix, run
 ==========  ===========================================================  ====================================
-frozen      ``spare_walk_349`` and ``spare_walk_350`` removed: two        the run record lists renamed spares
+frozen      ``spare_walk_349`` and ``spare_walk_350`` removed: two       the run record lists renamed spares
             spare flops renamed to new registers                         (e5); ``--only frozen`` then passed
-parasitics  193 nets partly annotated; power and IR stopped on            names escaped (e7); read-back of the
-            ``u_regs.spare_engine_q\[0\]$_DFFE_PP_:SI``                   extraction: no net partly annotated
-slack       ``eg_ready`` to ``u_egress.out_read[12]`` -0.4 ps at SS,       routed repair margin 12 ps (e6)
+parasitics  193 nets partly annotated; power and IR stopped on           names escaped (e7); read-back of the
+            ``u_regs.spare_engine_q\[0\]$_DFFE_PP_:SI``                  extraction: no net partly annotated
+slack       ``eg_ready`` to ``u_egress.out_read[12]`` -0.4 ps at SS,     routed repair margin 12 ps (e6)
             +7.6 ps on the router's extraction
 ==========  ===========================================================  ====================================
 
@@ -117,50 +117,92 @@ The port path's miss is a difference of 8 ps between the two extractions on one 
 worst path agreed within 0.6 ps. The ECO's routed repair therefore aims 12 ps past zero. Sign-off of the
 committed ECO is the release run, section 5.
 
-5. Release run
-==============
+5. Release runs
+===============
 
-The release checkout (a clean clone of f369219 with an empty build folder) ran ``make -j2 signoff``. The
-base level passed (``signoff-5``: SIGNOFF PASS, 28 passed, every own check passed, 8,797 s for the sign-off
-command with the ECO's run beside it), on a layout with the DEF digest of ``signoff-4``. Its ECO level,
-``signoff-eco3``, stopped at timing with a syntax error in the SPEF (STA-1670): the two spare flops renamed
-to new registers had their brackets escaped twice, since the name taken from the database was escaped
-again. That run was stopped, the rename fixed (7da0218, the DEF otherwise the same), ``make def-names``
-added to the own checks, and the same checkout, pulled to 7da0218, ran ``make signoff-eco``, which rebuilt
-only the ECO stage and its views and ran ``signoff-eco4``.
+The first release checkout (a clean clone of f369219 with an empty build folder) ran ``make -j2 signoff``.
+Its base level passed (``signoff-5``), but its ECO level, ``signoff-eco3``, stopped at timing with a
+syntax error in the SPEF (STA-1670): the two spare flops renamed to new registers had their brackets
+escaped twice, since the name taken from the database was escaped again. The rename was fixed (7da0218,
+the DEF otherwise the same) and ``make def-names`` joined the own checks. The run of that fix in the same
+checkout, ``signoff-eco4``, had passed 22 checks when the session that ran it ended, so it has no verdict.
 
-The table below gives the checks of ``signoff-eco4`` that had ended when this record was written.
+A new clean clone of 9bccf47, with an empty build folder, then ran ``make -j2 signoff``. It rebuilt the
+base from synthesis to views, then the ECO stage and its views, and ran both levels with ``--record`` and
+their own checks. Both DEFs have the digests of the runs before (base 185778315b77, ECO 3417366cd8c5).
+The table below gives the ECO level's run, ``signoff-eco5``, check by check, with the time from the run's
+start at which each ended (4 jobs, beside the base's run for its first 8,015 s).
 
-==========  ========  =========
-Check       Verdict   Items
-==========  ========  =========
-lock        PASS      1 of 1
-size        PASS      2 of 2
-placement   PASS      4 of 4
-structure   PASS      7 of 7
-design      PASS      14 of 14
-frozen      PASS      6 of 6
-grid        PASS      7 of 7
-lvs         PASS      7 of 7
-crossings   PASS      2 of 2
-equiv       PASS      6 of 6
-coverage    PASS      3 of 3
-electrical  PASS      13 of 13
-parasitics  PASS      3 of 3
-slack       PASS      36 of 36
-corners     PASS      11 of 11
-bench       PASS      16 of 16
-macros      PASS      15 of 15
-rtl         PASS      7 of 7
-power       PASS      4 of 4
-ir          PASS      2 of 2
-routing     PASS      (items in the run's log)
-gatesim     PASS      (items in the run's log)
-==========  ========  =========
+===========  ========  =========  ========
+Check        Verdict   Items      Ended, s
+===========  ========  =========  ========
+lock         PASS      1 of 1     0
+size         PASS      2 of 2     102
+placement    PASS      4 of 4     119
+structure    PASS      7 of 7     126
+design       PASS      14 of 14   223
+frozen       PASS      6 of 6     574
+lvs          PASS      7 of 7     833
+crossings    PASS      2 of 2     1,015
+grid         PASS      7 of 7     1,106
+equiv        PASS      6 of 6     1,536
+coverage     PASS      3 of 3     4,858
+electrical   PASS      13 of 13   5,294
+parasitics   PASS      3 of 3     5,294
+slack        PASS      36 of 36   5,301
+corners      PASS      11 of 11   5,301
+rtl          PASS      7 of 7     5,326
+bench        PASS      16 of 16   5,900
+power        PASS      4 of 4     6,325
+routing      PASS      5 of 5     6,680
+macros       PASS      15 of 15   6,784
+ir           PASS      2 of 2     7,276
+gatesim      PASS      24 of 24   8,612
+exceptions   PASS      3 of 3     8,664
+constrained  PASS      19 of 19   8,666
+clocks       PASS      16 of 16   8,667
+sdc          PASS      21 of 21   8,670
+mutants      PASS      2 of 2     9,792
+drc          PASS      3 of 3     9,825
+goals        PASS      6 of 6     0
+===========  ========  =========  ========
 
-Slack at SS in mode ``func`` was +7.4 ps (TT +76.4, FF +111.3) and hold +11.5 ps at SS, +6.2 at TT and
-+1.8 at FF; in mode ``shift`` setup was +2,205.6 ps and hold +1.8 ps. Static drop was 1.63% on VDD
-(11.4 mV) and 1.69% on VSS (11.8 mV). Still running when this record was written, at 21:04 UTC: drc, clocks,
-sdc, constrained, exceptions, mutants, goals and record, and the ECO's own checks
-after them. The level is therefore not signed off by this run. The own checks passed on the same DEF in
-the working build (scan shift, reset check, SLVT share, floorplan chains, equiv-route, M4 spacing, names).
+The verdict line was ``SIGNOFF PASS fru_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults,
+record``, after 9,858 s. The base's run ``signoff-6`` gave ``SIGNOFF PASS fru: 28 passed`` after 8,015 s,
+and the own checks of both levels passed. The table gives the ECO's figures from ``signoff-eco5`` beside the
+base's from ``signoff-6``.
+
+=================================  ==============  ==============
+Figure                             Base            ECO
+=================================  ==============  ==============
+Setup, ``func``, SS / TT / FF      +9.1 / +76.2 /  +7.4 / +76.4 /
+                                   +111.5          +111.3
+Hold, ``func``, SS / TT / FF       +11.8 / +5.6 /  +11.5 / +6.2 /
+                                   +1.5            +1.8
+Setup and hold, ``shift``          +2,203.6, +1.5  +2,205.6, +1.8
+Port skew, ``clk`` / ``clk_axi``   14.7 / 4.8      19.0 / 9.8
+Clock slew                         23.9            30.9
+Static drop, VDD / VSS, %          1.63 / 1.69     1.63 / 1.69
+Power at TT, workload, mW          352.5           353.6
+Placed cells                       93,171          95,552
+Registers                          23,292          23,356
+Wire length, mm                    1,041.4         1,111.4
+Lines / branches covered, %        99.5 / 98.7     99.6 / 98.7
+Mutants killed, %                  100 / 100       100 / 100
+=================================  ==============  ==============
+
+The ECO's worst setup path at SS is now ``in_valid`` to the enable of a clock-gate copy in the ingress
+(``u_ingress.u_s1_gate.u_icg_copy_7``), and the ``eg_ready`` path that the routed repair aims past
+reads +8.3 ps. The goals of the configuration count 2,381 placed cells and 64 registers more than the base
+(limits 4,000 and 64). The sign-off command counts the change against the base DEF as 3,339 cells added,
+958 removed, 790 resized, 1,004 moved and 9,305 nets rerouted, where the ECO stage's record gives 3,336,
+955, 790, 1,005 and 6,832. The command compares the two DEFs, where the record counts the stage's own edits,
+so the two differ slightly.
+
+After the run a hand-off target in the same checkout ran the ECO stage again, because the ECO's stamp had
+been written before the base's stamp existed. It rebuilt the same DEF and, in the own checks, a GDS with
+the digest that the run had read. The stamp now waits for the base's (8249fa6).
+
+Two directed tests were then added to the patched bench (``parity_failed_owner`` and ``parity_nolive``,
+4d81957). A clean clone of that commit ran ``make signoff-eco``, which rebuilt the same parity DEF
+(``signoff-eco6``). It was running when this record was written.

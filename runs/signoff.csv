@@ -14,3 +14,20 @@ fru,setup_slack_ns,0.009069
 fru,synth_cells,75816
 fru,timed_endpoints,100680
 fru,wire_length_um,1.04138e+06
+fru_eco,bench_cycles,15054
+fru_eco,bench_latency_cycles,7
+fru_eco,bench_throughput_pct,100
+fru_eco,cell_area_um2,15719
+fru_eco,core_area_um2,64562.6
+fru_eco,die_area_um2,65676.5
+fru_eco,eco_cells_added,2381
+fru_eco,eco_registers_added,64
+fru_eco,excepted_endpoints,0
+fru_eco,exceptions,2
+fru_eco,hold_slack_ns,0.00181
+fru_eco,period_ns,0.64
+fru_eco,power_mw,353.57
+fru_eco,setup_slack_ns,0.007415
+fru_eco,synth_cells,76640
+fru_eco,timed_endpoints,100936
+fru_eco,wire_length_um,1.11141e+06

@@ -18,38 +18,35 @@ and north edges. The parity ECO keeps this floorplan and every base cell that it
 ## Status
 
 This is release **1.0**, tagged `1.0`. The repository holds two levels of one block, each with its own
-sign-off configuration:
+sign-off configuration, and both are signed off:
 
 | Level | Configuration | Database | Release run | Verdict |
 |---|---|---|---|---|
-| `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1 | `signoff-5`, commit f369219 | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
-| `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/`) | `signoff-eco4`, commit 7da0218 | **not signed off**: 22 checks passed, slack, frozen, IR, parasitics, routing and gate-level simulation among them; drc, clocks, sdc, mutants, goals and its own checks were still running when the session ended (`runs/eco.rst`, section 5) |
+| `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1 | `signoff-6`, commit 9bccf47 | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
+| `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/`) | `signoff-eco5`, commit 9bccf47 | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed |
+| `fru_eco` | as above, with two more parity tests in the bench | the same parity DEF | `signoff-eco6`, commit 4d81957 | running when this README was written; no verdict yet |
 
-Both release runs were made by make in one checkout, independent of any earlier build: `make -j2
-signoff` on a clean clone of f369219 with an empty build folder rebuilt the base from synthesis to GDS and
-views, then ran the sign-off command with `--record` and every own check (`signoff-5`). Its ECO level,
-`signoff-eco3`, stopped at timing: two spare flops renamed to new registers had names escaped twice, which
-broke the SPEF. After the fix (7da0218) the same checkout, pulled to 7da0218, ran `make signoff-eco`, which
-rebuilt the ECO stage from the unchanged base and started the ECO's sign-off and own checks (`signoff-eco4`), which had passed 22 checks and not yet ended when the session did.
-The base layout has the same DEF digest as the one signed off before (`signoff-4`, commit 78c725a). The
-outline is 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the specification's section
-12 gives. `signoff/pending` holds no row.
+`make -j2 signoff` on a clean clone of 9bccf47 with an empty build folder rebuilt the base from synthesis
+to GDS and views, then the parity ECO on the base's routed database, and ran the sign-off command with
+`--record` and every own check on each level (`signoff-6` and `signoff-eco5`, 2 h 45 min in all). The two
+parity tests of 4d81957 change only the patched testbench, so `make signoff-eco` on a clean clone of that
+commit rebuilt the same parity DEF (`signoff-eco6`). The commits after it change make's stamp order and
+documents only. The base DEF has the digest of the earlier release runs (`signoff-4` and `signoff-5`).
+The outline is 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the specification's
+section 12 gives. `signoff/pending` holds no row.
 
 Closed in 1.0: the parity change (specification section 11, interface section 12, review rows DR-22 to
 DR-26) as an RTL and test patch (`eco/parity.patch`), its ECO on the routed base database (`make
 eco-parity`, `runs/eco.rst`), its sign-off configuration with the base as frozen start, hand-off views of
 both databases at SS, TT and FF with an SDC for each mode (`make views`, `make eco-views`), report excerpts
-(`doc/handoff/`), integration notes for both (`doc/integration.rst`), and `make signoff` over both levels.
-The ECO's first complete run missed setup by 152.9 ps at SS; the causes (copied cones held unsized, hold
-padding on global-route estimates, new registers on far clock leaves, parity logic in series in the scan's
-modify cycle and the walk's decide state) and their fixes are in `runs/eco.rst`.
+of both (`doc/handoff/fru/`, `doc/handoff/fru_eco/`), integration notes for both (`doc/integration.rst`),
+and `make signoff` over both levels. The ECO's first complete run missed setup by 152.9 ps at SS; the
+causes (copied cones held unsized, hold padding on global-route estimates, new registers on far clock
+leaves, parity logic in series in the scan's modify cycle and the walk's decide state) and their fixes are
+in `runs/eco.rst`.
 
-Open and weaknesses: the items below are known and not closed.
-
-- The `fru_eco` level is not signed off: its release run `signoff-eco4` had not ended (see above). Its
-  trial run `signoff-eco2` of an earlier ECO layout had passed routing, LVS, bench and coverage,
-  and its misses are fixed (`runs/eco.rst`, section 4); drc, clocks and mutants of the final ECO
-  layout have no finished run; its gate-level simulation of the bench passed in `signoff-eco4`. None is on the pending list, since none fails a check.
+Open items and weaknesses: the items below are known and not closed. None fails a check, so none is on
+the pending list.
 
 - A fault of the frozen RTL found by a bench probe: with one page's parity used up, back-to-back 1-beat
   packets outrun the page prefetch (`rtl/fru_pages.v`, lines 86 and 88), and wrong replays follow
@@ -60,49 +57,49 @@ Open and weaknesses: the items below are known and not closed.
 - A flow at line rate to a draining bucket keeps its drain, and a pending restore, active as long as it
   lasts (specification, failover section).
 - The `reset_core` test pins a read latency after reset that the interface specification does not state.
-- Coverage gaps found by reading: no test makes a walk or release decide on a failed owner while another
-  engine is live, and none has a release mismatch with no engine live.
+- Coverage: the walk's and release's decide state has one branch that no run reaches in either level (an
+  entry with good parity that names a failed engine while another engine is live, which can only occur
+  in the cycle that marks the engine). Two directed tests of 4d81957 (`parity_failed_owner`,
+  `parity_nolive`) close the other gaps found by reading: a flipped entry that names a failed owner while
+  engines are live, and a release mismatch with no engine live. A lookup or a walk that mismatches with no
+  engine live has no test. A new failure that stops a walk in progress is reached once in the bench's
+  runs (`overlap`), by the line coverage of both sign-off runs.
 - The ECO's routed repair read one port path 8 ps better than sign-off did (`runs/eco.rst`), so it aims
   12 ps past zero; the base's agreed within 0.6 ps.
 - The hand-off Liberty views carry the constraints' derates on setup and hold arcs but not on
-  clock-to-output, and describe mode `func` only (`doc/integration.rst`, section 8). On VSS the base uses
-  0.02% more than the two thirds of the drop limit that the specification planned for the block.
-- The ECO level's release run was made in the release checkout after a pull to 7da0218, not in a fresh
-  clone of that commit; the base's build was reused unchanged (same stamps and DEF digest).
+  clock-to-output, and describe mode `func` only (`doc/integration.rst`, section 8). On VSS both databases
+  use 0.02% more than the two thirds of the drop limit that the specification planned for the block.
 
 ## Targets and results
 
-Each figure names its run. Sign-off figures of `fru` come from `signoff-5` and those of `fru_eco` from
-`signoff-eco4` (`runs/signoff.csv`); router figures come from the router's own extraction, at SS for setup
-and FF for hold (runs `a4` and `e7`, `runs/runs.csv`).
+Each figure names its run. Sign-off figures of `fru` come from `signoff-6` and those of `fru_eco` from
+`signoff-eco5` (`runs/signoff.csv`); both runs have the layout figures of the runs before them on the same
+DEF. Router figures come from the router's own extraction, at SS for setup and FF for hold (runs `a4` and
+`e7`, `runs/runs.csv`).
 
-The table below gives each target with the base's result and the ECO's. ECO figures marked (e) come from
-the ECO's release run `signoff-eco4` while it ran, from the reports of the checks it had finished; the run's
-own end is given in the Status section.
-
-| Target | Requirement | `fru` (`signoff-5`) | `fru_eco` (`signoff-eco4`) |
+| Target | Requirement | `fru` (`signoff-6`) | `fru_eco` (`signoff-eco5`) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3) (e); router +4.8 ps (`e7`) |
-| Register clock | 1,280 ps | met | met (e) |
-| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF (e) |
-| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) (e) |
-| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% (bench `test=workload`) | bench passes, all 12 runs with the parity tests (e) |
-| Latency, live packet | at most 8 cycles | 7 cycles | 7 cycles (bench `workload` on the patched RTL) |
-| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; all 12 runs pass on the RTL and both netlists | checked in every bench run; bench passes on the RTL (e) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps (`e7`) |
+| Register clock | 1,280 ps | met | met |
+| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF |
+| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) |
+| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% (bench `test=workload`) | 100.00% (bench `test=workload`, patched RTL) |
+| Latency, live packet | at most 8 cycles | 7 cycles | 7 cycles |
+| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; all 12 runs pass on the RTL and on both netlists (gatesim 24 of 24) | the same on the patched RTL and both ECO netlists (gatesim 24 of 24) |
 | Parity change | specification section 11, DR-22 to DR-26 | not in the base | directed tests `parity_*` pass, case 5 of the second review included |
-| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 3,336 added, 955 removed, 790 resized, 1,005 moved; 79 spare cells used (`e7`) |
+| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 95,552; the ECO added 3,336, removed 955, resized 790 and moved 1,005 cells and used 79 spare cells (`e7`) |
 | Registers | | 23,292 | 23,356 (64 new) |
 | SRAM macros | 40 | 40 | 40, unmoved (frozen placement check) |
-| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF (e) |
-| Routing layers | M2 to M7 for signals | M2 to M7, no router violation, sign-off routing check passes | M2 to M7, no router violation (`e7`) |
-| Static IR drop | at most 2.5% per rail | 1.63% on VDD, 1.69% on VSS (11.8 mV) at 352.5 mW (TT, workload) | 1.63% on VDD (11.4 mV), 1.69% on VSS (11.8 mV) (e) |
-| Power | | 352.5 mW (workload, TT) | power check passes (e) |
-| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | see the run's end |
-| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | sign-off's equiv and rtl pass against the patched RTL (e); `make equiv-route` passed on the same DEF (`e7`) |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | coverage passes (e); a run of the function checks on the same RTL gave lines 99.6%, branches 98.7%, mutants 30 of 30 and 20 of 20 |
-| LVS, electrical, parasitics | | pass | pass (e) |
-| DRC | no class of error beyond a stock block's | pass, 0 judged markers | see the run's end |
-| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops | own checks on `e7`'s DEF: scan shift through 32 chains of 727 to 750 flops, SLVT share, M4 spacing, names, reset check pass |
+| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF |
+| Routing layers | M2 to M7 for signals | M2 to M7, no router violation, sign-off routing check passes | the same |
+| Static IR drop | at most 2.5% per rail | 1.63% on VDD (11.4 mV), 1.69% on VSS (11.8 mV) | 1.63% on VDD (11.4 mV), 1.69% on VSS (11.8 mV) |
+| Power | | 352.5 mW (workload, TT) | 353.6 mW (workload, TT) |
+| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | 19.0 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps |
+| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | the same, against the patched RTL |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.7%; mutants 100% and 100% |
+| LVS, electrical, parasitics | | pass | pass |
+| DRC | no class of error beyond a stock block's | pass, 0 judged markers | pass, 0 judged markers |
+| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops, SLVT 8.8% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% |
 
 ## Using the repository
 
@@ -123,7 +120,8 @@ m4-spacing`) and the escaped names of the layout (`make def-names`); then the pa
 database (`make eco-parity`), its route gate, the read-back of its views and every own check on it (`make
 eco-route-gate`, `make eco-views-check`, `make eco-own-checks`). The third runs the early sign-off of the
 saved placement (`make early-run`) and then the bench, coverage and mutants of the parity change (`make
-eco-function`). It closes with a line `ci: N passed, N failed` over 21 steps. A trial of `.ci/run` on a clean clone of 7da0218 passed every step of its own (the function checks, place, flow, route gate, view read-back, layout checks, floorplan and chain checks, equivalence, scan shift, reset check, SLVT share, M4 spacing, names, the early sign-off, and the ECO's flow, route gate, view read-back and own checks); its `eco-function` step failed only because a stopped earlier trial had left files in its output folder, and that trial's results spoiled the trial's step count.
+eco-function`). It closes with a line `ci: N passed, N failed` over 21 steps. CI of commit 9bccf47
+passed all 21 steps in 3,283 s.
 
 `make signoff` rebuilds both levels from the committed files, the base and then the parity ECO on the
 base's routed database, runs the whole sign-off command with `--record` and every own check on each
