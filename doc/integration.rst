@@ -14,7 +14,7 @@ the chip needs to place, connect, clock, reset, power and test the block.
 
 The block exists as two databases with the same abstract. The base database is the layout built at
 ``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12). Commit
-f369219 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
+9bccf47 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
 parity change of section 9, applied by ``make eco-parity`` to the routed base layout. Sections 1 to 7 hold
 for both, and where a figure differs it is given for each database side by side.
 
@@ -23,24 +23,26 @@ Every figure names the sign-off run that it was read from, as listed below.
 =========  ============  ==============================  ================================================
 Database   Run           Layout (DEF sha256)             Verdict line of the run
 =========  ============  ==============================  ================================================
-Base       signoff-5     commit f369219, same DEF as     SIGNOFF PASS fru: 28 passed; not applicable:
+Base       signoff-6     commit 9bccf47, same DEF as     SIGNOFF PASS fru: 28 passed; not applicable:
                          1753db9 (185778315b77)          frozen, antenna, rebuilt, levels, faults,
                                                          record
-Parity     signoff-eco2  ECO of commit 8cf5356           trial run, stopped before its verdict
-                         (487102f4d550)                  (section 9.3)
+Parity     signoff-eco5  ECO of commit 9bccf47           SIGNOFF PASS fru_eco: 29 passed; not
+                         (3417366cd8c5)                  applicable: antenna, rebuilt, levels, faults,
+                                                         record
 =========  ============  ==============================  ================================================
 
-Run ``signoff-5`` is the whole sign-off (``make signoff``) of commit f369219 on a clean clone, which rebuilt
-the base layout from the repository. Its DEF has the same digest as those of commit 1753db9 and of the
-earlier run ``signoff-4`` (commit 78c725a), and every base figure of this note is the same in both runs.
-The project's own checks of that level, run after it, all passed. The report excerpts in ``doc/handoff/fru/``
-were written from this layout and run ``signoff-5``. Each names the layout and its DEF digest in its first
-line, and those read from the run also name the run.
+Run ``signoff-6`` is the base level of the whole sign-off (``make -j2 signoff``) of commit 9bccf47 on a clean
+clone with an empty build folder, which rebuilt both layouts from the repository. Its base DEF has the same
+digest as those of commit 1753db9 and of the earlier runs ``signoff-4`` and ``signoff-5``, and every base
+figure of this note is the same in ``signoff-6`` as in ``signoff-5`` of commit f369219. The project's own
+checks of the base level, run after it, all passed. Run ``signoff-eco5`` is the ECO level of the same
+command, configured by ``signoff/fru_eco.toml``, and checks the parity database against the base database as
+well as on its own (section 9.3). The own checks of the ECO level, run after it, all passed too. Run ``signoff-eco6`` of commit 4d81957 builds the same parity DEF, and its
+bench adds two parity tests.
 
-The parity figures are those of run ``signoff-eco2``, a whole trial sign-off of an earlier parity database
-(ECO of commit 8cf5356), configured by ``signoff/fru_eco.toml``. The release run of the parity database,
-``signoff-eco4`` of the ECO of commit 7da0218, had not ended when this note was written, so no parity
-figure below is taken from it.
+The report excerpts in ``doc/handoff/fru/`` were written from the base layout and run ``signoff-6``, and
+those in ``doc/handoff/fru_eco/`` from the parity layout of the same commit and run ``signoff-eco5``. Each
+names the layout and its DEF digest in its first line, and those read from a run also name the run.
 
 1. Block and instantiation
 ==========================
@@ -100,7 +102,7 @@ ports are placed for short wires inside the block and do not follow bit order, s
 positions from the list.
 
 The parity database keeps the base's ports, pins, pin order and outline. The frozen-layout check of run
-``signoff-eco2``, which compares the parity DEF with the base DEF, found 0 changes in each of the four.
+``signoff-eco5``, which compares the parity DEF with the base DEF, found 0 changes in each of the four.
 
 3. Power
 ========
@@ -125,11 +127,11 @@ both for each database.
 Rail    Base drop       Parity drop     Base chip's     Parity chip's
         mV (%)          mV (%)          share % (mV)    share % (mV)
 ======  ==============  ==============  ==============  ==============
-VDD     11.41 (1.63)    not known       0.87 (6.09)     not known
-VSS     11.83 (1.69)    not known       0.81 (5.67)     not known
+VDD     11.41 (1.63)    11.41 (1.63)    0.87 (6.09)     0.87 (6.09)
+VSS     11.83 (1.69)    11.85 (1.69)    0.81 (5.67)     0.81 (5.65)
 ======  ==============  ==============  ==============  ==============
 
-The worst point of each rail in the base database is given in the table below.
+The worst point of each rail is the same in both databases and is given in the table below.
 
 ======  ==========================================================================
 Rail    Worst point
@@ -139,16 +141,16 @@ VDD     descriptor macro ``u_scoreboard.g_desc[2]`` of the east column,
 VSS     retention macro of bank 5, slice 2, at (185.326, 132.336) um
 ======  ==========================================================================
 
-The base figures are those of run ``signoff-5``, at the workload's power of 352.5 mW. The drop of the
-parity database is not known yet. Run ``signoff-eco2`` did not analyse it, because its power and IR-drop
-analyses stopped with an error (section 9.3). The chip's share for the parity database must be confirmed by a
-run that analyses it.
+The base figures are those of run ``signoff-6``, at the workload's power of 352.5 mW, and the parity figures
+those of run ``signoff-eco5``, at 353.6 mW.
 
-"FRU specification and plan", section 10, planned two thirds of the limit for the block. In the base
-database VDD stays within that share, and VSS uses 0.02% (0.2 mV) more, so the chip's share of VSS is 0.81%
-instead of the planned 0.83%. The plan gave its figures at 0.63 V, the slow corner's supply, and the
-sign-off analysis runs at 0.70 V, so the shares are compared in %. Each rail's worst point and the five worst
-instances of the base database are given in ``doc/handoff/fru/ir_drop.txt``.
+"FRU specification and plan", section 10, planned two thirds of the limit for the block, which is 1.67% of
+the supply, and left 0.83% to the chip. In both databases VDD stays within that share. VSS uses 0.02%
+(0.2 mV) more in each, so the chip's share of VSS is 0.81% instead of the planned 0.83% for the parity
+database as for the base. The plan gave its figures at 0.63 V, the slow corner's supply, and the sign-off
+analysis runs at 0.70 V, so the shares are compared in %. Each rail's worst point and the five worst
+instances are given in ``doc/handoff/fru/ir_drop.txt`` for the base and in
+``doc/handoff/fru_eco/ir_drop.txt`` for the parity database.
 
 4. Clocks and resets
 ====================
@@ -170,13 +172,14 @@ Clock        Arrival at  Arrival at  Arrival at  Arrival at  Port skew   Port sk
              SS, base    SS, parity  FF, base    FF, parity  at SS,      at SS,
                                                              base        parity
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
-``clk``      327.6       not known   197.3       not known   14.7        not known
-``clk_axi``  335.4       not known   191.1       not known   4.8         not known
+``clk``      327.6       330.4       197.3       199.0       14.7        19.0
+``clk_axi``  335.4       336.9       191.1       191.9       4.8         9.8
 ===========  ==========  ==========  ==========  ==========  ==========  ==========
 
-Figures are in ps, from the clock check of run ``signoff-5`` for the base. Run ``signoff-eco2`` was stopped
-before its clock check, so the parity database's arrivals are not known. The parity change adds 7 copies of
-clock leaf buffers for new registers (section 9.2).
+Figures are in ps, from the clock check of run ``signoff-6`` for the base and of run ``signoff-eco5`` for
+the parity database. The worst clock slew at TT is 23.9 ps in the base and 30.9 ps in the parity database,
+within the limit of 60 ps. The parity change adds 7 copies of clock leaf buffers for new registers
+(section 9.2).
 
 Both resets are active low, synchronous to their own clock and registered at the north edge. They may be
 asserted alone or together, and the minimum lengths are given in the table below.
@@ -200,25 +203,25 @@ Every input is timed as driven by a ``BUFx2_ASAP7_75t_L`` and every output as lo
 budgets are the external delays that the chip may use on its side, counted from the mean clock arrival at the
 block's registers (section 4). Minimum delays are 0 ps at every port. The budgets are the same in both
 databases. The table gives the budgets of mode ``func`` and the worst slack found on paths from or to each
-group, in run ``signoff-5`` for the base and in run ``signoff-eco2`` for the parity database.
+group, in run ``signoff-6`` for the base and in run ``signoff-eco5`` for the parity database.
 
 ==========================  ===  ====  ======  ===========  =========  =========  =========  =========
 Ports                       Dir  Pins  Budget  Clock        Setup at   Setup at   Hold at    Hold at
                                        (ps)                 SS, base   SS,        FF, base   FF,
                                                                        parity                parity
 ==========================  ===  ====  ======  ===========  =========  =========  =========  =========
-``in_*``, not ``in_ready``  in   394   260     ``clk``      +10.6      +5.4       +9.4       +10.6
-``in_ready``                out  1     260     ``clk``      +170.4     +172.8     +79.3      +78.9
-``eg_*``, not ``eg_ready``  out  303   330     ``clk``      +49.7      +49.5      +60.3      +60.0
-``eg_ready``                in   1     330     ``clk``      +9.1       -0.4       +24.4      +24.6
-``msg_ch0``, ``msg_ch1``    in   28    320     ``clk``      +63.8      +61.5      +16.6      +16.6
-``tel_s_in``                in   320   320     ``clk``      +57.3      +55.5      +11.2      +11.4
-``tel_n_out``               out  320   320     ``clk``      +118.4     +120.2     +40.3      +40.0
-``rst_n``                   in   1     320     ``clk``      +21.5      +37.1      +22.0      +23.1
-``scan_en``, ``scan_in``    in   33    64      ``clk``      +172.1     +164.6     +12.8      +12.3
-``scan_out``                out  32    64      ``clk``      +166.2     +170.9     +52.9      +52.4
-AXI4-Lite inputs            in   71    600     ``clk_axi``  +408.0     +390.3     +5.4       +6.4
-AXI4-Lite outputs           out  41    600     ``clk_axi``  +524.0     +527.0     +43.6      +42.4
+``in_*``, not ``in_ready``  in   394   260     ``clk``      +10.6      +7.4       +9.4       +10.7
+``in_ready``                out  1     260     ``clk``      +170.4     +170.8     +79.3      +78.7
+``eg_*``, not ``eg_ready``  out  303   330     ``clk``      +49.7      +47.1      +60.3      +60.0
+``eg_ready``                in   1     330     ``clk``      +9.1       +8.3       +24.4      +26.0
+``msg_ch0``, ``msg_ch1``    in   28    320     ``clk``      +63.8      +63.6      +16.6      +16.7
+``tel_s_in``                in   320   320     ``clk``      +57.3      +57.5      +11.2      +11.6
+``tel_n_out``               out  320   320     ``clk``      +118.4     +118.1     +40.3      +39.9
+``rst_n``                   in   1     320     ``clk``      +21.5      +11.4      +22.0      +22.8
+``scan_en``, ``scan_in``    in   33    64      ``clk``      +172.1     +166.8     +12.8      +12.5
+``scan_out``                out  32    64      ``clk``      +166.2     +168.8     +52.9      +52.3
+AXI4-Lite inputs            in   71    600     ``clk_axi``  +408.0     +390.3     +5.4       +6.5
+AXI4-Lite outputs           out  41    600     ``clk_axi``  +524.0     +527.0     +43.6      +42.3
 ``irq``                     out  1     600     ``clk_axi``  +540.0     +542.1     +49.6      +49.1
 ``rst_axi_n``               in   1     640     ``clk_axi``  +447.8     +437.2     +6.3       +10.3
 ==========================  ===  ====  ======  ===========  =========  =========  =========  =========
@@ -227,20 +230,21 @@ In mode ``shift`` every port has a budget of 2,000 ps on both clocks. The table 
 over every path of the block in each mode.
 
 =====  =====  ======  ========================================  ========================================
-Mode   Check  Corner  Base (``signoff-5``)                      Parity (``signoff-eco2``)
+Mode   Check  Corner  Base (``signoff-6``)                      Parity (``signoff-eco5``)
 =====  =====  ======  ========================================  ========================================
-func   setup  SS      +9.1 ps, ``eg_ready`` to                  -0.4 ps, ``eg_ready`` to
-                      ``u_egress.out_read[4]``                  ``u_egress.out_read[12]``
+func   setup  SS      +9.1 ps, ``eg_ready`` to                  +7.4 ps, ``in_valid`` to the enable of
+                      ``u_egress.out_read[4]``                  ``u_ingress.u_s1_gate.u_icg_copy_7``
 func   hold   FF      +1.5 ps, ``u_ingress.s4_data[33]`` to     +1.8 ps, ``u_ingress.s4_data[124]`` to
                       ``u_egress.s5_data[33]``                  ``u_egress.s5_data[124]``
 shift  setup  SS      +2,203.6 ps                               +2,205.6 ps
 shift  hold   FF      +1.5 ps, as in mode ``func``              +1.8 ps, as in mode ``func``
 =====  =====  ======  ========================================  ========================================
 
-In the base database every budget is met. In the parity database of run ``signoff-eco2`` one endpoint of
-49,770 misses, the path from ``eg_ready`` that has a budget of 330 ps, by 0.4 ps. That run also found 193 of
-98,198 loaded nets with no or partial parasitics at every corner, so its slacks are not final. Every other
-port budget of that run is met. The full table of the base database is in ``doc/handoff/fru/timing.txt``.
+In both databases every endpoint meets setup at SS and hold at FF in both modes, so every port budget is
+met. In the parity database the worst setup path runs from ``in_valid`` to the enable of a clock gate of
+the input stage, and the path from ``eg_ready`` keeps +8.3 ps. The full tables are in
+``doc/handoff/fru/timing.txt`` for the base and in ``doc/handoff/fru_eco/timing.txt`` for the parity
+database.
 
 6. Telemetry through-bus
 ========================
@@ -259,30 +263,31 @@ Each pin-to-stage segment leaves the chip 320 ps of the 640 ps period, so the ch
 ``tel_s_in`` and after ``tel_n_out`` must reach the pin within 320 ps of its clock. The table below gives
 the worst segments of the 320 bits at SS.
 
-==================  ==========  =================  =================  =================
-Segment             Room (ps)   Worst delay, base  Worst slack, base  Worst slack,
-                                (ps)               (ps)               parity (ps)
-==================  ==========  =================  =================  =================
-pin to stage one    300         176.4 (bit 30)     +57.3 (bit 20)     +55.5 (bit 20)
-stage one to two    620         218.1 (bit 193)    +325.0 (bit 193)   +322.9 (bit 193)
-stage two to pin    300         176.9 (bit 316)    +118.4 (bit 316)   +120.2 (bit 316)
-==================  ==========  =================  =================  =================
+==================  ==========  =================  =================  =================  =================
+Segment             Room (ps)   Worst delay, base  Worst delay,       Worst slack, base  Worst slack,
+                                (ps)               parity (ps)        (ps)               parity (ps)
+==================  ==========  =================  =================  =================  =================
+pin to stage one    300         176.4 (bit 30)     176.4 (bit 30)     +57.3 (bit 20)     +57.5 (bit 20)
+stage one to two    620         218.1 (bit 193)    220.4 (bit 193)    +325.0 (bit 193)   +322.9 (bit 193)
+stage two to pin    300         176.9 (bit 316)    176.9 (bit 316)    +118.4 (bit 316)   +118.1 (bit 316)
+==================  ==========  =================  =================  =================  =================
 
 A segment's delay starts at the pin or at the launching flop's clock pin and is taken by the router's timer on
 the layout's own SS parasitics. The room is the period less 20 ps of setup uncertainty and, at the pins, the
-320 ps outside the block. The slacks are those of run ``signoff-5`` and run ``signoff-eco2``. The segment
-delays of the parity layout were not measured. In the base database each ``tel_s_in`` pin reaches its
-stage-one flop through its input buffer and 4 to 7 buffers that hold repair added. The cross wires are 211.5
-to 224.7 um long, mostly on M7 (225 bits) or M5 (95 bits). Every bit's pins, flops, driver, wire and delays
-in the base database are listed in ``doc/handoff/fru/telemetry.txt``.
+320 ps outside the block. The delays are those of the layouts that runs ``signoff-6`` and ``signoff-eco5``
+checked, and the slacks those of the two runs. In both databases each ``tel_s_in`` pin reaches its stage-one
+flop through its input buffer and 4 to 7 buffers that hold repair added. The cross wires are 211.5 to 224.7 um
+long, mostly on M7 (225 bits) or M5 (95 bits). The parity change keeps every stage flop and driver in place.
+Every bit's pins, flops, driver, wire and delays are listed in ``doc/handoff/fru/telemetry.txt`` for the base
+and in ``doc/handoff/fru_eco/telemetry.txt`` for the parity database.
 
 7. Scan
 =======
 
 Every flop of the block is a scan flop in one of 32 chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The SRAM macros and the spare flops are outside the chains. The table gives the chains of
-each database, as traced in its routed netlist. For the parity database this is the netlist of the layout
-of run ``signoff-eco2``.
+each database, as traced in its routed netlist. For the parity database this is the scan trace of the
+project's own checks (``make eco-own-checks``) on the DEF of run ``signoff-eco5``.
 
 ================================  ===============  ===============
 Figure                            Base             Parity
@@ -342,9 +347,9 @@ Liberty against the kit's cells, each SPEF's ports and the GDS's top cell.
 
 The report excerpts are written by ``make handoff-reports`` from a built layout and a sign-off run of it
 that has ended. The target refuses a run whose DEF differs from the layout's. ``make handoff-eco-reports``
-writes those of the parity database into ``doc/handoff/fru_eco/``. The base's excerpts are in
-``doc/handoff/fru/``. Those of the parity database have not been written, because its release run
-``signoff-eco4`` had not ended when this note was written.
+writes those of the parity database into ``doc/handoff/fru_eco/``. The base's excerpts in
+``doc/handoff/fru/`` were written from run ``signoff-6``, and those of the parity database from run
+``signoff-eco5``.
 
 =====================  ==========================================================================
 Excerpt                Content
@@ -390,22 +395,30 @@ after it.
 The change is kept as a patch of the frozen RTL. ``make eco-parity`` compares the synthesized netlists
 with and without it, copies the logic of every changed register, macro or port input into the routed base
 database, and then places, repairs and routes the new cells with the unchanged base cells held. The figures
-below are from the run record of the layout that run ``signoff-eco2`` checked.
+below are from the ECO stage's run record of the layout that run ``signoff-eco5`` checked.
 
 ========================================  =======
 Figure                                    Value
 ========================================  =======
 Changed register, macro and port inputs   311
-Cells added                               3,330
+Cells added                               3,336
 Cells removed                             955
-Cells resized                             761
-Base cells moved                          961
+Cells resized                             790
+Base cells moved                          1,005
 Nets routed again                         6,832
 New gates and registers                   1,986
 New gates and registers on spare cells    79
 New registers                             64
 Clock leaf buffer copies                  7
 ========================================  =======
+
+The frozen-layout check of run ``signoff-eco5`` counts the change against the base DEF by instance name and
+finds 3,339 cells added, 958 removed, 790 resized, 1,004 moved and 9,305 nets with other wires. The three
+spare flops that became new registers take the register's name, so that check counts each as one cell
+removed and one added, and the one of them that the ECO also moved is therefore not among the moved cells.
+Its count of nets takes in every net whose wires differ from the base DEF, new and removed nets included,
+where the run record counts the nets that the edit routed again. The goals check of the run counts 2,381
+added cells, its 95,552 placed cells less the base's 93,171, and 64 new registers.
 
 The spare cells used by island are listed below. A spare cell serves only where a new gate's function and
 place match one, so most new cells stand beside the logic they serve.
@@ -414,10 +427,10 @@ place match one, so most new cells stand beside the logic they serve.
 Island                           Spares used  New cells
                                               nearest
 ===============================  ===========  ===========
-beside the bucket table          32 of 89     1,499
-beside the walk                  44 of 352    1,028
+beside the bucket table          32 of 89     1,500
+beside the walk                  44 of 352    1,030
 by the registers                 1 of 70      726
-east of the array                2 of 240     154
+east of the array                2 of 240     157
 ===============================  ===========  ===========
 
 The 64 new registers are the threshold flops and effective spare of ``fru_spare`` (34), ``spare_mask`` and
@@ -429,31 +442,17 @@ the same net.
 9.3 Parity database in sign-off
 -------------------------------
 
-Run ``signoff-eco2`` checked the parity database against the base database as well as on its own. Its
-frozen-layout check first failed on two spare flops (``spare_walk_349`` and ``spare_walk_350``) that had
-become new registers and were not yet listed among the allowed changes. With them listed, the same check
-passed on the same DEF, with 0 changes of ports, pins, pin order, outline and unlisted placement.
+Run ``signoff-eco5`` checked the parity database against the base database as well as on its own and
+ended with the verdict line given at the top of this note. All 29 checks that apply passed. They are lock,
+design, size, structure, placement, macros, grid, routing, crossings, frozen, equiv, rtl, bench, coverage,
+mutants, gatesim, lvs, drc, parasitics, corners, electrical, slack, clocks, sdc, constrained, exceptions,
+power, ir and goals. Antenna does not apply because the kit has no antenna rules. Rebuilt, levels and
+faults do not apply because the configuration lists no rebuilt view, no hardened block among the macros and
+no fault, and record does not apply because it writes the run's figures without comparing them.
 
-The checks of the run that had ended gave the results below. Each check that did not pass is listed with
-its reason.
-
-==============  =======================================================================================
-Result          Checks
-==============  =======================================================================================
-Pass            lock, size, placement, structure, design, lvs, crossings, equiv, electrical, corners,
-                grid, coverage, rtl, macros, bench, routing
-Fail            frozen, on the two renamed spare flops above
-Fail            parasitics, 193 of 98,198 loaded nets with no or partial parasitics at every corner
-Fail            slack, setup in mode ``func`` at SS at -0.4 ps from ``eg_ready`` to
-                ``u_egress.out_read[12]``, 1 of 49,770 endpoints
-Error           power and ir, the extraction did not fit the layout (instance
-                ``u_regs.spare_engine_q\[0\]$_DFFE_PP_:SI`` not found)
-Not run         gatesim, drc, mutants, clocks, exceptions, constrained and sdc, as the run was stopped
-==============  =======================================================================================
-
-The extraction of that run named a new register and its net with escaped brackets, as the base's names
-are, where the parity layout named them without, and the errors of power and IR drop come from that. The
-parity layout of that run is therefore not signed off, and its slacks in sections 5 and 6 rest on an
-extraction that lacks parasitics on 193 nets. Later sources of the ECO escape the new names and repair with
-a wider setup margin, so they build another parity layout, whose figures and report excerpts are to come
-from its own sign-off run.
+The frozen-layout check found 0 changes of ports, pins, pin order and outline and no placement change beyond
+those listed, and the parasitics check found all 98,204 loaded nets fully annotated at every corner.
+Earlier runs of the parity ECO had missed on the frozen-layout check (two spare flops renamed to new
+registers), on parasitics (new names without escapes), on setup at ``eg_ready`` by 0.4 ps and on a SPEF
+error from two names escaped twice. These were fixed before this layout was built, and the record of the
+fixes is in "Closure of the parity ECO", sections 4 and 5.
