@@ -121,7 +121,8 @@ database (`make eco-parity`), its route gate, the read-back of its views and eve
 eco-route-gate`, `make eco-views-check`, `make eco-own-checks`). The third runs the early sign-off of the
 saved placement (`make early-run`) and then the bench, coverage and mutants of the parity change (`make
 eco-function`). It closes with a line `ci: N passed, N failed` over 21 steps. CI of commit 9bccf47
-passed all 21 steps in 3,283 s.
+passed all 21 steps in 3,283 s, and a trial of `.ci/run` on a clean clone of 143b7fa with an empty `HOME`
+passed all 21 in about 62 minutes, beside a sign-off run.
 
 `make signoff` rebuilds both levels from the committed files, the base and then the parity ECO on the
 base's routed database, runs the whole sign-off command with `--record` and every own check on each
