@@ -93,7 +93,8 @@ ECO_CHECK_VARS := FINAL_DEF=$(ECO_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO_FINAL)/
                   EQUIV_ROUTE_RTL=$(ECO_SYNTH)/rtl EQUIV_ROUTE_DIR=build/equiv-r-eco \
                   RESET_CHECK_RTL=$(ECO_SRC)/rtl RESET_CHECK_DIR=build/reset_check_eco
 
-eco-own-checks:
+# The scan chain check reads the base's netlist for the base chain lengths.
+eco-own-checks: $(BUILD)/final/$(BLOCK).lef
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(ECO_CHECK_VARS)"
 
 # $(call signoff_level,NAME,CONFIG,OWN_CHECK_VARS): the sign-off command
@@ -115,7 +116,7 @@ endef
 signoff-fru: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru,$(CONFIG),)
 
-signoff-eco: $(ECO_FINAL)/$(BLOCK).gds eco-views
+signoff-eco: $(ECO_FINAL)/$(BLOCK).gds eco-views $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru_eco,signoff/fru_eco.toml,$(ECO_CHECK_VARS))
 
 # Rebuilds both levels from the committed files, the base and then the
