@@ -205,4 +205,11 @@ the digest that the run had read. The stamp now waits for the base's (8249fa6).
 
 Two directed tests were then added to the patched bench (``parity_failed_owner`` and ``parity_nolive``,
 4d81957). A clean clone of that commit ran ``make signoff-eco``, which rebuilt the same parity DEF
-(``signoff-eco6``). It was running when this record was written.
+(``signoff-eco6``, 4 jobs, alone). It ended with ``SIGNOFF PASS fru_eco: 29 passed`` after 9,708 s of
+checks (9,743 s in all). Its own checks then failed at the scan chain check, because ``make signoff-eco``
+had not built the base's routed netlist, which that check reads for the base chain lengths, and the ECO
+stage ran again from the stamp fault above (the same DEF). The make targets now build the base's views
+first (6693e2e). After ``make views`` in the same checkout, ``make eco-own-checks`` passed every own check,
+the scan shift through all 32 chains included. Every figure equals that of ``signoff-eco5`` except the bench's longest
+run, 117,292 cycles in place of 112,826, from ``parity_nolive``. Gate-level simulation of the new tests
+passed on both netlists (gatesim 24 of 24), and coverage and mutants met their bars with them.

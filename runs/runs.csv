@@ -53,3 +53,4 @@ e3,c53f31b,f2557f1+parity,28,eco routed repair,76680,,5.1,0,0.0,,0,42340,eco.rst
 e7,f369219,f2557f1+parity,28,eco routed repair,76680,,4.8,0,0.0,,0,42342,eco.rst
 signoff-6,9bccf47,f2557f1,28,sign-off,75816,93171,9.1,0,1.5,,0,,eco.rst
 signoff-eco5,9bccf47,f2557f1+parity,28,sign-off,76640,95552,7.4,0,1.8,,0,,eco.rst
+signoff-eco6,4d81957,f2557f1+parity,28,sign-off,76640,95552,7.4,0,1.8,,0,,eco.rst

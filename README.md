@@ -24,14 +24,14 @@ sign-off configuration, and both are signed off:
 |---|---|---|---|---|
 | `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1 | `signoff-6`, commit 9bccf47 | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
 | `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/`) | `signoff-eco5`, commit 9bccf47 | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed |
-| `fru_eco` | as above, with two more parity tests in the bench | the same parity DEF | `signoff-eco6`, commit 4d81957 | running when this README was written; no verdict yet |
+| `fru_eco` | as above, with two more parity tests in the bench | the same parity DEF | `signoff-eco6`, commit 4d81957 | **SIGNOFF PASS**, 29 passed, 5 not applicable; every figure as in `signoff-eco5` but the bench's longest run (117,292 cycles); own checks passed once the base's views were built (`runs/eco.rst`, section 5) |
 
 `make -j2 signoff` on a clean clone of 9bccf47 with an empty build folder rebuilt the base from synthesis
 to GDS and views, then the parity ECO on the base's routed database, and ran the sign-off command with
-`--record` and every own check on each level (`signoff-6` and `signoff-eco5`, 2 h 45 min in all). The two
+`--record` and every own check on each level (`signoff-6` and `signoff-eco5`, about 3 h 10 min in all). The two
 parity tests of 4d81957 change only the patched testbench, so `make signoff-eco` on a clean clone of that
-commit rebuilt the same parity DEF (`signoff-eco6`). The commits after it change make's stamp order and
-documents only. The base DEF has the digest of the earlier release runs (`signoff-4` and `signoff-5`).
+commit rebuilt the same parity DEF (`signoff-eco6`). The commits after it change make's order of stamps
+and views, and documents only. The base DEF has the digest of the earlier release runs (`signoff-4` and `signoff-5`).
 The outline is 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the specification's
 section 12 gives. `signoff/pending` holds no row.
 
@@ -74,7 +74,8 @@ the pending list.
 
 Each figure names its run. Sign-off figures of `fru` come from `signoff-6` and those of `fru_eco` from
 `signoff-eco5` (`runs/signoff.csv`); both runs have the layout figures of the runs before them on the same
-DEF. Router figures come from the router's own extraction, at SS for setup and FF for hold (runs `a4` and
+DEF, and `signoff-eco6` gave the same `fru_eco` figures. Router figures come from the router's own
+extraction, at SS for setup and FF for hold (runs `a4` and
 `e7`, `runs/runs.csv`).
 
 | Target | Requirement | `fru` (`signoff-6`) | `fru_eco` (`signoff-eco5`) |
