@@ -69,6 +69,9 @@ the pending list.
 - The hand-off Liberty views carry the constraints' derates on setup and hold arcs but not on
   clock-to-output, and describe mode `func` only (`doc/integration.rst`, section 8). On VSS both databases
   use 0.02% more than the two thirds of the drop limit that the specification planned for the block.
+- No whole `make signoff` ran at the tagged commit itself. The release runs are of 9bccf47 and 4d81957,
+  and the later commits change make's prerequisites and documents only; the CI trial of 143b7fa ran the
+  flow, the ECO and every own check of both levels.
 
 ## Targets and results
 
