@@ -6,6 +6,7 @@
 THREADS      ?= 8
 
 SYNTH_CMD     = gatesyn tools/synth.tcl
+PATCH_SYNTH_CMD = gatesyn tools/synth_patch.tcl
 PNR_CMD       = laypnr -no_splash -threads $(THREADS) -exit
 SIM_CMD       = poppy
 EQUIV_CMD     = eqcheck
