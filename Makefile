@@ -13,6 +13,7 @@ include tools/equiv.mk
 include tools/scan_shift.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/prefetch.mk
 include flow/handoff.mk
 
 .PHONY: all bench function eco-function early early-run layout-checks route-gate eco-route-gate check-floorplan-final own-checks eco-own-checks signoff ci

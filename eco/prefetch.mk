@@ -1,0 +1,110 @@
+# ==============================================================
+# prefetch.mk
+# Page prefetch ECO on the routed parity database
+# ==============================================================
+# The change lives in eco/prefetch.patch, applied after the parity
+# patch to a copy of rtl/ and tb/. Its layout is a metal-only ECO on
+# the parity database: the new gates are spare cells.
+
+ECO2_DIR      := build/eco2
+ECO2_SRC      := $(ECO2_DIR)/src
+ECO2_SYNTH    := $(ECO2_DIR)/synth
+ECO2_PATCH    := eco/prefetch.patch
+ECO2_LAYOUT   := $(ECO2_DIR)/prefetch
+ECO2_FINAL    := $(ECO2_DIR)/final
+ECO2_GATES    := $(ECO2_DIR)/patch
+
+# working copy with both changes, for eco2-patch only
+ECO2_WORK     ?=
+
+# Masters that the patch may use. The register island's spares hold
+# 14 NAND2, 13 NOR2, 7 AO22 and 18 inverters, enough for the whole
+# patch; its 6 OA21 and 2 XOR2 are too few to offer.
+ECO2_CELLS    := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L INVx2_ASAP7_75t_L
+
+.PHONY: eco2-src eco2-synth eco2-patch eco2-gates eco-prefetch eco2-views
+
+# --------------------------------------------------------------
+# Patched copy of rtl/ and tb/
+# --------------------------------------------------------------
+
+$(ECO2_SRC)/applied: $(ECO2_PATCH) $(ECO_SRC)/applied
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO2_SRC)/
+	patch -d $(ECO2_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO2_PATCH)
+	@if find $(ECO2_SRC) -name '*.rej' | grep -q .; then echo "eco2-src: rejected hunks"; exit 1; fi
+	@touch $@
+
+eco2-src: $(ECO2_SRC)/applied
+
+# --------------------------------------------------------------
+# Synthesis of the patched RTL, as the base's
+# --------------------------------------------------------------
+
+$(ECO2_SYNTH)/$(BLOCK).v: $(ECO2_SRC)/applied constraints/fru_func.sdc tools/synth.tcl
+	@rm -rf $(ECO2_SYNTH)
+	@mkdir -p $(ECO2_SYNTH)/rtl $(ECO2_DIR)/logs
+	cp $(ECO2_SRC)/rtl/*.v $(ECO2_SYNTH)/rtl/
+	$(SYNTH_CMD) $(ECO2_SYNTH) $(ENGINES) > $(ECO2_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO2_DIR)/logs/synth.log
+
+eco2-synth: $(ECO2_SYNTH)/$(BLOCK).v
+
+# --------------------------------------------------------------
+# Patch from a working copy
+# --------------------------------------------------------------
+
+# Writes eco/prefetch.patch from ECO2_WORK (a folder with the changed
+# rtl/ and tb/) against the parity-patched files.
+eco2-patch: $(ECO_SRC)/applied
+	@test -d "$(ECO2_WORK)/rtl" -a -d "$(ECO2_WORK)/tb" || { echo "eco2-patch: ECO2_WORK must hold rtl/ and tb/"; exit 1; }
+	@rm -rf $(ECO2_DIR)/diff
+	@mkdir -p $(ECO2_DIR)/diff
+	@ln -s $(abspath $(ECO_SRC)) $(ECO2_DIR)/diff/a
+	@ln -s $(abspath $(ECO2_WORK)) $(ECO2_DIR)/diff/b
+	cd $(ECO2_DIR)/diff && diff -ruN a/rtl b/rtl > rtl.diff; test $$? -le 1
+	cd $(ECO2_DIR)/diff && diff -ruN a/tb b/tb > tb.diff; test $$? -le 1
+	cat $(ECO2_DIR)/diff/rtl.diff $(ECO2_DIR)/diff/tb.diff | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$$/\1/' > $(ECO2_PATCH)
+	@grep -c "^+++ " $(ECO2_PATCH) | sed 's/^/eco2-patch: files changed: /'
+
+# --------------------------------------------------------------
+# Patch gates on the spare cells' masters
+# --------------------------------------------------------------
+
+# The check module alone is synthesized, behind a wrapper that reads
+# the registers' inverted outputs, with the masters of the spares only.
+$(ECO2_GATES)/patch.tcl: $(ECO2_SRC)/applied eco/page_check_eco.v eco/page_check_eco.sdc tools/synth_patch.tcl flow/eco_patch.py
+	@rm -rf $(ECO2_GATES)
+	@mkdir -p $(ECO2_GATES) $(ECO2_DIR)/logs
+	$(PATCH_SYNTH_CMD) $(ECO2_GATES) fru_page_check_eco "$(ECO2_CELLS)" eco/page_check_eco.sdc \
+	    eco/page_check_eco.v $(ECO2_SRC)/rtl/fru_page_check.v > $(ECO2_DIR)/logs/patch.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/patch.log; exit 1; }
+	python3 flow/eco_patch.py $(ECO2_GATES)/patch.v > $@.new
+	@mv $@.new $@
+	@grep -E "ASAP7" $(ECO2_GATES)/cells.rpt
+
+eco2-gates: $(ECO2_GATES)/patch.tcl
+
+# --------------------------------------------------------------
+# Metal-only ECO on the routed parity database
+# --------------------------------------------------------------
+
+ECO2_IN := $(FLOW_COMMON) flow/$(BLOCK)/eco_prefetch.tcl
+
+$(ECO2_DIR)/prefetch.stamp: $(ECO2_GATES)/patch.tcl $(ECO_DIR)/parity.stamp FORCE
+	$(call stamp,$@,$(ECO2_IN) $(ECO2_GATES)/patch.tcl $(ECO_DIR)/parity.stamp,)
+
+$(ECO2_LAYOUT)/$(BLOCK).odb: $(ECO2_DIR)/prefetch.stamp | $(ECO_LAYOUT)/$(BLOCK).odb
+	@mkdir -p $(ECO2_LAYOUT) $(ECO2_DIR)/logs
+	$(PNR_CMD) flow/$(BLOCK)/eco_prefetch.tcl > $(ECO2_DIR)/logs/eco_prefetch.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/eco_prefetch.log; exit 1; }
+	@head -12 $(ECO2_DIR)/reports/eco_prefetch.rpt
+	@cat $(ECO2_DIR)/reports/eco_prefetch_summary.rpt
+
+$(ECO2_FINAL)/$(BLOCK).gds: $(ECO2_LAYOUT)/$(BLOCK).odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO2_FINAL)/$(BLOCK).def -rd gds=$@ > $(ECO2_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/gds.log; exit 1; }
+
+eco-prefetch: $(ECO2_FINAL)/$(BLOCK).gds $(ECO2_SYNTH)/$(BLOCK).v
+
+# hand-off views of the new database, as the parity database's
+eco2-views: $(ECO2_LAYOUT)/$(BLOCK).odb
+	$(MAKE) --no-print-directory eco-views ECO_VIEWS_DB=$(ECO2_LAYOUT)/$(BLOCK).odb ECO_VIEWS_OUT=$(ECO2_FINAL) ECO_VIEWS_WORK=$(ECO2_DIR)
