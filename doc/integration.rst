@@ -117,19 +117,29 @@ Pin      Straps  Width  Pitch        x of the first and last
 ``VSS``  27      1.6    10.8         5.080 to 285.880
 =======  ======  =====  ===========  ===========================
 
-The static drop limit is 2.5% of the supply per rail. The block's analysis takes ideal sources at its M9
-straps, so the chip's own drop down to those straps adds to the block's, and the limit is shared between
-the two levels. The sign-off analysis takes a 0.70 V supply and the workload's power at the typical corner,
-so the limit is 17.5 mV per rail. The chip's share is the limit less the block's worst drop. The table gives
-both for each database.
+Static drop is analysed at the typical corner with a 0.70 V supply, at the power that the sign-off's power
+check finds for the workload: 352.5 mW for the base database (run ``signoff-6``) and 353.6 mW for the
+parity database (run ``signoff-eco5``), 504 and 505 mA per rail. The macros draw 306.1 mW of it in both,
+which is 132.0 mW stated per macro in the sign-off limits plus 174.1 mW from the macros' Liberty ("FRU
+specification and plan", section 10).
 
-======  ==============  ==============  ==============  ==============
-Rail    Base drop       Parity drop     Base chip's     Parity chip's
-        mV (%)          mV (%)          share % (mV)    share % (mV)
-======  ==============  ==============  ==============  ==============
-VDD     11.41 (1.63)    11.41 (1.63)    0.87 (6.09)     0.87 (6.09)
-VSS     11.83 (1.69)    11.85 (1.69)    0.81 (5.67)     0.81 (5.65)
-======  ==============  ==============  ==============  ==============
+The limit is 2.5% of the supply per rail, 17.5 mV. The block's analysis takes ideal sources at its M9
+straps, so the chip's own drop down to those straps adds to the block's. The block's share is two thirds of
+the limit, 1.67% of the supply (11.67 mV per rail), and the chip's grid down to the M9 straps has the other
+0.83% (5.83 mV). The table gives each database's worst drop against the block's share.
+
+=========================  ============  ============  ============================================
+Database (run)             VDD, mV (%)   VSS, mV (%)   Against the block's share
+=========================  ============  ============  ============================================
+Base (``signoff-6``)       11.41 (1.63)  11.83 (1.69)  VDD inside by 0.26 mV, VSS outside by 0.16 mV
+Parity (``signoff-eco5``)  11.41 (1.63)  11.85 (1.69)  VDD inside by 0.25 mV, VSS outside by 0.18 mV
+=========================  ============  ============  ============================================
+
+Neither database is inside the block's share on both rails. The VSS miss is open and the grid is not
+changed for it. The 2.5% limit holds at the chip as long as the chip's own drop down to the VSS straps stays
+within 5.67 mV for the base database and 5.65 mV for the parity database, instead of 5.83 mV. The database
+of level ``fru_eco2`` keeps this grid. It is judged against the same share by its own sign-off run, and it
+has no verdict until that run has ended.
 
 The worst point of each rail is the same in both databases and is given in the table below.
 
@@ -138,19 +148,17 @@ Rail    Worst point
 ======  ==========================================================================
 VDD     descriptor macro ``u_scoreboard.g_desc[2]`` of the east column,
         at (248.586, 111.120) um
-VSS     retention macro of bank 5, slice 2, at (185.326, 132.336) um
+VSS     retention macro of bank 5, slice 2, at (185.326, 132.336) um, with the
+        column of bank 0 next (11.78 mV)
 ======  ==========================================================================
 
-The base figures are those of run ``signoff-6``, at the workload's power of 352.5 mW, and the parity figures
-those of run ``signoff-eco5``, at 353.6 mW.
-
-"FRU specification and plan", section 10, planned two thirds of the limit for the block, which is 1.67% of
-the supply, and left 0.83% to the chip. In both databases VDD stays within that share. VSS uses 0.02%
-(0.2 mV) more in each, so the chip's share of VSS is 0.81% instead of the planned 0.83% for the parity
-database as for the base. The plan gave its figures at 0.63 V, the slow corner's supply, and the sign-off
-analysis runs at 0.70 V, so the shares are compared in %. Each rail's worst point and the five worst
-instances are given in ``doc/handoff/fru/ir_drop.txt`` for the base and in
-``doc/handoff/fru_eco/ir_drop.txt`` for the parity database.
+The VSS miss has two causes. The macros draw 306.1 mW against the 132 mW that the grid was planned for,
+and one bank column of the retention array draws 44.9 mA against 22.2 mA. The columns of banks 0 and 5 are
+also the only two that no M7 strap of either rail crosses, because the M7 straps run at a 21.6 um pitch and
+a column is 16.72 um wide, so the current of their four macros reaches M7 only through the straps beside
+them. Each rail's worst point and five worst instances are given, with the same share, in
+``doc/handoff/fru/ir_drop.txt`` for the base and in ``doc/handoff/fru_eco/ir_drop.txt`` for the parity
+database.
 
 4. Clocks and resets
 ====================
@@ -357,7 +365,8 @@ Excerpt                Content
 ``pin_order.txt``      every pin with its edge, layer and position, in edge order
 ``telemetry.txt``      each bit's pins, stage flops, driver and cross wire, and its segment delays
 ``timing.txt``         worst setup at SS and hold at FF in both modes, and the port budgets met
-``ir_drop.txt``        worst static drop per rail and where it lies
+``ir_drop.txt``        analysed power, worst static drop per rail against the block's share, and
+                       where it lies
 =====================  ==========================================================================
 
 9. Parity change
@@ -419,6 +428,12 @@ removed and one added, and the one of them that the ECO also moved is therefore 
 Its count of nets takes in every net whose wires differ from the base DEF, new and removed nets included,
 where the run record counts the nets that the edit routed again. The goals check of the run counts 2,381
 added cells, its 95,552 placed cells less the base's 93,171, and 64 new registers.
+
+A reader who compares the two DEFs by name finds 1,004 base cells at a new place. Of these, 429 were
+resized by a repair, and 572 of the other 575 stand within 5 um of a new or resized cell in their row,
+having been shifted for it. Of the 958 base names that are gone, 941 are gates left without a load by the
+rewired ends, 14 are buffers and inverters that the repairs took out, and 3 are the renamed spare flops.
+"Closure of the parity ECO", section 3.1, gives the breakdown.
 
 The spare cells used by island are listed below. A spare cell serves only where a new gate's function and
 place match one, so most new cells stand beside the logic they serve.

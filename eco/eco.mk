@@ -73,7 +73,7 @@ ECO_ROUTED_REPAIR := tools/hooks/eco_routed_repair.tcl
 export ECO_CONE_REPAIR ECO_ROUTED_REPAIR
 ECO_PARITY_IN := $(FLOW_COMMON) flow/$(BLOCK)/eco_parity.tcl flow/eco_cones.py $(ECO_CONE_REPAIR) $(ECO_ROUTED_REPAIR)
 
-.PHONY: eco-parity eco-frozen-except
+.PHONY: eco-parity eco-frozen-except eco-changes
 
 # The base's stamp must exist before this one reads it, or a clean
 # build records a stamp without it and the next make redoes the ECO.
@@ -95,3 +95,14 @@ eco-parity: $(ECO_FINAL)/$(BLOCK).gds
 # base cells that the ECO removed or moved, for the frozen placement
 eco-frozen-except: $(ECO_LAYOUT)/$(BLOCK).odb
 	cp $(ECO_DIR)/reports/eco_parity_frozen.toml eco/frozen_except.toml
+
+# Base cells that the ECO moved, removed or renamed, by cause, from the
+# layouts already built. Nothing is built here, so a stale layout is read
+# as it stands.
+ECO_CHANGES_LEF := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 \
+                     fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+eco-changes:
+	python3 flow/eco_changes.py --base $(BUILD)/final/$(BLOCK).def --eco $(ECO_FINAL)/$(BLOCK).def \
+	    --patch $(ECO_LAYOUT)/cones.tcl --record $(ECO_DIR)/reports/eco_parity.rpt \
+	    --except eco/frozen_except.toml --lef $(ECO_CHANGES_LEF)

@@ -589,27 +589,66 @@ def area_of(x, y, boxes):
     return "beside a macro column"
 
 
+# The block may use two thirds of the drop limit. The rest is left to the
+# chip's grid down to the block's M9 straps, whose drop adds to the block's.
+BLOCK_SHARE = 2.0 / 3.0
+
+
+def analysed_power(run, layout, limits):
+    check = run.check("power")
+    if check is None:
+        raise ReportError("the run has no power check")
+    figures = {name: figure["value"] for name, figure in check.get("figures", {}).items()}
+    for name in ("power_mw", "macro_power_mw"):
+        if name not in figures:
+            raise ReportError(f"the power check gives no {name}")
+    basis = None
+    for item in check.get("items", []):
+        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", item["text"])
+        if item["name"] == "total" and match:
+            basis = match.groups()
+    if basis is None:
+        raise ReportError("the power check names no workload, mode and corner")
+    stated_each = limits.get("power", {}).get("macro_mw", {})
+    stated = sum(stated_each.get(master, 0.0) for master, *_ in layout["components"].values())
+    return figures["power_mw"], figures["macro_power_mw"], stated, basis
+
+
 def ir_drop(run, layout, limits_path, lef_sizes):
     with open(limits_path, "rb") as stream:
-        limit = tomllib.load(stream)["limits"]["ir_drop_pct"]
+        limits = tomllib.load(stream)
+    limit = limits["limits"]["ir_drop_pct"]
     boxes = macro_boxes(layout, lef_sizes)
     report = json.load(open(os.path.join(run.folder, "report.json")))
     verdicts = {item["name"]: f"{item['status']}: {item['text']}"
                 for item in report["checks"].get("ir", {}).get("items", [])}
+    power, macro_power, stated, (workload, mode, corner) = analysed_power(run, layout, limits)
 
-    lines = [f"Source: {run.describe()}, folder ir/.",
-             "Static analysis at the workload's power, with ideal sources at the M9 supply straps.",
-             f"Limit {limit}% of the supply per rail.", ""]
     logs = {rail: read_ir_log(os.path.join(run.folder, "ir", f"{rail}.log")) for rail in ("VDD", "VSS")}
     supply = logs["VDD"]["supply"]
     if supply <= 0:
         raise ReportError("the VDD analysis names no supply voltage")
     if abs(logs["VDD"]["power"] - logs["VSS"]["power"]) > 1e-6:
         raise ReportError("the two rails were analysed at different powers")
-    lines.append(f"Supply {supply:.2f} V, block power {logs['VDD']['power'] * 1000:.1f} mW. "
-                 "Drops in mV and in % of the supply, the top share in % and in mV.")
-    lines.append(f"{'Rail':<4}  {'Drop':>6}  {'Drop':>6}  {'Average':>7}  {'Top share':>15}  Worst node")
-    lines.append(f"{'':<4}  {'mV':>6}  {'%':>6}  {'mV':>7}  {'%':>6}  {'mV':>8}")
+    # the analysis prints its power to three digits
+    if abs(logs["VDD"]["power"] * 1000 - power) > 0.005 * power:
+        raise ReportError("the drop analysis ran at a power other than the power check's")
+
+    limit_mv = limit * supply * 10
+    share = limit * BLOCK_SHARE
+    lines = [f"Source: {run.describe()}, folders power/ and ir/.",
+             "Static analysis with ideal sources at the M9 supply straps, at the power that the power check",
+             f"found for the workload {workload} in mode {mode} at corner {corner}.", "",
+             f"Supply {supply:.2f} V. Power {power:.1f} mW, {power / supply:.1f} mA per rail. "
+             f"The macros draw {macro_power:.1f} mW of it:",
+             f"{stated:.1f} mW from the sign-off limits' figure per macro and {macro_power - stated:.1f} mW "
+             "from the macros' Liberty.",
+             f"Limit {limit}% of the supply per rail, {limit_mv:.2f} mV. The block's share is two thirds, "
+             f"{share:.2f}% ({share * supply * 10:.2f} mV).",
+             f"The chip's grid down to the block's M9 straps has the rest, {limit - share:.2f}% "
+             f"({(limit - share) * supply * 10:.2f} mV).", "",
+             f"{'Rail':<4}  {'Drop':>6}  {'Drop':>6}  {'Average':>7}  {'Block share':<22}  Worst node",
+             f"{'':<4}  {'mV':>6}  {'%':>6}  {'mV':>7}"]
     details = []
     for rail, ground in (("VDD", False), ("VSS", True)):
         figures = logs[rail]
@@ -620,18 +659,16 @@ def ir_drop(run, layout, limits_path, lef_sizes):
         percent = 100.0 * drop / supply
         if abs(percent - figures["percent"]) > 0.006:
             raise ReportError(f"{rail}: the drop in % differs from the analysis's figure")
-        share = limit - percent
+        margin = share * supply * 10 - drop * 1000
+        verdict = f"inside by {margin:.2f} mV" if margin >= 0 else f"outside by {-margin:.2f} mV"
         instance, (_, layer, x, y, _) = nodes[0]
         lines.append(f"{rail:<4}  {drop * 1000:>6.2f}  {percent:>6.2f}  {figures['average'] * 1000:>7.2f}  "
-                     f"{share:>6.2f}  {share * supply * 10:>8.2f}  {instance} {layer} ({x:.3f}, {y:.3f})")
+                     f"{verdict:<22}  {instance} {layer} ({x:.3f}, {y:.3f})")
         details.append(f"{rail}: worst at ({x:.3f}, {y:.3f}), {area_of(x, y, boxes)}.")
         details.append(f"  Sign-off item: {verdicts.get('drop/' + rail, 'none')}")
         details.append("  Five worst instances:")
         details += [f"    {(value if ground else supply - value) * 1000:6.2f} mV  {name}"
                     for name, (_, _, _, _, value) in nodes]
-    lines.append("")
-    lines.append(f"The top share is the limit less the block's worst drop, in % of the supply, which the chip's")
-    lines.append("grid may use down to the block's M9 straps.")
     lines.append("")
     lines += details
     return lines

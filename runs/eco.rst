@@ -94,6 +94,46 @@ registers and 2 of 240 east of the array. New cells by region (nearest island): 
 726 registers, 157 east. The spares serve only where a copied gate's function and place match one, so
 most new cells stand beside their logic, as DR-26 allows.
 
+3.1 Changed base cells
+----------------------
+
+The frozen-placement exception of the configuration (``eco/frozen_except.toml``) names 1,962 base cells
+under one reason. The table below gives them by cause, from the base DEF (185778315b77) and the ECO DEF
+(3417366cd8c5). ``make eco-changes`` (``flow/eco_changes.py``) is the generator of the table. It reads the
+two DEFs, the stage's patch of copied cones and its run record, and fails unless the totals equal the
+record's 1,005 moved and 955 removed and the names equal those of the exception.
+
+=======  ===================================================================  =====
+Change   Cause                                                                Cells
+=======  ===================================================================  =====
+Moved    resized by a repair, and moved                                         429
+Moved    same cell, shifted beside new or resized cells (within 5 um in its   572
+         row)
+Moved    same cell, shifted farther from any change                               3
+Moved    spare flop renamed to a new register, moved by legalization              1
+Removed  dead gate of a rewired end                                             941
+Removed  buffer or inverter taken out by a repair                                14
+Renamed  spare flop renamed to a new register, in place                           2
+=======  ===================================================================  =====
+
+The stage locks every base cell that keeps its master and place while it legalizes the new cells, so no
+unchanged base cell moves there. The moves come from the repairs, which place the cells that they resize or
+insert and shift the cells beside them. In the stage's log of the build of this DEF, the legalization after
+the repair on global routes found nothing to move (0.0 um), and that of the routed repair moved cells by
+2.3 um in all. Another 361 base cells were resized in place, which the frozen check does not count.
+
+The 941 dead gates are those left without a load once the changed ends were rewired to the copied cones,
+which the stage removes in turn. Its log gives the same count (``eco: 941 dead cells removed``), and the
+generator finds the same 941 cells by repeating that step on the base netlist. The other 14 removed cells
+are buffers and inverters that the repairs took out while buffering a net again, two of them spare
+inverters beside the walk that had taken a new cell.
+
+Three spare flops took the names of the new registers that they became: ``spare_walk_349`` and
+``spare_walk_350`` (``u_spare.at_or_above[4]`` and ``[6]``) and ``spare_regs_65``
+(``u_regs.failover_mismatch_q``). Under its new name ``spare_regs_65`` was not locked, and the legalization
+of the new cells moved it by one site (0.054 um). The record counts it as moved, and the frozen check,
+which compares names, counts all three as removed cells and their registers as added (section 5).
+
 4. Trial sign-off
 =================
 
