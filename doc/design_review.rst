@@ -11,7 +11,10 @@ The plan was checked before design work by working concrete cases through it. Ea
 with a failing case, and the plan in "FRU specification and plan" reads as fixed. DR-01 to DR-12 come from
 the first check, DR-13 to DR-17 from a later check of the fixed plan, DR-18 to DR-21 from the model checking
 of "FRU failover protocol: model checking results", and DR-22 to DR-26 from a check of the plan of the
-parity change (ENGINES = 28, SPARE_ENGINE = 27, bucket 0x123 in row 0x12, byte 3). The last column names
+parity change (ENGINES = 28, SPARE_ENGINE = 27, bucket 0x123 in row 0x12, byte 3), and DR-27 to DR-29 from a
+check of the plan of the page prefetch change, which worked the failing case for each parity, both
+parities free, a shortage that begins during a replay, a core reset during a burst and the 16-page credit
+through the planned check. Those five cases held, and the rows below are what it found. The last column names
 the testbench run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned
 does not exist yet.
 
@@ -205,3 +208,35 @@ does not exist yet.
      - ECO run record of run e7: 79 of the 751 spare cells used (32 of 89 beside the table), 3,336 cells
        added, of them 1,500 nearest the table island, 1,030 the walk's, 726 the registers' and 157 east
        of the array
+   * - DR-27
+     - The planned check ends in a spare OA21 ahead of the ``in_ready`` register, ANDed with the register's
+       present input. The nearest spare OA21 stands 65 um from the register, and the path from ``rst_n``
+       to its input had 40.9 ps of setup slack at SS in the parity database. The wire out and back and the
+       gate's delay (about 45 ps) leave about -28 ps, and the ``in_valid`` paths through the next value of
+       ``in_packet`` get longer too.
+     - serious
+     - The check joins the start condition where ``pages_room`` enters it, on paths from registers only, so
+       ``rst_n``, ``in_valid`` and ``in_last`` keep the cells they use. It replaces ``pages_room`` at its
+       one functional load, and the dropped tail of an oversize packet is no longer held by it.
+     - The ECO's routed timing at SS (``eco_prefetch_paths.rpt`` of ``make eco-prefetch``) and sign-off's
+       setup check of ``fru_eco2``; equivalence of the ECO netlist to the patched RTL
+   * - DR-28
+     - All even pages in use, 200 odd pages free, back-to-back 1-beat packets: ``in_ready`` reads 1, 0, 1,
+       0 between packets. "FRU interface specification", section 3.1, lists the reasons for which
+       ``in_ready`` falls as the only ones, and this one was not among them. The plan's section 4.1 still
+       said that two pages are always prefetched.
+     - minor
+     - The reason is listed in section 3.1 and what a source sees in section 13.2 of the interface
+       specification. Section 4.1 of the plan gives the search's rate for one and for two parities.
+     - ``prefetch`` and ``prefetch_random`` on the patched sources, which measure the share of cycles with a
+       beat accepted at a one-parity shortage
+   * - DR-29
+     - The plan derived the free page that a starting search needs from "4 pages prefetched and 2 in
+       flight". ``free_count`` already counts prefetched pages, and the registered search results stay set
+       in the bitmap until they load, so those terms are not extra.
+     - none
+     - The conclusion holds: with ``pages_room`` high, at least 31 pages are free in the bitmap whenever
+       the check counts on a search. The plan's section 13.1 gives that figure.
+     - the reviewer's cycle model (34 to 40 free pages of one parity, lowest bitmap count 31), and the
+       bench assertion that no page is handed out while its bitmap bit says it is in use
+

@@ -289,10 +289,12 @@ source may leave gaps between beats and between packets.
 * between packets, fewer than 16 pages beyond those reserved for the packet in progress are free, or fewer than
   32 hold-queue entries are free;
 * between packets, a restore request is waiting for the packets already taken (section 6.4);
+* between packets, the page prefetch cannot hand out the next packet's first page in time (section 13
+  only; this happens only while every free page of one parity is in use);
 * the core is in reset or initialising.
 
-A shortage of pages or hold-queue room never stops a packet that has started, so a packet that has started
-always finishes and a replay that would free pages is never blocked by it.
+A shortage of pages or hold-queue room, or an empty prefetch, never stops a packet that has started, so a
+packet that has started always finishes and a replay that would free pages is never blocked by it.
 
 3.2 Packet rules
 ----------------
@@ -684,6 +686,37 @@ pages, 16 for a cut packet, from its acceptance until its acknowledgment is take
 either within 8 ``clk_axi`` cycles, and is 0 while STATUS is clear or IRQ_ENABLE is 0. A STATUS bit is set by
 its event and cleared by writing 1 to it. An event in the same cycle as the clear leaves the bit set.
 
+8.4 Read latency
+----------------
+
+The latency of a read is counted in ``clk_axi`` cycles from the address handshake to the data handshake,
+with ``axi_rready`` held high. A master that holds ``axi_rready`` low delays only the data handshake, as the
+data and response wait for it. The table below gives the latency and response of each kind of read.
+
+====================================================================  =======  ==============================
+Read                                                                  Latency  Response
+====================================================================  =======  ==============================
+AXI-domain register                                                   2        OKAY and the register's value
+Core-domain register                                                  4        OKAY and the register's value
+Unmapped address                                                      4        SLVERR and 0
+Core-domain or unmapped, while the core is in reset or initialising   2        SLVERR and 0
+====================================================================  =======  ==============================
+
+``rst_n`` does not change the latency of an AXI-domain read. For a core-domain register or an unmapped
+address, the table below gives the latency by the ``clk`` edge at which the address is taken. F is the first
+``clk`` edge at which ``rst_n`` is sampled low, and R the first at which it is sampled high again. An address
+taken at R + 258 or later is answered by the core, because the bucket table initialisation has ended.
+
+=====================  =======  ====================================================================
+Address taken          Latency  Response
+=====================  =======  ====================================================================
+F - 3 or earlier       4        as in the first table
+F - 2 or F - 1         4        SLVERR and 0
+F or F + 1             3        SLVERR and 0
+F + 2 to R + 257       2        SLVERR and 0
+R + 258 or later       4        as in the first table
+=====================  =======  ====================================================================
+
 9. Concurrent requests
 ======================
 
@@ -746,7 +779,9 @@ The figures below are the block's stated performance at 1.5625 GHz.
      - Value
    * - Throughput
      - One beat a cycle in and out, sustained, 256 bits at 1.5625 GHz (400 Gb/s), for packets of 64 to 2,048
-       bytes, with the acknowledgment time of section 4.3 and no egress backpressure
+       bytes, with the acknowledgment time of section 4.3 and no egress backpressure. With the page prefetch
+       change, back-to-back 1-beat packets get one beat every second cycle while every free page of one
+       parity is in use (section 13)
    * - Latency of a live, uncontended packet
      - 7 cycles planned, 8 at most, from the cycle of its first beat's handshake at ``in_*`` to the cycle its
        first beat is presented on ``eg_*`` with ``eg_ready`` high
@@ -1070,3 +1105,38 @@ SPARE_ENGINE in the cycle of a mismatch are not aimed at. No run has a walk or r
 that names a failed engine while another engine is live. STATUS bit 6 is read through the register port, so
 the testbench does not check that it is set before the first beat leaves. A mismatch in the cycle of a write
 of 1 to STATUS bit 6 is not aimed at either.
+
+13. Page prefetch change
+========================
+
+The block built with the page prefetch change ("FRU specification and plan", section 13) differs from the
+block with the parity change only as this section states. Ports, pin order, clocks, resets, registers,
+latency and the throughput of the rated range are those of sections 1 to 12.
+
+13.1 Erratum of the earlier blocks
+----------------------------------
+
+In the base block and in the block with the parity change, a burst of back-to-back 1-beat packets that
+arrives while every free page of one parity is in use can be given a page that another packet still holds.
+Packets are then stored over each other, and a replay can send wrong data. Packets of two beats or more never
+meet the fault. The block with the prefetch change does not have it.
+
+13.2 What a source sees
+-----------------------
+
+Between packets, ``in_ready`` stays low for a cycle when the page prefetch could not hand out the next
+packet's first page (section 3.1). While both parities have free pages this does not happen. While every
+free page of one parity is in use, the prefetch gains one page every second cycle, and a source that offers
+packets back to back sees the shares of cycles with a beat accepted below.
+
+=====================================  ===================
+Packets                                One parity used up
+=====================================  ===================
+1 beat (32 bytes or less)              50%
+1 and 2 beats alternating              75%
+2 beats and more (33 to 2,048 bytes)   100%
+=====================================  ===================
+
+A packet that has started is never stopped for a page, and its latency from its first beat's handshake is
+unchanged.
+

@@ -192,11 +192,21 @@ gate (``fru_clock_gate``) and the reset pipeline (``fru_reset_pipe``).
 The free-page search finds the first free page of each parity in the 512-bit bitmap. It is a prefix OR
 over the bitmap, the same prefix problem as carry computation with every position propagating, and it is
 built as a parallel-prefix tree of about log2 n stages, in the prefix formulation of
-"Fast parallel-prefix Ling carry adders in QCA", section 3. Because two pages are always prefetched, the
-search has a whole cycle and may take two. A sparse tree with few nodes and short wires, as in the
+"Fast parallel-prefix Ling carry adders in QCA", section 3. The pages found are loaded into a prefetch of
+four entries, from which ingress takes one page for each first beat and for every fourth beat after it. A
+search starts when none is loading and the prefetch holds two pages or fewer, and its pages are cleared in
+the bitmap one cycle later, so the search has a whole cycle and runs at most every second cycle. A sparse tree with few nodes and short wires, as in the
 Brent-Kung structure of "16-bit area efficient Ling carry select adder", section II, suits the bitmap's
 spread over the west region. Nodes of valency 4 cut 512 bits to 5 levels, following "Novel high performance
 high valency Ling adders", conclusion.
+
+While both parities have free pages, each search finds two, so the prefetch gains one page a cycle, as
+much as back-to-back 1-beat packets take. Once every free page of one parity is in use, each search finds
+one page, and the prefetch gains one page every second cycle. That is as much as packets of two beats
+take, but half of what back-to-back 1-beat packets take. The base block and the parity change let such a
+burst outrun the prefetch, and a page in use was then handed out again. With the page prefetch change
+(section 13) ``in_ready`` also waits, between packets, until the prefetch can hand out the next first
+beat's page.
 
 The head scan of each engine finds the first clear acknowledgment bit at or after the head in a 32-bit
 bitmap. It is a 32-bit prefix AND, 5 levels deep with valency-2 nodes. It is repeated for every engine, so
@@ -284,7 +294,8 @@ shortage of pages or hold-queue room stops ingress only between packets, so a pa
 finishes and never blocks the replay that would free pages. A restore about to apply also stops ingress
 between packets (section 5). A new packet starts only when at least 16 pages beyond those reserved for the
 packet in progress are free, plus 2 pages for the packet start that the registered ``in_ready`` can still
-admit, and when at least 32 hold-queue entries are free. At most 14 packets can be between the west edge and
+admit, and when at least 32 hold-queue entries are free. With the page prefetch change (section 13) a new packet also starts only
+when the prefetch can hand out its first page in the cycle after its first beat. At most 14 packets can be between the west edge and
 the hold push (section 6.1), so a hold push does not wait in normal operation.
 
 6.1 Egress FIFO depth
@@ -458,25 +469,36 @@ The grid runs from the M1 and M2 rails through M5 and M6 straps, with extra stra
 their M4 supply pins, up to M7 and to M8 and M9 straps. The block's supply pins are its M9 straps, where the
 chip's grid joins it. Signals use M2 to M7 only.
 
-Static drop is analysed at the workload's activity with the stated macro powers. The table gives the macro
-load.
+Static drop is analysed at the typical corner, with its 0.70 V supply, at the power that the sign-off's
+power check finds for the workload. Each macro instance draws the power that its Liberty model gives at the
+workload's activity, nearly all of it on the clock pin, which toggles every cycle, plus the figure that the
+sign-off limits state for its macro (3.5, 2.0 and 6.0 mW). The table gives the macro load of run
+``signoff-6`` in mW, summed over the instances.
 
-===================  =====  =========  ==========
-Macro                Count  mW each    mW total
-===================  =====  =========  ==========
-``fakeram_256x64``   32     3.5        112
-``fakeram7_256x32``  7      2.0        14
-``fakeram_256x128``  1      6.0        6
-Total                40                132
-===================  =====  =========  ==========
+===================  =====  ======  =======  ========
+Macro                Count  Stated  Liberty  Analysed
+===================  =====  ======  =======  ========
+``fakeram_256x64``   32     112.0   139.4    251.4
+``fakeram7_256x32``  7      14.0    30.4     44.4
+``fakeram_256x128``  1      6.0     4.3      10.3
+Total                40     132.0   174.1    306.1
+===================  =====  ======  =======  ========
 
-The macros draw 132 / 0.63 = 210 mA, 178 mA of it in the array, which is the densest load. One bank column
-(4 macros, 14 mW) draws 22.2 mA. The specification's limit is 2.5% of 0.63 V at the slow corner, 15.75 mV
-per rail. The block's analysis takes ideal sources at its M9 straps, and the chip's own drop down to those
-straps adds to it, so the limit is shared between the levels. The block is planned for at most 10.5 mV per
-rail (two thirds), which leaves 5.25 mV for the chip. From the macros alone, that allows about
-10.5 mV / 22.2 mA = 0.47 ohm per rail from the M9 straps to the pins of one bank column. The cells' power is
-known only from the workload's activity, after the first layout.
+The cells add 46.4 mW, so the block draws 352.5 mW, 504 mA per rail. The array draws 359 mA of it, and one
+bank column (4 macros, 31.4 mW) draws 44.9 mA.
+
+The limit is 2.5% of the supply per rail, 17.5 mV at 0.70 V. The block's analysis takes ideal sources at its
+M9 straps, and the chip's own drop down to those straps adds to it, so the limit is shared between the
+levels. The block's share is two thirds of the limit, 1.67% of the supply (11.67 mV per rail), and the
+chip's grid down to the M9 straps has the other 0.83% (5.83 mV).
+
+The plan took the stated macro powers alone (132 mW) as the load and the slow corner's 0.63 V as the supply.
+That gave 210 mA, 22.2 mA in one bank column, a share of 10.5 mV per rail and about 0.47 ohm per rail from
+the M9 straps to the pins of one bank column. The analysis draws 2.4 times the plan's current, and twice
+its current in one bank column. The grid was built to the plan and is not changed. Against the block's
+share, VDD stays inside in both databases of release 1.0, and VSS misses by 0.16 mV in the base database
+and by 0.18 mV in the parity database, over the column of bank 5. "FRU integration notes", section 3, gives
+the figures and the cause.
 
 11. Parity change
 =================
@@ -628,3 +650,68 @@ Utilization   61.9% of the core (cells and macros, after the scan swap)
 
 A later change of the RTL needs a reason from a report, a review or a failing test, which its commit
 message gives.
+
+13. Page prefetch change
+========================
+
+The base block and the parity change hand out a page that is in use when back-to-back 1-beat packets
+arrive while every free page of one parity is in use (section 4.1). Both release 1.0 databases carry this
+fault. The fix is kept as a second patch (``eco/prefetch.patch``), applied after the parity patch to a copy
+of ``rtl/`` and ``tb/`` (``make eco2-src``), and it is laid out as a metal-only ECO on the routed parity
+database (``make eco-prefetch``, level ``fru_eco2``). Ports, pin order, clocks, resets, the 7-cycle latency
+and every register are those of the parity change. What is seen at the pins is given in "FRU interface
+specification", section 13. The review cases DR-27 to DR-29 of "FRU design review" are settled below.
+
+13.1 Start rule
+---------------
+
+``in_ready`` for cycle t is computed in cycle t-1. A first beat admitted in cycle t takes its page in cycle
+t+1, so the prefetch must then hold a page. In cycle t-1 the check ``fru_page_check`` counts the pages that
+the prefetch can hand out in cycle t+1 and the pages taken before that beat's own:
+
+==========  =============================================================================================
+Term        Value in cycle t-1
+==========  =============================================================================================
+supply      pages held, plus pages loading (one or two), plus one if a search starts, that is if none is
+            loading and two pages or fewer are held. ``pages_room`` leaves at least 31 free pages in the
+            bitmap, so a search that starts finds one.
+demand      one if a page is taken in cycle t-1, plus one if ``in_ready`` is high and the beat that it may
+            admit would start a page (a first beat, or beat 4k of a packet)
+==========  =============================================================================================
+
+A packet may start in cycle t only if supply exceeds demand, in addition to the credits of section 6. The
+term replaces ``pages_room`` in the start condition, so like the other shortages it stops ingress only
+between packets. Later pages of a packet are taken four beats or more apart, and in any four cycles with two
+pages or fewer held the prefetch gains at least one page, so they are always there. The flag that holds off
+a search in the cycle after one is equal to ``low_valid`` (both are registered from the search), and the
+check reads ``low_valid``.
+
+13.2 Throughput
+---------------
+
+While both parities have free pages, each search finds two pages. With every free page of one parity in
+use, the prefetch gains one page every second cycle. A cycle model of the prefetch and ingress, with a
+saturating source and no egress backpressure, gives the shares of cycles with a beat accepted below. In
+the model the check never held ingress while both parities had free pages.
+
+=====================================  ====================  ====================
+Packets                                Both parities free    One parity used up
+=====================================  ====================  ====================
+1 beat (32 bytes or less)              100%                  50%
+1 and 2 beats alternating              100%                  75%
+2 beats and more (33 to 2,048 bytes)   100%                  100%
+=====================================  ====================  ====================
+
+So the rated range of 64 to 2,048 bytes keeps its full throughput in every case, and only packets of one
+beat lose throughput, and only while one parity is used up. A packet's latency is counted from its first
+beat's handshake and stays at 7 cycles. The 16-page credit of section 6 is unchanged.
+
+13.3 Cost and placement
+-----------------------
+
+The check is 14 two-input gates (5 NAND2, 4 NOR2, 2 AO22, 3 inverters) when it is synthesized alone onto
+the spare cells' masters, behind a wrapper that reads the registers' inverted outputs. The spare island at
+the register block holds all of them, about 50 um east of the ingress registers and 100 um east of the
+page registers. The gates replace the ``pages_room`` register's output at its one functional load. No cell
+is added, removed, moved or resized. The layout runs and their timing are given in "Closure of the prefetch
+ECO".
