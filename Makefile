@@ -16,7 +16,7 @@ include eco/eco.mk
 include eco/prefetch.mk
 include flow/handoff.mk
 
-.PHONY: all bench function eco-function early early-run layout-checks route-gate eco-route-gate check-floorplan-final own-checks eco-own-checks signoff ci
+.PHONY: all bench function eco-function eco2-function early early-run layout-checks route-gate eco-route-gate check-floorplan-final own-checks eco-own-checks signoff ci
 
 FINAL_DEF    ?= $(BUILD)/final/$(BLOCK).def
 FINAL_LAYOUT ?= $(BUILD)/final/$(BLOCK).gds
@@ -38,6 +38,10 @@ function:
 # the same on the RTL and bench of the parity change
 eco-function: eco-src
 	signoff run signoff/fru_eco.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco-function
+
+# the same on the RTL and bench of the page prefetch change
+eco2-function: eco2-src
+	signoff run signoff/fru_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco2-function
 
 # --------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -63,6 +67,10 @@ layout-checks: $(BUILD)/final/$(BLOCK).gds
 
 route-gate: $(BUILD)/eco/$(BLOCK).odb
 	python3 checks/route_gate.py $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/eco_drc.rpt signoff/pending
+
+eco2-route-gate: $(ECO2_LAYOUT)/$(BLOCK).odb
+	python3 checks/route_gate.py $(ECO2_DIR)/reports/eco_prefetch_summary.rpt $(ECO2_DIR)/reports/eco_prefetch_drc.rpt \
+	    signoff/pending fru_eco2
 
 eco-route-gate: $(ECO_LAYOUT)/$(BLOCK).odb
 	python3 checks/route_gate.py $(ECO_DIR)/reports/eco_parity_summary.rpt $(ECO_DIR)/reports/eco_parity_drc.rpt \
@@ -98,6 +106,19 @@ ECO_CHECK_VARS := FINAL_DEF=$(ECO_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO_FINAL)/
 eco-own-checks: $(BUILD)/final/$(BLOCK).lef
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(ECO_CHECK_VARS)"
 
+# The same for the page prefetch ECO, whose chains are the parity
+# database's
+ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO2_FINAL)/$(BLOCK).gds \
+                   FINAL_BASE_DEF=$(BUILD)/final/$(BLOCK).def CHECK_DEF=$(ECO2_FINAL)/$(BLOCK).def \
+                   SCAN_SHIFT_NETLIST=$(ECO2_FINAL)/$(BLOCK).v SCAN_SHIFT_BASE=$(BUILD)/final/$(BLOCK).v \
+                   SCAN_SHIFT_DIR=build/scan_shift_eco2 \
+                   EQUIV_ROUTE_NETLIST=$(ECO2_FINAL)/$(BLOCK).v EQUIV_ROUTE_SYNTH=$(ECO2_SYNTH)/$(BLOCK).v \
+                   EQUIV_ROUTE_RTL=$(ECO2_SYNTH)/rtl EQUIV_ROUTE_DIR=build/equiv-r-eco2 \
+                   RESET_CHECK_RTL=$(ECO2_SRC)/rtl RESET_CHECK_DIR=build/reset_check_eco2
+
+eco2-own-checks: $(BUILD)/final/$(BLOCK).lef eco-prefetch
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(ECO2_CHECK_VARS)"
+
 # $(call signoff_level,NAME,CONFIG,OWN_CHECK_VARS): the sign-off command
 # with --record and every own check on one level. Output and wall time
 # are kept in build/signoff/NAME.log and NAME-own-checks.log for the
@@ -112,7 +133,7 @@ define signoff_level
 	echo $$status > build/signoff/$(1).status
 endef
 
-.PHONY: signoff-fru signoff-eco
+.PHONY: signoff-fru signoff-eco signoff-eco2
 
 signoff-fru: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru,$(CONFIG),)
@@ -120,17 +141,22 @@ signoff-fru: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
 signoff-eco: $(ECO_FINAL)/$(BLOCK).gds eco-views $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru_eco,signoff/fru_eco.toml,$(ECO_CHECK_VARS))
 
-# Rebuilds both levels from the committed files, the base and then the
-# parity ECO on the base's routed database, runs the sign-off command
-# and every own check on each, and fails if either level fails. With
-# make -j2 the two levels' sign-off runs go side by side once both
-# layouts are built.
-signoff: signoff-fru signoff-eco
-	@for level in fru fru_eco; do \
+signoff-eco2: eco-prefetch eco2-views $(BUILD)/final/$(BLOCK).lef
+	$(call signoff_level,fru_eco2,signoff/fru_eco2.toml,$(ECO2_CHECK_VARS))
+
+# Rebuilds the three levels from the committed files: the base, the
+# parity ECO on the base's routed database and the prefetch ECO on the
+# parity database. It runs the sign-off command and every own check on
+# each, and fails if any level fails. With make -j3 the levels' sign-off
+# runs go side by side once their layouts are built.
+SIGNOFF_LEVELS := fru fru_eco fru_eco2
+
+signoff: signoff-fru signoff-eco signoff-eco2
+	@for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(grep -E "^SIGNOFF " build/signoff/$$level.log | tail -1); \
 	    echo "signoff: $$level: $${verdict:-no verdict}, own checks $$(tail -1 build/signoff/$$level-own-checks.log)"; \
 	done
-	@test "$$(cat build/signoff/fru.status build/signoff/fru_eco.status)" = "$$(printf '0\n0')"
+	@test "$$(cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status))" = "$$(printf '0\n0\n0')"
 
 # --------------------------------------------------------------
 # Continuous integration

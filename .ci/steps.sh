@@ -7,10 +7,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Three lanes run side by side: the bench, coverage and mutants on the
-# RTL; the layout flow, the parity ECO on its routed database and the
-# checks of both; and the early sign-off of the placed layout, which
-# starts once placement is saved, then the bench, coverage and mutants
-# of the parity change. Thread counts keep the lanes within the
+# RTL, then on the RTL of the page prefetch change; the layout flow, the
+# parity ECO on its routed database, the prefetch ECO on the parity
+# database and the checks of all three; and the early sign-off of the
+# placed layout, which starts once placement is saved, then the bench,
+# coverage and mutants of the parity change. Thread counts keep the lanes within the
 # machine's cores.
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 FLOW_THREADS=${FLOW_THREADS:-8}
@@ -37,15 +38,17 @@ step() {
 # Lanes
 # ==============================================================
 
-# the patched sources are made once, before any lane reads them
+# the patched sources of both changes are made once, before any lane
+# reads them
 wait_for() {
     while [ ! -e "$logs/$1.done" ] && [ ! -e "$logs/$1.failed" ]; do sleep 10; done
     [ -e "$logs/$1.done" ]
 }
 
 function_lane() {
-    if step function eco-src make eco-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
+    if step function eco-src make eco-src eco2-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
     step function function make function JOBS=$FUNCTION_JOBS
+    step function eco2-function make eco2-function JOBS=$FUNCTION_JOBS
 }
 
 flow_lane() {
@@ -68,6 +71,10 @@ flow_lane() {
     step flow eco-route-gate  make eco-route-gate
     step flow eco-views-check make eco-views-check THREADS=$FLOW_THREADS
     step flow eco-own-checks  make eco-own-checks
+    step flow eco2-flow        make eco-prefetch THREADS=$FLOW_THREADS
+    step flow eco2-route-gate  make eco2-route-gate
+    step flow eco2-views-check make eco2-views-check THREADS=$FLOW_THREADS
+    step flow eco2-own-checks  make eco2-own-checks
 }
 
 early_lane() {
@@ -111,7 +118,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=21
+expected=26
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))

@@ -22,7 +22,7 @@ ECO2_WORK     ?=
 # patch; its 6 OA21 and 2 XOR2 are too few to offer.
 ECO2_CELLS    := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L INVx2_ASAP7_75t_L
 
-.PHONY: eco2-src eco2-synth eco2-patch eco2-gates eco-prefetch eco2-views
+.PHONY: eco2-src eco2-synth eco2-patch eco2-gates eco-prefetch eco2-views eco2-views-check
 
 # --------------------------------------------------------------
 # Patched copy of rtl/ and tb/
@@ -108,3 +108,6 @@ eco-prefetch: $(ECO2_FINAL)/$(BLOCK).gds $(ECO2_SYNTH)/$(BLOCK).v
 # hand-off views of the new database, as the parity database's
 eco2-views: $(ECO2_LAYOUT)/$(BLOCK).odb
 	$(MAKE) --no-print-directory eco-views ECO_VIEWS_DB=$(ECO2_LAYOUT)/$(BLOCK).odb ECO_VIEWS_OUT=$(ECO2_FINAL) ECO_VIEWS_WORK=$(ECO2_DIR)
+
+eco2-views-check: eco2-views
+	$(MAKE) --no-print-directory eco-views-check ECO_VIEWS_DB=$(ECO2_LAYOUT)/$(BLOCK).odb ECO_VIEWS_OUT=$(ECO2_FINAL) ECO_VIEWS_WORK=$(ECO2_DIR)
