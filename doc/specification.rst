@@ -684,7 +684,9 @@ term replaces ``pages_room`` in the start condition, so like the other shortages
 between packets. Later pages of a packet are taken four beats or more apart, and in any four cycles with two
 pages or fewer held the prefetch gains at least one page, so they are always there. The flag that holds off
 a search in the cycle after one is equal to ``low_valid`` (both are registered from the search), and the
-check reads ``low_valid``.
+check reads ``low_valid``. Supply is then never below one, and it reaches two pages when a page is held or
+a second page is loading, and three when two are held or one is held and a second is loading. The check
+therefore needs neither the search flag nor ``low_valid`` in its gates.
 
 13.2 Throughput
 ---------------
@@ -709,7 +711,7 @@ beat's handshake and stays at 7 cycles. The 16-page credit of section 6 is uncha
 13.3 Cost and placement
 -----------------------
 
-The check is 14 two-input gates (5 NAND2, 4 NOR2, 2 AO22, 3 inverters) when it is synthesized alone onto
+The check is 14 gates (5 NAND2, 4 NOR2, 2 AO22, 3 inverters) when it is synthesized alone onto
 the spare cells' masters, behind a wrapper that reads the registers' inverted outputs. The spare island at
 the register block holds all of them, about 50 um east of the ingress registers and 100 um east of the
 page registers. The gates replace the ``pages_room`` register's output at its one functional load. No cell
