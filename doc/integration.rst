@@ -323,9 +323,10 @@ clocks. In mode ``func`` ``scan_en`` must be held low. It reaches every flop, an
 
 The views are built by make from the repository and are not kept in it. ``make views`` writes those of the
 base database into ``build/fru/final/`` and ``make eco-views`` those of the parity database into
-``build/eco/final/``, each from its routed database and one corner a session. The GDS comes with the layout
-(``make gds`` for the base, ``make eco-parity`` for the parity database). Every database has the views
-below.
+``build/eco/final/``, each from its routed database in one session for each corner and mode. ``make
+eco2-views`` writes those of level ``fru_eco2`` into ``build/eco2/final/`` by the same rule. The GDS comes with
+the layout (``make gds`` for the base, ``make eco-parity`` for the parity database). Every database has the
+views below.
 
 =========  ===============================================  ==============================================
 View       File                                             Content
@@ -334,6 +335,8 @@ GDS        ``fru.gds``                                      full layout, the kit
 LEF        ``fru.lef``                                      abstract with pins, obstructions and supply
                                                             straps
 Liberty    ``fru.ss.lib``, ``fru.tt.lib``, ``fru.ff.lib``   timing model of mode ``func`` at each corner
+Liberty    ``fru.shift.ss.lib``, ``fru.shift.tt.lib``,      timing model of mode ``shift`` at each corner
+           ``fru.shift.ff.lib``
 Netlist    ``fru.v``                                        routed Verilog netlist with the scan chains
                                                             stitched
 SPEF       ``fru.ss.spef``, ``fru.tt.spef``,                extracted parasitics at each corner
@@ -341,17 +344,48 @@ SPEF       ``fru.ss.spef``, ``fru.tt.spef``,                extracted parasitics
 SDC        ``fru.func.sdc``, ``fru.shift.sdc``              constraints of each mode
 =========  ===============================================  ==============================================
 
-The timing models are written from the constraints of mode ``func`` without ``set_driving_cell``, because
-the model would otherwise count the input's driving cell into its arcs, and with the extraction read back,
-so every arc holds the wire delay. They carry the constraints' derates on the setup and hold arcs but not on
-the clock-to-output arcs, so the top applies its own derates to those. No Liberty view of mode ``shift`` is
-written. The SDC views keep the port budgets with a reference pin at the register nearest the mean clock
-arrival, chosen on the extracted trees of the slow and fast corners, so one file serves a top at every corner.
-The GDS carries no SRAM layout, so the chip merges the kit's SRAM views itself.
+The timing models are written from the mode's constraints without ``set_driving_cell``, because the model
+would otherwise count the input's driving cell into its arcs, and with the extraction read back, so every
+arc holds the wire delay. Every arc carries the constraints' derates of 0.95 on early and 1.05 on late
+delays. The timing-model writer applies them to the setup, hold, minimum period and pulse width arcs, but
+writes the clock-to-output arcs and the clock tree latencies (``min_clock_tree_path`` and
+``max_clock_tree_path``) without them. The make rule therefore scales these arcs after each session
+(``flow/handoff.py derate``), the early ones by 0.95 and the late ones by 1.05, and marks the library with a
+comment that gives both factors. One factor serves every such path, because no output path passes an SRAM
+macro, whose own derates are 0.90 and 1.10, and no input reaches an output without a register. The rule then
+holds each scaled arc to the derated arrival of its output, or the derated latency of its clock, that the
+same session reports at the clock port's zero slew and the constraints' 5 fF load, and fails on a difference
+over 3 ps. In the views made by ``make views`` and ``make eco-views`` the largest difference was 1.08 ps.
+The top must not derate the block's arcs again (a derate of 1.0 on the ``fru`` instances), or the block's
+delays take the derate twice.
+
+The table gives the late and early clock-to-output of ``eg_valid`` in the functional models made by
+``make views`` and ``make eco-views``, with the derated arrival that the same session reported, in ps.
+
+======  ===============  ===============  ===============  ===============
+Corner  Base, view       Base, timing     Parity, view     Parity, timing
+======  ===============  ===============  ===============  ===============
+SS      544.2 / 447.4    543.6 / 447.4    551.3 / 457.3    550.7 / 457.4
+TT      396.8 / 330.8    396.7 / 330.9    401.8 / 338.4    401.7 / 338.6
+FF      313.0 / 263.2    312.7 / 263.4    316.9 / 269.7    316.6 / 269.9
+======  ===============  ===============  ===============  ===============
+
+The models of mode ``shift`` are written in sessions of their own from the constraints of that mode, with
+the same derates. They hold the same pins and arcs as those of mode ``func``, and each arc agrees with its
+functional twin within 0.2 ps, because neither the flops' timing checks nor the paths to the outputs
+depend on ``scan_en``. Only the minimum period of ``clk`` at SS differs, 637.7 ps against 623.5 ps in the
+base database and 637.4 ps against 627.3 ps in the parity database. The top times scan shift with these
+models, ``fru.shift.sdc`` and its own shift clocks of 5.0 ns. Neither mode's models have an arc on
+``scan_en``, which both modes hold by case analysis, and its budget is the one given in section 7.
+
+The SDC views keep the port budgets with a reference pin at the register nearest the mean clock arrival,
+chosen on the extracted trees of the slow and fast corners, so one file serves a top at every corner. The
+GDS carries no SRAM layout, so the chip merges the kit's SRAM views itself.
 
 ``make views-check`` and ``make eco-views-check`` read the views back. They check the netlist's ports, the
-LEF's outline and pins, each mode's clocks and port delays, the voltage and temperature of each corner's
-Liberty against the kit's cells, each SPEF's ports and the GDS's top cell.
+LEF's outline and pins, each mode's clocks and port delays, each SPEF's ports and the GDS's top cell. For
+each mode and corner they check the Liberty's pins and arcs, its voltage and temperature against the kit's
+cells, and the derates that it is marked with against those of the mode's constraints.
 
 The report excerpts are written by ``make handoff-reports`` from a built layout and a sign-off run of it
 that has ended. The target refuses a run whose DEF differs from the layout's. ``make handoff-eco-reports``

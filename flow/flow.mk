@@ -22,7 +22,8 @@ CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)
 ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
-VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl constraints/fru_func.sdc constraints/fru_shift.sdc
+VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl constraints/fru_func.sdc constraints/fru_shift.sdc \
+                flow/handoff.py
 
 .PHONY: macro-tracks-bad synth floorplan place cts route eco gds views eco-views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
 
@@ -101,19 +102,27 @@ $(BUILD)/eco/$(BLOCK).odb: $(BUILD)/eco.stamp $(BUILD)/route/$(BLOCK).odb
 $(BUILD)/final/$(BLOCK).gds: $(BUILD)/gds.stamp $(BUILD)/eco/$(BLOCK).odb
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/final/$(BLOCK).def -rd gds=$@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
-# hand-off views: LEF, netlist, Liberty and SPEF at each corner, SDC
-# of each mode
+# hand-off views: LEF, netlist and SPEF at each corner, Liberty of each
+# mode at each corner, SDC of each mode
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 
-# $(call write_views,DATABASE,FOLDER,WORK): a session for each corner,
-# then one for each mode, which reads the corners' SPEF.
+# $(call write_views,DATABASE,FOLDER,WORK): a session for each corner
+# and mode, the functional one first since it writes the corner's SPEF,
+# then one for each mode's SDC, which reads the corners' SPEF. The
+# timing-model writer leaves the derates off the clock-to-output and
+# clock tree arcs, so handoff.py scales these after each session and
+# holds them to the session's derated arrivals.
 define write_views
 	@mkdir -p $(2) $(3)/logs
-	for corner in $(VIEW_CORNERS); do \
-	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_CORNER=$$corner \
-	        $(PNR_CMD) flow/$(BLOCK)/views.tcl > $(3)/logs/views_$$corner.log 2>&1 || { tail -20 $(3)/logs/views_$$corner.log; exit 1; }; \
-	done
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    log=$(3)/logs/views_$${corner}_$$mode.log; \
+	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	        $(PNR_CMD) flow/$(BLOCK)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    library=$(2)/$(BLOCK).$$mode.$$corner.lib; test $$mode = func && library=$(2)/$(BLOCK).$$corner.lib; \
+	    python3 flow/handoff.py derate --liberty $$library --constraints constraints/fru_$$mode.sdc \
+	        --arrivals $(3)/views/$(BLOCK).$$mode.$$corner.arrivals || exit 1; \
+	done; done
 	for mode in $(VIEW_MODES); do \
 	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_MODE=$$mode \
 	        $(PNR_CMD) flow/$(BLOCK)/views_sdc.tcl > $(3)/logs/views_$$mode.log 2>&1 || { tail -20 $(3)/logs/views_$$mode.log; exit 1; }; \

@@ -4,7 +4,8 @@
 # Hand-off report excerpts of a routed layout
 # ==============================================================
 """Usage: handoff.py reports --final DIR --out DIR --telemetry TSV --signoff RUN [options]
-       handoff.py views --final DIR --corner-lib CORNER=LIB ... --constraints MODE=SDC ..."""
+       handoff.py views --final DIR --corner-lib CORNER=LIB ... --constraints MODE=SDC ...
+       handoff.py derate --liberty LIB --constraints SDC --arrivals REPORT"""
 
 import argparse
 import bisect
@@ -766,8 +767,11 @@ def table_value(table, template, point):
     return near * (1 - share) + far * share
 
 
-def liberty_model(path):
-    """Library facts, pins and arcs of a block's timing model."""
+def liberty_model(path, clock_slew=CLOCK_SLEW, load=OUTPUT_LOAD, pin_load=False):
+    """Library facts, pins and arcs of a block's timing model, at the
+    clock slew and output load given. With pin_load the load is taken
+    over each output pin's own capacitance, which the model writes as
+    its internal net."""
     name, _, arguments, body = read_liberty(path)
     templates = {}
     for item in body:
@@ -782,7 +786,6 @@ def liberty_model(path):
     cells = [item for item in body if item[0] == "cell"]
     if len(cells) != 1:
         raise ReportError(f"{path} holds {len(cells)} cells, not one")
-    point = {"input_net_transition": CLOCK_SLEW, "total_output_net_capacitance": OUTPUT_LOAD}
     pins = {}
 
     def collect(items):
@@ -790,6 +793,9 @@ def liberty_model(path):
             if key == "bus" and kind == "group":
                 collect(group)
             elif key == "pin" and kind == "group":
+                capacitance = float(attribute(group, "capacitance") or 0.0)
+                point = {"input_net_transition": clock_slew,
+                         "total_output_net_capacitance": load + (capacitance if pin_load else 0.0)}
                 arcs = []
                 for arc in (item for item in group if item[0] == "timing"):
                     tables = {}
@@ -806,7 +812,8 @@ def liberty_model(path):
                                  "related": attribute(arc[3], "related_pin"),
                                  "early": attribute(arc[3], "sdf_cond") is not None,
                                  "tables": tables})
-                pins[value[0]] = {"direction": attribute(group, "direction"), "arcs": arcs}
+                pins[value[0]] = {"direction": attribute(group, "direction"), "capacitance": capacitance,
+                                  "arcs": arcs}
 
     collect(cells[0][3])
     return {"library": arguments[0], "cell": cells[0][2][0], "pins": pins,
@@ -900,13 +907,13 @@ def sdc_facts(path):
     return {"text": text, "clocks": clocks, "cases": cases, "delays": delays, "unreferenced": unreferenced}
 
 
-def check_liberty(model, corner, design, ports, connected, clocks, cases, conditions):
+def check_liberty(model, library, design, ports, connected, clocks, cases, conditions):
     problems = []
-    if model["library"] != f"{design}_{corner}" or model["cell"] != design:
-        problems.append(f"library {model['library']}, cell {model['cell']}, not {design}_{corner} and {design}")
+    if model["library"] != library or model["cell"] != design:
+        problems.append(f"library {model['library']}, cell {model['cell']}, not {library} and {design}")
     if None in (model["voltage"], model["temperature"]) or any(
             abs(float(value) - float(kit)) > 1e-6 for value, kit in zip((model["voltage"], model["temperature"]), conditions)):
-        problems.append(f"nominal {model['voltage']} V and {model['temperature']} C, the kit's {corner.upper()} cells "
+        problems.append(f"nominal {model['voltage']} V and {model['temperature']} C, the kit's cells of the corner "
                         f"{conditions[0]} V and {conditions[1]} C")
     if set(model["pins"]) != set(ports):
         odd = sorted(set(model["pins"]) ^ set(ports))
@@ -937,6 +944,210 @@ def clock_to_output(model, early):
         if values:
             found[name] = max(values)
     return found
+
+
+# --------------------------------------------------------------
+# Derates of the timing models
+# --------------------------------------------------------------
+
+# The timing-model writer times the setup, hold, period and pulse width
+# arcs with the session's derates, but writes the clock-to-output and
+# clock tree arcs without them. Those are scaled here, the early ones
+# (groups with an sdf_cond, and min_clock_tree_path) by the early
+# derate and the others by the late derate. Any other kind of arc stops
+# the step, since nothing shows whether the writer derated it.
+SCALED_ARCS = {"rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path"}
+DERATED_ARCS = {"setup_rising", "hold_rising", "minimum_period", "min_pulse_width"}
+DERATE_MARK = "/* Clock-to-output and clock tree arcs scaled by the derates: early {early:g}, late {late:g}. */"
+DERATE_MARK_PATTERN = re.compile(r"/\* Clock-to-output and clock tree arcs scaled by the derates: "
+                                 r"early ([\d.]+), late ([\d.]+)\. \*/")
+TIMING_GROUP = re.compile(r"\btiming\s*\(\s*\)\s*\{")
+DELAY_TABLE = re.compile(r"(\bcell_(?:rise|fall)\s*\(\s*\w*\s*\)\s*\{\s*values\s*\()([^)]*)\)")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+ARRIVAL = re.compile(r"\(\S+ [\^v]\) r (-?[\d.]+):(-?[\d.]+) f (-?[\d.]+):(-?[\d.]+)")
+
+# The model's session reads the constraints without a driving cell, so
+# its clock ports switch with no slew. An arc may differ from the
+# session's arrival by the tables' interpolation between load points.
+SESSION_CLOCK_SLEW = 0.0
+ARRIVAL_TOLERANCE = 3.0
+
+
+def liberty_file(design, mode, corner):
+    """The functional model keeps the plain name that the views had
+    before the other modes' models."""
+    return f"{design}.{corner}.lib" if mode == "func" else f"{design}.{mode}.{corner}.lib"
+
+
+def liberty_library(design, mode, corner):
+    return f"{design}_{corner}" if mode == "func" else f"{design}_{mode}_{corner}"
+
+
+def design_derates(path):
+    """Early and late derates that the constraints set on the whole design."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split("#")[0].split()
+            if not words or words[0] != "set_timing_derate" or any(word.startswith("[") for word in words):
+                continue
+            if len(words) != 3 or words[1] not in ("-early", "-late"):
+                raise ReportError(f"{path}: '{line.strip()}' derates only some delays, "
+                                  "so one factor cannot stand for a whole path")
+            found[words[1][1:]] = float(words[2])
+    if set(found) != {"early", "late"}:
+        raise ReportError(f"{path} sets no early and late derate on the whole design")
+    return found["early"], found["late"]
+
+
+def derate_mark(path):
+    with open(path) as stream:
+        match = DERATE_MARK_PATTERN.search(stream.read(4096))
+    return (float(match.group(1)), float(match.group(2))) if match else None
+
+
+def read_arrivals(path):
+    """Early and late arrival of each output by edge, and the clocks'
+    latencies, from the model session's report."""
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    outputs, latencies, clock, edge = {}, {}, None, None
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("output "):
+                name = text.split()[1]
+                found = [[float(value) for value in group] for group in ARRIVAL.findall(line)]
+                if not found:
+                    raise ReportError(f"{path}: no arrival for {name}")
+                outputs[name] = {
+                    "rise": (min(group[0] for group in found), max(group[1] for group in found)),
+                    "fall": (min(group[2] for group in found), max(group[3] for group in found))}
+                continue
+            match = re.match(r"Clock (\S+)$", text)
+            if match:
+                clock, edge = match.group(1), None
+                continue
+            match = re.match(r"(rise|fall) -> (rise|fall)$", text)
+            if match:
+                edge = match.group(1)
+                continue
+            match = re.match(r"(-?[\d.]+)\s+(-?[\d.]+)\s+latency$", text)
+            if match and clock and edge:
+                latencies[(clock, edge)] = (float(match.group(1)), float(match.group(2)))
+    if not outputs or not latencies:
+        raise ReportError(f"{path} holds no output arrivals or no clock latency")
+    return outputs, latencies
+
+
+def closing_brace(text, opening):
+    depth = 0
+    for position in range(opening, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    raise ReportError("a timing group is not closed")
+
+
+def scale_arcs(text, path, early, late):
+    counts = collections.Counter()
+    pieces, position = [], 0
+    for match in TIMING_GROUP.finditer(text):
+        start = match.start()
+        end = closing_brace(text, match.end() - 1)
+        body = text[start:end]
+        kind = re.search(r"\btiming_type\s*:\s*\"?(\w+)", body)
+        kind = kind.group(1) if kind else "combinational"
+        if kind in SCALED_ARCS:
+            is_early = kind == "min_clock_tree_path" or re.search(r"\bsdf_cond\s*:", body) is not None
+            factor = early if is_early else late
+            body = DELAY_TABLE.sub(lambda table: table.group(1) + NUMBER.sub(
+                lambda number: f"{float(number.group()) * factor:.2f}".rstrip("0").rstrip("."),
+                table.group(2)) + ")", body)
+            counts[kind] += 1
+        elif kind not in DERATED_ARCS:
+            raise ReportError(f"{path}: {kind} arcs have no derate rule")
+        pieces += [text[position:start], body]
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), counts
+
+
+def compare_arrivals(model, outputs, latencies):
+    """Each scaled arc against the session's derated arrival or latency:
+    the worst gap and the arcs outside the tolerance."""
+    gaps = []
+    for name, pin in model["pins"].items():
+        tree = {arc["type"]: arc["tables"] for arc in pin["arcs"] if arc["type"].endswith("clock_tree_path")}
+        for kind, side in (("min_clock_tree_path", 0), ("max_clock_tree_path", 1)):
+            for edge in ("rise", "fall"):
+                if kind in tree and f"cell_{edge}" in tree[kind]:
+                    if (name, edge) not in latencies:
+                        raise ReportError(f"no {edge} latency of clock {name} in the session's report")
+                    gaps.append((tree[kind][f"cell_{edge}"] - latencies[(name, edge)][side], f"{name} {kind} {edge}"))
+        clocked = [arc for arc in pin["arcs"] if arc["type"] in ("rising_edge", "falling_edge")]
+        if not clocked:
+            continue
+        if name not in outputs:
+            raise ReportError(f"output {name} has no arrival in the session's report")
+        for early, side in ((True, 0), (False, 1)):
+            for edge in ("rise", "fall"):
+                values = [arc["tables"][f"cell_{edge}"] for arc in clocked
+                          if arc["early"] == early and f"cell_{edge}" in arc["tables"]]
+                if values:
+                    value = min(values) if early else max(values)
+                    gaps.append((value - outputs[name][edge][side],
+                                 f"{name} {'early' if early else 'late'} {edge}"))
+    if not gaps:
+        raise ReportError("no arc to hold to the session's arrivals")
+    worst = max(gaps, key=lambda gap: abs(gap[0]))
+    return len(gaps), worst, [gap for gap in gaps if abs(gap[0]) > ARRIVAL_TOLERANCE]
+
+
+def derate_views(args):
+    """Scales the clock-to-output and clock tree arcs of a written
+    model by the constraints' derates, in place, once it is held to the
+    session's derated arrivals."""
+    path = args.liberty
+    early, late = design_derates(args.constraints)
+    if not os.path.exists(path):
+        raise ReportError(f"{path} is missing")
+    if derate_mark(path):
+        raise ReportError(f"{path} is derated already")
+    with open(path) as stream:
+        text = stream.read()
+    text, counts = scale_arcs(text, path, early, late)
+    text, marked = re.subn(r"(library\s*\([^)]*\)\s*\{[ \t]*\n)",
+                           lambda match: match.group(1) + "  " + DERATE_MARK.format(early=early, late=late) + "\n",
+                           text, count=1)
+    if not marked or not counts:
+        raise ReportError(f"{path}: no library group or no arc to scale")
+
+    scaled = path + ".derated"
+    with open(scaled, "w") as stream:
+        stream.write(text)
+    try:
+        outputs, latencies = read_arrivals(args.arrivals)
+        model = liberty_model(scaled, SESSION_CLOCK_SLEW, OUTPUT_LOAD, pin_load=True)
+        count, worst, misses = compare_arrivals(model, outputs, latencies)
+        if misses:
+            raise ReportError(f"{path}: {len(misses)} of {count} scaled arcs differ from the session's arrivals by "
+                              f"over {ARRIVAL_TOLERANCE:g} ps, such as {misses[0][1]} ({misses[0][0]:+.2f} ps)")
+    except ReportError:
+        os.remove(scaled)
+        raise
+    os.replace(scaled, path)
+    print(f"derate: {path}: early {early:g}, late {late:g} on "
+          + ", ".join(f"{number} {kind}" for kind, number in sorted(counts.items()))
+          + f" arcs; {count} arcs within {abs(worst[0]):.2f} ps of the session's arrivals (worst {worst[1]})")
+    return 0
 
 
 def check_views(args):
@@ -1015,23 +1226,9 @@ def check_views(args):
             return problems
         run(f"{design}.{mode}.sdc", sdc_step)
 
-    clocks = set(constraints.get("func", {}).get("clocks", {})) or {"clk", "clk_axi"}
-    cases = constraints.get("func", {}).get("cases", {})
     models = {}
     nets = {}
     for corner, kit_library in args.corner_lib:
-        def liberty_step(corner=corner, kit_library=kit_library):
-            model = liberty_model(os.path.join(final, f"{design}.{corner}.lib"))
-            models[corner] = model
-            arcs = sum(len(pin["arcs"]) for pin in model["pins"].values())
-            late, early = clock_to_output(model, False), clock_to_output(model, True)
-            lines.append(f"Liberty {corner}: {model['voltage']} V, {model['temperature']} C, {len(model['pins'])} pins, "
-                         f"{arcs} arcs, clock-to-output late {min(late.values()):.1f} to {max(late.values()):.1f} ps, "
-                         f"early {min(early.values()):.1f} to {max(early.values()):.1f} ps")
-            return check_liberty(model, corner, design, ports, netlist["connected"], clocks, cases,
-                                 library_conditions(kit_library))
-        run(f"{design}.{corner}.lib", liberty_step)
-
         def spef_step(corner=corner):
             name, spef_ports, count = spef_facts(os.path.join(final, f"{design}.{corner}.spef"))
             nets[corner] = count
@@ -1048,24 +1245,55 @@ def check_views(args):
     if len(set(nets.values())) > 1:
         failures.append(f"SPEF: the corners hold different net counts {nets}")
 
-    # each corner's clock-to-output below the slower corner's, output by output
-    order = [corner for corner in ("ff", "tt", "ss") if corner in models]
-    for early in (False, True):
-        side = "early" if early else "late"
-        figures = {corner: clock_to_output(models[corner], early) for corner in order}
-        for faster, slower in zip(order, order[1:]):
-            slow_outputs = [name for name, value in figures[faster].items()
-                            if value >= figures[slower].get(name, float("inf"))]
-            if slow_outputs:
-                failures.append(f"{faster} against {slower}: {len(slow_outputs)} outputs have no shorter {side} "
-                                f"clock-to-output, such as {slow_outputs[0]} ({figures[faster][slow_outputs[0]]:.1f} "
-                                f"against {figures[slower].get(slow_outputs[0], float('nan')):.1f} ps)")
-        if len(order) == 3:
-            worst = {corner: max(figures[corner].items(), key=lambda item: item[1]) for corner in order}
-            lines.append(f"Worst {side} clock-to-output: " + ", ".join(
-                f"{corner} {worst[corner][1]:.1f} ps ({worst[corner][0]})" for corner in reversed(order)))
-    if len(order) != len(args.corner_lib):
-        failures.append("the clock-to-output order is not checked: a corner's Liberty did not load")
+    # a timing model for each mode at each corner, carrying the mode's derates
+    for mode, committed in args.constraints:
+        clocks = set(constraints.get(mode, {}).get("clocks", {})) or {"clk", "clk_axi"}
+        cases = constraints.get(mode, {}).get("cases", {})
+        for corner, kit_library in args.corner_lib:
+            name = liberty_file(design, mode, corner)
+
+            def liberty_step(mode=mode, corner=corner, kit_library=kit_library, name=name, committed=committed,
+                             clocks=clocks, cases=cases):
+                path = os.path.join(final, name)
+                model = liberty_model(path)
+                arcs = sum(len(pin["arcs"]) for pin in model["pins"].values())
+                late, early = clock_to_output(model, False), clock_to_output(model, True)
+                if not late or not early:
+                    return ["no early and late clock-to-output arcs"]
+                models[mode, corner] = model
+                mark, derates = derate_mark(path), design_derates(committed)
+                lines.append(f"Liberty {mode} {corner}: {model['voltage']} V, {model['temperature']} C, "
+                             f"{len(model['pins'])} pins, {arcs} arcs, clock-to-output late {min(late.values()):.1f} "
+                             f"to {max(late.values()):.1f} ps, early {min(early.values()):.1f} to "
+                             f"{max(early.values()):.1f} ps, derates " +
+                             (f"early {mark[0]:g}, late {mark[1]:g}" if mark else "none"))
+                problems = check_liberty(model, liberty_library(design, mode, corner), design, ports,
+                                         netlist["connected"], clocks, cases, library_conditions(kit_library))
+                if mark != derates:
+                    problems.append(f"clock-to-output and clock tree arcs carry derates {mark}, "
+                                    f"the constraints early {derates[0]:g} and late {derates[1]:g}")
+                return problems
+            run(name, liberty_step)
+
+        # each corner's clock-to-output below the slower corner's, output by output
+        order = [corner for corner in ("ff", "tt", "ss") if (mode, corner) in models]
+        for early in (False, True):
+            side = "early" if early else "late"
+            figures = {corner: clock_to_output(models[mode, corner], early) for corner in order}
+            for faster, slower in zip(order, order[1:]):
+                slow_outputs = [name for name, value in figures[faster].items()
+                                if value >= figures[slower].get(name, float("inf"))]
+                if slow_outputs:
+                    failures.append(f"{mode}, {faster} against {slower}: {len(slow_outputs)} outputs have no shorter "
+                                    f"{side} clock-to-output, such as {slow_outputs[0]} "
+                                    f"({figures[faster][slow_outputs[0]]:.1f} against "
+                                    f"{figures[slower].get(slow_outputs[0], float('nan')):.1f} ps)")
+            if len(order) == 3:
+                worst = {corner: max(figures[corner].items(), key=lambda item: item[1]) for corner in order}
+                lines.append(f"Worst {side} clock-to-output in {mode}: " + ", ".join(
+                    f"{corner} {worst[corner][1]:.1f} ps ({worst[corner][0]})" for corner in reversed(order)))
+        if len(order) != len(args.corner_lib):
+            failures.append(f"the clock-to-output order of {mode} is not checked: a corner's Liberty did not load")
 
     def gds_step():
         import klayout.db
@@ -1145,9 +1373,16 @@ def main():
     views.add_argument("--design", default="fru")
     views.add_argument("--corner-lib", nargs="+", type=pairs, required=True)
     views.add_argument("--constraints", nargs="+", type=pairs, required=True)
+
+    derate = commands.add_parser("derate")
+    derate.add_argument("--liberty", required=True)
+    derate.add_argument("--constraints", required=True)
+    derate.add_argument("--arrivals", required=True)
     args = parser.parse_args()
     if args.command == "views":
         return check_views(args)
+    if args.command == "derate":
+        return derate_views(args)
 
     def_path = os.path.join(args.final, f"{args.design}.def")
     lef_path = os.path.join(args.final, f"{args.design}.lef")
