@@ -1133,10 +1133,38 @@ packets back to back sees the shares of cycles with a beat accepted below.
 Packets                                One parity used up
 =====================================  ===================
 1 beat (32 bytes or less)              50%
-1 and 2 beats alternating              75%
+1 and 2 beats mixed                    77%
 2 beats and more (33 to 2,048 bytes)   100%
 =====================================  ===================
 
 A packet that has started is never stopped for a page, and its latency from its first beat's handshake is
 unchanged.
 
+
+13.3 Tests
+----------
+
+The testbench of section 12.5 is patched again. A page watch bound into the page unit keeps its own record
+of the pages prefetched and handed out. It fails a run when a page is handed out while another packet holds
+it, or with none prefetched, when the free-page bitmap disagrees with the record, and when a search does not
+return the lowest free page of each parity. On a netlist the watch is not bound and pages are judged at the
+ports only. The shortage test of section 11 sends its bursts of 1-beat packets at and beyond the length that
+overran the earlier blocks (11 packets with the even pages used up, 10 with the odd, and 32), and three
+tests are added. Each runs with the even and then the odd pages used up, at ``ENGINES`` = 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Covers
+   * - ``prefetch``
+     - Bursts of 8, 10, 11, 12, 16, 24 and 32 back-to-back 1-beat packets to an engine that then fails;
+       every replay is judged at the ports
+   * - ``prefetch_rate``
+     - The share of cycles with a beat accepted over 2,000 cycles of back-to-back traffic, for 1-beat
+       packets, a mix of 1- and 2-beat packets, 64-byte, 129-byte and 65- to 2,048-byte packets. Packets of
+       two beats or more must get 100%, and the watch confirms that the parity stays used up
+   * - ``prefetch_random``
+     - Seeded traffic of 1- and 2-beat packets, gapped and back to back, for 12,000 cycles, with two engines
+       failing in turn (``+prefetch_seed``, 1 by default; 12 engines or more)
