@@ -111,3 +111,17 @@ eco2-views: $(ECO2_LAYOUT)/$(BLOCK).odb
 
 eco2-views-check: eco2-views
 	$(MAKE) --no-print-directory eco-views-check ECO_VIEWS_DB=$(ECO2_LAYOUT)/$(BLOCK).odb ECO_VIEWS_OUT=$(ECO2_FINAL) ECO_VIEWS_WORK=$(ECO2_DIR)
+
+# report excerpts of the new database, from its own sign-off run
+ECO2_HANDOFF_OUT  ?= doc/handoff/fru_eco2
+ECO2_SIGNOFF_RUN  ?= build/signoff/fru_eco2
+ECO2_SIGNOFF_NAME ?= $(ECO2_SIGNOFF_RUN)
+ECO2_LAYOUT_NAME  ?= $(ECO2_DIR)
+
+.PHONY: handoff-eco2-reports
+
+handoff-eco2-reports:
+	$(MAKE) --no-print-directory handoff-reports LAYOUT=$(ECO2_DIR) HANDOFF_DB=$(ECO2_LAYOUT)/$(BLOCK).odb \
+	    HANDOFF_FINAL=$(ECO2_FINAL) OUT=$(ECO2_HANDOFF_OUT) LAYOUT_NAME="$(ECO2_LAYOUT_NAME)" \
+	    SIGNOFF_RUN=$(ECO2_SIGNOFF_RUN) SIGNOFF_NAME="$(ECO2_SIGNOFF_NAME)" \
+	    HANDOFF_TARGET="make handoff-eco2-reports"
