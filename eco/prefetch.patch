@@ -148,6 +148,186 @@ diff -ruN a/rtl/fru_pages.v b/rtl/fru_pages.v
    // ==========================================================================
    // Free-page count and the room to start a packet
    // ==========================================================================
+diff -ruN a/tb/bench.f b/tb/bench.f
+--- a/tb/bench.f
++++ b/tb/bench.f
+@@ -1,2 +1,3 @@
+ tb/fru_ref_pkg.sv
+ tb/fru_tb.sv
++tb/fru_page_watch.sv
+diff -ruN a/tb/fru_page_watch.sv b/tb/fru_page_watch.sv
+--- a/tb/fru_page_watch.sv
++++ b/tb/fru_page_watch.sv
+@@ -0,0 +1,169 @@
++// ============================================================================
++// fru_page_watch.sv
++// Page watch bound into fru_pages
++// ============================================================================
++
++// Checks the bitmap, the search, the prefetch and the pages handed out
++// against a shadow of its own. tb/run.sh binds it into fru_pages. The
++// sign-off's bench reads fru_tb.sv alone, which may not reach inside the
++// design, and a flat netlist has no fru_pages; the testbench then says at
++// the start of each run that pages are judged at the ports only.
++module fru_page_watch (
++  input wire         clk,
++  input wire         reset,
++  input wire [511:0] bitmap,
++  input wire         found_pending,
++  input wire [2:0]   prefetch_count,
++  input wire         low_valid,
++  input wire [8:0]   low_page,
++  input wire         high_valid,
++  input wire [8:0]   high_page,
++  input wire         page_take,
++  input wire [8:0]   page_number,
++  input wire         freed_valid,
++  input wire [8:0]   freed_page
++);
++
++  localparam logic [511:0] EVEN = {256{2'b01}};
++
++  bit           armed;
++  bit           search_due;
++  bit           count_wrong;
++  logic [511:0] searched;
++  logic [511:0] free_pages;
++  bit           held [512];
++  int           taken_at [512];
++  int           prefetched [$];
++  int           page;
++  int           lowest_even;
++  int           lowest_odd;
++
++  initial begin
++    armed = 0;
++    fru_page_pkg::bound++;
++  end
++
++  function automatic int lowest(logic [511:0] bits, int parity);
++    for (int p = parity; p < 512; p += 2)
++      if (bits[p])
++        return p;
++    return -1;
++  endfunction
++
++  // A page entering the prefetch must be free in the bitmap and in the shadow
++  function automatic void check_load(int loaded);
++    if (!bitmap[loaded])
++      fru_page_pkg::report($sformatf("page %0d loaded into the prefetch while the bitmap marks it in use", loaded));
++    if (held[loaded])
++      fru_page_pkg::report($sformatf("page %0d loaded into the prefetch, handed out at cycle %0d and not freed", loaded, taken_at[loaded]));
++    foreach (prefetched[i])
++      if (prefetched[i] == loaded)
++        fru_page_pkg::report($sformatf("page %0d loaded into the prefetch twice", loaded));
++  endfunction
++
++  // Each negedge sees the values that the next rising edge acts on
++  always @(negedge clk) begin
++    if (reset === 1'b1) begin
++      armed       = 1;
++      search_due  = 0;
++      count_wrong = 0;
++      searched    = '1;
++      free_pages  = '1;
++      foreach (held[p])
++        held[p] = 0;
++      prefetched.delete();
++    end else if (armed) begin
++
++      // bitmap against the shadow; a wrong bit is reported once
++      if (bitmap !== free_pages) begin
++        for (page = 0; page < 512 && bitmap[page] === free_pages[page]; page++)
++          ;
++        if (free_pages[page])
++          fru_page_pkg::report($sformatf("bitmap marks page %0d in use, but it is neither prefetched nor handed out", page));
++        else
++          fru_page_pkg::report($sformatf("bitmap marks page %0d free, but it is %s", page, held[page] ? "handed out" : "prefetched"));
++        free_pages = bitmap;
++      end
++      if (prefetch_count != prefetched.size()) begin
++        if (!count_wrong)
++          fru_page_pkg::report($sformatf("prefetch count %0d with %0d pages prefetched", prefetch_count, prefetched.size()));
++        count_wrong = 1;
++      end else
++        count_wrong = 0;
++
++      // last cycle's search: the lowest free page of each parity in its bitmap
++      if (low_valid !== search_due)
++        fru_page_pkg::report(low_valid ? "search result without a search"
++                                       : $sformatf("no search with %0d pages prefetched and a free page in the bitmap", prefetched.size()));
++      if (low_valid) begin
++        lowest_even = lowest(searched, 0);
++        lowest_odd  = lowest(searched, 1);
++        if (low_page != ((lowest_even >= 0) ? lowest_even : lowest_odd))
++          fru_page_pkg::report($sformatf("search found page %0d, the lowest free page was %0d",
++                                         low_page, (lowest_even >= 0) ? lowest_even : lowest_odd));
++        if (high_valid !== (lowest_even >= 0 && lowest_odd >= 0))
++          fru_page_pkg::report($sformatf("search found %0d pages, the bitmap held free pages of %s",
++                                         1 + high_valid, (lowest_even >= 0 && lowest_odd >= 0) ? "both parities" : "one parity"));
++        else if (high_valid && high_page != lowest_odd)
++          fru_page_pkg::report($sformatf("search found odd page %0d, the lowest free odd page was %0d", high_page, lowest_odd));
++      end
++
++      // page handed out: the oldest prefetched one, not in use
++      if (page_take) begin
++        if (prefetched.size() == 0)
++          fru_page_pkg::report($sformatf("page %0d handed out with no page prefetched", page_number));
++        else if (page_number != prefetched[0])
++          fru_page_pkg::report($sformatf("page %0d handed out, page %0d was prefetched first", page_number, prefetched[0]));
++        if (held[page_number])
++          fru_page_pkg::report($sformatf("page %0d handed out twice: taken at cycle %0d and not freed", page_number, taken_at[page_number]));
++        if (prefetched.size() > 0)
++          void'(prefetched.pop_front());
++        held[page_number]     = 1;
++        taken_at[page_number] = fru_page_pkg::cycle;
++      end
++
++      // pages that the search loads at the next edge
++      if (low_valid) begin
++        check_load(low_page);
++        prefetched.push_back(low_page);
++        free_pages[low_page] = 1'b0;
++      end
++      if (high_valid) begin
++        check_load(high_page);
++        prefetched.push_back(high_page);
++        free_pages[high_page] = 1'b0;
++      end
++
++      // page freed; a load of the same page wins in the bitmap
++      if (freed_valid) begin
++        if (!held[freed_page])
++          fru_page_pkg::report($sformatf("page %0d freed while not handed out", freed_page));
++        held[freed_page] = 0;
++        if (!(low_valid && low_page == freed_page) && !(high_valid && high_page == freed_page))
++          free_pages[freed_page] = 1'b1;
++      end
++
++      search_due = !found_pending && prefetch_count <= 3'd2 && bitmap != '0;
++      searched   = bitmap;
++    end
++    fru_page_pkg::free_pages[0] = $countones(bitmap & EVEN);
++    fru_page_pkg::free_pages[1] = $countones(bitmap & ~EVEN);
++  end
++
++endmodule
++
++bind fru_pages fru_page_watch u_page_watch (
++  .clk            (clk),
++  .reset          (reset),
++  .bitmap         (bitmap),
++  .found_pending  (found_pending),
++  .prefetch_count (prefetch_count),
++  .low_valid      (low_valid),
++  .low_page       (low_page),
++  .high_valid     (high_valid),
++  .high_page      (high_page),
++  .page_take      (page_take),
++  .page_number    (page_number),
++  .freed_valid    (freed_valid),
++  .freed_page     (freed_page)
++);
 diff -ruN a/tb/fru_tb.sv b/tb/fru_tb.sv
 --- a/tb/fru_tb.sv
 +++ b/tb/fru_tb.sv
@@ -585,187 +765,18 @@ diff -ruN a/tb/fru_tb.sv b/tb/fru_tb.sv
      $display("test %s: %0d cycles, %0d packets, %0d replays, %0d errors", test, cyc, model.packets, model.replays_seen, model.errors);
      $display("FIGURE cycles %0d", cyc);
      if (model.errors == 0)
-@@ -4246,3 +4498,170 @@
-   end
- 
- endmodule
-+
-+// ============================================================================
-+// Page watch
-+// ============================================================================
-+
-+// Bound into fru_pages: the bitmap, the search, the prefetch and the pages
-+// handed out against a shadow of its own. A flat netlist has no fru_pages, so
-+// nothing is bound there and the testbench says so at the start of the run.
-+module fru_page_watch (
-+  input wire         clk,
-+  input wire         reset,
-+  input wire [511:0] bitmap,
-+  input wire         found_pending,
-+  input wire [2:0]   prefetch_count,
-+  input wire         low_valid,
-+  input wire [8:0]   low_page,
-+  input wire         high_valid,
-+  input wire [8:0]   high_page,
-+  input wire         page_take,
-+  input wire [8:0]   page_number,
-+  input wire         freed_valid,
-+  input wire [8:0]   freed_page
-+);
-+
-+  localparam logic [511:0] EVEN = {256{2'b01}};
-+
-+  bit           armed;
-+  bit           search_due;
-+  bit           count_wrong;
-+  logic [511:0] searched;
-+  logic [511:0] free_pages;
-+  bit           held [512];
-+  int           taken_at [512];
-+  int           prefetched [$];
-+  int           page;
-+  int           lowest_even;
-+  int           lowest_odd;
-+
-+  initial begin
-+    armed = 0;
-+    fru_page_pkg::bound++;
-+  end
-+
-+  function automatic int lowest(logic [511:0] bits, int parity);
-+    for (int p = parity; p < 512; p += 2)
-+      if (bits[p])
-+        return p;
-+    return -1;
-+  endfunction
-+
-+  // A page entering the prefetch must be free in the bitmap and in the shadow
-+  function automatic void check_load(int loaded);
-+    if (!bitmap[loaded])
-+      fru_page_pkg::report($sformatf("page %0d loaded into the prefetch while the bitmap marks it in use", loaded));
-+    if (held[loaded])
-+      fru_page_pkg::report($sformatf("page %0d loaded into the prefetch, handed out at cycle %0d and not freed", loaded, taken_at[loaded]));
-+    foreach (prefetched[i])
-+      if (prefetched[i] == loaded)
-+        fru_page_pkg::report($sformatf("page %0d loaded into the prefetch twice", loaded));
-+  endfunction
-+
-+  // Each negedge sees the values that the next rising edge acts on
-+  always @(negedge clk) begin
-+    if (reset === 1'b1) begin
-+      armed       = 1;
-+      search_due  = 0;
-+      count_wrong = 0;
-+      searched    = '1;
-+      free_pages  = '1;
-+      foreach (held[p])
-+        held[p] = 0;
-+      prefetched.delete();
-+    end else if (armed) begin
-+
-+      // bitmap against the shadow; a wrong bit is reported once
-+      if (bitmap !== free_pages) begin
-+        for (page = 0; page < 512 && bitmap[page] === free_pages[page]; page++)
-+          ;
-+        if (free_pages[page])
-+          fru_page_pkg::report($sformatf("bitmap marks page %0d in use, but it is neither prefetched nor handed out", page));
-+        else
-+          fru_page_pkg::report($sformatf("bitmap marks page %0d free, but it is %s", page, held[page] ? "handed out" : "prefetched"));
-+        free_pages = bitmap;
-+      end
-+      if (prefetch_count != prefetched.size()) begin
-+        if (!count_wrong)
-+          fru_page_pkg::report($sformatf("prefetch count %0d with %0d pages prefetched", prefetch_count, prefetched.size()));
-+        count_wrong = 1;
-+      end else
-+        count_wrong = 0;
-+
-+      // last cycle's search: the lowest free page of each parity in its bitmap
-+      if (low_valid !== search_due)
-+        fru_page_pkg::report(low_valid ? "search result without a search"
-+                                       : $sformatf("no search with %0d pages prefetched and a free page in the bitmap", prefetched.size()));
-+      if (low_valid) begin
-+        lowest_even = lowest(searched, 0);
-+        lowest_odd  = lowest(searched, 1);
-+        if (low_page != ((lowest_even >= 0) ? lowest_even : lowest_odd))
-+          fru_page_pkg::report($sformatf("search found page %0d, the lowest free page was %0d",
-+                                         low_page, (lowest_even >= 0) ? lowest_even : lowest_odd));
-+        if (high_valid !== (lowest_even >= 0 && lowest_odd >= 0))
-+          fru_page_pkg::report($sformatf("search found %0d pages, the bitmap held free pages of %s",
-+                                         1 + high_valid, (lowest_even >= 0 && lowest_odd >= 0) ? "both parities" : "one parity"));
-+        else if (high_valid && high_page != lowest_odd)
-+          fru_page_pkg::report($sformatf("search found odd page %0d, the lowest free odd page was %0d", high_page, lowest_odd));
-+      end
-+
-+      // page handed out: the oldest prefetched one, not in use
-+      if (page_take) begin
-+        if (prefetched.size() == 0)
-+          fru_page_pkg::report($sformatf("page %0d handed out with no page prefetched", page_number));
-+        else if (page_number != prefetched[0])
-+          fru_page_pkg::report($sformatf("page %0d handed out, page %0d was prefetched first", page_number, prefetched[0]));
-+        if (held[page_number])
-+          fru_page_pkg::report($sformatf("page %0d handed out twice: taken at cycle %0d and not freed", page_number, taken_at[page_number]));
-+        if (prefetched.size() > 0)
-+          void'(prefetched.pop_front());
-+        held[page_number]     = 1;
-+        taken_at[page_number] = fru_page_pkg::cycle;
-+      end
-+
-+      // pages that the search loads at the next edge
-+      if (low_valid) begin
-+        check_load(low_page);
-+        prefetched.push_back(low_page);
-+        free_pages[low_page] = 1'b0;
-+      end
-+      if (high_valid) begin
-+        check_load(high_page);
-+        prefetched.push_back(high_page);
-+        free_pages[high_page] = 1'b0;
-+      end
-+
-+      // page freed; a load of the same page wins in the bitmap
-+      if (freed_valid) begin
-+        if (!held[freed_page])
-+          fru_page_pkg::report($sformatf("page %0d freed while not handed out", freed_page));
-+        held[freed_page] = 0;
-+        if (!(low_valid && low_page == freed_page) && !(high_valid && high_page == freed_page))
-+          free_pages[freed_page] = 1'b1;
-+      end
-+
-+      search_due = !found_pending && prefetch_count <= 3'd2 && bitmap != '0;
-+      searched   = bitmap;
-+    end
-+    fru_page_pkg::free_pages[0] = $countones(bitmap & EVEN);
-+    fru_page_pkg::free_pages[1] = $countones(bitmap & ~EVEN);
-+  end
-+
-+endmodule
-+
-+bind fru_pages fru_page_watch u_page_watch (
-+  .clk            (clk),
-+  .reset          (reset),
-+  .bitmap         (bitmap),
-+  .found_pending  (found_pending),
-+  .prefetch_count (prefetch_count),
-+  .low_valid      (low_valid),
-+  .low_page       (low_page),
-+  .high_valid     (high_valid),
-+  .high_page      (high_page),
-+  .page_take      (page_take),
-+  .page_number    (page_number),
-+  .freed_valid    (freed_valid),
-+  .freed_page     (freed_page)
-+);
 diff -ruN a/tb/run.sh b/tb/run.sh
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -23,7 +23,8 @@
+@@ -21,9 +21,9 @@
+ done
+ 
  # the runs of the parity change's configuration; a run may chain tests, each after both resets
- runs=(workload linerate windows,parity_registers failover,stale_flag,drain_end,scan_starve overlap,parity_dr23
+-runs=(workload linerate windows,parity_registers failover,stale_flag,drain_end,scan_starve overlap,parity_dr23
++runs=(workload linerate,prefetch_rate windows,parity_registers failover,stale_flag,drain_end,scan_starve overlap,parity_dr23,prefetch
        restore,parity_dr24 shortage,parity_walk,parity_release,parity_failed_owner errors,registers,parity_lookup
 -      nolive,parity_nolive reset_core,parity_scan reset_axi,parity_case5,parity_dr22 restore_race,restore_lookup)
-+      nolive,parity_nolive reset_core,parity_scan reset_axi,parity_case5,parity_dr22 restore_race,restore_lookup
-+      prefetch prefetch_rate prefetch_random)
++      nolive,parity_nolive reset_core,parity_scan reset_axi,parity_case5,parity_dr22 restore_race,restore_lookup,prefetch_random)
  [ $# -gt 0 ] && runs=("$@")
  
  verilator --binary --timing -j ${BENCH_JOBS:-4} ${BENCH_FLAGS:-} --top-module fru_tb -Wno-fatal -Wno-lint -Wno-style \
