@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
+include tools/bench.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/prefetch.mk

@@ -7,7 +7,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Three lanes run side by side: the bench, coverage and mutants on the
-# RTL, then on the RTL of the page prefetch change; the layout flow, the
+# RTL, then on the RTL of the page prefetch change, and its page watch
+# runs; the layout flow, the
 # parity ECO on its routed database, the prefetch ECO on the parity
 # database and the checks of all three; and the early sign-off of the
 # placed layout, which starts once placement is saved, then the bench,
@@ -49,6 +50,9 @@ function_lane() {
     if step function eco-src make eco-src eco2-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
     step function function make function JOBS=$FUNCTION_JOBS
     step function eco2-function make eco2-function JOBS=$FUNCTION_JOBS
+    step function eco2-watch make eco2-watch
+    step function eco2-watch-fault make eco2-watch-fault
+    step function eco2-watch-bad make eco2-watch-bad
 }
 
 flow_lane() {
@@ -118,7 +122,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=26
+expected=29
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))
