@@ -77,6 +77,8 @@ flow_lane() {
     step flow eco-own-checks  make eco-own-checks
     step flow eco2-flow        make eco-prefetch THREADS=$FLOW_THREADS
     step flow eco2-route-gate  make eco2-route-gate
+    step flow eco2-changes     make eco2-changes
+    step flow eco2-changes-bad make eco2-changes-bad
     step flow eco2-views-check make eco2-views-check THREADS=$FLOW_THREADS
     step flow eco2-own-checks  make eco2-own-checks
 }
@@ -122,7 +124,7 @@ for lane in function flow early; do
 done
 
 # each lane must have reported every one of its steps
-expected=29
+expected=31
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))

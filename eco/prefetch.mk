@@ -125,3 +125,30 @@ handoff-eco2-reports:
 	    HANDOFF_FINAL=$(ECO2_FINAL) OUT=$(ECO2_HANDOFF_OUT) LAYOUT_NAME="$(ECO2_LAYOUT_NAME)" \
 	    SIGNOFF_RUN=$(ECO2_SIGNOFF_RUN) SIGNOFF_NAME="$(ECO2_SIGNOFF_NAME)" \
 	    HANDOFF_TARGET="make handoff-eco2-reports"
+
+# --------------------------------------------------------------
+# The change as a reader of the two DEFs finds it
+# --------------------------------------------------------------
+
+# Cells, supply nets, and each changed net's layers before and after,
+# held against the stage's own list of the nets routed again. It fails
+# on any changed cell or supply net and on a net that one side lists
+# and the other does not.
+ECO2_CHANGES = python3 flow/eco2_changes.py --before $(ECO_FINAL)/$(BLOCK).def --record $(ECO2_DIR)/reports/eco_prefetch.rpt
+
+.PHONY: eco2-changes eco2-changes-bad
+
+eco2-changes: $(ECO2_FINAL)/$(BLOCK).gds
+	$(ECO2_CHANGES) --after $(ECO2_FINAL)/$(BLOCK).def --out $(ECO2_DIR)/reports/eco_prefetch_changes.rpt
+
+# The check must fail on a copy of the ECO's DEF with one cell 1 nm off.
+eco2-changes-bad: $(ECO2_FINAL)/$(BLOCK).gds
+	@mkdir -p $(ECO2_DIR)/checks
+	awk '/^COMPONENTS /{inside=1} inside && !done && /PLACED \( [0-9]+ [0-9]+ \)/ { \
+	    match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+	    sub(/PLACED \( [0-9]+/, "PLACED ( " (x + 1)); done=1 } {print}' \
+	    $(ECO2_FINAL)/$(BLOCK).def > $(ECO2_DIR)/checks/moved_cell.def
+	@if $(ECO2_CHANGES) --after $(ECO2_DIR)/checks/moved_cell.def --out $(ECO2_DIR)/checks/moved_cell.rpt \
+	    > $(ECO2_DIR)/checks/moved_cell.log; then \
+	    cat $(ECO2_DIR)/checks/moved_cell.log; echo "eco2-changes-bad: a moved cell passed"; exit 1; \
+	else grep -E "moved|FAIL" $(ECO2_DIR)/checks/moved_cell.log; echo "eco2-changes-bad: the moved cell was rejected, as it must be"; fi
