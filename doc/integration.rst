@@ -12,11 +12,14 @@ The FRU is delivered as one hard block, ``fru``, placed once per 400 Gb/s port b
 south to north. The behaviour at every port is given in "FRU interface specification". This note gives what
 the chip needs to place, connect, clock, reset, power and test the block.
 
-The block exists as two databases with the same abstract. The base database is the layout built at
+The block exists as three databases with the same abstract. The base database is the layout built at
 ``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12). Commit
 9bccf47 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
-parity change of section 9, applied by ``make eco-parity`` to the routed base layout. Sections 1 to 7 hold
-for both, and where a figure differs it is given for each database side by side.
+parity change of section 9, applied by ``make eco-parity`` to the routed base layout. The prefetch
+database is the parity database after the page prefetch change of section 10, a metal-only ECO. Sections 1
+to 7 hold for all three, and where a figure differs it is given for each database side by side, or in
+section 10.3 for the prefetch database. The base and parity databases carry the fault that the prefetch
+change fixes (section 10).
 
 Every figure names the sign-off run that it was read from, as listed below.
 
@@ -505,3 +508,69 @@ Earlier runs of the parity ECO had missed on the frozen-layout check (two spare 
 registers), on parasitics (new names without escapes), on setup at ``eg_ready`` by 0.4 ps and on a SPEF
 error from two names escaped twice. These were fixed before this layout was built, and the record of the
 fixes is in "Closure of the parity ECO", sections 4 and 5.
+
+10. Page prefetch change
+========================
+
+The page prefetch change ("FRU specification and plan", section 13) fixes a fault of both 1.0 databases:
+back-to-back 1-beat packets that arrive while every free page of one parity is in use can be given a page
+that another packet still holds, and a replay can then send wrong data ("FRU interface specification",
+section 13.1). The third database, ``fru_eco2``, is the parity database after this change, applied by
+``make eco-prefetch`` as a metal-only ECO.
+
+10.1 What the chip sees
+-----------------------
+
+Ports, pin order, outline, supply straps, clocks, resets, registers, port budgets, latency and the
+throughput of the rated range are those of the parity database, and so is every figure of sections 1 to 7
+given for it, except where section 10.3 gives another. Between packets ``in_ready`` may now stay low for a
+cycle while the page prefetch catches up, which happens only while every free page of one parity is in use.
+Back-to-back packets of one beat then get one beat every second cycle, and packets of two beats and more
+keep their full rate ("FRU interface specification", section 13.2). The scan chains are those of the parity
+database, since the change adds no register.
+
+10.2 Change to the layout
+-------------------------
+
+The check is synthesized alone onto the masters of the spare cells and mapped onto 14 free spares of the
+island by the register block (5 NAND2, 4 NOR2, 2 AO22 and 3 inverters). It reads the inverted outputs of
+12 registers of the page and ingress units and drives the one functional load of the ``pages_room``
+register in its place. Only the nets that the gates touch are routed again. A reader who compares the DEF
+of ``fru_eco2`` with that of the parity database finds every cell, fill included, at the same place with
+the same master, and these differences:
+
+=================================================  =======
+Difference                                         Count
+=================================================  =======
+Spare cells whose pins moved from the tie net      14
+New nets (the room net and 13 between the gates)   14
+Nets with other connections and wires (12          13
+register outputs and the island's tie net)
+Cells added, removed, moved, turned or given       0
+another master, fill and taps included
+Supply nets changed                                0
+=================================================  =======
+
+The changed nets run on M1 (pin access) to M7: all 27 touch M1 and M2, 25 M3, 16 M4, 13 M5, 12 M6 and 8
+M7. The long ones are the register outputs and the room net, which cross the 50 to 100 um between the
+registers and the island. ``make eco2-changes`` reads these differences from the two DEFs and fails if a
+cell or a supply net changed or if the changed nets are not the stage's own list. The layout runs that led
+to this stage are in "Closure of the prefetch ECO".
+
+10.3 Prefetch database in sign-off
+----------------------------------
+
+Run ``signoff-eco2-1`` checked the database against the parity database's DEF as well as on its own (keep:
+ports, pins, pin order, outline, placement and base layers). The frozen-layout check counted 0 cells added,
+removed, resized or moved and 27 nets routed again. The figures that differ from the parity database are
+below. The extra load on the ingress stage's valid register, which the check reads 50 um away, takes the
+page count's path from it to +1.0 ps at SS.
+
+=================================  ====================  ====================
+Figure                             Parity database       Prefetch database
+                                   (``signoff-eco5``)    (``signoff-eco2-1``)
+=================================  ====================  ====================
+Setup slack, ``func``, SS          +7.4 ps               +1.0 ps
+Worst setup path                   ``in_valid`` to the   ``u_ingress.s1_valid``
+                                   ingress clock gate    to ``u_pages.free_count[9]``
+=================================  ====================  ====================

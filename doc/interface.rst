@@ -1133,7 +1133,7 @@ packets back to back sees the shares of cycles with a beat accepted below.
 Packets                                One parity used up
 =====================================  ===================
 1 beat (32 bytes or less)              50%
-1 and 2 beats mixed                    77%
+1 and 2 beats mixed                    76 to 77%
 2 beats and more (33 to 2,048 bytes)   100%
 =====================================  ===================
 
@@ -1147,10 +1147,12 @@ unchanged.
 The testbench of section 12.5 is patched again. A page watch bound into the page unit keeps its own record
 of the pages prefetched and handed out. It fails a run when a page is handed out while another packet holds
 it, or with none prefetched, when the free-page bitmap disagrees with the record, and when a search does not
-return the lowest free page of each parity. On a netlist the watch is not bound and pages are judged at the
-ports only. The shortage test of section 11 sends its bursts of 1-beat packets at and beyond the length that
+return the lowest free page of each parity. The watch is a file of its own, read only by the project's page watch runs
+(``make eco2-watch``). Sign-off's bench, which may not reach inside the block, and runs on a netlist judge pages at
+the ports only. The shortage test of section 11 sends its bursts of 1-beat packets at and beyond the length that
 overran the earlier blocks (11 packets with the even pages used up, 10 with the odd, and 32), and three
-tests are added. Each runs with the even and then the odd pages used up, at ``ENGINES`` = 28.
+tests are added, chained after ``linerate``, ``overlap`` and ``restore_race``. Each runs with the even and then
+the odd pages used up, at ``ENGINES`` = 28.
 
 .. list-table::
    :header-rows: 1

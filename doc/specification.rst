@@ -695,14 +695,14 @@ While both parities have free pages, each search finds two pages. With every fre
 use, the prefetch gains one page every second cycle. A cycle model of the prefetch and ingress, with a
 saturating source and no egress backpressure, gave the shares of cycles with a beat accepted below, and in
 the model the check never held ingress while both parities had free pages. The bench's ``prefetch_rate``
-run measures the one-parity column on the RTL (the mix of 1- and 2-beat packets at 77%, against 75% in
-the model for strict alternation).
+run measures the one-parity column on the RTL (the mix of 1- and 2-beat packets at 76 to 77%, against 75%
+in the model for strict alternation).
 
 =====================================  ====================  ====================
 Packets                                Both parities free    One parity used up
 =====================================  ====================  ====================
 1 beat (32 bytes or less)              100%                  50%
-1 and 2 beats mixed                    100%                  77%
+1 and 2 beats mixed                    100%                  76 to 77%
 2 beats and more (33 to 2,048 bytes)   100%                  100%
 =====================================  ====================  ====================
 

@@ -1,0 +1,167 @@
+.. ==============================================================
+.. eco2.rst
+.. Closure of the prefetch ECO on the parity database
+.. ==============================================================
+
+==================================
+Closure of the prefetch ECO
+==================================
+
+The page prefetch change ("FRU specification and plan", section 13) is applied by ``make eco-prefetch`` to
+the routed parity database, the DEF of release 1.0's ``fru_eco`` level. It is a metal-only change: the 14
+gates of the check are spare cells of the register island, and only the nets that they touch are routed
+again. This record gives the failing runs that came first, the four layout runs that led to the committed
+stage, and the sign-off figures of level ``fru_eco2``. Figures are in ps unless named otherwise.
+
+1. The fault, failing first
+===========================
+
+The patched bench runs the shortage phase at and beyond the fault point and has three new runs:
+``prefetch`` (bursts of 8, 10, 11, 12, 16, 24 and 32 back-to-back 1-beat packets with the even and then the
+odd pages used up, each to an engine that then fails, replays judged at the ports), ``prefetch_rate`` (the
+share of cycles with a beat taken over 2,000-cycle windows at a one-parity shortage, failing below 100% for
+packets of two beats and more) and ``prefetch_random`` (seeded 1- and 2-beat traffic, gapped and back to
+back, with two engines failing, ``+prefetch_seed`` 1 by default). The ``shortage`` phase sends 11 packets
+with the even pages used up and 10 with the odd, the shortest bursts that overran release 1.0, and 32 for
+each. The three tests chain onto existing runs (``linerate,prefetch_rate``, ``overlap,parity_dr23,prefetch``
+and ``restore_race,restore_lookup,prefetch_random``), since sign-off takes twelve runs at most. A page watch
+(``tb/fru_page_watch.sv``) keeps its own copy of the pages prefetched and handed out. It fails a run when a
+page is handed out while in use or with none prefetched, when the bitmap disagrees with its copy, and when
+a search misses the lowest free page of a parity. It binds into ``fru_pages``, so only the project's own
+page watch runs read it (``make eco2-watch``, ``eco2-watch-fault`` and ``eco2-watch-bad``, in CI; the
+simulator commands are in ``tools/``): sign-off's bench may not reach inside the design, and a flat netlist
+has no ``fru_pages``. There, and in gate-level runs, pages are judged at the ports only.
+
+Before the fix, the runs were built by hand on the 1.0 RTL of both levels, in an open simulator, the
+parity level with the patched bench and the base level with a copy of the base bench carrying the same
+changes (the parity bench's table checks expect entry parity). Every one failed, at the same cycles on
+both levels (``shortage`` 26753, ``prefetch`` 12556, ``prefetch_rate`` 9365, ``prefetch_random`` 2273).
+``make eco2-watch-fault`` repeats the four runs for the parity level in the project's simulator, and
+passes only if all four fail. Its run of commit 13c5934 gave these first failing lines:
+
+==============================  =====================================================================
+Run (1.0 RTL, parity level)     First failing lines (``make eco2-watch-fault``)
+==============================  =====================================================================
+``shortage``                    cycle 26753: page 227 handed out with no page prefetched, and handed
+                                out twice (taken at cycle 26749 and not freed), then the ingress
+                                assertion (``rtl/fru_ingress.v:191``)
+``prefetch``                    cycle 12556: page 221 handed out with no page prefetched (even pages,
+                                burst of 11; the bursts of 8 and 10 pass), then the assertion
+``prefetch_rate``               cycle 9426: page 283 handed out with no page prefetched (mix of 1- and
+                                2-beat packets), then the assertion
+``prefetch_random``             cycle 2273: page 275 handed out with no page prefetched, then the
+                                assertion
+==============================  =====================================================================
+
+The page numbers, and the cycle of ``prefetch_rate``, differ from the hand runs because the two
+simulators draw the bench's random packets differently. With assertions off, in the hand runs, the wrong
+replays show at the ports: in ``shortage`` packet 806 of bucket a47 goes to engine 10 instead of 12 at
+cycle 28687 and is replayed although not owed, and packet 802 is never replayed; ``prefetch`` gives the
+same for packets 781 and 777, and ``prefetch_random`` replays packet 607 with the keep of another packet.
+``prefetch_rate`` replays nothing, and there only the watch fails it. In ``make eco2-watch-fault`` the
+``prefetch`` run reports the same two packets at the ports after the assertion.
+
+With the fix the 12 runs of the bench pass, with the watch (``make eco2-watch``, 12 of 12) and in
+sign-off's bench. ``prefetch_rate`` measured the shares below in ``make eco2-watch`` (even pages used up,
+then odd):
+
+==========================  ==========================
+Packets                     Share of cycles with a beat
+==========================  ==========================
+64 and 129 bytes            100.0%
+65 to 2,048 bytes, mixed    100.0%
+4 to 64 bytes (1 or 2)      76.2% and 77.1%
+4 to 32 bytes (1 beat)      50.0%
+==========================  ==========================
+
+Bursts of 1-beat packets are taken one a cycle for the first nine or so, then one every second cycle (32
+packets in 54 or 55 cycles). The three page mutants of "Closure of the frozen FRU", section 6 (two search
+nodes in ``rtl/fru_find_first.v`` line 46 and bitmap bit 254), made by hand in copies of the fixed RTL,
+fail all four page runs through the watch in the hand runs (for example "search found odd page 217, the
+lowest free odd page was 213"). ``make eco2-watch-bad`` keeps one such change as the watch's bad input:
+search nodes that prefer the upper half fail ``workload`` at cycle 12 ("search found page 510, the lowest
+free page was 0"). With the watch left out, as in sign-off's bench and on a netlist, all three pass: with the
+prefetch kept from running dry they only change which free page is taken, or leak one page within the
+credit, which the ports cannot see. Sign-off's mutant draw therefore cannot catch them if it draws them;
+this is a weakness of the bench, listed in the README. Gate-level runs of the
+new tests and ``ENGINES`` other than 28 were not run by hand; ``prefetch_random`` needs 12 engines or more.
+
+2. Layout runs
+==============
+
+Each run is the whole stage at 8 threads on the parity database, from the synthesized patch to the GDS.
+Setup is the router's figure at SS on its own extraction, for the path through the new gates into the
+``in_ready`` register and for the whole block. The block's worst path in every run is an egress port path
+that the ECO does not touch (``eg_ready`` to ``u_egress.out_read[4]``), which this extraction reads at
+-5.4 and sign-off at +7.4 on the parity database. Runs p1 to p3 used patch variants that were not
+committed. Every run added, removed, moved and resized no cell.
+
+======  ===============================================================  =====  ========  ========  ======
+Run     Patch                                                            Gates  Spares    New path  Block
+                                                                                outside   setup     setup
+                                                                                the       (router)  WNS
+                                                                                island
+======  ===============================================================  =====  ========  ========  ======
+p1      synthesized for area onto NAND2, NOR2, AO22, OA21 and inverters  31     1         -802.4    -802.4
+p2      synthesized for delay against a budget (``page_check_eco.sdc``)  32     1         -623.7    -623.7
+p3      p2 without OA21, so that the register island holds every gate    35     0         -26.4     -26.4
+p4      the check counts supply against demand and reads ``low_valid``   14     0         +114.1    -5.4
+        for the search flag
+======  ===============================================================  =====  ========  ========  ======
+
+3. Causes and fixes
+===================
+
+Weak spares on long wires. The island beside the register block is the only one with free spares within
+reach: it stands about 100 um east of the page registers (``u_pages.prefetch_count``, ``low_valid``,
+``high_valid``) and 50 um east of the ingress registers and of the ``pages_room`` load. The other islands
+are 80 um and more from either group, and the table island's free cells stand 150 um from the island at
+the registers. In p1 the greedy choice put one OA21 there, because the register island holds only six, and
+the path went out and back over 300 um of wire through x1 gates (spare_table_66, 218 ps). p2 timed the
+patch against a budget for the wires, which shortened the logic but still asked for seven OA21. From p3 the
+patch may use only the masters of which the register island holds enough (NAND2, NOR2, AO22, inverters),
+and every gate stands in that island. The path then missed by 26.4: the register's inverted output into
+100 um of wire (185 ps from the clock pin) and nine gates in the island.
+
+Logic depth. The first form of the check summed the prefetch count, the pages loading and a searching flag,
+subtracted the take of the cycle and compared with the take that ``in_ready`` may admit: a 4-bit sum and
+compare, nine gates deep. In p4 it compares supply (held, loading, plus one if a search starts) with
+demand (the take of the cycle plus the admitted take), and reads ``low_valid`` for the flag that holds
+off a search, which equals ``found_pending`` because both are registered from the search. Supply is then
+never below 1, and synthesis reduces the check to 14 gates, five deep. The new path arrives at 806.6 ps
+against 920.7 required.
+
+4. The committed ECO
+====================
+
+The run record of p4 (``build/eco2/reports/eco_prefetch.rpt``), the ECO of the committed scripts, gives
+the figures below.
+
+=====================================  ======
+Figure                                 Value
+=====================================  ======
+Patch gates (5 NAND2, 4 NOR2, 2 AO22,  14
+3 inverters)
+Spare cells used, register island      14 of 69
+Spare cells used, other islands        0
+Cells added, removed, moved, resized   0
+Loads moved to the new room net        1
+Nets routed again                      27
+Other nets with changed wires          0
+Router violations                      0
+=====================================  ======
+
+The 27 nets are the outputs of the 12 registers that the gates read, the register island's tie net (29
+inputs freed), the new room net and 13 nets between the gates. The ``pages_room`` register's output is one
+of the 12: it now feeds the check and its scan load only. ``low_valid`` is read by the RTL but drops out
+in synthesis, because supply reaches two and three pages under the same conditions with or without a page
+loading (two: a page held, or a second page loading; three: two held, or one held and a second loading).
+
+``make eco2-changes`` reads the change from the two DEFs in full, fill and taps included
+(``build/eco2/reports/eco_prefetch_changes.rpt``, on the DEF of the release run of section 5): 230,990
+components on both sides, none added, removed, moved, turned or given another master, supply nets
+unchanged, and 27 nets changed, exactly the stage's list: 14 new and 13 with other connections and wires.
+The layers touched, counted by nets, are M1 (pin access) 27, M2 27, M3 25, M4 16, M5 13, M6 12 and M7 8.
+Each register output now climbs to M5 to M7 for the 50 to 100 um to the island, where all but one ran on
+M5 or below before; the room net runs on M2 to M7, and the 13 nets between the gates stay on M2 to M4. With one filler
+moved by 1 nm in a copy of the DEF the check fails (``make eco2-changes-bad``).
