@@ -152,3 +152,10 @@ eco2-changes-bad: $(ECO2_FINAL)/$(BLOCK).gds
 	    > $(ECO2_DIR)/checks/moved_cell.log; then \
 	    cat $(ECO2_DIR)/checks/moved_cell.log; echo "eco2-changes-bad: a moved cell passed"; exit 1; \
 	else grep -E "moved|FAIL" $(ECO2_DIR)/checks/moved_cell.log; echo "eco2-changes-bad: the moved cell was rejected, as it must be"; fi
+
+# picture of the change: the spare cells used and the changed nets' wires
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL)/$(BLOCK).gds flow/eco2_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/eco2_picture.py -rd def=$(ECO2_FINAL)/$(BLOCK).def \
+	    -rd record=$(ECO2_DIR)/reports/eco_prefetch.rpt -rd png=$(ECO2_FINAL)/$(BLOCK)_eco2.png 2>&1 | grep -v "^Warning"
+	@test -s $(ECO2_FINAL)/$(BLOCK)_eco2.png || { echo "eco2-picture: no picture written"; exit 1; }
