@@ -156,6 +156,7 @@ eco2-changes-bad: $(ECO2_FINAL)/$(BLOCK).gds
 # picture of the change: the spare cells used and the changed nets' wires
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_FINAL)/$(BLOCK).gds flow/eco2_picture.py
+	@rm -f $(ECO2_FINAL)/$(BLOCK)_eco2.png
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/eco2_picture.py -rd def=$(ECO2_FINAL)/$(BLOCK).def \
 	    -rd record=$(ECO2_DIR)/reports/eco_prefetch.rpt -rd png=$(ECO2_FINAL)/$(BLOCK)_eco2.png 2>&1 | grep -v "^Warning"
 	@test -s $(ECO2_FINAL)/$(BLOCK)_eco2.png || { echo "eco2-picture: no picture written"; exit 1; }
