@@ -151,21 +151,24 @@ diff -ruN a/rtl/fru_pages.v b/rtl/fru_pages.v
 diff -ruN a/tb/bench.f b/tb/bench.f
 --- a/tb/bench.f
 +++ b/tb/bench.f
-@@ -1,2 +1,3 @@
+@@ -1,2 +1,4 @@
  tb/fru_ref_pkg.sv
  tb/fru_tb.sv
 +tb/fru_page_watch.sv
++tb/fru_room_watch.sv
 diff -ruN a/tb/fru_page_watch.sv b/tb/fru_page_watch.sv
 --- a/tb/fru_page_watch.sv
 +++ b/tb/fru_page_watch.sv
-@@ -0,0 +1,169 @@
+@@ -0,0 +1,172 @@
 +// ============================================================================
 +// fru_page_watch.sv
 +// Page watch bound into fru_pages
 +// ============================================================================
 +
 +// Checks the bitmap, the search, the prefetch and the pages handed out
-+// against a shadow of its own. tb/run.sh binds it into fru_pages. The
++// against a shadow of its own, bound into fru_pages. fru_room_watch.sv
++// checks the ingress stage's page check. The project's page watch runs
++// (make eco2-watch) read both files. The
 +// sign-off's bench reads fru_tb.sv alone, which may not reach inside the
 +// design, and a flat netlist has no fru_pages; the testbench then says at
 +// the start of each run that pages are judged at the ports only.
@@ -327,6 +330,91 @@ diff -ruN a/tb/fru_page_watch.sv b/tb/fru_page_watch.sv
 +  .page_number    (page_number),
 +  .freed_valid    (freed_valid),
 +  .freed_page     (freed_page)
++);
++
+diff -ruN a/tb/fru_room_watch.sv b/tb/fru_room_watch.sv
+--- a/tb/fru_room_watch.sv
++++ b/tb/fru_room_watch.sv
+@@ -0,0 +1,80 @@
++// ============================================================================
++// fru_room_watch.sv
++// Page check watch bound into fru_ingress
++// ============================================================================
++
++// The page check of the ingress stage against the specification's rule
++// ("FRU specification and plan", section 13): a packet may start only
++// while the pages that the prefetch can hand out in the next cycle
++// outnumber those taken before it. Supply counts the pages held, those
++// loading and one from a search that starts now (none loading and at most
++// two held); demand counts a first beat in the stage now and one admitted
++// now. The page terms are the page unit's outputs, which the page watch
++// (fru_page_watch.sv) holds against its shadow every cycle. The rule is judged on the
++// settled values at each falling edge.
++module fru_room_watch (
++  input wire       clk,
++  input wire       reset,
++  input wire       pages_room,
++  input wire [2:0] held,
++  input wire       loading_low,
++  input wire       loading_high,
++  input wire       stage_valid,
++  input wire [1:0] stage_beat,
++  input wire       ready,
++  input wire       in_packet,
++  input wire [1:0] beat_count,
++  input wire       start_room
++);
++
++  int  supply;
++  int  demand;
++  bit  expected;
++  int  wrong;
++  bit  armed;
++
++  initial begin
++    wrong = 0;
++    armed = 0;
++  end
++
++  // judged from the first reset on, as the page watch
++  always @(negedge clk) begin
++    if (reset === 1'b1)
++      armed = 1;
++    else if (armed) begin
++      supply = held;
++      if (loading_low)
++        supply += 1 + loading_high;
++      else if (held <= 2)
++        supply += 1;
++      demand = 0;
++      if (stage_valid && stage_beat == 0)
++        demand += 1;
++      if (ready && (!in_packet || beat_count == 0))
++        demand += 1;
++      expected = pages_room && supply > demand;
++      if (start_room !== expected && wrong < 20) begin
++        wrong++;
++        fru_page_pkg::report($sformatf("page check gives start_room %b, the rule %0b (supply %0d, demand %0d, pages_room %b)",
++                                       start_room, expected, supply, demand, pages_room));
++      end
++    end
++  end
++
++endmodule
++
++bind fru_ingress fru_room_watch u_room_watch (
++  .clk          (clk),
++  .reset        (reset),
++  .pages_room   (pages_room),
++  .held         (prefetch_held),
++  .loading_low  (prefetch_low),
++  .loading_high (prefetch_high),
++  .stage_valid  (s1_valid),
++  .stage_beat   (s1_beat[1:0]),
++  .ready        (in_ready),
++  .in_packet    (in_packet),
++  .beat_count   (beat_count[1:0]),
++  .start_room   (start_room)
 +);
 diff -ruN a/tb/fru_tb.sv b/tb/fru_tb.sv
 --- a/tb/fru_tb.sv
