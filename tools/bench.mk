@@ -3,17 +3,22 @@
 # Page watch runs of the prefetch change in poppy
 # ==============================================================
 # The patched bench of the prefetch change with the page watch
-# (tb/fru_page_watch.sv, bound into fru_pages), which sign-off's bench
+# (tb/fru_page_watch.sv, bound into fru_pages) and the page check watch
+# (tb/fru_room_watch.sv, bound into fru_ingress), which sign-off's bench
 # may not read. Each run passes only on simulator exit 0 and a last
 # report line of BENCH PASS.
 #
 #   make eco2-watch        the bench's 12 runs on the RTL of both patches
 #   make eco2-watch-fault  the four page runs on the parity level's RTL of
-#                          release 1.0, with the patched bench: passes only
-#                          if every one of them fails
-#   make eco2-watch-bad    a search node that prefers the upper half, in a
-#                          copy of the fixed RTL: passes only if the watch
-#                          fails the run with "search found"
+#                          release 1.0, with the patched bench and the page
+#                          watch (1.0 has no page check to watch): passes
+#                          only if every one of them fails with a report
+#   make eco2-watch-bad    search nodes that prefer the upper half, and a
+#                          page check that admits a start at supply equal
+#                          to demand, each in a copy of the fixed RTL:
+#                          passes only if the page watch fails the first
+#                          with "search found" and the page check watch the
+#                          second with "page check gives"
 
 ifndef SIM_CMD
 include tools/tools.mk
@@ -34,14 +39,14 @@ WATCH_FAULT_RUNS ?= shortage prefetch prefetch_rate prefetch_random
 WATCH_MODELS  = fakeram_256x64 fakeram7_256x32
 WATCH_TB      = fru_table_model.sv icg_model.v fru_ref_pkg.sv fru_tb.sv fru_page_watch.sv
 
-# $(call watch_files,FOLDER,RTL_FOLDER): file list of one build
+# $(call watch_files,FOLDER,RTL_FOLDER,MORE_TB): file list of one build
 define watch_files
 	@rm -rf $(1) && mkdir -p $(1)/models
 	@for macro in $(WATCH_MODELS); do \
 	    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FLOW_HOME)/platforms/asap7/verilog/$$macro.v > $(1)/models/$$macro.v \
 	    || exit 1; done
 	@test -n "$$(ls $(2)/*.v 2>/dev/null)" || { echo "watch: no RTL in $(2)"; exit 1; }
-	@for file in $(2)/*.v $(1)/models/*.v $(addprefix $(ECO2_SRC)/tb/,$(WATCH_TB)); do \
+	@for file in $(2)/*.v $(1)/models/*.v $(addprefix $(ECO2_SRC)/tb/,$(WATCH_TB) $(3)); do \
 	    test -f $$file || { echo "watch: $$file is missing"; exit 1; }; realpath $$file; done > $(1)/files.f
 endef
 
@@ -58,7 +63,7 @@ endef
 .PHONY: eco2-watch eco2-watch-fault eco2-watch-bad
 
 eco2-watch: eco2-src
-	$(call watch_files,$(WATCH_DIR)/fixed,$(ECO2_SRC)/rtl)
+	$(call watch_files,$(WATCH_DIR)/fixed,$(ECO2_SRC)/rtl,fru_room_watch.sv)
 	@failed=0; for run in $(WATCH_RUNS); do \
 	    $(call watch_run,$(WATCH_DIR)/fixed,$$run); \
 	    printf '%-56s %s\n' $$run "$$(cat $(WATCH_DIR)/fixed/$$run.verdict)"; \
@@ -73,20 +78,31 @@ eco2-watch-fault: eco2-src eco-src
 	    printf '%-20s %s\n' $$run "$$(cat $(WATCH_DIR)/fault/$$run.verdict)"; \
 	    grep -v "^- " $(WATCH_DIR)/fault/$$run.log | grep "ERROR" | head -4 | sed 's/^/    /'; \
 	    grep -q "^PASS" $(WATCH_DIR)/fault/$$run.verdict && passed=1; \
+	    grep -q "^ERROR cycle" $(WATCH_DIR)/fault/$$run.log || { echo "    no report of the bench or watch"; passed=1; }; \
 	done; \
 	if [ $$passed = 0 ]; then echo "eco2-watch-fault: every page run fails on the 1.0 RTL, as it must"; \
 	else echo "eco2-watch-fault: a page run passed on the 1.0 RTL"; exit 1; fi
 
 eco2-watch-bad: eco2-src
-	@rm -rf $(WATCH_DIR)/bad-rtl && mkdir -p $(WATCH_DIR)/bad-rtl && cp $(ECO2_SRC)/rtl/*.v $(WATCH_DIR)/bad-rtl/
+	@rm -rf $(WATCH_DIR)/bad-rtl $(WATCH_DIR)/room-rtl
+	@mkdir -p $(WATCH_DIR)/bad-rtl $(WATCH_DIR)/room-rtl
+	@cp $(ECO2_SRC)/rtl/*.v $(WATCH_DIR)/bad-rtl/ && cp $(ECO2_SRC)/rtl/*.v $(WATCH_DIR)/room-rtl/
 	@sed -i 's/= left_valid ? left_index : (right_index | HALF);/= right_valid ? (right_index | HALF) : left_index;/' \
 	    $(WATCH_DIR)/bad-rtl/fru_find_first.v
+	@sed -i 's/(supply > {2.d0, demand})/(supply >= {2'"'"'d0, demand})/' $(WATCH_DIR)/room-rtl/fru_page_check.v
 	@! cmp -s $(ECO2_SRC)/rtl/fru_find_first.v $(WATCH_DIR)/bad-rtl/fru_find_first.v \
 	    || { echo "eco2-watch-bad: the search node was not changed"; exit 1; }
-	$(call watch_files,$(WATCH_DIR)/bad,$(WATCH_DIR)/bad-rtl)
+	@! cmp -s $(ECO2_SRC)/rtl/fru_page_check.v $(WATCH_DIR)/room-rtl/fru_page_check.v \
+	    || { echo "eco2-watch-bad: the page check was not changed"; exit 1; }
+	$(call watch_files,$(WATCH_DIR)/bad,$(WATCH_DIR)/bad-rtl,fru_room_watch.sv)
+	$(call watch_files,$(WATCH_DIR)/room,$(WATCH_DIR)/room-rtl,fru_room_watch.sv)
 	@$(call watch_run,$(WATCH_DIR)/bad,workload); \
-	echo "workload: $$(cat $(WATCH_DIR)/bad/workload.verdict)"; \
+	echo "search nodes preferring the upper half, workload: $$(cat $(WATCH_DIR)/bad/workload.verdict)"; \
 	grep -v "^- " $(WATCH_DIR)/bad/workload.log | grep "ERROR" | head -2; \
-	if grep -q "^FAIL" $(WATCH_DIR)/bad/workload.verdict && grep -q "ERROR .*search found" $(WATCH_DIR)/bad/workload.log; then \
-	    echo "eco2-watch-bad: the changed search was rejected by the watch, as it must be"; \
-	else echo "eco2-watch-bad: the changed search passed"; exit 1; fi
+	$(call watch_run,$(WATCH_DIR)/room,prefetch); \
+	echo "page check with supply >= demand, prefetch: $$(cat $(WATCH_DIR)/room/prefetch.verdict)"; \
+	grep -v "^- " $(WATCH_DIR)/room/prefetch.log | grep "ERROR" | head -2; \
+	if grep -q "^FAIL" $(WATCH_DIR)/bad/workload.verdict && grep -q "ERROR .*search found" $(WATCH_DIR)/bad/workload.log \
+	    && grep -q "^FAIL" $(WATCH_DIR)/room/prefetch.verdict && grep -q "ERROR .*page check gives" $(WATCH_DIR)/room/prefetch.log; then \
+	    echo "eco2-watch-bad: both changed copies were rejected by the watches, as they must be"; \
+	else echo "eco2-watch-bad: a changed copy passed"; exit 1; fi
