@@ -17,7 +17,7 @@ include eco/eco.mk
 include eco/prefetch.mk
 include flow/handoff.mk
 
-.PHONY: all bench function eco-function eco2-function early early-run layout-checks route-gate eco-route-gate check-floorplan-final own-checks eco-own-checks signoff ci
+.PHONY: all bench function eco-function eco2-function early early-run layout-checks route-gate eco-route-gate eco2-route-gate eco2-start-timing check-floorplan-final own-checks eco-own-checks signoff ci
 
 FINAL_DEF    ?= $(BUILD)/final/$(BLOCK).def
 FINAL_LAYOUT ?= $(BUILD)/final/$(BLOCK).gds
@@ -69,7 +69,11 @@ layout-checks: $(BUILD)/final/$(BLOCK).gds
 route-gate: $(BUILD)/eco/$(BLOCK).odb
 	python3 checks/route_gate.py $(BUILD)/reports/eco_summary.rpt $(BUILD)/reports/eco_drc.rpt signoff/pending
 
-eco2-route-gate: $(ECO2_LAYOUT)/$(BLOCK).odb
+# The prefetch stage reads its extraction back before its summary. The
+# gate also prints the parity database's figures on the same extraction
+# (make eco2-start-timing), the start that the ECO is held against.
+eco2-route-gate: $(ECO2_LAYOUT)/$(BLOCK).odb eco2-start-timing
+	@echo "route-gate: fru_eco2: start (parity database, same extraction): $$(tr '\n' ' ' < $(ECO2_DIR)/reports/start_timing.rpt)"
 	python3 checks/route_gate.py $(ECO2_DIR)/reports/eco_prefetch_summary.rpt $(ECO2_DIR)/reports/eco_prefetch_drc.rpt \
 	    signoff/pending fru_eco2
 

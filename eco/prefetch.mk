@@ -160,3 +160,13 @@ eco2-picture: $(ECO2_FINAL)/$(BLOCK).gds flow/eco2_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/eco2_picture.py -rd def=$(ECO2_FINAL)/$(BLOCK).def \
 	    -rd record=$(ECO2_DIR)/reports/eco_prefetch.rpt -rd png=$(ECO2_FINAL)/$(BLOCK)_eco2.png 2>&1 | grep -v "^Warning"
 	@test -s $(ECO2_FINAL)/$(BLOCK)_eco2.png || { echo "eco2-picture: no picture written"; exit 1; }
+
+# Routed timing of the parity database on the router's extraction read
+# back, as the prefetch stage reads its own: the start of the ECO.
+$(ECO2_DIR)/reports/start_timing.rpt: $(ECO_LAYOUT)/$(BLOCK).odb flow/route_timing.tcl
+	@mkdir -p $(ECO2_DIR)/reports $(ECO2_DIR)/logs
+	THREADS=$(THREADS) RT_BUILD_DIR=$(ECO_DIR) RT_STAGE=parity RT_OUT=$@ \
+	    $(PNR_CMD) flow/route_timing.tcl > $(ECO2_DIR)/logs/start_timing.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/start_timing.log; exit 1; }
+
+eco2-start-timing: $(ECO2_DIR)/reports/start_timing.rpt
+	@cat $<
