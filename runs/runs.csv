@@ -54,3 +54,9 @@ e7,f369219,f2557f1+parity,28,eco routed repair,76680,,4.8,0,0.0,,0,42342,eco.rst
 signoff-6,9bccf47,f2557f1,28,sign-off,75816,93171,9.1,0,1.5,,0,,eco.rst
 signoff-eco5,9bccf47,f2557f1+parity,28,sign-off,76640,95552,7.4,0,1.8,,0,,eco.rst
 signoff-eco6,4d81957,f2557f1+parity,28,sign-off,76640,95552,7.4,0,1.8,,0,,eco.rst
+p1,(none: patch mapped for area),f2557f1+parity+prefetch,28,eco metal-only,,95552,-802.4,,,,0,,eco2.rst
+p2,(none: patch against a wire budget),f2557f1+parity+prefetch,28,eco metal-only,,95552,-623.7,,,,0,,eco2.rst
+p3,(none: p2 without OA21),f2557f1+parity+prefetch,28,eco metal-only,,95552,-26.4,,,,0,,eco2.rst
+p4,bade54c,f2557f1+parity+prefetch,28,eco metal-only,76955,95552,-5.4,-34.2,0.0,,0,42342,eco2.rst
+signoff-eco2-0,c6c3feb (working tree),f2557f1+parity+prefetch,28,sign-off,,95552,1.0,0,1.8,,0,,eco2.rst
+signoff-eco2-1,8c99ac0,f2557f1+parity+prefetch,28,sign-off,76955,95552,1.0,0,1.8,,0,,eco2.rst

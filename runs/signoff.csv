@@ -31,3 +31,20 @@ fru_eco,setup_slack_ns,0.007415
 fru_eco,synth_cells,76640
 fru_eco,timed_endpoints,100936
 fru_eco,wire_length_um,1.11141e+06
+fru_eco2,bench_cycles,15054
+fru_eco2,bench_latency_cycles,7
+fru_eco2,bench_throughput_pct,100
+fru_eco2,cell_area_um2,15719
+fru_eco2,core_area_um2,64562.6
+fru_eco2,die_area_um2,65676.5
+fru_eco2,eco2_cells_added,0
+fru_eco2,eco2_registers_added,0
+fru_eco2,excepted_endpoints,0
+fru_eco2,exceptions,2
+fru_eco2,hold_slack_ns,0.00181
+fru_eco2,period_ns,0.64
+fru_eco2,power_mw,353.594
+fru_eco2,setup_slack_ns,0.000955
+fru_eco2,synth_cells,76955
+fru_eco2,timed_endpoints,100936
+fru_eco2,wire_length_um,1.1124e+06
