@@ -6,17 +6,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Three lanes run side by side: the bench, coverage and mutants on the
-# RTL, then on the RTL of the page prefetch change, and its page watch
-# runs; the layout flow, the
-# parity ECO on its routed database, the prefetch ECO on the parity
-# database and the checks of all three; and the early sign-off of the
-# placed layout, which starts once placement is saved, then the bench,
-# coverage and mutants of the parity change. Thread counts keep the lanes within the
-# machine's cores.
+# Four lanes run side by side: the bench, coverage and mutants on the
+# RTL; the layout flow, the parity ECO on its routed database, the
+# prefetch ECO on the parity database and the checks of all three; the
+# early sign-off of the placed layout, which starts once placement is
+# saved, then the bench, coverage and mutants of the parity change; and
+# the bench, coverage and mutants of the prefetch change with its page
+# watch runs. Thread counts keep the lanes within the machine's cores.
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 FLOW_THREADS=${FLOW_THREADS:-8}
 EARLY_JOBS=${EARLY_JOBS:-4}
+ECO2_JOBS=${ECO2_JOBS:-4}
 
 logs=build/ci
 rm -rf "$logs"
@@ -49,10 +49,14 @@ wait_for() {
 function_lane() {
     if step function eco-src make eco-src eco2-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
     step function function make function JOBS=$FUNCTION_JOBS
-    step function eco2-function make eco2-function JOBS=$FUNCTION_JOBS
-    step function eco2-watch make eco2-watch
-    step function eco2-watch-fault make eco2-watch-fault
-    step function eco2-watch-bad make eco2-watch-bad
+}
+
+eco2_lane() {
+    wait_for eco-src || { echo "eco2-function FAILED 0" >> "$logs/eco2.result"; return 1; }
+    step eco2 eco2-function make eco2-function JOBS=$ECO2_JOBS
+    step eco2 eco2-watch make eco2-watch
+    step eco2 eco2-watch-fault make eco2-watch-fault
+    step eco2 eco2-watch-bad make eco2-watch-bad
 }
 
 flow_lane() {
@@ -100,7 +104,9 @@ flow_lane &
 flow_pid=$!
 early_lane &
 early_pid=$!
-wait $function_pid $flow_pid $early_pid
+eco2_lane &
+eco2_pid=$!
+wait $function_pid $flow_pid $early_pid $eco2_pid
 
 # ==============================================================
 # Summary
@@ -109,7 +115,7 @@ wait $function_pid $flow_pid $early_pid
 passed=0
 failed=0
 failures=()
-for lane in function flow early; do
+for lane in function flow early eco2; do
     echo "=== ci lane: $lane"
     cat "$logs/$lane.log" 2>/dev/null
     while read -r name status seconds; do
