@@ -560,17 +560,30 @@ to this stage are in "Closure of the prefetch ECO".
 10.3 Prefetch database in sign-off
 ----------------------------------
 
-Run ``signoff-eco2-1`` checked the database against the parity database's DEF as well as on its own (keep:
-ports, pins, pin order, outline, placement and base layers). The frozen-layout check counted 0 cells added,
-removed, resized or moved and 27 nets routed again. The figures that differ from the parity database are
-below. The extra load on the ingress stage's valid register, which the check reads 50 um away, takes the
-page count's path from it to +1.0 ps at SS.
+Run ``signoff-eco2-1`` (``make -j2 signoff-eco2`` on a clean clone of commit 8c99ac0 with an empty build
+folder, which rebuilt all three layouts) gave SIGNOFF PASS fru_eco2: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record. It checked the database against the parity database's DEF as well as on
+its own (keep: ports, pins, pin order, outline, placement and base layers): 0 changes in each, 0 cells
+added, removed, resized or moved, and 27 nets routed again. The own checks of the level, run after it, all
+passed. The figures that differ from the parity database are below; every other figure of sections 1 to 7
+given for the parity database holds for this one too, in that run. The extra load on the ingress stage's
+valid register, which the check reads 50 um away, takes the page count's path from it to +1.0 ps at SS.
 
-=================================  ====================  ====================
-Figure                             Parity database       Prefetch database
-                                   (``signoff-eco5``)    (``signoff-eco2-1``)
-=================================  ====================  ====================
-Setup slack, ``func``, SS          +7.4 ps               +1.0 ps
-Worst setup path                   ``in_valid`` to the   ``u_ingress.s1_valid``
-                                   ingress clock gate    to ``u_pages.free_count[9]``
-=================================  ====================  ====================
+=================================  ======================  ===================================
+Figure                             Parity database         Prefetch database
+                                   (``signoff-eco5``)      (``signoff-eco2-1``)
+=================================  ======================  ===================================
+Setup slack, ``func``, SS / TT     +7.4 / +76.4 ps         +1.0 / +75.4 ps
+Worst setup path at SS             ``in_valid`` to the     ``u_ingress.s1_valid`` to
+                                   ingress clock gate      ``u_pages.free_count[9]``
+Hold slack, ``func``, SS / TT      +11.5 / +6.2 ps         +11.3 / +6.1 ps
+Port skew, ``clk``                 19.0 ps                 18.9 ps
+Synthesized cells (whole RTL)      76,640                  76,955
+=================================  ======================  ===================================
+
+FF setup (+111.3 ps) and hold (+1.8 ps), shift mode, IR drop (VDD 11.41 mV, inside the block's share by
+0.25 mV; VSS 11.85 mV, outside it by 0.18 mV, as in the parity database), power (353.6 mW), clock slew
+and the ``clk_axi`` skew are those of the parity database to the figure given there. The report excerpts
+of this database are in ``doc/handoff/fru_eco2/``, written from the rebuilt layout and run
+``signoff-eco2-1``. Its views are built by ``make eco2-views`` into ``build/eco2/final/``, with the same
+names and contents as the parity database's views of section 8.

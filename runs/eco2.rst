@@ -165,3 +165,111 @@ The layers touched, counted by nets, are M1 (pin access) 27, M2 27, M3 25, M4 16
 Each register output now climbs to M5 to M7 for the 50 to 100 um to the island, where all but one ran on
 M5 or below before; the room net runs on M2 to M7, and the 13 nets between the gates stay on M2 to M4. With one filler
 moved by 1 nm in a copy of the DEF the check fails (``make eco2-changes-bad``).
+
+5. Sign-off
+===========
+
+Level ``fru_eco2`` is configured by ``signoff/fru_eco2.toml``: the locked limits, the design file of the
+patched sources (``eco/prefetch.json``), a ``[frozen]`` table against the parity database's DEF that keeps
+ports, pins, pin order, outline, placement and base layers with no exception, and two goals set from the
+plan before any run (cells added and registers added against the parity database's 95,552 and 23,356, at
+most 0 each). The runs below were made; only the last is the release run.
+
+================  ==================================  ================================================
+Run               What ran                            Result
+================  ==================================  ================================================
+signoff-eco2-0    the whole command, without          29 passed; ``record`` failed, since the run had
+                  ``--record``, on the working tree   no ``--record``
+                  of c6c3feb, 6 jobs, 6,814 s
+(first start of   ``make signoff-eco2`` on a clean    stopped by hand: sign-off's bench takes twelve
+signoff-eco2-1)   clone of an earlier commit          runs at most and may not reach inside the design,
+                                                      and the bench had 15 runs and a ``bind``. The
+                                                      new tests were chained onto existing runs and the
+                                                      watch moved to a file of its own (8c99ac0).
+(second start)    the same on a clean clone of        cut off with the machine before it ended; no
+                  8c99ac0                             figure came from it
+signoff-eco2-1    ``make -j2 signoff-eco2``           SIGNOFF PASS fru_eco2: 29 passed; not
+                  ``SIGNOFF_JOBS=12 THREADS=8`` on a  applicable: antenna, rebuilt, levels, faults,
+                  clean clone of 8c99ac0 with an      record ("17 figures were written to
+                  empty build folder and an empty     runs/signoff.csv, not compared"). Every own
+                  ``HOME``: the base, the parity ECO  check passed.
+                  and the prefetch ECO rebuilt, then
+                  sign-off with ``--record`` and the
+                  own checks; 4,778 s in all,
+                  sign-off 4,336 s
+================  ==================================  ================================================
+
+In ``signoff-eco2-1`` the base and parity DEFs had their 1.0 digests (185778315b77 and 3417366cd8c5) and
+the prefetch DEF the digest of the committed stage (1cf8e6f40a74). Its figures against the parity
+database's release run are these (SS 0.63 V 100 C for setup, FF for the hold figure of the table):
+
+==================================  ============================  ============================
+Figure                              Parity database               Prefetch database
+                                    (``signoff-eco5``)            (``signoff-eco2-1``)
+==================================  ============================  ============================
+Setup, ``func``, SS / TT / FF       +7.4 / +76.4 / +111.3         +1.0 / +75.4 / +111.3
+Worst setup path at SS              ``in_valid`` to the ingress   ``u_ingress.s1_valid`` to
+                                    clock gate                    ``u_pages.free_count[9]``
+Hold, ``func``, SS / TT / FF        +11.5 / +6.2 / +1.8           +11.3 / +6.1 / +1.8
+Setup, ``shift``, SS                +2,205.6                      +2,205.6
+Frozen: ports, pins, pin order,     against the base DEF          0 changes each, against the
+outline, placement, base layers                                   parity DEF
+Cells added, moved, removed,        3,336 / 1,005 / 955 / 790     0 / 0 / 0 / 0
+resized
+Nets routed again                   (ECO record)                  27
+Placed cells, registers             95,552, 23,356                95,552, 23,356
+Synthesized cells                   76,640                        76,955 (the whole patched RTL)
+IR drop VDD / VSS                   11.4 mV / 11.8 mV             11.41 mV (1.63%) / 11.85 mV
+                                                                  (1.69%)
+Power (workload, TT)                353.6 mW                      353.6 mW, 306.1 mW of it in
+                                                                  the macros
+Port skew ``clk`` / ``clk_axi``     19.0 / 9.8 ps                 18.9 / 9.8 ps; clock slew 30.9
+Lines, branches                     99.6%, 98.7%                  99.55%, 98.90%
+Mutants, all / control              100% / 100%                   93.3% (28 of 30) / 85% (17 of
+                                                                  20, one set aside)
+Bench                               12 runs                       12 runs, 24 of 24 gate-level
+                                                                  runs; longest 145,776 cycles
+==================================  ============================  ============================
+
+The setup margin of +1.0 ps at SS is on a path that the ECO touched only by load: the check reads the
+inverted output of ``u_ingress.s1_valid`` 50 um away, and that output also starts the page count's path
+(+25.0 ps on the parity database). No repair was allowed, since a resized or moved cell would break the
+metal-only rule, and the margin is positive at every corner.
+
+The own checks of ``make eco2-own-checks`` passed in that run: the scan shift through all 32 chains of 727
+to 750 flops (23,356 scan flops, 47 spare flops outside the chains), the four-state reset check, the SLVT
+share (11.10% of 95,552 cells, limit 35%), the floorplan and chain check on the final layout, the proof of
+the routed netlist against the synthesized one and of that against the RTL of both patches
+(``make equiv-route``, EQUIVALENT twice), the M4 spacing and the escaped names.
+
+Mutants. Sign-off's draw left five survivors. The page watch runs (section 1) kill four of them by hand,
+with the mutant forced or written into a copy of the fixed RTL: the odd search node
+``u_odd_first.g_depth[6].g_node[26].right_valid`` stuck at 0 ("search found odd page 217, the lowest free
+odd page was 213"), the even node ``u_even_first.g_depth[4].g_node[9]`` ("search found page 320, the
+lowest free page was 304"), ``odd_found`` inverted in ``high_found`` ("search found 1 pages, the bitmap
+held free pages of both parities") and bitmap bit 254's free term stuck at 0 ("bitmap marks page 254 in
+use, but it is neither prefetched nor handed out"). At the ports, with the prefetch kept from running dry,
+none of them shows. The fifth, ``prefetch_low`` stuck at 1 in the supply sum of ``fru_page_check.v`` line
+25, passes all 12 runs even with the page check watch (``tb/fru_room_watch.sv``), which holds
+``start_room`` to the rule of the specification at every cycle: the mutant differs from the rule only when
+no page is loading and the demand equals the pages held plus one, and no run reaches that state with room
+in the bitmap. A proof of the mutant against the fixed RTL (the synthesized mutant against a reference of
+the fixed RTL, the settings of ``make equiv``, by hand) ended undecided after 776 s (exit 2, "no relation
+between the registers was found"), so whether the state can be reached is open. Both are listed in the
+README. The set-aside mutant is sign-off's own call (a retention bank's store enable).
+
+Router and sign-off. The stage reads its own extraction back before its summary, and reads setup at SS
+-5.4 ps (34.2 ps in all): -5.4 ps on ``u_egress.out_read[4]`` from ``eg_ready``, a path that the ECO does
+not touch, and -2.1 ps at ``u_pages.free_count[9]``. ``make eco2-start-timing`` reads the parity database
+the same way and gets -5.4 ps (31.9 ps in all) on the same egress path, so the ECO adds 2.3 ps of the
+total. The parity stage's own summary, like the base's, is written after its last extraction but without
+reading it back; by the router's message LPN-0014 the timer then keeps the parasitics it held before,
+those of the routed repair, whose extractions have no coupling capacitance (0 coupling elements in their
+log lines). The parity ECO's +4.8 ps (run ``e7``) is such a figure, and so the route gates of the base and
+parity levels judge timing without coupling. Sign-off, with its own extraction, reads +1.0 ps worst at SS. The miss of the router's
+extraction is the own pending row ``routed_slack``, which the prefetch level's route gate reads.
+
+After 8c99ac0. The later commits change the page watch files of the patched bench (not read by sign-off),
+make targets, CI, own checks and documents. Rebuilt from the files of 4b7fc5b, the prefetch DEF (1cf8e6f40a74),
+netlist, LEF, the SS and FF Liberty views and the functional SDC have the digests of the release run's,
+and its GDS differs only in the dates of its header records.
