@@ -228,8 +228,9 @@ does not exist yet.
      - minor
      - The reason is listed in section 3.1 and what a source sees in section 13.2 of the interface
        specification. Section 4.1 of the plan gives the search's rate for one and for two parities.
-     - ``prefetch`` and ``prefetch_random`` on the patched sources, which measure the share of cycles with a
-       beat accepted at a one-parity shortage
+     - ``prefetch_rate`` on the patched sources, which measures the share of cycles with a beat accepted at
+       a one-parity shortage, and ``prefetch`` and ``prefetch_random``, which run bursts and seeded traffic
+       through it
    * - DR-29
      - The plan derived the free page that a starting search needs from "4 pages prefetched and 2 in
        flight". ``free_count`` already counts prefetched pages, and the registered search results stay set
@@ -238,5 +239,6 @@ does not exist yet.
      - The conclusion holds: with ``pages_room`` high, at least 31 pages are free in the bitmap whenever
        the check counts on a search. The plan's section 13.1 gives that figure.
      - the reviewer's cycle model (34 to 40 free pages of one parity, lowest bitmap count 31), and the
-       bench assertion that no page is handed out while its bitmap bit says it is in use
+       page watch (``tb/fru_page_watch.sv``, ``make eco2-watch``), which fails a run when a page is handed
+       out while its bitmap bit says it is in use
 

@@ -32,6 +32,9 @@ Base       signoff-6     commit 9bccf47, same DEF as     SIGNOFF PASS fru: 28 pa
 Parity     signoff-eco5  ECO of commit 9bccf47           SIGNOFF PASS fru_eco: 29 passed; not
                          (3417366cd8c5)                  applicable: antenna, rebuilt, levels, faults,
                                                          record
+Prefetch   signoff-      ECO of commit 8c99ac0           SIGNOFF PASS fru_eco2: 29 passed; not
+           eco2-1        (1cf8e6f40a74)                  applicable: antenna, rebuilt, levels, faults,
+                                                         record
 =========  ============  ==============================  ================================================
 
 Run ``signoff-6`` is the base level of the whole sign-off (``make -j2 signoff``) of commit 9bccf47 on a clean
@@ -43,8 +46,12 @@ command, configured by ``signoff/fru_eco.toml``, and checks the parity database 
 well as on its own (section 9.3). The own checks of the ECO level, run after it, all passed too. Run ``signoff-eco6`` of commit 4d81957 builds the same parity DEF, and its
 bench adds two parity tests.
 
-The report excerpts in ``doc/handoff/fru/`` were written from the base layout and run ``signoff-6``, and
-those in ``doc/handoff/fru_eco/`` from the parity layout of the same commit and run ``signoff-eco5``. Each
+Run ``signoff-eco2-1`` is ``make -j2 signoff-eco2`` on a clean clone of 8c99ac0 with an empty build folder;
+it rebuilt the base and parity DEFs with the digests above before the prefetch ECO (section 10.3).
+
+The report excerpts in ``doc/handoff/fru/`` were written from the base layout and run ``signoff-6``,
+those in ``doc/handoff/fru_eco/`` from the parity layout of the same commit and run ``signoff-eco5``, and
+those in ``doc/handoff/fru_eco2/`` from the prefetch layout and run ``signoff-eco2-1``. Each
 names the layout and its DEF digest in its first line, and those read from a run also name the run.
 
 1. Block and instantiation
