@@ -16,7 +16,7 @@ cd "$(dirname "$0")/.."
 FUNCTION_JOBS=${FUNCTION_JOBS:-6}
 FLOW_THREADS=${FLOW_THREADS:-8}
 EARLY_JOBS=${EARLY_JOBS:-4}
-ECO2_JOBS=${ECO2_JOBS:-4}
+ECO2_JOBS=${ECO2_JOBS:-8}
 
 logs=build/ci
 rm -rf "$logs"
