@@ -273,3 +273,30 @@ After 8c99ac0. The later commits change the page watch files of the patched benc
 make targets, CI, own checks and documents. Rebuilt from the files of 4b7fc5b, the prefetch DEF (1cf8e6f40a74),
 netlist, LEF, the SS and FF Liberty views and the functional SDC have the digests of the release run's,
 and its GDS differs only in the dates of its header records.
+
+6. The base and parity levels in release 1.1
+============================================
+
+Release 1.1 cites the sign-off of the base and parity levels from their release 1.0 runs, ``signoff-6``
+(commit 9bccf47) and ``signoff-eco6`` (commit 4d81957), since what those runs judged is byte for byte the
+same. In the build of ``signoff-eco2-1`` (a clean clone of 8c99ac0 with an empty build folder) the files
+below had the digests of those runs, and a later build in this checkout gave the same DEFs and
+synthesized netlists.
+
+=================================  ====================  ====================
+File (sha256, first 12)            ``fru``               ``fru_eco``
+=================================  ====================  ====================
+Final DEF                          185778315b77          3417366cd8c5
+Final netlist                      3810404d3e31          c7aad3b4dd26
+Synthesized netlist                f5bd8c045de7          522ddd3eb63b
+=================================  ====================  ====================
+
+``git diff 4d81957`` shows no change to ``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
+``eco/design.json``, ``eco/parity.patch``, ``eco/frozen_except.toml``, ``signoff/fru.toml``,
+``signoff/fru_eco.toml`` or the locked limits, so the benches and configurations of both levels are those
+of the two runs. ``signoff/pending`` gained one own row, ``routed_slack``, which names no sign-off check
+and which sign-off does not read as an item of either level.
+
+A whole ``make -j3 signoff`` of the three levels was started on a clean clone of 4201e5a and stopped by
+hand after 75 minutes, with the three runs at their gate-level simulations, to free the machine for the
+CI trial; its partial results are not used. Every check that had ended by then had passed.
