@@ -78,7 +78,7 @@ digests of release 1.0), and both carry the erratum below.
   project's watch runs (`make eco2-watch`, in CI), since sign-off's bench may not reach inside the design.
 - The metal-only ECO (`make eco-prefetch`, `runs/eco2.rst`): 14 gates of the check on 14 of the 69 free
   spare cells of the register island, 0 cells added, removed, moved or resized, 27 nets routed again on M2
-  to M7 (`make eco2-changes` reads the same from the two DEFs). Three earlier layout runs missed setup by
+  to M7, with M1 for pin access (`make eco2-changes` reads the same from the two DEFs). Three earlier layout runs missed setup by
   802.4, 623.7 and 26.4 ps, for causes given in the record.
 - Sign-off of `fru_eco2` with a `[frozen]` table against the parity DEF (no exception) and goals of 0 cells
   and 0 registers added; the ECO netlist proved equal to the RTL with both patches by sign-off and by
@@ -127,8 +127,8 @@ judge. None of the items below fails a sign-off check.
   entry with good parity that names a failed engine while another engine is live, which can only occur in
   the cycle that marks the engine). A lookup or a walk that mismatches with no engine live has no test.
 - The parity ECO's routed repair read one port path 8 ps better than sign-off did (`runs/eco.rst`).
-- Gate-level runs of the new tests outside sign-off's gatesim, and `ENGINES` other than 28 for them, were
-  not run; `prefetch_random` needs 12 engines or more.
+- The new tests ran at `ENGINES` = 28 only (on the RTL, and on both netlists in sign-off's gate-level
+  runs); `prefetch_random` needs 12 engines or more.
 
 ## Targets and results
 
@@ -137,7 +137,7 @@ from the router's own extraction at SS (runs `a4`, `e7` and `p4`, `runs/runs.csv
 
 | Target | Requirement | `fru` | `fru_eco` | `fru_eco2` |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it (`make eco2-start-timing`) | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) |
 | Register clock | 1,280 ps | met | met | met |
 | Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF |
 | Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) | SS +11.3, TT +6.1, FF +1.8 ps (`func`) |
