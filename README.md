@@ -184,7 +184,12 @@ check on it (`make eco2-views-check`, `make eco2-own-checks`). The third runs th
 saved placement (`make early-run`) and then the bench, coverage and mutants of the parity change (`make
 eco-function`). The fourth runs the bench, coverage and mutants of the prefetch change (`make
 eco2-function`) and the page watch runs (`make eco2-watch`, `make eco2-watch-fault`, `make
-eco2-watch-bad`). It closes with a line `ci: N passed, N failed` over 31 steps. @CI_TRIAL@
+eco2-watch-bad`). It closes with a line `ci: N passed, N failed` over 31 steps. A trial of `.ci/run` on a clean clone of 5b3c077 with an empty
+build folder and an empty `HOME`, alone on a 15-core machine, passed all 31 steps in 3,034 s (50.6
+minutes); the longest lane was the prefetch level's bench and mutants (2,978 s). The commits after it
+change documents only. An earlier trial of 905d8cb, with that lane at four jobs and beside a three-level
+sign-off run, passed all 31 in 4,621 s, and one of bf5ba42 failed the prefetch level's route gate, which
+the own pending row and the start figure of 4b7fc5b answer.
 
 `make signoff` rebuilds the three levels from the committed files: the base, the parity ECO on the base's
 routed database and the prefetch ECO on the parity database. It runs the whole sign-off command with
