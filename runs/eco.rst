@@ -24,7 +24,7 @@ of the run record (``build/eco/reports/eco_parity.rpt``).
 Run     Change                                                     Setup WNS  Setup   Hold   Cells    Spare
                                                                    (router)   TNS     WNS    added    cells
 ======  =========================================================  =========  ======  =====  =======  =====
-e0      first complete run (earlier session, not committed)        -152.9     -5,832  0      2,684    100
+e0      first complete run (scripts not committed)                 -152.9     -5,832  0      2,684    100
 e1      parity kept per work byte; no hold repair on global        -85.9      -4,247  0      3,377    69
         routes
 e2      e1, clock leaf copies for far new registers                -80.6      -4,351  0      3,196    69
