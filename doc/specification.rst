@@ -719,3 +719,134 @@ the register block holds all of them, about 50 um east of the ingress registers 
 page registers. The gates replace the ``pages_room`` register's output at its one functional load. No cell
 is added, removed, moved or resized. The layout runs and their timing are given in "Closure of the prefetch
 ECO".
+
+14. Gated macro clocks (derivative ``fru_lp``)
+==============================================
+
+The sign-off power check of the prefetch level (run ``signoff-eco2-1``) gives 353.6 mW at the typical corner
+on the workload, of which the 40 macros draw 306.1 mW. Their Liberty models give 174.1 mW of it, nearly all
+on clock pins that toggle in every cycle, and the rest is the limits' stated power of each macro (section
+10). A retention bank is accessed in about one cycle in nine at line rate and a descriptor macro in under
+one in a hundred, so most of that clock power serves no access. The derivative ``fru_lp`` gates the macro
+clocks. Its function, ports, pins, pin order, outline, macro placement, grid and spare islands are those of
+the prefetch level (the RTL of both patches). It is implemented again from synthesis, and its own patch
+(``lp/macro_clocks.patch``, RTL only) is applied after the other two (``make lp-src``).
+
+14.1 Clocks and grain
+---------------------
+
+Each of 39 macros gets a clock gate of its own, ``fru_clock_gate`` (the kit's integrated clock gate), inside
+its wrapper. The table gives the macros and the enable of each gate. The enable is the access enable that
+already drives the macro's ``ce_in``, and ``ce_in`` stays connected. The gate therefore removes only clock
+edges at which the macro ignores its inputs. Such an edge leaves the macro's rows as they were, and in the
+kit's model it only makes the read data unknown. No logic reads the data after a cycle without an access:
+with the gate, the data keep the last read.
+
+==================  =====  ==============================================  ===========================
+Macros              Count  Gate enable (the access in the cycle)           Access rate on the workload
+==================  =====  ==============================================  ===========================
+Retention banks     32     store into bank b, or replay fetch from bank b  0.108 to 0.118
+Page links          2      link write, chase read or free read             0.236
+Descriptor windows  4      descriptor write or walk read                   0.004 to 0.008
+Hold queue          1      hold push or release fetch                      0 (no failover in the run)
+Bucket table        1      not gated                                       0.044
+==================  =====  ==============================================  ===========================
+
+The grain is one gate for each macro. The four slices of a bank share an enable, but one gate for the bank
+would need a tree of its own under the gate to reach four clock pins 42 um apart. One gate beside each
+macro keeps the structure that the ungated level has, one clock buffer beside each macro's clock pin (section
+14.3), with the gate placed just ahead of it.
+
+The bucket table keeps the free clock, for three reasons. Its read data start the block's tightest paths
+(cycle 3 of section 2, and the release's owner read): at SS in the prefetch level the worst paths from any
+macro, 14.6 to 37.8 ps, all start at the table, and a gate would move its clock later by the gate's delay.
+It is read in 4.4% of cycles, so a gate would save about 4 mW, 1.2% of the block. And the bench's model of
+the table counts the table's own clock edges as core cycles, to time the remap scan's reads against the
+lookups (the parity runs); with a gated table clock that count would no longer be a cycle count.
+
+14.2 Enable timing at the gate
+------------------------------
+
+The gate latches its enable while the clock is low, so the enable must settle before the rising edge at the
+gate. The gate's clock pin is on the net that feeds the nearest register leaf buffer, one buffer ahead of
+the registers and of the macro's clock pin, so the enable has about one leaf buffer's delay (about 20 ps at
+SS) less than the macro's ``ce_in`` had. The gate's setup time (45 to 52 ps at SS) is about the macro's own
+(50 ps). On the prefetch level's routed database at SS, the ``ce_in`` paths have 23.3 and 41.7 ps of slack at
+the two link macros, 45.8 ps or more at the retention banks, 57.6 ps or more at the descriptor macros and
+120.9 ps at the hold queue. The same enables at the gates would keep about 3 ps at link macro 0 and 25 ps or
+more elsewhere.
+
+The enables are therefore computed in the same cycle as the access, as they are now, and not a cycle early.
+A registered early enable would need the access decision one cycle ahead in the page search, the scoreboard's
+write and walk arbitration and the retention store, and would change those pipelines. Since the block is
+implemented again from synthesis, the enable paths to the gates are repaired like any other path. If link
+macro 0's enable fails to close in layout, its chase read is the term to compute early, since it depends only
+on registered state.
+
+14.3 Tree balance and hold
+--------------------------
+
+The layout flow takes each gate's clock pin, not the macro's, off the clock before the trees are built, and
+afterwards hangs the gate on the net that feeds the register leaf nearest to the macro's clock pin, beside
+the pin, with the SRAM clock buffer after it (the ungated level hangs that buffer there). The gate's own delay
+into the buffer's input, about 22 ps at SS, therefore puts the 39 gated macros' clocks that much after the
+registers' leaves, against about the same time as the leaves now. The port registers and their trees do not
+change, so the port skew of the sign-off clocks check stays as it is. The clock slew at the macro pins is the
+buffer's, as now.
+
+Moving the gated macros' clock later helps their input paths at setup, and costs their read paths the same:
+the worst read path from a gated macro has 83 ps at SS in the prefetch level. At hold, the macro inputs need
+that much more delay, about 12 ps at FF. In the prefetch level, 61 of the 2,756 macro input pins have less
+than 12 ps of hold slack at FF and 374 less than 22 ps, so the hold repair is expected to add a buffer to
+between about 60 and 370 inputs. An enable at a gate meets hold easily, since the gate's hold time is negative (-12 to -61 ps at SS).
+
+14.4 Scan and reset
+-------------------
+
+Each gate's test enable is ``scan_en``, as for every other gate (section 8). In mode ``shift`` every macro
+clock runs as in the ungated level. In capture, the gates follow their functional enables, which come from
+scan flops, so a capture cycle clocks exactly the macros that it accesses. The macros stay outside the
+chains.
+
+During ``rst_n`` no gated macro is accessed: the enables come from registers that reset to idle, and the
+table, which is not gated, takes the 256 row writes of its initialisation. The first access after reset
+opens its gate in the cycle of the access, so a store, a fetch or a lookup in the first cycle after reset
+behaves as in the ungated level.
+
+14.5 What the top sees
+----------------------
+
+Ports, pin order, pin positions and the outline are those of the prefetch level, checked by the sign-off
+configuration's frozen table against its DEF. The clock-to-output of the output ports and the input
+budgets follow the register trees, which the gates do not change. The power and the drop per rail fall, as
+estimated below.
+
+14.6 Power and drop estimate
+----------------------------
+
+``make lp-estimate`` counts the accesses of every macro on the bench's workload (the sign-off power
+check's run) on the prefetch level's RTL, and takes each macro's clock energy per cycle (2.69 pJ for every
+kind) and leakage from its Liberty. A gated macro's Liberty power is its clock energy times its access rate
+plus its leakage. The stated power of each macro and the cells' 47.5 mW are taken from run
+``signoff-eco2-1``. Its output:
+
+================  =====  ===========  ================  ================  ======  =============
+Macros            Count  Access rate  Liberty, before   Liberty, after    Stated  Macros, after
+================  =====  ===========  ================  ================  ======  =============
+Bucket table      1      0.044        4.3               4.3 (free)        6.0     10.3
+Page links        2      0.236        8.7               2.2               4.0     6.2
+Retention         32     0.108-0.118  138.6             19.3              112.0   131.3
+Descriptors       4      0.004-0.008  17.3              0.6               8.0     8.6
+Hold queue        1      0.000        4.3               0.1               2.0     2.1
+Total             40                  173.3             26.7              132.0   158.7
+================  =====  ===========  ================  ================  ======  =============
+
+With 47.5 mW of cells and 0.04 mW for the gates' clock pins, the block draws about 206.2 mW (58.3% of
+353.6 mW). The estimate leaves out the macros' data-pin switching (0.8 mW in ``signoff-eco2-1``) and any
+change of the cells' power by the new synthesis and trees. The busiest bank column falls from 31.3 to 16.5
+mW (52.7%). Scaled from ``signoff-eco2-1`` by the larger of the two ratios (58.3%), the static drop becomes
+about 6.65 mV on VDD and 6.91 mV on VSS, inside the block's share of 11.67 mV (section 10) on both rails.
+
+These figures set the goals of the level, in ``signoff/fru_lp.toml`` before its first sign-off run:
+``power_mw`` at most 227 mW (the estimate with a 10% margin for the new cells, trees and the data-pin power
+that the estimate leaves out, and under the 260 mW that the release asks) and ``ir_drop_mv`` at most 11.67.
