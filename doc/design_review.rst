@@ -14,7 +14,11 @@ of "FRU failover protocol: model checking results", and DR-22 to DR-26 from a ch
 parity change (ENGINES = 28, SPARE_ENGINE = 27, bucket 0x123 in row 0x12, byte 3), and DR-27 to DR-29 from a
 check of the plan of the page prefetch change, which worked the failing case for each parity, both
 parities free, a shortage that begins during a replay, a core reset during a burst and the 16-page credit
-through the planned check. Those five cases held, and the rows below are what it found. The last column names
+through the planned check. Those five cases held. DR-30 to DR-41 come from a check of the plan of the gated
+macro clocks (section 14), made before its RTL, which worked a store and a replay fetch in one bank in one
+cycle, a lookup in the first cycle after reset, a hold-queue write and release, the bucket table's parity
+tests, scan shift and capture, and the power estimate against the workload's traffic. Those six cases held
+as well, and the rows below are what the checks found. The last column names
 the testbench run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned
 does not exist yet.
 
@@ -241,4 +245,105 @@ does not exist yet.
      - the reviewer's cycle model (34 to 40 free pages of one parity, lowest bitmap count 31), and the
        page watch (``tb/fru_page_watch.sv``, ``make eco2-watch``), which fails a run when a page is handed
        out while its bitmap bit says it is in use
-
+   * - DR-30
+     - The plan did not say where the power check takes the toggle rate of a gated macro's clock pin. Its
+       net exists only after layout, so an activity from the RTL's simulation would not annotate it, and a
+       clock net left to the clock's own rate would charge each gated macro 4.2 mW and give about 353 mW.
+     - moderate
+     - None needed in the design. The sign-off power check simulates the final netlist on the workload and
+       counts every net, the gate outputs and macro clock pins included (``signoff-eco2-1`` shows each
+       ungated macro clock pin at the clock's rate from that count). Section 14.6 says so and gives the
+       power expected at a gated retention macro (about 0.6 mW of Liberty power) and a descriptor macro
+       (about 0.15 mW).
+     - sign-off's power check of ``fru_lp``, per instance
+   * - DR-31
+     - The enable of link macro 0's gate keeps about 3 ps of setup at SS by the plan's own figures, and
+       link macro 1's about 22 ps, not 25 ps or more as the plan said. A hold buffer on the shared enable
+       ahead of the branch to the gate would take that margin. The fallback (an early chase read) was not
+       designed.
+     - moderate
+     - The figure for link macro 1 is corrected. The enable paths to the gates are timed and repaired as
+       any other path in the new implementation, and the layout's figures at the 39 gates are recorded.
+       The fallback stays the early chase read, to be designed only if the layout misses.
+     - setup at SS on the gates' enable pins in the routed layout (the level's route gate) and in sign-off's
+       setup check of ``fru_lp``
+   * - DR-32
+     - The kit's model makes a macro's read data unknown after an edge without an access, so the bench of
+       an ungated level shows any logic that reads them then. With the gate there is no such edge, the data
+       keep the last access, and the same fault would pass the derivative's bench.
+     - minor
+     - None needed in the design. The patch changes only the wrappers' clock path and their ``scan_en``
+       port, and no logic that reads macro data, so the prefetch level's bench, which runs with the kit's
+       model, stands for that logic. Section 14.1 says that the data keep the last access (a write loads
+       them too) and that the derivative's bench alone does not show such a read.
+     - the prefetch level's bench and gate-level runs in ``signoff-eco2-1``; the patch itself
+       (``lp/macro_clocks.patch``), which touches the wrappers and four port connections only
+   * - DR-33
+     - The access rates looked inconsistent: every live packet makes one lookup and one descriptor write,
+       yet the table shows 0.044 accesses a cycle and the four descriptor macros 0.025 together.
+     - minor
+     - None needed. The table's 661 accesses in the run's 15,042 cycles include the 256 row writes of its
+       initialisation and 7 remap writes, and its 398 lookups equal the run's 398 packets and the 398
+       descriptor writes. Section 14.6 gives the counts.
+     - ``make lp-estimate`` on the workload (398 packets, 15,042 cycles)
+   * - DR-34
+     - Scaling the drop by the block's or the column's power ratio is not a bound: cells and stated macro
+       power near the worst node do not fall, so that node keeps more of its drop. With 30% of the drop
+       from cells, VSS would be about 7.8 mV.
+     - minor
+     - The scaled figure is kept as the plan's estimate, and the level's drop goal is the share itself
+       (11.67 mV), not the estimate. The analysed drop is compared with the estimate in the run record.
+     - sign-off's static drop check of ``fru_lp`` against the goal ``ir_drop_mv`` of 11.67
+   * - DR-35
+     - The estimate uses the power check's workload, which has no failover. With gating the macro power
+       follows the traffic, and during a replay a bank is read as well as written, a descriptor macro is
+       used in every cycle and the hold queue takes pushes: about 230 mW and 7.7 mV by the reviewer's
+       estimate.
+     - minor
+     - Section 14.6 gives the replay case as the reviewer worked it. Both figures stay inside the goals,
+       which are set on the power check's workload as the sign-off limits define it.
+     - none; the power check runs the workload only
+   * - DR-36
+     - The plan placed the power goal under "the 260 mW that the release asks" without a source.
+     - minor
+     - Section 14.6 names the bound as the release's own goal for the derivative, set with the level.
+     - none (document)
+   * - DR-37
+     - The kit's macro model charges the clock energy at every edge, whether or not the macro is enabled. A
+       compiled SRAM gates its own array clock with its enable, so most of the saving belongs to this
+       model and not to silicon.
+     - minor
+     - Section 14 states that the saving and the figures are those of the kit's abstract macro model. A
+       compiled memory would save less, but every figure of the block's sign-off rests on the same model.
+     - none (document)
+   * - DR-38
+     - The plan argued hold at a gate's enable from the slow corner's hold times, while hold is signed off
+       at the fast corner.
+     - minor
+     - Section 14.3 gives the fast corner's hold times (-5 to -58 ps), and the conclusion holds.
+     - sign-off's hold check of ``fru_lp`` at FF
+   * - DR-39
+     - A hold push and a release fetch can meet in one cycle on the single-port hold queue, and the plan
+       gave no rule for it.
+     - minor
+     - The RTL's rule, now in section 3: a push wins, and the release fetch waits for a cycle without one.
+       Pushes are made at the egress grant, at most one a cycle. The gate is enabled for whichever
+       proceeds.
+     - ``failover``, ``overlap``, ``restore`` and ``parity_release``, which push and release, on the RTL and
+       both netlists of ``fru_lp``
+   * - DR-40
+     - The bench's table model counts its own clock edges as core cycles. If the models of the other 39
+       macros did the same, gating them would break the bench's timing.
+     - minor
+     - None needed. Only the table's model counts edges. The other macros use the kit's model, which counts
+       nothing. Section 14.1 says so.
+     - the bench's 12 runs on the RTL of ``fru_lp``
+   * - DR-41
+     - Equivalence proves the derivative's netlists equal to its own RTL only. Nothing run shows that this
+       RTL has the prefetch level's function.
+     - minor
+     - The patch changes only the wrappers' clock path, so the function outside the macros' clock pins is the
+       prefetch level's by construction. The prefetch level's whole bench runs on the derivative's RTL and
+       both netlists, and the page watch runs on its RTL.
+     - the bench's 12 runs on the RTL and in gate-level simulation of both netlists in sign-off of
+       ``fru_lp``; ``make lp-watch``

@@ -137,7 +137,9 @@ edge, and they block M1 to M4 over their whole area.
 
 A write to a retention bank wins over a read of the same bank, and the read retries in the next cycle. Live
 traffic writes one bank a cycle, and with packets of two beats or more it writes a given bank at most every
-second cycle, so a replay read waits at most one cycle.
+second cycle, so a replay read waits at most one cycle. On the hold queue a push wins over a release fetch in
+the same cycle, and the fetch waits for a cycle without a push. Pushes are made at the egress grant, at most
+one a cycle.
 
 3.1 Descriptor macro load
 -------------------------
@@ -727,7 +729,9 @@ The sign-off power check of the prefetch level (run ``signoff-eco2-1``) gives 35
 on the workload, of which the 40 macros draw 306.1 mW. Their Liberty models give 174.1 mW of it, nearly all
 on clock pins that toggle in every cycle, and the rest is the limits' stated power of each macro (section
 10). A retention bank is accessed in about one cycle in nine at line rate and a descriptor macro in under
-one in a hundred, so most of that clock power serves no access. The derivative ``fru_lp`` gates the macro
+one in a hundred, so most of that clock power serves no access. The kit's macro model charges its clock
+energy at every edge, enabled or not, while a compiled SRAM gates its own array clock, so the saving and
+every power and drop figure here are those of that abstract model. The derivative ``fru_lp`` gates the macro
 clocks. Its function, ports, pins, pin order, outline, macro placement, grid and spare islands are those of
 the prefetch level (the RTL of both patches). It is implemented again from synthesis, and its own patch
 (``lp/macro_clocks.patch``, RTL only) is applied after the other two (``make lp-src``).
@@ -739,8 +743,11 @@ Each of 39 macros gets a clock gate of its own, ``fru_clock_gate`` (the kit's in
 its wrapper. The table gives the macros and the enable of each gate. The enable is the access enable that
 already drives the macro's ``ce_in``, and ``ce_in`` stays connected. The gate therefore removes only clock
 edges at which the macro ignores its inputs. Such an edge leaves the macro's rows as they were, and in the
-kit's model it only makes the read data unknown. No logic reads the data after a cycle without an access:
-with the gate, the data keep the last read.
+kit's model it only makes the read data unknown. No logic reads the data after a cycle without an access,
+which the prefetch level's bench shows with that model. With the gate the data keep the last access (a
+write loads them too), so the derivative's own bench would not show such a read. The patch changes no logic
+that reads macro data. Of the bench's macro models only the table's counts its clock edges, and the table is
+not gated (below).
 
 ==================  =====  ==============================================  ===========================
 Macros              Count  Gate enable (the access in the cycle)           Access rate on the workload
@@ -773,8 +780,8 @@ the registers and of the macro's clock pin, so the enable has about one leaf buf
 SS) less than the macro's ``ce_in`` had. The gate's setup time (45 to 52 ps at SS) is about the macro's own
 (50 ps). On the prefetch level's routed database at SS, the ``ce_in`` paths have 23.3 and 41.7 ps of slack at
 the two link macros, 45.8 ps or more at the retention banks, 57.6 ps or more at the descriptor macros and
-120.9 ps at the hold queue. The same enables at the gates would keep about 3 ps at link macro 0 and 25 ps or
-more elsewhere.
+120.9 ps at the hold queue. The same enables at the gates would keep about 3 ps at link macro 0, 22 ps at link
+macro 1 and 25 ps or more elsewhere.
 
 The enables are therefore computed in the same cycle as the access, as they are now, and not a cycle early.
 A registered early enable would need the access decision one cycle ahead in the page search, the scoreboard's
@@ -798,7 +805,7 @@ Moving the gated macros' clock later helps their input paths at setup, and costs
 the worst read path from a gated macro has 83 ps at SS in the prefetch level. At hold, the macro inputs need
 that much more delay, about 12 ps at FF. In the prefetch level, 61 of the 2,756 macro input pins have less
 than 12 ps of hold slack at FF and 374 less than 22 ps, so the hold repair is expected to add a buffer to
-between about 60 and 370 inputs. An enable at a gate meets hold easily, since the gate's hold time is negative (-12 to -61 ps at SS).
+between about 60 and 370 inputs. An enable at a gate meets hold easily, since the gate's hold time is negative (-5 to -58 ps at FF).
 
 14.4 Scan and reset
 -------------------
@@ -828,7 +835,9 @@ estimated below.
 check's run) on the prefetch level's RTL, and takes each macro's clock energy per cycle (2.69 pJ for every
 kind) and leakage from its Liberty. A gated macro's Liberty power is its clock energy times its access rate
 plus its leakage. The stated power of each macro and the cells' 47.5 mW are taken from run
-``signoff-eco2-1``. Its output:
+``signoff-eco2-1``. In the run's 15,042 cycles the table's 661 accesses are its 256 initialisation writes,
+7 remap writes and 398 lookups, one for each of the run's 398 packets, which also made the 398 descriptor
+writes. The output of ``make lp-estimate``:
 
 ================  =====  ===========  ================  ================  ======  =============
 Macros            Count  Access rate  Liberty, before   Liberty, after    Stated  Macros, after
@@ -846,7 +855,16 @@ With 47.5 mW of cells and 0.04 mW for the gates' clock pins, the block draws abo
 change of the cells' power by the new synthesis and trees. The busiest bank column falls from 31.3 to 16.5
 mW (52.7%). Scaled from ``signoff-eco2-1`` by the larger of the two ratios (58.3%), the static drop becomes
 about 6.65 mV on VDD and 6.91 mV on VSS, inside the block's share of 11.67 mV (section 10) on both rails.
+That scaling is not a bound, since cells and stated power near the worst node do not fall. With 30% of the
+drop from cells, VSS would be about 7.8 mV.
+
+The sign-off power check simulates the final netlist on the workload and counts every net, so the gates'
+outputs and the macro clock pins get their own rates. A gated retention macro should then show about 0.6 mW
+of Liberty power and a descriptor macro about 0.15 mW. The workload has no failover. During a replay a bank
+is read as well as written, a descriptor macro is used in every cycle and the hold queue takes pushes,
+which by a hand estimate gives about 230 mW and 7.7 mV, inside both goals.
 
 These figures set the goals of the level, in ``signoff/fru_lp.toml`` before its first sign-off run:
 ``power_mw`` at most 227 mW (the estimate with a 10% margin for the new cells, trees and the data-pin power
-that the estimate leaves out, and under the 260 mW that the release asks) and ``ir_drop_mv`` at most 11.67.
+that the estimate leaves out, below the bound of 260 mW that release 1.2 sets for the derivative) and
+``ir_drop_mv`` at most 11.67.
