@@ -12,10 +12,14 @@ include tools/tools.mk
 ENGINES      ?=
 BLOCK        := fru
 BUILD        := build/$(BLOCK)
+# RTL that synthesis reads; a derivative level gives its patched copy
+RTL_DIR      := rtl
+# the layout scripts take their build folder from here
+export FLOW_BUILD := $(BUILD)
 KLAYOUT      ?= klayout
 
 FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk
-SYNTH_IN     := $(sort $(wildcard rtl/*.v)) constraints/fru_func.sdc tools/synth.tcl
+SYNTH_IN     := $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/fru_func.sdc tools/synth.tcl
 FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR)
@@ -70,7 +74,7 @@ $(BUILD)/views.stamp: $(BUILD)/eco.stamp FORCE
 $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.stamp
 	@rm -rf $(BUILD)/synth/rtl
 	@mkdir -p $(BUILD)/synth/rtl $(BUILD)/logs
-	cp rtl/*.v $(BUILD)/synth/rtl/
+	cp $(RTL_DIR)/*.v $(BUILD)/synth/rtl/
 	$(SYNTH_CMD) $(BUILD)/synth $(ENGINES) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
 

@@ -23,13 +23,33 @@ set_wire_rc -clock -layer M5
 
 # The SRAMs are taken off the clock before the tree is built, so no
 # macro tree clocks them ahead of their registers, and are hung on
-# the nearest leaf of the register tree afterwards.
+# the nearest leaf of the register tree afterwards. Where a clock gate
+# of its own drives an SRAM's clock pin (a level with gated macro
+# clocks), the gate is taken off instead, and hung in the SRAM's place.
+proc macro_clock_gate {pin} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            if {[llength [$net getITerms]] == 2} { return [$other getInst] }
+        }
+    }
+    return ""
+}
+
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    lappend sram_pins [list $pin [clock_root $pin]]
-    $pin disconnect
+    set pin  [$inst findITerm clk]
+    set gate [macro_clock_gate $pin]
+    if {$gate eq ""} {
+        lappend sram_pins [list $pin [clock_root $pin] ""]
+        $pin disconnect
+    } else {
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_pins [list $pin [clock_root $gate_clock] $gate]
+        $gate_clock disconnect
+    }
 }
 
 # ==============================================================
@@ -126,8 +146,9 @@ foreach inst [$block getInsts] {
     }
 }
 set sram_count 0
+set gate_count 0
 foreach item $sram_pins {
-    lassign $item pin port
+    lassign $item pin port gate
     set box [$pin getBBox]
     set x [$box xMin]
     set y [$box yMin]
@@ -147,7 +168,20 @@ foreach item $sram_pins {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clkbuf_$sram_count"]
     set net [odb::dbNet_create $block "sram_clknet_$sram_count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    if {$gate eq ""} {
+        [$buffer findITerm A] connect $parent
+    } else {
+        # the SRAM's own clock gate takes that place on the leaf's
+        # net, beside the pin, and the buffer follows it
+        [$gate findITerm CLK] connect $parent
+        set gated [[$gate findITerm GCLK] getNet]
+        $pin disconnect
+        [$buffer findITerm A] connect $gated
+        $gated setSigType CLOCK
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr gate_count
+    }
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
@@ -155,6 +189,7 @@ foreach item $sram_pins {
     incr sram_count
 }
 puts "cts: $sram_count SRAM clock pins on buffers of their own beside the leaves of the register trees"
+if {$gate_count} { puts "cts: $gate_count of them behind their own clock gates, hung on the leaves' nets" }
 
 # ==============================================================
 # Balance of the two trees

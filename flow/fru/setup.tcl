@@ -4,7 +4,8 @@
 # ==============================================================
 
 set design     fru
-set build_dir  build/fru
+# build folder: build/fru, or a derivative level's, given by make
+set build_dir  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/fru"}]
 set netlist    $build_dir/synth/$design.v
 set sdc_file   constraints/fru_func.sdc
 set shift_sdc  constraints/fru_shift.sdc
