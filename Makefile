@@ -15,6 +15,7 @@ include tools/bench.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/prefetch.mk
+include lp/lp.mk
 include flow/handoff.mk
 
 .PHONY: all bench function eco-function eco2-function early early-run layout-checks route-gate eco-route-gate eco2-route-gate eco2-start-timing check-floorplan-final own-checks eco-own-checks signoff ci
