@@ -8,8 +8,8 @@
 Fails when the routed layout has negative setup or hold slack, or router
 violations, that the pending list does not name. Slack is named by a
 sign-off slack row (LEVEL:slack..., LEVEL fru by default) or by the own
-row routed_slack, which holds a miss of the router's extraction that
-sign-off does not see. A report that is missing or lacks a figure fails
+row routed_slack whose reason names the level first, which holds a miss
+of the router's extraction that sign-off does not see. A report that is missing or lacks a figure fails
 too."""
 
 import re
@@ -27,6 +27,19 @@ def listed(pending, key):
     return any(line.split()[0].startswith(key) for line in pending if line.strip() and not line.startswith("#"))
 
 
+def own_row(pending, key, level):
+    """An own row counts for the level that its reason names first
+    ("LEVEL: ..."), or for fru if it names none."""
+    for line in pending:
+        words = line.split()
+        if not words or line.startswith("#") or words[0] != key:
+            continue
+        named = re.match(r"^(fru\w*):", words[1]) if len(words) > 1 else None
+        if (named.group(1) if named else "fru") == level:
+            return True
+    return False
+
+
 summary_path, drc_path, pending_path = sys.argv[1:4]
 level = sys.argv[4] if len(sys.argv) > 4 else "fru"
 summary = open(summary_path).read()
@@ -39,7 +52,7 @@ except FileNotFoundError:
 misses = []
 setup = figure(summary, "wns max")
 hold = figure(summary, "wns min")
-slack_listed = listed(pending, f"{level}:slack") or listed(pending, "routed_slack")
+slack_listed = listed(pending, f"{level}:slack") or own_row(pending, "routed_slack", level)
 if setup < 0 and not slack_listed:
     misses.append(f"setup slack {setup} ps")
 if hold < 0 and not slack_listed:

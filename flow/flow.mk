@@ -18,7 +18,7 @@ RTL_DIR      := rtl
 export FLOW_BUILD := $(BUILD)
 KLAYOUT      ?= klayout
 
-FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk
+FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/level_$(notdir $(BUILD)).tcl)
 SYNTH_IN     := $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/fru_func.sdc tools/synth.tcl
 FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl

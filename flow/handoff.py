@@ -968,9 +968,13 @@ ARRIVAL = re.compile(r"\(\S+ [\^v]\) r (-?[\d.]+):(-?[\d.]+) f (-?[\d.]+):(-?[\d
 
 # The model's session reads the constraints without a driving cell, so
 # its clock ports switch with no slew. An arc may differ from the
-# session's arrival by the tables' interpolation between load points.
+# session's arrival by the tables' interpolation between load points:
+# up to ARRIVAL_TOLERANCE where the view is the more optimistic (an
+# early arc later, a late arc earlier than the session), and up to
+# PESSIMISM_TOLERANCE the other way, which only costs the top margin.
 SESSION_CLOCK_SLEW = 0.0
 ARRIVAL_TOLERANCE = 3.0
+PESSIMISM_TOLERANCE = 10.0
 
 
 def liberty_file(design, mode, corner):
@@ -1091,7 +1095,8 @@ def compare_arrivals(model, outputs, latencies):
                 if kind in tree and f"cell_{edge}" in tree[kind]:
                     if (name, edge) not in latencies:
                         raise ReportError(f"no {edge} latency of clock {name} in the session's report")
-                    gaps.append((tree[kind][f"cell_{edge}"] - latencies[(name, edge)][side], f"{name} {kind} {edge}"))
+                    gaps.append((tree[kind][f"cell_{edge}"] - latencies[(name, edge)][side], f"{name} {kind} {edge}",
+                                 side == 0))
         clocked = [arc for arc in pin["arcs"] if arc["type"] in ("rising_edge", "falling_edge")]
         if not clocked:
             continue
@@ -1104,11 +1109,19 @@ def compare_arrivals(model, outputs, latencies):
                 if values:
                     value = min(values) if early else max(values)
                     gaps.append((value - outputs[name][edge][side],
-                                 f"{name} {'early' if early else 'late'} {edge}"))
+                                 f"{name} {'early' if early else 'late'} {edge}", early))
     if not gaps:
         raise ReportError("no arc to hold to the session's arrivals")
     worst = max(gaps, key=lambda gap: abs(gap[0]))
-    return len(gaps), worst, [gap for gap in gaps if abs(gap[0]) > ARRIVAL_TOLERANCE]
+
+    # an early arc that comes later, or a late one that comes earlier,
+    # than the session's is optimistic
+    def outside(gap):
+        value, _, early = gap
+        optimistic = value if early else -value
+        return optimistic > ARRIVAL_TOLERANCE or -optimistic > PESSIMISM_TOLERANCE
+
+    return len(gaps), worst, [gap for gap in gaps if outside(gap)]
 
 
 def derate_views(args):
@@ -1139,7 +1152,8 @@ def derate_views(args):
         count, worst, misses = compare_arrivals(model, outputs, latencies)
         if misses:
             raise ReportError(f"{path}: {len(misses)} of {count} scaled arcs differ from the session's arrivals by "
-                              f"over {ARRIVAL_TOLERANCE:g} ps, such as {misses[0][1]} ({misses[0][0]:+.2f} ps)")
+                              f"over {ARRIVAL_TOLERANCE:g} ps on the optimistic side or {PESSIMISM_TOLERANCE:g} ps "
+                              f"on the other, such as {misses[0][1]} ({misses[0][0]:+.2f} ps)")
     except ReportError:
         os.remove(scaled)
         raise

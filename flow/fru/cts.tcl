@@ -236,7 +236,7 @@ set_propagated_clock [all_clocks]
 # narrowly too, on estimated wires, left about half of the layout's
 # 10,443 hold buffers beyond what the routed layout needs.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[expr {$repair_keep_logic ? "-skip_pin_swap" : ""}]
 set ::hold_repair_margin $tree_hold_margin
 source $::env(HOLD_REPAIR)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -19,6 +19,19 @@ set_propagated_clock [all_clocks]
 # Fillers come out first so that new and resized cells find room,
 # and go back in once the changed nets are routed again.
 remove_fillers
+
+# Port budgets count from the register nearest the mean clock arrival,
+# found when the constraints are read. Where the settings ask, they are
+# read again on the routed extraction before the repair, so that the
+# repair counts from the register that sign-off finds.
+if {[info exists routed_budgets_on_extraction] && $routed_budgets_on_extraction} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/eco/budgets.spef
+    read_spef  $build_dir/eco/budgets.spef
+    file delete $build_dir/eco/budgets.spef
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
 source $::env(ROUTED_REPAIR)
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -125,7 +125,7 @@ global_connect
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[expr {$repair_keep_logic ? "-skip_pin_swap" : ""}]
 detailed_placement
 check_placement
 

@@ -20,7 +20,7 @@ set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[expr {$repair_keep_logic ? "-skip_pin_swap" : ""}]
 set ::hold_repair_margin $hold_margin
 source $::env(HOLD_REPAIR)
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -148,6 +148,10 @@ set cap_margin             10
 # two to three times more at SS than at FF, and on the telemetry
 # inputs four of them took 160 ps of setup for 30 ps of hold.
 
+# Setup repair before routing keeps the netlist's logic and the order
+# of its pins.
+set repair_keep_logic      1
+
 # ==============================================================
 # Routing
 # ==============================================================
@@ -160,3 +164,12 @@ set route_adjustment       0.25
 
 set routed_setup_margin    5
 set routed_hold_margin     5
+
+# ==============================================================
+# Derivative level
+# ==============================================================
+
+# A level built in a folder of its own may change the settings above
+# in flow/fru/level_FOLDER.tcl.
+set level_settings flow/fru/level_[file tail $build_dir].tcl
+if {[file exists $level_settings]} { source $level_settings }
