@@ -125,21 +125,44 @@ ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(ECO2_FINA
 eco2-own-checks: $(BUILD)/final/$(BLOCK).lef eco-prefetch
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(ECO2_CHECK_VARS)"
 
+# Sign-off runs that go side by side are bounded by their peak memory:
+# a run takes one of SIGNOFF_SLOTS slots, as many as fit in 90% of the
+# machine's memory at SIGNOFF_PEAK_GB each (the largest peak measured of
+# a level's sign-off run with its own checks; README), and waits for a
+# free slot. On a machine of 47 GB that is one at a time, whatever -j
+# make is given; the layouts still build side by side.
+SIGNOFF_PEAK_GB ?= 30
+SIGNOFF_SLOTS   ?= $(shell awk -v peak=$(SIGNOFF_PEAK_GB) '/^MemTotal/ { n = int($$2 / 1048576 * 0.9 / peak); print (n < 1) ? 1 : n }' /proc/meminfo)
+
 # $(call signoff_level,NAME,CONFIG,OWN_CHECK_VARS): the sign-off command
-# with --record and every own check on one level. Output and wall time
-# are kept in build/signoff/NAME.log and NAME-own-checks.log for the
-# run record, and the status in build/signoff/NAME.status.
+# with --record and every own check on one level, in a slot. Output and
+# wall time are kept in build/signoff/NAME.log and NAME-own-checks.log,
+# the peak memory of each part in NAME.memory and NAME-own-checks.memory,
+# and the status in build/signoff/NAME.status.
 define signoff_level
-	@mkdir -p build/signoff; status=0; start=$$(date +%s); \
-	signoff run $(2) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log; \
+	@mkdir -p build/signoff; status=0; slot=""; \
+	while [ -z "$$slot" ]; do \
+	    for n in $$(seq 1 $(SIGNOFF_SLOTS)); do \
+	        exec {lock}>build/signoff/slot$$n.lock; \
+	        if flock -n $$lock; then slot=$$n; break; fi; exec {lock}>&-; \
+	    done; test -n "$$slot" || sleep 20; \
+	done; \
+	echo "signoff: $(1) runs in slot $$slot of $(SIGNOFF_SLOTS) ($(SIGNOFF_PEAK_GB) GB each)"; \
+	start=$$(date +%s); \
+	python3 flow/peak_memory.py build/signoff/$(1).memory \
+	    signoff run $(2) -j $(SIGNOFF_JOBS) --record $(SIGNOFF_FLAGS) --out build/signoff/$(1) 2>&1 | tee build/signoff/$(1).log; \
 	test $${PIPESTATUS[0]} = 0 || status=1; \
-	echo "signoff: $(1) wall time $$(( $$(date +%s) - start )) s" | tee -a build/signoff/$(1).log; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(3)" 2>&1 | tee build/signoff/$(1)-own-checks.log; \
+	echo "signoff: $(1) wall time $$(( $$(date +%s) - start )) s, peak $$(grep peak_gb build/signoff/$(1).memory | cut -d' ' -f2) GB" \
+	    | tee -a build/signoff/$(1).log; \
+	python3 flow/peak_memory.py build/signoff/$(1)-own-checks.memory \
+	    $(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(3)" 2>&1 | tee build/signoff/$(1)-own-checks.log; \
 	test $${PIPESTATUS[0]} = 0 || status=1; \
+	echo "signoff: $(1) own checks peak $$(grep peak_gb build/signoff/$(1)-own-checks.memory | cut -d' ' -f2) GB" \
+	    | tee -a build/signoff/$(1)-own-checks.log; \
 	echo $$status > build/signoff/$(1).status
 endef
 
-.PHONY: signoff-fru signoff-eco signoff-eco2
+.PHONY: signoff-fru signoff-eco signoff-eco2 signoff-lp
 
 signoff-fru: $(BUILD)/final/$(BLOCK).gds $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru,$(CONFIG),)
@@ -150,19 +173,29 @@ signoff-eco: $(ECO_FINAL)/$(BLOCK).gds eco-views $(BUILD)/final/$(BLOCK).lef
 signoff-eco2: eco-prefetch eco2-views $(BUILD)/final/$(BLOCK).lef
 	$(call signoff_level,fru_eco2,signoff/fru_eco2.toml,$(ECO2_CHECK_VARS))
 
-# Rebuilds the three levels from the committed files: the base, the
-# parity ECO on the base's routed database and the prefetch ECO on the
-# parity database. It runs the sign-off command and every own check on
-# each, and fails if any level fails. With make -j3 the levels' sign-off
-# runs go side by side once their layouts are built.
-SIGNOFF_LEVELS := fru fru_eco fru_eco2
+signoff-lp: lp-layout eco-prefetch $(BUILD)/floorplan/$(BLOCK).odb
+	$(call signoff_level,fru_lp,signoff/fru_lp.toml,$(LP_CHECK_VARS))
 
-signoff: signoff-fru signoff-eco signoff-eco2
+# Rebuilds the levels from the committed files: the base, the parity
+# ECO on the base's routed database, the prefetch ECO on the parity
+# database and the derivative with gated SRAM clocks. It runs the
+# sign-off command and every own check on each level of SIGNOFF_LEVELS,
+# one sign-off at a time on a machine of 47 GB (the slots above), and
+# fails if any fails. A level left out of SIGNOFF_LEVELS is not signed
+# off, though its layout is built where another level needs it.
+SIGNOFF_LEVELS ?= fru fru_eco fru_eco2 fru_lp
+SIGNOFF_TARGET_fru      := signoff-fru
+SIGNOFF_TARGET_fru_eco  := signoff-eco
+SIGNOFF_TARGET_fru_eco2 := signoff-eco2
+SIGNOFF_TARGET_fru_lp   := signoff-lp
+
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_TARGET_$(level)))
 	@for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(grep -E "^SIGNOFF " build/signoff/$$level.log | tail -1); \
-	    echo "signoff: $$level: $${verdict:-no verdict}, own checks $$(tail -1 build/signoff/$$level-own-checks.log)"; \
+	    echo "signoff: $$level: $${verdict:-no verdict}, own checks $$(tail -2 build/signoff/$$level-own-checks.log | head -1)"; \
+	    cat build/signoff/$$level.memory | tr '\n' ' '; echo; \
 	done
-	@test "$$(cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status))" = "$$(printf '0\n0\n0')"
+	@for level in $(SIGNOFF_LEVELS); do test "$$(cat build/signoff/$$level.status)" = 0 || exit 1; done
 
 # --------------------------------------------------------------
 # Continuous integration

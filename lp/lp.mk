@@ -16,8 +16,8 @@ LP_FINAL  := $(LP_DIR)/final
 # the base's stages, run in the derivative's folder on its RTL
 LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl
 
-.PHONY: lp-src lp-synth lp-floorplan lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-views-check lp-picture \
-        lp-function lp-estimate lp-route-gate lp-own-checks
+.PHONY: lp-layout lp-src lp-synth lp-floorplan lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-views-check lp-picture \
+        lp-function lp-estimate lp-route-gate lp-route-gate-bad lp-own-checks
 
 # --------------------------------------------------------------
 # Patched copy of the RTL
@@ -48,13 +48,41 @@ lp-gds:       lp-src ; $(LP_MAKE) gds
 lp-views:     lp-src ; $(LP_MAKE) views
 lp-picture:   lp-src ; $(LP_MAKE) $(LP_FINAL)/$(BLOCK).png
 
+# GDS and views in one call, so that no two calls build the same stages
+lp-layout:    lp-src ; $(LP_MAKE) gds views
+
 lp-views-check: lp-views
 	$(LP_MAKE) views-check
 
-# The routed repair stage's summary, on its last extraction read back
-# with coupling (flow/fru/eco.tcl), against the pending list
+# Routed timing of the final database on the router's extraction, read
+# back with coupling, one corner a session as sign-off times it: setup
+# at SS, hold at FF, with the port budgets counted on the routed
+# parasitics (flow/route_timing.tcl with RT_CORNER). The gate holds
+# that summary and the router's violations against the pending list.
+LP_TIMING = THREADS=$(THREADS) RT_BUILD_DIR=$(LP_DIR) RT_STAGE=eco
+
 lp-route-gate: lp-eco
-	python3 checks/route_gate.py $(LP_DIR)/reports/eco_summary.rpt $(LP_DIR)/reports/eco_drc.rpt signoff/pending fru_lp
+	@mkdir -p $(LP_DIR)/reports $(LP_DIR)/logs
+	for corner in ss ff; do \
+	    $(LP_TIMING) RT_CORNER=$$corner RT_OUT=$(LP_DIR)/reports/eco_timing_$$corner.rpt \
+	        $(PNR_CMD) flow/route_timing.tcl > $(LP_DIR)/logs/eco_timing_$$corner.log 2>&1 \
+	        || { tail -20 $(LP_DIR)/logs/eco_timing_$$corner.log; exit 1; }; \
+	done
+	{ grep -E "^(wns|tns) max" $(LP_DIR)/reports/eco_timing_ss.rpt; grep -E "^(wns|tns) min" $(LP_DIR)/reports/eco_timing_ff.rpt; } \
+	    > $(LP_DIR)/reports/eco_timing.rpt
+	python3 checks/route_gate.py $(LP_DIR)/reports/eco_timing.rpt $(LP_DIR)/reports/eco_drc.rpt signoff/pending fru_lp
+
+# The gate must fail on the summary with setup at -1.0 ps: the own row
+# routed_slack of the prefetch level does not count for this level.
+lp-route-gate-bad:
+	@mkdir -p $(LP_DIR)/checks
+	printf 'wns max -1.0\ntns max -1.0\nwns min 0.0\ntns min 0.0\n' > $(LP_DIR)/checks/missed_summary.rpt
+	: > $(LP_DIR)/checks/no_violations.rpt
+	@if python3 checks/route_gate.py $(LP_DIR)/checks/missed_summary.rpt $(LP_DIR)/checks/no_violations.rpt \
+	    signoff/pending fru_lp > $(LP_DIR)/checks/route_gate_bad.log 2>&1; then \
+	    cat $(LP_DIR)/checks/route_gate_bad.log; echo "lp-route-gate-bad: a setup miss passed"; exit 1; fi
+	@grep "not in the pending list: setup slack -1.0 ps" $(LP_DIR)/checks/route_gate_bad.log
+	@echo "lp-route-gate-bad: the setup miss was rejected, as it must be"
 
 # --------------------------------------------------------------
 # Bench on the RTL, coverage and mutants
@@ -86,7 +114,7 @@ LP_CHECK_VARS := FINAL_DEF=$(LP_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(LP_FINAL)/$(B
 
 # The floorplan check holds the derivative's final DEF against the
 # base's floorplan: the same macro placement, pins and outline.
-lp-own-checks: lp-views $(BUILD)/floorplan/$(BLOCK).odb
+lp-own-checks: lp-layout $(BUILD)/floorplan/$(BLOCK).odb
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(LP_CHECK_VARS)"
 
 # The workload run of the prefetch level's RTL and bench, with
@@ -101,3 +129,61 @@ $(LP_ACCESS_DIR)/workload.log: lp/access_count.sv $(ECO2_SRC)/applied
 	    grep -Eq "^(PASS|FAIL exit 0,)" $(LP_ACCESS_DIR)/workload.verdict && grep -q "^BENCH PASS$$" $@ \
 	    || { cat $(LP_ACCESS_DIR)/workload.verdict; rm -f $@; exit 1; }
 	@echo "lp-access: workload passed (simulator exit 0, BENCH PASS; the count's lines follow it)"
+
+# --------------------------------------------------------------
+# Page watch runs on the derivative's RTL
+# --------------------------------------------------------------
+
+# The prefetch level's bench with its page watch and page check watch
+# (tb/fru_page_watch.sv, tb/fru_room_watch.sv), as make eco2-watch runs
+# them, on the RTL with gated SRAM clocks (the simulator's calls are
+# tools/bench.mk's).
+.PHONY: lp-watch
+
+lp-watch: lp-src eco2-src
+	$(call watch_files,$(WATCH_DIR)/lp,$(LP_SRC)/rtl,fru_room_watch.sv)
+	@failed=0; for run in $(WATCH_RUNS); do \
+	    $(call watch_run,$(WATCH_DIR)/lp,$$run); \
+	    printf '%-56s %s\n' $$run "$$(cat $(WATCH_DIR)/lp/$$run.verdict)"; \
+	    grep -q "^PASS" $(WATCH_DIR)/lp/$$run.verdict || { failed=1; grep "ERROR" $(WATCH_DIR)/lp/$$run.log | head -3; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "lp-watch: PASS, $(words $(WATCH_RUNS)) runs"; else echo "lp-watch: FAIL"; exit 1; fi
+
+# --------------------------------------------------------------
+# Router's extraction against sign-off's on one path
+# --------------------------------------------------------------
+
+# The path is timed at SS on the router's extraction (constraints as
+# the stage opened them, and read again on it) and on sign-off's own
+# SPEF, and the parasitics of its nets and of the whole design are set
+# side by side. Sign-off's SPEF comes from a run of its parasitics
+# check alone. By default the path is the derivative's worst at SS;
+# GAP_LEVEL=eco takes the parity database's egress path instead.
+GAP_LEVEL ?= lp
+GAP_DIR    = build/gap-$(GAP_LEVEL)
+ifeq ($(GAP_LEVEL),eco)
+GAP_CONFIG = signoff/fru_eco.toml
+GAP_BUILD  = $(ECO_DIR)
+GAP_STAGE  = parity
+GAP_FROM  ?= eg_ready
+GAP_TO    ?= u_egress.out_read[4]$$_SDFF_PP0_/D
+else
+GAP_CONFIG = signoff/fru_lp.toml
+GAP_BUILD  = $(LP_DIR)
+GAP_STAGE  = eco
+GAP_FROM  ?= in_valid
+GAP_TO    ?= u_ingress.in_ready$$_SDFF_PP0_/D
+endif
+
+.PHONY: extraction-gap
+
+extraction-gap:
+	@mkdir -p $(GAP_DIR)
+	signoff run $(GAP_CONFIG) --only parasitics -j 4 --out build/signoff/gap-$(GAP_LEVEL) > $(GAP_DIR)/signoff.log 2>&1; \
+	    test -s build/signoff/gap-$(GAP_LEVEL)/parasitics/SS.spef || { tail -5 $(GAP_DIR)/signoff.log; exit 1; }
+	THREADS=$(THREADS) GAP_BUILD=$(GAP_BUILD) GAP_STAGE=$(GAP_STAGE) GAP_OUT=$(GAP_DIR)/paths.rpt \
+	    GAP_FROM='$(GAP_FROM)' GAP_TO='$(GAP_TO)' GAP_SPEF=build/signoff/gap-$(GAP_LEVEL)/parasitics/SS.spef \
+	    $(PNR_CMD) flow/extraction_gap.tcl > $(GAP_DIR)/paths.log 2>&1 || { tail -20 $(GAP_DIR)/paths.log; exit 1; }
+	@grep -E "^===|clock network delay|input external delay|slack \(" $(GAP_DIR)/paths.rpt
+	python3 flow/extraction_gap.py $(GAP_DIR)/paths.router.spef build/signoff/gap-$(GAP_LEVEL)/parasitics/SS.spef \
+	    $(GAP_DIR)/paths.nets | tee $(GAP_DIR)/nets.rpt

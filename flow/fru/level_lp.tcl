@@ -1,0 +1,38 @@
+# ==============================================================
+# level_lp.tcl
+# Settings of the derivative with gated SRAM clocks
+# ==============================================================
+
+# ==============================================================
+# Clock trees
+# ==============================================================
+
+# The first layout missed setup at SS by 8.5 ps on the routed extraction
+# from in_valid to the four copies of the tuple gate, of 26 registers
+# each. Groups of 12 give 16 copies of 6 or 7 registers, for 12 more
+# enables on in_valid, and gained about 5 ps on those enables.
+set clock_gate_copies {
+    u_egress.u_head_gate.u_icg     32
+    u_ingress.u_s1_gate.u_icg      32
+    u_ingress.u_tuple_gate.u_icg   12
+}
+
+# ==============================================================
+# Repair
+# ==============================================================
+
+# With the netlist's logic and pin order kept, setup repair left in_valid
+# entering the gate enables and in_ready's next value through two AND
+# gates in series, and the routed layout missed setup at SS by 7.3 ps
+# on the routed extraction. Pin swaps and rebuilt cones met it with
+# 6.1 ps to spare.
+set repair_keep_logic 0
+
+# ==============================================================
+# Routed repair
+# ==============================================================
+
+# The repair counted the port budgets from the register that the
+# routed database's stage parasitics gave, and read 4.8 ps of setup
+# miss where sign-off reads 10.4 ps on the same paths.
+set routed_budgets_on_extraction 1
