@@ -6,17 +6,22 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Four lanes run side by side: the bench, coverage and mutants on the
+# Five lanes run side by side: the bench, coverage and mutants on the
 # RTL; the layout flow, the parity ECO on its routed database, the
 # prefetch ECO on the parity database and the checks of all three; the
 # early sign-off of the placed layout, which starts once placement is
-# saved, then the bench, coverage and mutants of the parity change; and
-# the bench, coverage and mutants of the prefetch change with its page
-# watch runs. Thread counts keep the lanes within the machine's cores.
-FUNCTION_JOBS=${FUNCTION_JOBS:-6}
-FLOW_THREADS=${FLOW_THREADS:-8}
+# saved, then the bench, coverage and mutants of the parity change; the
+# bench, coverage and mutants of the prefetch change with its page
+# watch runs; and the level with gated SRAM clocks, its flow through
+# routing, route gate, views and own checks, then its bench, coverage,
+# mutants and page watch runs. Thread counts keep the lanes within the
+# machine's cores.
+FUNCTION_JOBS=${FUNCTION_JOBS:-4}
+FLOW_THREADS=${FLOW_THREADS:-6}
 EARLY_JOBS=${EARLY_JOBS:-4}
-ECO2_JOBS=${ECO2_JOBS:-8}
+ECO2_JOBS=${ECO2_JOBS:-6}
+LP_THREADS=${LP_THREADS:-6}
+LP_JOBS=${LP_JOBS:-6}
 
 logs=build/ci
 rm -rf "$logs"
@@ -47,7 +52,7 @@ wait_for() {
 }
 
 function_lane() {
-    if step function eco-src make eco-src eco2-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
+    if step function eco-src make eco-src eco2-src lp-src; then touch "$logs/eco-src.done"; else touch "$logs/eco-src.failed"; fi
     step function function make function JOBS=$FUNCTION_JOBS
 }
 
@@ -79,12 +84,27 @@ flow_lane() {
     step flow eco-route-gate  make eco-route-gate
     step flow eco-views-check make eco-views-check THREADS=$FLOW_THREADS
     step flow eco-own-checks  make eco-own-checks
-    step flow eco2-flow        make eco-prefetch THREADS=$FLOW_THREADS
+    if step flow eco2-flow make eco-prefetch THREADS=$FLOW_THREADS; then touch "$logs/eco2-flow.done"
+    else touch "$logs/eco2-flow.failed"; fi
     step flow eco2-route-gate  make eco2-route-gate
     step flow eco2-changes     make eco2-changes
     step flow eco2-changes-bad make eco2-changes-bad
     step flow eco2-views-check make eco2-views-check THREADS=$FLOW_THREADS
     step flow eco2-own-checks  make eco2-own-checks
+}
+
+# The derivative's own checks read the base's floorplan and the prefetch
+# database's DEF, so they wait for the flow lane's prefetch stage.
+lp_lane() {
+    wait_for eco-src || { echo "lp-flow FAILED 0" >> "$logs/lp.result"; return 1; }
+    step lp lp-flow           make lp-layout THREADS=$LP_THREADS
+    step lp lp-route-gate     make lp-route-gate THREADS=$LP_THREADS
+    step lp lp-route-gate-bad make lp-route-gate-bad
+    step lp lp-views-check    make lp-views-check THREADS=$LP_THREADS
+    step lp lp-function       make lp-function JOBS=$LP_JOBS
+    step lp lp-watch          make lp-watch
+    wait_for eco2-flow || { echo "lp-own-checks FAILED 0" >> "$logs/lp.result"; return 1; }
+    step lp lp-own-checks     make lp-own-checks THREADS=$LP_THREADS
 }
 
 early_lane() {
@@ -106,7 +126,9 @@ early_lane &
 early_pid=$!
 eco2_lane &
 eco2_pid=$!
-wait $function_pid $flow_pid $early_pid $eco2_pid
+lp_lane &
+lp_pid=$!
+wait $function_pid $flow_pid $early_pid $eco2_pid $lp_pid
 
 # ==============================================================
 # Summary
@@ -115,7 +137,7 @@ wait $function_pid $flow_pid $early_pid $eco2_pid
 passed=0
 failed=0
 failures=()
-for lane in function flow early eco2; do
+for lane in function flow early eco2 lp; do
     echo "=== ci lane: $lane"
     cat "$logs/$lane.log" 2>/dev/null
     while read -r name status seconds; do
@@ -130,7 +152,7 @@ for lane in function flow early eco2; do
 done
 
 # each lane must have reported every one of its steps
-expected=31
+expected=38
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))
