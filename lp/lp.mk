@@ -109,13 +109,23 @@ LP_CHECK_VARS := FINAL_DEF=$(LP_FINAL)/$(BLOCK).def FINAL_LAYOUT=$(LP_FINAL)/$(B
                  CHECK_DEF=$(LP_FINAL)/$(BLOCK).def \
                  SCAN_SHIFT_NETLIST=$(LP_FINAL)/$(BLOCK).v SCAN_SHIFT_DIR=build/scan_shift_lp \
                  EQUIV_ROUTE_NETLIST=$(LP_FINAL)/$(BLOCK).v EQUIV_ROUTE_SYNTH=$(LP_DIR)/synth/$(BLOCK).v \
-                 EQUIV_ROUTE_RTL=$(LP_DIR)/synth/rtl EQUIV_ROUTE_DIR=build/equiv-r-lp \
+                 EQUIV_ROUTE_RTL=$(LP_DIR)/synth/rtl EQUIV_ROUTE_DIR=build/equiv-r-lp EQUIV_REGISTERS=free \
                  RESET_CHECK_RTL=$(LP_SRC)/rtl RESET_CHECK_DIR=build/reset_check_lp
 
 # The floorplan check holds the derivative's final DEF against the
-# base's floorplan: the same macro placement, pins and outline.
+# base's floorplan: the same macro placement, pins and outline. The
+# routed repair rebuilds cones here, among them the enables of the clock
+# gates' copies, which then no longer pair with their original by name,
+# so the routed netlist is proved with registers matched by behaviour
+# (paired, the proof ended undecided on 45 copies).
 lp-own-checks: lp-layout $(BUILD)/floorplan/$(BLOCK).odb
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_VARS="$(LP_CHECK_VARS)"
+
+# The proof of the routed netlist, as the own checks run it, must reject
+# a copy with one gate changed.
+.PHONY: lp-equiv-route-bad
+lp-equiv-route-bad: lp-layout
+	$(MAKE) --no-print-directory equiv-route-bad $(filter EQUIV_%,$(LP_CHECK_VARS))
 
 # The workload run of the prefetch level's RTL and bench, with
 # lp/access_count.sv bound into every SRAM wrapper (the simulator's
