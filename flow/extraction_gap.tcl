@@ -21,12 +21,25 @@ open_stage $::env(GAP_STAGE) ss
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
+# each end is a pin or a port
+proc path_start {} {
+    set start [get_pins -quiet $::env(GAP_FROM)]
+    if {$start eq ""} { set start [get_ports $::env(GAP_FROM)] }
+    return $start
+}
+
+proc path_end {} {
+    set end [get_pins -quiet $::env(GAP_TO)]
+    if {$end eq ""} { set end [get_ports $::env(GAP_TO)] }
+    return $end
+}
+
 proc path_report {title} {
     global out
     set handle [open $out a]
     puts $handle "=== $title"
     close $handle
-    report_checks -path_delay max -from [get_ports $::env(GAP_FROM)] -to [get_pins $::env(GAP_TO)] \
+    report_checks -path_delay max -from [path_start] -to [path_end] \
         -fields {cap slew} -digits 2 >> $out
 }
 
@@ -48,7 +61,7 @@ path_report "sign-off extraction, constraints read again"
 
 # nets of the path, driver to load
 set nets {}
-foreach path [find_timing_paths -path_delay max -from [get_ports $::env(GAP_FROM)] -to [get_pins $::env(GAP_TO)]] {
+foreach path [find_timing_paths -path_delay max -from [path_start] -to [path_end]] {
     foreach point [get_property $path points] {
         set net [get_nets -quiet -of_objects [get_property $point pin]]
         if {$net ne ""} { lappend nets [get_full_name $net] }

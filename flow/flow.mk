@@ -16,11 +16,16 @@ BUILD        := build/$(BLOCK)
 RTL_DIR      := rtl
 # the layout scripts take their build folder from here
 export FLOW_BUILD := $(BUILD)
+# a DEF whose pin shapes a derivative level copies, in place of placing
+# its pins anew
+PIN_SOURCE   :=
+export FLOW_PIN_SOURCE := $(PIN_SOURCE)
 KLAYOUT      ?= klayout
 
 FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/level_$(notdir $(BUILD)).tcl)
 SYNTH_IN     := $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/fru_func.sdc tools/synth.tcl
-FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc
+FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc \
+                $(if $(PIN_SOURCE),flow/$(BLOCK)/pins_copy.tcl $(PIN_SOURCE))
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR)
 ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)

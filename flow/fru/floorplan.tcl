@@ -223,7 +223,11 @@ fence telemetry_north [list $tel_x0 [expr {$core_y1 - $telemetry_depth}] $tel_x1
 # Pins and power grid
 # ==============================================================
 
-source flow/fru/pins.tcl
+if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne ""} {
+    source flow/fru/pins_copy.tcl
+} else {
+    source flow/fru/pins.tcl
+}
 source flow/fru/pdn.tcl
 
 save_stage floorplan
