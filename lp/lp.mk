@@ -14,7 +14,10 @@ LP_PATCH  := lp/macro_clocks.patch
 LP_FINAL  := $(LP_DIR)/final
 
 # the base's stages, run in the derivative's folder on its RTL
-LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl
+# The pins are copied from the base's floorplan, whose pins the parity
+# and prefetch levels keep, so the base's floorplan is made first.
+LP_PINS    = $(BUILD)/floorplan/$(BLOCK).def
+LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl PIN_SOURCE=$(LP_PINS)
 
 .PHONY: lp-layout lp-src lp-synth lp-floorplan lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-views-check lp-picture \
         lp-function lp-estimate lp-route-gate lp-route-gate-bad lp-own-checks
@@ -38,18 +41,18 @@ lp-src: $(LP_SRC)/applied
 # Layout stages
 # --------------------------------------------------------------
 
-lp-synth:     lp-src ; $(LP_MAKE) synth
-lp-floorplan: lp-src ; $(LP_MAKE) floorplan
-lp-place:     lp-src ; $(LP_MAKE) place
-lp-cts:       lp-src ; $(LP_MAKE) cts
-lp-route:     lp-src ; $(LP_MAKE) route
-lp-eco:       lp-src ; $(LP_MAKE) eco
-lp-gds:       lp-src ; $(LP_MAKE) gds
-lp-views:     lp-src ; $(LP_MAKE) views
-lp-picture:   lp-src ; $(LP_MAKE) $(LP_FINAL)/$(BLOCK).png
+lp-synth:     lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) synth
+lp-floorplan: lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) floorplan
+lp-place:     lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) place
+lp-cts:       lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) cts
+lp-route:     lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) route
+lp-eco:       lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) eco
+lp-gds:       lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) gds
+lp-views:     lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) views
+lp-picture:   lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) $(LP_FINAL)/$(BLOCK).png
 
 # GDS and views in one call, so that no two calls build the same stages
-lp-layout:    lp-src ; $(LP_MAKE) gds views
+lp-layout:    lp-src $(BUILD)/floorplan/$(BLOCK).odb ; $(LP_MAKE) gds views
 
 lp-views-check: lp-views
 	$(LP_MAKE) views-check
@@ -169,6 +172,7 @@ lp-watch: lp-src eco2-src
 # side by side. Sign-off's SPEF comes from a run of its parasitics
 # check alone. By default the path is the derivative's worst at SS;
 # GAP_LEVEL=eco takes the parity database's egress path instead.
+# GAP_FROM and GAP_TO are pins or ports.
 GAP_LEVEL ?= lp
 GAP_DIR    = build/gap-$(GAP_LEVEL)
 ifeq ($(GAP_LEVEL),eco)
@@ -181,8 +185,8 @@ else
 GAP_CONFIG = signoff/fru_lp.toml
 GAP_BUILD  = $(LP_DIR)
 GAP_STAGE  = eco
-GAP_FROM  ?= in_valid
-GAP_TO    ?= u_ingress.in_ready$$_SDFF_PP0_/D
+GAP_FROM  ?= u_egress.out_read[17]$$_SDFF_PP0_/CLK
+GAP_TO    ?= eg_keep[19]
 endif
 
 .PHONY: extraction-gap
@@ -197,3 +201,21 @@ extraction-gap:
 	@grep -E "^===|clock network delay|input external delay|slack \(" $(GAP_DIR)/paths.rpt
 	python3 flow/extraction_gap.py $(GAP_DIR)/paths.router.spef build/signoff/gap-$(GAP_LEVEL)/parasitics/SS.spef \
 	    $(GAP_DIR)/paths.nets | tee $(GAP_DIR)/nets.rpt
+
+# --------------------------------------------------------------
+# Hand-off
+# --------------------------------------------------------------
+
+# report excerpts of the derivative's database, from its own sign-off run
+LP_HANDOFF_OUT  ?= doc/handoff/fru_lp
+LP_SIGNOFF_RUN  ?= build/signoff/fru_lp
+LP_SIGNOFF_NAME ?= $(LP_SIGNOFF_RUN)
+LP_LAYOUT_NAME  ?= $(LP_DIR)
+
+.PHONY: handoff-lp-reports
+
+handoff-lp-reports: lp-layout
+	$(MAKE) --no-print-directory handoff-reports LAYOUT=$(LP_DIR) HANDOFF_DB=$(LP_DIR)/eco/$(BLOCK).odb \
+	    HANDOFF_FINAL=$(LP_FINAL) OUT=$(LP_HANDOFF_OUT) LAYOUT_NAME="$(LP_LAYOUT_NAME)" \
+	    SIGNOFF_RUN=$(LP_SIGNOFF_RUN) SIGNOFF_NAME="$(LP_SIGNOFF_NAME)" \
+	    HANDOFF_TARGET="make handoff-lp-reports"

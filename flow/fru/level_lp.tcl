@@ -36,3 +36,14 @@ set repair_keep_logic 0
 # routed database's stage parasitics gave, and read 4.8 ps of setup
 # miss where sign-off reads 10.4 ps on the same paths.
 set routed_budgets_on_extraction 1
+
+# With the base's pins, the repair's own extraction, which prices most
+# nets by estimate, read setup met where the extraction read back read
+# 8.7 ps short at the eg_keep outputs. Every net is priced exactly.
+set routed_extract_args -exact
+
+# Priced exactly, the repair still read the eg_keep outputs' required
+# time up to 22 ps later than the extraction read back does (629.99
+# against 607.93 ps at eg_keep[26]), and left them 5.7 ps short. It aims
+# 20 ps above zero, which met them with 7.0 ps to spare.
+set routed_setup_margin 20
