@@ -28,7 +28,7 @@ FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(
                 $(if $(PIN_SOURCE),flow/$(BLOCK)/pins_copy.tcl $(PIN_SOURCE))
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR)
-ROUTE_IN     := $(FLOW_COMMON) flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)
+ROUTE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)
 ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
 VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl constraints/fru_func.sdc constraints/fru_shift.sdc \

@@ -356,3 +356,26 @@ proc restitch_scan_chains {chains latch_master clocks} {
     if {$undriven} { error "scan: $undriven nets left without a driver after restitching" }
     puts "scan: $total flops restitched in clock tree order, chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], $removed link cells removed"
 }
+
+# Buffers and inverters of the scan enable's tree, from its port. The
+# flow's mode holds the enable at 0, so repairs do not see the tree's
+# slews; a level whose setup repair may resize any cell keeps these.
+proc scan_enable_buffers {enable_port} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list [[$block findBTerm $enable_port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}

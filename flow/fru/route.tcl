@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/fru/setup.tcl
+source flow/scan.tcl
 
 set ::clock_tree_built 1
 open_stage cts
@@ -18,6 +19,14 @@ set_propagated_clock [all_clocks]
 
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion.rpt
+
+# Setup repair that may resize any cell also shrank the scan enable's
+# buffers, whose slews it does not see with the enable held at 0 (one
+# BUFx12f became a BUFx4 with 53 loads and 324 ps of slew at sign-off).
+# Such a level keeps them as the tree stage's repair sized them.
+if {!$repair_keep_logic} {
+    foreach inst [scan_enable_buffers scan_en] { $inst setDoNotTouch 1 }
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup {*}[expr {$repair_keep_logic ? "-skip_pin_swap" : ""}]
