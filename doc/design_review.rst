@@ -266,7 +266,8 @@ does not exist yet.
        any other path in the new implementation, and the layout's figures at the 39 gates are recorded.
        The fallback stays the early chase read, to be designed only if the layout misses.
      - setup at SS on the gates' enable pins in the routed layout (the level's route gate) and in sign-off's
-       setup check of ``fru_lp``
+       setup check of ``fru_lp``; the worst ends of both are port paths, not gate enables ("Closure of the
+       gated-clock derivative")
    * - DR-32
      - The kit's model makes a macro's read data unknown after an edge without an access, so the bench of
        an ungated level shows any logic that reads them then. With the gate there is no such edge, the data
@@ -344,6 +345,7 @@ does not exist yet.
      - minor
      - The patch changes only the wrappers' clock path, so the function outside the macros' clock pins is the
        prefetch level's by construction. The prefetch level's whole bench runs on the derivative's RTL and
-       both netlists, and the page watch runs on its RTL.
+       both netlists, and the page watch runs on its RTL. The netlists are proved against the derivative's
+       RTL, the routed one with registers matched by behaviour, since its repair rebuilds cones.
      - the bench's 12 runs on the RTL and in gate-level simulation of both netlists in sign-off of
        ``fru_lp``; ``make lp-watch``

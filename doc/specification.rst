@@ -868,3 +868,15 @@ These figures set the goals of the level, in ``signoff/fru_lp.toml`` before its 
 ``power_mw`` at most 227 mW (the estimate with a 10% margin for the new cells, trees and the data-pin power
 that the estimate leaves out, below the bound of 260 mW that release 1.2 sets for the derivative) and
 ``ir_drop_mv`` at most 11.67.
+
+14.7 Implementation
+-------------------
+
+The derivative runs the base's flow from synthesis in a folder of its own, with the settings of
+``flow/fru/level_lp.tcl``. Its floorplan copies every signal pin's shape from the base's floorplan, so its
+pins and pin order are the prefetch level's. The 39 gates hang on the register leaves' nets beside their
+macros' clock pins, each followed by the SRAM clock buffer, as planned in section 14.3. Three settings differ
+from the base: the tuple gate is copied for groups of 12 registers instead of 32, setup repair before
+routing may swap pins and rebuild cones, and the routed repair reads the port budgets again on the routed
+extraction, prices every net exactly and aims 20 ps above zero. The runs that led to them, and what the
+layout gave against this plan, are in "Closure of the gated-clock derivative".

@@ -60,3 +60,15 @@ p3,(none: p2 without OA21),f2557f1+parity+prefetch,28,eco metal-only,,95552,-26.
 p4,bade54c,f2557f1+parity+prefetch,28,eco metal-only,76955,95552,-5.4,-34.2,0.0,,0,42342,eco2.rst
 signoff-eco2-0,c6c3feb (working tree),f2557f1+parity+prefetch,28,sign-off,,95552,1.0,0,1.8,,0,,eco2.rst
 signoff-eco2-1,8c99ac0,f2557f1+parity+prefetch,28,sign-off,76955,95552,1.0,0,1.8,,0,,eco2.rst
+lp-function,d658b6d,f2557f1+parity+prefetch+macro clocks,28,bench coverage mutants,,,,,,,,,lp.rst
+l1,d658b6d,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,-8.5,-59.8,0.0,,0,,lp.rst
+lp-slack,d658b6d (layout l1),f2557f1+parity+prefetch+macro clocks,28,sign-off slack only,,,-10.4,-96.7,3.0,,,,lp.rst
+l2,(none: l1 with tuple copies and budgets read again),f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,-7.3,-51.7,0.0,,0,,lp.rst
+l3,(none: l2 with synthesis constraints on in_valid and in_last),f2557f1+parity+prefetch+macro clocks,28,routed repair,76856,,-37.8,-3489.5,0.0,,0,,lp.rst
+l4,dfa25b7,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,6.1,0,0.0,,0,,lp.rst
+lpc-timing,dfa25b7 (layout l4),f2557f1+parity+prefetch+macro clocks,28,sign-off slack and clocks only,,,15.0,0,4.5,,,,lp.rst
+signoff-lp-0,0bf1be0 (layout l4),f2557f1+parity+prefetch+macro clocks,28,sign-off (stopped: frozen pins),,,,,,,,,lp.rst
+l5,0345ebd,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,-8.7,-23.9,0.0,,0,,lp.rst
+l6,57b7030,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,7.0,0,0.0,,0,,lp.rst
+signoff-lp-1,57b7030 (layout l6),f2557f1+parity+prefetch+macro clocks,28,sign-off (stopped: electrical slew),,,,,,,,,lp.rst
+l7,cd3d6c6,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,17.6,0,0.0,,0,,lp.rst
