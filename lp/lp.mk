@@ -203,6 +203,39 @@ extraction-gap:
 	    $(GAP_DIR)/paths.nets | tee $(GAP_DIR)/nets.rpt
 
 # --------------------------------------------------------------
+# Clock arrival at the SRAMs
+# --------------------------------------------------------------
+
+# The clock's arrival at every SRAM's clock pin, at the SRAM clock gates
+# and over the registers of clk, at one corner, on a level's routed
+# database and sign-off's extraction of that corner (from a run of the
+# parasitics check alone). ARR_LEVEL=eco2 reads the prefetch database.
+ARR_LEVEL  ?= lp
+ARR_CORNER ?= ss
+ARR_DIR     = build/arrivals-$(ARR_LEVEL)
+ifeq ($(ARR_LEVEL),eco2)
+ARR_CONFIG = signoff/fru_eco2.toml
+ARR_BUILD  = $(ECO2_DIR)
+ARR_STAGE  = prefetch
+else
+ARR_CONFIG = signoff/fru_lp.toml
+ARR_BUILD  = $(LP_DIR)
+ARR_STAGE  = eco
+endif
+ARR_SPEF = build/signoff/arrivals-$(ARR_LEVEL)/parasitics/$(shell echo $(ARR_CORNER) | tr a-z A-Z).spef
+
+.PHONY: clock-arrivals
+
+clock-arrivals:
+	@mkdir -p $(ARR_DIR)
+	signoff run $(ARR_CONFIG) --only parasitics -j 4 --out build/signoff/arrivals-$(ARR_LEVEL) > $(ARR_DIR)/signoff.log 2>&1; \
+	    test -s $(ARR_SPEF) || { tail -5 $(ARR_DIR)/signoff.log; exit 1; }
+	THREADS=$(THREADS) ARR_BUILD=$(ARR_BUILD) ARR_STAGE=$(ARR_STAGE) ARR_CORNER=$(ARR_CORNER) ARR_SPEF=$(ARR_SPEF) \
+	    ARR_OUT=$(ARR_DIR)/$(ARR_CORNER).rpt $(PNR_CMD) flow/clock_arrivals.tcl > $(ARR_DIR)/$(ARR_CORNER).log 2>&1 \
+	    || { tail -20 $(ARR_DIR)/$(ARR_CORNER).log; exit 1; }
+	@grep -E "^(corner|registers|srams|sram clock)" $(ARR_DIR)/$(ARR_CORNER).rpt
+
+# --------------------------------------------------------------
 # Hand-off
 # --------------------------------------------------------------
 
