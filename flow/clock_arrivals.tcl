@@ -50,9 +50,9 @@ if {![llength $register_late]} { error "clock_arrivals: no register of clk" }
 lassign [stats $register_late] count low high mean
 
 set handle [open $out w]
-puts $handle [format "corner %s, sign-off SPEF %s" $corner $::env(ARR_SPEF)]
+puts $handle [format "corner %s, SPEF %s" $corner $::env(ARR_SPEF)]
 puts $handle [format "registers of clk: %d, late arrival %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
-puts $handle [format "%-40s %-22s %8s %8s %8s" sram kind early late skew]
+puts $handle [format "%-40s %-22s %8s %8s %8s" "sram or its clock gate" cell early late skew]
 
 set macro_late {}
 set gate_late {}
@@ -68,7 +68,10 @@ foreach inst [get_cells -hierarchical *] {
             [expr {$late - $mean}]]
     } elseif {[string match ICG* $master] && [string match *u_clock_gate* [get_full_name $inst]]} {
         incr gates
-        lappend gate_late [lindex [arrival [get_pins -of_objects $inst -filter "name == CLK"]] 1]
+        lassign [arrival [get_pins -of_objects $inst -filter "name == CLK"]] early late
+        lappend gate_late $late
+        puts $handle [format "%-40s %-22s %8.1f %8.1f %8.1f" [get_full_name $inst] $master $early $late \
+            [expr {$late - $mean}]]
     }
 }
 lassign [stats $macro_late] count low high macro_mean

@@ -235,6 +235,13 @@ clock-arrivals:
 	    || { tail -20 $(ARR_DIR)/$(ARR_CORNER).log; exit 1; }
 	@grep -E "^(corner|registers|srams|sram clock)" $(ARR_DIR)/$(ARR_CORNER).rpt
 
+# Hold buffers of the prefetch and gated levels' routed netlists, by the
+# kind of end that they pad (SRAM inputs, register inputs and the rest)
+.PHONY: hold-ends
+
+hold-ends: lp-layout eco-prefetch
+	python3 flow/hold_ends.py $(ECO2_FINAL)/$(BLOCK).v $(LP_FINAL)/$(BLOCK).v
+
 # --------------------------------------------------------------
 # Hand-off
 # --------------------------------------------------------------
