@@ -1364,6 +1364,48 @@ def pairs(text):
     return key, value
 
 
+def clock_to_output(path):
+    """Rising-edge clock-to-output of every output pin of a timing model,
+    at the report's clock slew and output load, by port family: the
+    late arcs' worse of rise and fall, and the early arcs' better."""
+    model = liberty_model(path)
+    families = {}
+    for pin, facts in model["pins"].items():
+        if facts["direction"] != "output":
+            continue
+        arcs = [arc for arc in facts["arcs"] if arc["type"] == "rising_edge"]
+        late = [max(arc["tables"].get("cell_rise", 0.0), arc["tables"].get("cell_fall", 0.0))
+                for arc in arcs if not arc["early"]]
+        early = [min(arc["tables"].get("cell_rise", 1e9), arc["tables"].get("cell_fall", 1e9))
+                 for arc in arcs if arc["early"]] or late
+        if late:
+            entry = families.setdefault(port_family(pin), {"late": [], "early": []})
+            entry["late"].append(max(late))
+            entry["early"].append(min(early))
+    if not families:
+        raise ReportError(f"{path} has no rising-edge arc on an output pin")
+    return families
+
+
+def compare_outputs(args):
+    """Clock-to-output by port family in two sets of views, corner by corner."""
+    print(f"Clock-to-output in ps at clock slew {CLOCK_SLEW:.0f} ps and load {OUTPUT_LOAD:.0f} fF, by port family: "
+          f"the worst late arc and the best early arc, {args.before} against {args.after}")
+    for corner in args.corners:
+        before = clock_to_output(os.path.join(args.before, f"{args.design}.{corner}.lib"))
+        after = clock_to_output(os.path.join(args.after, f"{args.design}.{corner}.lib"))
+        if sorted(before) != sorted(after):
+            raise ReportError(f"{corner}: the two views have different output families")
+        print(f"{corner.upper()}: {'family':<8} {'ports':>5}  {'late before':>11} {'after':>7} {'change':>7}"
+              f"  {'early before':>12} {'after':>7} {'change':>7}")
+        for family in sorted(before):
+            b, a = before[family], after[family]
+            print(f"{corner.upper()}: {family:<8} {len(a['late']):>5}  {max(b['late']):>11.1f} {max(a['late']):>7.1f} "
+                  f"{max(a['late']) - max(b['late']):>+7.1f}  {min(b['early']):>12.1f} {min(a['early']):>7.1f} "
+                  f"{min(a['early']) - min(b['early']):>+7.1f}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1392,7 +1434,14 @@ def main():
     derate.add_argument("--liberty", required=True)
     derate.add_argument("--constraints", required=True)
     derate.add_argument("--arrivals", required=True)
+    outputs = commands.add_parser("outputs")
+    outputs.add_argument("--before", required=True)
+    outputs.add_argument("--after", required=True)
+    outputs.add_argument("--design", default="fru")
+    outputs.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     args = parser.parse_args()
+    if args.command == "outputs":
+        return compare_outputs(args)
     if args.command == "views":
         return check_views(args)
     if args.command == "derate":

@@ -246,6 +246,13 @@ hold-ends: lp-layout eco-prefetch
 # Hand-off
 # --------------------------------------------------------------
 
+# clock-to-output of the output ports in the prefetch and gated levels'
+# timing views, corner by corner, for the integration notes
+.PHONY: lp-outputs
+
+lp-outputs: lp-views eco2-views
+	python3 flow/handoff.py outputs --before $(ECO2_FINAL) --after $(LP_FINAL)
+
 # report excerpts of the derivative's database, from its own sign-off run
 LP_HANDOFF_OUT  ?= doc/handoff/fru_lp
 LP_SIGNOFF_RUN  ?= build/signoff/fru_lp
