@@ -1364,7 +1364,7 @@ def pairs(text):
     return key, value
 
 
-def clock_to_output(path):
+def output_delays(path):
     """Rising-edge clock-to-output of every output pin of a timing model,
     at the report's clock slew and output load, by port family: the
     late arcs' worse of rise and fall, and the early arcs' better."""
@@ -1392,8 +1392,8 @@ def compare_outputs(args):
     print(f"Clock-to-output in ps at clock slew {CLOCK_SLEW:.0f} ps and load {OUTPUT_LOAD:.0f} fF, by port family: "
           f"the worst late arc and the best early arc, {args.before} against {args.after}")
     for corner in args.corners:
-        before = clock_to_output(os.path.join(args.before, f"{args.design}.{corner}.lib"))
-        after = clock_to_output(os.path.join(args.after, f"{args.design}.{corner}.lib"))
+        before = output_delays(os.path.join(args.before, f"{args.design}.{corner}.lib"))
+        after = output_delays(os.path.join(args.after, f"{args.design}.{corner}.lib"))
         if sorted(before) != sorted(after):
             raise ReportError(f"{corner}: the two views have different output families")
         print(f"{corner.upper()}: {'family':<8} {'ports':>5}  {'late before':>11} {'after':>7} {'change':>7}"
