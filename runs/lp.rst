@@ -177,7 +177,126 @@ nets alike.
 4.1 Run
 -------
 
-Run ``signoff-lp-1`` is ``make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8`` on a clean clone of 0bf1be0,
-with an empty build folder and an empty ``HOME``. It rebuilt the base, parity and prefetch databases
-(DEFs 185778315b77, 3417366cd8c5 and 1cf8e6f40a74, those of their release runs) and the derivative (DEF
-3cb01b1f3108), then ran the sign-off command with ``--record`` and every own check on ``fru_lp``.
+Run ``signoff-lp-3`` is ``make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8`` on a clean clone of 6ce6eec,
+with an empty build folder and an empty ``HOME``, alone on the machine (15 cores, 47 GB). It rebuilt the
+base, parity and prefetch databases and the derivative from the committed files, then ran the sign-off
+command with ``--record`` and every own check on ``fru_lp``. It rebuilt the base, parity and prefetch DEFs with the digests of their
+release runs (section 4.2) and the derivative with DEF d01984010e30, that of layout ``l7``. The verdict is
+``SIGNOFF PASS fru_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with both
+goals met (``power_mw`` 206.0 against at most 227, ``ir_drop_mv`` 8.23 against at most 11.67), and every
+own check passed: the scan shift through 32 chains of 729 or 730 flops (23,356 scan flops), the reset
+check, the SLVT share (8.77% of 96,243 cells), the floorplan check of the final DEF, the proof of the
+synthesized netlist against the RTL (exit 0 after 32 s) and of the routed netlist against the synthesized
+one with registers matched by behaviour (exit 0 after 215 s), the M4 spacing and the DEF names. The whole
+``make`` took 12,937 s; the sign-off command 11,765 s with a peak of 26.0 GB, and the own checks 358 s with
+a peak of 1.0 GB (``build/signoff/fru_lp.memory``). For its first 106 minutes a trial of CI ran beside it
+on the same machine, so its wall time is longer than the command alone takes.
+
+Run ``signoff-lp-2``, the same command on a clean clone of cd3d6c6 (the layout of ``l7``, built with the
+same DEF d01984010e30), was ended by a shutdown of the machine about 110 minutes into its sign-off. By then
+26 checks had passed (lock, size, placement, structure, grid, design, frozen, lvs, crossings, equiv,
+electrical, parasitics, slack, corners, coverage, routing, macros, bench, power, rtl, exceptions, clocks,
+constrained, sdc, gatesim 24 of 24, ir), and drc, mutants, goals and record had not ended. Its results were
+lost with the machine and are not used; the commit after cd3d6c6 changes documents only.
+
+4.2 The three released levels
+-----------------------------
+
+Release 1.2 cites the base, parity and prefetch levels from ``signoff-6`` (commit 9bccf47),
+``signoff-eco6`` (commit 4d81957) and ``signoff-eco2-1`` (commit 8c99ac0). In the build of ``signoff-lp-3``
+the files that sign-off reads of those levels had these digests:
+
+=================================  ==============  ==============  ==============
+File (sha256, first 12)            ``fru``         ``fru_eco``     ``fru_eco2``
+=================================  ==============  ==============  ==============
+Final DEF                          185778315b77    3417366cd8c5    1cf8e6f40a74
+Synthesized netlist                f5bd8c045de7    522ddd3eb63b    cfcd25c7906b
+=================================  ==============  ==============  ==============
+
+The DEFs and the base and parity synthesized netlists are those of the release runs (section 6 of
+"Closure of the prefetch ECO" gives the latter two); the prefetch level's synthesized netlist
+is the one that its RTL, unchanged since 8c99ac0, gives in the rebuild, and it was not recorded in 1.1.
+``git diff`` from 8c99ac0 to the release commit shows no change to ``rtl/``, ``tb/``, ``constraints/``,
+``design.json``, ``eco/design.json``, ``eco/prefetch.json``, ``eco/parity.patch``,
+``eco/frozen_except.toml``, the three levels' configurations or the locked limits. ``eco/prefetch.patch``
+changed after 8c99ac0 only in the watch files of the patched bench (``tb/bench.f``,
+``tb/fru_page_watch.sv``, ``tb/fru_room_watch.sv``), which sign-off does not read; its bench files
+(``fru_ref_pkg.sv``, ``fru_tb.sv``) and its RTL hunks are unchanged. Since release 1.1 ``tb/`` and both
+patches stand in the lock. The flow scripts changed in this release (level settings, pin copy, the route
+gate's read-back and the scan enable's buffers), and the three DEFs above show that they rebuild the
+released layouts unchanged.
+
+4.3 Against the prefetch level
+------------------------------
+
+Figures of ``fru_eco2`` are from ``signoff-eco2-1`` and those of ``fru_lp`` from ``signoff-lp-3``, each
+from sign-off's report unless the row names another source.
+
+=========================================  ==============================  ==============================
+Figure                                     ``fru_eco2``                    ``fru_lp``
+=========================================  ==============================  ==============================
+Power, workload at TT                      353.6 mW                        206.0 mW
+SRAMs, 32 of 256x64 (Liberty + stated)     251.4 mW                        132.0 mW (20.0 + 112.0)
+SRAMs, 7 of 256x32                         44.4 mW                         17.1 mW (3.1 + 14.0)
+SRAM, 1 of 256x128 (not gated)             10.4 mW                         10.3 mW (4.3 + 6.0)
+Cells                                      47.5 mW                         46.6 mW
+Clock tree (sign-off's clock power)        11.05 mW                        10.16 mW
+Static drop VDD / VSS, share 11.67 mV      11.41 / 11.85 mV                8.23 / 8.21 mV
+Setup slack SS / TT / FF (``func``)        +1.0 / +75.4 / +111.3 ps        +19.5 / +89.3 / +127.2 ps
+Hold slack SS / TT / FF (``func``)         +11.3 / +6.1 / +1.8 ps          +10.4 / +9.6 / +3.7 ps
+Port skew ``clk`` / ``clk_axi`` at SS      18.9 / 9.8 ps                   31.7 / 1.6 ps
+Clock slew at TT                           30.9 ps                         25.0 ps
+SRAM clocks after the registers' mean, SS  9.2 to 63.3 ps, mean 28.8       12.8 to 90.1 ps, mean 39.9
+Clock gates                                303                             354 (39 at SRAMs, 12 more
+                                                                           tuple-gate copies)
+Hold buffers (``make hold-ends``)          6,189                           7,436
+of them padding SRAM inputs                1,658 at 1,497 pins             2,824 at 1,622 pins
+Placed cells                               95,552                          96,243
+Synthesized cells                          76,955                          77,254
+Registers                                  23,356                          23,356
+=========================================  ==============================  ==============================
+
+The SRAM rows of ``fru_lp`` are the power check's instance figures summed by macro kind
+(``build/signoff/fru_lp/power/instances.tsv``) plus the limits' stated power per macro; the 39 gates draw
+0.05 mW. The SRAM clock arrivals come from ``make clock-arrivals`` (``ARR_LEVEL=eco2`` and ``lp``) on the
+two routed databases with sign-off's SS extraction; the hold buffers from ``make hold-ends``, which counts a
+buffer under an SRAM input when its chain of buffers and inverters reaches one. ``fru_eco2``'s rows come
+from ``signoff-eco2-1`` and the integration notes' section 10.3, its clock gates from its netlist.
+
+4.4 Plan against run
+--------------------
+
+=========================================  ==============================  ==============================
+Figure                                     Plan (section 14)               Run ``signoff-lp-3``
+=========================================  ==============================  ==============================
+Power                                      206.2 mW                        206.0 mW
+SRAMs' Liberty power                       26.7 mW                         27.4 mW
+Cells                                      47.5 mW (unchanged)             46.6 mW
+Static drop VDD / VSS                      6.65 / 6.91 mV (scaled; not a   8.23 / 8.21 mV
+                                           bound: about 7.8 on VSS with
+                                           30% of it from cells)
+Gated SRAMs' clock, later than before      about 22 ps (the gate)          -34.7 to +52.9 ps, mean
+                                                                           +9.3 ps (trees built anew)
+SRAM inputs needing a hold buffer          60 to 370 more                  125 more pins, 1,166 more
+                                                                           buffers
+Port skew                                  unchanged (register trees)      18.9 to 31.7 ps for ``clk``
+=========================================  ==============================  ==============================
+
+Power matches the plan: the macros' Liberty power is 0.7 mW above it (the data pins, which the plan left
+out) and the cells 0.9 mW below. The drop is 8.2 mV on both rails, above the scaled 6.9 mV and near the
+plan's 7.8 mV with cells counted, since the worst nodes now lie under clock buffers in the pin channel of
+the retention array, whose current the gating does not cut. Both stay 3.4 mV inside the share.
+
+Macro by macro, the gated SRAMs' clocks moved by -34.7 to +52.9 ps, +9.3 ps on average, against the
+plan's 22 ps. The register trees were built anew from the new netlist, so these figures hold the new
+trees' differences as well as the gates', and the run does not separate the two. The change is not even:
+eight retention slices (slices 0 and 1 of banks 0 to 5), whose nearest register leaves arrive late in both
+levels, are clocked 68 to 90 ps after the registers' mean, against up to 63 ps before, and five of them
+moved by 39 to 53 ps. Their inputs needed more padding per pin than the plan's 12 ps at FF: 125 more pins
+were padded, inside the plan's range, but with 1,166 more buffers. Hanging those gates on a net nearer the
+root may cut that padding; it was not tried in this release.
+
+The port skew of ``clk`` rose from 18.9 to 31.7 ps at SS, within 0.3 ps of the limit of 32 ps, though the
+plan expected it unchanged. The port registers' trees were built again from synthesis with the rest of the
+design, and the latest, ``u_egress.out_read[17]``, is clocked 31.7 ps after the mean. The gates do not
+drive port registers; the figure belongs to the new tree, and it is the thinnest margin of the level.

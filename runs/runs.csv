@@ -72,3 +72,5 @@ l5,0345ebd,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,-8.7,-23
 l6,57b7030,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,7.0,0,0.0,,0,,lp.rst
 signoff-lp-1,57b7030 (layout l6),f2557f1+parity+prefetch+macro clocks,28,sign-off (stopped: electrical slew),,,,,,,,,lp.rst
 l7,cd3d6c6,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,17.6,0,0.0,,0,,lp.rst
+signoff-lp-2,cd3d6c6 (layout l7),f2557f1+parity+prefetch+macro clocks,28,sign-off (ended by a shutdown of the machine; not used),,,,,,,,,lp.rst
+signoff-lp-3,6ce6eec (layout l7),f2557f1+parity+prefetch+macro clocks,28,sign-off,77254,96243,19.5,0,3.7,,0,,lp.rst
