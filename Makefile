@@ -127,9 +127,9 @@ eco2-own-checks: $(BUILD)/final/$(BLOCK).lef eco-prefetch
 
 # Sign-off runs that go side by side are bounded by their peak memory:
 # a run takes one of SIGNOFF_SLOTS slots, as many as fit in 90% of the
-# machine's memory at SIGNOFF_PEAK_GB each (the largest peak measured of
-# a level's sign-off run with its own checks; README), and waits for a
-# free slot. On a machine of 47 GB that is one at a time, whatever -j
+# machine's memory at SIGNOFF_PEAK_GB each (30 GB: the largest peak
+# measured of a level's sign-off run, 26.0 GB in fru_lp's release run,
+# with a 15% margin; README), and waits for a free slot. On a machine of 47 GB that is one at a time, whatever -j
 # make is given; the layouts still build side by side.
 SIGNOFF_PEAK_GB ?= 30
 SIGNOFF_SLOTS   ?= $(shell awk -v peak=$(SIGNOFF_PEAK_GB) '/^MemTotal/ { n = int($$2 / 1048576 * 0.9 / peak); print (n < 1) ? 1 : n }' /proc/meminfo)

@@ -301,8 +301,10 @@ does not exist yet.
        used in every cycle and the hold queue takes pushes: about 230 mW and 7.7 mV by the reviewer's
        estimate.
      - minor
-     - Section 14.6 gives the replay case as the reviewer worked it. Both figures stay inside the goals,
-       which are set on the power check's workload as the sign-off limits define it.
+     - Section 14.6 gives the replay case as the reviewer worked it. The goals are set on the power check's
+       workload, as the sign-off limits define it. During a replay the drop stays inside the share, and the
+       power, about 230 mW, stays under the release's bound of 260 mW but not under the workload's goal of
+       227 mW.
      - none; the power check runs the workload only
    * - DR-36
      - The plan placed the power goal under "the 260 mW that the release asks" without a source.

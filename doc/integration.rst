@@ -12,14 +12,18 @@ The FRU is delivered as one hard block, ``fru``, placed once per 400 Gb/s port b
 south to north. The behaviour at every port is given in "FRU interface specification". This note gives what
 the chip needs to place, connect, clock, reset, power and test the block.
 
-The block exists as three databases with the same abstract. The base database is the layout built at
+The block exists as four databases with the same abstract. The one for tape-out is the fourth, the
+gated-clock derivative ``fru_lp`` (section 11): it has the function of the prefetch database, the same
+outline, ports, pins, pin order and port budgets, and draws less power with its drop inside the block's
+share. The prefetch database is kept as the reference and fallback, and the base and parity databases as
+references only, since both carry the page prefetch fault (section 10). The base database is the layout built at
 ``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12). Commit
 9bccf47 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
 parity change of section 9, applied by ``make eco-parity`` to the routed base layout. The prefetch
 database is the parity database after the page prefetch change of section 10, a metal-only ECO. Sections 1
-to 7 hold for all three, and where a figure differs it is given for each database side by side, or in
-section 10.3 for the prefetch database. The base and parity databases carry the fault that the prefetch
-change fixes (section 10).
+to 7 hold for all four, and where a figure differs it is given for each database side by side, or in
+section 10.3 for the prefetch database and section 11 for the gated database. The base and parity
+databases carry the fault that the prefetch change fixes (section 10).
 
 Every figure names the sign-off run that it was read from, as listed below.
 
@@ -35,6 +39,9 @@ Parity     signoff-eco5  ECO of commit 9bccf47           SIGNOFF PASS fru_eco: 2
 Prefetch   signoff-      ECO of commit 8c99ac0           SIGNOFF PASS fru_eco2: 29 passed; not
            eco2-1        (1cf8e6f40a74)                  applicable: antenna, rebuilt, levels, faults,
                                                          record
+Gated      signoff-lp-3  commit 6ce6eec (d01984010e30)   SIGNOFF PASS fru_lp: 29 passed; not
+                                                         applicable: antenna, rebuilt, levels, faults,
+                                                         record
 =========  ============  ==============================  ================================================
 
 Run ``signoff-6`` is the base level of the whole sign-off (``make -j2 signoff``) of commit 9bccf47 on a clean
@@ -47,11 +54,15 @@ well as on its own (section 9.3). The own checks of the ECO level, run after it,
 bench adds two parity tests.
 
 Run ``signoff-eco2-1`` is ``make -j2 signoff-eco2`` on a clean clone of 8c99ac0 with an empty build folder;
-it rebuilt the base and parity DEFs with the digests above before the prefetch ECO (section 10.3).
+it rebuilt the base and parity DEFs with the digests above before the prefetch ECO (section 10.3). Run
+``signoff-lp-3`` is ``make -j2 signoff SIGNOFF_LEVELS=fru_lp`` on a clean clone of 6ce6eec with an empty
+build folder; it rebuilt the three other DEFs with the digests above and the gated database from
+synthesis (section 11), and every own check of the gated level passed after it.
 
 The report excerpts in ``doc/handoff/fru/`` were written from the base layout and run ``signoff-6``,
 those in ``doc/handoff/fru_eco/`` from the parity layout of the same commit and run ``signoff-eco5``, and
-those in ``doc/handoff/fru_eco2/`` from the prefetch layout and run ``signoff-eco2-1``. Each
+those in ``doc/handoff/fru_eco2/`` from the prefetch layout and run ``signoff-eco2-1``, and those in
+``doc/handoff/fru_lp/`` from the gated layout and run ``signoff-lp-3``. Each
 names the layout and its DEF digest in its first line, and those read from a run also name the run.
 
 1. Block and instantiation
@@ -594,3 +605,72 @@ and the ``clk_axi`` skew are those of the parity database to the figure given th
 of this database are in ``doc/handoff/fru_eco2/``, written from the rebuilt layout and run
 ``signoff-eco2-1``. Its views are built by ``make eco2-views`` into ``build/eco2/final/``, with the same
 names and contents as the parity database's views of section 8.
+
+11. Gated SRAM clocks
+=====================
+
+The fourth database, ``fru_lp``, is the prefetch database's function with a clock gate in front of 39 of
+the 40 SRAMs ("FRU specification and plan", section 14), implemented again from synthesis at the same
+floorplan. It is meant for tape-out in place of the prefetch database.
+
+11.1 What the chip sees
+-----------------------
+
+Ports, pin shapes and pin order, the outline, the supply straps, clocks, resets, port budgets, latency,
+throughput and every register of the interface are those of the prefetch database. Sign-off's frozen check
+holds the database to the prefetch DEF's ports, pins, pin order and outline. The function at every port is
+that of section 10, and the bench of the prefetch database passes on it unchanged. The scan chains are
+stitched anew: 32 chains of 729 or 730 flops, entered and left at the same ports. In mode ``shift`` every
+SRAM clock runs as before, since each gate's test enable is ``scan_en``.
+
+What changes for the chip is the power, the drop, and the timing figures that the new layout gives:
+
+=================================  ======================  ===================================
+Figure                             Prefetch database       Gated database
+                                   (``signoff-eco2-1``)    (``signoff-lp-3``)
+=================================  ======================  ===================================
+Power, workload at TT              353.6 mW                206.0 mW
+of it in the SRAMs                 306.1 mW                159.4 mW
+Static drop, VDD / VSS             11.41 / 11.85 mV        8.23 / 8.21 mV
+Setup slack, ``func``, SS          +1.0 ps                 +19.5 ps
+Hold slack, ``func``, FF           +1.8 ps                 +3.7 ps
+Port skew, ``clk`` / ``clk_axi``   18.9 / 9.8 ps           31.7 / 1.6 ps
+Clock slew at TT                   30.9 ps                 25.0 ps
+=================================  ======================  ===================================
+
+The drop on both rails is inside the block's share of 11.67 mV (section 3), so the chip's grid keeps its
+0.83% down to the M9 straps. The power goal of the level was at most 227 mW and its drop goal 11.67 mV,
+both set from the plan before the first sign-off run.
+
+The clock-to-output figures of the timing views move with the new trees, so the views of this database must
+be used with it, not those of the prefetch database. ``make lp-outputs`` compares the two sets of views
+(functional mode, at a clock slew of 20 ps and a load of 5 fF, built from the DEFs of the two sign-off
+runs), in ps:
+
+==========  =====  ==========================  ==========================  ==========================
+Outputs     Ports  SS late, worst              SS early, best              FF early, best
+                   (prefetch / gated)          (prefetch / gated)          (prefetch / gated)
+==========  =====  ==========================  ==========================  ==========================
+``axi_*``   41     492.8 / 493.6 (+0.8)        402.6 / 409.5 (+6.9)        229.1 / 233.0 (+3.9)
+``eg_*``    303    593.0 / 582.4 (-10.6)       427.4 / 409.0 (-18.4)       251.4 / 241.7 (-9.7)
+``in_*``    1      593.6 / 550.6 (-43.0)       511.9 / 465.6 (-46.2)       292.2 / 274.1 (-18.1)
+``irq``     1      477.6 / 485.5 (+7.8)        413.3 / 421.5 (+8.2)        236.4 / 239.9 (+3.6)
+``scan_*``  32     735.7 / 733.0 (-2.6)        413.4 / 425.8 (+12.4)       242.4 / 249.3 (+6.9)
+``tel_*``   320    533.0 / 502.9 (-30.1)       393.7 / 382.8 (-10.9)       231.6 / 228.8 (-2.8)
+==========  =====  ==========================  ==========================  ==========================
+
+Every output still meets its budget inside the block, whose minimum output delay is 0 ps. A receiver at the
+top that was closed for hold against the prefetch views loses up to 9.7 ps at FF on ``eg_*``, 18.1 ps on
+``in_ready`` and 2.8 ps on ``tel_n_out``, and must be timed again with these views.
+
+11.2 Layout
+-----------
+
+Each gated SRAM's clock pin is driven by the SRAM clock buffer, which follows the SRAM's own gate on the
+net of the nearest register leaf. At SS on sign-off's extraction (``make clock-arrivals``) the SRAM clocks
+arrive 12.8 to 90.1 ps after the mean arrival at the registers (mean 39.9 ps), against 9.2 to 63.3 ps
+(mean 28.8 ps) in the prefetch database, and their input hold is padded for it. The port skew of ``clk``,
+31.7 ps against the limit of 32 ps at SS, comes from the register trees, not from the gates. The layout runs and settings are in "Closure of
+the gated-clock derivative". Its views are built by ``make lp-views`` into ``build/lp/final/``, with the
+names and contents of section 8, and the report excerpts are in ``doc/handoff/fru_lp/``, written from the
+rebuilt layout and run ``signoff-lp-3``.

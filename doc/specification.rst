@@ -862,7 +862,8 @@ The sign-off power check simulates the final netlist on the workload and counts 
 outputs and the macro clock pins get their own rates. A gated retention macro should then show about 0.6 mW
 of Liberty power and a descriptor macro about 0.15 mW. The workload has no failover. During a replay a bank
 is read as well as written, a descriptor macro is used in every cycle and the hold queue takes pushes,
-which by a hand estimate gives about 230 mW and 7.7 mV, inside both goals.
+which by a hand estimate gives about 230 mW and 7.7 mV during a replay: above the power goal below, which
+is set on the workload, though inside the release's bound of 260 mW, and inside the block's drop share.
 
 These figures set the goals of the level, in ``signoff/fru_lp.toml`` before its first sign-off run:
 ``power_mw`` at most 227 mW (the estimate with a 10% margin for the new cells, trees and the data-pin power

@@ -142,15 +142,15 @@ The islands held 16 gates and 8 flops in two places. The parity change's new log
 search 300, egress 12, registers 68, and the effective spare 226 with 34 flops. Four islands now hold that
 logic's count by kind in its region, with a full adder of the parity trees counted as two XOR2:
 
-===========  ===========================  =====  =====
-Island       Place                        Cells  Flops
-===========  ===========================  =====  =====
-spare_table  4 um west of the bucket table   89      2
-spare_walk   walk and release registers     352      3
-spare_regs   register block                  70     10
-spare_east   east of the east column,       240     35
+===========  =============================  =====  =====
+Island       Place                          Cells  Flops
+===========  =============================  =====  =====
+spare_table  4 um west of the bucket table     89      2
+spare_walk   walk and release registers       352      3
+spare_regs   register block                    70     10
+spare_east   east of the east column,         240     35
              at the egress output's height
-===========  ===========================  =====  =====
+===========  =============================  =====  =====
 
 6. Surviving mutants
 ====================

@@ -13,7 +13,9 @@ wait in a hold queue until the replay has left. The block is one flat ASAP7 desi
 The picture shows the final base layout (the DEF of commit 78c725a and of release 1.0), drawn by `make
 picture` without fillers and taps: the retention array of 32 SRAMs in the centre, the bucket table and page
 links west, the descriptor and hold-queue SRAMs east, and the telemetry pin rows and fences along the south
-and north edges. The parity and prefetch ECOs keep this floorplan; the prefetch ECO keeps every cell.
+and north edges. The parity and prefetch ECOs keep this floorplan; the prefetch ECO keeps every cell. The
+gated-clock derivative keeps the floorplan, macro placement, grid and pins, and is placed and routed anew
+(its picture, drawn by `make lp-picture`, is `doc/fru_lp_layout.png`).
 
 ![Prefetch ECO](doc/fru_eco2_change.png)
 
@@ -24,30 +26,44 @@ from the page and ingress registers about 100 um to the west. Cell outlines are 
 
 ## Status
 
-This is release **1.1**: the commit on `main` that carries this README. Releases are named by commit; a
-clean clone shows no tag, and none is claimed. Release 1.0 is commit 88cdf6a. The repository holds three
-levels of one block, each with its own sign-off configuration, and all three are signed off:
+This is release **1.2**: the commit on `main` that carries this README. Releases are named by commit; a
+clean clone shows no tag, and none is claimed. Release 1.0 is commit 88cdf6a and release 1.1 is commit
+ad662b0. The repository holds four levels of one block, each with its own sign-off configuration, and all
+four are signed off:
 
 | Level | Configuration | Database | Release run | Verdict |
 |---|---|---|---|---|
 | `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1, DEF 185778315b77 | `signoff-6`, commit 9bccf47 (release 1.0) | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
 | `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/parity.patch`), DEF 3417366cd8c5 | `signoff-eco6`, commit 4d81957 (release 1.0) | **SIGNOFF PASS**, 29 passed, 5 not applicable; every figure as in `signoff-eco5` of 9bccf47 but the bench's longest run; own checks passed |
-| `fru_eco2` | `signoff/fru_eco2.toml` | the parity database after the prefetch ECO (`eco/prefetch.patch`, metal-only), DEF 1cf8e6f40a74 | `signoff-eco2-1`, commit 8c99ac0 | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed |
+| `fru_eco2` | `signoff/fru_eco2.toml` | the parity database after the prefetch ECO (`eco/prefetch.patch`, metal-only), DEF 1cf8e6f40a74 | `signoff-eco2-1`, commit 8c99ac0 (release 1.1) | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed |
+| `fru_lp` | `signoff/fru_lp.toml` | the derivative with gated SRAM clocks: the RTL of both patches and `lp/macro_clocks.patch`, implemented again from synthesis at the frozen floorplan, DEF d01984010e30 | `signoff-lp-3`, commit 6ce6eec | **SIGNOFF PASS**, 29 passed, 5 not applicable; goals met (206.0 mW, 8.23 mV); every own check passed |
 
-Run `signoff-eco2-1` is `make -j2 signoff-eco2` on a clean clone of 8c99ac0 with an empty build folder
-and an empty `HOME`. It rebuilt the base, the parity ECO and the prefetch ECO from the committed files, the
-base and parity DEFs with their 1.0 digests, then ran the sign-off command with `--record` and every own
-check (4,778 s in all). The `fru` and `fru_eco` levels are cited from their 1.0 runs, because their DEFs,
-netlists, benches and configurations are byte for byte those of the runs (digests in `runs/eco2.rst`,
-section 6). The commits after 8c99ac0 change the watch files of the patched bench, which sign-off does not
-read, make targets, CI, own checks, the pending list's own row and documents; the prefetch DEF, netlist and
-views rebuilt from the files of 4b7fc5b have the digests of the release run's. A whole `make -j3 signoff`
-of the three levels at 4201e5a was stopped before it ended, to free the machine for the CI trial, and is
-not used. The outline is 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the
-specification's section 12 gives.
+Run `signoff-lp-3` is `make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8` on a clean clone of 6ce6eec with
+an empty build folder and an empty `HOME`. It rebuilt the base, parity and prefetch databases from the
+committed files, with the DEF digests of their release runs, and the derivative, then ran the sign-off
+command with `--record` and every own check on `fru_lp`: 12,937 s in all, of which 11,765 s of sign-off
+(its first 106 minutes beside the CI trial below) and 358 s of own checks. The three released levels are
+cited from their release runs, because their DEFs, synthesized netlists, benches and configurations are
+byte for byte those of the runs (digests in `runs/lp.rst`, section 4.2). The commits after 6ce6eec add make
+targets that read the layouts (`make clock-arrivals`, `make hold-ends`, `make lp-outputs`), the hand-off
+excerpts of `fru_lp`, a comment on the slot size in the Makefile and documents; none changes a stage, a
+configuration or a bench. Three earlier release runs of the derivative gave no verdict that is used:
+`signoff-lp-0` and `signoff-lp-1` failed the frozen and electrical checks on layouts that were then changed,
+and `signoff-lp-2` (commit cd3d6c6, the layout of `signoff-lp-3`) was ended by a shutdown of the machine
+before its last four checks; all three are in `runs/lp.rst`. The outline is 295.920 x 221.940 um (65,676
+um2, 61.9% starting utilization), as the specification's section 12 gives.
 
-For tape-out, use `fru_eco2`. The base and parity databases are kept buildable byte for byte (the DEF
-digests of release 1.0), and both carry the erratum below.
+### Which database to use
+
+- **Tape-out: `fru_lp`.** The same ports, pin shapes, pin order, outline, port budgets and function as
+  `fru_eco2` (sign-off's frozen check holds it to the prefetch DEF, and the prefetch bench passes on it),
+  with 206.0 mW in place of 353.6 mW on the workload and its drop inside the block's share on both rails.
+  Its views are its own: the clock-to-output figures of the new trees differ from `fru_eco2`'s
+  (`doc/integration.rst`, section 11).
+- **Reference and fallback: `fru_eco2`.** Signed off and carrying no erratum, but with its VSS drop 0.18 mV
+  outside the block's share and +1.0 ps of setup at SS (open items below).
+- **Reference only: `fru` and `fru_eco`.** Kept buildable byte for byte with their 1.0 digests; both carry
+  the page prefetch erratum below, and `fru` also lacks the parity change.
 
 ### Errata of release 1.0
 
@@ -92,28 +108,61 @@ digests of release 1.0), and both carry the erratum below.
   IR excerpts; the read latency after reset is stated in the interface specification (section 8.4); and
   the parity ECO's moved cells are broken down by cause (`runs/eco.rst`, `make eco-changes`).
 
+### Closed in 1.2
+
+- The gated-clock derivative `fru_lp` (specification section 14, `runs/lp.rst`): a clock gate with
+  `scan_en` as test enable in front of each of 39 SRAMs, its enable the access enable that drives the
+  macro's `ce_in`, the bucket table left free; planned and estimated before the RTL (206.2 mW and 6.91 mV
+  by `make lp-estimate`), reviewed before the patch (DR-30 to DR-41 in `doc/design_review.rst`), kept as
+  `lp/macro_clocks.patch` after both patches, with `rtl/`, `tb/` and both patches unchanged; its design file
+  names the prefetch level's bench files. Implemented again from synthesis at the frozen floorplan, with the
+  base's macro placement, grid, spare islands and pin shapes, 32 chains, and the gates hung on the register
+  leaves beside their SRAMs' clock pins (`make lp-layout`). Goals set from the plan before the first sign-off
+  run: at most 227 mW and 11.67 mV. Sign-off run `signoff-lp-3`: SIGNOFF PASS with 206.0 mW and 8.23 mV
+  (VDD) and 8.21 mV (VSS), against goals of 227 mW and 11.67 mV; setup +19.5 ps at SS and hold +3.7 ps at
+  FF; every own check passed.
+  Hand-off views by `make lp-views`, excerpts in `doc/handoff/fru_lp/`, integration notes in section 11 of
+  `doc/integration.rst`.
+- Margin against the extraction gap: on the parity database's egress path, most of the 12 ps between the
+  router's read-back and sign-off came from the register that the port budgets count from, which the
+  constraints pick when they are read: read on stale parasitics or with two corners loaded, they count from
+  another register. The remaining 3.1 ps there, and 9.7 ps on the derivative's worst output path, come from
+  the router's 8 to 8.5% greater net capacitance (`make extraction-gap`, `runs/lp.rst`, section 3). The
+  derivative's route gate reads its last extraction back with coupling, one corner a session, with the
+  constraints read again, and passes with no own pending row (setup +17.6 ps at SS, `make lp-route-gate`).
+- `make signoff` fits the machine: sign-off runs that go side by side each take a slot of
+  `SIGNOFF_PEAK_GB` (30 GB, from the peak measured below), as many as fit in 90% of the memory, so a
+  machine of 47 GB runs one at a time with no flag, while layouts still build side by side. Peak memory and
+  wall time are measured for each level that `make signoff` runs and written to `build/signoff/` (table under "Using the
+  repository").
+- The README's requirement column: routing gives the requirements' M1 to M7 (M2 to M7 is the plan's
+  choice, in the result columns), and the power row the block's drop share and the derivative's power goal.
+
 ### Open items and weaknesses
 
-`signoff/pending` holds one row, `routed_slack`, an own row that the route gate reads and sign-off does not
-judge. None of the items below fails a sign-off check.
+`signoff/pending` holds one row, `routed_slack`, an own row of `fru_eco2` that its route gate reads and
+sign-off does not judge; `fru_lp` has no pending row. None of the items below fails a sign-off check.
 
-- **Routed slack at the router's extraction (`routed_slack`).** Read back with coupling, the router's own
-  extraction gives setup at SS -5.4 ps (34.2 ps in all) on the prefetch database: -5.4 ps on the egress
-  path `eg_ready` to `u_egress.out_read[4]`, which the ECO does not touch and which reads the same on the
-  parity database (`make eco2-start-timing`, 31.9 ps in all), and -2.1 ps at `u_pages.free_count[9]`.
-  Sign-off reads +1.0 ps worst. The base and parity stages write their summaries without reading their
-  last extraction back, so their route gates judge the routed repair's timing, whose extractions have no
+- **Routed slack at the router's extraction (`routed_slack`, `fru_eco2`).** Read back with coupling, the
+  router's own extraction gives setup at SS -5.4 ps (34.2 ps in all) on the prefetch database: -5.4 ps on
+  the egress path `eg_ready` to `u_egress.out_read[4]`, which the ECO does not touch and which reads the
+  same on the parity database (`make eco2-start-timing`, 31.9 ps in all), and -2.1 ps at
+  `u_pages.free_count[9]`. Sign-off reads +1.0 ps worst. The cause, found in this release, is mostly the
+  port budgets' reference register, picked when the constraints are read, and then the router's greater
+  capacitance (Closed in 1.2). The base and parity stages write their summaries without reading their last
+  extraction back, so their route gates judge the routed repair's timing, whose extractions have no
   coupling; the parity ECO's router figure of +4.8 ps (`e7`) is of that kind. Those flow scripts are part
   of the byte-for-byte 1.0 levels and were not changed.
 - **Setup margin of the prefetch database: +1.0 ps at SS**, on `u_ingress.s1_valid` to
   `u_pages.free_count[9]`, which the check loads 50 um away (+25.0 ps there before). A metal-only ECO may
   not resize or move a cell to recover it.
-- **VSS drop outside the block's share** on all three databases: 11.83 mV (`fru`) and 11.85 mV (`fru_eco`,
-  `fru_eco2`) against 11.67 mV, by 0.16 and 0.18 mV, worst over the retention array at bank 5; VDD is
-  inside (11.41 mV). The drop is 1.69% of the 2.5% limit, which sign-off passes; the share is the
-  specification's plan for the chip's budget, and the grid was not changed in this release.
-- **Mutants that only the watch runs catch.** Sign-off's draw on `fru_eco2` left five survivors (bars met:
-  93.3% and 85%). Four (two search nodes, `odd_found` in `high_found`, bitmap bit 254) fail the watch runs
+- **VSS drop outside the block's share** on the three released databases: 11.83 mV (`fru`) and 11.85 mV
+  (`fru_eco`, `fru_eco2`) against 11.67 mV, by 0.16 and 0.18 mV, worst over the retention array at bank 5;
+  VDD is inside (11.41 mV). The drop is 1.69% of the 2.5% limit, which sign-off passes; the share is the
+  specification's plan for the chip's budget. The grid was not changed; `fru_lp`, on the same grid, draws
+  8.21 mV on VSS.
+- **Mutants that only the watch runs catch.** Sign-off's draws on `fru_eco2` and on `fru_lp` (93.3% and 85% on both)
+  left the same five survivors (bars met). Four (two search nodes, `odd_found` in `high_found`, bitmap bit 254) fail the watch runs
   but not the bench at the ports, since with the prefetch kept from running dry they only change which free
   page is taken. The fifth, `prefetch_low` stuck at 1 in the page check's supply sum, passes every run,
   the page check watch included; a proof of it against the fixed RTL ended undecided (`runs/eco2.rst`,
@@ -127,38 +176,74 @@ judge. None of the items below fails a sign-off check.
   entry with good parity that names a failed engine while another engine is live, which can only occur in
   the cycle that marks the engine). A lookup or a walk that mismatches with no engine live has no test.
 - The parity ECO's routed repair read one port path 8 ps better than sign-off did (`runs/eco.rst`).
+- **`fru_lp`: more hold buffers at the SRAM inputs than planned.** The plan expected a buffer at about 60 to 370 more
+  SRAM inputs, from the gate's delay of about 22 ps. `make hold-ends` counts 1,622 SRAM input pins padded
+  in `fru_lp` against 1,497 in `fru_eco2` (125 more, inside the plan), but 2,824 buffers padding SRAM
+  inputs against 1,658 (1,166 more), and 7,436 hold buffers in all against 6,189. `make clock-arrivals`
+  (sign-off's SS extraction) gives the cause: the SRAM clocks arrive 12.8 to 90.1 ps after the registers'
+  mean (mean 39.9) against 9.2 to 63.3 ps (mean 28.8), and eight retention slices, whose nearest register
+  leaves are already late in `fru_eco2`, arrive 68 to 90 ps after it. Hold meets at every corner; the
+  cells cost area and part of the power saved (`runs/lp.rst`, section 4.4).
+- **`fru_lp`: port skew of `clk` 31.7 ps at SS against the limit of 32 ps**, at `u_egress.out_read[17]`,
+  its thinnest margin. The port registers' trees were built anew from synthesis; the plan expected the
+  prefetch level's 18.9 ps (`runs/lp.rst`, section 4.4).
+- **`fru_lp`: a note of sign-off's rtl check.** The rtl check passes with the note that 12 of 73,614
+  compare points (`u_lookup.read_bucket[*]`) rest on 20,000 random cycles rather than a proof; `make
+  equiv-route` proves the synthesized netlist against the RTL in full (exit 0).
+- **`fru_lp`: the routed netlist is proved with registers matched by behaviour.** Setup repair before
+  routing rebuilt the enables of the clock gates' copies, so they no longer pair with the synthesized
+  netlist by name, and a proof with registers paired ended undecided (exit 2) on 45 copies. `make
+  equiv-route` on `fru_lp` matches registers by behaviour (exit 0) and rejects a copy with one gate changed;
+  sign-off's equivalence check passes on both netlists.
+- **`fru_lp`: a read of a gated SRAM after a cycle without access.** The kit's model makes the read data
+  unknown on a clock edge without access; with the gate it keeps the last access. No logic reads macro data
+  after a cycle without access, which the prefetch level's bench shows on the ungated model, but the
+  derivative's own runs cannot show such a read (specification section 14.1).
+- **`fru_lp`: power during failover** is estimated by hand only (about 230 mW during a replay, above the
+  workload's goal of 227 mW and under 260 mW): the power check's workload has no failover (DR-35).
+- **`fru_lp`: the router reads slower than sign-off**, by up to 9.7 ps on the paths measured, from its 8.5%
+  greater net capacitance; its route gate therefore errs on the safe side (`runs/lp.rst`, section 3).
+- **Peak memory of the three cited levels not measured.** Their sign-off runs predate the measure and were
+  not repeated in this release, since they run one at a time and take 1.5 to 2.5 hours each. The slot size
+  of 30 GB is the derivative's measured 26.0 GB with a 15% margin; the cited levels have the same die,
+  limits and checks and 93,171 to 95,552 placed cells against 96,243, which is a reason, not a
+  measurement, to take it for them too. A whole `make signoff` of all four levels was not run in this
+  release.
+- **CI time.** The trial of this release's CI took 106 minutes beside the release sign-off, over the 90
+  minutes aimed at; no trial ran alone (below).
 - The new tests ran at `ENGINES` = 28 only (on the RTL, and on both netlists in sign-off's gate-level
   runs); `prefetch_random` needs 12 engines or more.
 
 ## Targets and results
 
-Each figure names its run. Sign-off figures come from `runs/signoff.csv`: `fru` from `signoff-6`, `fru_eco` from `signoff-eco5` (the same in `signoff-eco6`) and `fru_eco2` from `signoff-eco2-1`. Router figures come
-from the router's own extraction at SS (runs `a4`, `e7` and `p4`, `runs/runs.csv`).
+Each figure names its run. Sign-off figures come from `runs/signoff.csv`: `fru` from `signoff-6`, `fru_eco` from `signoff-eco5` (the same in `signoff-eco6`), `fru_eco2` from `signoff-eco2-1` and `fru_lp` from
+`signoff-lp-3`. Router figures come from the router's own extraction at SS (runs `a4`, `e7`, `p4` and `l7`,
+`runs/runs.csv`); `l7`'s is read back with coupling. Hold buffers of `fru_lp` are counted by `make hold-ends`.
 
-| Target | Requirement | `fru` | `fru_eco` | `fru_eco2` |
-|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it (`make eco2-start-timing`) | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) |
-| Register clock | 1,280 ps | met | met | met |
-| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF |
-| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) | SS +11.3, TT +6.1, FF +1.8 ps (`func`) |
-| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% (bench `test=workload`) | 100.00% (`test=workload`, patched RTL) | 100.00% (`test=workload`); 100.0% at a one-parity shortage for 64 to 2,048 bytes (`prefetch_rate`, `make eco2-watch`) |
-| Latency, live packet | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; 12 runs pass on the RTL and both netlists (gatesim 24 of 24) | the same on the patched RTL and both ECO netlists (gatesim 24 of 24) | the same with both patches (gatesim 24 of 24); page watch runs 12 of 12 |
-| Page prefetch (erratum) | no page in use handed out, under legal traffic | fails (`runs/eco2.rst`, section 1) | fails (`make eco2-watch-fault`) | directed and random runs pass at and beyond the fault point |
-| Parity change | specification section 11, DR-22 to DR-26 | not in the base | directed tests `parity_*` pass | the same |
-| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 95,552; the ECO added 3,336, removed 955, resized 790 and moved 1,005 cells and used 79 spare cells (`e7`) | 95,552; the ECO used 14 spare cells and added, removed, moved and resized none |
-| Registers | | 23,292 | 23,356 (64 new) | 23,356 (none new) |
-| SRAM macros | 40 | 40 | 40, unmoved (frozen placement check) | 40, unmoved |
-| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF | same; frozen ports, pins, pin order, outline, placement and base layers pass against the parity DEF |
-| Routing layers | M2 to M7 for signals | M2 to M7, no router violation, sign-off routing check passes | the same | the same; 27 nets routed again |
-| Static IR drop | at most 2.5% per rail | 1.63% on VDD (11.41 mV), 1.69% on VSS (11.83 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) |
-| Power | | 352.5 mW (workload, TT) | 353.6 mW (workload, TT) | 353.6 mW (workload, TT; 306.1 mW in the macros) |
-| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | 19.0 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 18.9 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps |
-| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | the same, against the patched RTL | the same, against the RTL with both patches |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (open item) |
-| LVS, electrical, parasitics | | pass | pass | pass |
-| DRC | no class of error beyond a stock block's | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers |
-| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops, SLVT 8.8% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% |
+| Target | Requirement | `fru` | `fru_eco` | `fru_eco2` | `fru_lp` |
+|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it (`make eco2-start-timing`) | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) | +19.5 ps at SS (TT +89.3, FF +127.2); router +17.6 ps with coupling (`l7`, `make lp-route-gate`) |
+| Register clock | 1,280 ps | met | met | met | met |
+| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,163.0 ps at SS, hold +3.7 ps at FF |
+| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) | SS +11.3, TT +6.1, FF +1.8 ps (`func`) | SS +10.4, TT +9.6, FF +3.7 ps (`func`) |
+| Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% (bench `test=workload`) | 100.00% (`test=workload`, patched RTL) | 100.00% (`test=workload`); 100.0% at a one-parity shortage for 64 to 2,048 bytes (`prefetch_rate`, `make eco2-watch`) | 100.00% (`test=workload`, RTL with the gates); page watch runs 12 of 12 (`make lp-watch`) |
+| Latency, live packet | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; 12 runs pass on the RTL and both netlists (gatesim 24 of 24) | the same on the patched RTL and both ECO netlists (gatesim 24 of 24) | the same with both patches (gatesim 24 of 24); page watch runs 12 of 12 | the same with the gates (gatesim 24 of 24; page watch runs 12 of 12) |
+| Page prefetch (erratum) | no page in use handed out, under legal traffic | fails (`runs/eco2.rst`, section 1) | fails (`make eco2-watch-fault`) | directed and random runs pass at and beyond the fault point | the same as `fru_eco2` |
+| Parity change | specification section 11, DR-22 to DR-26 | not in the base | directed tests `parity_*` pass | the same | the same |
+| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 95,552; the ECO added 3,336, removed 955, resized 790 and moved 1,005 cells and used 79 spare cells (`e7`) | 95,552; the ECO used 14 spare cells and added, removed, moved and resized none | 96,243 (77,254 synthesized, 7,436 hold buffers, 39 SRAM clock gates) |
+| Registers | | 23,292 | 23,356 (64 new) | 23,356 (none new) | 23,356 |
+| SRAM macros | 40 | 40 | 40, unmoved (frozen placement check) | 40, unmoved | 40, at the base's placement (floorplan check); 39 behind clock gates |
+| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF | same; frozen ports, pins, pin order, outline, placement and base layers pass against the parity DEF | same; frozen ports, pins, pin order and outline pass against the prefetch DEF |
+| Routing layers | M1 to M7 for signals | M2 to M7, no router violation, sign-off routing check passes | the same | the same; 27 nets routed again | M2 to M7, no router violation, sign-off routing check passes |
+| Static IR drop | at most 2.5% per rail; share 11.67 mV | 1.63% on VDD (11.41 mV), 1.69% on VSS (11.83 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.18% on VDD (8.23 mV), 1.17% on VSS (8.21 mV); both inside the share |
+| Power | no figure in the requirements; the drop share of 11.67 mV per rail (specification section 10); `fru_lp`: goal at most 227 mW | 352.5 mW (workload, TT) | 353.6 mW (workload, TT) | 353.6 mW (workload, TT; 306.1 mW in the macros) | 206.0 mW (workload, TT; 159.4 mW in the macros), goal at most 227 mW met |
+| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | 19.0 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 18.9 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 31.7 ps for `clk` (limit 32), 1.6 ps for `clk_axi`; clock slew 25.0 ps |
+| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | the same, against the patched RTL | the same, against the RTL with both patches | sign-off's equiv and rtl pass; `make equiv-route` with registers matched by behaviour |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (open item) | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (the same five survivors) |
+| LVS, electrical, parasitics | | pass | pass | pass | pass |
+| DRC | no class of error beyond a stock block's | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers |
+| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops, SLVT 8.8% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 729 or 730 flops, SLVT 8.8% |
 
 ## Using the repository
 
@@ -166,8 +251,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs four lanes side by side. The first makes the patched sources of both changes (`make eco-src
-eco2-src`) and runs the bench with coverage and mutants on the RTL (`make function`). The second runs the
+It runs five lanes side by side. The first makes the patched sources of all three changes (`make eco-src
+eco2-src lp-src`) and runs the bench with coverage and mutants on the RTL (`make function`). The second runs the
 flow at full size through placement, detailed routing, routed repair, GDS and hand-off views (`make place`,
 `make gds views`), a gate that fails on routed negative slack or router violations that `signoff/pending`
 does not name (`make route-gate`), the read-back of the views (`make views-check`), sign-off's grid and
@@ -184,30 +269,51 @@ check on it (`make eco2-views-check`, `make eco2-own-checks`). The third runs th
 saved placement (`make early-run`) and then the bench, coverage and mutants of the parity change (`make
 eco-function`). The fourth runs the bench, coverage and mutants of the prefetch change (`make
 eco2-function`) and the page watch runs (`make eco2-watch`, `make eco2-watch-fault`, `make
-eco2-watch-bad`). It closes with a line `ci: N passed, N failed` over 31 steps. A trial of `.ci/run` on a clean clone of 5b3c077 with an empty
-build folder and an empty `HOME`, alone on a 15-core machine, passed all 31 steps in 3,034 s (50.6
-minutes); the longest lane was the prefetch level's bench and mutants (2,978 s). The commits after it
-change documents only. An earlier trial of 905d8cb, with that lane at four jobs and beside a three-level
-sign-off run, passed all 31 in 4,621 s, and one of bf5ba42 failed the prefetch level's route gate, which
-the own pending row and the start figure of 4b7fc5b answer.
+eco2-watch-bad`). The fifth runs the gated-clock level: its flow through placement, routing, routed repair,
+GDS and views (`make lp-layout`), its route gate on the last extraction read back with coupling and that
+gate's bad input (`make lp-route-gate`, `make lp-route-gate-bad`), the read-back of its views (`make
+lp-views-check`), the prefetch bench with coverage and mutants on its RTL (`make lp-function`), the page
+watch runs on it (`make lp-watch`) and every own check on its layout (`make lp-own-checks`). It closes with
+a line `ci: N passed, N failed` over 38 steps. A trial of `.ci/run` on a clean clone of 57b7030 with an
+empty build folder and an empty `HOME`, beside a sign-off run of the derivative, passed all 38 steps in
+3,829 s (63.8 minutes). A trial of `.ci/run` on a clean clone of 1ba6283, whose CI files, flow
+and checks are this release's, with an empty build folder and an empty `HOME`, beside the release
+sign-off run `signoff-lp-3`, passed all 38 steps in 6,358 s (106 minutes); its longest lane was the gated
+level's (flow 1,179 s, then bench, coverage and mutants 4,698 s). No trial of this release ran alone on the
+machine, as CI does. The trial before it, of df169ca, failed the three views checks on a name clash in
+`flow/handoff.py`, which 1ba6283 fixes.
 
-`make signoff` rebuilds the three levels from the committed files: the base, the parity ECO on the base's
-routed database and the prefetch ECO on the parity database. It runs the whole sign-off command with
-`--record` and every own check on each (`make signoff-fru`, `make signoff-eco`, `make signoff-eco2`, `make
-own-checks`), and fails if any level fails. With `make -j3 signoff` the ECOs are built while the base's
-sign-off runs, and the three sign-off runs overlap. It runs outside CI. Output, wall time and status of
-each level are kept in `build/signoff/`.
+`make signoff` rebuilds the four levels from the committed files: the base, the parity ECO on the base's
+routed database, the prefetch ECO on the parity database and the derivative from synthesis. It runs the
+whole sign-off command with `--record` and every own check on each level named in `SIGNOFF_LEVELS` (all
+four by default; `make signoff-fru`, `make signoff-eco`, `make signoff-eco2`, `make signoff-lp`), and fails
+if any level fails. Sign-off runs are bounded by memory: each takes one of as many slots as fit in 90% of
+the machine's memory at `SIGNOFF_PEAK_GB` each (30 GB, the largest peak measured below with a margin),
+so on a machine of 47 GB they run one at a time, whatever `-j` is given, while the layouts build side by
+side; `make -j2 signoff` is the command for such a machine. It runs outside CI. Output, wall time, peak
+memory and status of each level are kept in `build/signoff/`. Measured so:
+
+| Level | Run | Sign-off wall time | Sign-off peak | Own checks | Own checks peak |
+|---|---|---|---|---|---|
+| `fru_lp` | `signoff-lp-3` | 11,765 s, the first 106 minutes beside a CI trial | 26.0 GB | 358 s | 1.0 GB |
+| `fru_eco2` | `signoff-eco2-1` | not measured alone; 4,778 s for `make -j2 signoff-eco2` with the rebuild of three layouts | not measured | not measured | not measured |
+| `fru`, `fru_eco` | `signoff-6`, `signoff-eco6` | not measured in this release | not measured | not measured | not measured |
+
+The peak is the resident memory of the sign-off command and every process below it, sampled each second
+(`flow/peak_memory.py`); the machine had 15 cores and 47 GB.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make gds`, `make views`, `make picture`, `make model` (the Murphi models, outside CI); `make eco-src`,
 `make eco-synth`, `make eco-parity`, `make eco-views`, `make eco-patch` and `make eco-changes` (the parity
 change); `make eco2-src`, `make eco2-synth`, `make eco-prefetch`, `make eco2-views`, `make eco2-patch`,
-`make eco2-start-timing` and `make eco2-picture` (the prefetch change, `eco/README.rst`); `make
-handoff-reports`, `make handoff-eco-reports` and `make handoff-eco2-reports` (the excerpts in
+`make eco2-start-timing` and `make eco2-picture` (the prefetch change, `eco/README.rst`); `make lp-src`,
+`make lp-synth`, `make lp-layout`, `make lp-views`, `make lp-picture`, `make lp-estimate` (the plan's power
+and drop estimate) and `make extraction-gap` (the gated-clock level, `lp/lp.mk`); `make handoff-reports`,
+`make handoff-eco-reports`, `make handoff-eco2-reports` and `make handoff-lp-reports` (the excerpts in
 `doc/handoff/`); and the bad-input targets of the own checks (`make equiv-route-bad`, `make
 scan-shift-bad`, `make slvt-share-bad`, `make reset-check-bad`, `make check-floorplan-fails`, `make
 macro-tracks-bad`, `make m4-spacing-bad`, `make views-check-fails`, `make def-names-bad`, `make
-eco2-changes-bad`, `make eco2-watch-bad`).
+eco2-changes-bad`, `make eco2-watch-bad`, `make lp-route-gate-bad`, `make lp-equiv-route-bad`).
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator. `tools/` holds everything that
@@ -225,7 +331,8 @@ names these tools, and `tools/README.rst` says which tool runs each step.
 | `tools/` | Tool commands, synthesis script, hooks, equivalence, reset and scan shift checks |
 | `checks/` | Floorplan, scan, Vt share, M4 spacing, name and routed gate checks |
 | `tests/` | Bad inputs of the own checks |
+| `lp/` | The gated-clock level: its RTL patch, design file, make targets, the SRAM access counter and the power and drop estimate of the plan |
 | `eco/` | The parity and prefetch changes as patches of `rtl/` and `tb/`, their design files, the parity ECO's frozen-placement exceptions, the prefetch check's synthesis wrapper and budget, and make targets |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
-| `doc/` | Specification, interface, design review, integration notes, hand-off excerpts of the three databases, model results, layout pictures |
-| `runs/` | Run table, sign-off figures and run records (`closure.rst` for the base, `eco.rst` for the parity ECO, `eco2.rst` for the prefetch ECO) |
+| `doc/` | Specification, interface, design review, integration notes, hand-off excerpts of the four databases, model results, layout pictures |
+| `runs/` | Run table, sign-off figures and run records (`closure.rst` for the base, `eco.rst` for the parity ECO, `eco2.rst` for the prefetch ECO, `lp.rst` for the gated-clock level) |
