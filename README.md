@@ -209,8 +209,8 @@ sign-off does not judge; `fru_lp` has no pending row. None of the items below fa
   limits and checks and 93,171 to 95,552 placed cells against 96,243, which is a reason, not a
   measurement, to take it for them too. A whole `make signoff` of all four levels was not run in this
   release.
-- **CI time.** The trial of this release's CI took 106 minutes beside the release sign-off, over the 90
-  minutes aimed at; no trial ran alone (below).
+- **CI time: 91.8 minutes alone**, over the 90 minutes aimed at (106 beside the release sign-off). The
+  gated and prefetch levels' mutant draws, about 73 minutes each, set it; the lanes were not rebalanced.
 - The new tests ran at `ENGINES` = 28 only (on the RTL, and on both netlists in sign-off's gate-level
   runs); `prefetch_random` needs 12 engines or more.
 
@@ -279,8 +279,9 @@ empty build folder and an empty `HOME`, beside a sign-off run of the derivative,
 3,829 s (63.8 minutes). A trial of `.ci/run` on a clean clone of 1ba6283, whose CI files, flow
 and checks are this release's, with an empty build folder and an empty `HOME`, beside the release
 sign-off run `signoff-lp-3`, passed all 38 steps in 6,358 s (106 minutes); its longest lane was the gated
-level's (flow 1,179 s, then bench, coverage and mutants 4,698 s). No trial of this release ran alone on the
-machine, as CI does. The trial before it, of df169ca, failed the three views checks on a name clash in
+level's (flow 1,179 s, then bench, coverage and mutants 4,698 s). A trial of ac2ab48 alone on the machine,
+as CI runs, passed all 38 steps in 5,508 s (91.8 minutes); its longest lane was again the gated level's
+(bench, coverage and mutants 4,489 s), and the prefetch level's bench and mutants took 4,388 s. The trial before it, of df169ca, failed the three views checks on a name clash in
 `flow/handoff.py`, which 1ba6283 fixes.
 
 `make signoff` rebuilds the four levels from the committed files: the base, the parity ECO on the base's
