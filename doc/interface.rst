@@ -243,8 +243,10 @@ allowed.
      - Clears all core state: packets in flight are lost, all 512 pages are free, windows are empty, every
        engine is live with miss count 0, the sequence numbers of every engine restart at 0, the core counters,
        STATUS and a pending restore are cleared, and the failover queue is emptied. The bucket table is then
-       initialised in hardware (section 5). Configuration registers (CONTROL, HB_INTERVAL, IRQ_ENABLE) keep
-       their values. ``tel_n_out`` keeps its two-cycle relation to ``tel_s_in`` on every cycle.
+       initialised in hardware (section 5). The first beat taken after the reset starts a packet, and its
+       ``in_tuple`` is read, also when the source was in the middle of a packet. Configuration registers
+       (CONTROL, HB_INTERVAL, IRQ_ENABLE) keep their values. ``tel_n_out`` keeps its two-cycle relation to
+       ``tel_s_in`` on every cycle.
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
      - Returns the AXI4-Lite interface and the configuration registers to their reset values, so heartbeat
@@ -261,8 +263,8 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * ``in_ready`` is 0 while the core is in reset and until the bucket table initialisation has ended (at least
   256 ``clk`` cycles after deassertion), and ``eg_valid`` is 0 while the core is in reset.
-* Messages are ignored during ``rst_n``. Messages are taken from the 8th ``clk`` cycle after ``rst_n`` is
-  deasserted on.
+* Messages are ignored during ``rst_n``. Messages in the first 7 ``clk`` cycles after deassertion may or
+  may not be taken, and messages from the 8th cycle after deassertion on are taken.
 * ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0 during
   ``rst_axi_n``.
 * While the core is in reset or initialising its bucket table, an access to a core-domain register completes
@@ -286,8 +288,8 @@ source may leave gaps between beats and between packets.
 ``in_ready`` is registered and computed from credits. It falls for one of these reasons only:
 
 * the egress FIFO has no room for the beats already on their way to it (this may stop a packet in its middle);
-* between packets, fewer than 16 pages beyond those reserved for the packet in progress are free, or fewer than
-  32 hold-queue entries are free;
+* between packets, FREE_PAGES is below 34 (16 pages for the next packet, 16 for the packet in progress and 2
+  for the starts that the registered ``in_ready`` still admits), or fewer than 32 hold-queue entries are free;
 * between packets, a restore request is waiting for the packets already taken (section 6.4);
 * between packets, the page prefetch cannot hand out the next packet's first page in time (section 13
   only; this happens only while every free page of one parity is in use);
@@ -339,8 +341,10 @@ Tuple                              Bucket
 -----------------
 
 ``eg_*`` follows the AXI4-Stream rules. While ``eg_valid`` is high and ``eg_ready`` is low, every egress output
-holds its value. A packet leaves as one contiguous burst of beats with the same ``eg_engine``, ``eg_seq`` and
-``eg_replay`` on every beat. The beats of two packets are never interleaved.
+holds its value. Every beat of a packet carries the same ``eg_engine``, ``eg_seq`` and ``eg_replay``. The
+beats of a packet may have idle cycles between them, and the beats of two packets are never interleaved.
+Such idle cycles occur, for example, inside a live packet whose source left gaps, and inside a replayed or
+released packet when a retention read retries (section 9).
 
 The data and keep of every beat are those received, except that a cut packet ends at its 64th beat and a
 replayed packet has its keep regenerated from its length (which gives the same keep for every packet that
@@ -433,9 +437,9 @@ cyclically, and the pointer moves to that engine + 1. A remapped bucket gets its
 empty, the buckets keep their owner.
 
 The mapping after a scan therefore depends only on the order of the failures, the engines live at each scan's
-start and the earlier mapping. Because a scan starts within a few cycles of its engine's marking, or as soon as
-the scan before it ends, and a failure is marked only at an interval end, the live set of a scan is the set of
-engines not yet marked failed when the scan's own failure was marked.
+start and the earlier mapping. A scan starts within a few cycles of its engine's marking, or a few cycles
+after the scan before it ends. A scan queued behind another takes its live set when it starts, so an engine
+marked failed meanwhile gets none of its buckets.
 
 6.2 Replay, hold queue and release
 ----------------------------------
@@ -473,15 +477,15 @@ Which engine a bucket finally goes to follows section 6.1 for each scan in turn.
 6.4 Restore
 -----------
 
-Writing an engine ID to RESTORE records a restore request. The request stays pending while any scan, walk,
-release or drain is active, so an engine is never given back its own buckets or its own window during its
-failover. Once none is active, the request completes as soon as every packet taken has had its lookup and
-every one whose owner was failed at its lookup has been held or dropped at the egress grant point. Until then
-``in_ready`` falls between packets, so no new packet starts, while the packet in progress and the packets
-already taken go on. When the request completes, the engine's window is cleared (pointers 0, bitmap 0), its
-miss count is cleared, it is marked live, its sequence numbers restart at 0, STATUS.RESTORE_DONE is set, and
-``in_ready`` may rise again. Packets taken before the restore completes are handled with the engine failed,
-and packets taken after it see the engine live, so no packet overtakes an earlier one of its bucket across a
+Writing an engine ID to RESTORE records a restore request. A request for a failed engine stays pending while any
+scan, walk, release or drain is active, so an engine is never given back its own buckets or its own window
+during its failover. Once none is active, the request completes as soon as every packet taken has had its lookup
+and every one whose owner was failed at its lookup has been held or dropped at the egress grant point. Until
+then ``in_ready`` falls between packets, so no new packet starts, while the packet in progress and the packets
+already taken go on. When the request completes, the engine's window is cleared (pointers 0, bitmap 0), its miss
+count is cleared, it is marked live, its sequence numbers restart at 0, STATUS.RESTORE_DONE is set, and
+``in_ready`` may rise again. Packets taken before the restore completes are handled with the engine failed, and
+packets taken after it see the engine live, so no packet overtakes an earlier one of its bucket across a
 restore. With the source sending, no window full and ``eg_ready`` high, the wait lasts no longer than the rest
 of the packet in progress and the beats already in the block take to reach the grant point.
 
@@ -489,10 +493,10 @@ Completing a restore also queues a remap scan for every engine that is still fai
 order, so that buckets left with a failed owner while no engine was live (section 7) move to live engines.
 Restoring an engine gives no buckets back to it, but later scans may assign buckets to it.
 
-A restore of a live engine completes at once with no effect other than STATUS.RESTORE_DONE. A write to RESTORE
-while a request is pending, or naming an ID of ``ENGINES`` or more, completes with SLVERR and has no effect. The
-engine that is restored must send heartbeats from the time RESTORE is written, or it fails again after three
-intervals.
+A restore of a live engine completes at once, during a failover too, with no effect other than
+STATUS.RESTORE_DONE. A write to RESTORE while a request is pending, or naming an ID of ``ENGINES`` or more,
+completes with SLVERR and has no effect. The engine that is restored must send heartbeats from the time
+RESTORE is written, or it fails again after three intervals.
 
 7. Limits and error cases
 =========================
@@ -525,7 +529,7 @@ The block keeps running in each of the cases below, and none of them loses a pag
    * - Stale acknowledgment or one from a failed engine
      - Dropped and counted (section 4.3).
    * - Restore during failover
-     - The request stays pending (section 6.4).
+     - A request for a failed engine stays pending (section 6.4).
 
 8. Registers
 ============
@@ -534,11 +538,16 @@ The block keeps running in each of the cases below, and none of them loses a pag
 ----------------
 
 The registers are reached through AXI4-Lite with a 12-bit byte address and 32-bit data, at word addresses.
-AW and W may come in either order. One write and one read can be in progress at a time, and an address offered
-while another access of its kind is in progress is taken once that access has completed. ``axi_wstrb`` is
-honoured on RW registers, a write to a RO register or an unmapped address completes with SLVERR and has no
-effect, and a read of an unmapped address completes with SLVERR and returns 0. Reserved bits read 0 and ignore
-writes. Core-domain registers return SLVERR while the core is in reset or initialising (section 2).
+AW and W may come in either order. One write and one read can be in progress at a time. An address (and, for a
+write, its data) offered while another access of its kind is in progress is taken once that access's response
+is offered, and the new access starts after that response's handshake. The latency of such a read (section
+8.4) counts from that handshake.
+
+``axi_wstrb`` is honoured on every writable register. A write to STATUS or RESTORE with ``axi_wstrb[0]`` low
+clears no bit, makes no request and completes with OKAY. A write to a RO register or an unmapped address
+completes with SLVERR and has no effect, and a read of an unmapped address completes with SLVERR and returns 0.
+Reserved bits read 0 and ignore writes. Core-domain registers return SLVERR while the core is in reset or
+initialising (section 2).
 
 8.2 Register map
 ----------------
@@ -617,7 +626,8 @@ unmapped.
      - RO
      - core
      - 0
-     - [0] scan active, [1] walk active, [2] drain active, [3] release active, [24:16] hold-queue entries
+     - [0] scan active (0 for a few cycles between two queued scans), [1] walk active, [2] drain active,
+       [3] release active, [24:16] hold-queue entries
    * - 0x028
      - FREE_PAGES
      - RO
@@ -689,9 +699,10 @@ its event and cleared by writing 1 to it. An event in the same cycle as the clea
 8.4 Read latency
 ----------------
 
-The latency of a read is counted in ``clk_axi`` cycles from the address handshake to the data handshake,
-with ``axi_rready`` held high. A master that holds ``axi_rready`` low delays only the data handshake, as the
-data and response wait for it. The table below gives the latency and response of each kind of read.
+The latency of a read is counted in ``clk_axi`` cycles from the address handshake (for a read taken while
+another is in progress, from the point that section 8.1 gives) to the data handshake, with ``axi_rready``
+held high. A master that holds ``axi_rready`` low delays only the data handshake, as the data and response
+wait for it. The table below gives the latency and response of each kind of read.
 
 ====================================================================  =======  ==============================
 Read                                                                  Latency  Response
@@ -756,12 +767,13 @@ The outcome of every case in which two requests meet on one address or resource 
    * - An acknowledgment in the cycle its engine is marked failed
      - The order is free: it is taken or dropped and counted.
    * - Two engines reaching 3 misses at one interval end
-     - Both are marked in the same cycle. Their scans run in increasing engine order, each with the same live
-       set, so the mapping does not depend on the order.
+     - Both are marked in the same cycle. Their scans run in increasing engine order, each with the engines
+       live when it starts. The order can change the mapping only if another engine is marked failed between
+       their starts.
    * - Replay, release and a live packet at the egress grant
      - Replay first, then release, then live.
    * - A restore request and an active failover
-     - The request waits (section 6.4).
+     - A request for a failed engine waits (section 6.4).
    * - A restore request and packets of a failed owner in flight
      - New packets wait at ``in_ready`` until the packets already taken that saw a failed owner have been held
        or dropped, and the restore then completes (section 6.4).
@@ -786,7 +798,7 @@ The figures below are the block's stated performance at 1.5625 GHz.
      - 7 cycles planned, 8 at most, from the cycle of its first beat's handshake at ``in_*`` to the cycle its
        first beat is presented on ``eg_*`` with ``eg_ready`` high
    * - Retention buffer
-     - 512 pages of 128 bytes (64 KB), covering 976 cycles of 64-byte packets at line rate
+     - 512 pages of 128 bytes (64 KB), covering 956 cycles of 64-byte packets at line rate
    * - Hold queue
      - 256 packets
    * - Window
@@ -1133,7 +1145,7 @@ packets back to back sees the shares of cycles with a beat accepted below.
 Packets                                One parity used up
 =====================================  ===================
 1 beat (32 bytes or less)              50%
-1 and 2 beats mixed                    76 to 77%
+1 and 2 beats in turn                  75%
 2 beats and more (33 to 2,048 bytes)   100%
 =====================================  ===================
 

@@ -256,7 +256,7 @@ The rules below keep the ordering rule of "FRU interface specification", section
 7. The drain ends when no replay is pending, the hold queue is empty and no held packet is in flight. Flags
    are then ignored until the next scan.
 
-A restore written to RESTORE stays pending while any scan, walk, release or drain is active. Then the
+A restore of a failed engine stays pending while any scan, walk, release or drain is active. Then the
 engine's window is cleared, its miss count cleared and the engine marked live, and STATUS.RESTORE_DONE is
 set. A restore gives no buckets back, but later scans may assign buckets to the engine. This keeps a walk
 from waiting on the restored engine's own full window.
@@ -294,9 +294,9 @@ the walk.
 ``in_ready`` is registered and computed from credits. Egress FIFO credits may stop a packet in its middle. A
 shortage of pages or hold-queue room stops ingress only between packets, so a packet that has started always
 finishes and never blocks the replay that would free pages. A restore about to apply also stops ingress
-between packets (section 5). A new packet starts only when at least 16 pages beyond those reserved for the
-packet in progress are free, plus 2 pages for the packet start that the registered ``in_ready`` can still
-admit, and when at least 32 hold-queue entries are free. With the page prefetch change (section 13) a new packet also starts only
+between packets (section 5). A new packet starts only while at least 34 pages are free (16 for the new packet,
+16 for the packet in progress and 2 for the starts that the registered ``in_ready`` can still admit) and at
+least 32 hold-queue entries are free. With the page prefetch change (section 13) a new packet also starts only
 when the prefetch can hand out its first page in the cycle after its first beat. At most 14 packets can be between the west edge and
 the hold push (section 6.1), so a hold push does not wait in normal operation.
 
@@ -313,8 +313,8 @@ FIFO and the delay line hold at most 8 + 6 = 14 packets.
 
 At line rate the block takes one beat every 640 ps (400 Gb/s). A packet holds its pages from its first beat
 until its last page is freed, so the pages in use are the page rate times the retention time. Of the 512
-pages, 34 are counted as the reserve of section 6 (16 for a new packet, up to 16 still reserved for the
-packet in progress and 2 of margin), which leaves 478. The table gives the longest retention time that keeps full throughput.
+pages, the 34 that the start rule of section 6 keeps free are counted as a reserve, which leaves 478. The
+table gives the longest retention time that keeps full throughput.
 
 ===========  =====  =====  =========  =======  =========  =========  =========  =========
 Packet       Beats  Pages  Pages per  Packets  Retention  Retention  Ack time   Ack time
@@ -697,20 +697,19 @@ While both parities have free pages, each search finds two pages. With every fre
 use, the prefetch gains one page every second cycle. A cycle model of the prefetch and ingress, with a
 saturating source and no egress backpressure, gave the shares of cycles with a beat accepted below, and in
 the model the check never held ingress while both parities had free pages. The bench's ``prefetch_rate``
-run measures the one-parity column on the RTL (the mix of 1- and 2-beat packets at 76 to 77%, against 75%
-in the model for strict alternation).
+run measures the one-parity shares of 1-beat packets and of packets of two beats and more on the RTL.
 
 =====================================  ====================  ====================
 Packets                                Both parities free    One parity used up
 =====================================  ====================  ====================
 1 beat (32 bytes or less)              100%                  50%
-1 and 2 beats mixed                    100%                  76 to 77%
+1 and 2 beats in turn                  100%                  75%
 2 beats and more (33 to 2,048 bytes)   100%                  100%
 =====================================  ====================  ====================
 
 So the rated range of 64 to 2,048 bytes keeps its full throughput in every case, and only packets of one
 beat lose throughput, and only while one parity is used up. A packet's latency is counted from its first
-beat's handshake and stays at 7 cycles. The 16-page credit of section 6 is unchanged.
+beat's handshake and stays at 7 cycles. The page start rule of section 6 (34 free pages) is unchanged.
 
 13.3 Cost and placement
 -----------------------

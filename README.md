@@ -78,8 +78,8 @@ um2, 61.9% starting utilization), as the specification's section 12 gives.
   `prefetch_random` at cycle 2273. Fixed in `fru_eco2` by a page check in the ingress stage (specification
   sections 4.1 and 13, interface sections 3.1 and 13): a packet starts only while the pages that the prefetch can hand out
   outnumber those taken before it. At a shortage of one parity, back-to-back 1-beat packets then get one
-  beat every second cycle (50%), mixed 1- and 2-beat packets 76 to 77%, and packets of 2 beats and more
-  keep 100%; latency stays 7 cycles.
+  beat every second cycle (50%), 1- and 2-beat packets in turn 75%, and packets of 2 beats and more keep
+  100%. Latency stays 7 cycles.
 
 ### Closed in 1.1
 
