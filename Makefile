@@ -82,6 +82,23 @@ eco-route-gate: $(ECO_LAYOUT)/$(BLOCK).odb
 	python3 checks/route_gate.py $(ECO_DIR)/reports/eco_parity_summary.rpt $(ECO_DIR)/reports/eco_parity_drc.rpt \
 	    signoff/pending fru_eco
 
+# The own row routed_slack of the prefetch level excuses only its setup
+# figure: the gate must pass a summary within it and fail one beyond it
+# in setup and in hold.
+.PHONY: route-gate-bad
+
+route-gate-bad:
+	@mkdir -p build/checks
+	printf 'wns max -5.0\ntns max -9.0\nwns min 0.0\ntns min 0.0\n' > build/checks/within_row.rpt
+	printf 'wns max -48.0\ntns max -90.0\nwns min -25.0\ntns min -40.0\n' > build/checks/beyond_row.rpt
+	: > build/checks/no_violations.rpt
+	python3 checks/route_gate.py build/checks/within_row.rpt build/checks/no_violations.rpt signoff/pending fru_eco2
+	@if python3 checks/route_gate.py build/checks/beyond_row.rpt build/checks/no_violations.rpt \
+	    signoff/pending fru_eco2 > build/checks/route_gate_beyond.log 2>&1; then \
+	    cat build/checks/route_gate_beyond.log; echo "route-gate-bad: a miss beyond the own row passed"; exit 1; fi
+	@grep "setup slack -48.0 ps (the own row excuses -5.4 ps), hold slack -25.0 ps" build/checks/route_gate_beyond.log
+	@echo "route-gate-bad: the misses beyond the own row were rejected, as they must be"
+
 # --------------------------------------------------------------
 # Sign-off: the command and the project's own checks
 # --------------------------------------------------------------
