@@ -7,7 +7,6 @@
 
 module fru_reset_x_tb;
 
-  localparam int ENGINES       = 32;
   localparam int CLK_HALF_PS   = 320;
   localparam int CORE_RESET    = 8;
   localparam int AXI_RESET     = 4;
@@ -82,7 +81,7 @@ module fru_reset_x_tb;
   logic [31:0]   scan_in;
   wire  [31:0]   scan_out;
 
-  fru #(.ENGINES(ENGINES)) dut (
+  fru dut (
     .clk         (clk),
     .clk_axi     (clk_axi),
     .rst_n       (rst_n),
