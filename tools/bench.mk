@@ -39,14 +39,15 @@ WATCH_FAULT_RUNS ?= shortage prefetch prefetch_rate prefetch_random
 WATCH_MODELS  = fakeram_256x64 fakeram7_256x32
 WATCH_TB      = fru_table_model.sv icg_model.v fru_ref_pkg.sv fru_tb.sv fru_page_watch.sv
 
-# $(call watch_files,FOLDER,RTL_FOLDER,MORE_TB): file list of one build
+# $(call watch_files,FOLDER,RTL_FOLDER,MORE_TB[,TB_FOLDER]): file list of one
+# build, with the prefetch level's bench unless another is given
 define watch_files
 	@rm -rf $(1) && mkdir -p $(1)/models
 	@for macro in $(WATCH_MODELS); do \
 	    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(FLOW_HOME)/platforms/asap7/verilog/$$macro.v > $(1)/models/$$macro.v \
 	    || exit 1; done
 	@test -n "$$(ls $(2)/*.v 2>/dev/null)" || { echo "watch: no RTL in $(2)"; exit 1; }
-	@for file in $(2)/*.v $(1)/models/*.v $(addprefix $(ECO2_SRC)/tb/,$(WATCH_TB) $(3)); do \
+	@for file in $(2)/*.v $(1)/models/*.v $(addprefix $(or $(4),$(ECO2_SRC)/tb)/,$(WATCH_TB) $(3)); do \
 	    test -f $$file || { echo "watch: $$file is missing"; exit 1; }; realpath $$file; done > $(1)/files.f
 endef
 
