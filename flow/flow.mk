@@ -20,18 +20,22 @@ export FLOW_BUILD := $(BUILD)
 # its pins anew
 PIN_SOURCE   :=
 export FLOW_PIN_SOURCE := $(PIN_SOURCE)
+# functional constraints of the layout stages; a derivative level may
+# give its own
+FUNC_SDC     := constraints/fru_func.sdc
+export FLOW_FUNC_SDC := $(FUNC_SDC)
 KLAYOUT      ?= klayout
 
 FLOW_COMMON  := flow/common.tcl flow/$(BLOCK)/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/level_$(notdir $(BUILD)).tcl)
 SYNTH_IN     := $(sort $(wildcard $(RTL_DIR)/*.v)) constraints/fru_func.sdc tools/synth.tcl
-FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl constraints/fru_func.sdc \
+FLOORPLAN_IN := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/macro_tracks.tcl flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pdn.tcl $(FUNC_SDC) \
                 $(if $(PIN_SOURCE),flow/$(BLOCK)/pins_copy.tcl $(PIN_SOURCE))
 PLACE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/place.tcl
 CTS_IN       := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/cts.tcl $(HOLD_REPAIR)
 ROUTE_IN     := $(FLOW_COMMON) flow/scan.tcl flow/$(BLOCK)/route.tcl $(HOLD_REPAIR)
 ECO_IN       := $(FLOW_COMMON) flow/$(BLOCK)/eco.tcl $(ROUTED_REPAIR)
 GDS_IN       := flow/gds.py
-VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl constraints/fru_func.sdc constraints/fru_shift.sdc \
+VIEWS_IN     := $(FLOW_COMMON) flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl $(FUNC_SDC) constraints/fru_shift.sdc \
                 flow/handoff.py
 
 .PHONY: macro-tracks-bad synth floorplan place cts route eco gds views eco-views equiv-route equiv-route-bad picture check-floorplan check-floorplan-fails count-cells FORCE
@@ -129,7 +133,8 @@ define write_views
 	    THREADS=$(THREADS) VIEW_DB=$(1) VIEW_OUT=$(2) VIEW_WORK=$(3) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	        $(PNR_CMD) flow/$(BLOCK)/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    library=$(2)/$(BLOCK).$$mode.$$corner.lib; test $$mode = func && library=$(2)/$(BLOCK).$$corner.lib; \
-	    python3 flow/handoff.py derate --liberty $$library --constraints constraints/fru_$$mode.sdc \
+	    constraints=$(FUNC_SDC); test $$mode = func || constraints=constraints/fru_$$mode.sdc; \
+	    python3 flow/handoff.py derate --liberty $$library --constraints $$constraints \
 	        --arrivals $(3)/views/$(BLOCK).$$mode.$$corner.arrivals || exit 1; \
 	done; done
 	for mode in $(VIEW_MODES); do \

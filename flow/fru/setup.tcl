@@ -7,7 +7,9 @@ set design     fru
 # build folder: build/fru, or a derivative level's, given by make
 set build_dir  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/fru"}]
 set netlist    $build_dir/synth/$design.v
-set sdc_file   constraints/fru_func.sdc
+# functional constraints: constraints/fru_func.sdc, or a derivative
+# level's, given by make
+set sdc_file   [expr {[info exists ::env(FLOW_FUNC_SDC)] ? $::env(FLOW_FUNC_SDC) : "constraints/fru_func.sdc"}]
 set shift_sdc  constraints/fru_shift.sdc
 set macros     {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
 
