@@ -10,7 +10,7 @@
   "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
   "bench": {
     "top": "fru_tb",
-    "files": ["build/eco2/src/tb/fru_ref_pkg.sv", "build/eco2/src/tb/fru_tb.sv"],
+    "files": ["build/lp/src/tb/fru_ref_pkg.sv", "build/lp/src/tb/fru_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -19,13 +19,14 @@
                  "+test=failover,stale_flag,drain_end,scan_starve", "+test=overlap,parity_dr23,prefetch",
                  "+test=restore,parity_dr24", "+test=shortage,parity_walk,parity_release,parity_failed_owner",
                  "+test=errors,registers,parity_lookup", "+test=nolive,parity_nolive", "+test=reset_core,parity_scan",
-                 "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup,prefetch_random"]
+                 "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup,prefetch_random",
+                 "+test=rehome_rate", "+test=one_engine_acks,free_pace"]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/tb/fru_ref_pkg.sv",
+  "model": "build/lp/src/tb/fru_ref_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/fru/setup.tcl", "sdc": ["constraints/fru_func.sdc"]},
+  "flow": {"config": "flow/fru/setup.tcl", "sdc": ["constraints/fru_lp_func.sdc"]},
   "goal": {"figure": "bench_throughput_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -4,20 +4,25 @@
 # SRAM clocks, implemented again from synthesis
 # ==============================================================
 # The RTL is rtl/ with the parity and prefetch patches (the copy that
-# eco/prefetch.mk makes) and lp/macro_clocks.patch on top, applied to
-# a copy of the RTL only. The bench is the prefetch level's, unchanged.
-# The layout runs the base's stages in build/lp.
+# eco/prefetch.mk makes) and lp/macro_clocks.patch on top. Then
+# lp/throughput.patch mends the hold-queue release and the page freeing
+# in the RTL and adds their tests to a copy of the prefetch level's
+# bench, and lp/engines.patch sets ENGINES to 32. The layout runs the
+# base's stages in build/lp, with the scan enable timed in the
+# functional mode.
 
-LP_DIR    := build/lp
-LP_SRC    := $(LP_DIR)/src
-LP_PATCH  := lp/macro_clocks.patch
-LP_FINAL  := $(LP_DIR)/final
+LP_DIR      := build/lp
+LP_SRC      := $(LP_DIR)/src
+LP_PATCH    := lp/macro_clocks.patch
+LP_PATCHES  := lp/throughput.patch lp/engines.patch
+LP_FINAL    := $(LP_DIR)/final
+LP_FUNC_SDC := constraints/fru_lp_func.sdc
 
 # the base's stages, run in the derivative's folder on its RTL
 # The pins are copied from the base's floorplan, whose pins the parity
 # and prefetch levels keep, so the base's floorplan is made first.
 LP_PINS    = $(BUILD)/floorplan/$(BLOCK).def
-LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl PIN_SOURCE=$(LP_PINS)
+LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl PIN_SOURCE=$(LP_PINS) FUNC_SDC=$(LP_FUNC_SDC)
 
 .PHONY: lp-layout lp-src lp-synth lp-floorplan lp-place lp-cts lp-route lp-eco lp-gds lp-views lp-views-check lp-picture \
         lp-function lp-estimate lp-route-gate lp-route-gate-bad lp-own-checks
@@ -26,13 +31,16 @@ LP_MAKE    = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL_DIR=$(LP_SRC)/rtl 
 # Patched copy of the RTL
 # --------------------------------------------------------------
 
-$(LP_SRC)/applied: $(LP_PATCH) $(ECO2_SRC)/applied
+$(LP_SRC)/applied: $(LP_PATCH) $(LP_PATCHES) $(ECO2_SRC)/applied
 	@rm -rf $(LP_SRC)
 	@mkdir -p $(LP_SRC)
 	cp -r $(ECO2_SRC)/rtl $(LP_SRC)/
+	@if grep -q "^+++ b/tb/" $(LP_PATCH); then echo "lp-src: the gated-clock patch must change RTL only"; exit 1; fi
 	patch -d $(LP_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(LP_PATCH)
+	cp -r $(ECO2_SRC)/tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+	    patch -d $(LP_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	@if find $(LP_SRC) -name '*.rej' | grep -q .; then echo "lp-src: rejected hunks"; exit 1; fi
-	@if grep -q "^+++ b/tb/" $(LP_PATCH); then echo "lp-src: the patch must change RTL only"; exit 1; fi
 	@touch $@
 
 lp-src: $(LP_SRC)/applied
@@ -62,7 +70,7 @@ lp-views-check: lp-views
 # at SS, hold at FF, with the port budgets counted on the routed
 # parasitics (flow/route_timing.tcl with RT_CORNER). The gate holds
 # that summary and the router's violations against the pending list.
-LP_TIMING = THREADS=$(THREADS) RT_BUILD_DIR=$(LP_DIR) RT_STAGE=eco
+LP_TIMING = THREADS=$(THREADS) RT_BUILD_DIR=$(LP_DIR) RT_STAGE=eco FLOW_FUNC_SDC=$(LP_FUNC_SDC)
 
 lp-route-gate: lp-eco
 	@mkdir -p $(LP_DIR)/reports $(LP_DIR)/logs
@@ -75,16 +83,17 @@ lp-route-gate: lp-eco
 	    > $(LP_DIR)/reports/eco_timing.rpt
 	python3 checks/route_gate.py $(LP_DIR)/reports/eco_timing.rpt $(LP_DIR)/reports/eco_drc.rpt signoff/pending fru_lp
 
-# The gate must fail on the summary with setup at -1.0 ps: the own row
-# routed_slack of the prefetch level does not count for this level.
+# The gate must fail on the summary with setup at -2.0 ps: the level's
+# own row routed_slack excuses its -1.1 ps only, and the prefetch
+# level's row does not count for this level.
 lp-route-gate-bad:
 	@mkdir -p $(LP_DIR)/checks
-	printf 'wns max -1.0\ntns max -1.0\nwns min 0.0\ntns min 0.0\n' > $(LP_DIR)/checks/missed_summary.rpt
+	printf 'wns max -2.0\ntns max -2.0\nwns min 0.0\ntns min 0.0\n' > $(LP_DIR)/checks/missed_summary.rpt
 	: > $(LP_DIR)/checks/no_violations.rpt
 	@if python3 checks/route_gate.py $(LP_DIR)/checks/missed_summary.rpt $(LP_DIR)/checks/no_violations.rpt \
 	    signoff/pending fru_lp > $(LP_DIR)/checks/route_gate_bad.log 2>&1; then \
 	    cat $(LP_DIR)/checks/route_gate_bad.log; echo "lp-route-gate-bad: a setup miss passed"; exit 1; fi
-	@grep "not in the pending list: setup slack -1.0 ps" $(LP_DIR)/checks/route_gate_bad.log
+	@grep "not in the pending list: setup slack -2.0 ps (the own row excuses -1.1 ps)" $(LP_DIR)/checks/route_gate_bad.log
 	@echo "lp-route-gate-bad: the setup miss was rejected, as it must be"
 
 # --------------------------------------------------------------
@@ -147,20 +156,22 @@ $(LP_ACCESS_DIR)/workload.log: lp/access_count.sv $(ECO2_SRC)/applied
 # Page watch runs on the derivative's RTL
 # --------------------------------------------------------------
 
-# The prefetch level's bench with its page watch and page check watch
-# (tb/fru_page_watch.sv, tb/fru_room_watch.sv), as make eco2-watch runs
-# them, on the RTL with gated SRAM clocks (the simulator's calls are
-# tools/bench.mk's).
+# The derivative's bench with the prefetch level's page watch and page
+# check watch (tb/fru_page_watch.sv, tb/fru_room_watch.sv), as make
+# eco2-watch runs them, on the derivative's RTL (the simulator's calls
+# are tools/bench.mk's).
 .PHONY: lp-watch
 
+LP_WATCH_RUNS := $(WATCH_RUNS) rehome_rate one_engine_acks,free_pace
+
 lp-watch: lp-src eco2-src
-	$(call watch_files,$(WATCH_DIR)/lp,$(LP_SRC)/rtl,fru_room_watch.sv)
-	@failed=0; for run in $(WATCH_RUNS); do \
+	$(call watch_files,$(WATCH_DIR)/lp,$(LP_SRC)/rtl,fru_room_watch.sv,$(LP_SRC)/tb)
+	@failed=0; for run in $(LP_WATCH_RUNS); do \
 	    $(call watch_run,$(WATCH_DIR)/lp,$$run); \
 	    printf '%-56s %s\n' $$run "$$(cat $(WATCH_DIR)/lp/$$run.verdict)"; \
 	    grep -q "^PASS" $(WATCH_DIR)/lp/$$run.verdict || { failed=1; grep "ERROR" $(WATCH_DIR)/lp/$$run.log | head -3; }; \
 	done; \
-	if [ $$failed = 0 ]; then echo "lp-watch: PASS, $(words $(WATCH_RUNS)) runs"; else echo "lp-watch: FAIL"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "lp-watch: PASS, $(words $(LP_WATCH_RUNS)) runs"; else echo "lp-watch: FAIL"; exit 1; fi
 
 # --------------------------------------------------------------
 # Router's extraction against sign-off's on one path

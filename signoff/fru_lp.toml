@@ -33,9 +33,10 @@ keep  = ["ports", "pins", "pin_order", "outline"]
 # Modes
 # --------------------------------------------------------------
 
+# The scan enable is timed in the functional mode against its budget.
 [[mode]]
 name = "func"
-sdc  = ["constraints/fru_func.sdc"]
+sdc  = ["constraints/fru_lp_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -45,11 +46,11 @@ sdc  = ["constraints/fru_shift.sdc"]
 # Macros
 # --------------------------------------------------------------
 
-# The bucket table takes the prefetch bench's own model, which lets the
-# parity tests flip a bit of a stored entry.
+# The bucket table takes the bench's own model, which lets the parity
+# tests flip a bit of a stored entry.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/eco2/src/tb/fru_table_model.sv"]
+model = ["build/lp/src/tb/fru_table_model.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
