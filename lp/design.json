@@ -20,7 +20,7 @@
                  "+test=restore,parity_dr24", "+test=shortage,parity_walk,parity_release,parity_failed_owner",
                  "+test=errors,registers,parity_lookup", "+test=nolive,parity_nolive", "+test=reset_core,parity_scan",
                  "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup,prefetch_random",
-                 "+test=rehome_rate", "+test=one_engine_acks,free_pace"]
+                 "+test=rehome_rate,mark_lapse", "+test=one_engine_acks,free_pace"]
   },
   "spec": "doc/interface.rst",
   "model": "build/lp/src/tb/fru_ref_pkg.sv",

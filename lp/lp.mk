@@ -162,7 +162,7 @@ $(LP_ACCESS_DIR)/workload.log: lp/access_count.sv $(ECO2_SRC)/applied
 # are tools/bench.mk's).
 .PHONY: lp-watch
 
-LP_WATCH_RUNS := $(WATCH_RUNS) rehome_rate one_engine_acks,free_pace
+LP_WATCH_RUNS := $(WATCH_RUNS) rehome_rate,mark_lapse one_engine_acks,free_pace
 
 lp-watch: lp-src eco2-src
 	$(call watch_files,$(WATCH_DIR)/lp,$(LP_SRC)/rtl,fru_room_watch.sv,$(LP_SRC)/tb)
