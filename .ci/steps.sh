@@ -100,6 +100,7 @@ lp_lane() {
     step lp lp-flow           make lp-layout THREADS=$LP_THREADS
     step lp lp-route-gate     make lp-route-gate THREADS=$LP_THREADS
     step lp lp-route-gate-bad make lp-route-gate-bad
+    step lp route-gate-bad    make route-gate-bad
     step lp lp-views-check    make lp-views-check THREADS=$LP_THREADS
     step lp lp-function       make lp-function JOBS=$LP_JOBS
     step lp lp-watch          make lp-watch
@@ -152,7 +153,7 @@ for lane in function flow early eco2 lp; do
 done
 
 # each lane must have reported every one of its steps
-expected=38
+expected=39
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps reported"
     failed=$((failed + 1))
