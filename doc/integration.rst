@@ -12,18 +12,18 @@ The FRU is delivered as one hard block, ``fru``, placed once per 400 Gb/s port b
 south to north. The behaviour at every port is given in "FRU interface specification". This note gives what
 the chip needs to place, connect, clock, reset, power and test the block.
 
-The block exists as four databases with the same abstract. The one for tape-out is the fourth, the
-gated-clock derivative ``fru_lp`` (section 11): it has the function of the prefetch database, the same
-outline, ports, pins, pin order and port budgets, and draws less power with its drop inside the block's
-share. The prefetch database is kept as the reference and fallback, and the base and parity databases as
-references only, since both carry the page prefetch fault (section 10). The base database is the layout built at
-``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12). Commit
-9bccf47 builds it with the same DEF as commit 1753db9. The parity database is the base database after the
-parity change of section 9, applied by ``make eco-parity`` to the routed base layout. The prefetch
-database is the parity database after the page prefetch change of section 10, a metal-only ECO. Sections 1
-to 7 hold for all four, and where a figure differs it is given for each database side by side, or in
-section 10.3 for the prefetch database and section 11 for the gated database. The base and parity
-databases carry the fault that the prefetch change fixes (section 10).
+The block exists as four databases with the same abstract. The one for tape-out is the fourth, the gated-clock
+derivative ``fru_lp`` (section 11). It has the function of the prefetch database with the changes of release
+1.3, the same outline, ports, pins, pin order and port budgets, and draws less power with its drop inside the
+block's share. The prefetch database is kept as the reference and fallback, and the base and parity databases
+as references only, since both carry the page prefetch fault (section 10). The base database is the layout
+built at ``ENGINES`` = 28 with the outline frozen at RTL freeze ("FRU specification and plan", section 12).
+Commit 9bccf47 builds it with the same DEF as commit 1753db9. The parity database is the base database after
+the parity change of section 9, applied by ``make eco-parity`` to the routed base layout. The prefetch
+database is the parity database after the page prefetch change of section 10, a metal-only ECO. Sections 1 to
+7 hold for all four, and where a figure differs it is given for each database side by side, or in section 10.3
+for the prefetch database and section 11 for the gated database. The base and parity databases carry the fault
+that the prefetch change fixes (section 10).
 
 Every figure names the sign-off run that it was read from, as listed below.
 
@@ -80,9 +80,10 @@ Supply pins     ``VDD`` and ``VSS``, straps on M9 (section 3)
 ==============  ========================================================================
 
 The netlist view is the Verilog module ``fru`` with every port of "FRU interface specification", section 1,
-and no parameter. ``ENGINES`` is fixed at 28 in the layout. Every port must be connected. The block does
-not read ``axi_awprot``, ``axi_arprot``, bits 1 and 0 of ``axi_awaddr`` and ``axi_araddr``,
-``axi_wdata[31:24]`` and ``axi_wstrb[3]``, so these may be tied. The parity change adds no port and reads
+and no parameter. ``ENGINES`` is fixed in the layout, at 32 in ``fru_lp`` and at 28 in the earlier
+databases. Every port must be connected. The block does not read ``axi_awprot``, ``axi_arprot``, bits 1
+and 0 of ``axi_awaddr`` and ``axi_araddr``, ``axi_wdata[31:24]`` and ``axi_wstrb[3]``, so these may be
+tied. The parity change adds no port and reads
 none of these inputs either. An instance looks as follows, with the buses shortened. ::
 
    fru u_fru_port0 (
@@ -221,9 +222,9 @@ Reset          Minimum length          After release
 ``rst_axi_n``  4 ``clk_axi`` cycles    the first AXI4-Lite access is accepted, ready may rise later
 =============  ======================  ===============================================================
 
-What each reset does is given in "FRU interface specification", section 2. In the parity database the
-initialisation after ``rst_n`` writes every bucket entry with good parity, and ``rst_axi_n`` also returns
-SPARE_ENGINE to 27 (section 9).
+What each reset does is given in "FRU interface specification", section 2. In the databases with the parity
+change the initialisation after ``rst_n`` writes every bucket entry with good parity, and ``rst_axi_n`` also
+returns SPARE_ENGINE to its reset value (section 9.1).
 
 5. Port budgets
 ===============
@@ -254,6 +255,10 @@ AXI4-Lite outputs           out  41    600     ``clk_axi``  +524.0     +527.0   
 ``irq``                     out  1     600     ``clk_axi``  +540.0     +542.1     +49.6      +49.1
 ``rst_axi_n``               in   1     640     ``clk_axi``  +447.8     +437.2     +6.3       +10.3
 ==========================  ===  ====  ======  ===========  =========  =========  =========  =========
+
+The base and parity databases hold ``scan_en`` at 0 by case analysis in mode ``func``, so the slacks of the
+row of ``scan_en`` and ``scan_in`` come from ``scan_in`` alone. In ``fru_lp`` mode ``func`` times
+``scan_en`` against its budget as well (section 7).
 
 In mode ``shift`` every port has a budget of 2,000 ps on both clocks. The table below gives the worst slack
 over every path of the block in each mode.
@@ -336,8 +341,13 @@ In mode ``shift`` ``scan_en`` is high and both clock ports run at 200 MHz (5.0 n
 gate's test enable is on ``scan_en``, so every gated clock runs during shift. The flops of the register
 clock come first in chain 0, which then passes to the core clock through one lockup latch
 (``scan_lockup_0``, a ``DLLx1_ASAP7_75t_L`` clocked by ``clk_axi``). No other chain crosses between the
-clocks. In mode ``func`` ``scan_en`` must be held low. It reaches every flop, and its budget there is
-64 ps, as for ``scan_in`` and ``scan_out``.
+clocks. In mode ``func`` ``scan_en`` must be held low.
+
+In ``fru_lp`` the constraints of mode ``func`` do not hold ``scan_en``. It is timed to the SE pin of every
+scan flop and the test enable of every clock gate against its budget of section 5, which bounds the
+insertion delay of its tree at the switch between shift and capture, and the scan paths of the chains are
+timed at the functional clocks as well. The earlier databases hold ``scan_en`` by case analysis in both
+modes and do not time it.
 
 8. Views
 ========
@@ -392,12 +402,14 @@ FF      313.0 / 263.2    312.7 / 263.4    316.9 / 269.7    316.6 / 269.9
 ======  ===============  ===============  ===============  ===============
 
 The models of mode ``shift`` are written in sessions of their own from the constraints of that mode, with
-the same derates. They hold the same pins and arcs as those of mode ``func``, and each arc agrees with its
-functional twin within 0.2 ps, because neither the flops' timing checks nor the paths to the outputs
-depend on ``scan_en``. Only the minimum period of ``clk`` at SS differs, 637.7 ps against 623.5 ps in the
-base database and 637.4 ps against 627.3 ps in the parity database. The top times scan shift with these
-models, ``fru.shift.sdc`` and its own shift clocks of 5.0 ns. Neither mode's models have an arc on
-``scan_en``, which both modes hold by case analysis, and its budget is the one given in section 7.
+the same derates. In the base and parity databases they hold the same pins and arcs as those of mode
+``func``, and each arc agrees with its functional twin within 0.2 ps, because neither the flops' timing
+checks nor the paths to the outputs depend on ``scan_en``. Only the minimum period of ``clk`` at SS
+differs, 637.7 ps against 623.5 ps in the base database and 637.4 ps against 627.3 ps in the parity
+database. The top times scan shift with these models, ``fru.shift.sdc`` and its own shift clocks of 5.0 ns.
+In the earlier databases neither mode's models have an arc on ``scan_en``, which both modes hold by case
+analysis. The functional models of ``fru_lp`` have arcs on ``scan_en``, since its mode ``func`` times it
+(section 7), and its shift models have none. The budget of ``scan_en`` is given in section 5.
 
 The SDC views keep the port budgets with a reference pin at the register nearest the mean clock arrival,
 chosen on the extracted trees of the slow and fast corners, so one file serves a top at every corner. The
@@ -444,14 +456,15 @@ sections 3 to 6 give for each database.
 ============  =========  ================================================================================
 Register      Address    Change
 ============  =========  ================================================================================
-SPARE_ENGINE  0x080      new, RW in the AXI domain, reset to ``ENGINES`` - 1 (27) by ``rst_axi_n`` and
-                         kept by ``rst_n``, a write of 28 or more completes with SLVERR
+SPARE_ENGINE  0x080      new, RW in the AXI domain, reset to ``ENGINES`` - 1 (27, and 31 in ``fru_lp``) by
+                         ``rst_axi_n`` and kept by ``rst_n``, a write of ``ENGINES`` or more completes
+                         with SLVERR
 STATUS        0x010      bit 6 PARITY_ERROR, set by every mismatch, cleared by writing 1
 IRQ_ENABLE    0x014      bit 6 enables PARITY_ERROR on ``irq``
 ============  =========  ================================================================================
 
-Software that never writes SPARE_ENGINE gets engine 27 as the configured spare, or the first live engine
-after it.
+Software that never writes SPARE_ENGINE gets engine ``ENGINES`` - 1 as the configured spare, or the first
+live engine after it.
 
 9.2 Change to the layout
 ------------------------
@@ -609,19 +622,25 @@ names and contents as the parity database's views of section 8.
 11. Gated SRAM clocks
 =====================
 
-The fourth database, ``fru_lp``, is the prefetch database's function with a clock gate in front of 39 of
-the 40 SRAMs ("FRU specification and plan", section 14), implemented again from synthesis at the same
-floorplan. It is meant for tape-out in place of the prefetch database.
+The fourth database, ``fru_lp``, puts a clock gate in front of 39 of the 40 SRAMs ("FRU specification and
+plan", section 14) and is implemented again from synthesis at the same floorplan. It is meant for tape-out
+in place of the prefetch database. Its function is that of the prefetch database with the changes of
+release 1.3 ("FRU specification and plan", section 14.8). The figures of this section were read from run
+``signoff-lp-3``, which checked the database of release 1.2, built at ``ENGINES`` = 28 with the function
+of the prefetch database. The database of release 1.3 is given its figures by its own sign-off run.
 
 11.1 What the chip sees
 -----------------------
 
-Ports, pin shapes and pin order, the outline, the supply straps, clocks, resets, port budgets, latency,
-throughput and every register of the interface are those of the prefetch database. Sign-off's frozen check
-holds the database to the prefetch DEF's ports, pins, pin order and outline. The function at every port is
-that of section 10, and the bench of the prefetch database passes on it unchanged. The scan chains are
-stitched anew: 32 chains of 729 or 730 flops, entered and left at the same ports. In mode ``shift`` every
-SRAM clock runs as before, since each gate's test enable is ``scan_en``.
+Ports, pin shapes and pin order, the outline, the supply straps, clocks, resets, port budgets, latency and
+the throughput of the rated range are those of the prefetch database. Sign-off's frozen check holds the
+database to the prefetch DEF's ports, pins, pin order and outline. The function at the ports differs from
+that of section 10 as "FRU interface specification", section 14, gives, and the registers are those of the
+prefetch database at the ``ENGINES`` of section 1. Its bench is that of the prefetch database with the
+runs and the expectation that release 1.3 adds ("FRU interface specification", section 11). The scan
+chains are stitched anew, 32 chains entered and left at the same ports, with 729 or 730 flops each in
+release 1.2. In mode ``shift`` every SRAM clock runs as before, since each gate's test enable is
+``scan_en``, and mode ``func`` times ``scan_en`` (section 7).
 
 What changes for the chip is the power, the drop, and the timing figures that the new layout gives:
 

@@ -14,9 +14,13 @@ heartbeat intervals, its buckets move to live engines, its unacknowledged packet
 owners, and new packets for those buckets are held back until the replay has left. This document states what
 is seen at the ports and registers of the top module ``fru``, fully enough to verify the block from them.
 
-The block has one sizing parameter, ``ENGINES`` (default 28, legal 8 to 40), the number of engines tracked.
-Engine IDs are 6 bits wide at every size. Valid IDs are 0 to ``ENGINES`` - 1, and software reads the value
-from PARAMS.
+The block has one sizing parameter, ``ENGINES`` (legal 8 to 40), the number of engines tracked. The
+tape-out level is built at 32 and the earlier levels at 28. Engine IDs are 6 bits wide at every size. Valid
+IDs are 0 to ``ENGINES`` - 1, and software reads the value from PARAMS.
+
+Sections 1 to 11 describe the block of the tape-out level, ``fru_lp`` ("FRU specification and plan",
+section 14), in release 1.3. It has the parity change of section 12 and the page prefetch change of section
+13. Section 14 gives where the earlier levels differ.
 
 1. Ports
 ========
@@ -405,7 +409,11 @@ not yet passed by the head has no further effect and is not counted.
 
 Engines are expected to acknowledge every packet. Full throughput (section 10) holds while every packet is
 acknowledged within 900 ``clk`` cycles of its first beat at ``in_*``, and no engine holds 32 unacknowledged
-packets when its next packet reaches the egress grant.
+packets when its next packet reaches the egress grant. When all traffic goes to one engine in 64-byte
+packets at line rate, the window sets a tighter limit. Full throughput then holds while every
+acknowledgment is sampled by the block no later than 56 ``clk`` cycles after the cycle in which its
+packet's last beat is taken on ``eg_*`` (``eg_valid``, ``eg_ready`` and ``eg_last`` high). At 57 cycles
+the throughput is 98.3%, and at 60 cycles about 94%.
 
 5. Bucket table and engines
 ===========================
@@ -447,7 +455,7 @@ marked failed meanwhile gets none of its buckets.
 From the cycle after an engine is marked failed, a packet whose bucket it owns is not sent live. A packet of
 such a bucket that reaches the egress grant point with a failed owner, or that waits there for a failed owner's
 full window, is pushed to the hold queue (256 entries) in arrival order. A packet whose bucket has its draining
-flag set while the drain is active also joins the hold queue.
+flag set while the drain is active is also pushed if it reaches the grant point while a replay is pending.
 
 When the scan has ended and every packet that entered the block before the engine was marked failed has been
 granted to its last beat (or held or dropped), the replay walk of the failed engine starts. It visits the
@@ -456,8 +464,18 @@ nothing. Every other slot's packet is sent to the bucket's current owner with ``
 owner's next sequence number, keeping its pages. When the walk ends, the failed engine's window is empty.
 
 Once every replay has left, the hold queue is released in order. Each released packet reads its bucket's owner
-again and leaves with ``eg_replay`` clear. The drain ends when no replay is pending, the hold queue is empty and
-no held packet is in flight. Draining flags are then ignored until the next scan.
+again and leaves with ``eg_replay`` clear. From then on a packet for a draining bucket is not pushed. It waits
+at the head of the egress FIFO until the hold queue is empty and the last released packet has been granted, and
+then leaves live to its owner with ``eg_replay`` clear. While it waits, the packets behind it wait too, and
+``in_ready`` falls when the FIFO has no more room. A packet whose owner has failed is still held. Since no
+packet for a draining bucket joins the queue after the replays, the release ends in a bounded time (section
+10).
+
+The drain ends when no replay is pending, the hold queue is empty, the last released packet has been granted
+and every packet whose owner was failed at its lookup has been held or dropped. Draining flags are then
+ignored until the next scan, and a packet still in the block that was looked up during the drain is then
+handled as if its bucket had not been draining, so a later failure holds it no more than the packets of its
+bucket behind it.
 
 At the egress grant, replays go first, then released packets, then live packets. The order between packets for
 different buckets is otherwise free.
@@ -487,7 +505,8 @@ count is cleared, it is marked live, its sequence numbers restart at 0, STATUS.R
 ``in_ready`` may rise again. Packets taken before the restore completes are handled with the engine failed, and
 packets taken after it see the engine live, so no packet overtakes an earlier one of its bucket across a
 restore. With the source sending, no window full and ``eg_ready`` high, the wait lasts no longer than the rest
-of the packet in progress and the beats already in the block take to reach the grant point.
+of the packet in progress and the beats already in the block take to reach the grant point. A request for a
+failed engine written during the release completes when the drain ends, which is bounded (section 6.2).
 
 Completing a restore also queues a remap scan for every engine that is still failed, in increasing engine
 order, so that buckets left with a failed owner while no engine was live (section 7) move to live engines.
@@ -627,7 +646,9 @@ unmapped.
      - core
      - 0
      - [0] scan active (0 for a few cycles between two queued scans), [1] walk active, [2] drain active,
-       [3] release active, [24:16] hold-queue entries
+       from the end of a scan until the drain ends (section 6.2), [3] release active (0 for a cycle between
+       released packets), [24:16] hold-queue entries, the packets pushed and not yet granted or dropped by
+       the release
    * - 0x028
      - FREE_PAGES
      - RO
@@ -771,7 +792,21 @@ The outcome of every case in which two requests meet on one address or resource 
        live when it starts. The order can change the mapping only if another engine is marked failed between
        their starts.
    * - Replay, release and a live packet at the egress grant
-     - Replay first, then release, then live.
+     - Replay first, then release, then live. A live packet and a replayed or released packet are not
+       interleaved on ``eg_*``.
+   * - A packet for a draining bucket and the last replay
+     - A packet that reaches the egress grant point while a replay is pending is pushed to the hold queue
+       and released later. One that reaches it after every replay has left is not pushed and waits for the
+       release (next case). Either way the packets of its bucket leave in order.
+   * - A packet for a draining bucket and the release
+     - The packet waits at the head of the egress FIFO, with the packets behind it, until the release has
+       ended (section 6.2). It then leaves live with ``eg_replay`` clear.
+   * - A packet whose owner has failed and the release
+     - The packet is pushed to the tail of the hold queue, or dropped when no engine is live. A pushed
+       packet is released after the packets held before it.
+   * - A new failure while a packet for a draining bucket waits for the release
+     - A replay is pending again, so the packet is pushed to the tail of the hold queue and released after
+       the new failure's replays.
    * - A restore request and an active failover
      - A request for a failed engine waits (section 6.4).
    * - A restore request and packets of a failed owner in flight
@@ -801,6 +836,10 @@ The figures below are the block's stated performance at 1.5625 GHz.
      - 512 pages of 128 bytes (64 KB), covering 956 cycles of 64-byte packets at line rate
    * - Hold queue
      - 256 packets
+   * - Release of the hold queue
+     - About 20 cycles a packet of 512 bytes, so about 5,000 cycles for a full queue of 256 such packets (an
+       estimate). Once the release has ended, the port returns to one beat a cycle, whatever share of the
+       traffic the re-homed bucket has
    * - Window
      - 32 packets per engine
    * - Telemetry
@@ -863,10 +902,25 @@ engines from it, so the same runs serve every legal size.
        each STATUS bit, miss counts in WINDOW, a heartbeat interval below 16
    * - ``stale_flag``, ``drain_end``, ``scan_starve``
      - Chained after ``failover``: a draining flag left from an earlier drain around the scan's read,
-       lookups at the end of a drain, and back-to-back 1-beat packets through a remap scan and its walk
+       lookups at the end of a drain, and back-to-back 1-beat packets through a remap scan and its walk.
+       In ``drain_end`` the packets looked up while the scan runs are held, and those that reach the egress
+       FIFO head after the empty walk leave live behind them
    * - ``restore_race``, ``restore_lookup``
      - Restore of a stranded engine under back-to-back packets of its own bucket, and with one packet of
        the bucket in the lookup stages when the restore applies
+   * - ``rehome_rate``
+     - Back-to-back packets of 64 to 512 bytes, 70% of them to one bucket, whose engine then fails. Over
+       8,000 cycles from 3,000 cycles after the last replay has left, every cycle takes a beat at ``in_*``.
+       The drain has ended, and a restore of the failed engine written 1,000 cycles after the last replay
+       has completed
+   * - ``free_pace``
+     - 31 one-page packets of one engine, acknowledged together. Every page is free again within 61 cycles
+       of the first acknowledgment
+   * - ``one_engine_acks``
+     - Back-to-back 64-byte packets to one engine, acknowledged 42 to 56 cycles after their last beat on
+       ``eg_*``, while both message channels carry heartbeats of other engines in 14 cycles of every 64. The
+       throughput is 100% in and out. ``+ack_delay`` sets the delay (42 by default) and ``+ack_burst=0``
+       leaves out the bursts
 
 The bench cannot see the scan pointer, so the ``failover`` run sweeps the failed engine's rows in scan order at
 three paces to make lookups meet rows in their read-modify-write (DR-05). The cycle invariants are checked on
@@ -878,7 +932,8 @@ bucket had since the failure and checks the ordering rule instead, and the exact
 by traffic to every moved bucket once the failover has ended.
 
 The block with the parity change is tested by this testbench as the change patches it, with the tests of
-section 12.5 added to its runs.
+section 12.5 added to its runs. The runs ``rehome_rate``, ``free_pace`` and ``one_engine_acks`` and the
+expectation of ``drain_end`` stated above belong to the bench of the tape-out level (section 14).
 
 12. Parity change
 =================
@@ -954,8 +1009,8 @@ presented on ``eg_*``. The table below gives the rest of the outcome for each re
    * - Lookup of a packet
      - The packet goes to the effective spare with ``eg_replay`` 0 and that engine's next sequence number.
        If the lookup falls in a failover, from the cycle after an engine is marked failed until the drain
-       ends, the packet is held like a packet of a draining bucket and released later, reading its owner
-       again. With no engine live it is dropped and counted in NOLIVE_DROP_COUNT.
+       ends, the packet is handled like a packet of a draining bucket (section 6.2), and if it is held, the
+       release reads its owner again. With no engine live it is dropped and counted in NOLIVE_DROP_COUNT.
    * - Owner read of the walk
      - The unacknowledged packet is replayed to the effective spare with ``eg_replay`` 1, or dropped when
        no engine is live.
@@ -1182,3 +1237,33 @@ the odd pages used up, at ``ENGINES`` = 28.
    * - ``prefetch_random``
      - Seeded traffic of 1- and 2-beat packets, gapped and back to back, for 12,000 cycles, with two engines
        failing in turn (``+prefetch_seed``, 1 by default; 12 engines or more)
+
+14. Tape-out level and earlier levels
+=====================================
+
+The tape-out level is the block with the page prefetch change, with gated SRAM clocks that are not seen at
+the ports, and with the changes of release 1.3 ("FRU specification and plan", section 14.8). Sections 1 to
+11 describe it. The earlier levels are the base block, the block with the parity change and the block with
+the page prefetch change. Besides ``ENGINES`` (introduction), they differ from sections 1 to 11 as the
+table below gives, and sections 12 and 13 hold for them with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Earlier levels
+   * - Packet for a draining bucket (section 6.2)
+     - Joins the hold queue when it reaches the egress grant point while the drain is active, also after
+       every replay has left. The drain ends when no replay is pending, the hold queue is empty and no held
+       packet is in flight.
+   * - Walk and release
+     - The next replayed or released packet starts only after the one before it has been sent.
+   * - Freeing of one engine's acknowledged slots
+     - One slot every second cycle.
+   * - Tests of section 11
+     - The bench has no ``rehome_rate``, ``free_pace`` or ``one_engine_acks`` run, and its ``drain_end``
+       expects every packet looked up between the failure and the drain end to be held.
+
+The release time of section 10 and the acknowledgment time for one engine of section 4.3 are stated for the
+tape-out level only.

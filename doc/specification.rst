@@ -15,10 +15,12 @@ move round-robin to live engines, its unacknowledged packets are replayed in ord
 new packets for those buckets are held until the replay has left.
 
 The block is one flat ASAP7 level, ``fru``, clocked at 1.5625 GHz (640 ps). Its sizing parameter
-``ENGINES`` (default 28, legal 8 to 40) sets the number of engines tracked and the number of descriptor
-macros. It was planned at 32 and set to 28 after the first placements, because 28 comes nearest the
-estimate of 85,000 placed cells (runs/first-count.rst). Throughput does not depend on it. Ports, registers, reset behaviour and the outcome of every
-collision at the pins are given in "FRU interface specification" and are not repeated here.
+``ENGINES`` (legal 8 to 40) sets the number of engines tracked and the number of descriptor macros. The
+tape-out level ``fru_lp`` (section 14) is built at 32, the planned count, which is the default of its RTL.
+The earlier levels are built at 28, the default of the base RTL, chosen after the first placements because
+it comes nearest the estimate of 85,000 placed cells (runs/first-count.rst). Throughput does not depend on
+it. Ports, registers, reset behaviour and the outcome of every collision at the pins are given in "FRU
+interface specification" and are not repeated here.
 
 No synthesis or layout run has produced a figure in this document yet. Sizes are calculated from the kit's
 LEF views and cell libraries and are planning estimates. SRAM timing rests on the macros' typical-only
@@ -73,7 +75,9 @@ Hold queue
 Egress
    The egress FIFO takes the live beats from the delay line. At its head the arbiter grants replays first,
    then released packets, then live packets, and allocates the sequence number from the owner's tail. The
-   east-edge registers drive ``eg_*``.
+   FIFO head and the retained (replayed or released) packets have a state machine each, so the beats of a
+   held packet leave the FIFO for the hold queue while a retained packet is sent. Live and retained packets
+   share the east-edge registers, which drive ``eg_*``, and are not interleaved.
 
 The memory words are laid out as the table below gives.
 
@@ -118,8 +122,8 @@ released packets alike. A replayed or released packet writes its new descriptor 
 3. Memories
 ===========
 
-All 40 macros at ``ENGINES`` = 28 (and at 32) are the kit's single-port SRAMs, each behind a wrapper module. The table
-gives their use and their sizes from the LEF views.
+All 40 macros, at ``ENGINES`` = 32 as at 28, are the kit's single-port SRAMs, each behind a wrapper module.
+The table gives their use and their sizes from the LEF views.
 
 ==================  ===================  =====  ===============  =============================================
 Function            Macro                Count  Size (um)        Organisation
@@ -145,7 +149,7 @@ one a cycle.
 -------------------------
 
 Freeing a slot never reads the descriptor macro. The start page of every slot is held in flops beside the
-scoreboard (9 bits a slot, 8,064 flops at ``ENGINES`` = 28), and the other pages of the packet come from the
+scoreboard (9 bits a slot, 9,216 flops at ``ENGINES`` = 32), and the other pages of the packet come from the
 link macros. A descriptor macro therefore carries one write per live packet. At line rate with 64-byte
 packets that is one write every second cycle, even when all traffic goes to the 8 engines of one macro, and
 the free cycles serve the walk's reads. A replay of 64-byte packets whose failed and new owners share a
@@ -241,20 +245,28 @@ The rules below keep the ordering rule of "FRU interface specification", section
 4. The replay walk of a failure starts when its scan has ended and every packet that entered the block
    before the engine was marked failed has passed the grant or the hold push and, if granted, has been sent
    to its last beat with its descriptor written. An accepted-packet count taken at the failure, compared
-   with a completed-packet count, tells when. The walk visits the slots from head to tail in slot order.
-   A slot whose acknowledgment bit is set has its pages freed and sends nothing. Every other slot reads its
-   bucket's new owner from the table, waits for room in that owner's window, and is sent with ``eg_replay``
-   set and the new owner's next sequence number, its pages passing to the new descriptor and its keep
-   regenerated from its length. Slots between the free pointer and the head are freed as usual. When the
-   walk ends, the failed engine's window is empty.
+   with a completed-packet count, tells when. These conditions hold for the start of a walk. The walk
+   visits the slots from head to tail in slot order. A slot whose acknowledgment bit is set has its pages
+   freed and sends nothing. Every other slot reads its bucket's new owner from the table, waits for room in
+   that owner's window, and is sent with ``eg_replay`` set and the new owner's next sequence number, its
+   pages passing to the new descriptor and its keep regenerated from its length. As soon as a slot's packet
+   has been granted, the walk goes on to the next slot and reads its descriptor and owner while the packet
+   is sent, so consecutive replays follow each other within a few cycles. Slots between the free pointer
+   and the head are freed as usual. When the walk ends, the failed engine's window is empty.
 5. When another engine fails, every running walk and release stops at its next descriptor boundary and drops
    any pending owner read or window wait. The new failure's scan and walk run, and the stopped walks then
    resume, newest failure first, with fresh owner reads.
 6. Once every replay has left, the hold queue is released in order. Each released packet reads its bucket's
    owner again and goes out like a replay but with ``eg_replay`` clear, behind replays and ahead of live
-   traffic. While the drain is active, new packets for draining buckets still join the tail of the queue.
-7. The drain ends when no replay is pending, the hold queue is empty and no held packet is in flight. Flags
-   are then ignored until the next scan.
+   traffic. From then on a packet for a draining bucket is no longer pushed. It waits at the head of the
+   egress FIFO until the hold queue is empty and the last released packet has been granted, and then leaves
+   live to its owner, so the packets of a bucket keep their order. A packet whose owner has failed is still
+   pushed.
+7. The drain ends when no replay is pending, the hold queue is empty, no released packet is between its
+   owner read and its grant, and no packet that saw a failed owner at its liveness check is before its hold
+   push. Flags are then ignored until the next scan, and a mark for holding set during the drain lapses in
+   the cycle the drain ends. Otherwise a marked packet still in the FIFO at a later failure would be pushed,
+   and a later packet of its bucket, looked up unmarked after the drain, would leave ahead of it.
 
 A restore of a failed engine stays pending while any scan, walk, release or drain is active. Then the
 engine's window is cleared, its miss count cleared and the engine marked live, and STATUS.RESTORE_DONE is
@@ -269,8 +281,7 @@ these hold:
 
 * no first beat is in the lookup stages (cycles 1 to 4 of section 2), because a lookup in its data or owner
   stage in that cycle still reads the engine as failed;
-* no marked packet (for a draining flag or a failed owner) is between the liveness check and its hold push or
-  drop.
+* no packet that saw a failed owner at its liveness check is between that check and its hold push or drop.
 
 The engine is marked live two cycles later, so a packet taken in the firing cycle or after it reaches its
 liveness check with the engine live. Back-to-back packets of a failed engine's bucket would never leave such
@@ -279,9 +290,14 @@ may rise again two cycles after the firing cycle. The wait is bounded by the res
 and the beats ahead of the last marked packet in the FIFO.
 
 When no engine is live, a packet whose owner is failed (at the lookup, or at a walk's or release's owner
-read) is dropped, its pages are freed and NOLIVE_DROP_COUNT counts it. Note that the drain lasts as long as
-new packets for draining buckets keep the hold queue from emptying. Under line-rate traffic to such a bucket
-the queue drains no faster than it fills, so a pending restore may wait that long.
+read) is dropped, its pages are freed and NOLIVE_DROP_COUNT counts it.
+
+The release ends in a bounded time whatever the traffic, because no packet for a draining bucket joins
+the queue once every replay has left. Meanwhile the packet waiting at the FIFO head holds back the packets behind it, so the FIFO
+fills and ``in_ready`` falls. Each released packet is offered while the one before it is still being sent,
+and its first beat follows that packet's last beat within a few cycles, so a full queue of 256 packets of 512
+bytes is released in about 5,000 cycles. The port then returns to one beat a cycle, and a restore written
+meanwhile completes when the drain ends.
 
 6. Throughput and backpressure
 ==============================
@@ -329,9 +345,30 @@ acknowledgment. It subtracts the 7-cycle latency, the packet's own beats, about 
 register to the free, and one link read per page. 64-byte packets set the limit. "FRU interface
 specification", section 4.3, states the resulting rule for the engines (900 cycles from the first beat).
 
+One engine's acknowledged slots are freed at one a cycle. The register that holds the start page at an
+engine's free pointer is loaded from the pointer's next value, so the freeing choice may take the same
+engine in consecutive cycles.
+
 A single engine's window of 32 slots also bounds the time. With all traffic to one engine in 64-byte
-packets, the engine must acknowledge within 64 cycles (41 ns). Spread evenly over 28 engines, the windows
-allow 1,792 cycles, so the pages limit first.
+packets at line rate, a packet is granted every second cycle, so a slot must be free again 64 cycles after
+its packet's grant. About 8 of these cycles go to the grant, the output registers, the message register,
+the bitmap, and the head and free steps. The block therefore keeps full throughput while every
+acknowledgment is sampled no later than 56 cycles (35.8 ns) after the cycle in which its packet's last beat
+is taken on ``eg_*``. "FRU interface specification", section 4.3, states this rule for the engines. The
+bench's ``one_engine_acks`` run gave the throughput below. In the runs with heartbeat bursts, both message
+channels carry heartbeats of other engines in 14 cycles of every 64, and the acknowledgments due then
+follow the burst.
+
+==========================================  ================  ==========
+Acknowledgment, cycles after the last beat  Heartbeat bursts  Throughput
+==========================================  ================  ==========
+56 for every packet                         no                100.00%
+57 for every packet                         no                98.32%
+42 to 56                                    yes               100.00%
+44 to 58                                    yes               98.40%
+==========================================  ================  ==========
+
+Spread evenly over 32 engines, the windows allow 2,048 cycles, so the pages limit first.
 
 7. Clocking and reset
 =====================
@@ -359,8 +396,12 @@ one domain alone does is given in "FRU interface specification", section 2.
 8. Modes and scan
 =================
 
-Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1 and runs both clock ports at
-200 MHz (5.0 ns).
+Mode ``shift`` holds ``scan_en`` at 1 and runs both clock ports at 200 MHz (5.0 ns). In mode ``func`` of
+``fru_lp``, ``scan_en`` is not held. It is timed to the SE pin of every scan flop and the test enable of
+every clock gate against its input budget of 64 ps, which bounds the insertion delay of its tree at the
+switch between shift and capture, and the scan paths of the chains are timed at the functional clocks as
+well. The earlier levels hold ``scan_en`` by case analysis in both modes, at 0 in mode ``func``, so they do
+not time it.
 
 Every flop is a scan flop in one of 32 chains whose lengths differ by at most one. At the estimated 23,000
 flops a chain holds about 720 flops and one load takes 720 x 5.0 ns = 3.6 us. The RTL carries ``scan_en``,
@@ -368,7 +409,7 @@ flops a chain holds about 720 flops and one load takes 720 x 5.0 ns = 3.6 us. Th
 The flops are swapped to scan flops after the floorplan and stitched by location after the first global
 placement. Chains are kept within one clock tree where the balance allows, and a chain that passes from one
 tree to the other does so through a lockup latch. ``scan_en`` gets its own buffer tree, because it reaches
-every flop and is timed with a 64 ps budget in mode ``func``.
+every flop and every clock gate.
 
 Clock gates are instantiated through ``fru_clock_gate``, a wrapper of the kit's integrated clock gate, on
 every register group that has an enable. Its test enable is on ``scan_en``, so every gated clock runs during
@@ -568,9 +609,10 @@ Read                 Outcome
 Lookup               The packet is given the effective spare at the east-side input stage. Its liveness
                      there is "some engine is live", because the effective spare is failed only when no
                      engine is. From the cycle after a failure is marked until the drain ends (failure
-                     pending or drain active), the mismatch counts as a set draining flag, so the packet
-                     is held and the release reads its owner again (DR-22). Otherwise it is sent live to
-                     the spare. It is dropped only when no engine is live.
+                     pending or drain active), the mismatch counts as a set draining flag, so rule 6 of
+                     section 5 applies to the packet, and the release reads the owner of a held packet
+                     again (DR-22). Otherwise it is sent live to the spare. It is dropped only when no
+                     engine is live.
 Walk, release        The packet goes to the effective spare, with ``eg_replay`` as for any walk or
                      release. It is dropped, and its pages freed, only when no engine is live.
 Scan                 The entry is written back in the modify step as ``{parity, 1, effective spare}``.
@@ -598,8 +640,8 @@ Carrying the mismatch through the FIFO for a second check at the head would cost
 after it in round-robin order, and SPARE_ENGINE itself when no engine is live (DR-24). It is computed again
 in every cycle from the engines' states, so a failure or a restore shows one cycle after the engine's state
 changes, and a write of SPARE_ENGINE two cycles after the register changes. The lookup's steering, the walk,
-the release and the scan all use it. The compare of every engine against SPARE_ENGINE is kept in 28 flops,
-because in series with the search it missed the period by 101.9 ps in synthesis.
+the release and the scan all use it. The compare of every engine against SPARE_ENGINE is kept in one flop
+for each engine, because in series with the search it missed the period by 101.9 ps in synthesis.
 
 A spare that has just failed may still be named for one cycle. A lookup then sees the failure pending and
 holds the packet, a walk or release stops on the pending failure and reads the owner again, and the scan
@@ -731,9 +773,10 @@ on clock pins that toggle in every cycle, and the rest is the limits' stated pow
 one in a hundred, so most of that clock power serves no access. The kit's macro model charges its clock
 energy at every edge, enabled or not, while a compiled SRAM gates its own array clock, so the saving and
 every power and drop figure here are those of that abstract model. The derivative ``fru_lp`` gates the macro
-clocks. Its function, ports, pins, pin order, outline, macro placement, grid and spare islands are those of
-the prefetch level (the RTL of both patches). It is implemented again from synthesis, and its own patch
-(``lp/macro_clocks.patch``, RTL only) is applied after the other two (``make lp-src``).
+clocks. Its ports, pins, pin order, outline, macro placement, grid and spare islands are those of the
+prefetch level (the RTL of both patches), and so is its function except for the changes of release 1.3
+(section 14.8). It is implemented again from synthesis, and its own patch (``lp/macro_clocks.patch``, RTL
+only) is applied after the other two (``make lp-src``), followed by the two patches of release 1.3.
 
 14.1 Clocks and grain
 ---------------------
@@ -880,3 +923,24 @@ from the base: the tuple gate is copied for groups of 12 registers instead of 32
 routing may swap pins and rebuild cones, and the routed repair reads the port budgets again on the routed
 extraction, prices every net exactly and aims 20 ps above zero. The runs that led to them, and what the
 layout gave against this plan, are in "Closure of the gated-clock derivative".
+
+14.8 Release 1.3
+----------------
+
+Release 1.3 changes ``fru_lp`` alone, through two more patches (``lp/throughput.patch`` and
+``lp/engines.patch``). Over release 1.2 the level adds the following:
+
+* Once every replay has left, a packet for a draining bucket is not pushed to the hold queue but waits at
+  the head of the egress FIFO until the release has ended, so the release and the drain end in a bounded
+  time (section 5, rules 6 and 7).
+* The walk and the release read the next slot or held packet while the packet before it is sent, and the
+  egress FIFO head and the retained packets have a state machine each (section 1, Egress, and section 5).
+* One engine's acknowledged slots are freed at one a cycle. Section 6.2 gives this and the acknowledgment
+  time that it allows when all traffic goes to one engine.
+* ``ENGINES`` is 32 (introduction).
+* ``scan_en`` is timed in mode ``func`` (section 8).
+
+The earlier levels keep the hold rule of release 1.2, in which packets for draining buckets join the hold
+queue until the drain ends. They start the next replayed or released packet only after the one before it
+has been sent, free one slot of an engine every second cycle, are built at ``ENGINES`` = 28 and do not time
+``scan_en``.
