@@ -18,7 +18,13 @@ through the planned check. Those five cases held. DR-30 to DR-41 come from a che
 macro clocks (section 14), made before its RTL, which worked a store and a replay fetch in one bank in one
 cycle, a lookup in the first cycle after reset, a hold-queue write and release, the bucket table's parity
 tests, scan shift and capture, and the power estimate against the workload's traffic. Those six cases held
-as well, and the rows below are what the checks found. The last column names
+as well. DR-42 to DR-44 come from a check of the release 1.3 change to ``fru_lp`` (hold rule, walk and
+release, page freeing), made on its first RTL and not before it, and from the model checking of its new
+rules. It worked a second failure while the release waits and a marked packet waits at the egress head, a
+replay target failing in the middle of a walk, the walk's next slot read straight after a grant, the page
+freeing with walk skips and restores, a hold push meeting a release fetch, live and retained packets on the
+one output, deadlock between the waiting head, the release and the new owner's window, and the release's
+rate (19.5 cycles a packet of 512 bytes). Those cases held. The rows below are what the checks found. The last column names
 the testbench run (``+test=NAME`` of ``fru_tb``) or the flow run that covers each row. A run marked planned
 does not exist yet.
 
@@ -351,3 +357,29 @@ does not exist yet.
        RTL, the routed one with registers matched by behaviour, since its repair rebuilds cones.
      - the bench's 12 runs on the RTL and in gate-level simulation of both netlists in sign-off of
        ``fru_lp``; ``make lp-watch``
+   * - DR-42
+     - With the new hold rule the drain no longer waits for marked packets whose owner is live. A packet of
+       bucket 0x004 marked during the drain waits in the FIFO behind a packet for a full window while the
+       drain ends. A later packet of the bucket is looked up unmarked, another engine fails, a replay is
+       pending again, the marked packet is pushed, and the later one leaves first (packet 41 of bucket 004
+       overtaken by packet 42).
+     - serious
+     - A mark for holding lapses when the drain that set it ends (section 5, rule 7). The marks stand beside
+       the FIFO entries and the head, and the drain's end clears them.
+     - ``mark_lapse`` (fails on the RTL before the fix); the failover model's ``failover_without_mark_lapse``
+       counterexample and its proofs
+   * - DR-43
+     - The same fault through a restore: with an engine left failed from an earlier failover, a restore of
+       another engine completes while the marked packet waits, and the remap scan that the restore queues
+       makes a replay pending again, so the marked packet is pushed behind a later one.
+     - serious
+     - The fix of DR-42, since the mark has lapsed before the scan is queued.
+     - the failover model's proof with a restore; no bench run takes this path
+   * - DR-44
+     - ``drain_end`` was changed to accept fewer packets held than sent, and no bench run held a marked
+       packet in the FIFO across a drain's end with a later failure or restore. The other new runs,
+       ``rehome_rate`` and ``one_engine_acks``, measure rates and leave the order to the reference model.
+     - minor
+     - ``mark_lapse`` covers the first path. The restore path of DR-43, a storm of failures and restores under
+       sink backpressure and a reset in each new state of the egress and walk are not run.
+     - ``mark_lapse``; the rest is open (README)

@@ -12,8 +12,9 @@ and ``fru_lookup`` with two Murphi models and the Rumur model checker. The messa
 acknowledgments, failures, the remap scan, the replay walk, the hold queue and restore as atomic steps. The
 pipeline model follows the bucket table, the remap scan's read, modify and write with its bypass register,
 and the lookup pipeline of the specification's section 2, one clock cycle a step. Both run at the smallest
-size at which requests collide. Every figure below comes from ``make model`` on the committed models,
-with Rumur 2025.02.02, the verifier compiled with ``-O2 -mcx16`` and run on two threads.
+size at which requests collide. Every figure below comes from the last ``make model`` run on the models
+with rules 6 and 7 as changed for the wait at the FIFO head and the lapse of a mark (sections 4.11 and
+4.12), with Rumur 2025.02.02, the verifier compiled with ``-O2 -mcx16`` and run on two threads.
 
 1. Properties
 =============
@@ -58,22 +59,33 @@ queued for the remap scan, which handles one bucket a step with the round-robin 
 fixed at its start. A finished scan pushes its walk, and the newest walk runs. A walk step either frees an
 acknowledged slot, drops a packet whose owner is failed while no engine is live, or reads the new owner,
 waits for room and sends the replay in two steps (grant, then last beat with the descriptor write). The
-release, the drain end and the restore register follow rules 6 and 7 and the restore rule, with the
-changes of section 4.
+release and the restore register follow rule 6 and the restore rule, with the changes of section 4.
+
+At the FIFO head, a packet whose owner is failed is pushed to the hold queue, or dropped if no engine is
+live. A packet marked at its lookup because its draining flag was honoured is pushed only while a replay
+is pending, which means a failure waits for its scan or is being scanned, or a walk is stacked or
+running. Otherwise it waits at the head until the hold queue is empty and no released packet is between
+its owner read and its grant, and then leaves live to the owner of its lookup. The drain ends when no
+replay is pending, the hold queue is empty, no release is between its owner read and its grant, and no
+packet in the FIFO has a failed owner. The last condition stands for the specification's count of packets
+that saw a failed owner at their liveness check, since the model judges liveness at the FIFO head (section
+4.7). The drain end does not wait for the last released packet to be sent or for marked packets. When
+the drain ends, the mark of every packet in the FIFO lapses, and such a packet then leaves live in its
+turn unless its owner has failed (section 4.12).
 
 2.2 Configurations and results
 ------------------------------
 
-The full combination of two failures and a restore at three engines took 292 s, too close to the
-five-minute limit, so ``make model`` checks three smaller configurations instead. The table gives each
-one with the figures of the last ``make model`` run.
+The full combination of two failures and a restore at three engines takes 196 s, which leaves too little
+margin under the five-minute limit, so ``make model`` checks three smaller configurations instead. The
+table gives each one with the figures of the last ``make model`` run. No configuration reports an error.
 
 ==============  ===========================================  ===========  ============  ======
 Configuration   Constants changed                            States       Rules fired   Time
 ==============  ===========================================  ===========  ============  ======
-two failures    none (3 engines, 2 failures, 0 restores)       8,806,362    27,888,990  88 s
-restore         1 failure, 1 restore                             921,494     3,470,388  10 s
-no live engine  2 engines, 2 failures, 1 restore               7,817,889    28,063,613  75 s
+two failures    none (3 engines, 2 failures, 0 restores)       9,077,209    28,890,398  57 s
+restore         1 failure, 1 restore                             941,114     3,566,134  6 s
+no live engine  2 engines, 2 failures, 1 restore               8,066,815    29,149,595  46 s
 ==============  ===========================================  ===========  ============  ======
 
 A state takes 224 bits in the first configuration.
@@ -96,7 +108,7 @@ engine IDs, counters and STATUS, two acknowledgments in one cycle, the descripto
 identities and link chains (pages are counted per packet), and the separate free pointer (pages are freed
 as the head advances). Two failures together with a restore are not in ``make model``. That
 configuration (``RESTORES`` = 1 on the first line of the table) was run once on the final model through
-``model/check.sh`` with a limit of 600 s: 27,463,708 states, 103,685,064 rules fired, 292 s, no error.
+``model/check.sh`` with a limit of 600 s: 28,296,327 states, 107,294,502 rules fired, 196 s, no error.
 
 3. Lookup and remap pipeline model
 ==================================
@@ -118,9 +130,10 @@ Cycle  Work in the model
        register. Owner and flag are kept.
 4      Delay.
 5      Decision: hold if the owner is failed, or if the flag is set and honoured (finding F9). The
-       packet enters the FIFO.
-6      FIFO head: hold push if the packet was decided for holding or its owner is failed now,
-       otherwise grant when the input allows.
+       packet enters the FIFO and keeps whether its owner was failed.
+6      FIFO head: hold push if the owner was failed at the decision or is failed now, or if the
+       packet was marked by its flag while a replay is pending. A marked packet otherwise waits
+       until the hold queue is empty. Other packets are granted when the input allows.
 =====  =============================================================================================
 
 The table holds two rows of two buckets and starts with bucket b on engine b mod 3. The scan reads a row
@@ -128,19 +141,22 @@ in a cycle without a lookup read, builds the new row in the bypass register in t
 it in the first cycle after that without a lookup read. The pointer passes a row at its read, and the scan
 reads the next row only after the write, because there is one bypass register. The bypass register is
 taken by every lookup whose data arrives from the cycle after the scan's read data until the write cycle
-included. The drain, the hold queue of two and its release follow rules 3, 6 and 7. A walk ends in any
-cycle after its start condition holds and no scan is pending. The check uses three packets, three
-engines and two failures.
+included. The drain, the hold queue of two and its release follow rules 3, 6 and 7, and the drain end
+counts as held in flight only the packets in the FIFO whose owner was failed at the decision. In the
+cycle in which the drain ends, the marks of the packets in the FIFO lapse, that of the packet decided in
+that cycle included: the model decides it with the drain still active, the RTL with the drain ended. A
+walk ends in any cycle after its start condition holds and no scan is pending. The check uses three
+packets, three engines and two failures.
 
 3.2 Results
 -----------
 
-The table gives the figures of the last ``make model`` run.
+The table gives the figures of the last ``make model`` run, which found no error.
 
 =============  ==========  =============  ========  =============
 Configuration  States      Rules fired    Time      State size
 =============  ==========  =============  ========  =============
-pipeline       1,676,629   20,415,760     83 s      254 bits
+pipeline       1,667,858   20,290,424     48 s      274 bits
 =============  ==========  =============  ========  =============
 
 Besides the properties of section 1, the model asserts that a packet for a bucket whose replay is pending
@@ -164,7 +180,8 @@ This is not checked and is listed for the testbench in section 5.
 
 Each rule can be taken out again by a constant in the model, and ``make model`` runs each such variant
 and requires its counterexample. The table lists them. F1 to F5 and F8 (DR-05) were known from the
-design review of the plan and are shown again. F6, F7, F9 and F10 were found by the models.
+design review of the plan and are shown again. F6, F7, F9, F10 and F12 were found by the models. F11
+checks the wait at the FIFO head of the changed rule 6. F12 has a variant in each model.
 
 =====  ==============================================  ===================================================
 ID     Constant (variant run)                          Property that fails without the rule
@@ -179,7 +196,11 @@ F7     ``FIX_F_RESCAN``                                release reads a failed ow
 F8     ``RULE_2_BYPASS_HONOUR``                        packet for a bucket with a pending replay not held
 F9     ``FIX_G_HONOUR_AT_READ``                        order
 F10    ``FIX_H_CONFIRM_HONOUR``                        order
+F11    ``RULE_6_WAIT_AT_HEAD``                         order
+F12    ``FIX_I_MARK_LAPSE``                            order
 =====  ==============================================  ===================================================
+
+In the last run every variant gave its counterexample.
 
 In the scenarios below, E0 to E2 are engines, b0 to b3 buckets and P0 to P2 packets in arrival order.
 
@@ -369,6 +390,63 @@ form, in which the drain end also waits for every lookup between its read and it
 set and honoured, passed on an earlier version of the model, but it needs a count across the pipeline, so
 the rule above was kept.
 
+4.11 F11: marked packet leaves at once
+--------------------------------------
+
+With a marked packet granted live as soon as no replay is pending, the checker found the case below.
+
+====  ================================================================================
+Step  Event
+====  ================================================================================
+1     P0 (b0) is looked up with owner E0. E2 and then E0 are marked failed. P0 reaches
+      the FIFO head with its owner failed and is pushed to the hold queue.
+2     E2's scan ends and the drain becomes active. E0's scan moves b0 to E1 with its
+      flag set.
+3     P1 (b0) is looked up and marked, with owner E1.
+4     E0's scan ends, and both walks end with nothing to replay.
+5     No replay is pending, so P1 leaves live to E1 while P0 is still in the hold
+      queue.
+====  ================================================================================
+
+Rule kept: rule 6 as changed. A marked packet whose owner is live waits at the head until the hold queue
+is empty and the last released packet has been granted.
+
+4.12 F12: a mark that outlives its drain
+----------------------------------------
+
+With marks kept after the drain ends, the message model gives the case below.
+
+====  ================================================================================
+Step  Event
+====  ================================================================================
+1     P0 (b1) is looked up with owner E1. E0 is marked failed, and its scan moves b0 to
+      E1 with its flag set.
+2     P1 (b0) is looked up behind the scan pointer and marked, with owner E1. P0 leaves
+      live to E1. P2 (b0) arrives.
+3     The scan ends, E0's walk ends with nothing to replay, and the drain ends with P1
+      at the FIFO head, not yet granted.
+4     P2 is looked up with no drain active, so it is not marked.
+5     E2 is marked failed. A replay is pending again, so P1 is pushed to the hold
+      queue.
+6     P2 reaches the head and leaves live to E1 ahead of P1.
+====  ================================================================================
+
+In the RTL, a marked packet may wait in the FIFO for as long as egress backpressure or a full window holds
+it, so the drain can end with marked packets inside it. The pipeline model gives the same case: E1's
+scan moves b1 to E2, and P1 and P2 (b1) read row 0 behind the scan pointer. P1 is decided marked in cycle
+9, the cycle in which E1's walk ends, the drain ends and E0 is marked failed. P1 is pushed in cycle 10, in
+which P2 is decided with no drain active. P2 is granted in cycle 16 and P1 is released in cycle 18.
+
+New rule: a mark lapses when the drain that set it ends ("FRU specification and plan", section 5, rule
+7). The mark for holding (a draining flag honoured at the lookup, or a parity mismatch while a failure is
+pending or a drain is active) is kept with each FIFO entry and at the FIFO head. In the cycle in which
+the drain ends, every mark already in the FIFO is cleared and no longer counts at the head, so such a
+packet leaves live in its turn. A packet marked in that cycle by its own lookup keeps its mark, which was
+computed with the drain ended and can only be a parity mark while a new failure is pending. A packet whose
+owner is failed at the FIFO head is still pushed, or dropped if no engine is live, whatever its mark. A
+drain end that waits for every marked packet to be granted also passed both models, but was not taken,
+because with steady traffic to a draining bucket the drain may never end.
+
 5. Decisions taken in the models
 ================================
 
@@ -411,6 +489,10 @@ F9      ``stale_flag`` (lookups of a stale flagged row around the scan's read)
 F10     ``drain_end`` (lookups in the last row's read-modify-write as the scan ends)
 1-beat  ``scan_starve`` (back-to-back 1-beat packets through a scan and its walk)
 ======  =====================================================================
+
+F12 is held by the ``mark_lapse`` test of the ``fru_lp`` bench (``lp/design.json``), added with commit
+55b81ec. It fails on the RTL before that commit (``packet 41 of bucket 004 overtakes packet 42``) and
+passes on it. F11 has no bench test yet.
 
 Each new check was seen to fail on a mutated copy of the RTL without the rule it guards (copies kept
 under ``build/`` only) and to pass on the RTL, with two exceptions. The check that the scan ends under
@@ -503,9 +585,9 @@ sent to engine 18, owner 27``). The check that the scan ends has therefore not y
 6. Running the models
 =====================
 
-``make model`` (``model/model.mk``) runs the four configurations of sections 2.2 and 3.2 and the eleven
+``make model`` (``model/model.mk``) runs the four configurations of sections 2.2 and 3.2 and the fourteen
 variants of section 4, and fails if a configuration reports an error or a variant does not. Each run
 goes through ``model/check.sh``, which copies the model to ``build/model/``, sets its constants,
 translates it with Rumur, compiles the verifier and runs it with a limit of 300 s. A missing Rumur, an
-unknown constant, a compile error or a run past the limit is a failure. The last run took 6 min 9 s of
+unknown constant, a compile error or a run past the limit is a failure. The last run took 3 min 50 s of
 wall time on two threads. The variable ``MODEL_THREADS`` sets the thread count.

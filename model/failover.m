@@ -22,6 +22,8 @@ const
   RULE_5_STOP_WALKS   : true;
   FIX_E_SEND_BOUNDARY : true;
   FIX_F_RESCAN        : true;
+  RULE_6_WAIT_AT_HEAD : true;
+  FIX_I_MARK_LAPSE    : true;
 
 type
   engine_t  : 0..ENGINES-1;
@@ -209,6 +211,12 @@ begin
   return queued > 0 | scan_active;
 end;
 
+-- a failure pending or a walk stacked or running
+function replay_pending() : boolean;
+begin
+  return scan_pending() | walks > 0;
+end;
+
 function streaming(k : kind_t) : boolean;
 begin
   return !isundefined(sending) & send_kind = k;
@@ -365,7 +373,7 @@ ruleset p : packet_t do
     packet[p].place := FIFO;
   end;
 
-  -- egress FIFO head: drop, hold push or live grant (rule 1)
+  -- egress FIFO head: drop, hold push or live grant (rules 1 and 6)
   rule "fifo head drops (no live engine)"
     fifo_head(p) & !streaming(LIVE) & !packet[p].receiving &
     failed[packet[p].owner] & !any_live()
@@ -376,7 +384,8 @@ ruleset p : packet_t do
 
   rule "fifo head pushes to hold queue"
     fifo_head(p) & !streaming(LIVE) & !packet[p].receiving &
-    (packet[p].hold | failed[packet[p].owner]) & any_live() & held < HOLD
+    (failed[packet[p].owner] | (packet[p].hold & replay_pending())) &
+    any_live() & held < HOLD
   ==>
   begin
     hold[held] := p;
@@ -386,9 +395,13 @@ ruleset p : packet_t do
     undefine packet[p].hold;
   end;
 
+  -- a marked packet waits for the hold queue to empty and its last release
   rule "fifo head grants live packet"
     fifo_head(p) & isundefined(sending) &
-    !packet[p].hold & !failed[packet[p].owner] & count(packet[p].owner) < WINDOW
+    !failed[packet[p].owner] & count(packet[p].owner) < WINDOW &
+    (packet[p].hold ->
+      (!replay_pending() &
+       (RULE_6_WAIT_AT_HEAD -> (held = 0 & isundefined(release_owner)))))
   ==>
   begin
     grant(p, packet[p].owner, LIVE);
@@ -619,22 +632,29 @@ begin
   undefine release_owner;
 end;
 
+-- a packet that saw a failed owner and is not yet pushed
 function held_in_flight() : boolean;
 begin
   for p : packet_t do
     if packet[p].place = FIFO then
-      if packet[p].hold | failed[packet[p].owner] then return true; endif;
+      if failed[packet[p].owner] then return true; endif;
     endif;
   endfor;
   return false;
 end;
 
+-- the marks of the packets in the FIFO lapse with the drain that set them
 rule "drain ends"
-  drain_active & !scan_pending() & walks = 0 & held = 0 &
-  isundefined(release_owner) & !streaming(RELEASE) & !held_in_flight()
+  drain_active & !replay_pending() & held = 0 &
+  isundefined(release_owner) & !held_in_flight()
 ==>
 begin
   drain_active := false;
+  if FIX_I_MARK_LAPSE then
+    for p : packet_t do
+      if packet[p].place = FIFO then packet[p].hold := false; endif;
+    endfor;
+  endif;
 end;
 
 -- -----------------------------------------------------------------------------

@@ -29,6 +29,9 @@ model-counterexamples:
 	$(MODEL_CHECK) failover_without_walk_stop     $(FAILOVER_M) fail:"failed owner"              RULE_5_STOP_WALKS=false
 	$(MODEL_CHECK) failover_without_send_boundary $(FAILOVER_M) fail:"descriptor that has not been written" FIX_E_SEND_BOUNDARY=false
 	$(MODEL_CHECK) failover_without_rescan        $(FAILOVER_M) fail:"failed owner"              FIX_F_RESCAN=false ENGINES=2 RESTORES=1
+	$(MODEL_CHECK) failover_without_head_wait     $(FAILOVER_M) fail:"packet overtakes"          RULE_6_WAIT_AT_HEAD=false
+	$(MODEL_CHECK) failover_without_mark_lapse    $(FAILOVER_M) fail:"packet overtakes"          FIX_I_MARK_LAPSE=false
 	$(MODEL_CHECK) pipeline_without_bypass_honour $(PIPELINE_M) fail:"pending replay"          RULE_2_BYPASS_HONOUR=false
 	$(MODEL_CHECK) pipeline_without_read_pointer  $(PIPELINE_M) fail:order                     FIX_G_HONOUR_AT_READ=false
 	$(MODEL_CHECK) pipeline_without_confirm       $(PIPELINE_M) fail:order                     FIX_H_CONFIRM_HONOUR=false
+	$(MODEL_CHECK) pipeline_without_mark_lapse    $(PIPELINE_M) fail:order                     FIX_I_MARK_LAPSE=false

@@ -14,6 +14,7 @@ const
   RULE_2_BYPASS_HONOUR : true;
   FIX_G_HONOUR_AT_READ : true;
   FIX_H_CONFIRM_HONOUR : true;
+  FIX_I_MARK_LAPSE     : true;
 
 type
   engine_t  : 0..ENGINES-1;
@@ -41,6 +42,7 @@ type
     flag    : boolean;
     honour  : boolean;
     hold    : boolean;
+    dead    : boolean;
   end;
 
 var
@@ -153,12 +155,12 @@ begin
   return false;
 end;
 
--- a packet decided for the hold queue but not yet pushed
+-- a packet that saw a failed owner at its decision and is not yet pushed
 function held_in_flight() : boolean;
 begin
   for i : packet_t do
     if i < fifo_count then
-      if fifo[i].hold | failed[fifo[i].owner] then return true; endif;
+      if fifo[i].dead then return true; endif;
     endif;
   endfor;
   return false;
@@ -265,7 +267,8 @@ begin
     if FIX_H_CONFIRM_HONOUR then
       stage[5].honour := drain_active | (phase != IDLE & stage[5].honour);
     endif;
-    stage[5].hold := failed[stage[5].owner] | (stage[5].flag & stage[5].honour);
+    stage[5].dead := failed[stage[5].owner];
+    stage[5].hold := stage[5].dead | (stage[5].flag & stage[5].honour);
     if stage[5].hold & !failed[stage[5].owner] then
       assert stage[5].flag "held without reason";
     endif;
@@ -297,19 +300,20 @@ begin
     next_phase := MODIFY;
   endif;
 
-  -- FIFO head: hold push or grant
+  -- FIFO head: hold push, wait for the release, or grant (rule 6)
   pushed := false;
   if fifo_count > 0 then
     head := fifo[0];
-    if head.hold | failed[head.owner] then
+    if head.dead | failed[head.owner] | (head.hold & (scan_pending() | walks > 0)) then
       if held < HOLD then
         hold[held] := head;
         undefine hold[held].owner;
         undefine hold[held].hold;
+        undefine hold[held].dead;
         held := held + 1;
         pushed := true;
       endif;
-    elsif grant_ready then
+    elsif grant_ready & (head.hold -> held = 0) then
       leave(head, head.owner);
       pushed := true;
     endif;
@@ -391,10 +395,17 @@ begin
   scan_row := next_row;
   if phase = IDLE then undefine scan_row; endif;
 
-  -- drain ends (rule 7)
+  -- drain ends (rule 7), and the marks of the packets in the FIFO lapse; the
+  -- packet decided in this cycle is among them, since its mark came from the
+  -- drain alone (no scan is pending), and the RTL decides it with the drain ended
   if drain_active & !scan_pending() & walks = 0 & held = 0 & !held_in_flight() then
     drain_active := false;
     for b : bucket_t do remapped[b] := false; endfor;
+    if FIX_I_MARK_LAPSE then
+      for i : packet_t do
+        if i < fifo_count then fifo[i].hold := fifo[i].dead; endif;
+      endfor;
+    endif;
   endif;
 
   -- next scan starts
