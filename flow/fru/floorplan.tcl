@@ -228,6 +228,30 @@ if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne ""} {
 } else {
     source flow/fru/pins.tcl
 }
+
+# A level may stand the egress output buffer's registers in a strip
+# along the east edge in front of the eg_* pins, so that the paths from
+# eg_ready to the read pointers and from the pointers to the pins stay
+# short. Their inputs come from inside the block with a whole cycle. A
+# column between the strip and the edge is left to the port buffers.
+if {[info exists egress_output_depth]} {
+    set pin_ys {}
+    foreach bterm [$block getBTerms] {
+        if {[string match eg_* [$bterm getName]]} {
+            lappend pin_ys [[$bterm getBBox] yMin] [[$bterm getBBox] yMax]
+        }
+    }
+    set out_y0 [snap [expr {[tcl::mathfunc::min {*}$pin_ys] / double($dbu) - $egress_output_margin}] $row_height]
+    set out_y1 [snap [expr {[tcl::mathfunc::max {*}$pin_ys] / double($dbu) + $egress_output_margin}] $row_height]
+    set out_x1 [snap [expr {$core_x1 - $egress_output_gap}] $site_width]
+    set out_x0 [snap [expr {$out_x1 - $egress_output_depth}] $site_width]
+    set output_buffer {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_egress\.(g_out|out_read|out_count|out_write)} [$inst getName]]} { lappend output_buffer $inst }
+    }
+    fence egress_output [list $out_x0 $out_y0 $out_x1 $out_y1] $output_buffer
+}
+
 source flow/fru/pdn.tcl
 
 save_stage floorplan

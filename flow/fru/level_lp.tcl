@@ -4,6 +4,22 @@
 # ==============================================================
 
 # ==============================================================
+# Floorplan
+# ==============================================================
+
+# At 32 engines the egress output buffer's 630 registers spread over
+# 120 x 130 um west of the eg_* pins, and the routed layout missed setup
+# at SS by 4.3 ps at eg_data outputs: the read pointer copies, clocked
+# 80 ps after the registers' mean to favour their input from eg_ready,
+# drove the port muxes through four repeaters to the pins. A strip of
+# 12 um, 4 um in from the east edge, over the pins' span and 3 um
+# beyond it, holds them at about 30% density, and the 4 um column
+# holds the 304 port buffers.
+set egress_output_depth  12.0
+set egress_output_gap    4.0
+set egress_output_margin 3.0
+
+# ==============================================================
 # Clock trees
 # ==============================================================
 
