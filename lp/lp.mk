@@ -83,17 +83,16 @@ lp-route-gate: lp-eco
 	    > $(LP_DIR)/reports/eco_timing.rpt
 	python3 checks/route_gate.py $(LP_DIR)/reports/eco_timing.rpt $(LP_DIR)/reports/eco_drc.rpt signoff/pending fru_lp
 
-# The gate must fail on the summary with setup at -2.0 ps: the level's
-# own row routed_slack excuses its -1.1 ps only, and the prefetch
-# level's row does not count for this level.
+# The gate must fail on the summary with setup at -1.0 ps: the own row
+# routed_slack of the prefetch level does not count for this level.
 lp-route-gate-bad:
 	@mkdir -p $(LP_DIR)/checks
-	printf 'wns max -2.0\ntns max -2.0\nwns min 0.0\ntns min 0.0\n' > $(LP_DIR)/checks/missed_summary.rpt
+	printf 'wns max -1.0\ntns max -1.0\nwns min 0.0\ntns min 0.0\n' > $(LP_DIR)/checks/missed_summary.rpt
 	: > $(LP_DIR)/checks/no_violations.rpt
 	@if python3 checks/route_gate.py $(LP_DIR)/checks/missed_summary.rpt $(LP_DIR)/checks/no_violations.rpt \
 	    signoff/pending fru_lp > $(LP_DIR)/checks/route_gate_bad.log 2>&1; then \
 	    cat $(LP_DIR)/checks/route_gate_bad.log; echo "lp-route-gate-bad: a setup miss passed"; exit 1; fi
-	@grep "not in the pending list: setup slack -2.0 ps (the own row excuses -1.1 ps)" $(LP_DIR)/checks/route_gate_bad.log
+	@grep "not in the pending list: setup slack -1.0 ps" $(LP_DIR)/checks/route_gate_bad.log
 	@echo "lp-route-gate-bad: the setup miss was rejected, as it must be"
 
 # --------------------------------------------------------------
