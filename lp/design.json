@@ -15,12 +15,11 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=linerate,prefetch_rate", "+test=windows,parity_registers",
+    "plusargs": ["+test=workload", "+test=linerate,prefetch_rate", "+test=windows,parity_registers,one_engine_acks,free_pace",
                  "+test=failover,stale_flag,drain_end,scan_starve", "+test=overlap,parity_dr23,prefetch",
-                 "+test=restore,parity_dr24", "+test=shortage,parity_walk,parity_release,parity_failed_owner",
+                 "+test=restore,parity_dr24,rehome_rate,mark_lapse", "+test=shortage,parity_walk,parity_release,parity_failed_owner",
                  "+test=errors,registers,parity_lookup", "+test=nolive,parity_nolive", "+test=reset_core,parity_scan",
-                 "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup,prefetch_random",
-                 "+test=rehome_rate,mark_lapse", "+test=one_engine_acks,free_pace"]
+                 "+test=reset_axi,parity_case5,parity_dr22", "+test=restore_race,restore_lookup,prefetch_random"]
   },
   "spec": "doc/interface.rst",
   "model": "build/lp/src/tb/fru_ref_pkg.sv",

@@ -161,7 +161,12 @@ $(LP_ACCESS_DIR)/workload.log: lp/access_count.sv $(ECO2_SRC)/applied
 # are tools/bench.mk's).
 .PHONY: lp-watch
 
-LP_WATCH_RUNS := $(WATCH_RUNS) rehome_rate,mark_lapse one_engine_acks,free_pace
+# the bench's 12 runs, two of them with the tests of release 1.3 chained
+LP_WATCH_RUNS := workload linerate,prefetch_rate windows,parity_registers,one_engine_acks,free_pace \
+	failover,stale_flag,drain_end,scan_starve overlap,parity_dr23,prefetch \
+	restore,parity_dr24,rehome_rate,mark_lapse shortage,parity_walk,parity_release,parity_failed_owner \
+	errors,registers,parity_lookup nolive,parity_nolive reset_core,parity_scan \
+	reset_axi,parity_case5,parity_dr22 restore_race,restore_lookup,prefetch_random
 
 lp-watch: lp-src eco2-src
 	$(call watch_files,$(WATCH_DIR)/lp,$(LP_SRC)/rtl,fru_room_watch.sv,$(LP_SRC)/tb)
