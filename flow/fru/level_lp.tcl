@@ -34,6 +34,18 @@ set clock_gate_copies {
 }
 
 # ==============================================================
+# Telemetry crossing
+# ==============================================================
+
+# In the first layout with the egress fence, bit 288 of the telemetry
+# bus's crossing, routed on M5 with short pieces on M4 over bank 7,
+# reached its north stage with 325.4 ps of slew at SS against the limit
+# of 320 ps. Routed at double width, the crossing nets took longer
+# detours there (three to eleven pins over, up to 488 ps). A BUFx16f in
+# place of the BUFx12f drives each crossing instead.
+set telemetry_buffer BUFx16f_ASAP7_75t_L
+
+# ==============================================================
 # Repair
 # ==============================================================
 
