@@ -939,6 +939,10 @@ Release 1.3 changes ``fru_lp`` alone, through two more patches (``lp/throughput.
   time that it allows when all traffic goes to one engine.
 * ``ENGINES`` is 32 (introduction).
 * ``scan_en`` is timed in mode ``func`` (section 8).
+* The layout fences the egress output buffer's 630 registers in a strip 12 um deep, 4 um in from the east
+  edge over the span of the ``eg_*`` pins, so that the paths from ``eg_ready`` to the read pointers and from
+  them to the pins stay short, and a BUFx16f in place of the BUFx12f drives each telemetry crossing
+  ("Closure of the gated-clock derivative", section 5.3).
 
 The earlier levels keep the hold rule of release 1.2, in which packets for draining buckets join the hold
 queue until the drain ends. They start the next replayed or released packet only after the one before it
