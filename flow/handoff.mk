@@ -68,8 +68,9 @@ KIT_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_KIT    := ss=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                 tt=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib \
                 ff=$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+# each mode's SDC: the level's functional one and the shift one
 VIEWS_CHECK   = python3 flow/handoff.py views --design $(BLOCK) --corner-lib $(VIEWS_KIT) \
-    --constraints $(foreach mode,$(VIEW_MODES),$(mode)=constraints/fru_$(mode).sdc)
+    --constraints func=$(FUNC_SDC) shift=constraints/fru_shift.sdc
 
 views-check: $(BUILD)/final/$(BLOCK).lef $(BUILD)/final/$(BLOCK).gds
 	$(VIEWS_CHECK) --final $(BUILD)/final
