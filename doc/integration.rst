@@ -693,3 +693,30 @@ arrive 12.8 to 90.1 ps after the mean arrival at the registers (mean 39.9 ps), a
 the gated-clock derivative". Its views are built by ``make lp-views`` into ``build/lp/final/``, with the
 names and contents of section 8, and the report excerpts are in ``doc/handoff/fru_lp/``, written from the
 rebuilt layout and run ``signoff-lp-3``.
+
+11.3 Release 1.3
+----------------
+
+The database of release 1.3 (DEF 1d57f8924551) is not signed off yet ("Closure of the gated-clock
+derivative", section 5.5). Its release run ``signoff-lp-5`` failed two checks, coverage (a bench run, mended since) and the
+port skew of ``clk``. Its other checks and the router's read-back of the same layout for the scan enable
+give the figures below, which a chip team can plan with until a layout that passes.
+
+=====================================  ===============================================
+Figure                                 Release 1.3 (``signoff-lp-5`` unless named)
+=====================================  ===============================================
+``ENGINES``                            32
+Setup slack, ``func``, SS / TT / FF    +19.6 / +107.9 / +146.8 ps
+Hold slack, ``func``, SS / TT / FF     +10.9 / +8.5 / +2.4 ps
+Setup slack, ``shift``, SS             +2,231.7 ps
+Static drop, VDD / VSS                 7.76 / 8.49 mV (1.11% / 1.21%)
+``scan_en``, setup at SS / hold at FF  +60.6 / +25.7 ps (router's extraction, layout ``h7``)
+Power, workload at TT                  205.4 mW
+Port skew of ``clk`` at SS             42.8 ps, over the limit of 32 ps (not signed off)
+=====================================  ===============================================
+
+The drop on both rails is inside the block's share of 11.67 mV. ``scan_en`` reaches its latest scan flop or
+clock gate about 400 ps after the registers' mean clock arrival at SS (its 64 ps budget and about 340 ps
+of the tree that the layout builds for it), and the functional views of this database carry its arcs. The egress output buffer stands
+in a fenced strip in front of the ``eg_*`` pins, and a BUFx16f drives each telemetry crossing.
+

@@ -300,3 +300,164 @@ The port skew of ``clk`` rose from 18.9 to 31.7 ps at SS, within 0.3 ps of the l
 plan expected it unchanged. The port registers' trees were built again from synthesis with the rest of the
 design, and the latest, ``u_egress.out_read[17]``, is clocked 31.7 ps after the mean. The gates do not
 drive port registers; the figure belongs to the new tree, and it is the thinnest margin of the level.
+
+5. Release 1.3
+==============
+
+Release 1.3 changes ``fru_lp`` alone, through ``lp/throughput.patch`` and ``lp/engines.patch`` on top of
+the gated-clock patch, ``constraints/fru_lp_func.sdc`` and the level's settings. This section gives the
+two faults that it mends, the checks of the new rules, the layout runs and the release run.
+
+5.1 Re-homed flow
+-----------------
+
+With 70% of back-to-back packets of 64 to 512 bytes in one bucket whose engine fails, the port of release
+1.2 took 0.483 of a beat a cycle over the 8,000 cycles from 3,000 cycles after the last replay left (3,863
+beats, ``rehome_rate`` on the 1.2 RTL at ``ENGINES`` = 28), with the hold queue at 87 to 115 entries, the
+drain never ending and a restore written meanwhile still pending at the end. Three costs added up. A held
+packet passed the egress arbiter one beat a cycle while no beat went out, and was sent again when released.
+The release handled one packet at a time, each waiting for the one before to be sent to its last beat and
+its descriptor written, and the walk did the same. And a packet for a draining bucket joined the queue for
+as long as the drain lasted, while the drain ended only with the queue empty.
+
+The FIFO head and the retained packets now have a state machine each, so held beats leave the FIFO while a
+retained packet is sent. The release and the walk read the next packet while the one before is sent. Once
+every replay has left, a packet for a draining bucket waits at the FIFO head until the queue is empty and
+then leaves live, and only packets that saw a failed owner hold the drain's end. On the 1.3 RTL
+``rehome_rate`` takes 8,000 beats in 8,000 cycles, the drain has ended before the window opens and the
+restore completes 600 cycles after it is written. A directed run of the review, not kept in the bench,
+released 112 held packets of 512 bytes in 2,184 cycles (19.5 cycles a packet).
+
+The Murphi models of the new rules found that a packet marked during a drain, still in the FIFO when the
+drain ended, was pushed at a later failure while a later packet of its bucket, looked up unmarked, left
+first ("FRU failover protocol: model checking results", section 4.12). The review showed the same fault in
+simulation, also through the remap scan that a restore queues (DR-42, DR-43). A mark now lapses when its
+drain ends. ``mark_lapse`` fails on the RTL before that change ("packet 41 of bucket 004 overtakes packet
+42") and passes after it.
+
+5.2 One engine's window
+-----------------------
+
+The freeing choice masked the engine chosen in the cycle before, because the start page at the free
+pointer was registered a cycle behind it, so one engine's slots were freed one every second cycle. The start
+page now follows the pointer's next value. ``free_pace`` acknowledges 31 one-page packets of one engine
+together: every page was free again 86 cycles after the first acknowledgment on the 1.2 RTL and 50 cycles
+after it on the 1.3 RTL (limit 61). With 64-byte packets to one engine at line rate, ``one_engine_acks``
+gave the shares of cycles with a beat below.
+
+=========================================================  ========  ========
+Acknowledgment, cycles after the last beat on ``eg_*``     1.2 RTL   1.3 RTL
+=========================================================  ========  ========
+56, fixed                                                  100.00%   100.00%
+57, fixed                                                  98.32%    98.32%
+42 to 56, heartbeat bursts 14 cycles in 64                 100.00%   100.00%
+44 to 58, heartbeat bursts                                 98.40%    98.40%
+46 to 60, heartbeat bursts                                 96.88%    96.88%
+=========================================================  ========  ========
+
+In this bench the one-engine share is the same before and after the change. At 46 to 60 cycles the window
+holds 32 unacknowledged packets at the grant, counting the acknowledgments still in the block's message
+and bitmap registers, so no freeing rate can keep 100%. The specification's condition is therefore 56
+cycles from the last beat ("FRU interface specification", section 4.3), and the faster freeing shows in
+``free_pace`` and in the gap between head and free pointer after a burst (2 slots against 6 at the first
+stall of the 46 to 60 case).
+
+5.3 Layout runs
+---------------
+
+At ``ENGINES`` = 32 synthesis gives 84,582 cells and 24,978 registers, against 77,254 and 23,356 at 28. The
+scan enable is timed in the functional mode from the first run on. The table gives setup at SS on the
+router's extraction read back (route gate) and sign-off's slack and electrical checks where they were run
+alone on the same layout (hold is at FF).
+
+=====  =====================================================  ======  ==========================  ====================
+Run    Change                                                 Router  Sign-off                    Worst end (router)
+=====  =====================================================  ======  ==========================  ====================
+h1     first RTL of the release (1f97c1e)                     -1.1    setup +3.6, electrical      ``eg_data[104]``
+                                                                      passes
+h2     marks that lapse (55b81ec)                             -4.3    setup +13.7, hold +3.4      ``eg_data[58]``
+h3     h2 with the egress output buffer fenced                -1.2    not run                     ``select_engine[1]``
+h4     h3 with the pending term without an adder              +23.8   setup +26.0, hold +2.1;     ``g_out[0].seq[3]``
+                                                                      slew 325.4 ps at telemetry
+                                                                      bit 288
+h5     h4 with the crossings at double width and spacing      met     11 pins over, up to 488 ps  
+h6     h4 with the crossings at double width                  met     3 pins over, up to 379 ps   
+h7     h4 with a BUFx16f driving each crossing                +20.9   setup +19.6, hold +2.4,     
+                                                                      electrical passes
+=====  =====================================================  ======  ==========================  ====================
+
+In ``h1`` and ``h2`` the 630 registers of the egress output buffer stood over 120 x 130 um west of the
+``eg_*`` pins. The read pointer copies, clocked 80 ps after the registers' mean to favour their input from
+``eg_ready``, drove the port muxes through four repeaters, and the output paths moved by 3 ps between two
+layouts of nearly the same RTL. ``h3`` fences them in a strip 12 um deep, 4 um in from the east edge, which
+leaves the column at the edge to the port buffers. The worst end moved to the freeing choice, whose pending
+term took the free pointer's next value through an adder into the compare of 32 engines. ``h4`` compares
+the head with the pointer plus one beside the step's select instead.
+
+``h4`` failed sign-off's electrical check at one pin: the crossing of telemetry bit 288, routed on M5 with
+short pieces on M4 over bank 7 behind its BUFx12f, reached its north stage with 325.4 ps of slew against
+320 ps. A non-default rule for the 320 crossing nets made it worse, since the wider wires took longer
+detours around bits 277 to 288 (``h5``, ``h6``). ``h7``, run in a scratch clone, keeps the default rule and
+drives each crossing with a BUFx16f: the electrical check passes. That is the committed setting (a795863),
+and the release run below builds it again from a clean clone.
+
+5.4 Release builds
+------------------
+
+Five release builds were started from clean clones of this release. Four were stopped:
+
+* 1f97c1e, during its layouts, when the models found the ordering fault of section 5.1;
+* 30c3e91 (``signoff-lp-4``), when sign-off's design check failed on 14 bench runs (sign-off allows 12)
+  and its coverage check on a build that did not compile: Verilator split the run's initial block, into
+  which every test task is inlined, between ``reset_all``'s fork and its join. The new tests now run
+  chained after two existing runs, and two start values moved to their declarations, after which
+  Verilator's output has no join of an undeclared fork;
+* 4defcef, during its layouts, when a check run found that Verilator refuses ``no_inline_task`` on the
+  bench's tasks (the first try at the split);
+* dd23fee, during its layouts, when the electrical check of the same layout failed (``h4``).
+
+The fifth, of a795863, is the release run.
+
+5.5 Release run
+---------------
+
+Run ``signoff-lp-5`` is ``make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8`` on a clean clone of a795863,
+with an empty build folder and an empty ``HOME``. It rebuilt the base, parity and prefetch databases with
+the digests of their release runs (final DEFs 185778315b77, 3417366cd8c5 and 1cf8e6f40a74, synthesized
+netlists f5bd8c045de7, 522ddd3eb63b and cfcd25c7906b) and the derivative with DEF 1d57f8924551, the DEF of
+``h7`` (synthesized netlist c25b7a98ad22, 84,906 cells, 24,979 registers). The CI trials ran beside it,
+and from about 95 minutes in it ran at a lower priority than they did. The sign-off command took 8,850 s
+with a peak of 25.4 GB, the own checks 1.1 GB. The verdict is ``SIGNOFF FAIL fru_lp: 27 passed; failed:
+coverage, clocks; not applicable: antenna, rebuilt, levels, faults, record``, and every own check passed
+(32 chains of 780 or 781 flops, 24,979 scan flops, SLVT 10.38% of 104,577 cells, both proofs, reset,
+floorplan, M4 and DEF names). The figures that ended are these.
+
+=====================================  ====================================================
+Check                                  ``signoff-lp-5``
+=====================================  ====================================================
+Setup, ``func``, SS / TT / FF          +19.6 / +107.9 / +146.8 ps
+Hold, ``func``, SS / TT / FF           +10.9 / +8.5 / +2.4 ps
+Setup, ``shift``, SS                   +2,231.7 ps
+Power, workload at TT                  205.4 mW (goal at most 227 mW met)
+Static drop, VDD / VSS                 7.76 / 8.49 mV (1.11% / 1.21%)
+Mutants, all / control                 28 of 30 and 18 of 20 (93.3% and 90%)
+Gate-level simulation                  24 of 24 runs
+Port skew of ``clk`` at SS             42.8 ps against at most 32 ps: fails
+=====================================  ====================================================
+
+The clocks check failed at the port skew of ``clk``: 8 of 24,842 port registers are clocked more than
+32 ps from the mean, the latest ``u_egress.replay_get[1]`` at 384.6 ps against a mean of 341.8 ps. The
+replay buffer's read pointer reaches ``eg_data`` through the output buffer's muxes, so its registers count
+as port registers. The trees of the port registers were built anew with the egress output fence, and the
+flow does not bound their skew; release 1.2's layout had 31.7 ps. A change of the layout is needed, and
+this release does not make it.
+
+The coverage check failed on one run of the bench. In its line coverage build, ``mark_lapse``, chained
+after ``restore``, ``parity_dr24`` and ``rehome_rate``, picked for its blocking packet a bucket that the
+remap had given the blocked engine from the failed one. The packet was marked, pushed while the walk ran
+and released into that engine's full window, so the release waited in its offer, as it must, the drain
+did not end and the run stopped on its own 20,000-cycle limit. The plain build, whose random draws fall
+otherwise, passed the same run. Commit 87a92d8 sends the blocking packet to bucket 10, which the reset
+gives the blocked engine, and the same chain then passes in a line coverage build of that commit (a copy
+with two monitors, outside the project). The RTL, constraints and layout settings are unchanged from
+a795863, so the next release run rebuilds DEF 1d57f8924551.

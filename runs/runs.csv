@@ -74,3 +74,12 @@ signoff-lp-1,57b7030 (layout l6),f2557f1+parity+prefetch+macro clocks,28,sign-of
 l7,cd3d6c6,f2557f1+parity+prefetch+macro clocks,28,routed repair,77294,,17.6,0,0.0,,0,,lp.rst
 signoff-lp-2,cd3d6c6 (layout l7),f2557f1+parity+prefetch+macro clocks,28,sign-off (ended by a shutdown of the machine; not used),,,,,,,,,lp.rst
 signoff-lp-3,6ce6eec (layout l7),f2557f1+parity+prefetch+macro clocks,28,sign-off,77254,96243,19.5,0,3.7,,0,,lp.rst
+h1,1f97c1e,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,84582,,-1.1,-1.4,0.0,,0,,lp.rst
+h2,55b81ec,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,,,-4.3,-9.1,0.0,,0,,lp.rst
+h3,19797eb,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,,,-1.2,-1.2,0.0,,0,,lp.rst
+h4,30c3e91,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,84906,,23.8,0,0.0,,0,,lp.rst
+h5,30c3e91+double width and spacing,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair (sign-off electrical failed),84906,,,,,,0,,lp.rst
+h6,30c3e91+double width,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair (sign-off electrical failed),84906,,,,,,0,,lp.rst
+h7,a795863 (scratch clone),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,84906,,20.9,0,0.0,,0,,lp.rst
+signoff-lp-4,30c3e91 (layout h4),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off (stopped: design and coverage failed),,,,,,,,,lp.rst
+signoff-lp-5,a795863 (layout h7),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off (coverage fails on one chained bench run),84906,,,,,,,,lp.rst
