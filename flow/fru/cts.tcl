@@ -147,6 +147,8 @@ foreach inst [$block getInsts] {
 }
 set sram_count 0
 set gate_count 0
+# SRAM clock gates hung on each leaf's net, where a level bounds them
+set hung {}
 foreach item $sram_pins {
     lassign $item pin port gate
     set box [$pin getBBox]
@@ -154,6 +156,10 @@ foreach item $sram_pins {
     set y [$box yMin]
     set best ""
     foreach driver [dict keys [dict get $leaves $port]] {
+        if {$gate ne "" && [info exists sram_gates_per_net]} {
+            set feed [[[$driver findITerm A] getNet] getName]
+            if {[dict exists $hung $feed] && [dict get $hung $feed] >= $sram_gates_per_net} { continue }
+        }
         lassign [$driver getLocation] dx dy
         set d [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$best eq "" || $d < $distance} {
@@ -161,6 +167,8 @@ foreach item $sram_pins {
             set distance $d
         }
     }
+    if {$best eq ""} { error "cts: no leaf net with room for [[$pin getInst] getName]" }
+    if {$gate ne ""} { dict incr hung [[[$best findITerm A] getNet] getName] }
     # a buffer of its own beside the pin, on the net that feeds the
     # nearest leaf, so the SRAM is clocked at the leaves' time and no
     # leaf driver takes its load
@@ -190,6 +198,42 @@ foreach item $sram_pins {
 }
 puts "cts: $sram_count SRAM clock pins on buffers of their own beside the leaves of the register trees"
 if {$gate_count} { puts "cts: $gate_count of them behind their own clock gates, hung on the leaves' nets" }
+
+# A tree buffer whose net takes SRAM clock gates drives their pins and
+# wires on top of the leaves that it was sized for. Where a level sets
+# a slew for such buffers, each is sized up through the clock buffers
+# until its output slew at the slow corner is within it, or none is
+# larger.
+if {[info exists sram_gate_feed_slew] && [dict size $hung]} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set sizes [concat $clock_buffers $clock_root_buffer]
+    set resized 0
+    foreach feed [lsort [dict keys $hung]] {
+        set driver ""
+        foreach iterm [[$block findNet $feed] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set name [[$driver getMaster] getName]
+        set index [lsearch -exact $sizes $name]
+        set before [get_property [get_pins [$driver getName]/Y] slew_max]
+        set slew $before
+        while {$index >= 0 && $index < [llength $sizes] - 1 && $slew > $sram_gate_feed_slew} {
+            incr index
+            $driver swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+            estimate_parasitics -placement
+            set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+        }
+        if {[[$driver getMaster] getName] ne $name} {
+            incr resized
+            puts [format "cts: %s, %d SRAM gate(s) on its net: %s to %s, slew %.1f to %.1f ps" \
+                [$driver getName] [dict get $hung $feed] $name [[$driver getMaster] getName] $before $slew]
+        }
+    }
+    puts "cts: $resized buffer(s) on SRAM gates' nets sized up"
+    detailed_placement
+}
 
 # ==============================================================
 # Balance of the two trees
