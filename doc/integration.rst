@@ -625,9 +625,10 @@ names and contents as the parity database's views of section 8.
 The fourth database, ``fru_lp``, puts a clock gate in front of 39 of the 40 SRAMs ("FRU specification and
 plan", section 14) and is implemented again from synthesis at the same floorplan. It is meant for tape-out
 in place of the prefetch database. Its function is that of the prefetch database with the changes of
-release 1.3 ("FRU specification and plan", section 14.8). The figures of this section were read from run
-``signoff-lp-3``, which checked the database of release 1.2, built at ``ENGINES`` = 28 with the function
-of the prefetch database. The database of release 1.3 is given its figures by its own sign-off run.
+release 1.3 ("FRU specification and plan", section 14.8). The figures of sections 11.1 and 11.2 were read
+from run ``signoff-lp-3``, which checked the database of release 1.2, built at ``ENGINES`` = 28 with the
+function of the prefetch database. Section 11.3 gives those of release 1.3's database, from its release
+run ``signoff-lp-6``; use them with that database.
 
 11.1 What the chip sees
 -----------------------
@@ -688,35 +689,61 @@ top that was closed for hold against the prefetch views loses up to 9.7 ps at FF
 Each gated SRAM's clock pin is driven by the SRAM clock buffer, which follows the SRAM's own gate on the
 net of the nearest register leaf. At SS on sign-off's extraction (``make clock-arrivals``) the SRAM clocks
 arrive 12.8 to 90.1 ps after the mean arrival at the registers (mean 39.9 ps), against 9.2 to 63.3 ps
-(mean 28.8 ps) in the prefetch database, and their input hold is padded for it. The port skew of ``clk``,
-31.7 ps against the limit of 32 ps at SS, comes from the register trees, not from the gates. The layout runs and settings are in "Closure of
+(mean 28.8 ps) in the prefetch database, and their input hold is padded for it (release 1.2). The port
+skew of ``clk``, 31.7 ps against the limit of 32 ps at SS in release 1.2, came from the register trees. In
+release 1.3 a feeding net of the register tree takes two SRAM gates at most, and its buffer is sized up
+to 50 ps of slew at SS, since seven gates on one net had clocked that net's registers 42.8 ps after the
+mean; the port skew of ``clk`` is 24.5 ps at SS. The layout runs and settings are in "Closure of
 the gated-clock derivative". Its views are built by ``make lp-views`` into ``build/lp/final/``, with the
 names and contents of section 8, and the report excerpts are in ``doc/handoff/fru_lp/``, written from the
-rebuilt layout and run ``signoff-lp-3``.
+layout of release 1.3 and run ``signoff-lp-6``.
 
 11.3 Release 1.3
 ----------------
 
-The database of release 1.3 (DEF 1d57f8924551) is not signed off yet ("Closure of the gated-clock
-derivative", section 5.5). Its release run ``signoff-lp-5`` failed two checks, coverage (a bench run, mended since) and the
-port skew of ``clk``. Its other checks and the router's read-back of the same layout for the scan enable
-give the figures below, which a chip team can plan with until a layout that passes.
+The database of release 1.3 (DEF 73eae0ea7cb4) is signed off by run ``signoff-lp-6`` ("Closure of the
+gated-clock derivative", section 5.7), which gives the figures below. Its report excerpts in
+``doc/handoff/fru_lp/`` are written from that run.
 
 =====================================  ===============================================
-Figure                                 Release 1.3 (``signoff-lp-5`` unless named)
+Figure                                 Release 1.3 (``signoff-lp-6`` unless named)
 =====================================  ===============================================
 ``ENGINES``                            32
-Setup slack, ``func``, SS / TT / FF    +19.6 / +107.9 / +146.8 ps
-Hold slack, ``func``, SS / TT / FF     +10.9 / +8.5 / +2.4 ps
-Setup slack, ``shift``, SS             +2,231.7 ps
-Static drop, VDD / VSS                 7.76 / 8.49 mV (1.11% / 1.21%)
-``scan_en``, setup at SS / hold at FF  +60.6 / +25.7 ps (router's extraction, layout ``h7``)
-Power, workload at TT                  205.4 mW
-Port skew of ``clk`` at SS             42.8 ps, over the limit of 32 ps (not signed off)
+Setup slack, ``func``, SS / TT / FF    +24.3 / +110.4 / +151.3 ps
+Hold slack, ``func``, SS / TT / FF     +3.5 / +6.6 / +3.7 ps
+Setup slack, ``shift``, SS             +2,184.7 ps
+Static drop, VDD / VSS                 8.39 / 8.25 mV (1.20% / 1.18%)
+``scan_en``, setup at SS / hold at FF  +67.6 / +32.1 ps (25,354 scan enable pins)
+Power, workload at TT                  205.2 mW (159.3 mW in the SRAMs)
+Port skew, ``clk`` / ``clk_axi``, SS   24.5 / 3.6 ps
+Clock slew at TT                       24.0 ps
 =====================================  ===============================================
 
 The drop on both rails is inside the block's share of 11.67 mV. ``scan_en`` reaches its latest scan flop or
 clock gate about 400 ps after the registers' mean clock arrival at SS (its 64 ps budget and about 340 ps
-of the tree that the layout builds for it), and the functional views of this database carry its arcs. The egress output buffer stands
-in a fenced strip in front of the ``eg_*`` pins, and a BUFx16f drives each telemetry crossing.
+of the tree that the layout builds for it), and the functional views of this database carry its arcs. Its
+figures are the worst of sign-off's timing over the paths that start at ``scan_en`` (the SE pins of the
+scan flops and the test enables of the clock gates). The egress output buffer stands in a fenced strip in
+front of the ``eg_*`` pins, and a BUFx16f drives each telemetry crossing.
+
+The clock-to-output figures of release 1.3's views differ from release 1.2's, since the trees and the
+read paths of 32 engines are new. ``make lp-outputs``, run on views of DEF 73eae0ea7cb4 against the
+prefetch database's, gives in ps (functional mode, clock slew 20 ps, load 5 fF):
+
+==========  =====  ==========================  ==========================  ==========================
+Outputs     Ports  SS late, worst              SS early, best              FF early, best
+                   (prefetch / gated)          (prefetch / gated)          (prefetch / gated)
+==========  =====  ==========================  ==========================  ==========================
+``axi_*``   41     492.8 / 628.4 (+135.6)      402.6 / 418.8 (+16.2)       229.1 / 241.5 (+12.3)
+``eg_*``    303    593.0 / 576.7 (-16.2)       427.4 / 414.9 (-12.5)       251.4 / 252.9 (+1.5)
+``in_*``    1      593.6 / 558.2 (-35.4)       511.9 / 473.4 (-38.4)       292.2 / 281.6 (-10.6)
+``irq``     1      477.6 / 552.9 (+75.3)       413.3 / 476.1 (+62.8)       236.4 / 274.1 (+37.8)
+``scan_*``  32     735.7 / 769.4 (+33.7)       413.4 / 416.7 (+3.3)        242.4 / 248.4 (+6.0)
+``tel_*``   320    533.0 / 521.5 (-11.5)       393.7 / 396.0 (+2.3)        231.6 / 240.1 (+8.5)
+==========  =====  ==========================  ==========================  ==========================
+
+Every output meets its budget inside the block (sign-off's slack check). The register read data and
+``irq`` come later than in the prefetch database, by up to 135.6 ps at SS, within their 600 ps budget on
+``clk_axi`` (1,280 ps); a receiver at the top that was closed against the prefetch views must be timed
+again with these views, and one closed for hold loses up to 10.6 ps at FF on ``in_ready``.
 

@@ -943,6 +943,10 @@ Release 1.3 changes ``fru_lp`` alone, through two more patches (``lp/throughput.
   edge over the span of the ``eg_*`` pins, so that the paths from ``eg_ready`` to the read pointers and from
   them to the pins stay short, and a BUFx16f in place of the BUFx12f drives each telemetry crossing
   ("Closure of the gated-clock derivative", section 5.3).
+* Of the SRAM clock gates that hang on the register tree (section 14.3), a feeding net takes two at most,
+  and each buffer that drives such a net is sized up until its slew at SS is 50 ps or less, so that the
+  registers of the same leaves stay within the port skew limit ("Closure of the gated-clock derivative",
+  section 5.6).
 
 The earlier levels keep the hold rule of release 1.2, in which packets for draining buckets join the hold
 queue until the drain ends. They start the next replayed or released packet only after the one before it

@@ -384,6 +384,9 @@ h5     h4 with the crossings at double width and spacing      met     11 pins ov
 h6     h4 with the crossings at double width                  met     3 pins over, up to 379 ps   
 h7     h4 with a BUFx16f driving each crossing                +20.9   setup +19.6, hold +2.4,     
                                                                       electrical passes
+h8     h7 with at most two SRAM clock gates on a feeding net  +20.6   setup +24.3, hold +3.7,     ``free_slot_page[5]``
+       and those nets' buffers sized up (c19b868)                     clocks, electrical pass;
+                                                                      skew of ``clk`` 24.5 ps
 =====  =====================================================  ======  ==========================  ====================
 
 In ``h1`` and ``h2`` the 630 registers of the egress output buffer stood over 120 x 130 um west of the
@@ -401,10 +404,14 @@ detours around bits 277 to 288 (``h5``, ``h6``). ``h7``, run in a scratch clone,
 drives each crossing with a BUFx16f: the electrical check passes. That is the committed setting (a795863),
 and the release run below builds it again from a clean clone.
 
+``h8`` is section 5.6's change of the clock tree, run in a scratch clone with the release's thread count
+(8). Its sign-off figures come from sign-off's slack, electrical and clocks checks run alone on its DEF
+(73eae0ea7cb4).
+
 5.4 Release builds
 ------------------
 
-Five release builds were started from clean clones of this release. Four were stopped:
+Six release builds were started from clean clones of this release. Four were stopped:
 
 * 1f97c1e, during its layouts, when the models found the ordering fault of section 5.1;
 * 30c3e91 (``signoff-lp-4``), when sign-off's design check failed on 14 bench runs (sign-off allows 12)
@@ -416,7 +423,8 @@ Five release builds were started from clean clones of this release. Four were st
   bench's tasks (the first try at the split);
 * dd23fee, during its layouts, when the electrical check of the same layout failed (``h4``).
 
-The fifth, of a795863, is the release run.
+The fifth, of a795863, is the release run ``signoff-lp-5`` (section 5.5), which failed; the sixth, of
+c19b868, is the release run ``signoff-lp-6`` (section 5.7), which passed.
 
 5.5 Release run
 ---------------
@@ -449,8 +457,8 @@ The clocks check failed at the port skew of ``clk``: 8 of 24,842 port registers 
 32 ps from the mean, the latest ``u_egress.replay_get[1]`` at 384.6 ps against a mean of 341.8 ps. The
 replay buffer's read pointer reaches ``eg_data`` through the output buffer's muxes, so its registers count
 as port registers. The trees of the port registers were built anew with the egress output fence, and the
-flow does not bound their skew; release 1.2's layout had 31.7 ps. A change of the layout is needed, and
-this release does not make it.
+flow did not bound their skew; release 1.2's layout had 31.7 ps. Section 5.6 gives the cause and the
+change of the layout.
 
 The coverage check failed on one run of the bench. In its line coverage build, ``mark_lapse``, chained
 after ``restore``, ``parity_dr24`` and ``rehome_rate``, picked for its blocking packet a bucket that the
@@ -459,5 +467,66 @@ and released into that engine's full window, so the release waited in its offer,
 did not end and the run stopped on its own 20,000-cycle limit. The plain build, whose random draws fall
 otherwise, passed the same run. Commit 87a92d8 sends the blocking packet to bucket 10, which the reset
 gives the blocked engine, and the same chain then passes in a line coverage build of that commit (a copy
-with two monitors, outside the project). The RTL, constraints and layout settings are unchanged from
-a795863, so the next release run rebuilds DEF 1d57f8924551.
+with two monitors, outside the project). The RTL and constraints are unchanged from a795863.
+
+5.6 Port skew
+-------------
+
+The latest registers of ``signoff-lp-5`` hang on three leaves of two to five registers each, all fed by
+one BUFx6f in the lower west, ``clkbuf_7_2__f_clk``. The tree builder had sized it for those three
+leaves. After the tree is built, the flow hangs each SRAM's clock gate on the net that feeds the nearest
+leaf that is not behind a gate, so that the SRAM is clocked at the leaves' time (section 14.3 of the
+specification). Nearly every register of this level sits behind a clock gate, so such leaves are few, and
+seven of the 39 gates went on that one net: 46 fF and 105 ps of slew at the BUFx6f's output, and the
+leaves' registers were clocked 42.8 ps after the mean. Read by the router's timer on sign-off's SS
+extraction of the same DEF, the BUFx6f's output slews in 105 ps, and the leaf behind it adds 17 ps of
+wire and 34 ps of cell.
+
+Commit c19b868 bounds this for ``fru_lp`` (``flow/fru/level_lp.tcl``): a feeding net takes two SRAM
+gates at most, the others go to the next nearest leaf with room, and each buffer whose net takes any is
+sized up through the clock buffers while its slew at SS, estimated at placement, is over 50 ps. In
+``h8`` six buffers were sized up (BUFx4f or BUFx6f to BUFx6f, BUFx12f or BUFx16f; 53 to 91 ps of slew
+before, 36 to 47 after). Sign-off's clocks check, run alone on that DEF, gives the port skew of ``clk``
+as 24.5 ps at SS, 25.4 ps at TT and 25.9 ps at FF (limit 32), the latest register
+``u_egress.g_fifo[1].entry[252]``, and its slack check gives setup +24.3 ps and hold +3.5 ps at SS and
++3.7 ps at FF. The released levels have no SRAM clock gates and take neither setting; their trees are
+unchanged.
+
+5.7 Release run
+---------------
+
+Run ``signoff-lp-6`` is ``make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8`` on a clean clone of c19b868,
+with an empty build folder and an empty ``HOME``. It rebuilt the base, parity and prefetch databases with
+the digests of their release runs (final DEFs 185778315b77, 3417366cd8c5 and 1cf8e6f40a74) and the
+derivative with DEF 73eae0ea7cb4, the DEF of ``h8`` (synthesized netlist c25b7a98ad22, as in
+``signoff-lp-5``). A CI trial ran beside it for its first 90 minutes. The whole make took 9,564 s; the
+sign-off command took 8,336 s with a peak of 22.3 GB, the own checks 179 s and 1.1 GB. The verdict is
+``SIGNOFF PASS fru_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, and every own
+check passed (32 chains of 780 or 781 flops, 24,979 scan flops, the scan shift through all 32 chains, SLVT
+10.35% of 104,350 cells, both proofs of ``make equiv-route``, reset, floorplan, M4 and DEF names).
+
+=====================================  ====================================================
+Check                                  ``signoff-lp-6``
+=====================================  ====================================================
+Setup, ``func``, SS / TT / FF          +24.3 / +110.4 / +151.3 ps
+Hold, ``func``, SS / TT / FF           +3.5 / +6.6 / +3.7 ps
+Setup, ``shift``, SS                   +2,184.7 ps
+Port skew of ``clk``, SS / TT / FF     24.5 / 25.4 / 25.9 ps (at most 32)
+Port skew of ``clk_axi`` at SS         3.6 ps (at most 64)
+Clock slew at TT                       24.0 ps
+Power, workload at TT                  205.2 mW (159.3 mW in the macros; goal at most 227 mW met)
+Static drop, VDD / VSS                 8.39 / 8.25 mV (1.20% / 1.18%; share 11.67 mV)
+Coverage, lines / branches             99.57% / 98.62%
+Mutants, all / control                 28 of 30 and 17 of 20 (93.3% and 85%)
+Bench, gate-level simulation           12 of 12 runs; 24 of 24
+Placed cells                           104,350 (6,294 hold buffers, ``make hold-ends``)
+=====================================  ====================================================
+
+The five mutants that survived are of the kinds that survive on the prefetch level: two nodes of the
+page search, ``odd_found`` inverted in ``high_found``, bitmap bit 254 stuck at 0, and ``prefetch_low``
+stuck at 1 in the page check's supply sum. The control draw caught 17 of 20 here and 18 of 20 in
+``signoff-lp-5``: the draws differ with the netlist. The worst hold at SS moved from +10.9 ps to +3.5 ps,
+at ``u_regs.w_data[9]`` from ``axi_wdata[9]``, a port path of ``clk_axi``. The rtl check proves 25,006 of
+25,018 registers' next states and leaves 12 (``u_lookup.read_bucket[*]``) to 64 random runs of 20,000
+cycles, as before. ``make lp-outputs`` (views of this DEF against the prefetch database's) gives the
+clock-to-output figures in the integration notes, section 11.3.

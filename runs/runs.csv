@@ -81,5 +81,7 @@ h4,30c3e91,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed rep
 h5,30c3e91+double width and spacing,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair (sign-off electrical failed),84906,,,,,,0,,lp.rst
 h6,30c3e91+double width,f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair (sign-off electrical failed),84906,,,,,,0,,lp.rst
 h7,a795863 (scratch clone),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,84906,,20.9,0,0.0,,0,,lp.rst
+h8,c19b868 (scratch clone),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,routed repair,84906,,20.6,0,0.0,,0,,lp.rst
 signoff-lp-4,30c3e91 (layout h4),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off (stopped: design and coverage failed),,,,,,,,,lp.rst
-signoff-lp-5,a795863 (layout h7),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off (coverage fails on one chained bench run),84906,,,,,,,,lp.rst
+signoff-lp-5,a795863 (layout h7),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off (failed: coverage on one chained bench run; port skew of clk 42.8 ps),84906,104577,19.6,0,2.4,,0,,lp.rst
+signoff-lp-6,c19b868 (layout h8),f2557f1+parity+prefetch+macro clocks+throughput+engines,32,sign-off,84906,104350,24.3,0,3.7,,0,,lp.rst

@@ -48,18 +48,18 @@ fru_eco2,setup_slack_ns,0.000955
 fru_eco2,synth_cells,76955
 fru_eco2,timed_endpoints,100936
 fru_eco2,wire_length_um,1.1124e+06
-fru_lp,bench_cycles,15054
+fru_lp,bench_cycles,15150
 fru_lp,bench_latency_cycles,7
 fru_lp,bench_throughput_pct,100
-fru_lp,cell_area_um2,15755.9
+fru_lp,cell_area_um2,16867.5
 fru_lp,core_area_um2,64562.6
 fru_lp,die_area_um2,65676.5
 fru_lp,excepted_endpoints,0
-fru_lp,exceptions,2
-fru_lp,hold_slack_ns,0.003714
+fru_lp,exceptions,1
+fru_lp,hold_slack_ns,0.003483
 fru_lp,period_ns,0.64
-fru_lp,power_mw,206.011
-fru_lp,setup_slack_ns,0.019541
-fru_lp,synth_cells,77254
-fru_lp,timed_endpoints,101038
-fru_lp,wire_length_um,1.06293e+06
+fru_lp,power_mw,205.201
+fru_lp,setup_slack_ns,0.024348
+fru_lp,synth_cells,84866
+fru_lp,timed_endpoints,132926
+fru_lp,wire_length_um,1.12011e+06

@@ -16,7 +16,7 @@ links west, the descriptor and hold-queue SRAMs east, and the telemetry pin rows
 and north edges. The parity and prefetch ECOs keep this floorplan; the prefetch ECO keeps every cell. The
 gated-clock derivative `fru_lp`, the tape-out database, keeps the floorplan, macro placement, grid and pins,
 and is placed and routed anew. Its picture of release 1.3 (`doc/fru_lp_layout.png`, drawn by `make
-lp-picture` from DEF 1d57f8924551) shows one more fence, the egress output buffer's strip in front of the
+lp-picture` from DEF 73eae0ea7cb4) shows one more fence, the egress output buffer's strip in front of the
 `eg_*` pins on the east edge.
 
 ![Prefetch ECO](doc/fru_eco2_change.png)
@@ -28,47 +28,45 @@ from the page and ingress registers about 100 um to the west. Cell outlines are 
 
 ## Status
 
-This is release **1.3 before its sign-off**: the commit on `main` that carries this README holds the RTL,
-bench and constraints of release 1.3 and its layout settings so far, and `fru_lp` of release 1.3 is **not
-signed off yet** (below). Releases are named by commit; a clean clone shows no tag, and none is claimed. Release 1.0
-is commit 88cdf6a, release 1.1 is commit ad662b0 and release 1.2 is commit 0e53c0e. The repository holds
-four levels of one block, each with its own sign-off configuration. Release 1.3 changes `fru_lp` alone
-(`runs/lp.rst`, section 5):
+This is release **1.3**: the commit on `main` that carries this README holds the RTL, bench, constraints
+and layout settings of release 1.3, and `fru_lp` of release 1.3 is **signed off** by a whole release run of
+commit c19b868 (below); the commits after it change documents and records only. Releases are named by
+commit; a clean clone shows no tag, and none is claimed. Release 1.0 is commit 88cdf6a, release 1.1 is
+commit ad662b0 and release 1.2 is commit 0e53c0e. The repository holds four levels of one block, each with
+its own sign-off configuration. Release 1.3 changes `fru_lp` alone (`runs/lp.rst`, section 5):
 
 | Level | Configuration | Database | Release run | Verdict |
 |---|---|---|---|---|
 | `fru` | `signoff/fru.toml` | base layout, RTL frozen at f2557f1, DEF 185778315b77 | `signoff-6`, commit 9bccf47 (release 1.0) | **SIGNOFF PASS**, 28 passed, 6 not applicable; every own check passed |
 | `fru_eco` | `signoff/fru_eco.toml` | the base's routed database after the parity ECO (`eco/parity.patch`), DEF 3417366cd8c5 | `signoff-eco6`, commit 4d81957 (release 1.0) | **SIGNOFF PASS**, 29 passed, 5 not applicable; every figure as in `signoff-eco5` of 9bccf47 but the bench's longest run; own checks passed |
 | `fru_eco2` | `signoff/fru_eco2.toml` | the parity database after the prefetch ECO (`eco/prefetch.patch`, metal-only), DEF 1cf8e6f40a74 | `signoff-eco2-1`, commit 8c99ac0 (release 1.1) | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed |
-| `fru_lp` | `signoff/fru_lp.toml` | the derivative with gated SRAM clocks and the release 1.3 changes: the RTL of both patches, `lp/macro_clocks.patch`, `lp/throughput.patch` and `lp/engines.patch` (`ENGINES` = 32), implemented again from synthesis at the frozen floorplan, DEF 1d57f8924551 | `signoff-lp-5`, commit a795863 | **SIGNOFF FAIL**, 27 passed, 2 failed (coverage: one chained bench run, mended in 87a92d8; clocks: port skew of `clk` 42.8 ps against 32 ps at SS), 5 not applicable; every own check passed. Release 1.2's `fru_lp` (DEF d01984010e30) was signed off in `signoff-lp-3`, commit 6ce6eec |
+| `fru_lp` | `signoff/fru_lp.toml` | the derivative with gated SRAM clocks and the release 1.3 changes: the RTL of both patches, `lp/macro_clocks.patch`, `lp/throughput.patch` and `lp/engines.patch` (`ENGINES` = 32), implemented again from synthesis at the frozen floorplan, DEF 73eae0ea7cb4 | `signoff-lp-6`, commit c19b868 | **SIGNOFF PASS**, 29 passed, 5 not applicable; every own check passed. The run before it, `signoff-lp-5` (a795863), failed coverage and the port skew of `clk`. Release 1.2's `fru_lp` (DEF d01984010e30) was signed off in `signoff-lp-3`, commit 6ce6eec |
 
-Run `signoff-lp-5` is `make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8` on a clean clone of a795863 with
+Run `signoff-lp-6` is `make -j2 signoff SIGNOFF_LEVELS=fru_lp THREADS=8` on a clean clone of c19b868 with
 an empty build folder and an empty `HOME`. It rebuilt the base, parity and prefetch databases from the
-committed files, with the DEF and synthesized netlist digests of their release runs, and the derivative
-with DEF 1d57f8924551, and ran the sign-off command with `--record` and every own check on `fru_lp`: 8,850
-s of sign-off with a peak of 25.4 GB (beside the CI trials, and from about 95 minutes in at a lower
-priority than they), then 1.1 GB for the own checks. The verdict is `SIGNOFF FAIL fru_lp: 27 passed;
-failed: coverage, clocks`, and every own check passed. The clocks check found the port skew of `clk` at SS
-42.8 ps against the limit of 32 ps: 8 of 24,842 port registers are clocked more than 32 ps from the mean,
-the latest `u_egress.replay_get[1]` at 384.6 ps against 341.8 ps. That needs a change of the layout, which
-this release has not made (open items). Its bench has one run that fails in sign-off's line coverage build
-and passes in its plain build: chained after three other tests, `mark_lapse` picked a bucket that the remap
-had given to the engine whose window the test keeps full, and the drain did not end (`runs/lp.rst`, section
-5.5). Commit 87a92d8 sends that packet to a bucket of the engine's own; the run then passes in the same
-coverage build and in the CI trial below. The RTL and constraints of a795863 stand; after the layout
-change for the port skew, a whole release run of that commit is the sign-off of release 1.3. The earlier attempt `signoff-lp-4` (30c3e91) failed the design and coverage checks (14 bench
+committed files, with the DEF digests of their release runs (185778315b77, 3417366cd8c5, 1cf8e6f40a74),
+and the derivative with DEF 73eae0ea7cb4, and ran the sign-off command with `--record` and every own check
+on `fru_lp`: 8,336 s of sign-off with a peak of 22.3 GB (beside the CI trial below for its first 90
+minutes), then 179 s and 1.1 GB for the own checks; 9,564 s in all. The verdict is `SIGNOFF PASS fru_lp:
+29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and every own check passed. The
+run before it, `signoff-lp-5` of a795863, failed two checks: coverage, on one bench run chained after
+three others that picked a bucket of the engine whose window the test keeps full (mended in 87a92d8), and
+the port skew of `clk`, 42.8 ps at SS against 32 ps, where seven SRAM clock gates hung on one BUFx6f of
+the register tree had made its registers late. Commit c19b868 lets a feeding net take two SRAM gates at
+most and sizes its buffer up to 50 ps of slew at SS; the port skew is now 24.5 ps (`runs/lp.rst`, sections
+5.5 to 5.7). The earlier attempt `signoff-lp-4` (30c3e91) failed the design and coverage checks (14 bench
 runs where sign-off allows 12, and a coverage build that did not compile), and three more release builds
 were stopped during their layouts for faults found meanwhile (`runs/lp.rst`, section 5.4). The outline is
 295.920 x 221.940 um (65,676 um2, 61.9% starting utilization), as the specification's section 12 gives.
 
 ### Which database to use
 
-- **Tape-out: `fru_lp` of release 1.3, once its release run passes.** The same ports, pin shapes, pin
-  order, outline and port budgets as `fru_eco2` (sign-off's frozen check holds it to the prefetch DEF in
-  `signoff-lp-5`), the prefetch level's function with the release 1.3 changes (32 engines, the hold rule
-  that ends, page freeing at one a cycle, `scan_en` timed). Until then the signed-off tape-out database is
-  release 1.2's `fru_lp` (commit 0e53c0e), which carries the two faults that release 1.3 mends and tracks
-  28 engines.
+- **Tape-out: `fru_lp` of release 1.3** (DEF 73eae0ea7cb4, `signoff-lp-6`). The same ports, pin shapes,
+  pin order, outline and port budgets as `fru_eco2` (sign-off's frozen check holds it to the prefetch DEF),
+  the prefetch level's function with the release 1.3 changes (32 engines, the hold rule that ends, page
+  freeing at one a cycle, `scan_en` timed). Release 1.2's `fru_lp` (commit 0e53c0e) carries the two
+  faults that release 1.3 mends and tracks 28 engines; its views must not be mixed with these (the
+  clock-to-output figures moved, `doc/integration.rst`, section 11.3).
 - **Reference and fallback: `fru_eco2`.** Signed off and carrying no erratum, but with its VSS drop 0.18 mV
   outside the block's share and +1.0 ps of setup at SS (open items below).
 - **Reference only: `fru` and `fru_eco`.** Kept buildable byte for byte with their 1.0 digests; both carry
@@ -166,26 +164,24 @@ were stopped during their layouts for faults found meanwhile (`runs/lp.rst`, sec
 - **32 engines**, the planned count (`lp/engines.patch`): 4 descriptor SRAMs as at 28, 84,906
   synthesized cells.
 - **`scan_en` is timed** in `fru_lp`'s functional mode against its 64 ps budget
-  (`constraints/fru_lp_func.sdc`): +60.6 ps of setup at SS and +25.7 ps of hold at FF on the router's
-  extraction read back (layout `h7`, the DEF of the release build).
+  (`constraints/fru_lp_func.sdc`): +67.6 ps of setup at SS and +32.1 ps of hold at FF, the worst of
+  sign-off's timing in `signoff-lp-6` over the paths from `scan_en` to its 25,354 scan enable pins.
 - **The route gate of `fru_eco2`** excuses only the setup figure of its own row and no hold miss; `make
   route-gate-bad` shows it failing beyond the row (in CI).
 - **The four-state reset check** elaborates `fru` at the RTL's default, 28 in the released levels and 32 in
   `fru_lp`.
+- **Port skew of `clk` in `fru_lp`: 24.5 ps at SS** (25.4 at TT, 25.9 at FF; limit 32). A feeding net of
+  the register tree takes two SRAM clock gates at most, and each buffer that drives one is sized up to
+  50 ps of slew at SS (`flow/fru/level_lp.tcl`; specification section 14.8). Release 1.2's layout had
+  31.7 ps, and the first release run of 1.3 42.8 ps.
+- **`fru_lp` of release 1.3 is signed off**: `signoff-lp-6`, SIGNOFF PASS, 29 passed, every own check
+  passed, the goals met (205.2 mW against at most 227 mW, 8.39 mV against 11.67 mV).
 - Documents: the nine places of the interface specification, the specification and this README that said
   something false or left a reader guessing (second register access, page start rule, live set of a
   queued scan, restore of a live engine, idle cycles inside a packet, leaving `rst_n`, write strobes,
   FAILOVER between scans, the one-parity share of 1- and 2-beat packets).
 
 ### Open items and weaknesses
-
-- **`fru_lp` of release 1.3 is not signed off.** Its release run `signoff-lp-5` (a795863) failed the
-  coverage check on one chained bench run that 87a92d8 mends, and the clocks check on the port skew of
-  `clk`: 42.8 ps at SS against the limit of 32 ps, 8 of 24,842 port registers over, the latest
-  `u_egress.replay_get[1]` in the replay buffer, whose output reaches `eg_data`. The port registers' trees
-  were built anew with the egress output fence, and nothing in the flow bounds their skew (release 1.2's
-  layout had 31.7 ps). The skew needs a layout change and then a whole release run of the final commit;
-  every other item of the release is in place.
 
 `signoff/pending` holds one row, `routed_slack`, an own row of `fru_eco2` that its route gate reads and
 sign-off does not judge (now for its setup figure alone); `fru_lp` has no pending row. None of the items
@@ -226,8 +222,8 @@ below fails a sign-off check of the levels that are signed off.
   VDD is inside (11.41 mV). The drop is 1.69% of the 2.5% limit, which sign-off passes; the share is the
   specification's plan for the chip's budget. The grid was not changed; `fru_lp`, on the same grid, draws
   8.21 mV on VSS.
-- **Mutants that only the watch runs catch.** Sign-off's draws on `fru_eco2` and on `fru_lp` (93.3% and 85% on both)
-  left the same five survivors (bars met). Four (two search nodes, `odd_found` in `high_found`, bitmap bit 254) fail the watch runs
+- **Mutants that only the watch runs catch.** Sign-off's draws on `fru_eco2` and on `fru_lp` (93.3% and 85% on both,
+  in `signoff-lp-3` and in `signoff-lp-6`) left the same five survivors (bars met). Four (two search nodes, `odd_found` in `high_found`, bitmap bit 254) fail the watch runs
   but not the bench at the ports, since with the prefetch kept from running dry they only change which free
   page is taken. The fifth, `prefetch_low` stuck at 1 in the page check's supply sum, passes every run,
   the page check watch included; a proof of it against the fixed RTL ended undecided (`runs/eco2.rst`,
@@ -240,7 +236,7 @@ below fails a sign-off check of the levels that are signed off.
   the cycle that marks the engine). A lookup or a walk that mismatches with no engine live has no test.
 - The parity ECO's routed repair read one port path 8 ps better than sign-off did (`runs/eco.rst`).
 - **`fru_lp` of release 1.2: more hold buffers at the SRAM inputs than planned** (release 1.3's layout
-  has 6,441 hold buffers, 2,630 of them padding 1,836 SRAM input pins, `make hold-ends`). The plan expected a buffer at about 60 to 370 more
+  has 6,294 hold buffers, 2,359 of them padding 1,672 SRAM input pins, `make hold-ends`). The plan expected a buffer at about 60 to 370 more
   SRAM inputs, from the gate's delay of about 22 ps. `make hold-ends` counts 1,622 SRAM input pins padded
   in `fru_lp` against 1,497 in `fru_eco2` (125 more, inside the plan), but 2,824 buffers padding SRAM
   inputs against 1,658 (1,166 more), and 7,436 hold buffers in all against 6,189. `make clock-arrivals`
@@ -252,7 +248,7 @@ below fails a sign-off check of the levels that are signed off.
   its thinnest margin. The port registers' trees were built anew from synthesis; the plan expected the
   prefetch level's 18.9 ps (`runs/lp.rst`, section 4.4).
 - **`fru_lp`: a note of sign-off's rtl check.** The rtl check passes with the note that 12 of 73,614
-  compare points in release 1.2 (12 of 78,482 in release 1.3, `signoff-lp-5`) (`u_lookup.read_bucket[*]`)
+  compare points in release 1.2 (12 of 78,482 in release 1.3, `signoff-lp-6`) (`u_lookup.read_bucket[*]`)
   rest on 20,000 random cycles rather than a proof; `make
   equiv-route` proves the synthesized netlist against the RTL in full (exit 0).
 - **`fru_lp`: the routed netlist is proved with registers matched by behaviour.** Setup repair before
@@ -268,16 +264,17 @@ below fails a sign-off check of the levels that are signed off.
   workload's goal of 227 mW and under 260 mW): the power check's workload has no failover (DR-35).
 - **`fru_lp`: the router and sign-off differ** by up to 9.7 ps on the paths measured in release 1.2, from
   the router's 8.5% greater net capacitance (`runs/lp.rst`, section 3). On release 1.3's layout the
-  router reads setup at SS 1.3 ps better than sign-off (+20.9 against +19.6 ps), so its route gate no
-  longer errs on the safe side there.
+  router reads setup at SS 3.7 ps worse than sign-off (+20.6 against +24.3 ps, `h8` and `signoff-lp-6`);
+  on the layout before it (`h7`) it read 1.3 ps better, so the route gate does not always err on the safe
+  side.
 - **Peak memory of the three cited levels not measured.** Their sign-off runs predate the measure and were
   not repeated in this release, since they run one at a time and take 1.5 to 2.5 hours each. The slot size
   of 30 GB is the derivative's measured 26.0 GB with a 15% margin; the cited levels have the same die,
   limits and checks and 93,171 to 95,552 placed cells against 96,243, which is a reason, not a
   measurement, to take it for them too. A whole `make signoff` of all four levels was not run in this
   release.
-- **CI time: 80.3 minutes** in the trial of 87a92d8 (beside the release run for its first 65 minutes), over
-  the 30 minutes that the project aims at. The mutant draws of the four levels' benches set it; the lanes
+- **CI time: 89.7 minutes** in the trial of c19b868 (beside the release run `signoff-lp-6`), and 80.3
+  minutes in the trial of 87a92d8, over the 30 minutes that the project aims at. The mutant draws of the four levels' benches set it; the lanes
   were not rebalanced.
 - The bench runs at the RTL's `ENGINES`: 28 for the released levels and 32 for `fru_lp` of release 1.3;
   no other size ran in this release. `prefetch_random` needs 12 engines or more, and `mark_lapse` 15.
@@ -285,35 +282,35 @@ below fails a sign-off check of the levels that are signed off.
 ## Targets and results
 
 Each figure names its run. Sign-off figures come from `runs/signoff.csv`: `fru` from `signoff-6`, `fru_eco` from `signoff-eco5` (the same in `signoff-eco6`), `fru_eco2` from `signoff-eco2-1` and `fru_lp` of release 1.2 from
-`signoff-lp-3`. `fru_lp` of release 1.3 has no verdict yet: its column gives the checks of `signoff-lp-5` that ended and sign-off's electrical check run alone on the same DEF (`h7`, `runs/lp.rst`, section 5.3). Router figures come from the router's own extraction at SS (runs `a4`, `e7`, `p4` and `l7`,
-`runs/runs.csv`); `l7`'s is read back with coupling. Hold buffers of `fru_lp` are counted by `make hold-ends`.
+`signoff-lp-3`. `fru_lp` of release 1.3 from `signoff-lp-6`. `runs/signoff.csv` holds the record of the last release run of each level (for `fru_lp`, `signoff-lp-6`). Router figures come from the router's own extraction at SS (runs `a4`, `e7`, `p4`, `l7` and `h8`,
+`runs/runs.csv`); `l7`'s and `h8`'s are read back with coupling. Hold buffers of `fru_lp` are counted by `make hold-ends`.
 
 | Target | Requirement | `fru` | `fru_eco` | `fru_eco2` | `fru_lp` 1.2 | `fru_lp` 1.3 |
 |---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it (`make eco2-start-timing`) | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) | +19.5 ps at SS (TT +89.3, FF +127.2); router +17.6 ps with coupling (`l7`, `make lp-route-gate`) | +19.6 ps at SS (TT +107.9, FF +146.8, `signoff-lp-5`); router +20.9 ps with coupling (`h7`, the same DEF) |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps | setup slack >= 0 at 640 ps | +9.1 ps at SS (TT +76.2, FF +111.5); router +9.7 ps (`a4`) | +7.4 ps at SS (TT +76.4, FF +111.3); router +4.8 ps without coupling (`e7`), -5.4 ps with it (`make eco2-start-timing`) | +1.0 ps at SS (TT +75.4, FF +111.3); router -5.4 ps (`p4`, open item) | +19.5 ps at SS (TT +89.3, FF +127.2); router +17.6 ps with coupling (`l7`, `make lp-route-gate`) | +24.3 ps at SS (TT +110.4, FF +151.3); router +20.6 ps with coupling (`h8`, the same DEF) |
 | Register clock | 1,280 ps | met | met | met | met | met |
-| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,163.0 ps at SS, hold +3.7 ps at FF | setup +2,231.7 ps at SS, hold +2.4 ps at FF |
-| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) | SS +11.3, TT +6.1, FF +1.8 ps (`func`) | SS +10.4, TT +9.6, FF +3.7 ps (`func`) | SS +10.9, TT +8.5, FF +2.4 ps (`func`) |
+| Scan shift | 200 MHz | setup +2,203.6 ps at SS, hold +1.5 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,205.6 ps at SS, hold +1.8 ps at FF | setup +2,163.0 ps at SS, hold +3.7 ps at FF | setup +2,184.7 ps at SS, hold +3.7 ps at FF |
+| Hold, 8 ps uncertainty | >= 0, also at FF | SS +11.8, TT +5.6, FF +1.5 ps (`func`) | SS +11.5, TT +6.2, FF +1.8 ps (`func`) | SS +11.3, TT +6.1, FF +1.8 ps (`func`) | SS +10.4, TT +9.6, FF +3.7 ps (`func`) | SS +3.5, TT +6.6, FF +3.7 ps (`func`) |
 | Throughput | 100% sustained, 64 to 2,048 bytes | 100.00% (bench `test=workload`) | 100.00% (`test=workload`, patched RTL) | 100.00% (`test=workload`); 100.0% at a one-parity shortage for 64 to 2,048 bytes (`prefetch_rate`, `make eco2-watch`) | 100.00% (`test=workload`, RTL with the gates); page watch runs 12 of 12 (`make lp-watch`) | 100.00% (`test=workload`); a re-homed bucket with 70% of the traffic: 1.000 beat a cycle (`rehome_rate`) |
 | Latency, live packet | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; 12 runs pass on the RTL and both netlists (gatesim 24 of 24) | the same on the patched RTL and both ECO netlists (gatesim 24 of 24) | the same with both patches (gatesim 24 of 24); page watch runs 12 of 12 | the same with the gates (gatesim 24 of 24; page watch runs 12 of 12) | checked in every bench run; the 12 runs pass in sign-off's bench and gate-level simulation of both netlists (gatesim 24 of 24, `signoff-lp-5`) |
+| Ordering under replay | no new arrival before its bucket's last replay | checked in every bench run; 12 runs pass on the RTL and both netlists (gatesim 24 of 24) | the same on the patched RTL and both ECO netlists (gatesim 24 of 24) | the same with both patches (gatesim 24 of 24); page watch runs 12 of 12 | the same with the gates (gatesim 24 of 24; page watch runs 12 of 12) | checked in every bench run; the 12 runs pass in sign-off's bench and gate-level simulation of both netlists (gatesim 24 of 24) |
 | Page prefetch (erratum) | no page in use handed out, under legal traffic | fails (`runs/eco2.rst`, section 1) | fails (`make eco2-watch-fault`) | directed and random runs pass at and beyond the fault point | the same as `fru_eco2` | the same as `fru_eco2` |
 | Parity change | specification section 11, DR-22 to DR-26 | not in the base | directed tests `parity_*` pass | the same | the same | the same |
-| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 95,552; the ECO added 3,336, removed 955, resized 790 and moved 1,005 cells and used 79 spare cells (`e7`) | 95,552; the ECO used 14 spare cells and added, removed, moved and resized none | 96,243 (77,254 synthesized, 7,436 hold buffers, 39 SRAM clock gates) | 104,577 (84,906 synthesized, 6,441 hold buffers, 39 SRAM clock gates) |
+| Placed cells | about 85,000 | 93,171 (75,816 synthesized, 6,079 hold buffers, 751 spare cells) | 95,552; the ECO added 3,336, removed 955, resized 790 and moved 1,005 cells and used 79 spare cells (`e7`) | 95,552; the ECO used 14 spare cells and added, removed, moved and resized none | 96,243 (77,254 synthesized, 7,436 hold buffers, 39 SRAM clock gates) | 104,350 (84,906 synthesized, 6,294 hold buffers, 39 SRAM clock gates) |
 | Registers | | 23,292 | 23,356 (64 new) | 23,356 (none new) | 23,356 | 24,979 |
 | SRAM macros | 40 | 40 | 40, unmoved (frozen placement check) | 40, unmoved | 40, at the base's placement (floorplan check); 39 behind clock gates | 40, at the base's placement; 39 behind clock gates |
-| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF | same; frozen ports, pins, pin order, outline, placement and base layers pass against the parity DEF | same; frozen ports, pins, pin order and outline pass against the prefetch DEF | same; frozen ports, pins, pin order and outline pass against the prefetch DEF (`signoff-lp-5`) |
+| Outline, pins | 4:3, fixed at RTL freeze | 295.920 x 221.940 um, 61.9% starting utilization | same; frozen ports, pins, pin order, outline and placement pass against the base DEF | same; frozen ports, pins, pin order, outline, placement and base layers pass against the parity DEF | same; frozen ports, pins, pin order and outline pass against the prefetch DEF | same; frozen ports, pins, pin order and outline pass against the prefetch DEF |
 | Routing layers | M1 to M7 for signals | M2 to M7, no router violation, sign-off routing check passes | the same | the same; 27 nets routed again | M2 to M7, no router violation, sign-off routing check passes | M2 to M7, no router violation, sign-off routing check passes |
-| Static IR drop | at most 2.5% per rail; share 11.67 mV | 1.63% on VDD (11.41 mV), 1.69% on VSS (11.83 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.18% on VDD (8.23 mV), 1.17% on VSS (8.21 mV); both inside the share | 1.11% on VDD (7.76 mV), 1.21% on VSS (8.49 mV); both inside the share |
-| Power | no figure in the requirements; the drop share of 11.67 mV per rail (specification section 10); `fru_lp`: goal at most 227 mW | 352.5 mW (workload, TT) | 353.6 mW (workload, TT) | 353.6 mW (workload, TT; 306.1 mW in the macros) | 206.0 mW (workload, TT; 159.4 mW in the macros), goal at most 227 mW met | 205.4 mW (workload, TT), goal met (goals check passes) |
-| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | 19.0 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 18.9 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 31.7 ps for `clk` (limit 32), 1.6 ps for `clk_axi`; clock slew 25.0 ps | **fails**: 42.8 ps for `clk` at SS (limit 32, 8 of 24,842 port registers over) |
-| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | the same, against the patched RTL | the same, against the RTL with both patches | sign-off's equiv and rtl pass; `make equiv-route` with registers matched by behaviour | sign-off's equiv and rtl pass (`signoff-lp-5`; rtl: 12 of 78,482 compare points by random simulation) |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (open item) | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (the same five survivors) | coverage check fails on one chained run of a795863's bench (mended in 87a92d8; CI trial of 87a92d8: coverage passes); mutants 93.3% and 90% (four survivors of the kinds listed below) |
-| LVS, electrical, parasitics | | pass | pass | pass | pass | LVS passes (`signoff-lp-5`); electrical passes alone (`h7`) |
-| DRC | no class of error beyond a stock block's | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers | pass (`signoff-lp-5`) |
-| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops, SLVT 8.8% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 729 or 730 flops, SLVT 8.8% | own checks pass: 32 chains of 780 or 781 flops (24,979 scan flops), SLVT 10.4% of 104,577 cells |
+| Static IR drop | at most 2.5% per rail; share 11.67 mV | 1.63% on VDD (11.41 mV), 1.69% on VSS (11.83 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.63% (11.41 mV), 1.69% (11.85 mV) | 1.18% on VDD (8.23 mV), 1.17% on VSS (8.21 mV); both inside the share | 1.20% on VDD (8.39 mV), 1.18% on VSS (8.25 mV); both inside the share |
+| Power | no figure in the requirements; the drop share of 11.67 mV per rail (specification section 10); `fru_lp`: goal at most 227 mW | 352.5 mW (workload, TT) | 353.6 mW (workload, TT) | 353.6 mW (workload, TT; 306.1 mW in the macros) | 206.0 mW (workload, TT; 159.4 mW in the macros), goal at most 227 mW met | 205.2 mW (workload, TT; 159.3 mW in the macros), goal at most 227 mW met |
+| Clock skew at port registers | within 5% of the period | 14.7 ps for `clk` (limit 32), 4.8 ps for `clk_axi` (limit 64); clock slew 23.9 ps | 19.0 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 18.9 ps for `clk`, 9.8 ps for `clk_axi`; clock slew 30.9 ps | 31.7 ps for `clk` (limit 32), 1.6 ps for `clk_axi`; clock slew 25.0 ps | 24.5 ps for `clk` at SS (limit 32; 25.4 at TT, 25.9 at FF), 3.6 ps for `clk_axi`; clock slew 24.0 ps |
+| Equivalence | netlist equal to RTL | `make equiv-route` and sign-off's equiv and rtl pass | the same, against the patched RTL | the same, against the RTL with both patches | sign-off's equiv and rtl pass; `make equiv-route` with registers matched by behaviour | sign-off's equiv and rtl pass (rtl: 12 of 78,482 compare points by random simulation); `make equiv-route` with registers matched by behaviour |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | lines 99.5%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.7%; mutants 100% and 100% | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (open item) | lines 99.6%, branches 98.9%; mutants 93.3% and 85% (the same five survivors) | lines 99.6%, branches 98.6%; mutants 93.3% and 85% (the same five survivors) |
+| LVS, electrical, parasitics | | pass | pass | pass | pass | pass |
+| DRC | no class of error beyond a stock block's | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers | pass, 0 judged markers |
+| SLVT share, scan | at most 35%; 32 chains | own checks pass: 32 chains of 727 to 728 flops, SLVT 8.8% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 727 to 750 flops, SLVT 11.1% | own checks pass: 32 chains of 729 or 730 flops, SLVT 8.8% | own checks pass: 32 chains of 780 or 781 flops (24,979 scan flops), SLVT 10.35% of 104,350 cells |
 | Engines tracked | 32 planned; 8 to 40 accepted | 28 | 28 | 28 | 28 | 32 (`lp/engines.patch`) |
-| Scan enable | timed with its 64 ps budget in mode `func` (specification section 8) | not timed: held by case analysis in both modes | not timed | not timed | not timed | timed: +60.6 ps setup at SS, +25.7 ps hold at FF (router, `h7`) |
+| Scan enable | timed with its 64 ps budget in mode `func` (specification section 8) | not timed: held by case analysis in both modes | not timed | not timed | not timed | timed: +67.6 ps setup at SS, +32.1 ps hold at FF (sign-off's timing of the paths from `scan_en`) |
 | Re-homed flow | one beat a cycle once its bucket's replay has left | not run; the same hold logic as release 1.2's `fru_lp` | not run; the same | not run; the same | not met: 0.483 of a beat a cycle (`rehome_rate` on its RTL) | 1.000, drain ended and restore complete (`rehome_rate`) |
 | One engine, 64-byte packets | 100% with every acknowledgment within 56 cycles of the last beat on `eg_*` (interface section 4.3) | not run | not run | not run | 100% at 56 cycles; slots freed one every second cycle (86 cycles in `free_pace`) | 100% at 56 cycles, and with heartbeat bursts at 42 to 56 (`one_engine_acks`); 50 cycles in `free_pace` |
 
@@ -347,12 +344,15 @@ gate's bad input (`make lp-route-gate`, `make lp-route-gate-bad`), the bad input
 own row in the route gate (`make route-gate-bad`), the read-back of its views (`make lp-views-check`), its
 own bench (the prefetch bench with the release 1.3 tests) with coverage and mutants on its RTL (`make
 lp-function`), the page watch runs on it (`make lp-watch`) and every own check on its layout (`make
-lp-own-checks`). It closes with a line `ci: N passed, N failed` over 39 steps. A trial of `.ci/run` on a clean clone of 87a92d8 with an empty build folder
-and an empty `HOME`, beside the release run `signoff-lp-5` for its first 65 minutes, passed all 39 steps in
-4,815 s (80.3 minutes); its longest lane was the gated level's (its bench, coverage and mutants 3,982 s).
+lp-own-checks`). It closes with a line `ci: N passed, N failed` over 39 steps. A trial of `.ci/run` on a clean clone of c19b868 with an empty build folder
+and an empty `HOME`, beside the release run `signoff-lp-6` throughout, passed all 39 steps in 5,381 s
+(89.7 minutes); its longest lanes were the gated level's (its bench, coverage and mutants 4,044 s) and the
+prefetch level's (3,945 s). The commits after c19b868 change documents and records only. A trial of
+87a92d8, beside the release run `signoff-lp-5` for its first 65 minutes, passed all 39 steps in 4,815 s
+(80.3 minutes).
 The trial of 3d3e30f before it failed `lp-function` on the coverage run that 87a92d8 mends, and the trial
 of a795863, stopped when `lp-views-check` failed on the gated level's functional SDC, led to 3d3e30f. The
-commits after 87a92d8 change documents and records only. The trials below are of release 1.2. A trial of `.ci/run` on a clean clone of 57b7030 with an
+trials below are of release 1.2. A trial of `.ci/run` on a clean clone of 57b7030 with an
 empty build folder and an empty `HOME`, beside a sign-off run of the derivative, passed all 38 steps in
 3,829 s (63.8 minutes). A trial of `.ci/run` on a clean clone of 1ba6283, whose CI files, flow
 and checks are this release's, with an empty build folder and an empty `HOME`, beside the release
@@ -374,7 +374,8 @@ memory and status of each level are kept in `build/signoff/`. Measured so:
 
 | Level | Run | Sign-off wall time | Sign-off peak | Own checks | Own checks peak |
 |---|---|---|---|---|---|
-| `fru_lp` of release 1.3 | `signoff-lp-5` | 8,850 s, beside CI trials throughout | 25.4 GB | not timed | 1.1 GB |
+| `fru_lp` of release 1.3 | `signoff-lp-6` | 8,336 s, the first 90 minutes beside a CI trial | 22.3 GB | 179 s | 1.1 GB |
+| `fru_lp` of release 1.3, failed run | `signoff-lp-5` | 8,850 s, beside CI trials throughout | 25.4 GB | not timed | 1.1 GB |
 | `fru_lp` of release 1.2 | `signoff-lp-3` | 11,765 s, the first 106 minutes beside a CI trial | 26.0 GB | 358 s | 1.0 GB |
 | `fru_eco2` | `signoff-eco2-1` | not measured alone; 4,778 s for `make -j2 signoff-eco2` with the rebuild of three layouts | not measured | not measured | not measured |
 | `fru`, `fru_eco` | `signoff-6`, `signoff-eco6` | not measured in this release | not measured | not measured | not measured |
