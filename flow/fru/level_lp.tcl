@@ -33,15 +33,13 @@ set clock_gate_copies {
     u_ingress.u_tuple_gate.u_icg   12
 }
 
-# Each SRAM's clock gate is hung on the net that feeds the nearest leaf
-# of the register tree that is not behind a gate. Few such leaves stand
-# in the lower west, and seven gates went on the one BUFx6f that fed
-# three of them: 46 fF and 105 ps of slew at its output, and its
-# leaves' registers (u_egress.replay_get, u_failover.ret_engine) were
-# clocked 42.8 ps after the registers' mean at SS, against sign-off's
-# limit of 32 ps on port registers. A net takes two gates at most, and
-# a buffer whose net takes any is sized up while its slew at SS is
-# over 50 ps.
+# Each SRAM's clock gate hangs on the net that feeds the nearest leaf of
+# the register tree that is not behind a gate. Nearly every register of
+# this level is behind a clock gate, so such leaves are few, and a net
+# that takes many gates is slow and clocks its leaves' registers late
+# against the port skew limit of 32 ps. A net takes two gates at most,
+# and each buffer whose net takes any is sized up while its slew at SS
+# is over 50 ps.
 set sram_gates_per_net  2
 set sram_gate_feed_slew 50.0
 

@@ -30,7 +30,9 @@ from the page and ingress registers about 100 um to the west. Cell outlines are 
 
 This is release **1.3**: the commit on `main` that carries this README holds the RTL, bench, constraints
 and layout settings of release 1.3, and `fru_lp` of release 1.3 is **signed off** by a whole release run of
-commit c19b868 (below); the commits after it change documents and records only. Releases are named by
+commit c19b868 (below); the commits after it change documents, records and one comment of the layout
+settings (`flow/fru/level_lp.tcl`), with which the layout, rebuilt at 8 threads, gives the same DEF
+(73eae0ea7cb4). Releases are named by
 commit; a clean clone shows no tag, and none is claimed. Release 1.0 is commit 88cdf6a, release 1.1 is
 commit ad662b0 and release 1.2 is commit 0e53c0e. The repository holds four levels of one block, each with
 its own sign-off configuration. Release 1.3 changes `fru_lp` alone (`runs/lp.rst`, section 5):
@@ -347,7 +349,7 @@ lp-function`), the page watch runs on it (`make lp-watch`) and every own check o
 lp-own-checks`). It closes with a line `ci: N passed, N failed` over 39 steps. A trial of `.ci/run` on a clean clone of c19b868 with an empty build folder
 and an empty `HOME`, beside the release run `signoff-lp-6` throughout, passed all 39 steps in 5,381 s
 (89.7 minutes); its longest lanes were the gated level's (its bench, coverage and mutants 4,044 s) and the
-prefetch level's (3,945 s). The commits after c19b868 change documents and records only. A trial of
+prefetch level's (3,945 s). The commits after c19b868 change no file that CI runs but one comment of the layout settings. A trial of
 87a92d8, beside the release run `signoff-lp-5` for its first 65 minutes, passed all 39 steps in 4,815 s
 (80.3 minutes).
 The trial of 3d3e30f before it failed `lp-function` on the coverage run that 87a92d8 mends, and the trial
