@@ -513,9 +513,10 @@ order, so that buckets left with a failed owner while no engine was live (sectio
 Restoring an engine gives no buckets back to it, but later scans may assign buckets to it.
 
 A restore of a live engine completes at once, during a failover too, with no effect other than
-STATUS.RESTORE_DONE. A write to RESTORE while a request is pending, or naming an ID of ``ENGINES`` or more,
-completes with SLVERR and has no effect. The engine that is restored must send heartbeats from the time
-RESTORE is written, or it fails again after three intervals.
+STATUS.RESTORE_DONE. A write to RESTORE with ``axi_wstrb[0]`` high while a request is pending, or naming an ID
+of ``ENGINES`` or more, completes with SLVERR and has no effect (a write with ``axi_wstrb[0]`` low: section
+8.1). The engine that is restored must send heartbeats from the time RESTORE is written, or it fails again
+after three intervals.
 
 7. Limits and error cases
 =========================
